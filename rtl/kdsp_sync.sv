@@ -1,0 +1,27 @@
+// Two-flop synchronizer
+
+module kdsp_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_q <= '0;
+      stage2_q <= '0;
+    end else begin
+      stage1_q <= async_in;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign sync_out = stage2_q;
+
+endmodule
