@@ -1,0 +1,1031 @@
+// Kozhikode-DSP processor core
+
+module dsp_core #(
+  parameter int MAC_LANES = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        run,
+  output logic [31:0] fetch_addr,
+  output logic        fetch_req,
+  input  logic        fetch_block,
+  input  logic [38:0] fetch_word,
+  output logic        dreq_valid,
+  output logic        dreq_write,
+  output logic [13:0] dreq_addr,
+  output logic [3:0]  dreq_be,
+  output logic [31:0] dreq_wdata,
+  input  logic        dmem_wait,
+  input  logic [38:0] load_word,
+  output logic [31:0] fwd_exmem,
+  output logic [31:0] fwd_memwb,
+  input  logic [31:0] peer0_fwd_exmem,
+  input  logic [31:0] peer1_fwd_exmem,
+  input  logic [31:0] peer0_fwd_memwb,
+  input  logic [31:0] peer1_fwd_memwb,
+  output logic [36:0] rf_write,
+  input  logic [36:0] peer0_rf_write,
+  input  logic [36:0] peer1_rf_write,
+  output logic        vote_mismatch,
+  output logic [2:0]  vote_minority,
+  output logic        retire,
+  output logic        fetch_ce,
+  output logic        fetch_ue,
+  output logic        load_ce,
+  output logic        load_ue,
+  input  logic        irq_external,
+  input  logic        resync_halt,
+  output logic        resync_drained,
+  output logic [31:0] restart_pc,
+  input  logic [4:0]  state_index,
+  output logic [63:0] state_rdata,
+  input  logic        state_write,
+  input  logic [63:0] state_wdata,
+  input  logic        restart,
+  input  logic [31:0] restart_pc_voted,
+  input  logic        inject_once,
+  input  logic        inject_hold,
+  input  logic [3:0]  inject_index,
+  input  logic [4:0]  inject_bit
+);
+
+  localparam logic [2:0] PHASE_NONE  = 3'd0;
+  localparam logic [2:0] PHASE_LOW   = 3'd1;
+  localparam logic [2:0] PHASE_HIGH  = 3'd2;
+  localparam logic [2:0] PHASE_MERGE = 3'd3;
+  localparam logic [2:0] PHASE_FINAL = 3'd4;
+  localparam logic [1:0] LAST_STEP   = (MAC_LANES == 2) ? 2'd1 : 2'd3;
+
+  // redirect and replay state
+  logic        redirect_q;
+  logic [31:2] redirect_target_q;
+  logic        redirect_next;
+  logic [31:2] ex_target;
+  logic [31:2] redirect_target_next;
+  logic        wb_retry_q;
+  logic        wb_ue_q;
+  logic [31:0] load_fix_q;
+  logic        load_fix_clk;
+
+  // fetch and ID
+  logic        head_valid;
+  logic [31:0] head_word;
+  logic [31:2] head_pc;
+  logic        head_out_of_range;
+  logic        head_correct;
+  logic        head_uncorrectable;
+  logic        pc_load;
+  logic [31:2] pc_value;
+
+  logic [3:0]  id_rd;
+  logic [3:0]  id_rs1;
+  logic [3:0]  id_rs2;
+  logic        id_uses_rs1;
+  logic        id_uses_rs2;
+  logic        id_rd_write_raw;
+  logic [31:0] id_immediate;
+  logic        id_use_immediate;
+  logic [2:0]  id_alu_function;
+  logic        id_subtract;
+  logic        id_arith_shift;
+  logic        id_result_alu;
+  logic        id_result_target;
+  logic        id_result_link;
+  logic        id_result_immediate;
+  logic        id_result_csr;
+  logic        id_result_acc;
+  logic        id_branch;
+  logic        id_jump;
+  logic        id_jump_register;
+  logic        id_load;
+  logic        id_store;
+  logic        id_multiply;
+  logic        id_mac;
+  logic        id_mac_read;
+  logic        id_mac_write;
+  logic        id_mac_clear;
+  logic        id_lane;
+  logic        id_csr;
+  logic        id_csr_write;
+  logic [3:0]  id_csr_index;
+  logic        id_counter_read;
+  logic        id_mret;
+  logic        id_exception_raw;
+  logic [3:0]  id_exception_cause;
+
+  logic        id_fetch_fault;
+  logic        id_exception;
+  logic        id_plain;
+  logic        id_rd_write;
+  logic        id_stall;
+  logic [1:0]  id_select_a;
+  logic [1:0]  id_select_b;
+  logic [31:0] rf_data_a;
+  logic [31:0] rf_data_b;
+  logic [31:0] rf_data_c;
+  logic [31:0] id_value_a;
+  logic [31:0] id_value_b;
+  logic        irq_pending;
+  logic        irq_take;
+  logic        id_advance;
+  logic        ex_load;
+
+  // ID/EX register
+  logic        ex_valid_q;
+  logic [1:0]  ex_step_q;
+  logic        ex_operand_clk;
+  logic        ex_control_clk;
+  logic [31:0] ex_op_a_q;
+  logic [31:0] ex_op_b_q;
+  logic [1:0]  ex_select_a_q;
+  logic [1:0]  ex_select_b_q;
+  logic [31:2] ex_pc_q;
+  logic [3:0]  ex_rd_q;
+  logic        ex_rd_write_q;
+  logic [31:0] ex_immediate_q;
+  logic        ex_use_immediate_q;
+  logic [2:0]  ex_alu_function_q;
+  logic        ex_subtract_q;
+  logic        ex_arith_shift_q;
+  logic        ex_result_alu_q;
+  logic        ex_result_target_q;
+  logic        ex_result_link_q;
+  logic        ex_result_immediate_q;
+  logic        ex_result_csr_q;
+  logic        ex_result_acc_q;
+  logic [2:0]  ex_funct3_q;
+  logic        ex_branch_q;
+  logic        ex_jump_q;
+  logic        ex_jump_register_q;
+  logic        ex_load_q;
+  logic        ex_store_q;
+  logic        ex_multiply_q;
+  logic        ex_mac_q;
+  logic        ex_mac_read_q;
+  logic        ex_mac_write_q;
+  logic        ex_mac_clear_q;
+  logic        ex_lane_q;
+  logic        ex_csr_q;
+  logic        ex_csr_write_q;
+  logic [3:0]  ex_csr_index_q;
+  logic        ex_mret_q;
+  logic        ex_trap_q;
+  logic [4:0]  ex_cause_q;
+
+  // EX stage
+  logic        ex_live;
+  logic        ex_hold;
+  logic        ex_fire;
+  logic        ex_step;
+  logic        ex_ready;
+  logic        ex_commit;
+  logic        mul_last;
+  logic [31:0] voted_exmem;
+  logic [31:0] voted_memwb;
+  logic        mismatch_exmem;
+  logic        mismatch_memwb;
+  logic [2:0]  minority_exmem;
+  logic [2:0]  minority_memwb;
+  logic [31:0] forward_a;
+  logic [31:0] forward_b;
+  logic [31:0] alu_b;
+  logic [31:0] alu_result;
+  logic [31:0] alu_sum;
+  logic        alu_equal;
+  logic        alu_less;
+  logic        alu_less_unsigned;
+  logic [31:0] acc_result;
+  logic [39:0] acc_selected;
+  logic [31:0] target;
+  logic [31:0] link;
+  logic [31:0] jump_target;
+  logic        taken;
+  logic        redirect_branch;
+  logic        misaligned_target;
+  logic        mem_fault;
+  logic [3:0]  mem_fault_cause;
+  logic        memory_access;
+  logic        trap_now;
+  logic [31:0] ex_trap_cause;
+  logic [31:0] ex_trap_value;
+  logic [31:0] csr_read_data;
+  logic [31:0] csr_source;
+  logic [31:0] csr_write_data;
+  logic        csr_write_now;
+  logic [31:2] trap_vector;
+  logic [31:2] return_pc;
+  logic [31:0] ex_result;
+  logic [16:0] a_low;
+  logic [16:0] a_high;
+  logic [16:0] b_low;
+  logic [16:0] b_high;
+  logic        a_signed;
+  logic        b_signed;
+  logic [16:0] lane0_multiplicand;
+  logic [16:0] lane0_multiplier;
+  logic [16:0] lane1_multiplicand;
+  logic [16:0] lane1_multiplier;
+  logic        product_load;
+  logic [2:0]  step_phase;
+
+  // EX/MEM register
+  logic        mem_valid_q;
+  logic [2:0]  mem_phase_q;
+  logic        mem_clk;
+  logic [31:2] mem_pc_q;
+  logic [3:0]  mem_rd_q;
+  logic        mem_rd_write_q;
+  logic [31:0] mem_result_q;
+  logic        mem_load_q;
+  logic [2:0]  mem_funct3_q;
+  logic        mem_mac_q;
+  logic        mem_mac_write_q;
+  logic        mem_mac_clear_q;
+  logic        mem_lane_q;
+  logic        mem_high_q;
+
+  // MEM stage
+  logic        mem_kill;
+  logic        mem_commit;
+  logic [33:0] lane0_sum;
+  logic [33:0] lane0_carry;
+  logic [39:0] lane0_total;
+  logic [39:0] acc0;
+  logic [33:0] lane1_sum;
+  logic [33:0] lane1_carry;
+  logic [39:0] lane1_total;
+  logic [39:0] acc1;
+  logic [31:0] product_result;
+  logic [31:0] mem_value;
+
+  // MEM/WB register
+  logic        wb_valid_q;
+  logic        wb_clk;
+  logic        wb_take;
+  logic [31:2] wb_pc_q;
+  logic [3:0]  wb_rd_q;
+  logic        wb_rd_write_q;
+  logic [31:0] wb_result_q;
+  logic        wb_load_q;
+  logic [2:0]  wb_funct3_q;
+
+  // WB stage
+  logic [31:0] load_raw;
+  logic [31:0] load_corrected;
+  logic        load_error;
+  logic        load_uncorrectable;
+  logic        wb_replay_now;
+  logic        wb_fault;
+  logic        wb_write_enable;
+  logic [31:0] wb_data;
+  logic        retire_now;
+  logic [36:0] voted_write;
+  logic        mismatch_write;
+  logic [2:0]  minority_write;
+  logic        used_exmem;
+  logic        used_memwb;
+  logic        used_write;
+  logic        trap_enter;
+  logic [31:0] trap_cause;
+  logic [31:2] trap_pc;
+  logic [31:0] trap_value;
+  logic        state_register;
+  logic [63:0] csr_state_rdata;
+  logic        drained_now;
+
+  // fetch and decode
+
+  dsp_core_fetch u_fetch (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .run               (run),
+    .halt              (resync_halt),
+    .restart           (restart),
+    .restart_pc        (restart_pc_voted[31:2]),
+    .redirect          (redirect_q),
+    .redirect_target   (redirect_target_q),
+    .pc_load           (pc_load),
+    .pc_value          (pc_value),
+    .consume           (id_advance),
+    .fetch_block       (fetch_block),
+    .fetch_word        (fetch_word),
+    .fetch_addr        (fetch_addr),
+    .fetch_req         (fetch_req),
+    .head_valid        (head_valid),
+    .head_word         (head_word),
+    .head_pc           (head_pc),
+    .head_out_of_range (head_out_of_range),
+    .head_correct      (head_correct),
+    .head_uncorrectable(head_uncorrectable)
+  );
+
+  dsp_core_decode u_decode (
+    .instruction     (head_word),
+    .rd              (id_rd),
+    .rs1             (id_rs1),
+    .rs2             (id_rs2),
+    .uses_rs1        (id_uses_rs1),
+    .uses_rs2        (id_uses_rs2),
+    .rd_write        (id_rd_write_raw),
+    .immediate       (id_immediate),
+    .use_immediate   (id_use_immediate),
+    .alu_function    (id_alu_function),
+    .subtract        (id_subtract),
+    .arith_shift     (id_arith_shift),
+    .result_alu      (id_result_alu),
+    .result_target   (id_result_target),
+    .result_link     (id_result_link),
+    .result_immediate(id_result_immediate),
+    .result_csr      (id_result_csr),
+    .result_acc      (id_result_acc),
+    .branch          (id_branch),
+    .jump            (id_jump),
+    .jump_register   (id_jump_register),
+    .load            (id_load),
+    .store           (id_store),
+    .multiply        (id_multiply),
+    .mac             (id_mac),
+    .mac_read        (id_mac_read),
+    .mac_write       (id_mac_write),
+    .mac_clear       (id_mac_clear),
+    .lane            (id_lane),
+    .csr             (id_csr),
+    .csr_write       (id_csr_write),
+    .csr_index       (id_csr_index),
+    .counter_read    (id_counter_read),
+    .trap_return     (id_mret),
+    .exception       (id_exception_raw),
+    .exception_cause (id_exception_cause)
+  );
+
+  // turn faults into trap operations
+  assign id_fetch_fault = head_out_of_range | head_uncorrectable;
+  assign id_exception   = id_fetch_fault | id_exception_raw;
+  assign id_plain       = ~id_exception & ~irq_take;
+  assign id_rd_write    = id_plain & id_rd_write_raw & (id_rd != 4'd0);
+
+  dsp_core_hazard u_hazard (
+    .rs1           (id_rs1),
+    .rs2           (id_rs2),
+    .uses_rs1      (id_uses_rs1),
+    .uses_rs2      (id_uses_rs2),
+    .mac_read      (id_mac_read),
+    .lane          (id_lane),
+    .counter_read  (id_counter_read),
+    .ex_valid      (ex_valid_q),
+    .ex_rd         (ex_rd_q),
+    .ex_rd_write   (ex_rd_write_q),
+    .ex_late_result(ex_load_q | ex_multiply_q),
+    .ex_acc_write  (ex_mac_q | ex_mac_write_q | ex_mac_clear_q),
+    .ex_acc_all    (ex_mac_q),
+    .ex_lane       (ex_lane_q),
+    .mem_valid     (mem_valid_q),
+    .mem_rd        (mem_rd_q),
+    .mem_rd_write  (mem_rd_write_q),
+    .mem_load      (mem_load_q),
+    .stall         (id_stall),
+    .select_a      (id_select_a),
+    .select_b      (id_select_b)
+  );
+
+  // read registers, bypassing the voted write of this cycle
+  dsp_core_regfile u_regfile (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .read_index_a(id_rs1),
+    .read_index_b(id_rs2),
+    .read_index_c(resync_halt ? state_index[3:0] : inject_index),
+    .read_data_a (rf_data_a),
+    .read_data_b (rf_data_b),
+    .read_data_c (rf_data_c),
+    .write_enable(voted_write[36]),
+    .write_index (voted_write[35:32]),
+    .write_data  (voted_write[31:0]),
+    .state_write (state_write & state_register),
+    .state_index (state_index[3:0]),
+    .state_data  (state_wdata[31:0]),
+    .inject_once (inject_once),
+    .inject_hold (inject_hold),
+    .inject_index(inject_index),
+    .inject_bit  (inject_bit)
+  );
+
+  assign id_value_a = (voted_write[36] && id_rs1 != 4'd0 && voted_write[35:32] == id_rs1) ? voted_write[31:0] : rf_data_a;
+  assign id_value_b = (voted_write[36] && id_rs2 != 4'd0 && voted_write[35:32] == id_rs2) ? voted_write[31:0] : rf_data_b;
+
+  // Interrupts enter as a trap operation in place of the head, which stays
+  // for the return. They wait while a CSR instruction or trap is in EX so
+  // that the enables they check are current.
+  assign irq_take = irq_pending & head_valid & ex_ready & ~resync_halt & ~(ex_valid_q & (ex_csr_q | ex_mret_q | ex_trap_q));
+
+  assign id_advance = head_valid & ex_ready & ~id_stall & ~head_correct & ~irq_take;
+  assign ex_load    = id_advance | irq_take;
+
+  // decode to execute register
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ex_valid_q <= 1'b0;
+      ex_step_q  <= 2'd0;
+    end else begin
+      ex_valid_q <= ex_load | ex_hold;
+      if (ex_load) begin
+        ex_step_q <= 2'd0;
+      end else if (ex_step & ex_multiply_q & ~mul_last) begin
+        ex_step_q <= ex_step_q + 2'd1;
+      end
+    end
+  end
+
+  // Operands of an instruction held in EX take the forwarded values, so
+  // a MUL step or a memory wait never loses its forward source.
+  kdsp_clock_gate u_ex_operand_gate (
+    .clk        (clk),
+    .enable     (ex_load | ex_hold),
+    .test_enable(scan_en),
+    .gated_clk  (ex_operand_clk)
+  );
+
+  always_ff @(posedge ex_operand_clk) begin
+    if (ex_load) begin
+      ex_op_a_q     <= id_value_a;
+      ex_op_b_q     <= id_value_b;
+      ex_select_a_q <= id_select_a;
+      ex_select_b_q <= id_select_b;
+    end else begin
+      ex_op_a_q     <= forward_a;
+      ex_op_b_q     <= forward_b;
+      ex_select_a_q <= 2'b00;
+      ex_select_b_q <= 2'b00;
+    end
+  end
+
+  kdsp_clock_gate u_ex_control_gate (
+    .clk        (clk),
+    .enable     (ex_load),
+    .test_enable(scan_en),
+    .gated_clk  (ex_control_clk)
+  );
+
+  always_ff @(posedge ex_control_clk) begin
+    ex_pc_q               <= head_pc;
+    ex_rd_q               <= id_rd;
+    ex_rd_write_q         <= id_rd_write;
+    ex_immediate_q        <= id_immediate;
+    ex_use_immediate_q    <= id_use_immediate;
+    ex_alu_function_q     <= id_alu_function;
+    ex_subtract_q         <= id_subtract;
+    ex_arith_shift_q      <= id_arith_shift;
+    ex_result_alu_q       <= id_result_alu;
+    ex_result_target_q    <= id_result_target;
+    ex_result_link_q      <= id_result_link;
+    ex_result_immediate_q <= id_result_immediate;
+    ex_result_csr_q       <= id_result_csr;
+    ex_result_acc_q       <= id_result_acc;
+    ex_funct3_q           <= head_word[14:12];
+    ex_branch_q           <= id_plain & id_branch;
+    ex_jump_q             <= id_plain & id_jump;
+    ex_jump_register_q    <= id_plain & id_jump_register;
+    ex_load_q             <= id_plain & id_load;
+    ex_store_q            <= id_plain & id_store;
+    ex_multiply_q         <= id_plain & id_multiply;
+    ex_mac_q              <= id_plain & id_mac;
+    ex_mac_read_q         <= id_plain & id_mac_read;
+    ex_mac_write_q        <= id_plain & id_mac_write;
+    ex_mac_clear_q        <= id_plain & id_mac_clear;
+    ex_lane_q             <= id_lane;
+    ex_csr_q              <= id_plain & id_csr;
+    ex_csr_write_q        <= id_csr_write;
+    ex_csr_index_q        <= id_csr_index;
+    ex_mret_q             <= id_plain & id_mret;
+    ex_trap_q             <= ~id_plain;
+    if (irq_take) begin
+      ex_cause_q <= {1'b1, 4'd11};
+    end else if (id_fetch_fault) begin
+      ex_cause_q <= {1'b0, 4'd1};
+    end else begin
+      ex_cause_q <= {1'b0, id_exception_cause};
+    end
+  end
+
+  // execute
+
+  // An instruction leaves EX unless a MUL step or a memory wait holds it.
+  // A redirect in MEM, a replay, a halt or a stopped core cancels it.
+  assign mul_last  = ex_step_q == LAST_STEP;
+  assign ex_live   = ex_valid_q & ~redirect_q & ~resync_halt & run;
+  assign ex_hold   = ex_live & (dmem_wait | (ex_multiply_q & ~mul_last));
+  assign ex_fire   = ex_live & ~ex_hold;
+  assign ex_step   = ex_live & ~dmem_wait;
+  assign ex_ready  = ~ex_valid_q | ex_fire;
+  assign ex_commit = ex_fire & ~wb_replay_now;
+
+  // vote the peers' results ahead of the forward multiplexer
+  kdsp_vote #(
+    .WIDTH(32)
+  ) u_vote_exmem (
+    .copy_a  (mem_result_q),
+    .copy_b  (peer0_fwd_exmem),
+    .copy_c  (peer1_fwd_exmem),
+    .voted   (voted_exmem),
+    .mismatch(mismatch_exmem),
+    .minority(minority_exmem)
+  );
+
+  kdsp_vote #(
+    .WIDTH(32)
+  ) u_vote_memwb (
+    .copy_a  (wb_result_q),
+    .copy_b  (peer0_fwd_memwb),
+    .copy_c  (peer1_fwd_memwb),
+    .voted   (voted_memwb),
+    .mismatch(mismatch_memwb),
+    .minority(minority_memwb)
+  );
+
+  assign forward_a = ({32{ex_select_a_q[0]}} & voted_exmem) | ({32{ex_select_a_q[1]}} & voted_memwb) | ({32{~|ex_select_a_q}} & ex_op_a_q);
+  assign forward_b = ({32{ex_select_b_q[0]}} & voted_exmem) | ({32{ex_select_b_q[1]}} & voted_memwb) | ({32{~|ex_select_b_q}} & ex_op_b_q);
+  assign alu_b     = ex_use_immediate_q ? ex_immediate_q : forward_b;
+
+  // pick the accumulator for macrd
+  generate
+    if (MAC_LANES == 2) begin : g_acc_select_two
+      assign acc_selected = ex_lane_q ? acc1 : acc0;
+    end else begin : g_acc_select_one
+      assign acc_selected = ex_lane_q ? 40'd0 : acc0;
+    end
+  endgenerate
+
+  dsp_core_alu u_alu (
+    .operand_a    (forward_a),
+    .operand_b    (alu_b),
+    .function_code(ex_alu_function_q),
+    .subtract     (ex_subtract_q),
+    .arith_shift  (ex_arith_shift_q),
+    .acc_shift    (ex_mac_read_q),
+    .accumulator  (acc_selected),
+    .result       (alu_result),
+    .sum          (alu_sum),
+    .equal        (alu_equal),
+    .less         (alu_less),
+    .less_unsigned(alu_less_unsigned),
+    .acc_result   (acc_result)
+  );
+
+  // resolve branches and jumps
+  assign target = {ex_pc_q, 2'b00} + ex_immediate_q;
+  assign link   = {ex_pc_q + 30'd1, 2'b00};
+
+  always_comb begin
+    case (ex_funct3_q)
+      3'b000:  taken = alu_equal;
+      3'b001:  taken = ~alu_equal;
+      3'b100:  taken = alu_less;
+      3'b101:  taken = ~alu_less;
+      3'b110:  taken = alu_less_unsigned;
+      default: taken = ~alu_less_unsigned;
+    endcase
+  end
+
+  assign jump_target       = ex_jump_register_q ? {alu_sum[31:1], 1'b0} : target;
+  assign redirect_branch   = (ex_branch_q & taken) | ex_jump_q | ex_jump_register_q;
+  assign misaligned_target = redirect_branch & jump_target[1];
+
+  // request data memory
+  assign memory_access = ex_fire & (ex_load_q | ex_store_q);
+
+  dsp_core_address u_address (
+    .base           (forward_a),
+    .offset         (ex_immediate_q[13:0]),
+    .offset_negative(ex_immediate_q[31]),
+    .store_data     (forward_b),
+    .access         (memory_access),
+    .store          (ex_store_q),
+    .size           (ex_funct3_q[1:0]),
+    .dreq_valid     (dreq_valid),
+    .dreq_write     (dreq_write),
+    .dreq_addr      (dreq_addr),
+    .dreq_be        (dreq_be),
+    .dreq_wdata     (dreq_wdata),
+    .fault          (mem_fault),
+    .fault_cause    (mem_fault_cause)
+  );
+
+  // collect trap cause and value
+  assign trap_now = ex_trap_q | mem_fault | misaligned_target;
+
+  always_comb begin
+    if (ex_trap_q) begin
+      ex_trap_cause = {ex_cause_q[4], 27'd0, ex_cause_q[3:0]};
+      ex_trap_value = (ex_cause_q == 5'd1) ? {ex_pc_q, 2'b00} : 32'd0;
+    end else if (ex_load_q | ex_store_q) begin
+      ex_trap_cause = {28'd0, mem_fault_cause};
+      ex_trap_value = alu_sum;
+    end else begin
+      ex_trap_cause = 32'd0;
+      ex_trap_value = jump_target;
+    end
+  end
+
+  // compute the CSR write
+  assign csr_source = ex_funct3_q[2] ? ex_immediate_q : forward_a;
+
+  always_comb begin
+    case (ex_funct3_q[1:0])
+      2'b01:   csr_write_data = csr_source;
+      2'b10:   csr_write_data = csr_read_data | csr_source;
+      default: csr_write_data = csr_read_data & ~csr_source;
+    endcase
+  end
+
+  assign csr_write_now = ex_commit & ex_csr_q & ex_csr_write_q;
+
+  // Traps are taken as the instruction leaves EX, or one cycle after WB
+  // finds an uncorrectable load word.
+  assign wb_fault   = wb_retry_q & wb_ue_q;
+  assign trap_enter = (ex_commit & trap_now) | wb_fault;
+
+  always_comb begin
+    if (wb_fault) begin
+      trap_cause = 32'd5;
+      trap_pc    = wb_pc_q;
+      trap_value = wb_result_q;
+    end else begin
+      trap_cause = ex_trap_cause;
+      trap_pc    = ex_pc_q;
+      trap_value = ex_trap_value;
+    end
+  end
+
+  dsp_core_csr u_csr (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .run              (run),
+    .read_index       (ex_csr_index_q),
+    .read_data        (csr_read_data),
+    .write_select     (ex_fire & ex_csr_q & ex_csr_write_q),
+    .write_enable     (csr_write_now),
+    .write_index      (ex_csr_index_q),
+    .write_data       (csr_write_data),
+    .trap_enter       (trap_enter),
+    .trap_cause       (trap_cause),
+    .trap_pc          (trap_pc),
+    .trap_value       (trap_value),
+    .return_select    (ex_fire & ex_mret_q),
+    .trap_return      (ex_commit & ex_mret_q),
+    .count_cycle      (run & ~resync_halt),
+    .count_instruction(retire_now),
+    .irq_external     (irq_external),
+    .irq_pending      (irq_pending),
+    .trap_vector      (trap_vector),
+    .return_pc        (return_pc),
+    .state_index      (state_index),
+    .state_write      (state_write),
+    .state_wdata      (state_wdata),
+    .state_rdata      (csr_state_rdata)
+  );
+
+  // select the EX result
+  assign ex_result = ({32{ex_result_alu_q}} & alu_result)
+                   | ({32{ex_result_target_q}} & target)
+                   | ({32{ex_result_link_q}} & link)
+                   | ({32{ex_result_immediate_q}} & ex_immediate_q)
+                   | ({32{ex_result_csr_q}} & csr_read_data)
+                   | ({32{ex_result_acc_q}} & acc_result);
+
+  // feed the multiplier lanes
+  assign a_signed = ex_funct3_q[1:0] == 2'b01 || ex_funct3_q[1:0] == 2'b10;
+  assign b_signed = ex_funct3_q[1:0] == 2'b01;
+  assign a_low    = {ex_mac_q & forward_a[15], forward_a[15:0]};
+  assign a_high   = {(ex_mac_q | (ex_multiply_q & a_signed)) & forward_a[31], forward_a[31:16]};
+  assign b_low    = {ex_mac_q & forward_b[15], forward_b[15:0]};
+  assign b_high   = {(ex_mac_q | (ex_multiply_q & b_signed)) & forward_b[31], forward_b[31:16]};
+
+  // With two lanes the products are lo*lo and hi*hi, then the two cross
+  // products. One lane takes them one at a time.
+  generate
+    if (MAC_LANES == 2) begin : g_operands_two
+      assign lane0_multiplicand = (ex_step_q == 2'd0) ? a_low : a_high;
+      assign lane0_multiplier   = b_low;
+      assign lane1_multiplicand = (ex_step_q == 2'd0) ? a_high : a_low;
+      assign lane1_multiplier   = b_high;
+      assign step_phase         = (ex_step_q == 2'd0) ? PHASE_LOW : PHASE_FINAL;
+    end else begin : g_operands_one
+      assign lane0_multiplicand = (ex_step_q == 2'd1 || ex_step_q == 2'd2) ? a_high : a_low;
+      assign lane0_multiplier   = ex_step_q[0] ? b_high : b_low;
+      assign lane1_multiplicand = 17'd0;
+      assign lane1_multiplier   = 17'd0;
+      always_comb begin
+        case (ex_step_q)
+          2'd0:    step_phase = PHASE_LOW;
+          2'd1:    step_phase = PHASE_HIGH;
+          2'd2:    step_phase = PHASE_MERGE;
+          default: step_phase = PHASE_FINAL;
+        endcase
+      end
+    end
+  endgenerate
+
+  assign product_load = ex_step & (ex_mac_q | ex_multiply_q);
+
+  // execute to memory register
+
+  assign mem_kill = wb_retry_q | (resync_halt & dmem_wait) | ~run;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_valid_q <= 1'b0;
+      mem_phase_q <= PHASE_NONE;
+    end else begin
+      mem_valid_q <= (ex_fire & ~trap_now) | (mem_valid_q & dmem_wait & ~mem_kill);
+      mem_phase_q <= (ex_step & ex_multiply_q) ? step_phase : PHASE_NONE;
+    end
+  end
+
+  kdsp_clock_gate u_mem_gate (
+    .clk        (clk),
+    .enable     (ex_fire),
+    .test_enable(scan_en),
+    .gated_clk  (mem_clk)
+  );
+
+  always_ff @(posedge mem_clk) begin
+    mem_pc_q        <= ex_pc_q;
+    mem_rd_q        <= ex_rd_q;
+    mem_rd_write_q  <= ex_rd_write_q;
+    mem_result_q    <= ex_result;
+    mem_load_q      <= ex_load_q;
+    mem_funct3_q    <= ex_funct3_q;
+    mem_mac_q       <= ex_mac_q;
+    mem_mac_write_q <= ex_mac_write_q;
+    mem_mac_clear_q <= ex_mac_clear_q;
+    mem_lane_q      <= ex_lane_q;
+    mem_high_q      <= ex_funct3_q[1:0] != 2'b00;
+  end
+
+  // memory stage
+
+  // An older load that needs a replay cancels the MEM instruction.
+  assign mem_commit = mem_valid_q & ~mem_kill & ~wb_replay_now;
+
+  dsp_core_mac_lane u_lane0 (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .multiplicand   (lane0_multiplicand),
+    .multiplier     (lane0_multiplier),
+    .product_load   (product_load),
+    .add_accumulator(mem_valid_q & mem_mac_q),
+    .accumulate     (mem_commit & mem_mac_q),
+    .acc_write      (mem_commit & mem_mac_write_q & ~mem_lane_q),
+    .acc_clear      (~run | (mem_commit & mem_mac_clear_q & ~mem_lane_q)),
+    .write_value    (mem_result_q),
+    .state_load     (state_write & (state_index == 5'd16)),
+    .state_value    (state_wdata[39:0]),
+    .product_sum    (lane0_sum),
+    .product_carry  (lane0_carry),
+    .total          (lane0_total),
+    .accumulator    (acc0)
+  );
+
+  generate
+    if (MAC_LANES == 2) begin : g_lane1
+      dsp_core_mac_lane u_lane1 (
+        .clk            (clk),
+        .scan_en        (scan_en),
+        .multiplicand   (lane1_multiplicand),
+        .multiplier     (lane1_multiplier),
+        .product_load   (product_load),
+        .add_accumulator(mem_valid_q & mem_mac_q),
+        .accumulate     (mem_commit & mem_mac_q),
+        .acc_write      (mem_commit & mem_mac_write_q & mem_lane_q),
+        .acc_clear      (~run | (mem_commit & mem_mac_clear_q & mem_lane_q)),
+        .write_value    (mem_result_q),
+        .state_load     (state_write & (state_index == 5'd17)),
+        .state_value    (state_wdata[39:0]),
+        .product_sum    (lane1_sum),
+        .product_carry  (lane1_carry),
+        .total          (lane1_total),
+        .accumulator    (acc1)
+      );
+    end else begin : g_no_lane1
+      assign lane1_sum   = 34'd0;
+      assign lane1_carry = 34'd0;
+      assign lane1_total = 40'd0;
+      assign acc1        = 40'd0;
+    end
+  endgenerate
+
+  dsp_core_product #(
+    .MAC_LANES(MAC_LANES)
+  ) u_product (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .phase      (mem_phase_q),
+    .high_half  (mem_high_q),
+    .lane0_sum  (lane0_sum),
+    .lane0_carry(lane0_carry),
+    .lane0_total(lane0_total[31:0]),
+    .lane1_sum  (lane1_sum),
+    .lane1_carry(lane1_carry),
+    .lane1_total(lane1_total[31:0]),
+    .result     (product_result)
+  );
+
+  assign mem_value = (mem_phase_q == PHASE_FINAL) ? product_result : mem_result_q;
+
+  // memory to write-back register
+
+  // A load that needs a replay stays in WB for one more cycle, and the
+  // MEM instruction behind it is dropped.
+  assign wb_take = mem_valid_q & ~dmem_wait & ~wb_replay_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_valid_q <= 1'b0;
+      wb_retry_q <= 1'b0;
+      wb_ue_q    <= 1'b0;
+    end else begin
+      wb_valid_q <= run & (wb_replay_now | (mem_valid_q & ~mem_kill & ~dmem_wait));
+      wb_retry_q <= run & wb_replay_now;
+      wb_ue_q    <= wb_replay_now & load_uncorrectable;
+    end
+  end
+
+  kdsp_clock_gate u_wb_gate (
+    .clk        (clk),
+    .enable     (wb_take),
+    .test_enable(scan_en),
+    .gated_clk  (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_pc_q       <= mem_pc_q;
+    wb_rd_q       <= mem_rd_q;
+    wb_rd_write_q <= mem_rd_write_q;
+    wb_result_q   <= mem_value;
+    wb_load_q     <= mem_load_q;
+    wb_funct3_q   <= mem_funct3_q;
+  end
+
+  // write-back
+
+  dsp_core_load_align u_load_align (
+    .load_word      (load_word),
+    .offset         (wb_result_q[1:0]),
+    .funct3         (wb_funct3_q),
+    .raw_value      (load_raw),
+    .corrected_value(load_corrected),
+    .error          (load_error),
+    .uncorrectable  (load_uncorrectable)
+  );
+
+  // Loads write the raw word at once. A nonzero syndrome cancels that
+  // write and repeats WB with the corrected word, then refetches from the
+  // next instruction, because the younger ones already used the old value.
+  assign wb_replay_now = wb_valid_q & wb_load_q & ~wb_retry_q & load_error;
+
+  kdsp_clock_gate u_load_fix_gate (
+    .clk        (clk),
+    .enable     (wb_replay_now),
+    .test_enable(scan_en),
+    .gated_clk  (load_fix_clk)
+  );
+
+  always_ff @(posedge load_fix_clk) begin
+    load_fix_q <= load_corrected;
+  end
+
+  assign wb_write_enable = wb_valid_q & wb_rd_write_q & ~wb_replay_now & ~wb_fault;
+  assign retire_now      = wb_valid_q & ~wb_replay_now & ~wb_fault;
+
+  always_comb begin
+    if (wb_retry_q) begin
+      wb_data = load_fix_q;
+    end else if (wb_load_q) begin
+      wb_data = load_raw;
+    end else begin
+      wb_data = wb_result_q;
+    end
+  end
+
+  assign rf_write = {wb_write_enable, wb_rd_q, wb_data};
+
+  // vote the register write of all three cores
+  kdsp_vote #(
+    .WIDTH(37)
+  ) u_vote_write (
+    .copy_a  (rf_write),
+    .copy_b  (peer0_rf_write),
+    .copy_c  (peer1_rf_write),
+    .voted   (voted_write),
+    .mismatch(mismatch_write),
+    .minority(minority_write)
+  );
+
+  // redirect
+
+  // Pick the EX target on registered decode and early address bits, since
+  // a faulting access or a misaligned jump goes to the trap vector. A
+  // replay from WB is older than anything in EX and wins.
+  always_comb begin
+    if (ex_trap_q | ex_load_q | ex_store_q) begin
+      ex_target = trap_vector;
+    end else if (ex_mret_q) begin
+      ex_target = return_pc;
+    end else if (jump_target[1]) begin
+      ex_target = trap_vector;
+    end else begin
+      ex_target = jump_target[31:2];
+    end
+  end
+
+  assign redirect_next        = wb_replay_now | (ex_fire & (trap_now | ex_mret_q | redirect_branch));
+  assign redirect_target_next = wb_replay_now ? (load_uncorrectable ? trap_vector : wb_pc_q + 30'd1) : ex_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      redirect_q <= 1'b0;
+    end else begin
+      redirect_q <= run & redirect_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    redirect_target_q <= redirect_target_next;
+  end
+
+  // resync port
+
+  // Under halt the EX instruction and a MEM request still waiting for its
+  // grant are flushed, and the oldest flushed PC becomes the restart PC.
+  always_comb begin
+    pc_load  = 1'b1;
+    pc_value = redirect_target_q;
+    if (redirect_q) begin
+      pc_value = redirect_target_q;
+    end else if (resync_halt & mem_valid_q & dmem_wait) begin
+      pc_value = mem_pc_q;
+    end else if (resync_halt & ex_valid_q) begin
+      pc_value = ex_pc_q;
+    end else begin
+      pc_load = 1'b0;
+    end
+  end
+
+  assign drained_now = resync_halt & ~ex_valid_q & ~mem_valid_q & ~wb_valid_q & ~redirect_q & ~dmem_wait;
+
+  assign restart_pc = {head_pc, 2'b00};
+
+  // read resync items
+  assign state_register = (state_index[4] == 1'b0) & (state_index[3:0] != 4'd0);
+
+  always_comb begin
+    if (state_register) begin
+      state_rdata = {32'd0, rf_data_c};
+    end else if (state_index == 5'd16) begin
+      state_rdata = {24'd0, acc0};
+    end else if (state_index == 5'd17) begin
+      state_rdata = {24'd0, acc1};
+    end else begin
+      state_rdata = csr_state_rdata;
+    end
+  end
+
+  // status flags
+
+  // A voter counts only where its value was used, so bubbles with
+  // undefined data never report a mismatch.
+  assign used_exmem = ex_valid_q & (ex_select_a_q[0] | ex_select_b_q[0]);
+  assign used_memwb = ex_valid_q & (ex_select_a_q[1] | ex_select_b_q[1]);
+  assign used_write = rf_write[36] | peer0_rf_write[36] | peer1_rf_write[36];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vote_mismatch  <= 1'b0;
+      vote_minority  <= 3'b000;
+      retire         <= 1'b0;
+      fetch_ce       <= 1'b0;
+      fetch_ue       <= 1'b0;
+      load_ce        <= 1'b0;
+      load_ue        <= 1'b0;
+      resync_drained <= 1'b0;
+    end else begin
+      vote_mismatch  <= (mismatch_exmem & used_exmem) | (mismatch_memwb & used_memwb) | (mismatch_write & used_write);
+      vote_minority  <= ({3{used_exmem}} & minority_exmem) | ({3{used_memwb}} & minority_memwb) | ({3{used_write}} & minority_write);
+      retire         <= retire_now;
+      fetch_ce       <= head_correct;
+      fetch_ue       <= id_advance & head_uncorrectable;
+      load_ce        <= wb_replay_now & ~load_uncorrectable;
+      load_ue        <= wb_replay_now & load_uncorrectable;
+      resync_drained <= drained_now;
+    end
+  end
+
+  assign fwd_exmem = mem_result_q;
+  assign fwd_memwb = wb_result_q;
+
+endmodule

@@ -1,0 +1,93 @@
+// MAC lane
+
+module dsp_core_mac_lane (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic [16:0] multiplicand,
+  input  logic [16:0] multiplier,
+  input  logic        product_load,
+  input  logic        add_accumulator,
+  input  logic        accumulate,
+  input  logic        acc_write,
+  input  logic        acc_clear,
+  input  logic [31:0] write_value,
+  input  logic        state_load,
+  input  logic [39:0] state_value,
+  output logic [33:0] product_sum,
+  output logic [33:0] product_carry,
+  output logic [39:0] total,
+  output logic [39:0] accumulator
+);
+
+  // Two's complement of the array bias 0x1_AAAA_0000, modulo 2**40
+  localparam logic [39:0] BIAS_CORRECTION = 40'hFE_5556_0000;
+
+  logic [33:0] array_sum;
+  logic [33:0] array_carry;
+  logic        product_clk;
+  logic        acc_clk;
+  logic        acc_enable;
+  logic [39:0] addend;
+  logic [39:0] merged_sum;
+  logic [39:0] merged_carry;
+  logic [39:0] biased_sum;
+  logic [39:0] biased_carry;
+  logic [39:0] acc_other;
+  logic [39:0] acc_next;
+
+  // EX half of the multiplier
+  dsp_core_multiplier u_multiplier (
+    .multiplicand(multiplicand),
+    .multiplier  (multiplier),
+    .sum         (array_sum),
+    .carry       (array_carry)
+  );
+
+  // carry-save product between EX and MEM
+  kdsp_clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     (product_load),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_sum   <= array_sum;
+    product_carry <= array_carry;
+  end
+
+  // add product, bias correction and accumulator in carry-save form
+  assign addend       = add_accumulator ? accumulator : 40'd0;
+  assign merged_sum   = addend ^ {6'd0, product_sum} ^ {6'd0, product_carry};
+  assign merged_carry = ((addend & {6'd0, product_sum}) | (addend & {6'd0, product_carry}) | ({6'd0, product_sum} & {6'd0, product_carry})) << 1;
+  assign biased_sum   = merged_sum ^ merged_carry ^ BIAS_CORRECTION;
+  assign biased_carry = ((merged_sum & merged_carry) | (merged_sum & BIAS_CORRECTION) | (merged_carry & BIAS_CORRECTION)) << 1;
+  assign total        = biased_sum + biased_carry;
+
+  // Only the sum arrives late, so it passes a single multiplexer.
+  always_comb begin
+    if (acc_clear) begin
+      acc_other = '0;
+    end else if (state_load) begin
+      acc_other = state_value;
+    end else begin
+      acc_other = {{8{write_value[31]}}, write_value};
+    end
+  end
+
+  assign acc_next = (acc_clear | state_load | acc_write) ? acc_other : total;
+
+  assign acc_enable = accumulate | acc_write | acc_clear | state_load;
+
+  kdsp_clock_gate u_acc_gate (
+    .clk        (clk),
+    .enable     (acc_enable),
+    .test_enable(scan_en),
+    .gated_clk  (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    accumulator <= acc_next;
+  end
+
+endmodule

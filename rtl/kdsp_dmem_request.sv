@@ -1,0 +1,162 @@
+// Data-memory request voter and hold
+
+module kdsp_dmem_request (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        dreq_valid_a,
+  input  logic        dreq_valid_b,
+  input  logic        dreq_valid_c,
+  input  logic        dreq_write_a,
+  input  logic        dreq_write_b,
+  input  logic        dreq_write_c,
+  input  logic [13:2] dreq_addr_a,
+  input  logic [13:2] dreq_addr_b,
+  input  logic [13:2] dreq_addr_c,
+  input  logic [3:0]  dreq_be_a,
+  input  logic [3:0]  dreq_be_b,
+  input  logic [3:0]  dreq_be_c,
+  input  logic [31:0] dreq_wdata_a,
+  input  logic [31:0] dreq_wdata_b,
+  input  logic [31:0] dreq_wdata_c,
+  input  logic        flush,
+  input  logic        accepted,
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [13:2] req_addr,
+  output logic [3:0]  req_be,
+  output logic [31:0] req_wdata,
+  output logic        dmem_wait,
+  output logic        vote_mismatch,
+  output logic [2:0]  vote_minority
+);
+
+  logic        voted_valid;
+  logic        voted_write;
+  logic [13:2] voted_addr;
+  logic [3:0]  voted_be;
+  logic [31:0] voted_wdata;
+
+  logic        valid_mismatch;
+  logic        write_mismatch;
+  logic        addr_mismatch;
+  logic        be_mismatch;
+  logic        wdata_mismatch;
+  logic [2:0]  valid_minority;
+  logic [2:0]  write_minority;
+  logic [2:0]  addr_minority;
+  logic [2:0]  be_minority;
+  logic [2:0]  wdata_minority;
+
+  logic        access_used;
+  logic        store_used;
+  logic        mismatch;
+  logic [2:0]  minority;
+
+  logic        wait_q;
+  logic        held_write_q;
+  logic [13:2] held_addr_q;
+  logic [3:0]  held_be_q;
+  logic [31:0] held_wdata_q;
+  logic        mismatch_q;
+  logic [2:0]  minority_q;
+
+  // Vote each field of the request
+  kdsp_vote #(.WIDTH(1)) u_vote_valid (
+    .copy_a  (dreq_valid_a),
+    .copy_b  (dreq_valid_b),
+    .copy_c  (dreq_valid_c),
+    .voted   (voted_valid),
+    .mismatch(valid_mismatch),
+    .minority(valid_minority)
+  );
+
+  kdsp_vote #(.WIDTH(1)) u_vote_write (
+    .copy_a  (dreq_write_a),
+    .copy_b  (dreq_write_b),
+    .copy_c  (dreq_write_c),
+    .voted   (voted_write),
+    .mismatch(write_mismatch),
+    .minority(write_minority)
+  );
+
+  kdsp_vote #(.WIDTH(12)) u_vote_addr (
+    .copy_a  (dreq_addr_a),
+    .copy_b  (dreq_addr_b),
+    .copy_c  (dreq_addr_c),
+    .voted   (voted_addr),
+    .mismatch(addr_mismatch),
+    .minority(addr_minority)
+  );
+
+  kdsp_vote #(.WIDTH(4)) u_vote_be (
+    .copy_a  (dreq_be_a),
+    .copy_b  (dreq_be_b),
+    .copy_c  (dreq_be_c),
+    .voted   (voted_be),
+    .mismatch(be_mismatch),
+    .minority(be_minority)
+  );
+
+  kdsp_vote #(.WIDTH(32)) u_vote_wdata (
+    .copy_a  (dreq_wdata_a),
+    .copy_b  (dreq_wdata_b),
+    .copy_c  (dreq_wdata_c),
+    .voted   (voted_wdata),
+    .mismatch(wdata_mismatch),
+    .minority(wdata_minority)
+  );
+
+  // Count a field only where the request uses it
+  assign access_used = voted_valid;
+  assign store_used  = voted_valid & voted_write;
+
+  assign mismatch = valid_mismatch
+                  | (access_used & (write_mismatch | addr_mismatch))
+                  | (store_used & (be_mismatch | wdata_mismatch));
+
+  assign minority = valid_minority
+                  | ({3{access_used}} & (write_minority | addr_minority))
+                  | ({3{store_used}} & (be_minority | wdata_minority));
+
+  // Present the held request while waiting, the voted one otherwise
+  assign req_valid = wait_q ? ~flush : voted_valid;
+  assign req_write = wait_q ? held_write_q : voted_write;
+  assign req_addr  = wait_q ? held_addr_q : voted_addr;
+  assign req_be    = wait_q ? held_be_q : voted_be;
+  assign req_wdata = wait_q ? held_wdata_q : voted_wdata;
+
+  // Hold a request that was not accepted, drop it on flush
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_q <= 1'b0;
+    end else begin
+      wait_q <= req_valid & ~accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!wait_q) begin
+      held_write_q <= voted_write;
+      held_addr_q  <= voted_addr;
+      held_be_q    <= voted_be;
+      held_wdata_q <= voted_wdata;
+    end
+  end
+
+  assign dmem_wait = wait_q;
+
+  // Register the vote flags of new requests only, because the cores' outputs are ignored while a request is held
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_q <= 1'b0;
+      minority_q <= 3'd0;
+    end else begin
+      mismatch_q <= ~wait_q & mismatch;
+      minority_q <= {3{~wait_q}} & minority;
+    end
+  end
+
+  assign vote_mismatch = mismatch_q;
+  assign vote_minority = minority_q;
+
+endmodule
