@@ -1,7 +1,7 @@
 // Kozhikode-DSP top level
 
 module kozhikode_dsp #(
-  parameter int MAC_LANES = 2
+  parameter int MAC_LANES = 1
 ) (
   input  logic        clk,
   input  logic        fab_clk,

@@ -1,0 +1,106 @@
+# Lockstep loop for fault injection and resync
+
+.include "kdsp.inc"
+
+.equ STOP_TOKEN, 0x5709
+.equ HELD_TOKEN, 0x4E1D
+.equ DONE_TOKEN, 0xD04E
+.equ SPIN_TOKEN, 0x5414
+.equ SPINNING_TOKEN, 0x5415
+
+.text
+.globl _start
+_start:
+  li gp, REGS
+  li tp, 0x1800
+  li t0, 0x11111111
+  li t1, 0x22222222
+  li t2, 0x33333333
+  li s0, 0x44444444
+  li s1, 0x55555555
+  li sp, 0x66666666
+  la ra, spin
+  la a5, trap_handler
+  csrw mtvec, a5
+  macclr 0
+  macclr 1
+
+  # every pass reads x1 and x5 to x9 and keeps off DMEM, so a clear holds nothing here
+loop:
+  add a0, t0, t1
+  xor a1, t2, s0
+  sub a2, s1, t0
+  or a3, t1, s1
+  add a3, a3, ra
+  lw a4, MAILBOX1(gp)
+  li a5, HELD_TOKEN
+  beq a4, a5, held
+  li a5, SPIN_TOKEN
+  beq a4, a5, spin_setup
+  li a5, STOP_TOKEN
+  bne a4, a5, loop
+
+  # final work on every register and both accumulators
+final:
+  sw a0, 0(tp)
+  sw a1, 4(tp)
+  sw a2, 8(tp)
+  sw a3, 12(tp)
+  li a5, 20
+1:
+  add a0, a0, t0
+  xor a1, a1, a0
+  mac t1, t2
+  mac s0, s1
+  addi a5, a5, -1
+  bnez a5, 1b
+  macrd a2, 0, 0
+  macrd a3, 1, 0
+  sw a0, 32(tp)
+  sw a1, 36(tp)
+  sw a2, 40(tp)
+  sw a3, 44(tp)
+  sw t0, 48(tp)
+  sw t1, 52(tp)
+  sw t2, 56(tp)
+  sw s0, 60(tp)
+  sw s1, 64(tp)
+  sw sp, 68(tp)
+  sw ra, 72(tp)
+  finish
+
+  # use x2, then load while the host clears DMEM, and answer once
+held:
+  li a2, 0x5A5A5A5A
+  add a0, sp, t1
+  lw a2, 16(tp)
+  sw a2, 20(tp)
+  sw a0, 24(tp)
+  li a5, DONE_TOKEN
+  sw a5, MAILBOX1(gp)
+  j loop
+
+  # jump to itself through x1 until the failed-core interrupt
+spin_setup:
+  li a5, 0xE
+  sw a5, CORE_IRQ_EN(gp)
+  li a5, 1 << 11
+  csrs mie, a5
+  csrsi mstatus, 8
+  li a5, SPINNING_TOKEN
+  sw a5, MAILBOX1(gp)
+spin:
+  jalr x0, 0(ra)
+after_spin:
+  sw zero, CORE_IRQ_EN(gp)
+  j loop
+
+# leave the spin with interrupts off
+trap_handler:
+  csrr a5, mcause
+  sw a5, 28(tp)
+  la a5, after_spin
+  csrw mepc, a5
+  li a5, 0x80
+  csrc mstatus, a5
+  mret
