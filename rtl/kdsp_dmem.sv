@@ -51,6 +51,7 @@ module kdsp_dmem (
   output logic        clear_busy,
   output logic        scrub_ce,
   output logic        scrub_ue,
+  output logic        rmw_ce,
   output logic        rmw_ue
 );
 
@@ -341,6 +342,7 @@ module kdsp_dmem (
     .active     (rmw_active),
     .wb_index   (wb_index),
     .wb_word    (wb_word),
+    .rmw_ce     (rmw_ce),
     .rmw_ue     (rmw_ue)
   );
 

@@ -14,6 +14,7 @@ module kdsp_dmem_rmw (
   output logic             active,
   output logic [7:0]       wb_index,
   output logic [38:0]      wb_word,
+  output logic             rmw_ce,
   output logic             rmw_ue
 );
 
@@ -32,10 +33,12 @@ module kdsp_dmem_rmw (
   logic [3:0]  merge_be_q;
   logic [31:0] merge_wdata_q;
 
+  logic        ce_q;
   logic        ue_q;
 
   logic [38:0] old_word;
   logic [31:0] old_data;
+  logic        old_corrected;
   logic        old_uncorrectable;
   logic [31:0] merged_data;
   logic [38:0] merged_word;
@@ -45,10 +48,12 @@ module kdsp_dmem_rmw (
     if (!rst_n) begin
       read_valid_q  <= 1'b0;
       merge_valid_q <= 1'b0;
+      ce_q          <= 1'b0;
       ue_q          <= 1'b0;
     end else begin
       read_valid_q  <= start;
       merge_valid_q <= read_valid_q;
+      ce_q          <= merge_valid_q & old_corrected;
       ue_q          <= merge_valid_q & old_uncorrectable;
     end
   end
@@ -86,7 +91,7 @@ module kdsp_dmem_rmw (
     .word         (old_word),
     .data         (old_data),
     .error        (),
-    .corrected    (),
+    .corrected    (old_corrected),
     .uncorrectable(old_uncorrectable)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -106,6 +111,7 @@ module kdsp_dmem_rmw (
   // Keep an uncorrectable word uncorrectable
   assign wb_word  = {merged_word[38:32] ^ (old_uncorrectable ? POISON : 7'd0), merged_word[31:0]};
   assign wb_index = merge_index_q;
+  assign rmw_ce   = ce_q;
   assign rmw_ue   = ue_q;
 
 endmodule

@@ -77,6 +77,7 @@ module kdsp_east (
   logic        transfer;
   logic        out_load;
   logic        from_fifo;
+  logic        hold_first_q;
   logic        bypass;
   logic        push;
   logic        out_full_next;
@@ -193,11 +194,25 @@ module kdsp_east (
     end
   end
 
+  // Send the first word of a fresh burst through the FIFO rather than the
+  // bypass. It reaches the port a cycle later, still inside the first-word
+  // bound, and the second word stays behind it as a one-word reserve that
+  // covers one lost read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_first_q <= 1'b0;
+    end else if (fresh) begin
+      hold_first_q <= 1'b1;
+    end else if (arriving_q) begin
+      hold_first_q <= 1'b0;
+    end
+  end
+
   // feed the port register from the FIFO, or straight from the decoder
   assign count = write_ptr_q - read_ptr_q;
   assign out_load = ~out_full_q | transfer;
   assign from_fifo = out_load & (count != 3'd0);
-  assign bypass = out_load & (count == 3'd0) & arriving_q;
+  assign bypass = out_load & (count == 3'd0) & arriving_q & ~hold_first_q;
   assign push = arriving_q & ~bypass;
   assign out_full_next = (out_full_q & ~transfer) | from_fifo | bypass;
 

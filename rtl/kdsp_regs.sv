@@ -48,6 +48,7 @@ module kdsp_regs #(
   input  logic        imem_scrub_ue,
   input  logic        dmem_scrub_ce,
   input  logic        dmem_scrub_ue,
+  input  logic        dmem_rmw_ce,
   input  logic        dmem_rmw_ue,
   input  logic        east_ce,
   input  logic        east_ue,
@@ -218,7 +219,6 @@ module kdsp_regs #(
   logic        west_ring_clear_q;
   logic [9:0]  east_base_q;
   logic [10:0] east_count_q;
-  logic        east_start_q;
   logic [31:0] mailbox0_q;
   logic [31:0] mailbox1_q;
   logic        inject_data_clk;
@@ -240,7 +240,7 @@ module kdsp_regs #(
   logic        load_ue_voted;
   logic [2:0]  imem_ce_events_q;
   logic [2:0]  imem_ue_events_q;
-  logic [3:0]  dmem_ce_events_q;
+  logic [4:0]  dmem_ce_events_q;
   logic [4:0]  dmem_ue_events_q;
   logic        resync_start_q;
   logic        fail_set_q;
@@ -495,14 +495,14 @@ module kdsp_regs #(
     if (!rst_n) begin
       imem_ce_events_q <= 3'b000;
       imem_ue_events_q <= 3'b000;
-      dmem_ce_events_q <= 4'h0;
+      dmem_ce_events_q <= 5'h00;
       dmem_ue_events_q <= 5'h00;
       resync_start_q <= 1'b0;
       fail_set_q <= 1'b0;
     end else begin
       imem_ce_events_q <= {fetch_ce_voted, imem_scrub_ce, host_imem_ce};
       imem_ue_events_q <= {fetch_ue_voted, imem_scrub_ue, host_imem_ue};
-      dmem_ce_events_q <= {load_ce_voted, dmem_scrub_ce, east_ce, host_dmem_ce};
+      dmem_ce_events_q <= {load_ce_voted, dmem_scrub_ce, dmem_rmw_ce, east_ce, host_dmem_ce};
       dmem_ue_events_q <= {load_ue_voted, dmem_scrub_ue, dmem_rmw_ue, east_ue, host_dmem_ue};
       resync_start_q <= resync_start;
       fail_set_q <= fail_set;
@@ -531,7 +531,7 @@ module kdsp_regs #(
   );
 
   kdsp_host_counter #(
-    .EVENTS(4)
+    .EVENTS(5)
   ) u_dmem_ce_counter (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -669,7 +669,7 @@ module kdsp_regs #(
     end
   end
 
-  // gate the clocks of the wide data registers, which carry no reset
+  // gate the clocks of the wide data registers
   kdsp_clock_gate u_inject_data_gate (
     .clk        (clk),
     .enable     (write_strobe & (access_addr_q == OFFSET_INJECT_DATA)),
@@ -698,32 +698,46 @@ module kdsp_regs #(
     .gated_clk  (mailbox1_clk)
   );
 
-  always_ff @(posedge inject_data_clk) begin
-    inject_data_q <= access_wdata_q;
+  always_ff @(posedge inject_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_data_q <= 32'h0000_0000;
+    end else begin
+      inject_data_q <= access_wdata_q;
+    end
   end
 
-  always_ff @(posedge inject_flip_clk) begin
-    inject_flip_q <= access_wdata_q;
+  always_ff @(posedge inject_flip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_flip_q <= 32'h0000_0000;
+    end else begin
+      inject_flip_q <= access_wdata_q;
+    end
   end
 
-  always_ff @(posedge mailbox0_clk) begin
-    mailbox0_q <= access_wdata_q;
+  always_ff @(posedge mailbox0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mailbox0_q <= 32'h0000_0000;
+    end else begin
+      mailbox0_q <= access_wdata_q;
+    end
   end
 
-  always_ff @(posedge mailbox1_clk) begin
-    mailbox1_q <= access_wdata_q;
+  always_ff @(posedge mailbox1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mailbox1_q <= 32'h0000_0000;
+    end else begin
+      mailbox1_q <= access_wdata_q;
+    end
   end
 
   // command pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      east_start_q <= 1'b0;
       west_ring_clear_q <= 1'b0;
       imem_clear_q <= 1'b0;
       dmem_clear_q <= 1'b0;
       inject_pending_q <= 1'b0;
     end else begin
-      east_start_q <= write_strobe & (access_addr_q == OFFSET_EAST_START);
       west_ring_clear_q <= write_strobe & ((access_addr_q == OFFSET_WEST_BASE) | (access_addr_q == OFFSET_WEST_LENGTH));
       imem_clear_q <= write_strobe & (access_addr_q == OFFSET_MEM_CLEAR) & access_wdata_q[0];
       dmem_clear_q <= write_strobe & (access_addr_q == OFFSET_MEM_CLEAR) & access_wdata_q[1];
@@ -772,9 +786,12 @@ module kdsp_regs #(
   assign west_read = west_read_q;
   assign west_ring_clear = west_ring_clear_q;
 
-  assign east_start = east_start_q;
-  assign east_start_base = east_base_q;
-  assign east_start_count = east_count_q;
+  // Start the east burst from the registered access, a cycle ahead of the
+  // stored copy. The engine spends that cycle holding its first word back as
+  // a reserve and still meets the five-cycle first-word bound.
+  assign east_start = write_strobe & (access_addr_q == OFFSET_EAST_START);
+  assign east_start_base = access_wdata_q[9:0];
+  assign east_start_count = access_wdata_q[26:16];
 
   // select read data
   always_comb begin

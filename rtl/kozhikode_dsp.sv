@@ -160,6 +160,7 @@ module kozhikode_dsp #(
   logic        imem_scrub_ue;
   logic        dmem_scrub_ce;
   logic        dmem_scrub_ue;
+  logic        dmem_rmw_ce;
   logic        dmem_rmw_ue;
 
   // memory control
@@ -447,6 +448,7 @@ module kozhikode_dsp #(
     .clear_busy   (dmem_clear_busy),
     .scrub_ce     (dmem_scrub_ce),
     .scrub_ue     (dmem_scrub_ue),
+    .rmw_ce       (dmem_rmw_ce),
     .rmw_ue       (dmem_rmw_ue)
   );
 
@@ -595,6 +597,7 @@ module kozhikode_dsp #(
     .imem_scrub_ue    (imem_scrub_ue),
     .dmem_scrub_ce    (dmem_scrub_ce),
     .dmem_scrub_ue    (dmem_scrub_ue),
+    .dmem_rmw_ce      (dmem_rmw_ce),
     .dmem_rmw_ue      (dmem_rmw_ue),
     .east_ce          (east_ce),
     .east_ue          (east_ue),
