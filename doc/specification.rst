@@ -1,0 +1,899 @@
+===========================
+Kozhikode-DSP specification
+===========================
+
+Kozhikode-DSP is the fixed-point DSP partition of a satellite payload
+processor. Three RV32E cores with the Zmmul extension run one program in
+lockstep, and majority voters between them mask an upset in any one core. A
+mismatch at a voter starts a resync controller, which rewrites the state of all
+three cores with voted values and restarts them. The cores share one
+instruction memory (IMEM) and one data memory (DMEM), each built from four
+256 x 48 SRAM banks that hold a 32-bit word and seven SEC-DED check bits. I/Q
+samples arrive on a west stream port, are processed by the cores and leave on an
+east stream port. A host on the fabric clock loads code and reads status over an
+AHB-Lite port.
+
+The block is built in IHP SG13G2 for 135 MHz at the slow corner (1.08 V,
+125 C). It is one flat level named ``kozhikode_dsp`` of about 34,000 cells and
+eight SRAM macros, and the chip has one instance of it. A metal-only respin
+follows the base, as described in `Respin`_. The ports, registers and
+instruction set, and the outcome of requests that meet, are given in the
+Kozhikode-DSP interface specification.
+
+Units
+=====
+
+.. list-table:: Units and planned size
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Unit
+     - Instance (module)
+     - Cells (estimate before the first synthesis)
+   * - Core
+     - ``u_core_a``, ``u_core_b``, ``u_core_c`` (``dsp_core``)
+     - 9,100 each
+   * - Instruction memory
+     - ``u_imem`` (``kdsp_imem``)
+     - 800, its scrubber 300, four SRAM macros
+   * - Data memory
+     - ``u_dmem`` (``kdsp_dmem``)
+     - 1,600, its scrubber 300, four SRAM macros
+   * - Resync controller
+     - ``u_resync`` (``kdsp_resync``)
+     - 800
+   * - West stream engine
+     - ``u_west`` (``kdsp_west``)
+     - 800
+   * - East stream engine
+     - ``u_east`` (``kdsp_east``)
+     - 800
+   * - Host port
+     - ``u_host`` (``kdsp_host``), with ``u_ahb`` on ``fab_clk`` and
+       ``u_regs`` on ``clk``
+     - 2,000
+
+Inside a core the estimate is made up of the register file (15 x 32 bits with
+one clock gate a row) at 2,200 cells, each MAC lane at 1,300, the ALU, shifter
+and branch unit at 900, the CSRs with their 64-bit counters at 900, the
+pipeline registers and instruction buffer at 600, decode and hazard logic at
+500, the two SEC-DED checkers at 500, the voters at 400, fetch and next-PC at
+400, and load alignment at 200. Cell counts include flops.
+
+The block adds up to about 34,700 cells with two MAC lanes and 30,800 with one,
+of which about 6,000 are flops. The parameter ``MAC_LANES`` (1 or 2) sets the
+number of lanes. It is fixed after the first synthesis to the value whose cell
+count, buffers and tie cells aside, is nearest 34,000. Two lanes were planned.
+The first synthesis counts 62,802 cells with one lane and 69,834 with two, as
+given in `First synthesis`_. The top level therefore defaults to one lane.
+
+The three cores are instances of one module, and their hierarchy is kept
+through synthesis. A flat optimisation would merge equal registers of the three
+lockstep copies and remove the redundancy. A project check counts the registers
+of each core in the netlist.
+
+The block combines hardware redundancy (three cores and their voters) with
+information redundancy (the SEC-DED code on each memory word), in the terms of
+*Research on High-Dependability Processor Architecture*, Chapter 1,
+Section 1.1.3.
+
+Core pipeline
+=============
+
+Each core is a five-stage in-order pipeline.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - IF
+     - The three next-PC values are voted in IMEM, and the voted address is
+       sampled by the bank at the edge that starts IF. The raw 39-bit word is
+       captured beside its bank at the end of IF.
+   * - ID
+     - Each core decodes its copy of the raw word and reads its register
+       file. Its SEC-DED checker works on the same word in parallel.
+   * - EX
+     - ALU, branch resolution, address generation and access check, and the
+       first half of the multiplier (partial products compressed to carry-save
+       form).
+   * - MEM
+     - The data-memory request is voted and sampled by the bank at the start of
+       MEM. The second half of the multiplier and the 40-bit accumulate are
+       done here.
+   * - WB
+     - Each core aligns its copy of the raw load data while its checker
+       works in parallel. The result is voted per core and written into the
+       register file.
+
+Each core fetches into a three-entry instruction buffer. It issues a fetch only
+while each word in flight still has a place in the buffer, and it decides this
+from registered counts alone. A hazard stall in ID therefore does not reach the
+next-PC logic or the fetch voter in the same cycle.
+
+Fetch and load data are used raw, because the fetch and load paths already carry
+the 0.9 mm fan-out from a bank to the far core. A fetched word with a
+correctable error holds ID for one cycle while the buffer entry is replaced by
+the corrected word. A load word with a correctable error cancels the register
+write, repeats WB with the corrected word and fetches the following
+instructions again, because they may already have used the raw value. An
+uncorrectable word gives an instruction access fault or a load access fault.
+
+Hazards and forwarding
+----------------------
+
+A value is forwarded only from the first pipeline register that holds it in
+final form. The EX/MEM and MEM/WB results are voted per core before the forward
+multiplexer, so a dependent ALU instruction can issue right behind its producer.
+Loads are final only in WB, and products only in MEM/WB. Their consumers wait,
+and take the value later from the MEM/WB voter or from the voted register write
+in ID.
+
+.. list-table:: Cycle costs seen by software
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Case
+     - Cost
+   * - ALU result used by the next instruction
+     - none
+   * - Load result used by the next instruction
+     - 2 stall cycles
+   * - Load result used two instructions later
+     - 1 stall cycle
+   * - MUL, MULH, MULHSU or MULHU
+     - 2 EX cycles with two lanes, 4 with one
+   * - MUL-family result used by the next instruction
+     - 1 more stall cycle
+   * - ``mac`` followed directly by ``macrd`` of either lane, or ``macwr`` or
+       ``macclr`` followed directly by ``macrd`` of the same lane
+     - 1 stall cycle
+   * - ``mac`` back to back
+     - none (one MAC a lane a cycle)
+   * - Taken branch or jump
+     - 3 cycles (predicted not taken, resolved in EX)
+   * - Read of ``minstret`` or ``minstreth``
+     - waits until EX and MEM are empty
+   * - Fetched word with a correctable error
+     - 1 cycle
+   * - Load word with a correctable error
+     - 5 cycles
+   * - Fetch or core request that loses its bank
+     - 1 stall cycle for each lost cycle
+
+The multiplier arrays of the MAC lanes are 17 x 17 signed, so that they also
+serve the unsigned halves of MULHU and MULHSU. A 32 x 32 product takes four
+partial products, which two lanes form in two cycles and one lane in four.
+
+Each core has machine-mode CSRs only. ``mhartid`` reads 0 in all three cores,
+because any value that differs between the copies breaks lockstep.
+
+Voting and resync
+=================
+
+.. list-table:: Voted points
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Voted value
+     - Place
+     - Voters
+   * - Register-file write (enable, index, data)
+     - Each core, at WB
+     - one a core
+   * - Forwarded results (EX/MEM and MEM/WB)
+     - Each core, before the forward multiplexer
+     - one a core
+   * - Fetch request and address
+     - IMEM
+     - one
+   * - Data-memory request (valid, write, address, byte enables, write data)
+     - DMEM
+     - one
+
+Each voter gives the bitwise majority and a mismatch flag, and reports which
+copy disagreed. A voter raises its flag only where the voted value is used, so
+bubbles with undefined data do not count. A held DMEM request is voted once,
+when it is first presented. Each voter group registers its flag, and the
+resync controller OR-reduces the registered flags in the following cycle. The
+compare and the reduction therefore stay off the critical paths, and the delay
+is harmless because the voted values are already correct. This is the
+error-flag register of the simple self-recovering structure in *The Study on
+Self-Recovering Fault-Tolerant Controller Design Based on Hardening Token*,
+Section 2.4.
+
+Accumulators and CSRs are not voted on each write. An upset there is caught
+when the value reaches a voted point, and the resync then repairs it.
+
+Resync sequence
+---------------
+
+Any registered mismatch starts the resync controller while CTRL.RUN is high. The
+controller runs these steps:
+
+#. It halts the cores. Fetch stops and the instruction buffers are emptied.
+   Instructions in MEM whose data-memory request has been granted, and those
+   in WB, run to completion. A sub-word write-back completes inside DMEM. The
+   instruction in EX and a request still waiting for its grant are flushed,
+   and the oldest flushed instruction's PC becomes the restart PC.
+#. Once each core that is not marked failed reports an empty pipeline, it
+   votes the three restart PCs. It then copies 22 state items, one a cycle:
+   x1 to x15, the two accumulators, and the CSRs in five packed items. Each
+   item is read from the three cores, voted and written into all three in the
+   same cycle.
+#. It restarts all three cores at the voted restart PC.
+
+A mismatch during the drain or the copy starts the sequence again from the
+drain. Interrupts wait until fetch restarts, and so do register fault
+injections, as described in `Fault injection`_.
+
+.. list-table:: Resync length in cycles
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Voter flag registered, then reduced into the controller's state
+     - 2
+   * - Drain, in which granted MEM and WB instructions retire and a corrected
+       load repeats WB
+     - 1 to 4
+   * - Empty pipeline reported and seen
+     - 1
+   * - 22 state items
+     - 22
+   * - Restart cycle
+     - 1
+   * - Total, from the mismatch to the first cycle of fetch
+     - 27 to 30
+
+The specification's bound is 40 cycles, counted from the last mismatch, which
+leaves a margin of 10 cycles. A mismatch during the copy restarts the sequence
+with an empty pipeline, and fetch restarts 26 cycles after it.
+
+Failed core
+-----------
+
+A permanent fault in one core, such as a stuck PC bit, would make each resync
+end in another mismatch before any instruction retires. If the same core is in
+the minority of two resyncs in a row, and the controller sees no voted
+retirement while it is idle between them, it marks that core failed. The status
+bit of the core is set, ``irq_err`` can be raised, and the mark is counted. The
+controller then ignores the voters of that core and any flag that blames only a
+failed core, and it no longer waits for that core to drain. The block runs on
+the two other copies, which still outvote the failed one but can no longer
+correct a second upset. The host clears the mark through STATUS, or resets the
+core domain.
+
+The resync controller keeps its sequence state, its failed marks and its history
+in voted state registers, which are three copies each loaded from the majority
+of all three. This follows the triplicated token register of the TMR-token
+structure in *The Study on Self-Recovering Fault-Tolerant Controller Design
+Based on Hardening Token*, Chapter 3. The run control reaching the cores passes
+through one such register as well.
+
+Fault injection
+---------------
+
+The host can flip a chosen bit of a chosen register (x1 to x15) in one core,
+either once or on every write of that register, which models a stuck bit. A held
+flip also applies to the voted writes of a resync, and the faulty copy is wrong
+again after each resync. The core is marked failed only if the next mismatch is
+flagged before the controller sees an instruction retire, which is the case when
+the restart instruction itself uses the register. Where the program retires
+instructions between two uses, each use starts a resync that completes, and the
+block goes on with a resync count that grows. The host can also write a memory
+word with chosen data and check bits inverted. These commands exist so that
+voting, resync, failed-core marking, scrubbing and error counting can be tested
+at the block's ports. Their register fields are given in the Kozhikode-DSP
+interface specification.
+
+Residual risks
+--------------
+
+The shared memory datapath after the request voter is one copy. It contains the
+held request, the bank arbiters, the SEC-DED encoders and the read-modify-write
+merge of DMEM. An upset there that ends in a written word with valid check bits
+is neither voted nor detected by the code, and the wrong word is later read as
+good data. If your software must survive this case, keep checksums over
+critical data.
+
+The control registers, the stream engines and the host port are also one copy.
+An upset in a stream engine corrupts or misplaces stream words. An upset of
+CTRL.RUN holds the three cores in reset until the host sets it again.
+
+A core marked failed leaves the block unable to correct a second upset until
+the host clears the mark or resets the core domain.
+
+Memories
+========
+
+IMEM and DMEM are each four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` banks behind the
+wrapper ``kdsp_sram_bank``. Bits 31:0 of a bank word hold data and bits 38:32 a
+Hsiao (39,32) SEC-DED code. Bits 47:39 are written 0 and masked. Address bits
+11:10 select the bank and bits 9:2 the word. Each bank holds one contiguous
+kilobyte. You can then keep the stream buffers and the cores' working data in
+different banks. The BIST ports of the macros are tied off and ``A_DLY`` is
+tied high. While ``scan_en`` is high, ``A_MEN`` of all banks is held low.
+
+Each bank's read word is captured at the end of the access cycle into flops
+beside the bank, clocked through a clock gate that opens only after a read. The
+gate replaces a load multiplexer after the macro's slow read.
+
+Arbitration
+-----------
+
+Arbitration is done for each bank, one request a cycle. The host and the
+scrubber of a memory share one side path and never request in the same
+cycle. The host goes first on that path unless only the scrubber has aged.
+
+.. list-table:: Bank priority, highest first
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Memory
+     - Requesters
+   * - IMEM
+     - memory clear, an aged host or scrubber, fetch, host, scrubber
+   * - DMEM
+     - sub-word write-back and its reserved cycle, memory clear, an aged host
+       or scrubber, core, east stream, west stream, host, scrubber
+
+A host request that has lost the bank for 8 cycles takes the next cycle ahead
+of everything but a memory clear or a sub-word write-back, and the scrubber does
+the same after 1,024 cycles, so neither can starve behind a loop or a stream.
+In IMEM such a cycle blocks fetch for all banks. A fetch or core request that
+loses a cycle stalls the three cores for one cycle. A stream engine absorbs a
+lost cycle in its FIFO. Control-register accesses from the cores do not meet a
+bank, and they go ahead of host register accesses.
+
+Sub-word stores
+---------------
+
+A store of a byte or halfword is a read-modify-write. The bank reads the word at
+the edge that starts MEM (edge E). DMEM captures it, corrects it with a separate
+decoder, merges the new bytes, encodes the result and writes it back at edge
+E+2. No other requester is granted that bank at E+1 or E+2. A correction of the
+old word is counted. If the old word is uncorrectable, the merged word is
+written with check bits 0 and 1 inverted. That pattern has even weight and keeps
+the word uncorrectable, and the error is counted.
+
+A core request that is not granted is held in DMEM, and all three cores stall
+until it is granted. The respin's east-stream priority uses this grant path, so
+the path exists and is tested in the base.
+
+The core decides the range and the bank of a request from the low 14 bits of
+the address sum and from a carry-free compare of the upper base bits, chosen by
+the offset sign and the low carry. Neither waits for the full 32-bit add.
+
+Scrubbers
+---------
+
+Each memory has a scrubber, which is off after reset. You enable it over the
+host port once the memory holds valid words. A scrubber walks the 1,024 words of
+its memory in order. It reads a word when the bank has no other requester, or
+after waiting 1,024 cycles, and checks a local copy of it. A word with a
+correctable error is written back corrected, unless another write to that word
+was seen between the read and the write-back. A scrubber counts a corrected word
+once and an uncorrectable word again on each pass.
+
+A memory clear writes zero words with valid check bits into all four banks of
+one memory, one word index a cycle, in 256 cycles. A DMEM clear waits for a
+sub-word write-back in progress. All other requesters of the memory wait
+during the clear.
+
+SRAM timing
+-----------
+
+The slow Liberty gives read data 5.26 to 5.57 ns after the macro clock. Address
+and data-in setup is negative (about -0.7 and -0.9 ns at middle slews), but
+``A_MEN`` and ``A_WEN`` need about +0.3 ns, and up to +0.85 ns at slow slews.
+Hold is about 0.85 ns on the address and 1.02 ns on data-in and mask at middle
+slews (up to 1.25 ns), and about 0.4 ns at the fast corner. These figures rest
+on the kit's Liberty models of the macro.
+
+Streams
+=======
+
+West stream
+-----------
+
+The west engine registers each accepted word, moves it into a four-entry FIFO,
+encodes it and writes it into a ring buffer in DMEM set by base and length
+registers. ``west_ready`` comes from a flop. It falls one cycle ahead of need,
+because ``west_valid`` arrives too late in the cycle to be counted. It is low
+while the FIFO or the ring, counting the words still in the engine, could not
+take another word. Software reads the ring behind the engine's write index and
+advances the read index.
+
+A word that finds the FIFO empty and meets no bank conflict is written into the
+bank two edges after its transfer, and the write index counts it one edge
+later. A backlog left by earlier conflicts persists until ``west_valid`` drops,
+and a word behind it waits for the words ahead of it.
+
+East stream
+-----------
+
+The east engine starts a burst on a write to its start register, which gives a
+first word and a count. It reads DMEM one word a cycle, corrects each word and
+passes it through a four-entry FIFO to a port register, or straight to the port
+register once the FIFO has run empty. ``east_valid`` and ``east_data`` come from
+flops. The engine accepts the next start while a burst runs, so back-to-back
+blocks leave without idle cycles. It issues a read only when the word is sure of
+a place, counting the port register, the FIFO and the two words in flight
+against five places.
+
+The start pulse is taken from the registered register access, a cycle ahead of
+the stored copy. The engine spends that cycle passing the first word of a fresh
+burst through the FIFO, and the second word stays behind it as a one-word reserve
+and the first word still leaves within the bound. A single-port bank gives the
+east stream at most one word a cycle, so the reserve grows only while
+``east_ready`` is low. In the base, a core load that wins the streamed bank
+costs the east stream one read. The reserve covers the first such loss of a
+burst, and each later one leaves a one-cycle gap in ``east_valid``.
+
+Latency bounds
+--------------
+
+The bounds hold without a bank conflict. Edge 0 is the edge at which the
+transfer or the start register access is sampled.
+
+.. list-table:: Latency bounds
+   :header-rows: 1
+   :widths: 24 56 10 10
+
+   * - Bound
+     - Path in the RTL
+     - Limit
+     - RTL
+   * - West word readable by the cores
+     - Input register at edge 0, FIFO at edge 1, bank write at edge 2, write
+       index at edge 3. A load sampled at edge 3 reads the word.
+     - 3
+     - 3
+   * - First east word leaves
+     - Register access at edge 0, bank read at edge 1, word captured at edge
+       2, FIFO at edge 3, port register at edge 4, taken at edge 5
+     - 5
+     - 5
+   * - Resync completes
+     - From the last mismatch, as in `Resync sequence`_
+     - 40
+     - 27 to 30
+
+Host port
+=========
+
+The host port is an AHB-Lite slave on ``fab_clk``. Each transfer crosses into
+the core domain as a request level through a two-flop synchronizer, with its
+address and data held until acknowledged. The response returns the same way, so
+the slave inserts wait states. The registers live in the core domain.
+
+The crossing is a four-phase request and acknowledge handshake on levels, so
+that either side returns to idle on its own reset. No reset reaches a flop on
+the other clock. Each domain's synchronized reset crosses to the other side as
+a level through a two-flop synchronizer, and the core side also reports when it
+is ready to take a request. The core side copies each request into local
+registers on arrival and completes it, and the held address and data carry no
+reset. ``irq_err`` and ``irq_evt`` are synchronized and registered on
+``fab_clk``.
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 12 22 12 42
+
+   * - Clock
+     - Period
+     - Setup and hold uncertainty
+     - Scan shift
+     - Registers
+   * - ``clk``
+     - 7.407 ns
+     - 0.22 and 0.05 ns
+     - 40 ns
+     - cores, memories, streams, resync, registers
+   * - ``fab_clk``
+     - 20 ns
+     - 0.5 and 0.05 ns
+     - 40 ns
+     - AHB-Lite slave and its side of the crossing
+
+In the ``shift`` mode both clocks have 0.5 ns of setup uncertainty. The two
+clocks are asynchronous, and the host port's crossing is the only path between
+them. Each maximum-delay constraint on the crossing is at most
+7.407 ns. There is no divided or generated clock.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 7.407 ns, ``fab_clk`` 20 ns
+   * - ``capture``
+     - 1
+     - 0
+     - as in ``func``
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns on both clock pins
+
+``rst_n`` and ``fab_rst_n`` are asserted asynchronously and released through a
+two-flop synchronizer in their domain. A domain leaves reset at the
+second rising edge of its clock after the pin rises. With ``scan_mode`` high
+the synchronizers are bypassed and the reset comes straight from its pin. What
+each reset alone does at the ports is given in the Kozhikode-DSP interface
+specification.
+
+All scan chains are full scan with mux flops. Chains 0 to 6 are on ``clk`` and
+chain 7 on ``fab_clk``, so no chain changes clock and no lockup latch is
+needed. Spare flops are in the chains, and no chain ends on the first stage of a
+synchronizer. The chains are stitched in the flow, and the RTL ties
+``scan_out`` to 0. Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
+``kdsp_clock_gate``, with the test enable on ``scan_en``. SRAMs, clock gates,
+synchronizers (``kdsp_sync``) and reset synchronizers (``kdsp_reset_sync``) are
+each behind a wrapper module.
+
+Floorplan
+=========
+
+Size
+----
+
+The figures below are planned estimates. They are recomputed from the first
+synthesis.
+
+.. list-table:: Area at the floorplan (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area
+   * - 6,000 scan flops at 63.5 um2
+     - 381,000 um2
+   * - 28,700 other cells at about 12 um2
+     - 344,400 um2
+   * - Standard cells
+     - 725,400 um2
+   * - 8 SRAM macros at 596.48 x 118.78 um
+     - 566,800 um2
+   * - Cells and macros
+     - 1,292,200 um2
+   * - Core at 52% utilization
+     - 2,485,000 um2
+
+Utilization is counted as cells and macros over the core. The die is a 1.6:1
+rectangle with its long side east-west, and the core is 20 um inside it. With a
+die height H, the core is (1.6 H - 40) x (H - 40) um. Setting this to
+2,485,000 um2 gives H = 1,279 um.
+
+.. list-table:: Outline (estimate)
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Item
+     - Width x height
+     - Area
+   * - Die
+     - 2,046 x 1,279 um
+     - 2.62 mm2
+   * - Core
+     - 2,006 x 1,239 um
+     - 2.49 mm2
+
+First synthesis
+---------------
+
+The flow's floorplan stage repeats this derivation on the synthesized netlist,
+counting each flop at the area of its scan twin and snapping the margins to the
+site and row grid. The first synthesis and floorplan run (``make synth`` for
+``MAC_LANES`` 2 and 1, then the floorplan stage on the two-lane netlist) gave
+the figures below. The netlist is about twice the planned size. The memory
+blocks keep their size, and the core, the band between the blocks and the core
+regions grow with it.
+
+.. list-table:: Plan against the first synthesis
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan (estimate)
+     - First synthesis (measured)
+   * - Cells, buffers and ties aside, two lanes
+     - 34,700
+     - 69,834
+   * - Cells, buffers and ties aside, one lane
+     - 30,800
+     - 62,802
+   * - Cells of one core, two lanes
+     - 9,100
+     - 18,529 to 18,756
+   * - Cells of one core, one lane
+     - 7,800
+     - 16,211 to 16,390
+   * - Flops, two lanes
+     - 6,000
+     - 6,781
+   * - Cell area with scan flops, two lanes
+     - 725,400 um2
+     - 1,051,389 um2
+   * - Core at 52% utilization
+     - 2,006 x 1,239 um
+     - 2,247.84 x 1,387.26 um
+   * - Die
+     - 2,046 x 1,279 um
+     - 2,288.16 x 1,432.62 um
+   * - Margin of the core inside the die
+     - 20 um
+     - 20.16 um east-west, 22.68 um north-south
+   * - Core region
+     - 650 x 544 um
+     - 730.56 x 680.40 um
+   * - Space between core regions
+     - at least 20 um
+     - 27.84 and 28.32 um
+
+The outline and region figures in this table come from the two-lane netlist.
+The floorplan stage recomputes them from the one-lane netlist.
+
+Memory blocks
+-------------
+
+An SRAM macro is 596.48 um wide and 118.78 um high, with all its pins on one
+long edge on Metal2. It blocks Metal1 to Metal4, and Metal5 runs east-west, so
+no signal can cross a macro north-south. The macros therefore sit along the
+north and south edges, never rotated, with their pins facing the core area.
+IMEM banks are placed in R0 and DMEM banks in MX.
+
+IMEM is a block of two rows of two banks, centered on the north edge. Both rows
+face south. The row on the edge drives a 60 um channel between the rows, which
+holds that row's capture flops and drivers, and the channel drains south
+through an 80 um gap between the two banks of the inner row. DMEM is the same
+block mirrored on the south edge.
+
+.. list-table:: Memory block size (estimate)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Dimension
+     - Derivation
+   * - Block width 1,273 um
+     - 2 x 596.48 + 80 um gap
+   * - Block height 298 um
+     - 2 x 118.78 + 60 um channel
+   * - Band between the blocks 644 um
+     - 1,238.8 - 2 x 297.6
+   * - Corner beside a block 366 x 298 um
+     - (2,006 - 1,273) / 2 wide
+
+Core regions
+------------
+
+The band between the memory blocks spans the full core width. It holds the
+three cores in disjoint placement regions, ``u_core_a``, ``u_core_b`` and
+``u_core_c`` from west to east. The regions are at least 20 um apart, so that
+one particle strike or one local defect cannot reach two copies. A strip of
+50 um above and below the regions holds the memory-side logic of the inner
+rows.
+
+.. list-table:: Core regions (estimate)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Derivation
+   * - Region height 544 um
+     - 644 - 2 x 50 um strips
+   * - Region width 650 um
+     - 3 x 650 + 2 x 20 = 1,990 of 2,006 um
+   * - Region area 353,600 um2
+     - 650 x 544
+   * - One core's cells, about 190,000 um2
+     - 9,100 cells at the block's mean of 20.9 um2 (725,400 / 34,700)
+   * - Local utilization about 54%
+     - 190,000 / 353,600
+
+The shared logic sits in the four corner areas beside the memory blocks. The
+host port is at the north-east near its pins, the west engine at the south-west
+and the east engine at the south-east. The resync controller and the fetch and
+request voters are at the center, near the memories they serve. The shared units
+add up to about 7,400 cells, or about 155,000 um2, against about 437,000 um2 in
+the four corners.
+
+Pins
+----
+
+The AHB-Lite pins are on the north edge, east of the IMEM block. The west stream
+pins are on the west edge and the east stream pins on the east edge, both in
+the lower half near their engines. The clock, reset, scan and interrupt pins are
+on the south edge beside the DMEM block. Signal pins use Metal3 on the west and
+east edges and Metal2 or Metal4 on the north and south edges.
+
+.. list-table:: Pin count by edge
+   :header-rows: 1
+   :widths: 15 70 15
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - AHB-Lite, 54 inputs and 34 outputs
+     - 88
+   * - West
+     - ``west_valid``, ``west_data``, ``west_ready``
+     - 34
+   * - East
+     - ``east_valid``, ``east_data``, ``east_ready``
+     - 34
+   * - South
+     - 2 clocks, 2 resets, 2 scan controls, 16 scan data, 2 interrupts
+     - 24
+
+The 88 north pins fit in the 366 um corner east of the IMEM block even at a
+pitch of 4 um.
+
+Power grid
+----------
+
+The grid has Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical
+straps. Over the SRAMs, the Metal5 straps cross the macros' Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid. The block's supply pins
+are the TopMetal1 straps. Signals route on Metal1 to Metal5 only.
+
+The static drop must stay within 3% of the supply on each rail. The sign-off
+analysis feeds each rail only where the chip's TopMetal2 straps cross the
+block's TopMetal1 straps, taken at a pitch of 75.6 um, because feeding all
+straps along its length shows almost no drop. The block is one flat level, so
+the specification's 3% is not shared out further inside it.
+
+Spare cells
+-----------
+
+The base carries spare cells of 2 to 3% of the cell area, which is about 14,500
+to 21,800 um2 at the estimated 725,400 um2. They are a mix of small gates,
+placed after global placement so that every register has one within 75 um, with
+inputs tied, and flops on ``clk`` and on ``fab_clk`` that sit on clock-tree
+leaves and in the scan chains.
+
+Clocking
+========
+
+One clock tree serves ``clk``, rooted at its south pin, with leaf clusters of at
+most 8 because of the library's fanout limit. The SRAM clock pins are balanced
+with the registers. An early SRAM clock would help only the read path, which has
+slack, and would cost the request and fetch-address paths that end on ``A_MEN``
+and ``A_WEN``. Hold buffers go on the SRAM inputs, on branches off the critical
+paths. ``fab_clk`` has a separate small tree from its south pin to the host port
+at the north-east. A project script reports skew and insertion delay.
+
+Timing budget
+=============
+
+The rows below are estimates at the slow corner with a 5% derate, 0.22 ns
+uncertainty and scan flops (0.5 ns clock to output, 0.3 ns setup). Gates are
+0.25 to 0.55 ns, buffered wire is 0.6 ns a millimetre, the peer wire between two
+cores is 0.65 mm (0.39 ns) and the fan-out wire from a bank to the far core is
+0.9 mm (0.54 ns). Each estimate includes uncertainty and setup, and the slack is
+the 7.407 ns period minus the estimate.
+
+.. list-table:: Timing budget of ``clk`` (estimate)
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Path
+     - Estimate
+     - Slack
+   * - EX/MEM result, peer wire, vote, forward multiplexer, 32-bit ALU, EX/MEM
+     - 4.9 ns
+     - 2.5 ns
+   * - Forward, Booth selection and carry-save tree (EX half of the multiplier)
+     - 6.3 ns
+     - 1.1 ns
+   * - Carry-save product, 40-bit accumulate, saturation (MEM half)
+     - 6.3 ns
+     - 1.1 ns
+   * - PC, increment, next-PC multiplexer, fetch voter, bank select, IMEM
+       ``A_MEN``
+     - 4.8 ns
+     - 2.6 ns
+   * - IMEM clock to read data, capture flop beside the bank
+     - 6.4 ns
+     - 1.0 ns
+   * - Capture, fan-out, decode of the raw word, register read, ID bypass
+     - 3.9 ns
+     - 3.5 ns
+   * - Capture, fan-out, syndrome, hold of ID and the buffer entry
+     - 5.3 ns
+     - 2.1 ns
+   * - Raw ID fields, hazard compare, stall to ID/EX
+     - 3.0 ns
+     - 4.4 ns
+   * - Forward, low address add and range compare, request voter,
+       arbitration, DMEM ``A_MEN`` and ``A_WEN``
+     - 5.9 ns
+     - 1.5 ns
+   * - Load capture, fan-out, alignment, peer wire, WB vote, register write
+       and ID bypass
+     - 5.0 ns
+     - 2.4 ns
+   * - Load capture, fan-out, syndrome, cancel of the register-file row
+       enables
+     - 5.9 ns
+     - 1.5 ns
+   * - Read-modify-write capture, correction, merge, encode, data-in
+     - 6.9 ns
+     - 0.5 ns
+
+The IMEM read row, for example, is 5.45 ns from the macro clock to read data,
+0.27 ns of derate on it, 0.15 ns of local wire, 0.3 ns setup and 0.22 ns
+uncertainty. The read-modify-write row is the tightest, and it is local to DMEM.
+If it fails, the write-back moves one edge later and the bank stays reserved a
+cycle longer.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 28 24 18 30
+
+   * - Ports
+     - External delay
+     - Clock period
+     - Left inside, after uncertainty
+   * - West stream
+     - 3.0 ns in and out
+     - 7.407 ns
+     - 4.19 ns
+   * - East stream
+     - 3.3 ns in and out
+     - 7.407 ns
+     - 3.89 ns
+   * - AHB-Lite
+     - 10 ns in and out
+     - 20 ns
+     - 9.5 ns
+   * - South edge on ``clk``
+     - 3.7 ns
+     - 7.407 ns
+     - 3.49 ns
+   * - South edge on ``fab_clk``
+     - 3.7 ns
+     - 20 ns
+     - 15.8 ns
+
+``west_ready``, ``east_valid`` and ``east_data`` come from flops, and the west
+inputs go into a plain input register. Each stream path is then a flop, a buffer
+chain and the wire to its pin. ``east_ready`` is the exception, because it
+also steers the load of the east port register in the same cycle.
+
+Respin
+======
+
+The respin changes Metal1 and above only. No cell is added, moved or resized,
+and new logic uses the spare cells. Each change is a script on the base's routed
+database, proved equivalent and signed off at the same targets, and a layer
+comparison shows the respin identical to the base below Metal1. Both revisions
+ship.
+
+The respin makes two changes:
+
+#. The east stream wins every bank conflict with a core load, and each lost
+   cycle stalls the three cores for one cycle. Gapless downlink framing awaits
+   the customer's approval, so the base keeps core priority. The DMEM arbiter
+   keeps its east-versus-core decision in a small, separate logic cone for this
+   change.
+#. A sticky flag for uncorrectable words found by a scrubber is added to STATUS
+   bit 11, with IRQ_EN bit 11 enabling it onto ``irq_err``. Both bits are
+   reserved and read 0 in the base.
+
+The bounds of both revisions are given in the Kozhikode-DSP interface
+specification.
