@@ -41,6 +41,7 @@ module dsp_core #(
   input  logic [4:0]  state_index,
   output logic [63:0] state_rdata,
   input  logic        state_write,
+  input  logic [4:0]  state_write_index,
   input  logic [63:0] state_wdata,
   input  logic        restart,
   input  logic [31:0] restart_pc_voted,
@@ -57,16 +58,26 @@ module dsp_core #(
   localparam logic [2:0] PHASE_FINAL = 3'd4;
   localparam logic [1:0] LAST_STEP   = (MAC_LANES == 2) ? 2'd1 : 2'd3;
 
-  // redirect and replay state
+  // redirect state
   logic        redirect_q;
   logic [31:2] redirect_target_q;
   logic        redirect_next;
   logic [31:2] ex_target;
   logic [31:2] redirect_target_next;
-  logic        wb_retry_q;
-  logic        wb_ue_q;
-  logic [31:0] load_fix_q;
-  logic        load_fix_clk;
+
+  // pending corrected load and load fault state
+  logic        fix_valid_q;
+  logic [3:0]  fix_index_q;
+  logic [31:0] fix_data_q;
+  logic        fix_clk;
+  logic        fault_q;
+  logic        fault_take;
+  logic [31:0] fault_address_q;
+  logic        fault_address_clk;
+  logic [31:2] fault_pc_q;
+  logic        fault_pc_clk;
+  logic [1:0]  trap_recent_q;
+  logic [1:0]  fault_recent_q;
 
   // fetch and ID
   logic        head_valid;
@@ -124,8 +135,15 @@ module dsp_core #(
   logic [31:0] rf_data_a;
   logic [31:0] rf_data_b;
   logic [31:0] rf_data_c;
+  logic        id_write_a;
+  logic        id_write_b;
+  logic        id_pending_a;
+  logic        id_pending_b;
+  logic        id_fix_a;
+  logic        id_fix_b;
   logic [31:0] id_value_a;
   logic [31:0] id_value_b;
+  logic        load_unchecked;
   logic        irq_pending;
   logic        irq_take;
   logic        id_advance;
@@ -140,6 +158,8 @@ module dsp_core #(
   logic [31:0] ex_op_b_q;
   logic [1:0]  ex_select_a_q;
   logic [1:0]  ex_select_b_q;
+  logic        ex_fix_a_q;
+  logic        ex_fix_b_q;
   logic [31:2] ex_pc_q;
   logic [3:0]  ex_rd_q;
   logic        ex_rd_write_q;
@@ -179,7 +199,6 @@ module dsp_core #(
   logic        ex_fire;
   logic        ex_step;
   logic        ex_ready;
-  logic        ex_commit;
   logic        mul_last;
   logic [31:0] voted_exmem;
   logic [31:0] voted_memwb;
@@ -244,8 +263,11 @@ module dsp_core #(
   logic        mem_mac_clear_q;
   logic        mem_lane_q;
   logic        mem_high_q;
+  logic        mem_effect_q;
 
   // MEM stage
+  logic        mem_complete;
+  logic        mem_drop;
   logic        mem_kill;
   logic        mem_commit;
   logic [33:0] lane0_sum;
@@ -269,14 +291,22 @@ module dsp_core #(
   logic [31:0] wb_result_q;
   logic        wb_load_q;
   logic [2:0]  wb_funct3_q;
+  logic        wb_effect_q;
 
   // WB stage
   logic [31:0] load_raw;
   logic [31:0] load_corrected;
   logic        load_error;
   logic        load_uncorrectable;
-  logic        wb_replay_now;
-  logic        wb_fault;
+  logic        load_divert;
+  logic        wb_complete;
+  logic        wb_drop;
+  logic        wb_other_write;
+  logic        fix_write;
+  logic        fix_clear;
+  logic        side_write;
+  logic [3:0]  side_index;
+  logic [31:0] side_data;
   logic        wb_write_enable;
   logic [31:0] wb_data;
   logic        retire_now;
@@ -290,7 +320,10 @@ module dsp_core #(
   logic [31:0] trap_cause;
   logic [31:2] trap_pc;
   logic [31:0] trap_value;
-  logic        state_register;
+  logic        trap_keep_status;
+  logic        trap_keep_cause;
+  logic        state_read_register;
+  logic        state_write_register;
   logic [63:0] csr_state_rdata;
   logic        drained_now;
 
@@ -385,12 +418,12 @@ module dsp_core #(
     .mem_rd        (mem_rd_q),
     .mem_rd_write  (mem_rd_write_q),
     .mem_load      (mem_load_q),
+    .wb_valid      (wb_valid_q),
     .stall         (id_stall),
     .select_a      (id_select_a),
     .select_b      (id_select_b)
   );
 
-  // read registers, bypassing the voted write of this cycle
   dsp_core_regfile u_regfile (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -404,17 +437,29 @@ module dsp_core #(
     .write_enable(voted_write[36]),
     .write_index (voted_write[35:32]),
     .write_data  (voted_write[31:0]),
-    .state_write (state_write & state_register),
-    .state_index (state_index[3:0]),
-    .state_data  (state_wdata[31:0]),
+    .side_write  (side_write),
+    .side_index  (side_index),
+    .side_data   (side_data),
     .inject_once (inject_once),
     .inject_hold (inject_hold),
     .inject_index(inject_index),
     .inject_bit  (inject_bit)
   );
 
-  assign id_value_a = (voted_write[36] && id_rs1 != 4'd0 && voted_write[35:32] == id_rs1) ? voted_write[31:0] : rf_data_a;
-  assign id_value_b = (voted_write[36] && id_rs2 != 4'd0 && voted_write[35:32] == id_rs2) ? voted_write[31:0] : rf_data_b;
+  // bypass the voted write, then a pending corrected load
+  assign id_write_a   = voted_write[36] & (id_rs1 != 4'd0) & (voted_write[35:32] == id_rs1);
+  assign id_write_b   = voted_write[36] & (id_rs2 != 4'd0) & (voted_write[35:32] == id_rs2);
+  assign id_pending_a = fix_valid_q & (id_rs1 != 4'd0) & (fix_index_q == id_rs1);
+  assign id_pending_b = fix_valid_q & (id_rs2 != 4'd0) & (fix_index_q == id_rs2);
+
+  assign id_value_a = id_write_a ? voted_write[31:0] : (id_pending_a ? fix_data_q : rf_data_a);
+  assign id_value_b = id_write_b ? voted_write[31:0] : (id_pending_b ? fix_data_q : rf_data_b);
+
+  // A load diverted to the pending register in this cycle has not reached
+  // the register file or the bypass, so an instruction that leaves ID now
+  // with that source takes the pending value in EX.
+  assign id_fix_a = load_divert & id_uses_rs1 & (id_rs1 == wb_rd_q) & ~|id_select_a;
+  assign id_fix_b = load_divert & id_uses_rs2 & (id_rs2 == wb_rd_q) & ~|id_select_b;
 
   // Interrupts enter as a trap operation in place of the head, which stays
   // for the return. They wait while a CSR instruction or trap is in EX so
@@ -455,11 +500,15 @@ module dsp_core #(
       ex_op_b_q     <= id_value_b;
       ex_select_a_q <= id_select_a;
       ex_select_b_q <= id_select_b;
+      ex_fix_a_q    <= id_fix_a;
+      ex_fix_b_q    <= id_fix_b;
     end else begin
       ex_op_a_q     <= forward_a;
       ex_op_b_q     <= forward_b;
       ex_select_a_q <= 2'b00;
       ex_select_b_q <= 2'b00;
+      ex_fix_a_q    <= 1'b0;
+      ex_fix_b_q    <= 1'b0;
     end
   end
 
@@ -514,14 +563,17 @@ module dsp_core #(
   // execute
 
   // An instruction leaves EX unless a MUL step or a memory wait holds it.
-  // A redirect in MEM, a replay, a halt or a stopped core cancels it.
-  assign mul_last  = ex_step_q == LAST_STEP;
-  assign ex_live   = ex_valid_q & ~redirect_q & ~resync_halt & run;
-  assign ex_hold   = ex_live & (dmem_wait | (ex_multiply_q & ~mul_last));
-  assign ex_fire   = ex_live & ~ex_hold;
-  assign ex_step   = ex_live & ~dmem_wait;
-  assign ex_ready  = ~ex_valid_q | ex_fire;
-  assign ex_commit = ex_fire & ~wb_replay_now;
+  // A redirect in MEM, a load fault, a halt or a stopped core cancels it.
+  // MRET waits while an older load is unchecked, because a load fault taken
+  // after it could not undo its change of mstatus.
+  assign load_unchecked = (mem_valid_q & mem_load_q) | (wb_valid_q & wb_load_q);
+
+  assign mul_last = ex_step_q == LAST_STEP;
+  assign ex_live  = ex_valid_q & ~redirect_q & ~fault_q & ~resync_halt & run;
+  assign ex_hold  = ex_live & (dmem_wait | (ex_multiply_q & ~mul_last) | (ex_mret_q & load_unchecked));
+  assign ex_fire  = ex_live & ~ex_hold;
+  assign ex_step  = ex_live & ~dmem_wait;
+  assign ex_ready = ~ex_valid_q | ex_fire;
 
   // vote the peers' results ahead of the forward multiplexer
   kdsp_vote #(
@@ -546,8 +598,14 @@ module dsp_core #(
     .minority(minority_memwb)
   );
 
-  assign forward_a = ({32{ex_select_a_q[0]}} & voted_exmem) | ({32{ex_select_a_q[1]}} & voted_memwb) | ({32{~|ex_select_a_q}} & ex_op_a_q);
-  assign forward_b = ({32{ex_select_b_q[0]}} & voted_exmem) | ({32{ex_select_b_q[1]}} & voted_memwb) | ({32{~|ex_select_b_q}} & ex_op_b_q);
+  assign forward_a = ({32{ex_select_a_q[0]}} & voted_exmem)
+                   | ({32{ex_select_a_q[1]}} & voted_memwb)
+                   | ({32{ex_fix_a_q}} & fix_data_q)
+                   | ({32{~|ex_select_a_q & ~ex_fix_a_q}} & ex_op_a_q);
+  assign forward_b = ({32{ex_select_b_q[0]}} & voted_exmem)
+                   | ({32{ex_select_b_q[1]}} & voted_memwb)
+                   | ({32{ex_fix_b_q}} & fix_data_q)
+                   | ({32{~|ex_select_b_q & ~ex_fix_b_q}} & ex_op_b_q);
   assign alu_b     = ex_use_immediate_q ? ex_immediate_q : forward_b;
 
   // pick the accumulator for macrd
@@ -641,24 +699,47 @@ module dsp_core #(
     endcase
   end
 
-  assign csr_write_now = ex_commit & ex_csr_q & ex_csr_write_q;
+  assign csr_write_now = ex_fire & ex_csr_q & ex_csr_write_q;
 
   // Traps are taken as the instruction leaves EX, or one cycle after WB
-  // finds an uncorrectable load word.
-  assign wb_fault   = wb_retry_q & wb_ue_q;
-  assign trap_enter = (ex_commit & trap_now) | wb_fault;
+  // finds an uncorrectable load word. The younger instructions that already
+  // took effect (a data-memory request, a CSR write or an accumulator
+  // update) complete, and mepc names the youngest of them, or the load
+  // itself, so that mepc + 4 is where the program goes on. A request still
+  // waiting for its grant is either granted later or flushed by a resync,
+  // so the trap waits until one of them happens.
+  assign fault_take = fault_q & (~dmem_wait | resync_halt);
+  assign trap_enter = (ex_fire & trap_now) | fault_take;
 
   always_comb begin
-    if (wb_fault) begin
+    if (fault_q) begin
       trap_cause = 32'd5;
-      trap_pc    = wb_pc_q;
-      trap_value = wb_result_q;
+      trap_pc    = mem_complete ? mem_pc_q : (wb_complete ? wb_pc_q : fault_pc_q);
+      trap_value = fault_address_q;
     end else begin
       trap_cause = ex_trap_cause;
       trap_pc    = ex_pc_q;
       trap_value = ex_trap_value;
     end
   end
+
+  // A trap entered in the two cycles before a load fault is taken came from
+  // a younger instruction or from an older load fault, and it already saved
+  // the interrupt enable of the load's point, so the load fault leaves
+  // mstatus alone. After an older load fault it only moves mepc, so that
+  // mcause and mtval name the older load.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trap_recent_q  <= 2'b00;
+      fault_recent_q <= 2'b00;
+    end else begin
+      trap_recent_q  <= {trap_recent_q[0], trap_enter};
+      fault_recent_q <= {fault_recent_q[0], fault_take};
+    end
+  end
+
+  assign trap_keep_status = fault_take & (|trap_recent_q);
+  assign trap_keep_cause  = fault_take & (|fault_recent_q);
 
   dsp_core_csr u_csr (
     .clk              (clk),
@@ -675,16 +756,19 @@ module dsp_core #(
     .trap_cause       (trap_cause),
     .trap_pc          (trap_pc),
     .trap_value       (trap_value),
+    .trap_keep_status (trap_keep_status),
+    .trap_keep_cause  (trap_keep_cause),
     .return_select    (ex_fire & ex_mret_q),
-    .trap_return      (ex_commit & ex_mret_q),
+    .trap_return      (ex_fire & ex_mret_q),
     .count_cycle      (run & ~resync_halt),
-    .count_instruction(retire_now),
+    .count_instruction(retire),
     .irq_external     (irq_external),
     .irq_pending      (irq_pending),
     .trap_vector      (trap_vector),
     .return_pc        (return_pc),
     .state_index      (state_index),
     .state_write      (state_write),
+    .state_write_index(state_write_index),
     .state_wdata      (state_wdata),
     .state_rdata      (csr_state_rdata)
   );
@@ -734,7 +818,10 @@ module dsp_core #(
 
   // execute to memory register
 
-  assign mem_kill = wb_retry_q | (resync_halt & dmem_wait) | ~run;
+  // After a load fault only the instructions that took effect go on
+  assign mem_complete = mem_valid_q & mem_effect_q & ~(resync_halt & dmem_wait);
+  assign mem_drop     = fault_q & ~mem_effect_q;
+  assign mem_kill     = (resync_halt & dmem_wait) | ~run | mem_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -765,12 +852,12 @@ module dsp_core #(
     mem_mac_clear_q <= ex_mac_clear_q;
     mem_lane_q      <= ex_lane_q;
     mem_high_q      <= ex_funct3_q[1:0] != 2'b00;
+    mem_effect_q    <= ex_load_q | ex_store_q | (ex_csr_q & ex_csr_write_q);
   end
 
   // memory stage
 
-  // An older load that needs a replay cancels the MEM instruction.
-  assign mem_commit = mem_valid_q & ~mem_kill & ~wb_replay_now;
+  assign mem_commit = mem_valid_q & ~mem_kill;
 
   dsp_core_mac_lane u_lane0 (
     .clk            (clk),
@@ -783,7 +870,7 @@ module dsp_core #(
     .acc_write      (mem_commit & mem_mac_write_q & ~mem_lane_q),
     .acc_clear      (~run | (mem_commit & mem_mac_clear_q & ~mem_lane_q)),
     .write_value    (mem_result_q),
-    .state_load     (state_write & (state_index == 5'd16)),
+    .state_load     (state_write & (state_write_index == 5'd16)),
     .state_value    (state_wdata[39:0]),
     .product_sum    (lane0_sum),
     .product_carry  (lane0_carry),
@@ -804,7 +891,7 @@ module dsp_core #(
         .acc_write      (mem_commit & mem_mac_write_q & mem_lane_q),
         .acc_clear      (~run | (mem_commit & mem_mac_clear_q & mem_lane_q)),
         .write_value    (mem_result_q),
-        .state_load     (state_write & (state_index == 5'd17)),
+        .state_load     (state_write & (state_write_index == 5'd17)),
         .state_value    (state_wdata[39:0]),
         .product_sum    (lane1_sum),
         .product_carry  (lane1_carry),
@@ -839,19 +926,13 @@ module dsp_core #(
 
   // memory to write-back register
 
-  // A load that needs a replay stays in WB for one more cycle, and the
-  // MEM instruction behind it is dropped.
-  assign wb_take = mem_valid_q & ~dmem_wait & ~wb_replay_now;
+  assign wb_take = mem_valid_q & ~dmem_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid_q <= 1'b0;
-      wb_retry_q <= 1'b0;
-      wb_ue_q    <= 1'b0;
     end else begin
-      wb_valid_q <= run & (wb_replay_now | (mem_valid_q & ~mem_kill & ~dmem_wait));
-      wb_retry_q <= run & wb_replay_now;
-      wb_ue_q    <= wb_replay_now & load_uncorrectable;
+      wb_valid_q <= run & mem_valid_q & ~mem_kill & ~dmem_wait;
     end
   end
 
@@ -869,6 +950,7 @@ module dsp_core #(
     wb_result_q   <= mem_value;
     wb_load_q     <= mem_load_q;
     wb_funct3_q   <= mem_funct3_q;
+    wb_effect_q   <= mem_effect_q | mem_mac_q | mem_mac_write_q | mem_mac_clear_q;
   end
 
   // write-back
@@ -883,34 +965,78 @@ module dsp_core #(
     .uncorrectable  (load_uncorrectable)
   );
 
-  // Loads write the raw word at once. A nonzero syndrome cancels that
-  // write and repeats WB with the corrected word, then refetches from the
-  // next instruction, because the younger ones already used the old value.
-  assign wb_replay_now = wb_valid_q & wb_load_q & ~wb_retry_q & load_error;
+  // Loads write the raw word at once. A nonzero syndrome cancels that write
+  // and diverts the corrected word to the pending register, which the side
+  // port writes in a later cycle while WB goes on. The pending value is
+  // bypassed in ID until then, and a younger write of its register drops it.
+  // A load that reaches WB while a value is pending is diverted as well, and
+  // the older value goes out on the side port in that cycle.
+  assign wb_complete    = wb_valid_q & (wb_effect_q | mem_complete);
+  assign wb_drop        = fault_q & ~wb_complete;
+  assign wb_other_write = wb_valid_q & wb_rd_write_q & ~wb_load_q & ~wb_drop;
+  assign load_divert    = wb_valid_q & wb_load_q & wb_rd_write_q & (load_error | fix_valid_q);
 
-  kdsp_clock_gate u_load_fix_gate (
-    .clk        (clk),
-    .enable     (wb_replay_now),
-    .test_enable(scan_en),
-    .gated_clk  (load_fix_clk)
-  );
+  assign fix_write = fix_valid_q & ~wb_other_write;
+  assign fix_clear = wb_other_write & (wb_rd_q == fix_index_q);
 
-  always_ff @(posedge load_fix_clk) begin
-    load_fix_q <= load_corrected;
-  end
-
-  assign wb_write_enable = wb_valid_q & wb_rd_write_q & ~wb_replay_now & ~wb_fault;
-  assign retire_now      = wb_valid_q & ~wb_replay_now & ~wb_fault;
-
-  always_comb begin
-    if (wb_retry_q) begin
-      wb_data = load_fix_q;
-    end else if (wb_load_q) begin
-      wb_data = load_raw;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fix_valid_q <= 1'b0;
+      fault_q     <= 1'b0;
     end else begin
-      wb_data = wb_result_q;
+      fix_valid_q <= (load_divert & ~load_uncorrectable) | (fix_valid_q & ~fix_write & ~fix_clear);
+      fault_q     <= run & ((wb_valid_q & wb_load_q & load_uncorrectable) | (fault_q & ~fault_take));
     end
   end
+
+  // Capture every load in WB, because any pending value goes out in that cycle
+  kdsp_clock_gate u_fix_gate (
+    .clk        (clk),
+    .enable     (wb_valid_q & wb_load_q),
+    .test_enable(scan_en),
+    .gated_clk  (fix_clk)
+  );
+
+  always_ff @(posedge fix_clk) begin
+    fix_index_q <= wb_rd_q;
+    fix_data_q  <= load_corrected;
+  end
+
+  // Keep the address and PC of each load for a fault, and follow the PC to
+  // each younger instruction that completes while the fault waits.
+  kdsp_clock_gate u_fault_address_gate (
+    .clk        (clk),
+    .enable     (wb_valid_q & wb_load_q & ~fault_q),
+    .test_enable(scan_en),
+    .gated_clk  (fault_address_clk)
+  );
+
+  always_ff @(posedge fault_address_clk) begin
+    fault_address_q <= wb_result_q;
+  end
+
+  kdsp_clock_gate u_fault_pc_gate (
+    .clk        (clk),
+    .enable     ((wb_valid_q & wb_load_q & ~fault_q) | (fault_q & wb_complete)),
+    .test_enable(scan_en),
+    .gated_clk  (fault_pc_clk)
+  );
+
+  always_ff @(posedge fault_pc_clk) begin
+    fault_pc_q <= wb_pc_q;
+  end
+
+  // share the side port between resync items and the pending value
+  assign side_write = (state_write & state_write_register) | fix_write;
+  assign side_index = state_write ? state_write_index[3:0] : fix_index_q;
+  assign side_data  = state_write ? state_wdata[31:0] : fix_data_q;
+
+  assign wb_write_enable = wb_valid_q & wb_rd_write_q & ~wb_drop & ~load_divert;
+  assign wb_data         = wb_load_q ? load_raw : wb_result_q;
+
+  // An uncorrectable load does not retire. The count follows one cycle
+  // later, so the syndrome only reaches a flop.
+  assign retire_now = wb_valid_q & ~wb_drop & ~(wb_load_q & load_uncorrectable);
 
   assign rf_write = {wb_write_enable, wb_rd_q, wb_data};
 
@@ -929,8 +1055,7 @@ module dsp_core #(
   // redirect
 
   // Pick the EX target on registered decode and early address bits, since
-  // a faulting access or a misaligned jump goes to the trap vector. A
-  // replay from WB is older than anything in EX and wins.
+  // a faulting access or a misaligned jump goes to the trap vector.
   always_comb begin
     if (ex_trap_q | ex_load_q | ex_store_q) begin
       ex_target = trap_vector;
@@ -943,8 +1068,8 @@ module dsp_core #(
     end
   end
 
-  assign redirect_next        = wb_replay_now | (ex_fire & (trap_now | ex_mret_q | redirect_branch));
-  assign redirect_target_next = wb_replay_now ? (load_uncorrectable ? trap_vector : wb_pc_q + 30'd1) : ex_target;
+  assign redirect_next        = fault_take | (ex_fire & (trap_now | ex_mret_q | redirect_branch));
+  assign redirect_target_next = fault_take ? trap_vector : ex_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -976,15 +1101,17 @@ module dsp_core #(
     end
   end
 
-  assign drained_now = resync_halt & ~ex_valid_q & ~mem_valid_q & ~wb_valid_q & ~redirect_q & ~dmem_wait;
+  assign drained_now = resync_halt & ~ex_valid_q & ~mem_valid_q & ~wb_valid_q & ~redirect_q & ~dmem_wait & ~fix_valid_q & ~fault_q;
 
   assign restart_pc = {head_pc, 2'b00};
 
-  // read resync items
-  assign state_register = (state_index[4] == 1'b0) & (state_index[3:0] != 4'd0);
+  // Items are read at state_index and written at state_write_index, which
+  // trails it by the controller's two-cycle vote.
+  assign state_read_register  = (state_index[4] == 1'b0) & (state_index[3:0] != 4'd0);
+  assign state_write_register = (state_write_index[4] == 1'b0) & (state_write_index[3:0] != 4'd0);
 
   always_comb begin
-    if (state_register) begin
+    if (state_read_register) begin
       state_rdata = {32'd0, rf_data_c};
     end else if (state_index == 5'd16) begin
       state_rdata = {24'd0, acc0};
@@ -1019,8 +1146,8 @@ module dsp_core #(
       retire         <= retire_now;
       fetch_ce       <= head_correct;
       fetch_ue       <= id_advance & head_uncorrectable;
-      load_ce        <= wb_replay_now & ~load_uncorrectable;
-      load_ue        <= wb_replay_now & load_uncorrectable;
+      load_ce        <= wb_valid_q & wb_load_q & load_error & ~load_uncorrectable;
+      load_ue        <= wb_valid_q & wb_load_q & load_uncorrectable;
       resync_drained <= drained_now;
     end
   end

@@ -15,6 +15,8 @@ module dsp_core_csr (
   input  logic [31:0] trap_cause,
   input  logic [31:2] trap_pc,
   input  logic [31:0] trap_value,
+  input  logic        trap_keep_status,
+  input  logic        trap_keep_cause,
   input  logic        return_select,
   input  logic        trap_return,
   input  logic        count_cycle,
@@ -25,6 +27,7 @@ module dsp_core_csr (
   output logic [31:2] return_pc,
   input  logic [4:0]  state_index,
   input  logic        state_write,
+  input  logic [4:0]  state_write_index,
   input  logic [63:0] state_wdata,
   output logic [63:0] state_rdata
 );
@@ -110,11 +113,11 @@ module dsp_core_csr (
   assign write_minstret_low  = write_enable & (write_index == CSR_MINSTRET);
   assign write_minstret_high = write_enable & (write_index == CSR_MINSTRETH);
 
-  assign state_cycle   = state_write & (state_index == ITEM_CYCLE);
-  assign state_instret = state_write & (state_index == ITEM_INSTRET);
-  assign state_vector  = state_write & (state_index == ITEM_VECTOR);
-  assign state_cause   = state_write & (state_index == ITEM_CAUSE);
-  assign state_scratch = state_write & (state_index == ITEM_SCRATCH);
+  assign state_cycle   = state_write & (state_write_index == ITEM_CYCLE);
+  assign state_instret = state_write & (state_write_index == ITEM_INSTRET);
+  assign state_vector  = state_write & (state_write_index == ITEM_VECTOR);
+  assign state_cause   = state_write & (state_write_index == ITEM_CAUSE);
+  assign state_scratch = state_write & (state_write_index == ITEM_SCRATCH);
 
   // Trap entry and the final write enables arrive late in the cycle, so
   // they only enable the registers. Their data multiplexers switch on
@@ -150,7 +153,7 @@ module dsp_core_csr (
     end
   end
 
-  assign status_enable = ~run | state_scratch | trap_enter | trap_return | (write_enable & ((write_index == CSR_MSTATUS) | (write_index == CSR_MIE)));
+  assign status_enable = ~run | state_scratch | (trap_enter & ~trap_keep_status) | trap_return | (write_enable & ((write_index == CSR_MSTATUS) | (write_index == CSR_MIE)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,7 +212,7 @@ module dsp_core_csr (
   end
 
   // trap cause
-  assign mcause_enable = ~run | write_mcause | trap_enter | state_cause;
+  assign mcause_enable = ~run | write_mcause | (trap_enter & ~trap_keep_cause) | state_cause;
 
   kdsp_clock_gate u_mcause_gate (
     .clk        (clk),
@@ -231,7 +234,7 @@ module dsp_core_csr (
   end
 
   // trap value
-  assign mtval_enable = ~run | write_mtval | trap_enter | state_cause;
+  assign mtval_enable = ~run | write_mtval | (trap_enter & ~trap_keep_cause) | state_cause;
 
   kdsp_clock_gate u_mtval_gate (
     .clk        (clk),

@@ -19,6 +19,7 @@ module dsp_core_hazard (
   input  logic [3:0] mem_rd,
   input  logic       mem_rd_write,
   input  logic       mem_load,
+  input  logic       wb_valid,
   output logic       stall,
   output logic [1:0] select_a,
   output logic [1:0] select_b
@@ -45,8 +46,9 @@ module dsp_core_hazard (
   // an accumulator read right after a write of that lane waits one cycle
   assign acc_conflict = mac_read & ex_valid & ex_acc_write & (ex_acc_all | (ex_lane == lane));
 
-  // minstret is read once every older instruction has retired
-  assign counter_wait = counter_read & (ex_valid | mem_valid);
+  // minstret counts a retirement one cycle after WB, so it is accessed
+  // once every older instruction has left WB
+  assign counter_wait = counter_read & (ex_valid | mem_valid | wb_valid);
 
   assign stall = value_late | acc_conflict | counter_wait;
 

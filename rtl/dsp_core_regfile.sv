@@ -13,9 +13,9 @@ module dsp_core_regfile (
   input  logic        write_enable,
   input  logic [3:0]  write_index,
   input  logic [31:0] write_data,
-  input  logic        state_write,
-  input  logic [3:0]  state_index,
-  input  logic [31:0] state_data,
+  input  logic        side_write,
+  input  logic [3:0]  side_index,
+  input  logic [31:0] side_data,
   input  logic        inject_once,
   input  logic        inject_hold,
   input  logic [3:0]  inject_index,
@@ -42,10 +42,10 @@ module dsp_core_regfile (
   assign read_data_b = (read_index_b == 4'd0) ? 32'd0 : rows[read_index_b];
   assign read_data_c = (read_index_c == 4'd0) ? 32'd0 : rows[read_index_c];
 
-  // merge the resync and write-back ports
-  assign port_enable = state_write | write_enable;
-  assign port_index  = state_write ? state_index : write_index;
-  assign port_data   = state_write ? state_data : write_data;
+  // merge the side and write-back ports
+  assign port_enable = side_write | write_enable;
+  assign port_index  = side_write ? side_index : write_index;
+  assign port_data   = side_write ? side_data : write_data;
 
   // A single flip waits while another row is written, because the rows
   // share one write bus. Without a write it rewrites the row from port C.

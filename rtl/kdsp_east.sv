@@ -246,12 +246,13 @@ module kdsp_east (
     end
   end
 
-  // present a word only while the stream is enabled
+  // Offer new words only while the stream is enabled. A word already offered
+  // stays valid until it is taken, as the valid/ready handshake requires.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
     end else begin
-      valid_q <= out_full_next & enable;
+      valid_q <= out_full_next & (enable | (valid_q & ~transfer));
     end
   end
 

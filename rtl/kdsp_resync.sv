@@ -3,6 +3,7 @@
 module kdsp_resync (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        core_a_mismatch,
   input  logic [2:0]  core_a_minority,
@@ -43,7 +44,10 @@ module kdsp_resync (
   output logic        dmem_flush,
   output logic [4:0]  state_index,
   output logic        state_write,
-  output logic [63:0] state_wdata,
+  output logic [4:0]  state_write_index,
+  output logic [63:0] state_wdata_a,
+  output logic [63:0] state_wdata_b,
+  output logic [63:0] state_wdata_c,
   output logic        restart,
   output logic [31:0] restart_pc_voted,
   output logic        inject_once_a,
@@ -68,6 +72,8 @@ module kdsp_resync (
 
   localparam logic [4:0] FIRST_ITEM = 5'd1;
   localparam logic [4:0] LAST_ITEM  = 5'd22;
+  localparam logic [4:0] LAST_VOTE  = LAST_ITEM + 5'd1;
+  localparam logic [4:0] WRITE_LAG  = 5'd2;
 
   logic       run_q;
   logic [1:0] state_q;
@@ -116,6 +122,16 @@ module kdsp_resync (
   logic [2:0]  unused_pc_minority;
   logic        unused_state_mismatch;
   logic [2:0]  unused_state_minority;
+
+  logic        copy;
+  logic        item_clk;
+  logic [63:0] read_a_q;
+  logic [63:0] read_b_q;
+  logic [63:0] read_c_q;
+  logic [63:0] item_vote;
+  (* keep *) logic [63:0] write_a_q;
+  (* keep *) logic [63:0] write_b_q;
+  (* keep *) logic [63:0] write_c_q;
 
   // Keep the controller state in voted registers. Every next state below is
   // computed from the voted value, so an upset copy is overwritten at the next edge.
@@ -212,12 +228,11 @@ module kdsp_resync (
         end
       end
       COPY: begin
+        index_next = index_q + 5'd1;
         if (rerun) begin
           state_next = DRAIN;
-        end else if (index_q == LAST_ITEM) begin
+        end else if (index_q == LAST_VOTE) begin
           state_next = RESTART;
-        end else begin
-          index_next = index_q + 5'd1;
         end
       end
       default: begin
@@ -275,17 +290,42 @@ module kdsp_resync (
     end
   end
 
-  // The item is read, voted and written back in one cycle. The core port
-  // shares one index between read and write, so a pipelined copy would need
-  // two cycles an item and miss the resync bound.
+  // Copy one item a cycle. An item is read at state_index, its three copies
+  // are registered beside the controller, voted in the next cycle and
+  // written two cycles after the read, so neither wire between the cores
+  // and the controller shares a cycle with the vote. The last write falls in
+  // the restart cycle, in which the cores fetch nothing.
+  assign copy = (state_q == COPY);
+
+  kdsp_clock_gate u_item_gate (
+    .clk        (clk),
+    .enable     (copy),
+    .test_enable(scan_en),
+    .gated_clk  (item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
+    read_a_q <= state_rdata_a;
+    read_b_q <= state_rdata_b;
+    read_c_q <= state_rdata_c;
+  end
+
   kdsp_vote #(.WIDTH(64)) u_state_vote (
-    .copy_a  (state_rdata_a),
-    .copy_b  (state_rdata_b),
-    .copy_c  (state_rdata_c),
-    .voted   (state_wdata),
+    .copy_a  (read_a_q),
+    .copy_b  (read_b_q),
+    .copy_c  (read_c_q),
+    .voted   (item_vote),
     .mismatch(unused_state_mismatch),
     .minority(unused_state_minority)
   );
+
+  // Keep one voted copy for each core, so that an upset here corrupts one
+  // core's item and is outvoted later, never all three.
+  always_ff @(posedge item_clk) begin
+    write_a_q <= item_vote;
+    write_b_q <= item_vote;
+    write_c_q <= item_vote;
+  end
 
   // defer injections while a resync runs or starts
   assign can_inject = (state_q == IDLE) & ~trigger;
@@ -336,8 +376,12 @@ module kdsp_resync (
 
   assign resync_halt = (state_q == DRAIN) | (state_q == COPY);
   assign dmem_flush = resync_halt;
-  assign state_index = index_q;
-  assign state_write = (state_q == COPY);
+  assign state_index       = index_q;
+  assign state_write       = (copy & (index_q > WRITE_LAG)) | (state_q == RESTART);
+  assign state_write_index = index_q - WRITE_LAG;
+  assign state_wdata_a     = write_a_q;
+  assign state_wdata_b     = write_b_q;
+  assign state_wdata_c     = write_c_q;
   assign restart = (state_q == RESTART);
   assign restart_pc_voted = restart_pc_q;
 

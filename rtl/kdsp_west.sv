@@ -25,6 +25,7 @@ module kdsp_west (
   localparam int DEPTH = 4;
 
   logic        ready_q;
+  logic        length_ok;
   logic        in_valid_q;
   logic [31:0] in_data_q;
 
@@ -136,11 +137,14 @@ module kdsp_west (
   assign fifo_space = ({1'b0, count} + {2'b00, incoming}) <= 4'd4;
   assign ring_space_ok = ring_space > {10'd0, incoming};
 
+  // refuse words until the ring has a legal length of 2 to 1,024
+  assign length_ok = (ring_length >= 11'd2) & (ring_length <= 11'd1024);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= enable & ~ring_clear & fifo_space & ring_space_ok;
+      ready_q <= enable & ~ring_clear & length_ok & fifo_space & ring_space_ok;
     end
   end
 

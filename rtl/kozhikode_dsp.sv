@@ -110,7 +110,10 @@ module kozhikode_dsp #(
   logic        dmem_flush;
   logic [4:0]  state_index;
   logic        state_write;
-  logic [63:0] state_wdata;
+  logic [4:0]  state_write_index;
+  logic [63:0] state_wdata_a;
+  logic [63:0] state_wdata_b;
+  logic [63:0] state_wdata_c;
   logic        restart;
   logic [31:0] restart_pc_voted;
   logic        inject_once_a;
@@ -262,7 +265,8 @@ module kozhikode_dsp #(
     .state_index     (state_index),
     .state_rdata     (state_rdata_a),
     .state_write     (state_write),
-    .state_wdata     (state_wdata),
+    .state_write_index(state_write_index),
+    .state_wdata     (state_wdata_a),
     .restart         (restart),
     .restart_pc_voted(restart_pc_voted),
     .inject_once     (inject_once_a),
@@ -312,7 +316,8 @@ module kozhikode_dsp #(
     .state_index     (state_index),
     .state_rdata     (state_rdata_b),
     .state_write     (state_write),
-    .state_wdata     (state_wdata),
+    .state_write_index(state_write_index),
+    .state_wdata     (state_wdata_b),
     .restart         (restart),
     .restart_pc_voted(restart_pc_voted),
     .inject_once     (inject_once_b),
@@ -362,7 +367,8 @@ module kozhikode_dsp #(
     .state_index     (state_index),
     .state_rdata     (state_rdata_c),
     .state_write     (state_write),
-    .state_wdata     (state_wdata),
+    .state_write_index(state_write_index),
+    .state_wdata     (state_wdata_c),
     .restart         (restart),
     .restart_pc_voted(restart_pc_voted),
     .inject_once     (inject_once_c),
@@ -456,6 +462,7 @@ module kozhikode_dsp #(
   kdsp_resync u_resync (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .core_a_mismatch (core_mismatch_a),
     .core_a_minority (core_minority_a),
     .core_b_mismatch (core_mismatch_b),
@@ -492,7 +499,10 @@ module kozhikode_dsp #(
     .dmem_flush      (dmem_flush),
     .state_index     (state_index),
     .state_write     (state_write),
-    .state_wdata     (state_wdata),
+    .state_write_index(state_write_index),
+    .state_wdata_a   (state_wdata_a),
+    .state_wdata_b   (state_wdata_b),
+    .state_wdata_c   (state_wdata_c),
     .restart         (restart),
     .restart_pc_voted(restart_pc_voted),
     .inject_once_a   (inject_once_a),
