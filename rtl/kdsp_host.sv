@@ -75,7 +75,8 @@ module kdsp_host #(
   input  logic        dmem_clear_busy,
 
   // control
-  output logic        ctrl_run,
+  output logic        run_write,
+  output logic        run_value,
   output logic        imem_scrub_enable,
   output logic        dmem_scrub_enable,
   output logic        west_enable,
@@ -198,7 +199,8 @@ module kdsp_host #(
     .imem_clear_busy  (imem_clear_busy),
     .dmem_clear_start (dmem_clear_start),
     .dmem_clear_busy  (dmem_clear_busy),
-    .ctrl_run         (ctrl_run),
+    .run_write        (run_write),
+    .run_value        (run_value),
     .imem_scrub_enable(imem_scrub_enable),
     .dmem_scrub_enable(dmem_scrub_enable),
     .west_enable      (west_enable),

@@ -73,7 +73,8 @@ module kdsp_regs #(
   input  logic        dmem_clear_busy,
 
   // control
-  output logic        ctrl_run,
+  output logic        run_write,
+  output logic        run_value,
   output logic        imem_scrub_enable,
   output logic        dmem_scrub_enable,
   output logic        west_enable,
@@ -776,7 +777,12 @@ module kdsp_regs #(
   assign fault_index = fault_index_q;
   assign fault_bit = fault_bit_q;
 
-  assign {east_enable, west_enable, dmem_scrub_enable, imem_scrub_enable, ctrl_run} = ctrl_q;
+  assign {east_enable, west_enable, dmem_scrub_enable, imem_scrub_enable} = ctrl_q[4:1];
+
+  // The run control itself lives in voted state registers, which load only
+  // on a CTRL write so that an upset in ctrl_q cannot stop or start the cores.
+  assign run_write = write_strobe & (access_addr_q == OFFSET_CTRL);
+  assign run_value = access_wdata_q[0];
 
   assign imem_clear_start = imem_clear_q;
   assign dmem_clear_start = dmem_clear_q;

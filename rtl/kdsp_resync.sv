@@ -29,7 +29,8 @@ module kdsp_resync (
   input  logic [63:0] state_rdata_b,
   input  logic [63:0] state_rdata_c,
 
-  input  logic        run_ctrl,
+  input  logic        run_write,
+  input  logic        run_value,
   input  logic        fault_once,
   input  logic        fault_hold,
   input  logic [1:0]  fault_core,
@@ -76,6 +77,7 @@ module kdsp_resync (
   localparam logic [4:0] WRITE_LAG  = 5'd2;
 
   logic       run_q;
+  logic       run_next;
   logic [1:0] state_q;
   logic [4:0] index_q;
   logic [2:0] failed_q;
@@ -135,10 +137,13 @@ module kdsp_resync (
 
   // Keep the controller state in voted registers. Every next state below is
   // computed from the voted value, so an upset copy is overwritten at the next edge.
+  // load the run control only on a CTRL write
+  assign run_next = run_write ? run_value : run_q;
+
   kdsp_tmr_reg #(.WIDTH(1)) u_run (
     .clk  (clk),
     .rst_n(rst_n),
-    .d    (run_ctrl),
+    .d    (run_next),
     .q    (run_q)
   );
 

@@ -131,7 +131,8 @@ module kozhikode_dsp #(
   logic        fail_set;
 
   // host side
-  logic        run_ctrl;
+  logic        run_write;
+  logic        run_value;
   logic        fault_once;
   logic        fault_hold;
   logic [1:0]  fault_core;
@@ -485,7 +486,8 @@ module kozhikode_dsp #(
     .state_rdata_a   (state_rdata_a),
     .state_rdata_b   (state_rdata_b),
     .state_rdata_c   (state_rdata_c),
-    .run_ctrl        (run_ctrl),
+    .run_write       (run_write),
+    .run_value       (run_value),
     .fault_once      (fault_once),
     .fault_hold      (fault_hold),
     .fault_core      (fault_core),
@@ -626,7 +628,8 @@ module kozhikode_dsp #(
     .imem_clear_busy  (imem_clear_busy),
     .dmem_clear_start (dmem_clear_start),
     .dmem_clear_busy  (dmem_clear_busy),
-    .ctrl_run         (run_ctrl),
+    .run_write        (run_write),
+    .run_value        (run_value),
     .imem_scrub_enable(imem_scrub_enable),
     .dmem_scrub_enable(dmem_scrub_enable),
     .west_enable      (west_enable),
