@@ -7,8 +7,9 @@ specification, was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. The table keeps each fault they showed,
 with its failing case, severity, the fix now in the design, and the test or run
-that covers it. Bench runs are named by their plusargs. Covers marked planned
-are not yet run.
+that covers it. A bench run is named by its plusarg. Each cover is marked as in
+the bench, where the run already contains the case, or as planned. The table
+records where a finding is covered, not the outcome of the run.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +27,9 @@ are not yet run.
      - A core that is the minority in two resyncs in a row with nothing
        retired is marked failed (status bit, ``irq_err``) and its mismatches
        start no resync. Fault injection gains a held mode.
-     - ``test=stuck``, a held bit in the jump register of a spin loop
-       checking the mark, FAIL bit and interrupt, and a held bit in a data
-       register checking progress (planned)
+     - In the bench (``test=stuck``), with a held bit in the jump register of
+       a spin loop (mark, FAIL bit and interrupt) and a held bit in a data
+       register (progress)
    * - DR-2
      - A ``rst_n`` edge during a waiting host read completes it with OKAY and
        zero data. A ``fab_rst_n`` edge can clear held address and data inside
@@ -36,9 +37,12 @@ are not yet run.
      - serious
      - Four-phase level handshake, no reset reaching the other clock's flops,
        resets crossing as synchronized levels, requests copied on arrival,
-       held data without reset, ERROR while the core domain is in reset.
-     - ``test=resets``, each reset alone during a host read and a host write,
-       and an access in the first cycle after each release (planned)
+       held data without reset, ERROR while the core domain is in reset. The
+       first transfer taken after each reset is stated in the Kozhikode-DSP
+       interface specification, section Resets.
+     - In the bench (``test=resets``), with each reset alone during a host
+       read and a host write, and an access in the first cycle after each
+       reset ends
    * - DR-3
      - A host read of the bank that a loop fetches from, or of the bank that
        a west burst fills, is never granted and hangs the fabric bus. That
@@ -46,8 +50,8 @@ are not yet run.
      - serious
      - A host request that has waited 8 cycles takes the next cycle, the
        scrubber after 1,024. The worst-case host wait is stated.
-     - ``test=host_wait``, host reads into the fetched bank and into a
-       streamed bank against the bound (planned)
+     - In the bench (``test=host_wait``), with host reads into the fetched
+       bank and into a streamed bank against the bound
    * - DR-4
      - A sub-word store cannot merge and re-encode in one cycle, so ``sb``
        then ``lw`` reads the old word, two ``sb`` lose a byte, and a flipped
@@ -56,8 +60,8 @@ are not yet run.
      - DMEM corrects with its own decoder, writes back two edges after the
        read and grants nobody that bank in between. An uncorrectable old word
        stays uncorrectable and is counted.
-     - ``test=ecc``: ``sb`` then ``lw``, two ``sb`` to one word, ``sb`` into
-       words with a single and a double injected error (planned)
+     - In the bench (``test=ecc``), with ``sb`` then ``lw``, two ``sb`` to one
+       word, and ``sb`` into words with a single and a double injected error
    * - DR-5
      - A single-port bank does not let the east reserve grow, so the planned
        gapless respin stream would still gap for most conflicting loads.
@@ -65,8 +69,9 @@ are not yet run.
      - In the respin the east stream wins every conflict and the cores stall.
        Resync flushes an ungranted request. The east engine queues a start.
        Base reserve and respin bounds are stated.
-     - ``test=east_conflict`` on the base and on the respin, and a resync
-       during a held load in ``test=resync`` (planned)
+     - Core loads into the streamed bank, in the bench
+       (``test=east_conflict``) for the base and planned for the respin. A
+       resync during a held load, in the bench (``test=resync``)
    * - DR-6
      - ``lbu``, one unrelated instruction, then a consumer took the raw word,
        a MUL consumer took carry-save terms, and ``macrd`` after a write read
@@ -75,8 +80,8 @@ are not yet run.
      - Forward only from the first register holding the final value. Load-use
        stalls of two and one cycles, MUL consumers wait, one stall after an
        accumulator write.
-     - ``test=hazards``, each distance and kind against the reference model
-       (planned)
+     - In the bench (``test=hazards``), with each distance and kind against
+       the reference model
    * - DR-7
      - The ID stall to fetch after correction needed about 7.7 ns against
        7.4 ns.
@@ -84,46 +89,48 @@ are not yet run.
      - ID works on the raw word. Fetch is issued from registered counts of a
        three-entry instruction buffer, so no stall reaches next-PC in its own
        cycle.
-     - Stall rows in the routed design's timing reports (planned) and
-       ``test=hazards``
+     - Stall rows in the placed timing report (planned), and hazard sequences
+       in the bench (``test=hazards``)
    * - DR-8
      - The load write-back path left out the 0.9 mm fan-out and the 0.65 mm
        peer wire, about 7.1 to 7.5 ns.
      - serious
      - Loads and fetches use the raw word with the checker in parallel. A
-       nonzero syndrome holds ID for a fetch, or cancels the write, repeats WB
-       with the corrected word and refetches the younger instructions for a
-       load.
-     - Load rows in the routed design's timing reports, and loads and
-       fetches of words with a single injected error in ``test=ecc``
-       (planned)
+       nonzero syndrome holds ID for a fetch. For a load it cancels the
+       register write, and the corrected value is forwarded from a pending
+       register and written in a later free cycle, without a refetch.
+     - Load rows in the placed timing report (planned), and loads and fetches
+       of words with a single injected error in the bench (``test=ecc``)
    * - DR-9
      - The unit estimates added up to 29,200 cells against 5,000 more flops in
        the floorplan, so utilization was 49.5% and not 52%.
      - serious
      - Units re-estimated with pipeline registers and counters, about 34,700
-       cells and 6,000 flops, and the core resized to 2.48 mm2.
-     - First synthesis run record with its count by unit and the
-       ``MAC_LANES`` choice, floorplan recomputed from it (planned)
+       cells and 6,000 flops, and the core resized to 2.48 mm2. The first
+       synthesis run then counted 62,811 cells with one lane and 69,933 with
+       two, so the plan's estimate was not met. ``MAC_LANES`` is 1, and the
+       floorplan is derived from the one-lane netlist.
+     - First synthesis run and the floorplan derived from it, as given in the
+       Kozhikode-DSP specification, section First synthesis
    * - DR-10
      - A second mismatch at cycle 20 of a resync ends it near cycle 44.
      - minor
      - The 40-cycle bound counts from the last mismatch.
-     - ``test=resync``, two upsets 20 cycles apart in different cores
-       (planned)
+     - In the bench (``test=resync``), with two upsets 20 cycles apart in
+       different cores
    * - DR-11
      - A fault injection during a resync was undefined.
      - minor
      - The injection waits until fetch restarts.
-     - ``test=resync``, a second upset written while the first one's resync
-       runs (planned)
+     - In the bench (``test=resync``), with a second upset written while the
+       first one's resync runs
    * - DR-12
      - The west latency bound was ambiguous with words in the FIFO.
      - minor
      - The bound holds for a word that finds the FIFO empty. A backlog
        persists until ``west_valid`` drops.
-     - ``test=streams``, turnaround of single west words that find the FIFO
-       empty (planned)
+     - In the bench (``test=streams``), with the turnaround of single west
+       words that find the FIFO empty
    * - DR-13
      - The SRAM enable setup, the data-in hold and the effect of an early SRAM
        clock were misread.
@@ -131,12 +138,13 @@ are not yet run.
      - Liberty figures stated, request rows end on ``A_MEN`` and ``A_WEN``,
        enables from low address bits and a range compare, SRAM clocks
        balanced.
-     - Request and fetch-address rows in the routed design's timing reports,
-       hold at the slow and fast corners (planned)
+     - Request and fetch-address rows in the placed timing report, and hold
+       at the slow and fast corners (planned)
    * - DR-14
      - The band between the memory blocks was miscounted.
      - minor
-     - Recomputed with the new core, about 644 um with 50 um memory strips.
+     - Recomputed from the first synthesis. The band is 765.74 um high and
+       holds core regions of 720 x 741 um.
      - Floorplan check in CI (planned)
    * - DR-15
      - An IR analysis fed from every strap shows almost no drop.

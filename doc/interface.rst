@@ -195,14 +195,15 @@ Streams
 Both streams are valid/ready ports on ``clk``. A word moves at an edge where
 valid and ready are both high. ``west_ready``, ``east_valid`` and ``east_data``
 come straight from flops. Once ``east_valid`` is high it stays high with the
-same ``east_data`` until the word is taken, unless CTRL.EAST_EN is cleared or
-the core domain is reset.
+same ``east_data`` until the word is taken, unless the core domain is reset.
 
 ``west_ready`` is low while the core domain is in reset, while CTRL.WEST_EN is
-low, and while the west FIFO or the ring could not take another word. It falls
-one cycle before the last place is used, so that a word offered in any cycle
-with ``west_ready`` high is always taken. ``east_valid`` is low while the core
-domain is in reset and while CTRL.EAST_EN is low.
+low, while WEST_LENGTH is outside 2 to 1,024, and while the west FIFO or the
+ring could not take another word. It falls one cycle before the last place is
+used, so that a word offered in any cycle with ``west_ready`` high is always
+taken. ``east_valid`` is low while the core domain is in reset. While
+CTRL.EAST_EN is low no new word is offered, and a word that was already offered
+when it was cleared stays valid until it is taken.
 
 AHB-Lite
 --------
@@ -474,6 +475,12 @@ CTRL (0x04)
      - 0
      - Enables the east port
 
+The cores follow voted run registers in the resync controller, not the CTRL
+flop of bit 0. A write of CTRL loads bit 0 into them, and between writes they
+hold their majority. Bit 0 reads the CTRL flop, so an upset of that flop changes
+only the readback. To avoid copying such an upset into the run registers, write
+bit 0 with the intended run state rather than the value read back.
+
 STATUS, IRQ_EN and CORE_IRQ_EN (0x08, 0x0C, 0x10)
 -------------------------------------------------
 
@@ -698,10 +705,10 @@ counting the words still inside the engine, and STATUS.WEST_FULL is set when
 that limit is reached.
 
 A write to WEST_BASE or WEST_LENGTH sets WEST_WRITE and WEST_READ to 0 and drops
-any word still inside the engine. Write them while WEST_EN is low. Set
-WEST_LENGTH before you set WEST_EN. A length of 0 puts no limit on the ring, a
-length of 1 never accepts a word, and a length above 1024 makes the ring
-overwrite itself.
+any word still inside the engine. Write them while WEST_EN is low. The engine
+refuses words (``west_ready`` low) while WEST_LENGTH is outside 2 to 1,024.
+WEST_LENGTH resets to 0, so you must set WEST_BASE and WEST_LENGTH before you
+set WEST_EN.
 
 East stream registers (0x50, 0x54)
 ----------------------------------
@@ -741,9 +748,9 @@ STATUS.EAST_OVERRUN. A count of 0 is ignored. Reading EAST_START gives the last
 value written. Words wrap within DMEM (word index mod 1024). An uncorrectable
 word is sent as read and counted.
 
-While EAST_EN is low, a burst reads ahead until its five places are full and
-``east_valid`` stays low. Clearing EAST_EN while ``east_valid`` is high
-withdraws the offered word. Clear it only between bursts.
+While EAST_EN is low, a burst reads ahead until its five places are full, and
+no new word is offered. A word that was offered when EAST_EN was cleared stays
+on the port until it is taken.
 
 Instruction set
 ===============
@@ -792,6 +799,23 @@ Traps go to ``mtvec``, in direct mode only. ``mtvec[1:0]`` read 0, and
 A misaligned access is reported as misaligned even where it is also outside the
 map. ``mtval`` holds the faulting address, the fetch address for an instruction
 access fault, or 0 for an illegal instruction, an ECALL or an EBREAK.
+
+A load that reads an uncorrectable word takes its load access fault one cycle
+after it reaches WB, with ``mtval`` set to the load address. The load writes no
+register and does not retire. Of the younger instructions, those that have
+already taken effect (a data-memory request, a CSR write or an accumulator
+update) complete and retire, and the others are cancelled. ``mepc`` holds the PC
+of the youngest instruction that completed, or of the load itself if none did,
+so that a handler can resume the program at ``mepc`` + 4. A younger request
+still waiting for its grant delays the trap until it is granted, or until a
+resync flushes it.
+
+If another trap was entered in the two cycles before the load fault, the load
+fault replaces its ``mepc``, ``mcause`` and ``mtval`` and leaves ``mstatus`` as
+that trap saved it. If the other trap was itself the load fault of an older
+load, the younger fault moves only ``mepc``, and ``mcause`` and ``mtval`` keep
+naming the older load. The trap is imprecise, as listed in `Known
+limitations`_.
 
 CSRs
 ----
@@ -953,6 +977,11 @@ or resource.
      - The resync flushes a request that is still waiting for its grant, and
        its instruction runs again after the restart. A request already granted
        completes, a sub-word write-back included, and is not repeated.
+   * - Load access fault and a held core request
+     - The fault of an uncorrectable load word waits while a younger core
+       request waits for its grant. The request then completes, and ``mepc``
+       names its instruction. A resync in the meantime flushes the request,
+       and the fault is taken during the drain.
    * - Resync and a host request
      - The host request is unaffected. The cores make no requests during the
        resync, and only the streams and the scrubber compete with it.
@@ -1072,15 +1101,16 @@ the EAST_START access is sampled and taken at the fifth, and the burst then
 sends one word a cycle while ``east_ready`` is high. A queued start follows
 without a gap.
 
-The first word of a fresh burst passes through the FIFO. When it is offered,
-the second word waits behind it as a reserve of one word. A single-port bank
-gives the east engine at most one word a cycle, so the reserve grows only in
-cycles with ``east_ready`` low, by one word a cycle up to four. In the base, a
-core load to the streamed bank wins the conflict and costs the east engine one
-read. Each such loss uses up a reserve word, or leaves a one-cycle gap in
+The first word of a fresh burst passes through the FIFO. When it is offered, the
+second word waits behind it as a reserve of one word. A single-port bank gives
+the east engine at most one word a cycle, so the reserve grows only in cycles
+with ``east_ready`` low, by one word a cycle up to four. In the base, a core
+load to the streamed bank wins the conflict and costs the east engine one read.
+Each such loss uses up a reserve word, or leaves a one-cycle gap in
 ``east_valid`` when the reserve is empty. With ``east_ready`` held high, n
-conflicting loads in one burst leave n - 1 gaps. A queued burst continues with
-the reserve left by the burst before it.
+conflicting loads in one burst leave n - 1 gaps, for example 15 gaps for 16
+loads in a 256-word burst. A queued burst continues with the reserve left by the
+burst before it.
 
 Respin
 ------
@@ -1127,10 +1157,12 @@ either reset.
      - A waiting transfer and all new ones end with ERROR once the fabric
        side has seen the reset, within three ``fab_clk`` edges of the
        assertion
-     - ERROR until the fabric side has seen the release, up to three
-       ``fab_clk`` edges later. Then transfers are accepted. The core side
-       reports ready 13 ``clk`` edges after it leaves reset, and a transfer
-       waits until the fabric side has seen that.
+     - An address phase sampled at the fourth ``fab_clk`` edge after
+       ``rst_n`` rises, or later, is accepted. Depending on the phase of the
+       two clocks, one sampled at the third edge can be accepted as well.
+       Earlier ones end with ERROR. An accepted transfer waits until the core
+       side reports ready, 13 ``clk`` edges after the core domain leaves
+       reset, and then ends with OKAY.
    * - ``irq_err``, ``irq_evt``
      - Fall within four ``fab_clk`` edges, because STATUS and the enables are
        0
@@ -1151,9 +1183,12 @@ either reset.
        the assertion, and no transfer is accepted. A waiting transfer is
        abandoned. If the core side had already copied its request, the request
        completes there and its response is dropped.
-     - Transfers are accepted from the first edge after the domain leaves
-       reset. For two more edges the slave ignores the crossing's levels. A
-       transfer accepted then waits longer and ends with OKAY.
+     - The first address phase that is accepted is sampled at the third
+       ``fab_clk`` edge after ``fab_rst_n`` rises. The slave ignores the
+       crossing's levels until the fourth edge while its synchronizers
+       refill, so a transfer accepted at the third edge is passed to the core
+       domain at the fifth and then ends with OKAY. An address phase sampled
+       earlier is ignored, as listed in `Known limitations`_.
    * - ``irq_err``, ``irq_evt``
      - Low
      - Follow STATUS and IRQ_EN within three ``fab_clk`` edges
@@ -1161,7 +1196,25 @@ either reset.
      - Run on
      - Unaffected
 
-An address phase sampled while the fabric domain is in reset is ignored, and
-``ahb_hreadyout`` shows high meanwhile. The first address phase that the slave
-takes is therefore the one sampled at the third ``fab_clk`` edge after
-``fab_rst_n`` rises, and the fabric's master must start no transfer earlier.
+The core domain leaves reset at the second ``clk`` edge after ``rst_n`` rises,
+at most 14.8 ns later and so within one ``fab_clk`` period. Its reset level
+passes the fabric side's two-flop synchronizer at the second or third
+``fab_clk`` edge after the release, and at the latest at the third ``fab_clk``
+edge after ``rst_n`` rises. The fabric domain leaves reset at the second
+``fab_clk`` edge after ``fab_rst_n`` rises, and the slave's state registers
+take their first address phase at the edge after that.
+
+Known limitations
+=================
+
+* A load access fault caused by an uncorrectable load word is imprecise.
+  Younger instructions that have taken effect are not undone, and ``mepc``
+  names the youngest of them rather than the load, as described in `Traps`_.
+* While the fabric domain is in reset, and at the first two ``fab_clk`` edges
+  after ``fab_rst_n`` rises, the slave ignores address phases. AHB-Lite
+  requires ``ahb_hreadyout`` to be high during reset, so ``ahb_hreadyout``
+  stays high and ``ahb_hresp`` OKAY. A master that starts a transfer then sees
+  it end with OKAY although nothing was done, so a write is lost and a read
+  returns 0. The fabric must release its master so that no address phase to
+  the block is sampled before the third ``fab_clk`` edge after ``fab_rst_n``
+  rises.

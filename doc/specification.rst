@@ -13,12 +13,13 @@ samples arrive on a west stream port, are processed by the cores and leave on an
 east stream port. A host on the fabric clock loads code and reads status over an
 AHB-Lite port.
 
-The block is built in IHP SG13G2 for 135 MHz at the slow corner (1.08 V,
-125 C). It is one flat level named ``kozhikode_dsp`` of about 34,000 cells and
-eight SRAM macros, and the chip has one instance of it. A metal-only respin
-follows the base, as described in `Respin`_. The ports, registers and
-instruction set, and the outcome of requests that meet, are given in the
-Kozhikode-DSP interface specification.
+The block is built in IHP SG13G2 for 135 MHz at the slow corner (1.08 V, 125 C).
+It is one flat level named ``kozhikode_dsp`` with eight SRAM macros, and the
+chip has one instance of it. The specification's size is about 34,000 cells, and
+the size reached is given in `First synthesis`_. A metal-only respin follows the
+base, as described in `Respin`_. The ports, registers and instruction set, and
+the outcome of requests that meet, are given in the Kozhikode-DSP interface
+specification.
 
 Units
 =====
@@ -29,7 +30,7 @@ Units
 
    * - Unit
      - Instance (module)
-     - Cells (estimate before the first synthesis)
+     - Planned cells
    * - Core
      - ``u_core_a``, ``u_core_b``, ``u_core_c`` (``dsp_core``)
      - 9,100 each
@@ -41,7 +42,7 @@ Units
      - 1,600, its scrubber 300, four SRAM macros
    * - Resync controller
      - ``u_resync`` (``kdsp_resync``)
-     - 800
+     - 800, planned before the item copy was registered
    * - West stream engine
      - ``u_west`` (``kdsp_west``)
      - 800
@@ -60,12 +61,12 @@ pipeline registers and instruction buffer at 600, decode and hazard logic at
 500, the two SEC-DED checkers at 500, the voters at 400, fetch and next-PC at
 400, and load alignment at 200. Cell counts include flops.
 
-The block adds up to about 34,700 cells with two MAC lanes and 30,800 with one,
+The plan adds up to about 34,700 cells with two MAC lanes and 30,800 with one,
 of which about 6,000 are flops. The parameter ``MAC_LANES`` (1 or 2) sets the
 number of lanes. It is fixed after the first synthesis to the value whose cell
 count, buffers and tie cells aside, is nearest 34,000. Two lanes were planned.
-The first synthesis counts 62,802 cells with one lane and 69,834 with two, as
-given in `First synthesis`_. The top level therefore defaults to one lane.
+The first synthesis counted about twice the plan with either value, and the top
+level defaults to one lane, as given in `First synthesis`_.
 
 The three cores are instances of one module, and their hierarchy is kept
 through synthesis. A flat optimisation would merge equal registers of the three
@@ -116,10 +117,23 @@ next-PC logic or the fetch voter in the same cycle.
 Fetch and load data are used raw, because the fetch and load paths already carry
 the 0.9 mm fan-out from a bank to the far core. A fetched word with a
 correctable error holds ID for one cycle while the buffer entry is replaced by
-the corrected word. A load word with a correctable error cancels the register
-write, repeats WB with the corrected word and fetches the following
-instructions again, because they may already have used the raw value. An
-uncorrectable word gives an instruction access fault or a load access fault.
+the corrected word.
+
+A load word with a correctable error costs no cycle. The syndrome cancels the
+raw register write, and the corrected value is kept in a pending register in
+each core. It is written through the path that the resync controller uses into
+the register file, in the next cycle in which WB writes no other register.
+Until then ID bypasses the pending value to the instructions that read that
+register. An instruction that reads the register and leaves ID while the load is
+in WB would have taken the raw value from the write bypass, so it takes the
+corrected value in EX from a fourth input of the forward multiplexer. A younger
+write to the same register drops the pending value. Nothing is fetched again,
+so no granted request behind the load is executed twice.
+
+An uncorrectable fetch word gives an instruction access fault. An uncorrectable
+load word gives a load access fault after the load has left WB, by which time
+younger instructions may have taken effect. The rules for this imprecise trap
+are given in the Kozhikode-DSP interface specification.
 
 Hazards and forwarding
 ----------------------
@@ -129,7 +143,8 @@ final form. The EX/MEM and MEM/WB results are voted per core before the forward
 multiplexer, so a dependent ALU instruction can issue right behind its producer.
 Loads are final only in WB, and products only in MEM/WB. Their consumers wait,
 and take the value later from the MEM/WB voter or from the voted register write
-in ID.
+in ID. The fourth input of the forward multiplexer carries the pending corrected
+load value described above.
 
 .. list-table:: Cycle costs seen by software
    :header-rows: 1
@@ -154,18 +169,25 @@ in ID.
      - none (one MAC a lane a cycle)
    * - Taken branch or jump
      - 3 cycles (predicted not taken, resolved in EX)
-   * - Read of ``minstret`` or ``minstreth``
-     - waits until EX and MEM are empty
+   * - Access to ``minstret`` or ``minstreth``
+     - waits in ID until EX, MEM and WB are empty
+   * - MRET directly behind a load, or with one instruction between
+     - 2 or 1 cycles
    * - Fetched word with a correctable error
      - 1 cycle
    * - Load word with a correctable error
-     - 5 cycles
+     - none
    * - Fetch or core request that loses its bank
      - 1 stall cycle for each lost cycle
 
 The multiplier arrays of the MAC lanes are 17 x 17 signed, so that they also
 serve the unsigned halves of MULHU and MULHSU. A 32 x 32 product takes four
 partial products, which two lanes form in two cycles and one lane in four.
+
+MRET waits in EX while an older load is in MEM or WB, because a load access
+fault taken after it could not undo its change of ``mstatus``. ``minstret``
+counts a retirement one cycle after WB, so an access to it waits until WB is
+empty as well.
 
 Each core has machine-mode CSRs only. ``mhartid`` reads 0 in all three cores,
 because any value that differs between the copies breaks lockstep.
@@ -204,8 +226,10 @@ error-flag register of the simple self-recovering structure in *The Study on
 Self-Recovering Fault-Tolerant Controller Design Based on Hardening Token*,
 Section 2.4.
 
-Accumulators and CSRs are not voted on each write. An upset there is caught
-when the value reaches a voted point, and the resync then repairs it.
+Accumulators and CSRs are not voted on each write, and neither is the write of
+a pending corrected load value, which each core corrects from its own copy of
+the same word. An upset there is caught when the value reaches a voted point,
+and the resync then repairs it.
 
 Resync sequence
 ---------------
@@ -215,15 +239,21 @@ controller runs these steps:
 
 #. It halts the cores. Fetch stops and the instruction buffers are emptied.
    Instructions in MEM whose data-memory request has been granted, and those
-   in WB, run to completion. A sub-word write-back completes inside DMEM. The
-   instruction in EX and a request still waiting for its grant are flushed,
-   and the oldest flushed instruction's PC becomes the restart PC.
+   in WB, run to completion. A sub-word write-back completes inside DMEM, a
+   pending corrected load value is written, and a pending load access fault is
+   taken. The instruction in EX and a request still waiting for its grant are
+   flushed, and the oldest flushed instruction's PC becomes the restart PC.
 #. Once each core that is not marked failed reports an empty pipeline, it
-   votes the three restart PCs. It then copies 22 state items, one a cycle:
-   x1 to x15, the two accumulators, and the CSRs in five packed items. Each
-   item is read from the three cores, voted and written into all three in the
-   same cycle.
-#. It restarts all three cores at the voted restart PC.
+   votes the three restart PCs. It then copies 22 state items: x1 to x15, the
+   two accumulators, and the CSRs in five packed items. One item a cycle is
+   read from the three cores at ``state_index`` and registered beside the
+   controller. The three copies are voted in the next cycle into one register
+   for each core, and the voted item is written into the three cores in the
+   cycle after that, at its own write index (``state_write_index``). No wire
+   between the cores and the controller then shares a cycle with the vote, and
+   an upset of one voted copy reaches only one core.
+#. It restarts all three cores at the voted restart PC. The last item is
+   written in this restart cycle, in which the cores fetch nothing.
 
 A mismatch during the drain or the copy starts the sequence again from the
 drain. Interrupts wait until fetch restarts, and so do register fault
@@ -237,21 +267,20 @@ injections, as described in `Fault injection`_.
      - Cycles
    * - Voter flag registered, then reduced into the controller's state
      - 2
-   * - Drain, in which granted MEM and WB instructions retire and a corrected
-       load repeats WB
-     - 1 to 4
-   * - Empty pipeline reported and seen
-     - 1
-   * - 22 state items
-     - 22
+   * - Drain, in which granted MEM and WB instructions retire and a pending
+       corrected load value is written, until the empty pipeline is reported
+       and seen
+     - 2 to 6
+   * - 22 state items read one a cycle, each written two cycles after its read
+     - 23
    * - Restart cycle
      - 1
    * - Total, from the mismatch to the first cycle of fetch
-     - 27 to 30
+     - 28 to 32
 
 The specification's bound is 40 cycles, counted from the last mismatch, which
-leaves a margin of 10 cycles. A mismatch during the copy restarts the sequence
-with an empty pipeline, and fetch restarts 26 cycles after it.
+leaves a margin of 8 cycles. A mismatch during the copy restarts the sequence
+with an empty pipeline, and fetch restarts 27 cycles after it.
 
 Failed core
 -----------
@@ -271,8 +300,9 @@ The resync controller keeps its sequence state, its failed marks and its history
 in voted state registers, which are three copies each loaded from the majority
 of all three. This follows the triplicated token register of the TMR-token
 structure in *The Study on Self-Recovering Fault-Tolerant Controller Design
-Based on Hardening Token*, Chapter 3. The run control reaching the cores passes
-through one such register as well.
+Based on Hardening Token*, Chapter 3. The run control of the cores is such a
+register as well. It loads CTRL.RUN only when CTRL is written and otherwise
+holds its own majority.
 
 Fault injection
 ---------------
@@ -301,8 +331,10 @@ good data. If your software must survive this case, keep checksums over
 critical data.
 
 The control registers, the stream engines and the host port are also one copy.
-An upset in a stream engine corrupts or misplaces stream words. An upset of
-CTRL.RUN holds the three cores in reset until the host sets it again.
+An upset in a stream engine corrupts or misplaces stream words. An upset of a
+scrub or stream enable in CTRL holds until CTRL is next written. An upset of the
+CTRL.RUN flop changes only what CTRL reads back, because the cores follow the
+voted run control.
 
 A core marked failed leaves the block unable to correct a second upset until
 the host clears the mark or resets the core domain.
@@ -425,14 +457,15 @@ blocks leave without idle cycles. It issues a read only when the word is sure of
 a place, counting the port register, the FIFO and the two words in flight
 against five places.
 
-The start pulse is taken from the registered register access, a cycle ahead of
-the stored copy. The engine spends that cycle passing the first word of a fresh
-burst through the FIFO, and the second word stays behind it as a one-word reserve
-and the first word still leaves within the bound. A single-port bank gives the
-east stream at most one word a cycle, so the reserve grows only while
-``east_ready`` is low. In the base, a core load that wins the streamed bank
-costs the east stream one read. The reserve covers the first such loss of a
-burst, and each later one leaves a one-cycle gap in ``east_valid``.
+The sampled write of EAST_START raises ``east_start`` in the next cycle, one
+cycle ahead of the stored copy of the register. The engine uses that cycle to
+pass the first word of a fresh burst through the FIFO rather than the bypass.
+The second word then stays behind it as a one-word reserve, and the first word
+is still on the port four cycles after the edge that samples the store. A
+single-port bank gives the east stream at most one word a cycle, so the reserve
+grows only while ``east_ready`` is low. In the base, a core load that wins the
+streamed bank costs the east stream one read. The reserve covers the first such
+loss of a burst, and each later one leaves a one-cycle gap in ``east_valid``.
 
 Latency bounds
 --------------
@@ -461,7 +494,7 @@ transfer or the start register access is sampled.
    * - Resync completes
      - From the last mismatch, as in `Resync sequence`_
      - 40
-     - 27 to 30
+     - 28 to 32
 
 Host port
 =========
@@ -548,60 +581,19 @@ each behind a wrapper module.
 Floorplan
 =========
 
-Size
-----
-
-The figures below are planned estimates. They are recomputed from the first
-synthesis.
-
-.. list-table:: Area at the floorplan (estimate)
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Item
-     - Area
-   * - 6,000 scan flops at 63.5 um2
-     - 381,000 um2
-   * - 28,700 other cells at about 12 um2
-     - 344,400 um2
-   * - Standard cells
-     - 725,400 um2
-   * - 8 SRAM macros at 596.48 x 118.78 um
-     - 566,800 um2
-   * - Cells and macros
-     - 1,292,200 um2
-   * - Core at 52% utilization
-     - 2,485,000 um2
-
-Utilization is counted as cells and macros over the core. The die is a 1.6:1
-rectangle with its long side east-west, and the core is 20 um inside it. With a
-die height H, the core is (1.6 H - 40) x (H - 40) um. Setting this to
-2,485,000 um2 gives H = 1,279 um.
-
-.. list-table:: Outline (estimate)
-   :header-rows: 1
-   :widths: 20 50 30
-
-   * - Item
-     - Width x height
-     - Area
-   * - Die
-     - 2,046 x 1,279 um
-     - 2.62 mm2
-   * - Core
-     - 2,006 x 1,239 um
-     - 2.49 mm2
-
 First synthesis
 ---------------
 
-The flow's floorplan stage repeats this derivation on the synthesized netlist,
-counting each flop at the area of its scan twin and snapping the margins to the
-site and row grid. The first synthesis and floorplan run (``make synth`` for
-``MAC_LANES`` 2 and 1, then the floorplan stage on the two-lane netlist) gave
-the figures below. The netlist is about twice the planned size. The memory
-blocks keep their size, and the core, the band between the blocks and the core
-regions grow with it.
+The first synthesis run used OpenROAD-flow-scripts with the hierarchy kept and
+the slow-corner library, once with ``MAC_LANES`` set to 2 and once with 1. Both
+netlists are about twice the size of the plan. The one-lane count, 62,811
+cells, is about 1.85 times the 34,000 cells that the plan aimed at, so the
+plan's estimate was missed by that factor. One lane is the value nearest
+34,000, and the floorplan is derived from the one-lane netlist.
+
+Most of the difference lies in the cores. The resync controller has also grown
+beyond its planned 800 cells, because the registered item copy adds six 64-bit
+registers (384 flops).
 
 .. list-table:: Plan against the first synthesis
    :header-rows: 1
@@ -609,43 +601,79 @@ regions grow with it.
 
    * - Item
      - Plan (estimate)
-     - First synthesis (measured)
+     - First synthesis
    * - Cells, buffers and ties aside, two lanes
      - 34,700
-     - 69,834
+     - 69,933
+   * - Cells with buffers and ties, two lanes
+     - not estimated
+     - 76,862
    * - Cells, buffers and ties aside, one lane
      - 30,800
-     - 62,802
-   * - Cells of one core, two lanes
-     - 9,100
-     - 18,529 to 18,756
-   * - Cells of one core, one lane
-     - 7,800
-     - 16,211 to 16,390
-   * - Flops, two lanes
-     - 6,000
-     - 6,781
-   * - Cell area with scan flops, two lanes
-     - 725,400 um2
-     - 1,051,389 um2
+     - 62,811
+   * - Cells with buffers and ties, one lane
+     - not estimated
+     - 69,301
+   * - Cells of one core with buffers and ties, one lane
+     - 7,800 (9,100 with two lanes)
+     - about 17,900 to 18,200
+   * - Flops, one lane
+     - about 6,000 (two lanes)
+     - 6,989
+   * - Cell area with scan flops, one lane
+     - 725,400 um2 (two lanes)
+     - 1,007,342 um2
    * - Core at 52% utilization
-     - 2,006 x 1,239 um
-     - 2,247.84 x 1,387.26 um
-   * - Die
-     - 2,046 x 1,279 um
-     - 2,288.16 x 1,432.62 um
-   * - Margin of the core inside the die
-     - 20 um
-     - 20.16 um east-west, 22.68 um north-south
-   * - Core region
-     - 650 x 544 um
-     - 730.56 x 680.40 um
-   * - Space between core regions
-     - at least 20 um
-     - 27.84 and 28.32 um
+     - 2.49 mm2
+     - 3.03 mm2
 
-The outline and region figures in this table come from the two-lane netlist.
-The floorplan stage recomputes them from the one-lane netlist.
+Size
+----
+
+The flow's floorplan stage sizes the core from the synthesized netlist. It
+counts each flop at the area of its scan twin and divides cells and macros by
+the utilization.
+
+.. list-table:: Area at the floorplan, one lane
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area
+   * - Cells as synthesized
+     - 905,895 um2
+   * - Cells, with each flop at its scan twin
+     - 1,007,342 um2
+   * - 8 SRAM macros at 596.48 x 118.78 um
+     - 566,799 um2
+   * - Cells and macros
+     - 1,574,141 um2
+   * - Core needed at 52% utilization
+     - 3,027,195 um2
+
+Utilization is counted as cells and macros over the core. The die is a 1.6:1
+rectangle with its long side east-west. The core is 20 um inside it, rounded up
+to whole sites and rows, which gives 20.16 um east-west and 22.68 um
+north-south. With a die height H, the core is (1.6 H - 40.32) x (H - 45.36) um.
+Setting this to 3,027,195 um2 gives H = 1,410.8 um. The core width and height
+are then rounded up to whole sites (0.48 um) and rows (3.78 um).
+
+.. list-table:: Outline, one lane
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Item
+     - Width x height
+     - Area
+   * - Die
+     - 2,257.44 x 1,413.72 um (1.597:1)
+     - 3.19 mm2
+   * - Core
+     - 2,217.12 x 1,368.36 um
+     - 3.03 mm2
+
+The outline follows the netlist that the stage is given, so it can move by a
+few micrometres from one synthesis to the next.
 
 Memory blocks
 -------------
@@ -662,54 +690,60 @@ holds that row's capture flops and drivers, and the channel drains south
 through an 80 um gap between the two banks of the inner row. DMEM is the same
 block mirrored on the south edge.
 
-.. list-table:: Memory block size (estimate)
+.. list-table:: Memory block size
    :header-rows: 1
    :widths: 40 60
 
    * - Dimension
      - Derivation
-   * - Block width 1,273 um
+   * - Block width 1,272.96 um
      - 2 x 596.48 + 80 um gap
-   * - Block height 298 um
-     - 2 x 118.78 + 60 um channel
-   * - Band between the blocks 644 um
-     - 1,238.8 - 2 x 297.6
-   * - Corner beside a block 366 x 298 um
-     - (2,006 - 1,273) / 2 wide
+   * - Block height 300.22 um
+     - 2 x 118.78 + 60 um channel, with the inner row moved to the next row
+       boundary
+   * - Band between the blocks 765.74 um
+     - From the top of DMEM at y = 322.90 um to the bottom of IMEM at
+       y = 1,088.64 um
+   * - Corner beside a block, about 472 x 300 um
+     - (2,217.12 - 1,272.96) / 2 wide
 
 Core regions
 ------------
 
 The band between the memory blocks spans the full core width. It holds the
-three cores in disjoint placement regions, ``u_core_a``, ``u_core_b`` and
-``u_core_c`` from west to east. The regions are at least 20 um apart, so that
-one particle strike or one local defect cannot reach two copies. A strip of
-50 um above and below the regions holds the memory-side logic of the inner
-rows.
+three cores in exclusive placement regions, ``u_core_a``, ``u_core_b`` and
+``u_core_c`` from west to east. The regions must be at least 20 um apart, so
+that one particle strike or one local defect cannot reach two copies. The
+floorplan spaces them 28 um apart to leave room for legalization at the region
+edges.
 
-.. list-table:: Core regions (estimate)
+.. list-table:: Core regions
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Derivation
-   * - Region height 544 um
-     - 644 - 2 x 50 um strips
-   * - Region width 650 um
-     - 3 x 650 + 2 x 20 = 1,990 of 2,006 um
-   * - Region area 353,600 um2
-     - 650 x 544
-   * - One core's cells, about 190,000 um2
-     - 9,100 cells at the block's mean of 20.9 um2 (725,400 / 34,700)
-   * - Local utilization about 54%
-     - 190,000 / 353,600
+   * - Region width 720 um
+     - (2,217.12 - 2 x 28) / 3, rounded down to whole sites
+   * - Space between regions 28.32 and 28.80 um
+     - ``u_core_b`` centered in the core, the others at the core edges
+   * - Region height 740.88 um
+     - The band less 13.52 um above DMEM and 11.34 um below IMEM, at row
+       boundaries
+   * - Region area 533,434 um2
+     - 720 x 740.88
+   * - One core's cells, about 245,000 um2
+     - With scan flops and ties, as counted by the floorplan stage
+   * - Local utilization about 46%
+     - 245,000 / 533,434
 
-The shared logic sits in the four corner areas beside the memory blocks. The
-host port is at the north-east near its pins, the west engine at the south-west
-and the east engine at the south-east. The resync controller and the fetch and
-request voters are at the center, near the memories they serve. The shared units
-add up to about 7,400 cells, or about 155,000 um2, against about 437,000 um2 in
-the four corners.
+The shared logic sits outside the core regions. The host port is guided into
+the north-east corner near its pins, the west engine into the south-west corner
+and the east engine into the south-east corner. The memory units, with the
+fetch and request voters, and the resync controller have no region of their
+own. The shared units add up to about 17,200 cells, or about 277,000 um2 with
+scan flops and ties, against about 867,000 um2 of core area outside the macros
+and the core regions.
 
 Pins
 ----
@@ -740,8 +774,8 @@ east edges and Metal2 or Metal4 on the north and south edges.
      - 2 clocks, 2 resets, 2 scan controls, 16 scan data, 2 interrupts
      - 24
 
-The 88 north pins fit in the 366 um corner east of the IMEM block even at a
-pitch of 4 um.
+The north pins are placed on the 432 um of the north edge east of the IMEM
+block, which holds the 88 pins even at a pitch of 4 um.
 
 Power grid
 ----------
@@ -760,11 +794,11 @@ the specification's 3% is not shared out further inside it.
 Spare cells
 -----------
 
-The base carries spare cells of 2 to 3% of the cell area, which is about 14,500
-to 21,800 um2 at the estimated 725,400 um2. They are a mix of small gates,
-placed after global placement so that every register has one within 75 um, with
-inputs tied, and flops on ``clk`` and on ``fab_clk`` that sit on clock-tree
-leaves and in the scan chains.
+The base carries spare cells of 2 to 3% of the cell area, which is about 20,100
+to 30,200 um2 at the 1,007,342 um2 of the one-lane netlist. They are a mix of
+small gates, placed after global placement so that every register has one within
+75 um, with inputs tied, and flops on ``clk`` and on ``fab_clk`` that sit on
+clock-tree leaves and in the scan chains.
 
 Clocking
 ========
@@ -794,7 +828,8 @@ the 7.407 ns period minus the estimate.
    * - Path
      - Estimate
      - Slack
-   * - EX/MEM result, peer wire, vote, forward multiplexer, 32-bit ALU, EX/MEM
+   * - EX/MEM result, peer wire, vote, four-input forward multiplexer, 32-bit
+       ALU, EX/MEM
      - 4.9 ns
      - 2.5 ns
    * - Forward, Booth selection and carry-save tree (EX half of the multiplier)
@@ -828,18 +863,30 @@ the 7.407 ns period minus the estimate.
      - 5.0 ns
      - 2.4 ns
    * - Load capture, fan-out, syndrome, cancel of the register-file row
-       enables
+       enables and of the ID write bypass
      - 5.9 ns
      - 1.5 ns
+   * - Resync item index, wire to the far core, register-file or CSR read,
+       item select, wire back, item register beside the controller
+     - 5.4 ns
+     - 2.0 ns
+   * - Voted item and write index, wire to the far core, register-file write
+       port and row enable
+     - 4.0 ns
+     - 3.4 ns
    * - Read-modify-write capture, correction, merge, encode, data-in
      - 6.9 ns
      - 0.5 ns
 
 The IMEM read row, for example, is 5.45 ns from the macro clock to read data,
 0.27 ns of derate on it, 0.15 ns of local wire, 0.3 ns setup and 0.22 ns
-uncertainty. The read-modify-write row is the tightest, and it is local to DMEM.
-If it fails, the write-back moves one edge later and the bank stays reserved a
-cycle longer.
+uncertainty. The read-modify-write row is the tightest, and it is local to
+DMEM. If it fails, the write-back moves one edge later and the bank stays
+reserved a cycle longer.
+
+The resync rows assume 0.9 mm of wire between the controller and the far core,
+which the read row crosses twice. The vote of a resync item has a cycle of its
+own between two registers beside the controller and needs no row.
 
 .. list-table:: Port budgets
    :header-rows: 1
