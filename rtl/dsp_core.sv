@@ -72,6 +72,9 @@ module dsp_core #(
   logic        fix_clk;
   logic        fault_q;
   logic        fault_take;
+  logic        fault_skip_q;
+  logic        fault_skip;
+  logic        load_lost;
   logic [31:0] fault_address_q;
   logic        fault_address_clk;
   logic [31:2] fault_pc_q;
@@ -301,7 +304,6 @@ module dsp_core #(
   logic        load_divert;
   logic        wb_complete;
   logic        wb_drop;
-  logic        wb_other_write;
   logic        fix_write;
   logic        fix_clear;
   logic        side_write;
@@ -326,6 +328,7 @@ module dsp_core #(
   logic        state_write_register;
   logic [63:0] csr_state_rdata;
   logic        drained_now;
+  logic        inject_wait;
 
   // fetch and decode
 
@@ -442,9 +445,15 @@ module dsp_core #(
     .side_data   (side_data),
     .inject_once (inject_once),
     .inject_hold (inject_hold),
+    .inject_wait (inject_wait),
     .inject_index(inject_index),
     .inject_bit  (inject_bit)
   );
+
+  // A single flip waits through a resync, where port C follows the copy, and
+  // through the WB cycle of a load diverted to its register, whose corrected
+  // value the side port writes later and would otherwise write over the flip.
+  assign inject_wait = resync_halt | (load_divert & (wb_rd_q == inject_index));
 
   // bypass the voted write, then a pending corrected load
   assign id_write_a   = voted_write[36] & (id_rs1 != 4'd0) & (voted_write[35:32] == id_rs1);
@@ -714,7 +723,7 @@ module dsp_core #(
   always_comb begin
     if (fault_q) begin
       trap_cause = 32'd5;
-      trap_pc    = mem_complete ? mem_pc_q : (wb_complete ? wb_pc_q : fault_pc_q);
+      trap_pc    = fault_skip ? fault_pc_q : (mem_complete ? mem_pc_q : (wb_complete ? wb_pc_q : fault_pc_q));
       trap_value = fault_address_q;
     end else begin
       trap_cause = ex_trap_cause;
@@ -967,17 +976,16 @@ module dsp_core #(
 
   // Loads write the raw word at once. A nonzero syndrome cancels that write
   // and diverts the corrected word to the pending register, which the side
-  // port writes in a later cycle while WB goes on. The pending value is
-  // bypassed in ID until then, and a younger write of its register drops it.
-  // A load that reaches WB while a value is pending is diverted as well, and
-  // the older value goes out on the side port in that cycle.
-  assign wb_complete    = wb_valid_q & (wb_effect_q | mem_complete);
-  assign wb_drop        = fault_q & ~wb_complete;
-  assign wb_other_write = wb_valid_q & wb_rd_write_q & ~wb_load_q & ~wb_drop;
-  assign load_divert    = wb_valid_q & wb_load_q & wb_rd_write_q & (load_error | fix_valid_q);
+  // port writes in a later cycle in which the voted write is idle. The
+  // pending value is bypassed in ID until then, and a younger voted write of
+  // its register drops it. A second diverted load sends the older value out
+  // on the side port in its own WB cycle.
+  assign wb_complete = wb_valid_q & (wb_effect_q | mem_complete);
+  assign wb_drop     = fault_q & ~wb_complete;
+  assign load_divert = wb_valid_q & wb_load_q & wb_rd_write_q & load_error;
 
-  assign fix_write = fix_valid_q & ~wb_other_write;
-  assign fix_clear = wb_other_write & (wb_rd_q == fix_index_q);
+  assign fix_write = fix_valid_q & ~voted_write[36];
+  assign fix_clear = voted_write[36] & (voted_write[35:32] == fix_index_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -985,14 +993,13 @@ module dsp_core #(
       fault_q     <= 1'b0;
     end else begin
       fix_valid_q <= (load_divert & ~load_uncorrectable) | (fix_valid_q & ~fix_write & ~fix_clear);
-      fault_q     <= run & ((wb_valid_q & wb_load_q & load_uncorrectable) | (fault_q & ~fault_take));
+      fault_q     <= run & ((wb_valid_q & wb_load_q & load_uncorrectable) | fault_q) & ~fault_take;
     end
   end
 
-  // Capture every load in WB, because any pending value goes out in that cycle
   kdsp_clock_gate u_fix_gate (
     .clk        (clk),
-    .enable     (wb_valid_q & wb_load_q),
+    .enable     (load_divert),
     .test_enable(scan_en),
     .gated_clk  (fix_clk)
   );
@@ -1003,7 +1010,9 @@ module dsp_core #(
   end
 
   // Keep the address and PC of each load for a fault, and follow the PC to
-  // each younger instruction that completes while the fault waits.
+  // each younger instruction that completes while the fault waits. A load
+  // that was counted complete by the fault taken just before it keeps the
+  // older PC, so that its own fault resumes at the load.
   kdsp_clock_gate u_fault_address_gate (
     .clk        (clk),
     .enable     (wb_valid_q & wb_load_q & ~fault_q),
@@ -1017,13 +1026,27 @@ module dsp_core #(
 
   kdsp_clock_gate u_fault_pc_gate (
     .clk        (clk),
-    .enable     ((wb_valid_q & wb_load_q & ~fault_q) | (fault_q & wb_complete)),
+    .enable     ((wb_valid_q & wb_load_q & ~fault_q & ~fault_recent_q[0]) | (fault_q & wb_complete & ~fault_skip)),
     .test_enable(scan_en),
     .gated_clk  (fault_pc_clk)
   );
 
   always_ff @(posedge fault_pc_clk) begin
     fault_pc_q <= wb_pc_q;
+  end
+
+  // A younger load that finds an uncorrectable word while a fault waits
+  // raises no fault of its own. The PC then stops following, so that mepc + 4
+  // runs that load again.
+  assign load_lost  = fault_q & wb_valid_q & wb_load_q & load_uncorrectable;
+  assign fault_skip = fault_skip_q | load_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fault_skip_q <= 1'b0;
+    end else begin
+      fault_skip_q <= run & fault_skip & ~fault_take;
+    end
   end
 
   // share the side port between resync items and the pending value

@@ -18,6 +18,7 @@ module dsp_core_regfile (
   input  logic [31:0] side_data,
   input  logic        inject_once,
   input  logic        inject_hold,
+  input  logic        inject_wait,
   input  logic [3:0]  inject_index,
   input  logic [4:0]  inject_bit
 );
@@ -48,10 +49,11 @@ module dsp_core_regfile (
   assign port_data   = side_write ? side_data : write_data;
 
   // A single flip waits while another row is written, because the rows
-  // share one write bus. Without a write it rewrites the row from port C.
+  // share one write bus, and while inject_wait is asserted. Without a write
+  // it rewrites the row from port C.
   assign inject_request = (inject_once | inject_pending_q) & (inject_index != 4'd0);
   assign target_index   = port_index == inject_index;
-  assign inject_apply   = inject_request & (~port_enable | target_index);
+  assign inject_apply   = inject_request & ~inject_wait & (~port_enable | target_index);
   assign flip           = inject_apply | (inject_hold & port_enable & target_index);
 
   always_ff @(posedge clk or negedge rst_n) begin

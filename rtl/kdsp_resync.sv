@@ -106,7 +106,8 @@ module kdsp_resync (
   logic       drain_done;
 
   logic [31:0] restart_pc_vote;
-  logic [31:0] restart_pc_q;
+  logic [31:2] restart_pc_next;
+  logic [31:2] restart_pc_q;
 
   logic        can_inject;
   logic        once_request;
@@ -289,11 +290,16 @@ module kdsp_resync (
     .minority(unused_pc_minority)
   );
 
-  always_ff @(posedge clk) begin
-    if (drain_done) begin
-      restart_pc_q <= restart_pc_vote;
-    end
-  end
+  // Hold the restart PC in a voted register, because it waits through the
+  // whole copy and one upset copy would otherwise send all three cores astray.
+  assign restart_pc_next = drain_done ? restart_pc_vote[31:2] : restart_pc_q;
+
+  kdsp_tmr_reg #(.WIDTH(30)) u_restart_pc (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (restart_pc_next),
+    .q    (restart_pc_q)
+  );
 
   // Copy one item a cycle. An item is read at state_index, its three copies
   // are registered beside the controller, voted in the next cycle and
@@ -388,7 +394,7 @@ module kdsp_resync (
   assign state_wdata_b     = write_b_q;
   assign state_wdata_c     = write_c_q;
   assign restart = (state_q == RESTART);
-  assign restart_pc_voted = restart_pc_q;
+  assign restart_pc_voted = {restart_pc_q, 2'b00};
 
   assign inject_once_a = once_q[0];
   assign inject_once_b = once_q[1];
