@@ -1,0 +1,121 @@
+# Kozhikode-DSP build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+THREADS ?= 8
+MAC_LANES ?= 1
+FLOW_VARIANT ?= base
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+include flow/config.mk
+
+FLOW := $(BUILD)/flow
+SYNTH_RESULTS := $(FLOW)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+export FLOW_BUILD := $(FLOW)
+export SYNTH_ODB := $(SYNTH_RESULTS)/1_synth.odb
+export SYNTH_NETLIST := $(SYNTH_RESULTS)/1_2_yosys.v
+export THREADS MAC_LANES
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) MAC_LANES=$(MAC_LANES)
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+STAGE_DEPS = flow/config.mk flow/common.tcl $(SDC_FILE)
+run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
+
+.PHONY: all synth cells floorplan scan pdn place spares stitch repair detail placed check check-bad early \
+  timing congestion image test ci clean-flow run-script
+
+all: placed
+
+# Synthesis
+# Synthesis settings in flow/config.mk take effect with make -B synth.
+$(SYNTH_ODB): $(VERILOG_FILES) flow/synth_keep.tcl
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+synth: $(SYNTH_ODB)
+
+cells: $(SYNTH_ODB)
+	mkdir -p $(FLOW)/reports
+	$(OPENROAD) scripts/count_cells.tcl 2>&1 | tee $(FLOW)/reports/cells_$(FLOW_VARIANT).rpt
+
+# Floorplan, scan and power grid
+$(FLOW)/2_1_floorplan.odb: $(SYNTH_ODB) flow/floorplan.tcl $(STAGE_DEPS)
+	$(call run_stage,floorplan)
+
+$(FLOW)/2_2_scan.odb: $(FLOW)/2_1_floorplan.odb flow/scan.tcl $(STAGE_DEPS)
+	$(call run_stage,scan)
+
+$(FLOW)/2_3_pdn.odb: $(FLOW)/2_2_scan.odb flow/pdn.tcl $(STAGE_DEPS)
+	$(call run_stage,pdn)
+
+floorplan: $(FLOW)/2_1_floorplan.odb
+scan: $(FLOW)/2_2_scan.odb
+pdn: $(FLOW)/2_3_pdn.odb
+
+# Placement
+$(FLOW)/3_1_place.odb: $(FLOW)/2_3_pdn.odb flow/place.tcl $(STAGE_DEPS)
+	$(call run_stage,place)
+
+$(FLOW)/3_2_spares.odb: $(FLOW)/3_1_place.odb flow/spares.tcl $(STAGE_DEPS)
+	$(call run_stage,spares)
+
+$(FLOW)/3_3_stitch.odb: $(FLOW)/3_2_spares.odb flow/stitch.tcl $(STAGE_DEPS)
+	$(call run_stage,stitch)
+
+$(FLOW)/3_4_repair.odb: $(FLOW)/3_3_stitch.odb flow/repair.tcl $(STAGE_DEPS)
+	$(call run_stage,repair)
+
+$(FLOW)/3_5_detail.odb: $(FLOW)/3_4_repair.odb flow/detail.tcl $(STAGE_DEPS)
+	$(call run_stage,detail)
+
+place: $(FLOW)/3_1_place.odb
+spares: $(FLOW)/3_2_spares.odb
+stitch: $(FLOW)/3_3_stitch.odb
+repair: $(FLOW)/3_4_repair.odb
+detail placed: $(FLOW)/3_5_detail.odb
+
+# Own checks of the placed design
+CHECK_DB ?= $(FLOW)/3_3_stitch.odb
+check: $(CHECK_DB)
+	mkdir -p $(FLOW)/logs
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(FLOW)/logs/check.log
+
+# Moves one SRAM off its place, so the check must fail.
+check-bad: $(CHECK_DB)
+	mkdir -p $(FLOW)/logs
+	! CHECK_DB=$(CHECK_DB) CHECK_MOVE_MACRO=u_dmem/u_bank2/u_sram $(OPENROAD) scripts/check_placed.tcl 2>&1 \
+	  | tee $(FLOW)/logs/check_bad.log
+
+early: $(CHECK_DB)
+	signoff run signoff/kozhikode_dsp.toml --early $(CHECK_DB)
+
+TIMING_DB ?= $(FLOW)/3_5_detail.odb
+timing: $(TIMING_DB)
+	mkdir -p $(FLOW)/reports
+	TIMING_DB=$(TIMING_DB) $(OPENROAD) scripts/report_timing.tcl 2>&1 | tee $(FLOW)/reports/timing_$(notdir $(TIMING_DB:.odb=)).rpt
+
+congestion: $(TIMING_DB)
+	mkdir -p $(FLOW)/reports
+	TIMING_DB=$(TIMING_DB) $(OPENROAD) scripts/congestion.tcl 2>&1 | tee $(FLOW)/reports/congestion_$(notdir $(TIMING_DB:.odb=)).log
+
+image: $(TIMING_DB)
+	IMAGE_DB=$(TIMING_DB) $(OPENROAD) scripts/save_image.tcl
+	klayout -zz -rd boxes=$(TIMING_DB:.odb=.boxes) -rd out=$(TIMING_DB:.odb=.png) -rd width=2400 -r scripts/layout_image.py
+
+# Tests
+test:
+	signoff run signoff/kozhikode_dsp.toml --only lock,design,bench --out $(BUILD)/signoff_test
+
+ci:
+	bash .ci/run
+
+clean-flow:
+	rm -rf $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/logs $(FLOW)/reports
+
+# Runs a script of your own in the flow's environment, for example make run-script SCRIPT=debug.tcl
+run-script:
+	$(OPENROAD) $(SCRIPT)

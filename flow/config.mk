@@ -1,0 +1,81 @@
+# Kozhikode-DSP flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = kozhikode_dsp
+export DESIGN_NICKNAME = kozhikode_dsp
+export PLATFORM = ihp-sg13g2
+
+# Sources
+RTL_FILES ?= $(shell cd $(PROJECT_ROOT) && if [ -f design.json ]; then \
+  python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))'; \
+  else ls rtl/*.sv; fi)
+export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(abspath $(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file))))
+export SYNTH_HDL_FRONTEND = slang
+MAC_LANES ?= 1
+export VERILOG_TOP_PARAMS = MAC_LANES $(MAC_LANES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/kozhikode_dsp.sdc
+
+# SRAM views
+SRAM_NAME = RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Map against the slow corner, where the clock is specified, rather than the platform's typical default.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# Synthesis
+# Keep each dsp_core instance a module of its own, so that flat optimisation cannot merge equal registers of the
+# lockstep copies. synth_keep.tcl marks the kept modules, and the huge minimum size flattens everything else.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
+
+# Skip Yosys's generic ABC pass, whose fraiging stalls on the multipliers. The area script maps for delay
+# against the period, and gives faster logic on this kit than the speed script.
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+
+# Floorplan
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 20
+export SRAM_CHANNEL = 60
+export SRAM_GAP = 80
+export SRAM_HALO = 10
+# The cores must stay 20 um apart; 28 leaves room for legalization at the fence edges.
+export CORE_REGION_SPACING = 28
+export CORE_STRIP = 10
+export PIN_HOR_LAYER = Metal3
+export PIN_VER_LAYER = Metal4
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan
+export SCAN_CHAINS = 8
+
+# Power grid
+export RAIL_WIDTH = 0.44
+export TM1_STRAP_WIDTH = 2.2
+export TM1_STRAP_PITCH = 75.6
+export SRAM_M5_STRAP_WIDTH = 2.0
+export SRAM_M5_STRAP_PITCH = 20.0
+
+# Placement
+export PLACE_DENSITY = 0.70
+export SPARE_AREA_PCT = 2.5
+export SPARE_REACH = 75
+
+# Repair
+export SETUP_SLACK_MARGIN = 0.05
+export MAX_FANOUT = 8

@@ -1,0 +1,13 @@
+# Global placement
+
+source flow/common.tcl
+load_design $build/2_3_pdn.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+global_placement -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+save_stage 3_1_place
