@@ -156,3 +156,60 @@ records where a finding is covered, not the outcome of the run.
      - minor
      - IMEM in R0, DMEM in MX.
      - Floorplan check of macro orientation in CI (planned)
+
+Review of the later architecture changes
+========================================
+
+Two changes made after the plan was reviewed were reviewed the same way, by a
+reviewer with no part in them: the correction of load words through a pending
+register in each core, and the pipelined resync copy. The reviewer worked the
+cases below through the specification and confirmed each in the RTL. All five
+are fixed in the RTL, and each fix was checked against its failing case in a
+separate simulation harness outside the repository. The bench does not yet
+contain these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - Two back-to-back loads of one word with two flipped bits
+       (``lh x5,0(a0)`` then ``lh x6,2(a0)``). The second load counts as
+       completed, writes nothing and becomes mepc, so the handler resumes
+       after it and ``x6`` keeps stale data.
+     - serious
+     - A load that finds an uncorrectable word while a load fault waits is
+       not counted as completed, so mepc stays at the instruction before it
+       and mepc + 4 runs it again.
+     - Planned bench case in ``test=ecc``
+   * - DR-18
+     - While a corrected value waits, every later load, clean ones too, goes
+       to the pending register and is written without a vote.
+     - minor
+     - Only a load whose word has an error goes to the pending register.
+       Clean loads write through the voted port.
+     - Planned bench case in ``test=ecc``
+   * - DR-19
+     - A once-injection into a register in the WB cycle of a corrected load
+       to that register is overwritten by the corrected value and lost.
+     - minor
+     - The injection waits and applies to the pending write.
+     - Planned bench case in ``test=resync``
+   * - DR-20
+     - The restart PC waits about 24 cycles in one unvoted register, so one
+       upset restarts all three cores at the same wrong address.
+     - serious
+     - The restart PC is held in a voted state register.
+     - Planned unit case (an upset cannot be forced from the ports)
+   * - DR-21
+     - A once-injection still waiting when a resync starts is applied during
+       the drain to the register that the resync read port selects, and is
+       then erased by the copy.
+     - minor
+     - A waiting injection is held until fetch restarts.
+     - Planned bench case in ``test=resync``
