@@ -4,7 +4,8 @@ source flow/common.tcl
 load_design $build/2_3_pdn.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_placement -density $::env(PLACE_DENSITY)
+# Pad each cell by one site on both sides so that the fenced cores keep room for repair buffers
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
