@@ -77,7 +77,10 @@
       "tests/cases/pipe.hex",
       "tests/cases/drain.hex",
       "tests/cases/conflict.hex",
-      "tests/cases/latency.hex"
+      "tests/cases/latency.hex",
+      "tests/cases/mirror.hex",
+      "tests/cases/fetch.hex",
+      "tests/cases/faults.hex"
     ],
     "seconds": 5,
     "plusargs": [

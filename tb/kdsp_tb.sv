@@ -26,6 +26,7 @@ module kdsp_tb;
   localparam int CORE_NONE = 3;
 
   // clocks
+  localparam real FAB_PERIOD_NS = 20.0;
   real clk_period_ns = 7.407;
   logic clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -38,7 +39,7 @@ module kdsp_tb;
   // start the fabric clock off the core clock's edges
   initial begin
     #3.3;
-    forever #10.0 fab_clk = ~fab_clk;
+    forever #(FAB_PERIOD_NS / 2.0) fab_clk = ~fab_clk;
   end
 
   // ports
@@ -216,6 +217,8 @@ module kdsp_tb;
   // AHB-Lite master
 
   bit          ahb_data_phase = 0;
+  longint      address_edge = 0;
+  longint      released_edge = 0;
   logic [2:0]  transfer_size = 3'd2;
 
   task automatic fab_wait(int cycles);
@@ -261,6 +264,7 @@ module kdsp_tb;
         return;
       end
     end while (!hready_q);
+    address_edge = fab_cycles;
     ahb_htrans = 2'b00;
     ahb_hwdata = wdata;
     ahb_data_phase = 1;
@@ -461,6 +465,16 @@ module kdsp_tb;
     expect_read(REGS + 14'(REG_ERR_DMEM), model.reg_read(REG_ERR_DMEM), "ERR_DMEM");
   endtask
 
+  // Check that no resync ran. The cores stay in lockstep without an injected
+  // fault, so a resync here means one copy went its own way.
+  task automatic check_no_resync();
+    logic [31:0] data;
+    reg_read(REG_ERR_RESYNC, data);
+    if (data !== 32'd0) fail($sformatf("ERR_RESYNC %08h without an injected fault", data));
+    reg_read(REG_STATUS, data);
+    if (data[3:0] !== 4'd0) fail($sformatf("STATUS %08h: resync or failed core without an injected fault", data));
+  endtask
+
   // cycle figures as pairs of extra and stated cycles, ended by all ones
   task automatic check_timing(logic [13:0] address);
     logic [31:0] extra;
@@ -563,6 +577,7 @@ module kdsp_tb;
     check_counters();
     check_dmem(0, 1023, 0);
     $display("FIGURE cycles %0d", clk_cycles);
+    check_no_resync();
   endtask
 
   // instruction set, CSRs, traps and interrupt
@@ -578,6 +593,7 @@ module kdsp_tb;
     check_counters();
     reg_read(REG_STATUS, status);
     if (status !== model.status) fail($sformatf("STATUS %08h, model %08h", status, model.status));
+    check_no_resync();
     check_dmem(0, 1023, 0);
   endtask
 
@@ -591,6 +607,7 @@ module kdsp_tb;
     wait_end();
     check_mailboxes();
     check_counters();
+    check_no_resync();
     check_dmem(0, 'h2FF, 0);
     check_timing(14'h1C00);
   endtask
@@ -623,6 +640,9 @@ module kdsp_tb;
     int fetch_ce_check;
     int fetch_ue;
     int fetch_ce_timed;
+    int sweep_fetch;
+    logic [31:0] flip;
+    logic [6:0] check_flip;
     int imem_ce;
     int imem_ue;
     int dmem_ce;
@@ -640,7 +660,8 @@ module kdsp_tb;
     fetch_ce_check = find_word(32'h4560_0593);
     fetch_ue = find_word(32'h7890_0613);
     fetch_ce_timed = find_word(32'h3210_0693);
-    if (fetch_ce_data < 0 || fetch_ce_check < 0 || fetch_ue < 0 || fetch_ce_timed < 0) begin
+    sweep_fetch = find_word(32'h5C30_0513) + 1;
+    if (fetch_ce_data < 0 || fetch_ce_check < 0 || fetch_ue < 0 || fetch_ce_timed < 0 || sweep_fetch < 1) begin
       fail("marker instructions not found in the ecc image");
       return;
     end
@@ -661,6 +682,15 @@ module kdsp_tb;
     inject_word(14'h1514, 32'h7777_7777, 32'h0100_0100, 7'h00);
     dmem_words = '{14'h1400, 14'h1404, 14'h1408, 14'h140C, 14'h1410, 14'h1508, 14'h1514};
 
+    // sweep a single error over all 39 bit positions of fetch and load words
+    for (int position = 0; position < 39; position++) begin
+      flip = (position < 32) ? 32'd1 << position : 32'd0;
+      check_flip = (position < 32) ? 7'd0 : 7'd1 << (position - 32);
+      inject_word(14'((sweep_fetch + position) * 4), image[sweep_fetch + position], flip, check_flip);
+      inject_word(14'h1600 + 14'(position * 4), 32'h9E37_79B9 * (position + 1), flip, check_flip);
+      dmem_words.push_back(14'h1600 + 14'(position * 4));
+    end
+
     host_reg_write(REG_CTRL, CTRL_RUN | CTRL_EAST);
     east_ready_percent = 100;
     model_finish();
@@ -673,6 +703,7 @@ module kdsp_tb;
       fail($sformatf("STATUS %08h, model %08h", status, model.status));
     end
     check_mailboxes();
+    check_no_resync();
     check_east(0);
     check_timing(14'h1C00);
     check_dmem(0, 'h2FF, 0);
@@ -726,6 +757,23 @@ module kdsp_tb;
     expect_read(REGS + 14'(REG_ERR_DMEM), 32'(dmem_ue) << 16, "ERR_DMEM after reading scrubbed words");
   endtask
 
+  // requests behind a lost uncorrectable load
+
+  task automatic test_load_faults();
+    watchdog_cycles = 100000;
+    load_program("faults");
+    inject_word(14'h1404, 32'h2222_2222, 32'h0002_0008, 7'h00);
+    host_reg_write(REG_CTRL, CTRL_RUN | CTRL_EAST);
+    east_ready_percent = 100;
+    model_finish();
+    wait_end();
+    check_counters();
+    check_no_resync();
+    check_mailboxes();
+    check_east(0);
+    check_dmem(0, 'h2FF, 0);
+  endtask
+
   // fault injection and resync
 
   // The RESYNC event on irq_evt follows an injection's write within one loop
@@ -737,7 +785,8 @@ module kdsp_tb;
   // A completion event less than 22 cycles (the state items alone) after the
   // second write means that write landed inside the first resync, so the
   // delayed injection must start a second one.
-  task automatic expect_resync(string what, int bound, int minimum_started, bit second_inside = 0);
+  task automatic expect_resync(string what, int bound, int minimum_started, bit second_inside = 0,
+                               int maximum_started = 2);
     int cycles;
     logic [31:0] status;
     logic [31:0] counts;
@@ -757,7 +806,9 @@ module kdsp_tb;
     $display("[%0d] %s: STATUS %08h ERR_RESYNC %08h", clk_cycles, what, status, counts);
     if (!status[STATUS_RESYNC]) fail($sformatf("%s: STATUS.RESYNC not set", what));
     if (status[3:1] != 3'b000) fail($sformatf("%s: a core was marked failed", what));
-    if (counts[15:0] < minimum_started) fail($sformatf("%s: %0d resyncs started", what, counts[15:0]));
+    if (counts[15:0] < minimum_started || counts[15:0] > maximum_started) begin
+      fail($sformatf("%s: %0d resyncs started", what, counts[15:0]));
+    end
     if (counts[31:16] != 16'd0) fail($sformatf("%s: failed-core marks counted", what));
     if (irq_err !== 1'b0) fail($sformatf("%s: irq_err high", what));
 
@@ -788,7 +839,7 @@ module kdsp_tb;
     // single upset
     $display("[%0d] single upset in core B", clk_cycles);
     reg_write(REG_FAULT_CORE, fault_command(CORE_B, 6, 3, 0, 1));
-    expect_resync("single upset", RESYNC_EVENT_BOUND, 1);
+    expect_resync("single upset", RESYNC_EVENT_BOUND, 1, 0, 1);
 
     // two upsets 20 cycles apart in different cores
     $display("[%0d] upsets in cores A and C, 20 cycles apart", clk_cycles);
@@ -812,7 +863,7 @@ module kdsp_tb;
     host_reg_write(REG_MEM_CLEAR, 32'h2);
     host_reg_write(REG_MAILBOX1, HELD_TOKEN);
     model_advance();
-    expect_resync("held load", 150, 1);
+    expect_resync("held load", 150, 1, 0, 1);
     do begin
       fab_wait(8);
       reg_read(REG_MAILBOX1, data);
@@ -826,9 +877,8 @@ module kdsp_tb;
     wait_end();
     check_mailboxes();
     check_counters();
+    check_no_resync();
     check_dmem(0, 1023, 0);
-    reg_read(REG_STATUS, data);
-    if (data[3:1] != 3'b000) fail($sformatf("STATUS %08h: a core was marked failed", data));
   endtask
 
   // stuck bits and failed-core marking
@@ -887,7 +937,7 @@ module kdsp_tb;
     reg_write(REG_STATUS, 32'h0000_0009);
     fab_wait(5);
     if (irq_err !== 1'b0) fail("irq_err still high after clearing FAIL_C");
-    expect_resync("repair of core C", 400, 1);
+    expect_resync("repair of core C", 400, 1, 0, 1);
 
     // A stuck data bit costs a resync each time the register is read, but the
     // reading instruction retires, so the two-in-a-row rule never marks the
@@ -1006,30 +1056,57 @@ module kdsp_tb;
     west_enable = 1;
     #3.1;
     rst_n = 1'b1;
+    released_edge = fab_cycles;
     $display("[%0d] rst_n released", clk_cycles);
   endtask
 
-  // the first transfer after rst_n may still see the reset, later ones must not
+  // The core domain leaves reset at the second clk edge after rst_n rises,
+  // and the fabric side sees that two fab_clk edges later. The first address
+  // phase answered with OKAY is sampled at the next edge, which is this edge
+  // after the release in the worst case over the clock phases.
+  function automatic int core_reset_edges();
+    return int'($ceil(2.0 * clk_period_ns / FAB_PERIOD_NS)) + 3;
+  endfunction
+
+  // check the transfers at the first edge after rst_n and at the first edge out of reset
   task automatic check_after_core_reset(bit write_first);
     logic [31:0] data;
     bit error;
     bit aborted;
     int waits;
-    longint released;
-    released = fab_cycles;
-    @(posedge fab_clk);
-    #1;
+    int first_edge;
+    string kind;
+    first_edge = core_reset_edges();
+    kind = write_first ? "write" : "read";
+    if (fab_cycles != released_edge) fail("bench: check after rst_n started late");
+
+    // sample an address phase at the first edge after the release
     if (write_first) begin
-      ahb_transfer(1, REGS + 14'(REG_MAILBOX1), 32'h0000_1234, data, error, waits, aborted);
-      $display("[%0d] first write after rst_n: %s", clk_cycles, error ? "ERROR" : "OKAY");
-      while (fab_cycles < released + 5) fab_wait(1);
-      expect_read(REGS + 14'(REG_MAILBOX1), error ? 32'd0 : 32'h0000_1234, "MAILBOX1 after the first write");
+      ahb_transfer(1, REGS + 14'(REG_MAILBOX0), 32'hBAD0_0005, data, error, waits, aborted);
     end else begin
       ahb_transfer(0, REGS + 14'(REG_ID), 32'd0, data, error, waits, aborted);
-      $display("[%0d] first read after rst_n: %s", clk_cycles, error ? "ERROR" : "OKAY");
-      if (!error && data[31:8] !== 24'h4B4401) fail($sformatf("first read after rst_n returned %08h", data));
-      while (fab_cycles < released + 5) fab_wait(1);
-      reg_read(REG_ID, data);
+    end
+    if (address_edge != released_edge + 1) fail("bench: transfer after rst_n not at the first edge");
+    if (!error || aborted) fail($sformatf("%s sampled at the first fab_clk edge after rst_n: error %0d aborted %0d",
+                                          kind, error, aborted));
+
+    // sample the next one at the first edge out of reset
+    while (fab_cycles < released_edge + first_edge - 1) fab_wait(1);
+    if (write_first) begin
+      ahb_transfer(1, REGS + 14'(REG_MAILBOX1), 32'h0000_1234, data, error, waits, aborted);
+    end else begin
+      ahb_transfer(0, REGS + 14'(REG_ID), 32'd0, data, error, waits, aborted);
+    end
+    if (address_edge != released_edge + first_edge) fail("bench: first transfer out of rst_n not at its edge");
+    $display("[%0d] %s at fab_clk edge %0d after rst_n: error %0d, %0d wait states", clk_cycles,
+             kind, first_edge, error, waits);
+    if (error || aborted) fail($sformatf("%s at fab_clk edge %0d after rst_n: error %0d aborted %0d",
+                                         kind, first_edge, error, aborted));
+    if (write_first) begin
+      expect_read(REGS + 14'(REG_MAILBOX1), 32'h0000_1234, "MAILBOX1 after the first write");
+      expect_read(REGS + 14'(REG_MAILBOX0), 32'd0, "MAILBOX0 after a write refused at rst_n");
+    end else begin
+      if (data !== (ID_MAGIC | 32'(lanes))) fail($sformatf("first read after rst_n returned %08h", data));
       expect_read(REGS + 14'(REG_MAILBOX0), 32'd0, "MAILBOX0 after rst_n");
       expect_read(REGS + 14'(REG_MAILBOX1), 32'd0, "MAILBOX1 after rst_n");
       expect_read(REGS + 14'(REG_INJECT_DATA), 32'd0, "INJECT_DATA after rst_n");
@@ -1066,15 +1143,45 @@ module kdsp_tb;
     if (west_accepted == west_before || east_words.size() == east_before) fail("streams stopped during fab_rst_n");
     #2.7;
     fab_rst_n = 1'b1;
+    released_edge = fab_cycles;
     $display("[%0d] fab_rst_n released", clk_cycles);
+  endtask
+
+  // The fabric domain leaves reset at the second fab_clk edge after
+  // fab_rst_n rises, and the slave takes its first address phase at the third.
+  localparam int FABRIC_RESET_EDGES = 3;
+
+  // check that an address phase before that edge is ignored with OKAY and one at it is served
+  task automatic check_after_fabric_reset(logic [13:0] address, logic [31:0] data, logic [13:0] ignored_address,
+                                          logic [31:0] ignored_old);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    int waits;
+    if (fab_cycles != released_edge) fail("bench: check after fab_rst_n started late");
+
+    // sample an address phase at the first edge after the release
+    ahb_transfer(1, ignored_address, 32'hBAD0_0004, unused, error, waits, aborted);
+    if (address_edge != released_edge + 1) fail("bench: transfer after fab_rst_n not at the first edge");
+    if (error || aborted || waits != 0) fail($sformatf("write at the first edge after fab_rst_n: error %0d aborted %0d waits %0d",
+                                                       error, aborted, waits));
+
+    // sample the next one at the first edge out of reset
+    while (fab_cycles < released_edge + FABRIC_RESET_EDGES - 1) fab_wait(1);
+    ahb_transfer(1, address, data, unused, error, waits, aborted);
+    if (address_edge != released_edge + FABRIC_RESET_EDGES) fail("bench: first transfer out of fab_rst_n not at its edge");
+    $display("[%0d] write at fab_clk edge %0d after fab_rst_n: error %0d, %0d wait states", clk_cycles,
+             FABRIC_RESET_EDGES, error, waits);
+    if (error || aborted) fail($sformatf("write at fab_clk edge %0d after fab_rst_n: error %0d aborted %0d",
+                                         FABRIC_RESET_EDGES, error, aborted));
+    expect_read(address, data, "first write after fab_rst_n");
+    expect_read(ignored_address, ignored_old, "write ignored after fab_rst_n");
   endtask
 
   task automatic test_resets();
     bit error;
     bit aborted;
     logic [31:0] data;
-    logic [31:0] unused;
-    int waits;
 
     watchdog_cycles = 300000;
     east_ready_percent = 80;
@@ -1114,26 +1221,19 @@ module kdsp_tb;
     reset_in_transfer(1, 0, 14'h1C00, 32'd0, error, aborted);
     if (!aborted) fail("read waiting at fab_rst_n was not cut off");
     hold_fabric_reset();
-
-    // a transfer in the first cycle after the release is accepted and done
-    @(posedge fab_clk);
-    #1;
-    ahb_transfer(1, 14'h1C0C, 32'h0DDC_0FFE, unused, error, waits, aborted);
-    if (error || aborted) fail("first write after fab_rst_n not accepted");
-    $display("[%0d] first write after fab_rst_n waited %0d cycles", clk_cycles, waits);
-    expect_read(14'h1C0C, 32'h0DDC_0FFE, "first write after fab_rst_n");
-    expect_read(14'h1C08, 32'hC0DE_0003, "write offered during fab_rst_n");
+    check_after_fabric_reset(14'h1C0C, 32'h0DDC_0FFE, 14'h1C08, 32'hC0DE_0003);
 
     $display("[%0d] fab_rst_n during a host write", clk_cycles);
     reset_in_transfer(1, 1, 14'h1C10, 32'h1234_5678, error, aborted);
     hold_fabric_reset();
-    fab_wait(10);
+    check_after_fabric_reset(14'h1C14, 32'h600D_0001, 14'h1C18, 32'd0);
     bus_read(14'h1C10, data);
     if (data !== 32'hC0DE_0005 && data !== 32'h1234_5678) fail($sformatf("word written at fab_rst_n reads %08h", data));
     $display("[%0d] word written at fab_rst_n reads %08h", clk_cycles, data);
 
     // every west word still reaches the east port
     finish_pipe(600);
+    check_no_resync();
   endtask
 
   // host waits under a fetch loop and a west burst
@@ -1143,6 +1243,7 @@ module kdsp_tb;
   // read and decode, and 3 + 1 fab cycles back: 17 clk and 5 fab cycles, or
   // 226 ns, which is at most 12 wait states.
   localparam int HOST_WAIT_BOUND = 12;
+  localparam int IDLE_WAIT_BOUND = 6;
 
   task automatic timed_read(logic [13:0] address, logic [31:0] expected, string what, inout int worst);
     logic [31:0] data;
@@ -1166,6 +1267,20 @@ module kdsp_tb;
     int worst_west;
 
     watchdog_cycles = 150000;
+
+    // read the idle banks, which take 5 or 6 wait states without a conflict, under straight-line fetch
+    load_program("fetch");
+    host_reg_write(REG_CTRL, CTRL_RUN);
+    clk_wait(100);
+    worst_idle = 0;
+    for (int bank = 1; bank < 4; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        timed_read(14'(bank * 'h400 + index * 4), 32'd0, "idle IMEM bank", worst_idle);
+      end
+    end
+    if (worst_idle > IDLE_WAIT_BOUND) fail($sformatf("idle IMEM bank read waited %0d cycles", worst_idle));
+    host_reg_write(REG_CTRL, 32'd0);
+
     load_program("drain");
     for (int index = 0; index < 16; index++) begin
       host_write(14'h1000 + 14'((460 + index) * 4), 32'hA000_0000 + 32'(index));
@@ -1173,12 +1288,6 @@ module kdsp_tb;
     host_reg_write(REG_CTRL, CTRL_RUN);
     model_advance();
     clk_wait(100);
-
-    // idle bank for reference
-    worst_idle = 0;
-    for (int index = 0; index < 8; index++) begin
-      timed_read(14'h0800 + 14'(index * 4), 32'd0, "idle IMEM bank", worst_idle);
-    end
 
     // the bank that the loop fetches from
     $display("[%0d] host reads of the fetched IMEM bank", clk_cycles);
@@ -1207,8 +1316,8 @@ module kdsp_tb;
     for (int index = 0; index < 16; index++) begin
       timed_read(14'h1000 + 14'((460 + index) * 4), 32'hA000_0000 + 32'(index), "west bank", worst_west);
     end
-    $display("[%0d] worst wait states: idle %0d, fetched bank %0d, west bank %0d (bound %0d)",
-             clk_cycles, worst_idle, worst_fetch, worst_west, HOST_WAIT_BOUND);
+    $display("[%0d] worst wait states: idle %0d (bound %0d), fetched bank %0d, west bank %0d (bound %0d)",
+             clk_cycles, worst_idle, IDLE_WAIT_BOUND, worst_fetch, worst_west, HOST_WAIT_BOUND);
 
     // scrubbers behind the busy banks until they age past 1,024 cycles
     host_reg_write(REG_CTRL, CTRL_RUN | CTRL_WEST | CTRL_IMEM_SCRUB | CTRL_DMEM_SCRUB);
@@ -1223,6 +1332,7 @@ module kdsp_tb;
     wait_end();
     check_mailboxes();
     check_counters();
+    check_no_resync();
     check_dmem(0, 1023, 1);
   endtask
 
@@ -1314,6 +1424,30 @@ module kdsp_tb;
     east_closed_check = 0;
     host_reg_write(REG_CTRL, CTRL_RUN | CTRL_WEST | CTRL_EAST);
     wait_east_words(first + 20, 2000);
+
+    // clear EAST_EN under an offered word, which stays until taken while no other follows
+    $display("[%0d] offered east word across EAST_EN falling", clk_cycles);
+    first = east_words.size();
+    east_hold_low = 1;
+    host_reg_write(REG_EAST_START, (32'd6 << 16) | 32'h210);
+    cycles = 0;
+    while (east_valid !== 1'b1 && cycles < 200) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (east_valid !== 1'b1) fail("held burst offers no east word");
+    host_reg_write(REG_CTRL, CTRL_RUN | CTRL_WEST);
+    clk_wait(30);
+    if (east_valid !== 1'b1) fail("offered east word withdrawn when EAST_EN fell");
+    east_hold_low = 0;
+    wait_east_words(first + 1, 200);
+    @(posedge clk);
+    east_closed_check = 1;
+    clk_wait(60);
+    east_closed_check = 0;
+    if (east_words.size() != first + 1) fail($sformatf("%0d east words left with EAST_EN low, expected 1", east_words.size() - first));
+    host_reg_write(REG_CTRL, CTRL_RUN | CTRL_WEST | CTRL_EAST);
+    wait_east_words(first + 6, 2000);
     clk_wait(50);
     check_east(0);
     test_turnaround();
@@ -1362,6 +1496,7 @@ module kdsp_tb;
     model_finish();
     wait_end();
     check_east(0);
+    check_no_resync();
   endtask
 
   // core loads into the streamed bank
@@ -1376,10 +1511,11 @@ module kdsp_tb;
     wait_end();
     check_east(0);
     check_mailboxes();
+    check_no_resync();
     check_dmem(0, 1023, 0);
 
     // the reserve absorbs the first one or two lost reads of a burst
-    if (east_cycles.size() == 256) begin
+    if (east_cycles.size() >= 256) begin
       gaps = int'(east_cycles[255] - east_cycles[0] + 1) - 256;
       $display("[%0d] 16 conflicting loads left %0d gaps in 256 east words", clk_cycles, gaps);
       if (gaps < 14 || gaps > 15) fail($sformatf("%0d gaps, expected 14 or 15", gaps));
@@ -1464,6 +1600,16 @@ module kdsp_tb;
       end
     end
 
+    // read each register after a write of all ones elsewhere, which a read must not copy in
+    offsets = '{REG_CTRL, REG_IRQ_EN, REG_CORE_IRQ_EN, REG_FAULT_CORE, REG_INJECT_ADDR, REG_INJECT_DATA,
+                REG_INJECT_FLIP, REG_WEST_BASE, REG_WEST_LENGTH, REG_WEST_READ, REG_MAILBOX0, REG_MAILBOX1};
+    foreach (offsets[index]) begin
+      reg_write(offsets[index], 32'd0);
+      reg_write(8'hFC, 32'hFFFF_FFFF);
+      expect_read(REGS + 14'(offsets[index]), 32'd0, $sformatf("register %02h after a read", offsets[index]));
+      expect_read(REGS + 14'(offsets[index]), 32'd0, $sformatf("register %02h after two reads", offsets[index]));
+    end
+
     reg_write(REG_CTRL, 32'h7FFF_FFFE);
     expect_read(REGS + 14'(REG_CTRL), 32'h0000_001E, "CTRL");
     reg_write(REG_CTRL, 32'd0);
@@ -1532,6 +1678,135 @@ module kdsp_tb;
     expect_read(14'h0FFC, 32'hCAFE_0001, "last IMEM word");
     expect_read(14'h1FFC, 32'hCAFE_0002, "last DMEM word");
     expect_read(14'h1000, 32'hCAFE_0003, "first DMEM word");
+    test_west_lengths();
+    test_run_control();
+    test_scrub_order();
+  endtask
+
+  // The DMEM scrubber walks its words in order, so the word after a
+  // corrected one is corrected a few cycles later and not a pass later.
+  task automatic test_scrub_order();
+    logic [31:0] counts;
+    int polls;
+
+    $display("[%0d] scrubber order", clk_cycles);
+    clear_memories();
+    inject_word(14'h1FBC, 32'h0C0F_FEE0, 32'h0000_0040, 7'h00);
+    inject_word(14'h1FC0, 32'h0C0F_FEE1, 32'h0010_0000, 7'h00);
+    reg_write(REG_ERR_DMEM, 32'd0);
+    reg_write(REG_CTRL, CTRL_DMEM_SCRUB);
+
+    // wait for the first correction, then give the next word 200 cycles
+    polls = 0;
+    do begin
+      reg_read(REG_ERR_DMEM, counts);
+      polls++;
+    end while (counts[15:0] == 16'd0 && polls < 1000);
+    clk_wait(200);
+    reg_read(REG_ERR_DMEM, counts);
+    reg_write(REG_CTRL, 32'd0);
+    $display("[%0d] ERR_DMEM %08h after %0d polls", clk_cycles, counts, polls);
+    if (counts !== 32'h0000_0002) fail($sformatf("ERR_DMEM %08h 200 cycles after the first scrub correction", counts));
+    expect_read(14'h1FBC, 32'h0C0F_FEE0, "scrubbed DMEM word");
+    expect_read(14'h1FC0, 32'h0C0F_FEE1, "scrubbed DMEM word");
+  endtask
+
+  // offer west words to rings of legal and illegal lengths
+  task automatic test_west_lengths();
+    logic [31:0] data;
+    logic [31:0] lengths [$];
+
+    $display("[%0d] west ring lengths", clk_cycles);
+    reg_write(REG_CTRL, 32'd0);
+    reg_write(REG_WEST_BASE, 32'd64);
+    west_queue.delete();
+    for (int index = 0; index < 8; index++) west_queue.push_back(32'h3E57_0000 + 32'(index));
+    west_reset_counts();
+    west_enable = 1;
+
+    // fill a ring of two with its one word
+    reg_write(REG_WEST_LENGTH, 32'd2);
+    reg_write(REG_CTRL, CTRL_WEST);
+    clk_wait(40);
+    if (west_accepted != 1) fail($sformatf("ring of two took %0d words", west_accepted));
+    expect_read(REGS + 14'(REG_WEST_WRITE), 32'd1, "WEST_WRITE of a ring of two");
+    expect_read(14'h1000 + 14'(64 * 4), 32'h3E57_0000, "word in a ring of two");
+
+    // refuse words at each illegal length
+    lengths = '{32'd0, 32'd1, 32'd1025, 32'd1536, 32'd2047};
+    foreach (lengths[index]) begin
+      reg_write(REG_CTRL, 32'd0);
+      reg_write(REG_WEST_LENGTH, lengths[index]);
+      west_reset_counts();
+      west_closed_check = 1;
+      reg_write(REG_CTRL, CTRL_WEST);
+      clk_wait(40);
+      west_closed_check = 0;
+      reg_read(REG_WEST_WRITE, data);
+      if (west_accepted != 0 || data != 32'd0) begin
+        fail($sformatf("ring length %0d took %0d words, WEST_WRITE %0d", lengths[index], west_accepted, data));
+      end
+    end
+
+    // take words again into a ring of 1,024
+    reg_write(REG_CTRL, 32'd0);
+    reg_write(REG_WEST_LENGTH, 32'd1024);
+    reg_write(REG_CTRL, CTRL_WEST);
+    clk_wait(40);
+    if (west_accepted == 0) fail("ring of 1,024 took no word");
+    reg_write(REG_CTRL, 32'd0);
+    west_enable = 0;
+    west_flush = 1;
+    clk_wait(2);
+    west_flush = 0;
+  endtask
+
+  // change CTRL.RUN only through CTRL writes
+  task automatic test_run_control();
+    logic [31:0] data;
+    logic [7:0] offsets [$];
+
+    $display("[%0d] run control", clk_cycles);
+    load_program("mirror");
+    reg_write(REG_MAILBOX0, 32'd0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+
+    // write bit 0 elsewhere with the cores stopped
+    offsets = '{REG_ID, REG_STATUS, REG_IRQ_EN, REG_CORE_IRQ_EN, REG_ERR_IMEM, REG_ERR_DMEM, REG_INJECT_ADDR,
+                REG_INJECT_DATA, REG_WEST_LENGTH, REG_WEST_READ, REG_MAILBOX1, 8'h84, 8'hC4};
+    foreach (offsets[index]) reg_write(offsets[index], 32'h0000_0001);
+    reg_write(REG_IRQ_EN, 32'd0);
+    reg_write(REG_CORE_IRQ_EN, 32'd0);
+    reg_write(REG_CTRL, 32'h0000_001E);
+    reg_write(REG_CTRL, 32'd0);
+    clk_wait(100);
+    expect_read(REGS + 14'(REG_MAILBOX0), 32'd0, "MAILBOX0 with RUN low");
+    reg_read(REG_STATUS, data);
+    if (data[STATUS_MAILBOX]) fail($sformatf("STATUS %08h with RUN low", data));
+
+    // start the copy of MAILBOX1 into MAILBOX0
+    reg_write(REG_MAILBOX1, 32'h0000_0010);
+    reg_write(REG_CTRL, CTRL_RUN);
+    clk_wait(100);
+    expect_read(REGS + 14'(REG_MAILBOX0), 32'h0000_0010, "MAILBOX0 after RUN");
+
+    // write bit 0 low elsewhere with the cores running
+    offsets = '{REG_ID, REG_STATUS, REG_IRQ_EN, REG_ERR_IMEM, REG_INJECT_ADDR, REG_INJECT_DATA, REG_WEST_LENGTH,
+                REG_WEST_READ, 8'h84, 8'hC4};
+    foreach (offsets[index]) reg_write(offsets[index], 32'hFFFF_FFFE);
+    reg_write(REG_IRQ_EN, 32'd0);
+    reg_write(REG_MAILBOX1, 32'h0000_0020);
+    clk_wait(100);
+    expect_read(REGS + 14'(REG_MAILBOX0), 32'h0000_0020, "MAILBOX0 after writes elsewhere");
+
+    // stop the cores with a CTRL write
+    reg_write(REG_CTRL, 32'h0000_001E);
+    clk_wait(20);
+    reg_write(REG_MAILBOX1, 32'h0000_0031);
+    clk_wait(100);
+    expect_read(REGS + 14'(REG_MAILBOX0), 32'h0000_0020, "MAILBOX0 after RUN cleared");
+    reg_write(REG_CTRL, 32'd0);
+    check_no_resync();
   endtask
 
   // test selection
@@ -1556,6 +1831,7 @@ module kdsp_tb;
       "isa": test_isa();
       "hazards": test_hazards();
       "ecc": test_ecc();
+      "load_faults": test_load_faults();
       "resync": test_resync();
       "stuck": test_stuck();
       "resets": test_resets();

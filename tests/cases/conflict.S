@@ -54,4 +54,18 @@ _start:
   beqz t0, 2b
   li t0, 0x1C00
   sw s0, 0(t0)
+
+  # starts that meet the last word of a running burst
+  li t1, (1 << 16) | 300
+  li t2, (2 << 16) | 310
+  .irp gap, 0, 1, 2, 3, 4, 5, 6
+  sw t1, EAST_START(gp)
+  .rept \gap
+  nop
+  .endr
+  sw t2, EAST_START(gp)
+3:
+  lw t0, EAST_STATUS(gp)
+  bnez t0, 3b
+  .endr
   finish

@@ -10,7 +10,11 @@
 .equ W_CE_CHECK,  0x10
 .equ W_CLEAN,     0x40
 .equ W_BYTES,     0x44
+.equ W_PROBE,     0x80
+.equ TRAP_LOG,    0x1A00
 .equ EAST_BLOCK,  0x100
+.equ SWEEP_TABLE, 0x200
+.equ SWEEP_WORDS, 39
 
 .set result_offset, 0
 .set time_offset, 0
@@ -46,12 +50,14 @@ _start:
   li s0, 0x1800
   li s1, 0x1C00
   li tp, 0x1400
+  li ra, TRAP_LOG
   la t0, trap_handler
   csrw mtvec, t0
   li a0, 0
   li a1, 0
   li a2, 0
   li a3, 0
+  li t2, 0
 
   # fetch of words with a data-bit, a check-bit and a double error
   nop
@@ -72,6 +78,13 @@ _start:
   keep a0
   keep a1
   keep a2
+
+  # fetch words with a single error at each of the 39 bit positions
+  li a0, 0x5C3
+  .rept SWEEP_WORDS
+  addi a0, a0, 1
+  .endr
+  keep a0
 
   # one stall for a corrected fetch word
   tbegin
@@ -95,13 +108,99 @@ _start:
   lw t1, W_UE_LOAD(tp)
   keep t1
 
-  # one stall for a corrected load word
+  # mix pending corrected values with clean loads, other writes and each other
+  lw t1, W_CE_LOAD(tp)
+  lw t2, W_CLEAN(tp)
+  add a3, t1, t2
+  keep a3
+  lw t1, W_CE_LOAD(tp)
+  lw t2, W_CE_CHECK(tp)
+  add a3, t1, t2
+  keep a3
+  lw t1, W_CE_LOAD(tp)
+  li t1, 5
+  keep t1
+  lw t1, W_CE_LOAD(tp)
+  addi a3, t1, 1
+  keep a3
+  lw t2, W_CE_CHECK(tp)
+  nop
+  addi a3, t2, 3
+  keep a3
+  lw t1, W_CE_LOAD(tp)
+  addi a3, a3, 1
+  addi a3, a3, 1
+  keep t1
+
+  # no stall for a corrected load word
   tbegin
   lw t0, W_CE_LOAD(tp)
   tcase
   tbegin
   lw t0, W_CLEAN(tp)
-  tref 1
+  tref 0
+
+  # younger instructions behind an uncorrectable load
+  li a3, 0x100
+  li t2, 0x200
+  sw x0, W_PROBE(tp)
+  csrw mscratch, x0
+  macclr 0
+
+  # complete a store behind the load
+  lw t1, W_UE_LOAD(tp)
+  sw a3, W_PROBE(tp)
+  addi t2, t2, 1
+
+  # complete an ALU result with the store behind it
+  lw t1, W_UE_LOAD(tp)
+  addi a3, a3, 0x10
+  sw a3, W_PROBE(tp)
+
+  # cancel two ALU results
+  lw t1, W_UE_LOAD(tp)
+  addi a3, a3, 0x20
+  addi t2, t2, 0x20
+
+  # complete a CSR write
+  lw t1, W_UE_LOAD(tp)
+  csrw mscratch, a3
+  addi t2, t2, 0x40
+
+  # complete an accumulator write
+  lw t1, W_UE_LOAD(tp)
+  macwr 0, t2
+  addi a3, a3, 0x40
+
+  # complete a clean load and cancel the store that waits for it
+  lw t1, W_UE_LOAD(tp)
+  lw t2, W_CLEAN(tp)
+  sw t2, W_PROBE(tp)
+
+  # cancel a store behind a taken branch
+  lw t1, W_UE_LOAD(tp)
+  beq x0, x0, 2f
+2:
+  sw a3, W_PROBE(tp)
+
+  # cancel a store held behind a multiply
+  lw t1, W_UE_LOAD(tp)
+  mul t2, a3, a3
+  sw a3, W_PROBE(tp)
+
+  # run a second uncorrectable load again after the first
+  li t2, 0x77
+  lh t1, W_UE_LOAD(tp)
+  lh t2, W_UE_LOAD + 2(tp)
+  addi a3, a3, 1
+  keep t2
+
+  # complete a CSR read with the store behind it
+  lw t1, W_UE_LOAD(tp)
+  csrr t2, mscratch
+  sw t2, W_PROBE(tp)
+  addi a3, a3, 0x80
+  sw a3, W_PROBE(tp)
 
   # sub-word stores into corrected, uncorrectable and clean words
   li t0, 0xAB
@@ -152,17 +251,51 @@ _start:
   andi t0, t0, 1 << 8
   beqz t0, 1b
 
+  # load and send the table with a single error at each bit position
+  addi t0, tp, SWEEP_TABLE
+  li a1, 0
+  li a2, 0
+  li a5, SWEEP_WORDS
+2:
+  lw t1, 0(t0)
+  add a1, a1, t1
+  xor a2, a2, t1
+  addi t0, t0, 4
+  addi a5, a5, -1
+  bnez a5, 2b
+  keep a1
+  keep a2
+  li t0, 1 << 8
+  sw t0, STATUS(gp)
+  li t0, (SWEEP_WORDS << 16) | 0x180
+  sw t0, EAST_START(gp)
+3:
+  lw t0, STATUS(gp)
+  andi t0, t0, 1 << 8
+  beqz t0, 3b
+
   li t0, -1
   sw t0, time_offset(s1)
   finish
 
+# log the trap and the state that younger instructions change
 trap_handler:
   csrr t0, mcause
-  keep t0
+  sw t0, 0(ra)
   csrr t0, mtval
-  keep t0
+  sw t0, 4(ra)
   csrr t0, mepc
-  keep t0
+  sw t0, 8(ra)
+  csrr t0, mscratch
+  sw t0, 12(ra)
+  sw a3, 16(ra)
+  sw t2, 20(ra)
+  lw t0, W_PROBE(tp)
+  sw t0, 24(ra)
+  macrd t0, 0, 0
+  sw t0, 28(ra)
+  addi ra, ra, 32
+  csrr t0, mepc
   addi t0, t0, 4
   csrw mepc, t0
   mret

@@ -234,6 +234,30 @@ _start:
   nop
   macrd t0, 0, 0
   tref 1
+
+  # accumulator write then read of the other lane
+  tbegin
+  macwr 0, a0
+  macrd t0, 1, 0
+  nop
+  tcase
+  keep t0
+  tbegin
+  macwr 0, a0
+  nop
+  macrd t0, 1, 0
+  tref 0
+  tbegin
+  macclr 1
+  macrd t0, 0, 0
+  nop
+  tcase
+  keep t0
+  tbegin
+  macclr 1
+  nop
+  macrd t0, 0, 0
+  tref 0
   macwr 1, a1
   macrd t0, 1, 0
   keep t0
@@ -337,6 +361,52 @@ _start:
   sb t0, 41(tp)
   lh t1, 40(tp)
   keep t1
+
+  # sub-word stores followed by loads of another bank
+  tbegin
+  sb a1, 0x201(s0)
+  lw t0, -0x400(tp)
+  nop
+  tcase
+  keep t0
+  tbegin
+  sw a1, 0x200(s0)
+  lw t0, -0x400(tp)
+  nop
+  tref 0
+  tbegin
+  sh a0, -0x3FE(tp)
+  lw t0, 0x204(s0)
+  nop
+  tcase
+  keep t0
+  tbegin
+  sw a0, -0x400(tp)
+  lw t0, 0x204(s0)
+  nop
+  tref 0
+  tbegin
+  sb a0, 45(tp)
+  lw t0, 0x100(s1)
+  nop
+  tcase
+  keep t0
+  tbegin
+  sw a0, 44(tp)
+  lw t0, 0x100(s1)
+  nop
+  tref 0
+  tbegin
+  sh a1, 0x102(s1)
+  lw t0, 48(tp)
+  nop
+  tcase
+  keep t0
+  tbegin
+  sw a1, 0x100(s1)
+  lw t0, 48(tp)
+  nop
+  tref 0
 
   li t0, -1
   sw t0, time_offset(s1)

@@ -333,6 +333,8 @@ _start:
   .word 0x00088093
   .word 0x014080B3
   .word 0x023140B3
+  .word 0x00200073
+  .word 0x10200073
   .insn i 0x0b, 4, x0, x0, 0
   .insn r 0x0b, 0, 1, x0, a0, a1
   .insn i 0x0b, 1, a0, x0, 64
@@ -384,6 +386,43 @@ _start:
   li t2, 0x2000
   jalr ra, 0(t2)
   put s1
+
+  # products and accumulations of pseudo-random operands
+  li a0, 0x2545F491
+  li a1, 0x9E3779B9
+  li a2, 0
+  li a3, 0
+  li a5, 48
+  macclr 0
+  macclr 1
+8:
+  slli t0, a0, 13
+  xor a0, a0, t0
+  srli t0, a0, 17
+  xor a0, a0, t0
+  slli t0, a0, 5
+  xor a0, a0, t0
+  add a1, a1, a0
+  xori a1, a1, 0x5A5
+  mul t0, a0, a1
+  xor a2, a2, t0
+  mulh t0, a0, a1
+  add a2, a2, t0
+  mulhsu t0, a1, a0
+  xor a3, a3, t0
+  mulhu t0, a0, a1
+  add a3, a3, t0
+  mac a0, a1
+  addi a5, a5, -1
+  bnez a5, 8b
+  put a2
+  put a3
+  macrd t0, 0, 0
+  put t0
+  macrd t0, 0, 12
+  put t0
+  macrd t0, 1, 0
+  put t0
 
   # external interrupt from STATUS.MAILBOX
   li t0, 1 << 12

@@ -22,6 +22,8 @@ _start:
   la ra, spin
   la a5, trap_handler
   csrw mtvec, a5
+  li a5, 0x5C4A7C11
+  csrw mscratch, a5
   macclr 0
   macclr 1
 
@@ -67,6 +69,21 @@ final:
   sw s1, 64(tp)
   sw sp, 68(tp)
   sw ra, 72(tp)
+
+  # read back the CSRs that a resync copies, so that a wrong copy shows as a mismatch
+  csrr a5, mcycle
+  csrr a5, mcycleh
+  csrr a5, minstret
+  csrr a5, minstreth
+  csrr a5, mstatus
+  csrr a5, mie
+  csrr a5, mepc
+  csrr a5, mcause
+  csrr a5, mtval
+  csrr a5, mscratch
+  sw a5, 76(tp)
+  csrr a5, mtvec
+  sw a5, 80(tp)
   finish
 
   # use x2, then load while the host clears DMEM, and answer once
