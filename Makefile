@@ -108,7 +108,7 @@ image: $(TIMING_DB)
 
 # Tests
 test:
-	signoff run signoff/kozhikode_dsp.toml --only lock,design,bench --out $(BUILD)/signoff_test
+	signoff run signoff/kozhikode_dsp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_test
 
 ci:
 	bash .ci/run

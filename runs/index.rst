@@ -1,0 +1,72 @@
+========
+Run log
+========
+
+One row a run that reached a stage worth recording. Slack is at the slow
+corner with estimated wires, 5% derates and the specification's uncertainty;
+hold is at the fast corner. Global routing, detailed routing and DRC have not
+been run, so overflow and DRC columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk (ns)
+     - TNS clk (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first synthesis
+     - d3b0364
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 69,933 cells (two lanes), 62,811 (one lane)
+     - synthesis.rst
+   * - first placement, two lanes
+     - d3b0364
+     - detailed placement
+     - -10.872
+     - -37,355
+     - -0.019
+     -
+     -
+     - core 2,247 x 1,387 um
+     - placement_lanes2.rst
+   * - trial placement, one lane (build/lead)
+     - 471fdf6 with the stream changes of acca120
+     - timing repair
+     - -5.070
+     - -14,579
+     -
+     -
+     -
+     - core 2,226 x 1,372 um, 52.9%
+     - placement_lanes1.rst
+   * - synthesis count (build/rec, build/rec2)
+     - b460e25
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 64,019 cells (one lane), 71,769 (two lanes)
+     - synthesis.rst
+   * - placement (build/rec)
+     - b460e25
+     - timing repair
+     - -5.787
+     - -16,169
+     - 0.007
+     -
+     -
+     - core 2,226 x 1,372 um, 52%, spares 2.75%
+     - placement_record.rst
