@@ -89,8 +89,9 @@ records where a finding is covered, not the outcome of the run.
      - ID works on the raw word. Fetch is issued from registered counts of a
        three-entry instruction buffer, so no stall reaches next-PC in its own
        cycle.
-     - Stall rows in the placed timing report (planned), and hazard sequences
-       in the bench (``test=hazards``)
+     - Stall rows in the placed timing report of the run at commit b460e25,
+       where the syndrome-to-clock-gate row misses by 4.37 ns (open), and
+       hazard sequences in the bench (``test=hazards``)
    * - DR-8
      - The load write-back path left out the 0.9 mm fan-out and the 0.65 mm
        peer wire, about 7.1 to 7.5 ns.
@@ -99,8 +100,9 @@ records where a finding is covered, not the outcome of the run.
        nonzero syndrome holds ID for a fetch. For a load it cancels the
        register write, and the corrected value is forwarded from a pending
        register and written in a later free cycle, without a refetch.
-     - Load rows in the placed timing report (planned), and loads and fetches
-       of words with a single injected error in the bench (``test=ecc``)
+     - Load rows in the placed timing report of the run at commit b460e25,
+       which miss by 5.68 and 4.00 ns (open), and loads and fetches of words
+       with a single injected error in the bench (``test=ecc``)
    * - DR-9
      - The unit estimates added up to 29,200 cells against 5,000 more flops in
        the floorplan, so utilization was 49.5% and not 52%.
@@ -138,14 +140,16 @@ records where a finding is covered, not the outcome of the run.
      - Liberty figures stated, request rows end on ``A_MEN`` and ``A_WEN``,
        enables from low address bits and a range compare, SRAM clocks
        balanced.
-     - Request and fetch-address rows in the placed timing report, and hold
-       at the slow and fast corners (planned)
+     - Request and fetch-address rows in the placed timing report of the run
+       at commit b460e25, which miss by 4.37 and 3.32 ns (open); hold at the
+       fast corner is +0.007 ns before the clock tree (planned after it)
    * - DR-14
      - The band between the memory blocks was miscounted.
      - minor
      - Recomputed from the first synthesis. The band is 765.74 um high and
        holds core regions of 720 x 741 um.
-     - Floorplan check in CI (planned)
+     - Placed-design check in CI (``scripts/check_placed.tcl``, core regions
+       and their separation)
    * - DR-15
      - An IR analysis fed from every strap shows almost no drop.
      - minor
@@ -155,7 +159,8 @@ records where a finding is covered, not the outcome of the run.
      - DMEM banks facing north cannot be placed unrotated.
      - minor
      - IMEM in R0, DMEM in MX.
-     - Floorplan check of macro orientation in CI (planned)
+     - Placed-design check of macro orientation in CI
+       (``scripts/check_placed.tcl``)
 
 Review of the later architecture changes
 ========================================
