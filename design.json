@@ -94,7 +94,8 @@
       "+test=host_wait",
       "+test=streams",
       "+test=east_conflict",
-      "+test=registers"
+      "+test=registers",
+      "+test=load_faults"
     ]
   },
   "spec": "doc/specification.rst",
