@@ -21,8 +21,10 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The RTL at full size passes all 15 bench
-items (commit 25becf1), and the placed design misses the core clock by 5.8 ns.
+The design is **not signed off**. The RTL at full size passes 15 of the 16
+bench items, the miss being `test=load_faults` (an instruction behind two
+back-to-back uncorrectable loads runs twice), and the placed design misses
+the core clock by 5.8 ns. `signoff/pending` lists every open item.
 The table gives each target against the latest measurement.
 
 | Target | Specification | Measured | Source |
@@ -39,7 +41,8 @@ The table gives each target against the latest measurement.
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 28 to 32 cycles (count from the RTL) | doc/specification.rst, Resync sequence |
 | West latency, east first word | 3 and 5 cycles | 2 and 4 cycles (traced in the RTL, not yet measured by a test) | doc/specification.rst |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 of 15 items; 99.6% lines, 99.0% branches; 27 of 30 and 18 of 20 mutants | signoff `--only design,bench,coverage,mutants` on commit 25becf1 |
+| Bench | every run passes | 15 of 16 items; `test=load_faults` fails | `make test` on commit 49ca69b |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.6% lines, 99.0% branches; 27 of 30 and 18 of 20 mutants, measured before `test=load_faults` was listed (mutants are not judged while a run fails) | signoff `--only coverage,mutants` on commit 25becf1 |
 | Routing, IR drop, DRC, LVS, gate-level simulation | as the specification | not run | |
 
 ## What is open
