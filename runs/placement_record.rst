@@ -57,6 +57,18 @@ Floorplan::
 The target for the trial netlist is a worst slack on ``clk`` no worse than
 -0.37 ns. It is missed by 5.4 ns.
 
+Congestion at placement is the placer's own routability estimate, since
+global routing was not run::
+
+  [INFO GPL-0041] Total routing overflow: 1438.7442
+  [INFO GPL-0042] Number of overflowed tiles: 10841 (17.62%)
+  [INFO GPL-1005] Routability final weighted congestion: 1.6023
+
+That is far from routable as it stands, and it comes before the 13,514 repair
+buffers. The cores' fences hold most of the demand, so the pipeline changes
+below, which shorten the cross-die nets, are also the first step for
+congestion.
+
 .. list-table:: The plan's timing-budget rows as measured
    :header-rows: 1
 
