@@ -62,7 +62,7 @@ been run, so overflow and DRC columns are empty.
      - synthesis.rst
    * - placement (build/rec)
      - b460e25
-     - timing repair
+     - timing repair (detailed placement failed, DPL-0036)
      - -5.787
      - -16,169
      - 0.007

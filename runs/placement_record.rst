@@ -8,11 +8,22 @@ replacement, grid, global placement with one site of padding, spare cells,
 chain stitching and timing repair, with eight threads
 (``make detail BUILD=build/rec MAC_LANES=1 THREADS=8 CORE_STRIP=10``).
 The figures are from ``scripts/report_timing.tcl`` on the repaired database
-(``3_4_repair.odb``), with wires estimated from placement. Detailed placement
-of this database had not finished when this record was written, so the
-figures are before legalization; the earlier runs lost 1 to 7 ns there when
-fences were full, and this floorplan leaves the fences at 53 to 58% before
-repair.
+(``3_4_repair.odb``), with wires estimated from placement, so they are before
+legalization.
+
+Detailed placement of this database failed after about 20 minutes::
+
+  [INFO DPL-0034] Detailed placement failed on the following 187 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+Of the 187 cells, 150 belong to ``u_host``, 29 to ``u_resync`` and 4 to
+``u_imem``, mostly repair buffers and flops of the shared logic. The shared
+logic has no fence of its own in the band between the memory blocks, the three
+exclusive core fences fill that band but for the 28 um gaps, and the cells that
+the global placer left inside a core fence cannot be legalized out within the
+displacement limit. The flow needs either room for shared logic in the band
+(narrower core fences or wider gaps) or a move of such cells out of the fences
+before repair. This was not done in this run.
 
 Floorplan::
 

@@ -53,8 +53,9 @@ The table gives each target against the latest measurement.
   sub-word read-modify-write), and paths inside a core by about 3 ns. The
   analysis and the pipeline changes it calls for are in
   `runs/placement_record.rst`; they need a design review before they are made.
-- Detailed placement of the record database, the clock tree and everything
-  after it have not been run.
+- Detailed placement of the record database failed (DPL-0036): 187 shared-logic
+  cells left inside the core fences could not be legalized out. The clock
+  tree and everything after it have not been run.
 - The first synthesis is about 1.85 times the planned 34,000 cells, so the
   block is larger than the plan at either `MAC_LANES` value.
 - Gate-level simulation, clock tree, routing, GDS and the full sign-off have
