@@ -40,7 +40,7 @@ been run, so overflow and DRC columns are empty.
      -
      - core 2,247 x 1,387 um
      - placement_lanes2.rst
-   * - trial placement, one lane (build/lead)
+   * - trial placement, one lane (build/trial)
      - 471fdf6 with the stream changes of acca120
      - timing repair
      - -5.070

@@ -4,7 +4,7 @@ Trial placement, one lane
 
 This run took the one-lane netlist through floorplan, scan replacement, grid,
 global placement, spare cells, chain stitching and timing repair with
-``CORE_STRIP = 10`` (``make repair BUILD=build/lead MAC_LANES=1
+``CORE_STRIP = 10`` (``make repair BUILD=build/trial MAC_LANES=1
 FLOW_VARIANT=lanes1 CORE_STRIP=10``). Its RTL was commit 471fdf6 with the east
 and west changes that later went into commit acca120, so it predates the load
 correction and the resync pipeline. It is the run that located the long paths.
