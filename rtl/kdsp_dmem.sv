@@ -60,6 +60,11 @@ module kdsp_dmem (
   logic [13:2] req_addr;
   logic [3:0]  req_be;
   logic [31:0] req_wdata;
+  logic        sampled_write;
+  logic [11:2] sampled_addr;
+  logic [3:0]  sampled_be;
+  logic [31:0] sampled_wdata;
+  logic        core_granted_q;
   logic [38:0] store_word;
   logic        core_dmem;
   logic        core_reg;
@@ -81,12 +86,19 @@ module kdsp_dmem (
   logic        scrub_granted;
   logic        scrub_aged;
 
-  logic        rmw_start;
+  logic        rmw_read;
   logic [3:0]  rmw_reserved;
   logic [3:0]  rmw_writeback;
   logic        rmw_active;
   logic [7:0]  wb_index;
   logic [38:0] wb_word;
+  logic        rmw_done;
+  logic [9:0]  rmw_done_addr;
+
+  logic        west_granted_q;
+  logic [9:0]  west_addr_q;
+  logic        cleared_q;
+  logic        scrub_written;
 
   logic        clear_busy_q;
   logic [7:0]  clear_index_q;
@@ -100,7 +112,7 @@ module kdsp_dmem (
   logic [1:0]  east_bank_q1;
   logic [1:0]  east_bank_q2;
   logic [1:0]  load_bank_q1;
-  logic [1:0]  load_bank_q2;
+  logic [3:0]  load_select_q2;
   logic        load_reg_q1;
   logic        load_reg_q2;
   logic        reg_read_q;
@@ -154,6 +166,10 @@ module kdsp_dmem (
     .req_addr     (req_addr),
     .req_be       (req_be),
     .req_wdata    (req_wdata),
+    .sampled_write(sampled_write),
+    .sampled_addr (sampled_addr),
+    .sampled_be   (sampled_be),
+    .sampled_wdata(sampled_wdata),
     .dmem_wait    (dmem_wait),
     .vote_mismatch(vote_mismatch),
     .vote_minority(vote_minority)
@@ -325,25 +341,37 @@ module kdsp_dmem (
     assign capture[bank] = word_q;
   end
 
+  // Register the core grant alone.
+  // Everything else that follows a core access takes the sampled request in the next cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_granted_q <= 1'b0;
+    end else begin
+      core_granted_q <= |core_grant;
+    end
+  end
+
   // Merge sub-word stores
-  assign rmw_start = (|core_grant) & req_write & ~core_full_write;
+  assign rmw_read = core_granted_q & sampled_write & ~(&sampled_be);
 
   kdsp_dmem_rmw u_rmw (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (rmw_start),
-    .start_bank (req_addr[11:10]),
-    .start_index(req_addr[9:2]),
-    .start_be   (req_be),
-    .start_wdata(req_wdata),
-    .capture    (capture),
-    .reserved   (rmw_reserved),
-    .writeback  (rmw_writeback),
-    .active     (rmw_active),
-    .wb_index   (wb_index),
-    .wb_word    (wb_word),
-    .rmw_ce     (rmw_ce),
-    .rmw_ue     (rmw_ue)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .read_valid(rmw_read),
+    .read_bank (sampled_addr[11:10]),
+    .read_index(sampled_addr[9:2]),
+    .read_be   (sampled_be),
+    .read_wdata(sampled_wdata),
+    .capture   (capture),
+    .reserved  (rmw_reserved),
+    .writeback (rmw_writeback),
+    .active    (rmw_active),
+    .wb_index  (wb_index),
+    .wb_word   (wb_word),
+    .done      (rmw_done),
+    .done_addr (rmw_done_addr),
+    .rmw_ce    (rmw_ce),
+    .rmw_ue    (rmw_ue)
   );
 
   // Capture register reads as encoded words
@@ -369,27 +397,36 @@ module kdsp_dmem (
   // Track which banks the load, the east stream and the side path used
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_reg_q1  <= 1'b0;
-      load_reg_q2  <= 1'b0;
-      load_bank_q1 <= 2'd0;
-      load_bank_q2 <= 2'd0;
-      east_bank_q1 <= 2'd0;
-      east_bank_q2 <= 2'd0;
-      side_bank_q1 <= 2'd0;
-      side_bank_q2 <= 2'd0;
+      load_reg_q1    <= 1'b0;
+      load_reg_q2    <= 1'b0;
+      load_bank_q1   <= 2'd0;
+      load_select_q2 <= 4'd0;
+      east_bank_q1   <= 2'd0;
+      east_bank_q2   <= 2'd0;
+      side_bank_q1   <= 2'd0;
+      side_bank_q2   <= 2'd0;
     end else begin
       load_reg_q1  <= core_reg;
       load_reg_q2  <= load_reg_q1;
       load_bank_q1 <= req_addr[11:10];
-      load_bank_q2 <= load_bank_q1;
+      for (int bank = 0; bank < 4; bank++) begin
+        load_select_q2[bank] <= ~load_reg_q1 & (load_bank_q1 == 2'(bank));
+      end
       east_bank_q1 <= east_addr[9:8];
       east_bank_q2 <= east_bank_q1;
-      side_bank_q1 <= host_granted ? host_addr[9:8] : scrub_index[9:8];
+      side_bank_q1 <= (host_pending & host_turn) ? host_addr[9:8] : scrub_index[9:8];
       side_bank_q2 <= side_bank_q1;
     end
   end
 
-  assign load_word  = load_reg_q2 ? reg_word_q : capture[load_bank_q2];
+  // Select the load word with one-hot flops, which keeps the decode off the path to the cores
+  always_comb begin
+    load_word = reg_word_q & {39{load_reg_q2}};
+    for (int bank = 0; bank < 4; bank++) begin
+      load_word = load_word | (capture[bank] & {39{load_select_q2[bank]}});
+    end
+  end
+
   assign east_rdata = capture[east_bank_q2];
   assign side_word  = capture[side_bank_q2];
   assign host_rdata = side_word;
@@ -407,14 +444,15 @@ module kdsp_dmem (
 
   assign host_ack = host_ack_q;
 
-  // Age a waiting host request
+  // Age a waiting host request.
+  // The grant is left out, because host_pending is low in the cycle after it and masks a stale take.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_wait_q <= 3'd0;
       host_take_q <= 1'b0;
     end else begin
-      host_take_q <= ~host_granted & host_pending & (host_take_q | (host_wait_q == 3'd7));
-      if (host_granted || !host_pending) begin
+      host_take_q <= host_pending & (host_take_q | (host_wait_q == 3'd7));
+      if (!host_pending) begin
         host_wait_q <= 3'd0;
       end else if (host_wait_q != 3'd7) begin
         host_wait_q <= host_wait_q + 3'd1;
@@ -443,6 +481,29 @@ module kdsp_dmem (
 
   assign clear_busy = clear_busy_q;
 
+  // Keep the west write and the clear for the scrubber's watch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_granted_q <= 1'b0;
+      cleared_q      <= 1'b0;
+    end else begin
+      west_granted_q <= west_grant;
+      cleared_q      <= clear_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_addr_q <= west_addr;
+  end
+
+  // Report a write at the last edge to the word that the scrubber holds.
+  // A clear write of any index counts, because a clear covers every word before the scrubber gets the bank again.
+  assign scrub_written = (core_granted_q & sampled_write & (&sampled_be) & (sampled_addr[11:2] == scrub_index))
+                       | (rmw_done & (rmw_done_addr == scrub_index))
+                       | (west_granted_q & (west_addr_q == scrub_index))
+                       | (host_granted_q & host_write & (host_addr == scrub_index))
+                       | cleared_q;
+
   // Scrub idle banks
   kdsp_scrubber u_scrub (
     .clk       (clk),
@@ -455,8 +516,7 @@ module kdsp_dmem (
     .grant     (scrub_granted),
     .aged      (scrub_aged),
     .read_word (side_word),
-    .bank_write(bank_write),
-    .bank_addr (bank_addr),
+    .written   (scrub_written),
     .scrub_ce  (scrub_ce),
     .scrub_ue  (scrub_ue)
   );

@@ -25,6 +25,10 @@ module kdsp_dmem_request (
   output logic [13:2] req_addr,
   output logic [3:0]  req_be,
   output logic [31:0] req_wdata,
+  output logic        sampled_write,
+  output logic [11:2] sampled_addr,
+  output logic [3:0]  sampled_be,
+  output logic [31:0] sampled_wdata,
   output logic        dmem_wait,
   output logic        vote_mismatch,
   output logic [2:0]  vote_minority
@@ -144,6 +148,12 @@ module kdsp_dmem_request (
   end
 
   assign dmem_wait = wait_q;
+
+  // The hold registers also give the request as the banks sampled it at the last edge
+  assign sampled_write = held_write_q;
+  assign sampled_addr  = held_addr_q[11:2];
+  assign sampled_be    = held_be_q;
+  assign sampled_wdata = held_wdata_q;
 
   // Register the vote flags of new requests only, because the cores' outputs are ignored while a request is held
   always_ff @(posedge clk or negedge rst_n) begin

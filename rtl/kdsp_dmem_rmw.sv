@@ -3,17 +3,19 @@
 module kdsp_dmem_rmw (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             start,
-  input  logic [1:0]       start_bank,
-  input  logic [7:0]       start_index,
-  input  logic [3:0]       start_be,
-  input  logic [31:0]      start_wdata,
+  input  logic             read_valid,
+  input  logic [1:0]       read_bank,
+  input  logic [7:0]       read_index,
+  input  logic [3:0]       read_be,
+  input  logic [31:0]      read_wdata,
   input  logic [3:0][38:0] capture,
   output logic [3:0]       reserved,
   output logic [3:0]       writeback,
   output logic             active,
   output logic [7:0]       wb_index,
   output logic [38:0]      wb_word,
+  output logic             done,
+  output logic [9:0]       done_addr,
   output logic             rmw_ce,
   output logic             rmw_ue
 );
@@ -21,17 +23,19 @@ module kdsp_dmem_rmw (
   // Use an even-weight pattern, so a poisoned word never decodes as a single-bit error
   localparam logic [6:0] POISON = 7'b000_0011;
 
-  logic        read_valid_q;
-  logic [1:0]  read_bank_q;
-  logic [7:0]  read_index_q;
-  logic [3:0]  read_be_q;
-  logic [31:0] read_wdata_q;
-
   logic        merge_valid_q;
   logic [1:0]  merge_bank_q;
   logic [7:0]  merge_index_q;
   logic [3:0]  merge_be_q;
   logic [31:0] merge_wdata_q;
+
+  logic [3:0]  write_bank_q;
+  logic [1:0]  write_bank_number_q;
+  logic [7:0]  write_index_q;
+  logic [38:0] write_word_q;
+
+  logic        done_q;
+  logic [9:0]  done_addr_q;
 
   logic        ce_q;
   logic        ue_q;
@@ -43,45 +47,51 @@ module kdsp_dmem_rmw (
   logic [31:0] merged_data;
   logic [38:0] merged_word;
 
-  // Track the store while its bank reads, then while the old word is merged
+  // Track the store through merge, write-back and the edge after it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid_q  <= 1'b0;
       merge_valid_q <= 1'b0;
+      write_bank_q  <= 4'd0;
+      done_q        <= 1'b0;
       ce_q          <= 1'b0;
       ue_q          <= 1'b0;
     end else begin
-      read_valid_q  <= start;
-      merge_valid_q <= read_valid_q;
+      merge_valid_q <= read_valid;
+      for (int bank = 0; bank < 4; bank++) begin
+        write_bank_q[bank] <= merge_valid_q & (merge_bank_q == 2'(bank));
+      end
+      done_q        <= |write_bank_q;
       ce_q          <= merge_valid_q & old_corrected;
       ue_q          <= merge_valid_q & old_uncorrectable;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      read_bank_q  <= start_bank;
-      read_index_q <= start_index;
-      read_be_q    <= start_be;
-      read_wdata_q <= start_wdata;
+    if (read_valid) begin
+      merge_bank_q  <= read_bank;
+      merge_index_q <= read_index;
+      merge_be_q    <= read_be;
+      merge_wdata_q <= read_wdata;
     end
-    if (read_valid_q) begin
-      merge_bank_q  <= read_bank_q;
-      merge_index_q <= read_index_q;
-      merge_be_q    <= read_be_q;
-      merge_wdata_q <= read_wdata_q;
+    // Register the merged word, so that the write-back leaves from a flop.
+    // An uncorrectable old word stays uncorrectable.
+    if (merge_valid_q) begin
+      write_bank_number_q <= merge_bank_q;
+      write_index_q       <= merge_index_q;
+      write_word_q        <= {merged_word[38:32] ^ (old_uncorrectable ? POISON : 7'd0), merged_word[31:0]};
     end
+    done_addr_q <= {write_bank_number_q, write_index_q};
   end
 
-  // Reserve the bank on both edges after the read
+  // Reserve the bank on the two edges after the read, write it back at the third
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      reserved[bank]  = read_valid_q & (read_bank_q == 2'(bank));
-      writeback[bank] = merge_valid_q & (merge_bank_q == 2'(bank));
+      reserved[bank] = (read_valid & (read_bank == 2'(bank))) | (merge_valid_q & (merge_bank_q == 2'(bank)));
     end
   end
 
-  assign active = read_valid_q | merge_valid_q;
+  assign writeback = write_bank_q;
+  assign active    = read_valid | merge_valid_q | (|write_bank_q);
 
   // Correct the old word with a decoder of its own
   assign old_word = capture[merge_bank_q];
@@ -108,10 +118,11 @@ module kdsp_dmem_rmw (
     .word(merged_word)
   );
 
-  // Keep an uncorrectable word uncorrectable
-  assign wb_word  = {merged_word[38:32] ^ (old_uncorrectable ? POISON : 7'd0), merged_word[31:0]};
-  assign wb_index = merge_index_q;
-  assign rmw_ce   = ce_q;
-  assign rmw_ue   = ue_q;
+  assign wb_word   = write_word_q;
+  assign wb_index  = write_index_q;
+  assign done      = done_q;
+  assign done_addr = done_addr_q;
+  assign rmw_ce    = ce_q;
+  assign rmw_ue    = ue_q;
 
 endmodule

@@ -216,8 +216,10 @@ module kdsp_east (
   assign push = arriving_q & ~bypass;
   assign out_full_next = (out_full_q & ~transfer) | from_fifo | bypass;
 
+  // Write every arriving word into the slot at the write pointer, and advance the pointer on a
+  // push only. A bypassed word finds that slot free, so east_ready stays off the entry enables.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (arriving_q) begin
       entry[write_ptr_q[1:0]] <= fixed_data;
     end
   end

@@ -42,7 +42,7 @@ module kdsp_imem (
   logic [2:0]  minority_q;
   logic        fetch_block_q;
   logic [1:0]  fetch_bank_q1;
-  logic [1:0]  fetch_bank_q2;
+  logic [3:0]  fetch_select_q2;
 
   logic        host_granted_q;
   logic        host_ack_q;
@@ -61,6 +61,8 @@ module kdsp_imem (
   logic        scrub_aged;
   logic        scrub_take_q;
   logic        scrub_take_next;
+  logic        scrub_written;
+  logic        cleared_q;
 
   logic        clear_busy_q;
   logic [7:0]  clear_index_q;
@@ -229,18 +231,27 @@ module kdsp_imem (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_bank_q1 <= 2'd0;
-      fetch_bank_q2 <= 2'd0;
+      fetch_select_q2 <= 4'd0;
       side_bank_q1  <= 2'd0;
       side_bank_q2  <= 2'd0;
     end else begin
       fetch_bank_q1 <= fetch_addr[11:10];
-      fetch_bank_q2 <= fetch_bank_q1;
+      for (int bank = 0; bank < 4; bank++) begin
+        fetch_select_q2[bank] <= (fetch_bank_q1 == 2'(bank));
+      end
       side_bank_q1  <= host_grant ? host_addr[9:8] : scrub_index[9:8];
       side_bank_q2  <= side_bank_q1;
     end
   end
 
-  assign fetch_word = capture[fetch_bank_q2];
+  // Select the fetch word with one-hot flops, which keeps the decode off the path to the cores
+  always_comb begin
+    fetch_word = 39'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      fetch_word = fetch_word | (capture[bank] & {39{fetch_select_q2[bank]}});
+    end
+  end
+
   assign side_word  = capture[side_bank_q2];
   assign host_rdata = side_word;
 
@@ -307,6 +318,17 @@ module kdsp_imem (
 
   assign fetch_block = fetch_block_q;
 
+  // Report a write at the last edge to the word that the scrubber holds
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared_q <= 1'b0;
+    end else begin
+      cleared_q <= clear_busy_q;
+    end
+  end
+
+  assign scrub_written = (host_granted_q & host_write & (host_addr == scrub_index)) | cleared_q;
+
   // Scrub idle banks
   kdsp_scrubber u_scrub (
     .clk       (clk),
@@ -319,8 +341,7 @@ module kdsp_imem (
     .grant     (scrub_grant),
     .aged      (scrub_aged),
     .read_word (side_word),
-    .bank_write(bank_write),
-    .bank_addr (bank_addr),
+    .written   (scrub_written),
     .scrub_ce  (scrub_ce),
     .scrub_ue  (scrub_ue)
   );

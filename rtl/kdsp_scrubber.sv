@@ -11,15 +11,13 @@ module kdsp_scrubber (
   input  logic            grant,
   output logic            aged,
   input  logic [38:0]     read_word,
-  input  logic [3:0]      bank_write,
-  input  logic [3:0][7:0] bank_addr,
+  input  logic            written,
   output logic            scrub_ce,
   output logic            scrub_ue
 );
 
   typedef enum logic [2:0] {
     READ,
-    WAIT,
     CAPTURE,
     CHECK,
     WRITE
@@ -29,10 +27,11 @@ module kdsp_scrubber (
   logic [9:0]  index_q;
   logic [38:0] word_q;
   logic        dirty_q;
-  logic        seen_write_q;
-  logic [7:0]  seen_addr_q;
+  logic        requested_q;
+  logic        granted_q;
   logic [9:0]  wait_count_q;
   logic        aged_q;
+  logic        lost;
   logic        ce_q;
   logic        ue_q;
 
@@ -60,22 +59,24 @@ module kdsp_scrubber (
   );
 
   // Watch for another write to the word between read and write-back.
-  // The bank inputs are registered first to keep this compare off the arbitration path.
+  // The memory reports a write one edge after it from registered copies of its requests.
+  assign overwritten = written;
+  assign clean_write = ~dirty_q & ~overwritten;
+
+  // Learn the grant one edge late, so that no register here waits for the arbiter.
+  // The request drops in the cycle after its grant.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seen_write_q <= 1'b0;
-      seen_addr_q  <= 8'd0;
+      requested_q <= 1'b0;
+      granted_q   <= 1'b0;
     end else begin
-      seen_write_q <= bank_write[index_q[9:8]];
-      seen_addr_q  <= bank_addr[index_q[9:8]];
+      requested_q <= req;
+      granted_q   <= grant;
     end
   end
 
-  assign overwritten = seen_write_q & (seen_addr_q == index_q[7:0]);
-  assign clean_write = ~dirty_q & ~overwritten;
-
   // Request the bank
-  assign req       = enable & ((state_q == READ) | ((state_q == WRITE) & clean_write));
+  assign req       = enable & ~granted_q & ((state_q == READ) | ((state_q == WRITE) & clean_write));
   assign req_write = (state_q == WRITE);
   assign req_index = index_q;
   assign req_wdata = word_q;
@@ -94,12 +95,9 @@ module kdsp_scrubber (
       dirty_q <= ((state_q == CAPTURE) | (state_q == CHECK) | (state_q == WRITE)) & (dirty_q | overwritten);
       case (state_q)
         READ: begin
-          if (enable & grant) begin
-            state_q <= WAIT;
+          if (granted_q) begin
+            state_q <= CAPTURE;
           end
-        end
-        WAIT: begin
-          state_q <= CAPTURE;
         end
         CAPTURE: begin
           state_q <= CHECK;
@@ -113,11 +111,11 @@ module kdsp_scrubber (
           end
         end
         default: begin
-          if (!enable) begin
-            state_q <= READ;
-          end else if (!clean_write || grant) begin
+          if (granted_q || (enable && !clean_write)) begin
             state_q <= READ;
             index_q <= index_q + 10'd1;
+          end else if (!enable) begin
+            state_q <= READ;
           end
         end
       endcase
@@ -133,24 +131,27 @@ module kdsp_scrubber (
     end
   end
 
-  // Age a request that keeps losing its bank
+  // Age a request that keeps losing its bank.
+  // The count runs one edge behind, so aged_q assumes a loss in the current cycle and
+  // is masked in the next one if the grant came after all. The request then ages after
+  // 1,024 lost cycles as if counted at once.
+  assign lost = requested_q & ~granted_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_count_q <= 10'd0;
       aged_q       <= 1'b0;
-    end else if (req & ~grant) begin
-      if (wait_count_q == 10'd1023) begin
-        aged_q <= 1'b1;
-      end else begin
+    end else begin
+      aged_q <= req & lost & (wait_count_q[9:1] == 9'h1FF);
+      if (!lost) begin
+        wait_count_q <= 10'd0;
+      end else if (wait_count_q != 10'd1023) begin
         wait_count_q <= wait_count_q + 10'd1;
       end
-    end else begin
-      wait_count_q <= 10'd0;
-      aged_q       <= 1'b0;
     end
   end
 
-  assign aged     = aged_q;
+  assign aged     = aged_q & ~granted_q;
   assign scrub_ce = ce_q;
   assign scrub_ue = ue_q;
 
