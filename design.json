@@ -80,7 +80,8 @@
       "tests/cases/latency.hex",
       "tests/cases/mirror.hex",
       "tests/cases/fetch.hex",
-      "tests/cases/faults.hex"
+      "tests/cases/faults.hex",
+      "tests/cases/scrub.hex"
     ],
     "seconds": 5,
     "plusargs": [

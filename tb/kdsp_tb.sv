@@ -635,6 +635,49 @@ module kdsp_tb;
     end
   endfunction
 
+  // A byte store lands on a word that the DMEM scrubber has read and is waiting to write back
+  localparam logic [31:0] RACE_READY_TOKEN = 32'h0000_5C0B;
+
+  task automatic test_scrub_race();
+    logic [31:0] value;
+    logic [31:0] counts;
+    int polls;
+
+    $display("[%0d] byte store into a word held by the scrubber", clk_cycles);
+    load_program("scrub");
+    inject_word(14'h1000, 32'h0BAD_CAFE, 32'h0000_0004, 7'h00);
+    host_reg_write(REG_ERR_DMEM, 32'd0);
+    east_ready_percent = 100;
+    host_reg_write(REG_CTRL, CTRL_RUN | CTRL_EAST);
+
+    // start the scrubber at word 0 once the bursts hold bank 0
+    polls = 0;
+    do begin
+      reg_read(REG_MAILBOX0, value);
+      polls++;
+    end while (value != RACE_READY_TOKEN && polls < 100);
+    host_reg_write(REG_CTRL, CTRL_RUN | CTRL_EAST | CTRL_DMEM_SCRUB);
+    model_finish();
+    wait_end();
+    host_reg_write(REG_CTRL, CTRL_RUN | CTRL_EAST);
+
+    // one correction by the scrubber's read and one by the store's read show that both read the faulty word
+    reg_read(REG_ERR_DMEM, counts);
+    $display("[%0d] ERR_DMEM %08h after the race", clk_cycles, counts);
+    if (counts !== 32'h0000_0002) fail($sformatf("ERR_DMEM %08h after the race, expected two corrections", counts));
+    check_east(0);
+    expect_read(14'h1000, model.dmem_data(0), "word stored into while the scrubber held it");
+    expect_read(14'h1004, model.dmem_data(1), "word loaded after the race");
+
+    // leave the registers as a fresh program finds them
+    host_reg_write(REG_CTRL, 32'd0);
+    host_reg_write(REG_MAILBOX0, 32'd0);
+    host_reg_write(REG_ERR_DMEM, 32'd0);
+    host_reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    east_words.delete();
+    east_cycles.delete();
+  endtask
+
   task automatic test_ecc();
     int fetch_ce_data;
     int fetch_ce_check;
@@ -655,6 +698,7 @@ module kdsp_tb;
     logic [13:0] dmem_words [$];
 
     watchdog_cycles = 250000;
+    test_scrub_race();
     load_program("ecc");
     fetch_ce_data = find_word(32'h1230_0513);
     fetch_ce_check = find_word(32'h4560_0593);

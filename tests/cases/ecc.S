@@ -10,6 +10,7 @@
 .equ W_CE_CHECK,  0x10
 .equ W_CLEAN,     0x40
 .equ W_BYTES,     0x44
+.equ W_PAIR,      0x48
 .equ W_PROBE,     0x80
 .equ TRAP_LOG,    0x1A00
 .equ EAST_BLOCK,  0x100
@@ -228,6 +229,44 @@ _start:
   sh t1, W_BYTES + 2(tp)
   lhu t2, W_BYTES + 2(tp)
   keep t2
+
+  # sub-word stores into three banks back to back
+  li t0, 0x11223344
+  sw t0, -0x3F0(tp)
+  sw t0, W_PAIR(tp)
+  sw t0, 0x7E0(tp)
+  sw t0, W_PAIR + 4(tp)
+  li t1, 0x5E
+  sb t1, -0x3F0 + 1(tp)
+  sh t1, W_PAIR + 2(tp)
+  sb t1, 0x7E0 + 3(tp)
+  lw t2, -0x3F0(tp)
+  keep t2
+  lw t2, W_PAIR(tp)
+  keep t2
+  lw t2, 0x7E0(tp)
+  keep t2
+
+  # a second sub-word store into the same bank right behind the first
+  li t1, 0x6F
+  sb t1, W_PAIR(tp)
+  sb t1, W_PAIR + 5(tp)
+  lw t2, W_PAIR(tp)
+  keep t2
+  lw t2, W_PAIR + 4(tp)
+  keep t2
+
+  # three stall cycles for a request to the bank of the sub-word store ahead of it
+  tbegin
+  sb t1, W_PAIR + 3(tp)
+  lw t2, W_PAIR + 4(tp)
+  nop
+  tcase
+  tbegin
+  sw t1, W_PAIR(tp)
+  lw t2, W_PAIR + 4(tp)
+  nop
+  tref 3
 
   # east burst over a block with a corrected and an uncorrectable word
   li t0, 0xE0000000
