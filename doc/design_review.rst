@@ -57,11 +57,14 @@ records where a finding is covered, not the outcome of the run.
        then ``lw`` reads the old word, two ``sb`` lose a byte, and a flipped
        bit gets valid check bits.
      - serious
-     - DMEM corrects with its own decoder, writes back two edges after the
-       read and grants nobody that bank in between. An uncorrectable old word
-       stays uncorrectable and is counted.
+     - DMEM corrects with its own decoder, registers the merged word, writes
+       it back three edges after the read and grants nobody that bank in
+       between. An uncorrectable old word stays uncorrectable and is counted.
      - In the bench (``test=ecc``), with ``sb`` then ``lw``, two ``sb`` to one
-       word, and ``sb`` into words with a single and a double injected error
+       word, two ``sb`` to one bank, ``sb`` into three banks back to back, the
+       three-cycle stall behind an ``sb``, ``sb`` into words with a single and
+       a double injected error, and an ``sb`` into a word that the scrubber
+       holds for its write-back
    * - DR-5
      - A single-port bank does not let the east reserve grow, so the planned
        gapless respin stream would still gap for most conflicting loads.

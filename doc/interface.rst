@@ -957,8 +957,10 @@ or resource.
    * - A scrubber write-back and a store
      - A store, host write, west write, sub-word write-back or clear to the
        word between the scrubber's read and its write-back cancels the
-       write-back, and the newer word stays. A store granted after the
-       write-back overwrites the corrected word.
+       write-back, and the newer word stays. This includes a sub-word store
+       whose read comes after the scrubber's read, because its write-back
+       three edges later is seen before the scrubber writes. A store granted
+       after the write-back overwrites the corrected word.
    * - An east read and a sub-word write-back
      - The bank is reserved for the write-back, and the east read waits. An east
        read granted before the store's read sends the old word, and one granted
@@ -1025,12 +1027,13 @@ as follows, from an address phase sampled at time 0 with the crossing idle:
    * - 8 cycles lost to fetch, core or stream requests
      - 8
      - 88.9 ns
-   * - A sub-word write-back that reserved the bank at the last of them
-     - 2
-     - 103.7 ns
+   * - A sub-word store that read the bank at the last of them, with its two
+       reserved cycles and its write-back
+     - 3
+     - 111.1 ns
    * - Grant, word captured, corrected data and acknowledge registered
      - 3
-     - 125.9 ns
+     - 133.3 ns
    * - Acknowledge through the synchronizer into the fabric domain
      - ``fab_clk`` edges at 160 and 180 ns
      - 180 ns
@@ -1067,9 +1070,11 @@ as follows, from an address phase sampled at time 0 with the crossing idle:
      - 11
      - 240 ns
 
-IMEM has no sub-word write-back, and its grant comes two cycles earlier. Without
-a bank conflict a memory read takes 5 or 6 wait states. Three cases add to the
-bound:
+The acknowledge is registered 6.7 ns before the ``fab_clk`` edge at 140 ns, and
+the bound counts the extra synchronizer edge, so the third cycle of the
+sub-word store leaves the wait states unchanged. IMEM has no sub-word
+write-back, and its grant comes three cycles earlier. Without a bank conflict a
+memory read takes 5 or 6 wait states. Three cases add to the bound:
 
 * The handshake returns to idle before the next request can be raised. A
   transfer whose address phase comes less than four ``fab_clk`` cycles after
@@ -1105,7 +1110,9 @@ The first word of a fresh burst passes through the FIFO. When it is offered, the
 second word waits behind it as a reserve of one word. A single-port bank gives
 the east engine at most one word a cycle, so the reserve grows only in cycles
 with ``east_ready`` low, by one word a cycle up to four. In the base, a core
-load to the streamed bank wins the conflict and costs the east engine one read.
+load or word store to the streamed bank wins the conflict and costs the east
+engine one read. A byte or halfword store to that bank costs it four reads (the
+store's read, two reserved cycles and the write-back).
 Each such loss uses up a reserve word, or leaves a one-cycle gap in
 ``east_valid`` when the reserve is empty. With ``east_ready`` held high, n
 conflicting loads in one burst leave n - 1 gaps, for example 15 gaps for 16

@@ -179,6 +179,9 @@ load value described above.
      - none
    * - Fetch or core request that loses its bank
      - 1 stall cycle for each lost cycle
+   * - Core request to the bank of a byte or halfword store directly ahead
+       of it
+     - 3 stall cycles
 
 The multiplier arrays of the MAC lanes are 17 x 17 signed, so that they also
 serve the unsigned halves of MULHU and MULHSU. A 32 x 32 product takes four
@@ -370,8 +373,8 @@ cycle. The host goes first on that path unless only the scrubber has aged.
    * - IMEM
      - memory clear, an aged host or scrubber, fetch, host, scrubber
    * - DMEM
-     - sub-word write-back and its reserved cycle, memory clear, an aged host
-       or scrubber, core, east stream, west stream, host, scrubber
+     - sub-word write-back and its two reserved cycles, memory clear, an aged
+       host or scrubber, core, east stream, west stream, host, scrubber
 
 A host request that has lost the bank for 8 cycles takes the next cycle ahead
 of everything but a memory clear or a sub-word write-back, and the scrubber does
@@ -385,12 +388,22 @@ Sub-word stores
 ---------------
 
 A store of a byte or halfword is a read-modify-write. The bank reads the word at
-the edge that starts MEM (edge E). DMEM captures it, corrects it with a separate
-decoder, merges the new bytes, encodes the result and writes it back at edge
-E+2. No other requester is granted that bank at E+1 or E+2. A correction of the
-old word is counted. If the old word is uncorrectable, the merged word is
-written with check bits 0 and 1 inverted. That pattern has even weight and keeps
-the word uncorrectable, and the error is counted.
+the edge that starts MEM (edge E). DMEM captures it at E+1, corrects it with a
+separate decoder, merges the new bytes, encodes the result and registers the
+merged word at E+2. The word is written back from that register at edge E+3,
+so the bank's data-in and write enable come from flops through the bank's input
+multiplexer alone. No other requester is granted that bank at E+1, E+2 or E+3.
+A core request to that bank right behind the store therefore stalls the cores
+for three cycles, and a store to another bank goes ahead without a stall. Two
+sub-word stores to different banks can overlap, one stage apart. A correction
+of the old word is counted. If the old word is uncorrectable, the merged word
+is written with check bits 0 and 1 inverted. That pattern has even weight and
+keeps the word uncorrectable, and the error is counted.
+
+The read stage takes the store from the request voter's hold registers, which
+hold the request that the banks sampled at the last edge, and from a registered
+copy of the core grant. No register of the read-modify-write is loaded through
+the arbiter in the cycle of the request.
 
 A core request that is not granted is held in DMEM, and all three cores stall
 until it is granted. The respin's east-stream priority uses this grant path, so
@@ -410,6 +423,22 @@ after waiting 1,024 cycles, and checks a local copy of it. A word with a
 correctable error is written back corrected, unless another write to that word
 was seen between the read and the write-back. A scrubber counts a corrected word
 once and an uncorrectable word again on each pass.
+
+The scrubber registers its grant and acts on it one edge later. Its request
+drops in the cycle after a grant, so a word that is written back takes one
+cycle more than before the next read is requested. Its wait count also runs one
+edge behind, and the aged flag is masked in the cycle after a grant, so the
+request still ages after exactly 1,024 lost cycles.
+
+The memory tells the scrubber, one edge after each write, whether its word was
+written. It builds this from registered copies of the writers (the sampled core
+request with the registered core grant, the read-modify-write stage after the
+write-back, the registered west grant and address, the host's grant flop with
+its held address, and any clear write). The scrubber reads a word at edge G and
+can write it back at the earliest at G+4, and a write at any edge from G+1 to
+one edge before the write-back is seen in time to cancel it. A clear write of
+any index cancels the write-back, because a clear that starts after the read
+covers every word before the scrubber gets the bank again.
 
 A memory clear writes zero words with valid check bits into all four banks of
 one memory, one word index a cycle, in 256 cycles. A DMEM clear waits for a
@@ -874,15 +903,23 @@ the 7.407 ns period minus the estimate.
        port and row enable
      - 4.0 ns
      - 3.4 ns
-   * - Read-modify-write capture, correction, merge, encode, data-in
-     - 6.9 ns
-     - 0.5 ns
+   * - Read-modify-write capture, wire to the merge logic, correction,
+       merge, encode, merged-word register
+     - 4.9 ns
+     - 2.5 ns
+   * - Merged-word register, wire to the bank, input multiplexer, data-in
+     - 0.8 ns
+     - 6.6 ns
 
 The IMEM read row, for example, is 5.45 ns from the macro clock to read data,
 0.27 ns of derate on it, 0.15 ns of local wire, 0.3 ns setup and 0.22 ns
-uncertainty. The read-modify-write row is the tightest, and it is local to
-DMEM. If it fails, the write-back moves one edge later and the bank stays
-reserved a cycle longer.
+uncertainty. The read-modify-write was first planned as one row from the
+capture flops to data-in, with the write-back at E+2. Placed, the wires from
+the capture flops to the shared merge logic and back to the far bank made it
+miss by 5.8 ns, so the merged word is now registered and written one edge
+later, and the wire is split across two cycles. Its two rows take the logic
+from the synthesized netlist without wires (4.1 ns and 0.1 ns with setup and
+uncertainty) and add 1.2 mm of wire, the width of two banks, to each.
 
 The resync rows assume 0.9 mm of wire between the controller and the far core,
 which the read row crosses twice. The vote of a resync item has a cycle of its
