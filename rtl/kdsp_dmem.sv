@@ -112,7 +112,7 @@ module kdsp_dmem (
   logic [1:0]  east_bank_q1;
   logic [1:0]  east_bank_q2;
   logic [1:0]  load_bank_q1;
-  logic [3:0]  load_select_q2;
+  logic [1:0]  load_bank_q2;
   logic        load_reg_q1;
   logic        load_reg_q2;
   logic        reg_read_q;
@@ -400,7 +400,7 @@ module kdsp_dmem (
       load_reg_q1    <= 1'b0;
       load_reg_q2    <= 1'b0;
       load_bank_q1   <= 2'd0;
-      load_select_q2 <= 4'd0;
+      load_bank_q2   <= 2'd0;
       east_bank_q1   <= 2'd0;
       east_bank_q2   <= 2'd0;
       side_bank_q1   <= 2'd0;
@@ -409,9 +409,7 @@ module kdsp_dmem (
       load_reg_q1  <= core_reg;
       load_reg_q2  <= load_reg_q1;
       load_bank_q1 <= req_addr[11:10];
-      for (int bank = 0; bank < 4; bank++) begin
-        load_select_q2[bank] <= ~load_reg_q1 & (load_bank_q1 == 2'(bank));
-      end
+      load_bank_q2 <= load_bank_q1;
       east_bank_q1 <= east_addr[9:8];
       east_bank_q2 <= east_bank_q1;
       side_bank_q1 <= (host_pending & host_turn) ? host_addr[9:8] : scrub_index[9:8];
@@ -419,14 +417,7 @@ module kdsp_dmem (
     end
   end
 
-  // Select the load word with one-hot flops, which keeps the decode off the path to the cores
-  always_comb begin
-    load_word = reg_word_q & {39{load_reg_q2}};
-    for (int bank = 0; bank < 4; bank++) begin
-      load_word = load_word | (capture[bank] & {39{load_select_q2[bank]}});
-    end
-  end
-
+  assign load_word  = load_reg_q2 ? reg_word_q : capture[load_bank_q2];
   assign east_rdata = capture[east_bank_q2];
   assign side_word  = capture[side_bank_q2];
   assign host_rdata = side_word;

@@ -42,7 +42,7 @@ module kdsp_imem (
   logic [2:0]  minority_q;
   logic        fetch_block_q;
   logic [1:0]  fetch_bank_q1;
-  logic [3:0]  fetch_select_q2;
+  logic [1:0]  fetch_bank_q2;
 
   logic        host_granted_q;
   logic        host_ack_q;
@@ -231,27 +231,18 @@ module kdsp_imem (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_bank_q1 <= 2'd0;
-      fetch_select_q2 <= 4'd0;
+      fetch_bank_q2 <= 2'd0;
       side_bank_q1  <= 2'd0;
       side_bank_q2  <= 2'd0;
     end else begin
       fetch_bank_q1 <= fetch_addr[11:10];
-      for (int bank = 0; bank < 4; bank++) begin
-        fetch_select_q2[bank] <= (fetch_bank_q1 == 2'(bank));
-      end
+      fetch_bank_q2 <= fetch_bank_q1;
       side_bank_q1  <= host_grant ? host_addr[9:8] : scrub_index[9:8];
       side_bank_q2  <= side_bank_q1;
     end
   end
 
-  // Select the fetch word with one-hot flops, which keeps the decode off the path to the cores
-  always_comb begin
-    fetch_word = 39'd0;
-    for (int bank = 0; bank < 4; bank++) begin
-      fetch_word = fetch_word | (capture[bank] & {39{fetch_select_q2[bank]}});
-    end
-  end
-
+  assign fetch_word = capture[fetch_bank_q2];
   assign side_word  = capture[side_bank_q2];
   assign host_rdata = side_word;
 
