@@ -918,7 +918,7 @@ capture flops to data-in, with the write-back at E+2. Placed, the wires from
 the capture flops to the shared merge logic and back to the far bank made it
 miss by 5.8 ns, so the merged word is now registered and written one edge
 later, and the wire is split across two cycles. Its two rows take the logic
-from the synthesized netlist without wires (4.1 ns and 0.1 ns with setup and
+from the synthesized netlist without wires (4.2 ns and 0.1 ns with setup and
 uncertainty) and add 1.2 mm of wire, the width of two banks, to each.
 
 The resync rows assume 0.9 mm of wire between the controller and the far core,
