@@ -76,6 +76,9 @@ module kdsp_resync (
   localparam logic [4:0] LAST_VOTE  = LAST_ITEM + 5'd1;
   localparam logic [4:0] WRITE_LAG  = 5'd2;
 
+  localparam logic [1:0] TALLY_BEFORE_MARK = 2'd3;
+  localparam logic [9:0] WINDOW_LAST       = 10'd1023;
+
   logic       run_q;
   logic       run_next;
   logic [1:0] state_q;
@@ -83,12 +86,16 @@ module kdsp_resync (
   logic [2:0] failed_q;
   logic [2:0] history_q;
   logic       retired_q;
+  logic [9:0] window_q;
+  logic [5:0] tally_q;
 
   logic [1:0] state_next;
   logic [4:0] index_next;
   logic [2:0] failed_next;
   logic [2:0] history_next;
   logic       retired_next;
+  logic [9:0] window_next;
+  logic [5:0] tally_next;
 
   logic [2:0] core_a_order;
   logic [2:0] core_b_order;
@@ -101,6 +108,9 @@ module kdsp_resync (
   logic       start;
   logic       rerun;
   logic [2:0] repeat_core;
+  logic       window_open;
+  logic [2:0] frequent_core;
+  logic [2:0] mark_core;
   logic       retire_voted;
   logic       all_drained;
   logic       drain_done;
@@ -169,6 +179,13 @@ module kdsp_resync (
     .q    ({retired_q, history_q})
   );
 
+  kdsp_tmr_reg #(.WIDTH(16)) u_window (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    ({window_next, tally_next}),
+    .q    ({window_q, tally_q})
+  );
+
   // map each core's own, peer0, peer1 order to A, B, C
   assign core_a_order = core_a_minority;
   assign core_b_order = {core_b_minority[1], core_b_minority[0], core_b_minority[2]};
@@ -213,6 +230,18 @@ module kdsp_resync (
   // mark a core that was in the minority of the last resync with nothing retired since
   assign repeat_core = start ? (history_q & trigger_minority & {3{~retired_q}}) : 3'b000;
 
+  // Mark a core also on its fourth resync within the window, because a fault
+  // outside the registers lets an instruction retire between two resyncs.
+  assign window_open = |window_q;
+
+  always_comb begin
+    for (int core = 0; core < 3; core++) begin
+      frequent_core[core] = start & trigger_minority[core] & window_open & (tally_q[2*core +: 2] == TALLY_BEFORE_MARK);
+    end
+  end
+
+  assign mark_core = repeat_core | frequent_core;
+
   // wait only for the cores that still count
   assign all_drained = &({drained_c, drained_b, drained_a} | failed_q);
   assign drain_done = (state_q == DRAIN) & ~rerun & all_drained;
@@ -251,7 +280,33 @@ module kdsp_resync (
   end
 
   // keep failed marks until the host clears them
-  assign failed_next = (failed_q & ~fail_clear) | repeat_core;
+  assign failed_next = (failed_q & ~fail_clear) | mark_core;
+
+  // Open the window at the first resync that blames a core, and count for
+  // each core the resyncs that blame it until the window closes.
+  always_comb begin
+    window_next = window_open ? window_q - 10'd1 : 10'd0;
+    tally_next = window_open ? tally_q : 6'd0;
+    if (start & (|trigger_minority)) begin
+      if (!window_open) begin
+        window_next = WINDOW_LAST;
+      end
+      for (int core = 0; core < 3; core++) begin
+        if (trigger_minority[core]) begin
+          tally_next[2*core +: 2] = tally_next[2*core +: 2] + 2'd1;
+        end
+      end
+    end
+    for (int core = 0; core < 3; core++) begin
+      if (mark_core[core] | fail_clear[core]) begin
+        tally_next[2*core +: 2] = 2'd0;
+      end
+    end
+    if (!run_q) begin
+      window_next = 10'd0;
+      tally_next = 6'd0;
+    end
+  end
 
   // track the minority of the current resync
   always_comb begin
@@ -377,7 +432,7 @@ module kdsp_resync (
       fail_set_q <= 1'b0;
     end else begin
       start_q <= start;
-      fail_set_q <= |repeat_core;
+      fail_set_q <= |mark_core;
     end
   end
 
