@@ -29,7 +29,7 @@ records where a finding is covered, not the outcome of the run.
        start no resync. Fault injection gains a held mode.
      - In the bench (``test=stuck``), with a held bit in the jump register of
        a spin loop (mark, FAIL bit and interrupt) and a held bit in a data
-       register (progress)
+       register (mark on the fourth resync, see DR-26)
    * - DR-2
      - A ``rst_n`` edge during a waiting host read completes it with OKAY and
        zero data. A ``fab_rst_n`` edge can clear held address and data inside
@@ -218,3 +218,46 @@ contain these cases.
      - minor
      - A waiting injection is held until fetch restarts.
      - Planned bench case in ``test=resync``
+
+Second review of the plan
+=========================
+
+A second review worked cases through the plan and the requirements. The rows
+below are the cases that held for the plan, each with a test or check that was
+run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - The three copies of a resync-state or run-control bit share one next
+       state, so synthesis merges them into one flop and the voter becomes a
+       wire. One upset in that flop can then start a false resync, leave the
+       controller in a wrong state or stop all three cores.
+     - serious
+     - Each voted register is a module of its own with its hierarchy kept
+       through synthesis, and its copies carry the ``keep`` attribute. The
+       netlist count of registers now covers every copy of every voted
+       register and fails on a bit with fewer than three flops or an output
+       that does not depend on all three.
+     - Voted register check of the cell count on the synthesized netlist
+       (``scripts/count_cells.tcl``)
+   * - DR-26
+     - A stuck ALU result bit in one core trips a voter soon after every
+       restart, but the tripping instruction retires with the voted result.
+       The two-in-a-row rule of DR-1 never marks the core, and the block spends
+       most of its time in resync without the failed-core status or its
+       interrupt.
+     - serious
+     - A core is also marked when it is in the minority of four resyncs within
+       a window of 1,024 cycles, whether or not instructions retire between
+       them. The window and the counts are voted state registers.
+     - In the bench (``test=stuck``), with bit 4 of core A's ALU result forced
+       stuck in a loop (mark, FAIL bit, interrupt, no resync after the mark,
+       correct end of the program)

@@ -487,8 +487,10 @@ STATUS, IRQ_EN and CORE_IRQ_EN (0x08, 0x0C, 0x10)
 STATUS bits other than 1 to 3 are sticky. Hardware sets them and you clear them
 by writing 1. A bit that is set and cleared in the same cycle stays set. Bits 1
 to 3 show the resync controller's failed marks, and writing 1 to one of them
-clears that mark. IRQ_EN and CORE_IRQ_EN use the same bit positions and reset
-to 0.
+clears that mark. The controller marks a core that its voters keep blaming,
+whether or not instructions retire between the resyncs, by the rules of the
+Kozhikode-DSP specification, section Failed core. IRQ_EN and CORE_IRQ_EN use the
+same bit positions and reset to 0.
 
 ``irq_err`` is the OR of STATUS and IRQ_EN over the error bits, and ``irq_evt``
 over the event bits. The cores' external interrupt (``mip.MEIP``) is the OR of
@@ -510,15 +512,15 @@ STATUS or IRQ_EN within one ``clk`` cycle and four ``fab_clk`` cycles.
    * - 1
      - FAIL_A
      - error
-     - Core A is marked failed
+     - The resync controller marked core A failed
    * - 2
      - FAIL_B
      - error
-     - Core B is marked failed
+     - The resync controller marked core B failed
    * - 3
      - FAIL_C
      - error
-     - Core C is marked failed
+     - The resync controller marked core C failed
    * - 4
      - IMEM_CE
      - event

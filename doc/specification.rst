@@ -285,24 +285,57 @@ with an empty pipeline, and fetch restarts 27 cycles after it.
 Failed core
 -----------
 
-A permanent fault in one core, such as a stuck PC bit, would make each resync
-end in another mismatch before any instruction retires. If the same core is in
-the minority of two resyncs in a row, and the controller sees no voted
-retirement while it is idle between them, it marks that core failed. The status
-bit of the core is set, ``irq_err`` can be raised, and the mark is counted. The
-controller then ignores the voters of that core and any flag that blames only a
-failed core, and it no longer waits for that core to drain. The block runs on
-the two other copies, which still outvote the failed one but can no longer
-correct a second upset. The host clears the mark through STATUS, or resets the
-core domain.
+A permanent fault in one core makes the voters blame that core again soon after
+each resync. The controller marks a core failed when it is in the minority of
+either of these:
 
-The resync controller keeps its sequence state, its failed marks and its history
-in voted state registers, which are three copies each loaded from the majority
-of all three. This follows the triplicated token register of the TMR-token
-structure in *The Study on Self-Recovering Fault-Tolerant Controller Design
-Based on Hardening Token*, Chapter 3. The run control of the cores is such a
-register as well. It loads CTRL.RUN only when CTRL is written and otherwise
-holds its own majority.
+* two resyncs in a row, with no voted retirement seen while the controller is
+  idle between them (a stuck PC bit gives this case)
+* four resyncs that start within a window of 1,024 cycles, whether or not
+  instructions retire between them (a stuck ALU result bit gives this case,
+  because the instruction that trips the voter retires with the voted result)
+
+The window opens with a resync that blames a core while no window is open, and
+it closes 1,024 cycles after that resync starts. A resync that starts up to
+1,023 cycles after the opening one is inside the window. Until the window closes
+the controller counts, for each core, the resyncs that blame it. A mismatch
+during the drain or the copy adds no count. The counts of all three cores clear
+when the window closes, and the count of one core clears when that core is
+marked or its mark is cleared.
+
+When a core is marked, its status bit is set, ``irq_err`` can be raised, and the
+mark is counted. The controller then ignores the voters of that core and any
+flag that blames only a failed core, and it no longer waits for that core to
+drain. The block runs on the two other copies, which still outvote the failed
+one but can no longer correct a second upset. The host clears the mark through
+STATUS, or resets the core domain.
+
+The count and the window are set by the resync length. A resync repairs the
+upset that started it, so independent upsets would have to hit one core four
+times within 7.6 us to mark it. Four rather than two leaves a margin for two or
+three upsets that happen to fall close together. A fault that trips at least
+once in 341 cycles is marked within one window, since three intervals then fit
+into 1,024 cycles. At that rate its resyncs of 28 to 32 cycles already take at
+least 8% of the cycles. A rarer intermittent fault is repaired each time at a
+lower cost, and ERR_RESYNC shows its rate. A fault that trips in nearly every
+pass of a loop starts a resync about every 38 cycles and is marked about 130
+cycles after it appears, after which the loop runs at full speed.
+
+The resync controller keeps its sequence state, its failed marks, its history,
+the window and the counts in voted state registers, which are three copies each
+loaded from the majority of all three. This follows the triplicated token
+register of the TMR-token structure in *The Study on Self-Recovering
+Fault-Tolerant Controller Design Based on Hardening Token*, Chapter 3. The run
+control of the cores is such a register as well. It loads CTRL.RUN only when
+CTRL is written and otherwise holds its own majority.
+
+The three copies of a voted register share one next state, so synthesis would
+merge them into one flop and reduce the voter to a wire. Each voted register is
+therefore a module of its own (``kdsp_tmr_reg``) whose hierarchy is kept
+through synthesis, and its copies carry the ``keep`` attribute. The project's
+cell count checks the synthesized netlist. It fails when a bit of a voted
+register has fewer than three flops or when a voted output does not depend on
+all three copies of its bit.
 
 Fault injection
 ---------------
@@ -310,11 +343,10 @@ Fault injection
 The host can flip a chosen bit of a chosen register (x1 to x15) in one core,
 either once or on every write of that register, which models a stuck bit. A held
 flip also applies to the voted writes of a resync, and the faulty copy is wrong
-again after each resync. The core is marked failed only if the next mismatch is
-flagged before the controller sees an instruction retire, which is the case when
-the restart instruction itself uses the register. Where the program retires
-instructions between two uses, each use starts a resync that completes, and the
-block goes on with a resync count that grows. The host can also write a memory
+again after each resync. Where the restart instruction itself uses the register,
+the core is marked on the second resync. Where the program retires instructions
+between two uses, each use starts a resync that completes, and the core is
+marked on the fourth resync within the window. The host can also write a memory
 word with chosen data and check bits inverted. These commands exist so that
 voting, resync, failed-core marking, scrubbing and error counting can be tested
 at the block's ports. Their register fields are given in the Kozhikode-DSP
