@@ -258,6 +258,8 @@ run on the design.
      - A core is also marked when it is in the minority of four resyncs within
        a window of 1,024 cycles, whether or not instructions retire between
        them. The window and the counts are voted state registers.
-     - In the bench (``test=stuck``), with bit 4 of core A's ALU result forced
-       stuck in a loop (mark, FAIL bit, interrupt, no resync after the mark,
-       correct end of the program)
+     - In the bench (``test=stuck``), with a held bit in a data register that
+       a loop reads, so that instructions retire between the resyncs as behind
+       a stuck ALU bit (mark on the fourth resync, FAIL bit, interrupt, no
+       resync after the mark, correct end of the program). A stuck ALU bit
+       cannot be set from the ports.

@@ -310,16 +310,16 @@ drain. The block runs on the two other copies, which still outvote the failed
 one but can no longer correct a second upset. The host clears the mark through
 STATUS, or resets the core domain.
 
-The count and the window are set by the resync length. A resync repairs the
+The count and the window follow from the resync length. A resync repairs the
 upset that started it, so independent upsets would have to hit one core four
 times within 7.6 us to mark it. Four rather than two leaves a margin for two or
 three upsets that happen to fall close together. A fault that trips at least
 once in 341 cycles is marked within one window, since three intervals then fit
 into 1,024 cycles. At that rate its resyncs of 28 to 32 cycles already take at
 least 8% of the cycles. A rarer intermittent fault is repaired each time at a
-lower cost, and ERR_RESYNC shows its rate. A fault that trips in nearly every
-pass of a loop starts a resync about every 38 cycles and is marked about 130
-cycles after it appears, after which the loop runs at full speed.
+lower cost, and ERR_RESYNC shows its rate. A fault that trips in every pass of a
+short loop starts a resync every 40 to 50 cycles, so it is marked within about
+200 cycles, after which the loop runs at full speed.
 
 The resync controller keeps its sequence state, its failed marks, its history,
 the window and the counts in voted state registers, which are three copies each

@@ -187,7 +187,7 @@ foreach {path width} $registers {
     }
   }
 
-  set voted 0
+  array unset voted_bits
   set unvoted {}
   foreach net $outputs {
     set flops [cone_flops $net $path]
@@ -199,7 +199,7 @@ foreach {path width} $registers {
     }
     foreach index [array names bits] {
       if {[llength [lsort -unique $bits($index)]] == 3} {
-        incr voted
+        set voted_bits($index) 1
       } else {
         lappend unvoted "[$net getName] ($index: [lsort -unique $bits($index)])"
       }
@@ -207,7 +207,11 @@ foreach {path width} $registers {
     array unset bits
   }
 
-  set ok [expr {![llength $short] && ![llength $unvoted] && $voted >= $width}]
+  set voted 0
+  for {set index 0} {$index < $width} {incr index} {
+    incr voted [info exists voted_bits($index)]
+  }
+  set ok [expr {![llength $short] && ![llength $unvoted] && $voted == $width}]
   puts [format "%-28s %6d %7d %7d %7d %7d %7s" $path $width {*}$counts $voted [expr {$ok ? "pass" : "FAIL"}]]
   if {[llength $short]} {
     puts "  bits with fewer than three copies: $short"

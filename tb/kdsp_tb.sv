@@ -939,75 +939,39 @@ module kdsp_tb;
     if (irq_err !== 1'b0) fail("irq_err still high after clearing FAIL_C");
     expect_resync("repair of core C", 400, 1, 0, 1);
 
-    // A stuck data bit costs a resync each time the register is read, and the
-    // reading instruction retires between two of them.
+    // A stuck data bit trips a voter each time the register is read, and the
+    // reading instruction retires between two resyncs, as it does behind a
+    // stuck ALU result bit. The core is marked on its fourth resync in the
+    // window, and the loop then runs without resyncs.
     $display("[%0d] stuck bit in data register x5 of core C", clk_cycles);
     reg_write(REG_FAULT_CORE, fault_command(CORE_C, 5, 7, 1, 1));
-    clk_wait(1500);
-    reg_read(REG_STATUS, status);
-    reg_read(REG_ERR_RESYNC, counts);
-    $display("[%0d] with x5 held: STATUS %08h ERR_RESYNC %08h", clk_cycles, status, counts);
-    if (status[3:1] != 3'b100) fail($sformatf("x5 held: STATUS %08h, expected FAIL_C alone", status));
-    if (counts[31:16] != 16'd1) fail($sformatf("x5 held: ERR_RESYNC %08h, expected one failed-core mark", counts));
-
-    // release the bit and clear the mark, so that one resync repairs x5 of core C
-    reg_write(REG_FAULT_CORE, fault_command(CORE_NONE, 0, 0, 0, 0));
-    reg_write(REG_STATUS, 32'h0000_0009);
-    clk_wait(300);
-    reg_write(REG_STATUS, 32'h0000_0001);
-    reg_write(REG_ERR_RESYNC, 32'd0);
-    fab_wait(5);
-    if (irq_err !== 1'b0) fail("irq_err still high after clearing FAIL_C");
-
-    stuck_alu_result();
-    model.status[STATUS_FAIL_A] = 1'b1;
-
-    host_reg_write(REG_MAILBOX1, STOP_TOKEN);
-    model_finish();
-    wait_end();
-    release_alu_result();
-    check_mailboxes();
-    check_counters();
-    check_dmem(0, 1023, 0);
-  endtask
-
-  // A stuck ALU result bit in core A trips a voter in nearly every pass of the
-  // loop, and instructions retire between the resyncs. Core A must still be
-  // marked, after which the loop runs without resyncs.
-  `define KDSP_TB_STUCK_ALU dut.u_core_a.alu_result
-
-  localparam int ALU_STUCK_BIT = 4;
-
-  task automatic stuck_alu_result();
-    logic [31:0] status;
-    logic [31:0] counts;
-    int cycles;
-
-    $display("[%0d] ALU result bit %0d of core A stuck at 1", clk_cycles, ALU_STUCK_BIT);
-    force `KDSP_TB_STUCK_ALU[ALU_STUCK_BIT] = 1'b1;
     wait_pin(1, 1'b1, 2000, cycles);
     reg_read(REG_STATUS, status);
     reg_read(REG_ERR_RESYNC, counts);
-    $display("[%0d] stuck ALU bit: irq_err %0d after %0d cycles, STATUS %08h ERR_RESYNC %08h", clk_cycles, irq_err,
-             cycles, status, counts);
-    if (irq_err !== 1'b1) fail("stuck ALU bit: core A not marked failed (irq_err low)");
-    if (status[3:1] != 3'b001) fail($sformatf("stuck ALU bit: STATUS %08h, expected FAIL_A alone", status));
-    if (counts[31:16] != 16'd1) fail($sformatf("stuck ALU bit: ERR_RESYNC %08h, expected one failed-core mark", counts));
-    if (counts[15:0] > 16'd4) fail($sformatf("stuck ALU bit: ERR_RESYNC %08h, more than four resyncs before the mark", counts));
+    $display("[%0d] x5 held: irq_err %0d after %0d cycles, STATUS %08h ERR_RESYNC %08h", clk_cycles, irq_err, cycles,
+             status, counts);
+    if (irq_err !== 1'b1) fail("x5 held: core C not marked failed (irq_err low)");
+    if (status[3:1] != 3'b100) fail($sformatf("x5 held: STATUS %08h, expected FAIL_C alone", status));
+    if (counts != 32'h0001_0004) fail($sformatf("x5 held: ERR_RESYNC %08h, expected a mark on the fourth resync", counts));
+    model.status[STATUS_FAIL_A + 2] = 1'b1;
 
-    // measure the loop with core A marked
+    // measure the loop with core C marked
     reg_write(REG_STATUS, 32'h0000_0001);
     reg_write(REG_ERR_RESYNC, 32'd0);
     clk_wait(2000);
     reg_read(REG_ERR_RESYNC, counts);
     reg_read(REG_STATUS, status);
-    $display("[%0d] stuck ALU bit, 2000 cycles after the mark: STATUS %08h ERR_RESYNC %08h", clk_cycles, status, counts);
-    if (counts != 32'd0) fail($sformatf("stuck ALU bit: ERR_RESYNC %08h after the mark, expected no resync", counts));
-    if (status[3:0] != 4'b0010) fail($sformatf("stuck ALU bit: STATUS %08h after the mark, expected FAIL_A alone", status));
-  endtask
+    $display("[%0d] x5 held, 2000 cycles after the mark: STATUS %08h ERR_RESYNC %08h", clk_cycles, status, counts);
+    if (counts != 32'd0) fail($sformatf("x5 held: ERR_RESYNC %08h after the mark, expected no resync", counts));
+    if (status[3:0] != 4'b1000) fail($sformatf("x5 held: STATUS %08h after the mark, expected FAIL_C alone", status));
 
-  task automatic release_alu_result();
-    release `KDSP_TB_STUCK_ALU[ALU_STUCK_BIT];
+    host_reg_write(REG_MAILBOX1, STOP_TOKEN);
+    model_finish();
+    wait_end();
+    reg_write(REG_FAULT_CORE, fault_command(CORE_NONE, 0, 0, 0, 0));
+    check_mailboxes();
+    check_counters();
+    check_dmem(0, 1023, 0);
   endtask
 
   // resets of each domain alone
