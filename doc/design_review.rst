@@ -242,10 +242,11 @@ run on the design.
        controller in a wrong state or stop all three cores.
      - serious
      - Each voted register is a module of its own with its hierarchy kept
-       through synthesis, and its copies carry the ``keep`` attribute. The
-       netlist count of registers now covers every copy of every voted
-       register and fails on a bit with fewer than three flops or an output
-       that does not depend on all three.
+       through synthesis, and its copies carry the ``keep`` attribute. In the
+       synthesized netlist every bit has three flops and a voter that reads
+       all three. The netlist count of registers now covers every copy and
+       fails on a bit with fewer than three flops or an output that does not
+       depend on all three.
      - Voted register check of the cell count on the synthesized netlist
        (``scripts/count_cells.tcl``)
    * - DR-26
