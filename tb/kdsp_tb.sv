@@ -983,15 +983,32 @@ module kdsp_tb;
     if (irq_err !== 1'b0) fail("irq_err still high after clearing FAIL_C");
     expect_resync("repair of core C", 400, 1, 0, 1);
 
-    // A stuck data bit costs a resync each time the register is read, but the
-    // reading instruction retires, so the two-in-a-row rule never marks the
-    // core. Only progress is required here.
+    // A stuck data bit trips a voter each time the register is read, and the
+    // reading instruction retires between two resyncs, as it does behind a
+    // stuck ALU result bit. The core is marked on its fourth resync in the
+    // window, and the loop then runs without resyncs.
     $display("[%0d] stuck bit in data register x5 of core C", clk_cycles);
     reg_write(REG_FAULT_CORE, fault_command(CORE_C, 5, 7, 1, 1));
-    clk_wait(1500);
+    wait_pin(1, 1'b1, 2000, cycles);
     reg_read(REG_STATUS, status);
     reg_read(REG_ERR_RESYNC, counts);
-    $display("[%0d] with x5 held: STATUS %08h ERR_RESYNC %08h", clk_cycles, status, counts);
+    $display("[%0d] x5 held: irq_err %0d after %0d cycles, STATUS %08h ERR_RESYNC %08h", clk_cycles, irq_err, cycles,
+             status, counts);
+    if (irq_err !== 1'b1) fail("x5 held: core C not marked failed (irq_err low)");
+    if (status[3:1] != 3'b100) fail($sformatf("x5 held: STATUS %08h, expected FAIL_C alone", status));
+    if (counts != 32'h0001_0004) fail($sformatf("x5 held: ERR_RESYNC %08h, expected a mark on the fourth resync", counts));
+    model.status[STATUS_FAIL_A + 2] = 1'b1;
+
+    // measure the loop with core C marked
+    reg_write(REG_STATUS, 32'h0000_0001);
+    reg_write(REG_ERR_RESYNC, 32'd0);
+    clk_wait(2000);
+    reg_read(REG_ERR_RESYNC, counts);
+    reg_read(REG_STATUS, status);
+    $display("[%0d] x5 held, 2000 cycles after the mark: STATUS %08h ERR_RESYNC %08h", clk_cycles, status, counts);
+    if (counts != 32'd0) fail($sformatf("x5 held: ERR_RESYNC %08h after the mark, expected no resync", counts));
+    if (status[3:0] != 4'b1000) fail($sformatf("x5 held: STATUS %08h after the mark, expected FAIL_C alone", status));
+
     host_reg_write(REG_MAILBOX1, STOP_TOKEN);
     model_finish();
     wait_end();
