@@ -65,6 +65,7 @@
     "top": "kdsp_tb",
     "files": [
       "model/kdsp_model.sv",
+      "tb/kdsp_sram_watch.sv",
       "tb/kdsp_tb.sv"
     ],
     "inc": [],

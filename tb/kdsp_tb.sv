@@ -71,6 +71,17 @@ module kdsp_tb;
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
+  // watch the pins of every SRAM macro
+  bind RM_IHPSG13_1P_256x48_c2_bm_bist kdsp_sram_watch u_sram_watch (
+    .A_CLK (A_CLK),
+    .A_MEN (A_MEN),
+    .A_WEN (A_WEN),
+    .A_REN (A_REN),
+    .A_ADDR(A_ADDR),
+    .A_DIN (A_DIN),
+    .A_BM  (A_BM)
+  );
+
   kozhikode_dsp dut (
     .clk           (clk),
     .fab_clk       (fab_clk),
@@ -1178,6 +1189,143 @@ module kdsp_tb;
     expect_read(ignored_address, ignored_old, "write ignored after fab_rst_n");
   endtask
 
+  // Pulse fab_rst_n for 20 ns, starting a given time into the data phase of a
+  // transfer. Keep the delay within 1 to 17 ns modulo 20, so that neither end
+  // of the pulse falls on a fab_clk edge.
+  task automatic pulse_in_transfer(bit write, logic [13:0] address, logic [31:0] data, int delay_ns,
+                                   output bit aborted);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    fork
+      ahb_transfer(write, address, data, rdata, error, waits, aborted);
+      begin
+        wait (ahb_data_phase);
+        #(delay_ns);
+        fab_rst_n = 1'b0;
+        #20;
+        fab_rst_n = 1'b1;
+        released_edge = fab_cycles;
+      end
+    join
+    ahb_idle();
+  endtask
+
+  // transfer sampled at the first edge that the slave takes after a pulse
+  task automatic first_after_pulse(bit write, logic [13:0] address, logic [31:0] wdata,
+                                   output logic [31:0] rdata, output int waits);
+    bit error;
+    bit aborted;
+    string kind;
+    kind = write ? "write" : "read";
+    while (fab_cycles < released_edge + FABRIC_RESET_EDGES - 1) fab_wait(1);
+    ahb_transfer(write, address, wdata, rdata, error, waits, aborted);
+    if (address_edge != released_edge + FABRIC_RESET_EDGES) fail("bench: transfer after the pulse not at its edge");
+    if (error || aborted) fail($sformatf("%s %04h after a fab_rst_n pulse: error %0d aborted %0d", kind, address,
+                                         error, aborted));
+  endtask
+
+  // A second injection is written while the first one's resync runs, and
+  // fab_rst_n is pulsed during that write. The ID read leaves a response in
+  // the crossing that differs from STATUS.
+  task automatic pulse_after_injection(int iteration, int delay_ns, bit write_after, logic [31:0] status);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] counts;
+    bit aborted;
+    int waits;
+    int core_first;
+    int core_second;
+    string kind;
+    kind = write_after ? "write" : "read";
+    core_first = iteration % 3;
+    core_second = (iteration + 1) % 3;
+    reg_read(REG_ID, data);
+    reg_write(REG_FAULT_CORE, fault_command(core_first, 6, iteration % 32, 0, 1));
+    pulse_in_transfer(1, REGS + 14'(REG_FAULT_CORE), fault_command(core_second, 8, (iteration * 7) % 32, 0, 1),
+                      delay_ns, aborted);
+    if (write_after) begin
+      value = 32'hA5C3_0000 | 32'(iteration);
+      first_after_pulse(1, REGS + 14'(REG_INJECT_DATA), value, data, waits);
+      expect_read(REGS + 14'(REG_INJECT_DATA), value, $sformatf("INJECT_DATA written after a pulse %0d ns into an injection",
+                                                                 delay_ns));
+    end else begin
+      first_after_pulse(0, REGS + 14'(REG_STATUS), 32'd0, data, waits);
+      if (data !== status) fail($sformatf("STATUS read after a pulse %0d ns into an injection: %08h, expected %08h",
+                                          delay_ns, data, status));
+    end
+    clk_wait(400);
+
+    // one resync, or two where the core side had taken the second injection
+    reg_read(REG_ERR_RESYNC, counts);
+    reg_write(REG_ERR_RESYNC, 32'd0);
+    $display("[%0d] pulse %0d ns into an injection (aborted %0d), %s after it: %0d wait states, %0d resyncs",
+             clk_cycles, delay_ns, aborted, kind, waits, counts[15:0]);
+    if (counts[15:0] < 16'd1 || counts[31:16] != 16'd0) fail($sformatf("ERR_RESYNC %08h after a pulse", counts));
+  endtask
+
+  // A DMEM read waits behind a DMEM clear, which takes 256 cycles, and
+  // fab_rst_n is pulsed 64 ns into it. The core side has copied the read by
+  // then, so the transfer after the pulse waits for the clear.
+  task automatic pulse_behind_clear(bit write_after, logic [31:0] status);
+    logic [31:0] data;
+    bit aborted;
+    int waits;
+    string kind;
+    kind = write_after ? "write" : "read";
+    host_reg_write(REG_MEM_CLEAR, 32'h2);
+    pulse_in_transfer(0, 14'h1010, 32'd0, 64, aborted);
+    if (!aborted) fail("DMEM read held by a clear was not cut off by fab_rst_n");
+    if (write_after) begin
+      first_after_pulse(1, 14'h1014, 32'h5EC0_0D01, data, waits);
+      model.host_write(14'h1014, 32'h5EC0_0D01);
+      expect_read(14'h1014, 32'h5EC0_0D01, "DMEM word written after a pulse behind a clear");
+    end else begin
+      first_after_pulse(0, REGS + 14'(REG_STATUS), 32'd0, data, waits);
+      if (data !== status) fail($sformatf("STATUS read after a pulse behind a clear: %08h, expected %08h", data, status));
+    end
+    $display("[%0d] pulse behind a DMEM clear, %s after it: %0d wait states", clk_cycles, kind, waits);
+    if (waits < 40) fail($sformatf("transfer after a pulse behind a clear waited only %0d cycles", waits));
+  endtask
+
+  // fab_rst_n pulses while the core side holds a copied request
+  task automatic test_pulse_on_copied_request();
+    logic [31:0] status;
+    int cycles;
+    $display("[%0d] fab_rst_n pulses on copied requests", clk_cycles);
+    reg_write(REG_CTRL, 32'd0);
+    load_program("resync");
+    host_reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    host_reg_write(REG_IRQ_EN, 32'h0000_0001);
+    host_reg_write(REG_CTRL, CTRL_RUN);
+    model_advance();
+    clk_wait(300);
+
+    // set the sticky RESYNC bit, so that STATUS stays still from here
+    reg_write(REG_FAULT_CORE, fault_command(CORE_B, 7, 3, 0, 1));
+    wait_pin(0, 1'b1, 2000, cycles);
+    clk_wait(200);
+    reg_read(REG_STATUS, status);
+    if (status !== 32'h0000_0001) fail($sformatf("STATUS %08h after the first resync", status));
+
+    // sweep the pulse across the injection's handshake
+    for (int iteration = 0; iteration < 12; iteration++) begin
+      pulse_after_injection(iteration, 5 + 8 * iteration, iteration % 2, status);
+    end
+    pulse_behind_clear(0, status);
+    pulse_behind_clear(1, status);
+
+    // no core marked, and the program still ends as the model does
+    expect_read(REGS + 14'(REG_STATUS), status, "STATUS after the pulses");
+    if (irq_err !== 1'b0) fail("irq_err high after the pulses");
+    host_reg_write(REG_MAILBOX1, STOP_TOKEN);
+    model_finish();
+    wait_end();
+    check_mailboxes();
+    check_counters();
+    check_dmem(0, 1023, 0);
+  endtask
+
   task automatic test_resets();
     bit error;
     bit aborted;
@@ -1234,6 +1382,8 @@ module kdsp_tb;
     // every west word still reaches the east port
     finish_pipe(600);
     check_no_resync();
+
+    test_pulse_on_copied_request();
   endtask
 
   // host waits under a fetch loop and a west burst
@@ -1842,6 +1992,7 @@ module kdsp_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    errors += kdsp_sram_watch_pkg::violations;
     if (errors == 0) begin
       $display("[%0d] test %s passed", clk_cycles, test_name);
       $display("BENCH PASS");
