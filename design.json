@@ -6,6 +6,7 @@
     "rtl/kdsp_vote.sv",
     "rtl/kdsp_sync.sv",
     "rtl/kdsp_reset_sync.sv",
+    "rtl/kdsp_core_reset.sv",
     "rtl/kdsp_clock_gate.sv",
     "rtl/kdsp_tmr_reg.sv",
     "rtl/kdsp_sram_bank.sv",

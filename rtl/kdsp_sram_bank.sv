@@ -20,7 +20,9 @@ module kdsp_sram_bank (
   logic [47:0] macro_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Hold the macro idle during shift so that scan patterns never touch the array.
+  // Hold the macro idle during shift, so that scan patterns never touch the
+  // array, and around a core reset, so that the bank never samples an address
+  // or data that the reset is clearing.
   assign macro_enable = enable & ~scan_en;
 
   // Pad the unused top bits with zero and mask them on every write

@@ -37,6 +37,8 @@ module kozhikode_dsp #(
   // resets
   logic        core_rst_n;
   logic        fab_rst_sync_n;
+  logic        memory_hold;
+  logic        memory_idle;
 
   // fetch
   logic [31:0] fetch_addr_a;
@@ -209,14 +211,21 @@ module kozhikode_dsp #(
   assign unused_scan_in = scan_in;
   assign scan_out = 8'h00;
 
-  // release each domain's reset on its own clock
-  kdsp_reset_sync u_core_reset (
+  // sample the core reset on clk, with the banks held idle around it
+  kdsp_core_reset u_core_reset (
     .clk        (clk),
     .async_rst_n(rst_n),
     .scan_mode  (scan_mode),
-    .rst_n      (core_rst_n)
+    .rst_n      (core_rst_n),
+    .memory_hold(memory_hold)
   );
 
+  // Hold the banks idle in shift and around a core reset. The memories take
+  // this on their scan_en input, which also opens their read-capture clock
+  // gates for those cycles. Nothing uses a captured word before the next read.
+  assign memory_idle = scan_en | memory_hold;
+
+  // release the fabric reset on fab_clk
   kdsp_reset_sync u_fab_reset (
     .clk        (fab_clk),
     .async_rst_n(fab_rst_n),
@@ -382,7 +391,7 @@ module kozhikode_dsp #(
   kdsp_imem u_imem (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .scan_en      (memory_idle),
     .fetch_addr_a (fetch_addr_a),
     .fetch_addr_b (fetch_addr_b),
     .fetch_addr_c (fetch_addr_c),
@@ -410,7 +419,7 @@ module kozhikode_dsp #(
   kdsp_dmem u_dmem (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .scan_en      (memory_idle),
     .dreq_valid_a (dreq_valid_a),
     .dreq_valid_b (dreq_valid_b),
     .dreq_valid_c (dreq_valid_c),

@@ -1024,6 +1024,10 @@ module kdsp_tb;
     check_dmem(0, 1023, 0);
   endtask
 
+  // The core domain enters reset at the fourth clk edge after rst_n falls,
+  // and the banks sample nothing from that edge on.
+  localparam int CORE_RESET_ASSERT_EDGES = 4;
+
   // assert one domain's reset in the data phase of a transfer
   task automatic reset_in_transfer(bit fabric, bit write, logic [13:0] address, logic [31:0] data,
                                    output bit error, output bit aborted);
@@ -1034,8 +1038,17 @@ module kdsp_tb;
       begin
         wait (ahb_data_phase);
         #2;
-        if (fabric) fab_rst_n = 1'b0;
-        else rst_n = 1'b0;
+        if (fabric) begin
+          fab_rst_n = 1'b0;
+        end else begin
+          rst_n = 1'b0;
+
+          // check the streams closed from the cycle after the assertion edge
+          repeat (CORE_RESET_ASSERT_EDGES) @(posedge clk);
+          #0.1;
+          west_closed_check = 1;
+          east_closed_check = 1;
+        end
       end
     join
     ahb_idle();
@@ -1071,12 +1084,12 @@ module kdsp_tb;
     $display("[%0d] rst_n released", clk_cycles);
   endtask
 
-  // The core domain leaves reset at the second clk edge after rst_n rises,
+  // The core domain leaves reset at the third clk edge after rst_n rises,
   // and the fabric side sees that two fab_clk edges later. The first address
   // phase answered with OKAY is sampled at the next edge, which is this edge
   // after the release in the worst case over the clock phases.
   function automatic int core_reset_edges();
-    return int'($ceil(2.0 * clk_period_ns / FAB_PERIOD_NS)) + 3;
+    return int'($ceil(3.0 * clk_period_ns / FAB_PERIOD_NS)) + 3;
   endfunction
 
   // check the transfers at the first edge after rst_n and at the first edge out of reset
@@ -1256,7 +1269,7 @@ module kdsp_tb;
     end
     clk_wait(400);
 
-    // one resync, or two where the core side had taken the second injection
+    // count the resyncs of both injections, with no core marked
     reg_read(REG_ERR_RESYNC, counts);
     reg_write(REG_ERR_RESYNC, 32'd0);
     $display("[%0d] pulse %0d ns into an injection (aborted %0d), %s after it: %0d wait states, %0d resyncs",
