@@ -218,3 +218,50 @@ contain these cases.
      - minor
      - A waiting injection is held until fetch restarts.
      - Planned bench case in ``test=resync``
+
+Second review of the plan
+=========================
+
+A second review worked further cases through the plan and the requirements
+without running the design. Each case that held for the plan is kept below,
+with the check that was then written for it and run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - The host writes a fault injection during a resync, and ``fab_rst_n``
+       is pulsed while the core side holds the copied request. The plan lets
+       that request complete, so its acknowledge can arrive after the fabric
+       side has raised a new request for a status read, which then ends with
+       OKAY and the old response. A write in its place is lost.
+     - serious
+     - Already in the design. The core side marks a request as abandoned when
+       it sees the request level fall or the fabric reset level, completes it
+       without an acknowledge, and only then takes the next request. The
+       fabric side raises a request only while the acknowledge is low.
+     - In the bench (``test=resets``), with 20 ns pulses swept across a
+       fault-injection write during a resync and across a DMEM read held by
+       a memory clear, each followed by a STATUS read or a write at the first
+       edge that the slave takes
+   * - DR-27
+     - ``rst_n`` is asserted asynchronously while a core stores to DMEM. The
+       registers that drive a bank's enable, write enable, address and data
+       clear at any point of the cycle and reach the bank with different
+       delays, so the bank can write a valid word to a partly changed
+       address. RTL simulation and normal timing analysis do not show it.
+     - serious
+     - ``rst_n`` is sampled on ``clk`` through a two-flop synchronizer. The
+       request holds ``A_MEN`` of all banks low from a flop without reset,
+       and the core-domain reset is asserted one cycle later, at the fourth
+       ``clk`` edge, and released at the third edge after ``rst_n`` rises.
+       Memory contents are kept, and ``clk`` must run during the reset.
+     - In the bench, a watch on every SRAM macro that fails when an input
+       moves off the clock edge in a cycle with the macro enabled, with
+       ``rst_n`` asserted during traffic in ``test=resets``

@@ -42,7 +42,7 @@ ports also have a minimum delay of 0 ns.
      - 1
      - ``clk``
      - 3.7 ns
-     - Core-domain reset, active low, asserted asynchronously
+     - Core-domain reset, active low, sampled on ``clk``
    * - ``fab_rst_n``
      - in
      - 1
@@ -985,6 +985,11 @@ or resource.
    * - Resync and a host request
      - The host request is unaffected. The cores make no requests during the
        resync, and only the streams and the scrubber compete with it.
+   * - A host request copied to the core side before a fabric reset, and the
+       first transfer after it
+     - The copied request completes without an acknowledge. The new transfer
+       is taken only after that and gets its own response, as given in
+       `Resets`_.
    * - Fault injection and resync
      - A FAULT_CORE write during a resync is accepted at once, and the
        injection waits until fetch restarts. A held flip that was active before
@@ -1131,13 +1136,20 @@ lost cycle stalls the three cores for one cycle. These bounds hold:
 Resets
 ======
 
-Each domain's reset can be asserted alone. A domain leaves reset at the second
-rising edge of its clock after its reset pin rises. A core-domain reset
-keeps the contents of the SRAM banks and returns all registers to their reset
-values. A host write that ends with
-ERROR because of a core-domain reset may already have been done if the core
-side had taken it. The scan ports have no function in the ``func`` mode under
-either reset.
+Each domain's reset can be asserted alone. The fabric domain enters reset when
+``fab_rst_n`` falls and leaves it at the second rising ``fab_clk`` edge after
+the pin rises. The core domain enters reset at the fourth rising ``clk`` edge
+after ``rst_n`` falls and leaves it at the third rising edge after ``rst_n``
+rises. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for
+at least two ``clk`` cycles.
+
+A core-domain reset returns all registers to their reset values and keeps every
+word of IMEM and DMEM. The banks complete each access that they sample up to
+the third ``clk`` edge after ``rst_n`` falls, and they sample none from the
+fourth edge until the core domain has left reset. A word is therefore either
+written whole or not at all. A host write that ends with ERROR because of a
+core-domain reset may already have been done if the core side had taken it. The
+scan ports have no function in the ``func`` mode under either reset.
 
 .. list-table:: Core-domain reset (``rst_n``) alone
    :header-rows: 1
@@ -1147,25 +1159,27 @@ either reset.
      - While the core domain is in reset
      - After it leaves reset
    * - ``west_ready``
-     - Low from the assertion. ``west_valid`` and ``west_data`` are ignored.
+     - Low from the fourth ``clk`` edge after ``rst_n`` falls. ``west_valid``
+       and ``west_data`` are then ignored.
      - Low until WEST_LENGTH and WEST_EN are written
    * - ``east_valid``, ``east_data``
-     - ``east_valid`` low from the assertion, an offered word is withdrawn.
-       ``east_ready`` is ignored.
+     - ``east_valid`` low from the fourth ``clk`` edge after ``rst_n``
+       falls, and an offered word is withdrawn. ``east_ready`` is then
+       ignored.
      - Low until EAST_EN is set and a burst starts
    * - AHB-Lite
      - A waiting transfer and all new ones end with ERROR once the fabric
-       side has seen the reset, within three ``fab_clk`` edges of the
-       assertion
-     - An address phase sampled at the fourth ``fab_clk`` edge after
+       side has seen the reset, within four ``fab_clk`` edges after
+       ``rst_n`` falls
+     - An address phase sampled at the fifth ``fab_clk`` edge after
        ``rst_n`` rises, or later, is accepted. Depending on the phase of the
-       two clocks, one sampled at the third edge can be accepted as well.
-       Earlier ones end with ERROR. An accepted transfer waits until the core
+       two clocks, one sampled at the third or fourth edge can be accepted as
+       well. Earlier ones end with ERROR. An accepted transfer waits until the core
        side reports ready, 13 ``clk`` edges after the core domain leaves
        reset, and then ends with OKAY.
    * - ``irq_err``, ``irq_evt``
-     - Fall within four ``fab_clk`` edges, because STATUS and the enables are
-       0
+     - Fall within five ``fab_clk`` edges after ``rst_n`` falls, because
+       STATUS and the enables are 0
      - Follow STATUS and IRQ_EN
    * - Cores
      - Held in reset
@@ -1182,13 +1196,19 @@ either reset.
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_hrdata`` 0 from
        the assertion, and no transfer is accepted. A waiting transfer is
        abandoned. If the core side had already copied its request, the request
-       completes there and its response is dropped.
+       completes there, a write or fault injection takes effect, and no
+       acknowledge is sent.
      - The first address phase that is accepted is sampled at the third
        ``fab_clk`` edge after ``fab_rst_n`` rises. The slave ignores the
        crossing's levels until the fourth edge while its synchronizers
        refill, so a transfer accepted at the third edge is passed to the core
-       domain at the fifth and then ends with OKAY. An address phase sampled
-       earlier is ignored, as listed in `Known limitations`_.
+       domain at the fifth and then ends with OKAY. The core side takes it
+       only after a request copied before the reset has completed, and
+       answers it with its own acknowledge, so a read returns its own data and
+       a write takes effect. The transfer waits as long as that request still
+       takes, which behind a memory clear can be 256 ``clk`` cycles. An
+       address phase sampled earlier is ignored, as listed in
+       `Known limitations`_.
    * - ``irq_err``, ``irq_evt``
      - Low
      - Follow STATUS and IRQ_EN within three ``fab_clk`` edges
@@ -1196,10 +1216,10 @@ either reset.
      - Run on
      - Unaffected
 
-The core domain leaves reset at the second ``clk`` edge after ``rst_n`` rises,
-at most 14.8 ns later and so within one ``fab_clk`` period. Its reset level
+The core domain leaves reset at the third ``clk`` edge after ``rst_n`` rises,
+at most 22.2 ns later and so within two ``fab_clk`` periods. Its reset level
 passes the fabric side's two-flop synchronizer at the second or third
-``fab_clk`` edge after the release, and at the latest at the third ``fab_clk``
+``fab_clk`` edge after the release, and at the latest at the fourth ``fab_clk``
 edge after ``rst_n`` rises. The fabric domain leaves reset at the second
 ``fab_clk`` edge after ``fab_rst_n`` rises, and the slave's state registers
 take their first address phase at the edge after that.

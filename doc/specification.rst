@@ -348,7 +348,8 @@ Hsiao (39,32) SEC-DED code. Bits 47:39 are written 0 and masked. Address bits
 11:10 select the bank and bits 9:2 the word. Each bank holds one contiguous
 kilobyte. You can then keep the stream buffers and the cores' working data in
 different banks. The BIST ports of the macros are tied off and ``A_DLY`` is
-tied high. While ``scan_en`` is high, ``A_MEN`` of all banks is held low.
+tied high. While ``scan_en`` is high, and around a core-domain reset as given
+in `Clocks, resets and modes`_, ``A_MEN`` of all banks is held low.
 
 Each bank's read word is captured at the end of the access cycle into flops
 beside the bank, clocked through a clock gate that opens only after a read. The
@@ -510,8 +511,10 @@ the other clock. Each domain's synchronized reset crosses to the other side as
 a level through a two-flop synchronizer, and the core side also reports when it
 is ready to take a request. The core side copies each request into local
 registers on arrival and completes it, and the held address and data carry no
-reset. ``irq_err`` and ``irq_evt`` are synchronized and registered on
-``fab_clk``.
+reset. A request whose level falls before it completes, on a fabric reset,
+still completes but is not acknowledged, and the core side takes the next
+request only after that. ``irq_err`` and ``irq_evt`` are synchronized and
+registered on ``fab_clk``.
 
 Clocks, resets and modes
 ========================
@@ -562,12 +565,45 @@ them. Each maximum-delay constraint on the crossing is at most
      - 1
      - 40 ns on both clock pins
 
-``rst_n`` and ``fab_rst_n`` are asserted asynchronously and released through a
-two-flop synchronizer in their domain. A domain leaves reset at the
-second rising edge of its clock after the pin rises. With ``scan_mode`` high
-the synchronizers are bypassed and the reset comes straight from its pin. What
-each reset alone does at the ports is given in the Kozhikode-DSP interface
-specification.
+``fab_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. The fabric domain leaves reset at the second rising ``fab_clk``
+edge after the pin rises.
+
+``rst_n`` is sampled on ``clk`` through a two-flop synchronizer, when it falls
+as well as when it rises. An asynchronous assertion would clear the registers
+that drive the SRAM banks at any point of a cycle, and their outputs reach the
+bank pins through the adders, voters and arbiters with different delays. A bank
+could then sample a write enable that is still active with a partly cleared
+address, and write a valid word with valid check bits to the wrong place. The
+sampled request therefore first holds ``A_MEN`` of all eight banks low from a
+flop without reset, and the core-domain reset follows one cycle later
+(``kdsp_core_reset``). Once the banks are held, the reset is always asserted,
+even if ``rst_n`` has risen again.
+
+.. list-table:: Core-domain reset in ``clk`` edges
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Rising ``clk`` edge
+   * - Last access sampled by a bank
+     - third after ``rst_n`` falls
+   * - Core domain enters reset, no bank access sampled
+     - fourth after ``rst_n`` falls
+   * - Core domain leaves reset, banks free again
+     - third after ``rst_n`` rises
+
+A core-domain reset therefore keeps every word of IMEM and DMEM. An access that
+a bank samples up to the third edge completes, and a store, stream word or host
+write that has not reached its bank by then is not done. ``clk`` must run while
+``rst_n`` is low, and ``rst_n`` must stay low for at least two ``clk`` cycles to
+be sampled for certain. At power-up the core domain is in an unknown state
+until the fourth ``clk`` edge, so the memory contents are undefined until they
+are cleared or loaded.
+
+With ``scan_mode`` high both synchronizers are bypassed and each reset comes
+straight from its pin. What each reset alone does at the ports is given in the
+Kozhikode-DSP interface specification.
 
 All scan chains are full scan with mux flops. Chains 0 to 6 are on ``clk`` and
 chain 7 on ``fab_clk``, so no chain changes clock and no lockup latch is
@@ -575,8 +611,8 @@ needed. Spare flops are in the chains, and no chain ends on the first stage of a
 synchronizer. The chains are stitched in the flow, and the RTL ties
 ``scan_out`` to 0. Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
 ``kdsp_clock_gate``, with the test enable on ``scan_en``. SRAMs, clock gates,
-synchronizers (``kdsp_sync``) and reset synchronizers (``kdsp_reset_sync``) are
-each behind a wrapper module.
+synchronizers (``kdsp_sync``) and reset synchronizers (``kdsp_reset_sync`` and
+``kdsp_core_reset``) are each behind a wrapper module.
 
 Floorplan
 =========
