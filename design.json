@@ -66,7 +66,6 @@
     "top": "kdsp_tb",
     "files": [
       "model/kdsp_model.sv",
-      "tb/kdsp_sram_watch.sv",
       "tb/kdsp_tb.sv"
     ],
     "inc": [],

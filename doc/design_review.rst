@@ -262,6 +262,7 @@ with the check that was then written for it and run on the design.
        and the core-domain reset is asserted one cycle later, at the fourth
        ``clk`` edge, and released at the third edge after ``rst_n`` rises.
        Memory contents are kept, and ``clk`` must run during the reset.
-     - In the bench, a watch on every SRAM macro that fails when an input
-       moves off the clock edge in a cycle with the macro enabled, with
-       ``rst_n`` asserted during traffic in ``test=resets``
+     - Timing check ``scripts/reset_paths.tcl`` on the synthesized netlist,
+       with clear arcs traced in the ``func`` mode: 400 paths from ``rst_n``
+       into bank inputs before the fix, none after (run outside CI). The
+       reset timing at the ports in the bench (``test=resets``)

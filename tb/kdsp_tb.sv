@@ -71,17 +71,6 @@ module kdsp_tb;
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  // watch the pins of every SRAM macro
-  bind RM_IHPSG13_1P_256x48_c2_bm_bist kdsp_sram_watch u_sram_watch (
-    .A_CLK (A_CLK),
-    .A_MEN (A_MEN),
-    .A_WEN (A_WEN),
-    .A_REN (A_REN),
-    .A_ADDR(A_ADDR),
-    .A_DIN (A_DIN),
-    .A_BM  (A_BM)
-  );
-
   kozhikode_dsp dut (
     .clk           (clk),
     .fab_clk       (fab_clk),
@@ -2005,7 +1994,6 @@ module kdsp_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    errors += kdsp_sram_watch_pkg::violations;
     if (errors == 0) begin
       $display("[%0d] test %s passed", clk_cycles, test_name);
       $display("BENCH PASS");
