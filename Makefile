@@ -25,7 +25,7 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 STAGE_DEPS = flow/config.mk flow/common.tcl $(SDC_FILE)
 run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
-.PHONY: all synth cells floorplan scan pdn place spares stitch repair detail placed check check-bad early \
+.PHONY: all synth cells reset-paths floorplan scan pdn place spares stitch repair detail placed check check-bad early \
   timing congestion image test ci clean-flow run-script
 
 all: placed
@@ -41,6 +41,11 @@ synth: $(SYNTH_ODB)
 cells: $(SYNTH_ODB)
 	mkdir -p $(FLOW)/reports
 	$(OPENROAD) scripts/count_cells.tcl 2>&1 | tee $(FLOW)/reports/cells_$(FLOW_VARIANT).rpt
+
+# Reset clear arcs must not reach a bank input
+reset-paths: $(SYNTH_ODB)
+	mkdir -p $(FLOW)/reports
+	$(OPENROAD) scripts/reset_paths.tcl 2>&1 | tee $(FLOW)/reports/reset_paths.rpt
 
 # Floorplan, scan and power grid
 $(FLOW)/2_1_floorplan.odb: $(SYNTH_ODB) flow/floorplan.tcl $(STAGE_DEPS)
