@@ -116,6 +116,31 @@ ci:
 clean-flow:
 	rm -rf $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/logs $(FLOW)/reports
 
+# Own simulations: four-state reset check on the RTL
+.PHONY: xcheck xcheck-bad
+
+SIM_SRAM = $(SRAM_DIR)/verilog/$(SRAM_NAME).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+XCHECK ?= $(BUILD)/xcheck
+XCHECK_RTL ?= $(RTL_FILES)
+xcheck:
+	mkdir -p $(XCHECK)
+	iverilog -g2012 -DFUNCTIONAL -s reset_xcheck -o $(XCHECK)/reset_xcheck.vvp $(XCHECK_RTL) \
+	  tb/cells/sg13g2_slgcp_1.sv $(SIM_SRAM) tb/reset_xcheck.sv 2>$(XCHECK)/compile.log \
+	  || { cat $(XCHECK)/compile.log; exit 1; }
+	timeout 300 vvp -n $(XCHECK)/reset_xcheck.vvp 2>&1 | tee $(XCHECK)/reset_xcheck.log
+	! grep -q ERROR $(XCHECK)/reset_xcheck.log
+	grep -q '^RESET XCHECK PASS$$' $(XCHECK)/reset_xcheck.log
+
+# Drops the reset of the host port's response state in a copy of its RTL, so the check must fail.
+xcheck-bad:
+	mkdir -p $(XCHECK)/bad
+	sed '/state_q <= STATE_IDLE;/d' rtl/kdsp_ahb_slave.sv >$(XCHECK)/bad/kdsp_ahb_slave.sv
+	! cmp -s rtl/kdsp_ahb_slave.sv $(XCHECK)/bad/kdsp_ahb_slave.sv
+	! $(MAKE) --no-print-directory xcheck XCHECK=$(XCHECK)/bad \
+	  XCHECK_RTL="$(patsubst rtl/kdsp_ahb_slave.sv,$(XCHECK)/bad/kdsp_ahb_slave.sv,$(RTL_FILES))"
+	grep -q 'ahb_hreadyout is x after reset' $(XCHECK)/bad/reset_xcheck.log
+
 # Runs a script of your own in the flow's environment, for example make run-script SCRIPT=debug.tcl
 run-script:
 	$(OPENROAD) $(SCRIPT)
