@@ -116,10 +116,12 @@ ci:
 clean-flow:
 	rm -rf $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/logs $(FLOW)/reports
 
-# Own simulations: four-state reset check on the RTL
-.PHONY: xcheck xcheck-bad
+# Own simulations: four-state reset check on the RTL, scan shift on the stitched netlist
+.PHONY: xcheck xcheck-bad scan-sim scan-sim-bad
 
 SIM_SRAM = $(SRAM_DIR)/verilog/$(SRAM_NAME).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_CELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_CELLS = $(SIM_CELL_DIR)/sg13g2_udp.v $(SIM_CELL_DIR)/sg13g2_stdcell.v
 
 XCHECK ?= $(BUILD)/xcheck
 XCHECK_RTL ?= $(RTL_FILES)
@@ -140,6 +142,37 @@ xcheck-bad:
 	! $(MAKE) --no-print-directory xcheck XCHECK=$(XCHECK)/bad \
 	  XCHECK_RTL="$(patsubst rtl/kdsp_ahb_slave.sv,$(XCHECK)/bad/kdsp_ahb_slave.sv,$(RTL_FILES))"
 	grep -q 'ahb_hreadyout is x after reset' $(XCHECK)/bad/reset_xcheck.log
+
+SCAN_DB ?= $(FLOW)/3_3_stitch.odb
+SCAN_REPORT ?= $(dir $(SCAN_DB))reports/scan_chains.rpt
+SCAN_SIM ?= $(BUILD)/scan_sim
+SCAN_NETLIST ?= $(SCAN_SIM)/netlist.v
+
+$(SCAN_SIM)/netlist.v: $(SCAN_DB) scripts/write_netlist.tcl
+	mkdir -p $(SCAN_SIM)
+	NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+# The kit's flop models have no clock-to-output delay, so every scan flop is swapped for a wrapper in tb/cells
+# that delays Q. Without it, flops behind a clock gate sample data that has already shifted.
+scan-sim: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_SIM)
+	sed -E 's/^( *)(sg13g2_sdfrbpq?_1) /\1\2_delayed /' $(SCAN_NETLIST) >$(SCAN_SIM)/netlist_sim.v
+	test $$(grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST)) -eq $$(grep -cE '^ *sg13g2_sdf\w+_delayed ' $(SCAN_SIM)/netlist_sim.v)
+	iverilog -g2012 -DFUNCTIONAL -s scan_shift -o $(SCAN_SIM)/scan_shift.vvp $(SIM_CELLS) $(SIM_SRAM) \
+	  tb/cells/sg13g2_sdfrbpq_1_delayed.sv tb/cells/sg13g2_sdfrbp_1_delayed.sv $(SCAN_SIM)/netlist_sim.v \
+	  tb/scan_shift.sv 2>$(SCAN_SIM)/compile.log || { cat $(SCAN_SIM)/compile.log; exit 1; }
+	timeout 1200 vvp -n $(SCAN_SIM)/scan_shift.vvp +chains=$(SCAN_REPORT) 2>&1 | tee $(SCAN_SIM)/scan_shift.log
+	! grep -q ERROR $(SCAN_SIM)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS$$' $(SCAN_SIM)/scan_shift.log
+
+# Lengthens chain 0 by one flop in a copy of the chain report, so the check must fail.
+scan-sim-bad: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_SIM)/bad
+	awk '$$1 == "chain" && $$2 == 0 { $$4 = $$4 + 1 } { print }' $(SCAN_REPORT) >$(SCAN_SIM)/bad/scan_chains.rpt
+	! cmp -s $(SCAN_REPORT) $(SCAN_SIM)/bad/scan_chains.rpt
+	! $(MAKE) --no-print-directory scan-sim SCAN_SIM=$(SCAN_SIM)/bad SCAN_NETLIST=$(SCAN_NETLIST) \
+	  SCAN_REPORT=$(SCAN_SIM)/bad/scan_chains.rpt
+	grep -q '^chain 0: .*FAIL$$' $(SCAN_SIM)/bad/scan_shift.log
 
 # Runs a script of your own in the flow's environment, for example make run-script SCRIPT=debug.tcl
 run-script:
