@@ -73,8 +73,25 @@ build the stages into `build/flow`, each saving a database; `make check` holds
 the placed design to the floorplan and scan targets and `make check-bad` shows
 the check failing on a moved SRAM; `make early` runs the early sign-off on the
 placed database; `make timing` and `make image` write the timing report and
-the layout picture. `.ci/run` runs the test command, the flow through scan
-stitching, the placed-design check and the early sign-off.
+the layout picture. `.ci/run` runs the test command, the four-state reset
+simulation, the flow through scan stitching, the placed-design check and the
+early sign-off.
+
+Two project simulations cover what the sign-off command does not check,
+and both run in Icarus Verilog with the kit's SRAM model read from `$PDK_ROOT`.
+
+| Command | What it checks | Time |
+|---|---|---|
+| `make xcheck` | Four-state simulation of the RTL. Both resets are held low for 8 `clk` cycles with every other input defined, then released. It fails if `west_ready`, `east_valid`, `ahb_hreadyout`, `ahb_hresp`, `irq_err`, `irq_evt`, any `scan_out` bit, or `A_MEN`, `A_WEN` or `A_REN` of any of the eight SRAM banks is X or Z in the 64 cycles that follow. | 2 s |
+| `make scan-sim` | Shift simulation of the netlist after chain stitching (`build/flow/3_3_stitch.odb` from `make stitch`, or `SCAN_DB=...`) with the kit's cell models. In shift mode at 40 ns on both clocks it sends a pseudo-random sequence into all eight `scan_in` pins and fails unless each `scan_out` returns it exactly its chain's length later, as `reports/scan_chains.rpt` gives it. | 40 to 90 s |
+
+`make xcheck-bad` removes the reset of the host port's response state in a copy
+of its RTL, and `make scan-sim-bad` adds one flop to chain 0 in a copy of the
+chain report. Each must see its check fail. A missing tool, model, database or
+report, a crash or a time-out fails a check as well. `make scan-sim` takes more
+than a minute once the chains shift data, so CI does not run it. The scan
+simulation fails on the current database, because the 20 spare flops sit in the
+chains with their scan enable tied low (`runs/own_checks.rst`).
 
 Test programs are assembled from `tests/cases/*.S` by `make -C tests/cases`;
 their images are committed beside them.
