@@ -153,11 +153,13 @@ $(SCAN_SIM)/netlist.v: $(SCAN_DB) scripts/write_netlist.tcl
 	NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$@ $(OPENROAD) scripts/write_netlist.tcl
 
 # The kit's flop models have no clock-to-output delay, so every scan flop is swapped for a wrapper in tb/cells
-# that delays Q. Without it, flops behind a clock gate sample data that has already shifted.
+# that delays Q. Without it, whether a flop behind a clock gate or tree samples the old or the new data depends
+# on the order of delta cycles.
 scan-sim: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_SIM)
 	sed -E 's/^( *)(sg13g2_sdfrbpq?_1) /\1\2_delayed /' $(SCAN_NETLIST) >$(SCAN_SIM)/netlist_sim.v
-	test $$(grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST)) -eq $$(grep -cE '^ *sg13g2_sdf\w+_delayed ' $(SCAN_SIM)/netlist_sim.v)
+	test $$(grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST)) -eq $$(grep -cE '^ *sg13g2_sdf\w+_delayed ' $(SCAN_SIM)/netlist_sim.v) \
+	  || { echo "scan flops of a type without a delayed model in tb/cells"; exit 1; }
 	iverilog -g2012 -DFUNCTIONAL -s scan_shift -o $(SCAN_SIM)/scan_shift.vvp $(SIM_CELLS) $(SIM_SRAM) \
 	  tb/cells/sg13g2_sdfrbpq_1_delayed.sv tb/cells/sg13g2_sdfrbp_1_delayed.sv $(SCAN_SIM)/netlist_sim.v \
 	  tb/scan_shift.sv 2>$(SCAN_SIM)/compile.log || { cat $(SCAN_SIM)/compile.log; exit 1; }
