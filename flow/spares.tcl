@@ -162,6 +162,9 @@ proc add_flops {count clock prefix} {
     [$flop findITerm RESET_B] connect $reset_net
     set ::tie_net NULL
     tie_inputs $flop $x $y $group
+
+    # Shift through the spare like any chain flop
+    [$flop findITerm SCE] connect [[$block findBTerm scan_en] getNet]
   }
   puts "Spare flops on $clock near $prefix: $count"
 }
