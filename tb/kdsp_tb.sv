@@ -13,6 +13,9 @@ module kdsp_tb;
   localparam logic [31:0] DONE_TOKEN = 32'h0000_D04E;
   localparam logic [31:0] SPIN_TOKEN = 32'h0000_5414;
   localparam logic [31:0] SPINNING_TOKEN = 32'h0000_5415;
+  localparam logic [31:0] MAC_TOKEN = 32'h0000_3AC0;
+  localparam logic [31:0] MAC_RUNNING_TOKEN = 32'h0000_3AC1;
+  localparam logic [31:0] MAC_DONE_TOKEN = 32'h0000_3AC2;
 
   localparam logic [31:0] CTRL_RUN = 32'h01;
   localparam logic [31:0] CTRL_IMEM_SCRUB = 32'h02;
@@ -757,12 +760,46 @@ module kdsp_tb;
     expect_read(REGS + 14'(REG_ERR_DMEM), 32'(dmem_ue) << 16, "ERR_DMEM after reading scrubbed words");
   endtask
 
-  // requests behind a lost uncorrectable load
+  // uncorrectable loads with younger instructions right behind them
+
+  localparam logic [13:0] REPAIR_WORDS = 14'h1440;
+  localparam logic [13:0] LOAD_TABLE = 14'h1980;
+  localparam logic [13:0] TRAP_LOG = 14'h1A00;
+  localparam int REPAIR_CASES = 14;
+
+  // Every load of a repair word must trap with mepc at the load itself, once,
+  // because the handler repairs the word and runs the load again.
+  task automatic check_repair_traps();
+    logic [31:0] record [3];
+    logic [31:0] load_pc;
+    int traps [REPAIR_CASES];
+    int index;
+    foreach (traps[number]) traps[number] = 0;
+    for (int entry = 0; entry < 32; entry++) begin
+      for (int field = 0; field < 3; field++) bus_read(TRAP_LOG + 14'(entry * 48 + field * 4), record[field]);
+      if (record[2] == 32'd0) break;
+      $display("[%0d] trap %0d: mcause %0d mtval %08h mepc %08h", clk_cycles, entry, record[0], record[1], record[2]);
+      if (record[0] != 32'd5 || record[1] < 32'(REPAIR_WORDS) || record[1] >= 32'(REPAIR_WORDS) + 32'(4 * REPAIR_CASES)) continue;
+      index = int'(record[1] - 32'(REPAIR_WORDS)) / 4;
+      traps[index]++;
+      bus_read(LOAD_TABLE + 14'(index * 4), load_pc);
+      if (record[2] != load_pc) begin
+        fail($sformatf("load fault on %08h: mepc %08h, the load is at %08h", record[1], record[2], load_pc));
+      end
+    end
+    foreach (traps[number]) begin
+      if (traps[number] != 1) fail($sformatf("load of repair word %0d trapped %0d times", number, traps[number]));
+    end
+  endtask
 
   task automatic test_load_faults();
     watchdog_cycles = 100000;
     load_program("faults");
     inject_word(14'h1404, 32'h2222_2222, 32'h0002_0008, 7'h00);
+    inject_word(14'h1408, 32'h3333_3333, 32'h0000_0400, 7'h00);
+    for (int index = 0; index < REPAIR_CASES; index++) begin
+      inject_word(REPAIR_WORDS + 14'(index * 4), 32'hC0DE_0000 + 32'(index), 32'h0100_0001, 7'h00);
+    end
     host_reg_write(REG_CTRL, CTRL_RUN | CTRL_EAST);
     east_ready_percent = 100;
     model_finish();
@@ -771,7 +808,8 @@ module kdsp_tb;
     check_no_resync();
     check_mailboxes();
     check_east(0);
-    check_dmem(0, 'h2FF, 0);
+    check_repair_traps();
+    check_dmem(0, 'h3FF, 0);
   endtask
 
   // fault injection and resync
@@ -870,6 +908,28 @@ module kdsp_tb;
     end while (data != DONE_TOKEN);
     reg_read(REG_MEM_CLEAR, busy);
     if (busy[1]) fail("program went on before the DMEM clear ended");
+
+    // Upsets during a loop of mac instructions. Each resync halts the cores
+    // with macs in MEM and WB, whose products must be counted exactly once
+    // in the accumulators that the program stores at the end of the loop.
+    $display("[%0d] resyncs during a mac loop", clk_cycles);
+    host_reg_write(REG_MAILBOX1, MAC_TOKEN);
+    model_advance();
+    do begin
+      fab_wait(4);
+      reg_read(REG_MAILBOX1, data);
+    end while (data != MAC_RUNNING_TOKEN);
+    for (int round = 0; round < 3; round++) begin
+      clk_wait(7 * round + 3);
+      reg_write(REG_FAULT_CORE, fault_command(round, 11, 5 * round + 2, 0, 1));
+      expect_resync($sformatf("mac loop, core %0d", round), RESYNC_EVENT_BOUND, 1, 0, 1);
+      reg_read(REG_MAILBOX1, data);
+      if (data != MAC_RUNNING_TOKEN) fail($sformatf("mac loop ended before upset %0d", round));
+    end
+    do begin
+      fab_wait(8);
+      reg_read(REG_MAILBOX1, data);
+    end while (data != MAC_DONE_TOKEN);
 
     // end of the program
     host_reg_write(REG_MAILBOX1, STOP_TOKEN);

@@ -7,6 +7,9 @@
 .equ DONE_TOKEN, 0xD04E
 .equ SPIN_TOKEN, 0x5414
 .equ SPINNING_TOKEN, 0x5415
+.equ MAC_TOKEN, 0x3AC0
+.equ MAC_RUNNING_TOKEN, 0x3AC1
+.equ MAC_DONE_TOKEN, 0x3AC2
 
 .text
 .globl _start
@@ -39,6 +42,8 @@ loop:
   beq a4, a5, held
   li a5, SPIN_TOKEN
   beq a4, a5, spin_setup
+  li a5, MAC_TOKEN
+  beq a4, a5, mac_run
   li a5, STOP_TOKEN
   bne a4, a5, loop
 
@@ -94,6 +99,35 @@ held:
   sw a2, 20(tp)
   sw a0, 24(tp)
   li a5, DONE_TOKEN
+  sw a5, MAILBOX1(gp)
+  j loop
+
+  # Run mac instructions with one voted register write per pass. The host
+  # flips a1 in one core. The add that reads it is followed by macs, which
+  # are in MEM and WB when the resync halts the cores.
+mac_run:
+  li a5, MAC_RUNNING_TOKEN
+  sw a5, MAILBOX1(gp)
+  li a1, 0x1234
+  li a4, 600
+1:
+  add a2, a1, a4
+  mac t1, t2
+  mac s0, s1
+  mac t1, s0
+  mac t2, s1
+  mac t1, t2
+  mac s0, s1
+  addi a4, a4, -1
+  bnez a4, 1b
+  macrd a2, 0, 8
+  macrd a3, 1, 8
+  sw a1, 84(tp)
+  sw a2, 88(tp)
+  sw a3, 92(tp)
+  macclr 0
+  macclr 1
+  li a5, MAC_DONE_TOKEN
   sw a5, MAILBOX1(gp)
   j loop
 
