@@ -159,10 +159,6 @@ package kdsp_model_pkg;
     logic [31:0] last_poll_value;
     bit          last_poll_valid;
 
-    // load fault waiting for the younger instructions that complete first
-    int unsigned fault_left;
-    logic [31:0] fault_address;
-
     function new(int unsigned lane_count = 2);
       lanes = lane_count;
       trace = 0;
@@ -224,8 +220,6 @@ package kdsp_model_pkg;
       steps = 0;
       traps = 0;
       last_poll_valid = 0;
-      fault_left = 0;
-      fault_address = 0;
     endfunction
 
     function logic [31:0] id_value();
@@ -441,14 +435,10 @@ package kdsp_model_pkg;
       end
     endfunction
 
-    // core traps
+    // core traps, all precise
     function void take_trap(logic [31:0] cause, logic [31:0] value);
-      take_trap_at(cause, value, pc);
-    endfunction
-
-    function void take_trap_at(logic [31:0] cause, logic [31:0] value, logic [31:0] epc);
-      if (trace) $display("model: trap cause %08h pc %08h tval %08h", cause, epc, value);
-      mepc = epc;
+      if (trace) $display("model: trap cause %08h pc %08h tval %08h", cause, pc, value);
+      mepc = pc;
       mcause = cause;
       mtval = value;
       mstatus_mpie = mstatus_mie;
@@ -511,11 +501,10 @@ package kdsp_model_pkg;
     endfunction
 
     // core data access, 1 when it trapped
-    function bit core_load(logic [31:0] address, logic [2:0] funct3, logic [4:0] rd, output logic [31:0] value);
+    function bit core_load(logic [31:0] address, logic [2:0] funct3, output logic [31:0] value);
       int unsigned size;
       logic [31:0] word;
       word_state_e state;
-      bit first_lost;
       size = 1 << funct3[1:0];
       value = 32'd0;
       if ((address & (size - 1)) != 0) begin
@@ -526,14 +515,7 @@ package kdsp_model_pkg;
         state = dmem_decode(address[11:2], word);
         count_dmem(state);
         if (state == WORD_UNCORRECTABLE) begin
-          fault_left = fault_window(pc, rd, first_lost);
-          if (first_lost) count_dmem(WORD_UNCORRECTABLE);
-          fault_address = address;
-          if (fault_left == 0) begin
-            take_trap(CAUSE_LOAD_FAULT, address);
-          end else begin
-            pc = pc + 4;
-          end
+          take_trap(CAUSE_LOAD_FAULT, address);
           return 1;
         end
       end else if (address >= 32'h2000 && address < 32'h2100 && size == 4) begin
@@ -686,119 +668,6 @@ package kdsp_model_pkg;
       return !illegal;
     endfunction
 
-    // Younger instructions that complete before a load fault is taken, 0 to
-    // 2. The next one completes if it reached MEM behind the load and took
-    // effect there, and the one after it if it left EX in the load's WB cycle
-    // as a memory access or CSR write, which also completes the one between.
-    // A next load that finds an uncorrectable word is counted but lost, and
-    // then nothing completes. Fetch errors and faulting accesses in that
-    // window are not followed.
-    function int unsigned fault_window(logic [31:0] load_pc, logic [4:0] load_rd, output bit first_lost);
-      logic [31:0] first;
-      logic [31:0] second;
-      bit first_rd;
-      bit first_rs1;
-      bit first_rs2;
-      bit second_rd;
-      bit second_rs1;
-      bit second_rs2;
-      bit first_moves;
-      bit second_moves;
-      bit first_late;
-      bit acc_conflict;
-      logic [31:0] address;
-      logic [31:0] unused;
-
-      first_lost = 0;
-      if (load_pc + 8 >= 32'h1000) return 0;
-      if (secded_decode(imem[load_pc[11:2] + 1], first) != WORD_CLEAN) return 0;
-      if (secded_decode(imem[load_pc[11:2] + 2], second) != WORD_CLEAN) return 0;
-
-      // the next instruction leaves EX right behind the load
-      first_moves = classify(first, first_rd, first_rs1, first_rs2)
-                    && !reads_register(first, first_rs1, first_rs2, load_rd)
-                    && !holds_in_ex(first)
-                    && !traps_in_ex(first);
-
-      if (first_moves && first[6:0] == 7'b0000011) begin
-        address = x[first[18:15]] + {{20{first[31]}}, first[31:20]};
-        if (address >= 32'h1000 && address < 32'h2000 && dmem_decode(address[11:2], unused) == WORD_UNCORRECTABLE) begin
-          first_lost = 1;
-          return 0;
-        end
-      end
-
-      // the one after it leaves EX in the load's WB cycle
-      first_late = first_rd && (first[6:0] == 7'b0000011 || is_multiply(first));
-      acc_conflict = first[6:0] == 7'b0001011 && second[6:0] == 7'b0001011 && second[14:12] == 3'b001
-                     && (first[14:12] == 3'b000
-                         || ((first[14:12] == 3'b010 || first[14:12] == 3'b011) && first[25] == second[25]));
-      second_moves = first_moves
-                     && !redirects(first)
-                     && classify(second, second_rd, second_rs1, second_rs2)
-                     && !reads_register(second, second_rs1, second_rs2, load_rd)
-                     && !(first_late && reads_register(second, second_rs1, second_rs2, first[11:7]))
-                     && !acc_conflict
-                     && !holds_in_ex(second)
-                     && !traps_in_ex(second);
-
-      if (second_moves && memory_effect(second)) return 2;
-      if (first_moves && (memory_effect(first) || (first[6:0] == 7'b0001011 && first[14:12] != 3'b001))) return 1;
-      return 0;
-    endfunction
-
-    function bit reads_register(logic [31:0] insn, bit uses_rs1, bit uses_rs2, logic [4:0] register);
-      return register != 0 && ((uses_rs1 && insn[19:15] == register) || (uses_rs2 && insn[24:20] == register));
-    endfunction
-
-    function bit is_multiply(logic [31:0] insn);
-      return insn[6:0] == 7'b0110011 && insn[31:25] == 7'b0000001;
-    endfunction
-
-    function bit is_csr(logic [31:0] insn);
-      return insn[6:0] == 7'b1110011 && insn[14:12] != 3'b000;
-    endfunction
-
-    // multiply steps, minstret reads and MRET wait in EX or ID behind a load
-    function bit holds_in_ex(logic [31:0] insn);
-      return is_multiply(insn)
-             || (is_csr(insn) && (insn[31:20] == 12'hB02 || insn[31:20] == 12'hB82))
-             || insn == 32'h3020_0073;
-    endfunction
-
-    function bit traps_in_ex(logic [31:0] insn);
-      logic [31:0] value;
-      if (insn == 32'h0000_0073 || insn == 32'h0010_0073) return 1;
-      if (is_csr(insn)) begin
-        return !csr_read(insn[31:20], value)
-               || ((insn[13:12] == 2'b01 || insn[19:15] != 0) && insn[31:30] == 2'b11);
-      end
-      return 0;
-    endfunction
-
-    function bit redirects(logic [31:0] insn);
-      logic [31:0] a;
-      logic [31:0] b;
-      if (insn[6:0] == 7'b1101111 || insn[6:0] == 7'b1100111) return 1;
-      if (insn[6:0] != 7'b1100011) return 0;
-      a = x[insn[18:15]];
-      b = x[insn[23:20]];
-      case (insn[14:12])
-        3'b000: return a == b;
-        3'b001: return a != b;
-        3'b100: return $signed(a) < $signed(b);
-        3'b101: return $signed(a) >= $signed(b);
-        3'b110: return a < b;
-        default: return a >= b;
-      endcase
-    endfunction
-
-    // loads, stores and CSR writes take effect before MEM
-    function bit memory_effect(logic [31:0] insn);
-      return insn[6:0] == 7'b0000011 || insn[6:0] == 7'b0100011
-             || (is_csr(insn) && (insn[13:12] == 2'b01 || insn[19:15] != 0));
-    endfunction
-
     // one instruction, or one trap entry
     function void step();
       logic [31:0] insn;
@@ -826,16 +695,12 @@ package kdsp_model_pkg;
       bit uses_rs1;
       bit uses_rs2;
       bit trapped;
-      bit in_window;
-      logic [31:0] this_pc;
 
       if (halted) return;
       steps++;
       mcycle++;
-      in_window = fault_left > 0;
-      this_pc = pc;
 
-      if (!in_window && interrupt_pending()) begin
+      if (interrupt_pending()) begin
         take_trap(CAUSE_EXTERNAL, 32'd0);
         return;
       end
@@ -915,7 +780,7 @@ package kdsp_model_pkg;
           end
         end
         7'b0000011: begin
-          trapped = core_load(a + imm_i, funct3, rd, result);
+          trapped = core_load(a + imm_i, funct3, result);
           if (!trapped) write_rd(rd, result);
         end
         7'b0100011: trapped = core_store(a + imm_s, funct3, b);
@@ -1015,12 +880,6 @@ package kdsp_model_pkg;
         if (next_pc == pc && opcode != 7'b1100011) waiting = 1;
         pc = next_pc;
         minstret++;
-      end
-
-      // the load fault follows the youngest instruction that completed
-      if (in_window) begin
-        fault_left--;
-        if (fault_left == 0) take_trap_at(CAUSE_LOAD_FAULT, fault_address, this_pc);
       end
     endfunction
 

@@ -72,15 +72,9 @@ module dsp_core #(
   logic        fix_clk;
   logic        fault_q;
   logic        fault_take;
-  logic        fault_skip_q;
-  logic        fault_skip;
-  logic        load_lost;
   logic [31:0] fault_address_q;
-  logic        fault_address_clk;
   logic [31:2] fault_pc_q;
-  logic        fault_pc_clk;
-  logic [1:0]  trap_recent_q;
-  logic [1:0]  fault_recent_q;
+  logic        fault_clk;
 
   // fetch and ID
   logic        head_valid;
@@ -146,7 +140,10 @@ module dsp_core #(
   logic        id_fix_b;
   logic [31:0] id_value_a;
   logic [31:0] id_value_b;
+  logic        load_in_mem;
   logic        load_unchecked;
+  logic        ex_effect_early;
+  logic        ex_effect_late;
   logic        irq_pending;
   logic        irq_take;
   logic        id_advance;
@@ -266,11 +263,8 @@ module dsp_core #(
   logic        mem_mac_clear_q;
   logic        mem_lane_q;
   logic        mem_high_q;
-  logic        mem_effect_q;
 
   // MEM stage
-  logic        mem_complete;
-  logic        mem_drop;
   logic        mem_kill;
   logic        mem_commit;
   logic [33:0] lane0_sum;
@@ -294,7 +288,6 @@ module dsp_core #(
   logic [31:0] wb_result_q;
   logic        wb_load_q;
   logic [2:0]  wb_funct3_q;
-  logic        wb_effect_q;
 
   // WB stage
   logic [31:0] load_raw;
@@ -302,8 +295,6 @@ module dsp_core #(
   logic        load_error;
   logic        load_uncorrectable;
   logic        load_divert;
-  logic        wb_complete;
-  logic        wb_drop;
   logic        fix_write;
   logic        fix_clear;
   logic        side_write;
@@ -322,8 +313,6 @@ module dsp_core #(
   logic [31:0] trap_cause;
   logic [31:2] trap_pc;
   logic [31:0] trap_value;
-  logic        trap_keep_status;
-  logic        trap_keep_cause;
   logic        state_read_register;
   logic        state_write_register;
   logic [63:0] csr_state_rdata;
@@ -573,13 +562,21 @@ module dsp_core #(
 
   // An instruction leaves EX unless a MUL step or a memory wait holds it.
   // A redirect in MEM, a load fault, a halt or a stopped core cancels it.
-  // MRET waits while an older load is unchecked, because a load fault taken
-  // after it could not undo its change of mstatus.
-  assign load_unchecked = (mem_valid_q & mem_load_q) | (wb_valid_q & wb_load_q);
-
   assign mul_last = ex_step_q == LAST_STEP;
   assign ex_live  = ex_valid_q & ~redirect_q & ~fault_q & ~resync_halt & run;
-  assign ex_hold  = ex_live & (dmem_wait | (ex_multiply_q & ~mul_last) | (ex_mret_q & load_unchecked));
+
+  // A load's syndrome is known, as the registered fault_q, only in the cycle
+  // after its WB. An instruction that takes effect outside the register file
+  // waits until then, so that a load fault is precise. Stores, CSR writes and
+  // MRET take effect as they leave EX and wait while a load is in MEM or WB.
+  // Accumulator writes take effect at the end of MEM and wait only while a
+  // load is in MEM. A load from a control register has no side effect.
+  assign load_in_mem     = mem_valid_q & mem_load_q;
+  assign load_unchecked  = load_in_mem | (wb_valid_q & wb_load_q);
+  assign ex_effect_early = ex_store_q | (ex_csr_q & ex_csr_write_q) | ex_mret_q;
+  assign ex_effect_late  = ex_mac_q | ex_mac_write_q | ex_mac_clear_q;
+
+  assign ex_hold  = ex_live & (dmem_wait | (ex_multiply_q & ~mul_last) | (ex_effect_early & load_unchecked) | (ex_effect_late & load_in_mem));
   assign ex_fire  = ex_live & ~ex_hold;
   assign ex_step  = ex_live & ~dmem_wait;
   assign ex_ready = ~ex_valid_q | ex_fire;
@@ -711,19 +708,22 @@ module dsp_core #(
   assign csr_write_now = ex_fire & ex_csr_q & ex_csr_write_q;
 
   // Traps are taken as the instruction leaves EX, or one cycle after WB
-  // finds an uncorrectable load word. The younger instructions that already
-  // took effect (a data-memory request, a CSR write or an accumulator
-  // update) complete, and mepc names the youngest of them, or the load
-  // itself, so that mepc + 4 is where the program goes on. A request still
-  // waiting for its grant is either granted later or flushed by a resync,
-  // so the trap waits until one of them happens.
+  // finds an uncorrectable load word, with mepc at the load. Nothing younger
+  // has taken effect by then. A younger load may still wait for its grant,
+  // which DMEM holds until it is granted or a resync flushes it, so the
+  // trap waits for one of them.
   assign fault_take = fault_q & (~dmem_wait | resync_halt);
-  assign trap_enter = (ex_fire & trap_now) | fault_take;
+
+  // A trap found in EX behind an unchecked load is not entered. The
+  // instruction is fetched again instead, and by the time it is back in EX
+  // the load has retired or taken its own fault. Holding it would put the
+  // address adder on the EX hold, which drives the request.
+  assign trap_enter = (ex_fire & trap_now & ~load_unchecked) | fault_take;
 
   always_comb begin
     if (fault_q) begin
       trap_cause = 32'd5;
-      trap_pc    = fault_skip ? fault_pc_q : (mem_complete ? mem_pc_q : (wb_complete ? wb_pc_q : fault_pc_q));
+      trap_pc    = fault_pc_q;
       trap_value = fault_address_q;
     end else begin
       trap_cause = ex_trap_cause;
@@ -731,24 +731,6 @@ module dsp_core #(
       trap_value = ex_trap_value;
     end
   end
-
-  // A trap entered in the two cycles before a load fault is taken came from
-  // a younger instruction or from an older load fault, and it already saved
-  // the interrupt enable of the load's point, so the load fault leaves
-  // mstatus alone. After an older load fault it only moves mepc, so that
-  // mcause and mtval name the older load.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      trap_recent_q  <= 2'b00;
-      fault_recent_q <= 2'b00;
-    end else begin
-      trap_recent_q  <= {trap_recent_q[0], trap_enter};
-      fault_recent_q <= {fault_recent_q[0], fault_take};
-    end
-  end
-
-  assign trap_keep_status = fault_take & (|trap_recent_q);
-  assign trap_keep_cause  = fault_take & (|fault_recent_q);
 
   dsp_core_csr u_csr (
     .clk              (clk),
@@ -765,8 +747,6 @@ module dsp_core #(
     .trap_cause       (trap_cause),
     .trap_pc          (trap_pc),
     .trap_value       (trap_value),
-    .trap_keep_status (trap_keep_status),
-    .trap_keep_cause  (trap_keep_cause),
     .return_select    (ex_fire & ex_mret_q),
     .trap_return      (ex_fire & ex_mret_q),
     .count_cycle      (run & ~resync_halt),
@@ -827,10 +807,10 @@ module dsp_core #(
 
   // execute to memory register
 
-  // After a load fault only the instructions that took effect go on
-  assign mem_complete = mem_valid_q & mem_effect_q & ~(resync_halt & dmem_wait);
-  assign mem_drop     = fault_q & ~mem_effect_q;
-  assign mem_kill     = (resync_halt & dmem_wait) | ~run | mem_drop;
+  // Cancel everything younger than a faulting load, and a request still
+  // waiting for its grant under a resync halt. The hold rules in EX keep
+  // stores and accumulator writes out of MEM while the fault is unknown.
+  assign mem_kill = (resync_halt & dmem_wait) | ~run | fault_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -861,7 +841,6 @@ module dsp_core #(
     mem_mac_clear_q <= ex_mac_clear_q;
     mem_lane_q      <= ex_lane_q;
     mem_high_q      <= ex_funct3_q[1:0] != 2'b00;
-    mem_effect_q    <= ex_load_q | ex_store_q | (ex_csr_q & ex_csr_write_q);
   end
 
   // memory stage
@@ -959,7 +938,6 @@ module dsp_core #(
     wb_result_q   <= mem_value;
     wb_load_q     <= mem_load_q;
     wb_funct3_q   <= mem_funct3_q;
-    wb_effect_q   <= mem_effect_q | mem_mac_q | mem_mac_write_q | mem_mac_clear_q;
   end
 
   // write-back
@@ -979,10 +957,9 @@ module dsp_core #(
   // port writes in a later cycle in which the voted write is idle. The
   // pending value is bypassed in ID until then, and a younger voted write of
   // its register drops it. A second diverted load sends the older value out
-  // on the side port in its own WB cycle.
-  assign wb_complete = wb_valid_q & (wb_effect_q | mem_complete);
-  assign wb_drop     = fault_q & ~wb_complete;
-  assign load_divert = wb_valid_q & wb_load_q & wb_rd_write_q & load_error;
+  // on the side port in its own WB cycle. The instruction in WB while a load
+  // fault is pending is younger than the load and writes nothing.
+  assign load_divert = wb_valid_q & wb_load_q & wb_rd_write_q & load_error & ~fault_q;
 
   assign fix_write = fix_valid_q & ~voted_write[36];
   assign fix_clear = voted_write[36] & (voted_write[35:32] == fix_index_q);
@@ -1009,44 +986,17 @@ module dsp_core #(
     fix_data_q  <= load_corrected;
   end
 
-  // Keep the address and PC of each load for a fault, and follow the PC to
-  // each younger instruction that completes while the fault waits. A load
-  // that was counted complete by the fault taken just before it keeps the
-  // older PC, so that its own fault resumes at the load.
-  kdsp_clock_gate u_fault_address_gate (
+  // keep the address and PC of each load for its fault
+  kdsp_clock_gate u_fault_gate (
     .clk        (clk),
     .enable     (wb_valid_q & wb_load_q & ~fault_q),
     .test_enable(scan_en),
-    .gated_clk  (fault_address_clk)
+    .gated_clk  (fault_clk)
   );
 
-  always_ff @(posedge fault_address_clk) begin
+  always_ff @(posedge fault_clk) begin
     fault_address_q <= wb_result_q;
-  end
-
-  kdsp_clock_gate u_fault_pc_gate (
-    .clk        (clk),
-    .enable     ((wb_valid_q & wb_load_q & ~fault_q & ~fault_recent_q[0]) | (fault_q & wb_complete & ~fault_skip)),
-    .test_enable(scan_en),
-    .gated_clk  (fault_pc_clk)
-  );
-
-  always_ff @(posedge fault_pc_clk) begin
-    fault_pc_q <= wb_pc_q;
-  end
-
-  // A younger load that finds an uncorrectable word while a fault waits
-  // raises no fault of its own. The PC then stops following, so that mepc + 4
-  // runs that load again.
-  assign load_lost  = fault_q & wb_valid_q & wb_load_q & load_uncorrectable;
-  assign fault_skip = fault_skip_q | load_lost;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fault_skip_q <= 1'b0;
-    end else begin
-      fault_skip_q <= run & fault_skip & ~fault_take;
-    end
+    fault_pc_q      <= wb_pc_q;
   end
 
   // share the side port between resync items and the pending value
@@ -1054,12 +1004,12 @@ module dsp_core #(
   assign side_index = state_write ? state_write_index[3:0] : fix_index_q;
   assign side_data  = state_write ? state_wdata[31:0] : fix_data_q;
 
-  assign wb_write_enable = wb_valid_q & wb_rd_write_q & ~wb_drop & ~load_divert;
+  assign wb_write_enable = wb_valid_q & wb_rd_write_q & ~fault_q & ~load_divert;
   assign wb_data         = wb_load_q ? load_raw : wb_result_q;
 
   // An uncorrectable load does not retire. The count follows one cycle
   // later, so the syndrome only reaches a flop.
-  assign retire_now = wb_valid_q & ~wb_drop & ~(wb_load_q & load_uncorrectable);
+  assign retire_now = wb_valid_q & ~fault_q & ~(wb_load_q & load_uncorrectable);
 
   assign rf_write = {wb_write_enable, wb_rd_q, wb_data};
 
@@ -1078,9 +1028,12 @@ module dsp_core #(
   // redirect
 
   // Pick the EX target on registered decode and early address bits, since
-  // a faulting access or a misaligned jump goes to the trap vector.
+  // a faulting access or a misaligned jump goes to the trap vector, or back
+  // to itself behind an unchecked load.
   always_comb begin
-    if (ex_trap_q | ex_load_q | ex_store_q) begin
+    if (load_unchecked & (ex_trap_q | ex_load_q | ex_store_q | jump_target[1])) begin
+      ex_target = ex_pc_q;
+    end else if (ex_trap_q | ex_load_q | ex_store_q) begin
       ex_target = trap_vector;
     end else if (ex_mret_q) begin
       ex_target = return_pc;
@@ -1169,8 +1122,8 @@ module dsp_core #(
       retire         <= retire_now;
       fetch_ce       <= head_correct;
       fetch_ue       <= id_advance & head_uncorrectable;
-      load_ce        <= wb_valid_q & wb_load_q & load_error & ~load_uncorrectable;
-      load_ue        <= wb_valid_q & wb_load_q & load_uncorrectable;
+      load_ce        <= wb_valid_q & wb_load_q & load_error & ~load_uncorrectable & ~fault_q;
+      load_ue        <= wb_valid_q & wb_load_q & load_uncorrectable & ~fault_q;
       resync_drained <= drained_now;
     end
   end

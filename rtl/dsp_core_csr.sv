@@ -15,8 +15,6 @@ module dsp_core_csr (
   input  logic [31:0] trap_cause,
   input  logic [31:2] trap_pc,
   input  logic [31:0] trap_value,
-  input  logic        trap_keep_status,
-  input  logic        trap_keep_cause,
   input  logic        return_select,
   input  logic        trap_return,
   input  logic        count_cycle,
@@ -153,7 +151,7 @@ module dsp_core_csr (
     end
   end
 
-  assign status_enable = ~run | state_scratch | (trap_enter & ~trap_keep_status) | trap_return | (write_enable & ((write_index == CSR_MSTATUS) | (write_index == CSR_MIE)));
+  assign status_enable = ~run | state_scratch | trap_enter | trap_return | (write_enable & ((write_index == CSR_MSTATUS) | (write_index == CSR_MIE)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,7 +210,7 @@ module dsp_core_csr (
   end
 
   // trap cause
-  assign mcause_enable = ~run | write_mcause | (trap_enter & ~trap_keep_cause) | state_cause;
+  assign mcause_enable = ~run | write_mcause | trap_enter | state_cause;
 
   kdsp_clock_gate u_mcause_gate (
     .clk        (clk),
@@ -234,7 +232,7 @@ module dsp_core_csr (
   end
 
   // trap value
-  assign mtval_enable = ~run | write_mtval | (trap_enter & ~trap_keep_cause) | state_cause;
+  assign mtval_enable = ~run | write_mtval | trap_enter | state_cause;
 
   kdsp_clock_gate u_mtval_gate (
     .clk        (clk),

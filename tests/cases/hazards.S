@@ -82,6 +82,24 @@
   keep t1
 .endm
 
+# an instruction behind a load and 0 to 2 nops, against an add
+.macro timed_behind_load insn, gap, cycles
+  tbegin
+  lw t0, 0(tp)
+  .rept \gap
+  nop
+  .endr
+  \insn
+  tcase
+  tbegin
+  lw t0, 0(tp)
+  .rept \gap
+  nop
+  .endr
+  add t2, a0, a1
+  tref \cycles
+.endm
+
 .text
 .globl _start
 _start:
@@ -407,6 +425,24 @@ _start:
   lw t0, 48(tp)
   nop
   tref 0
+
+  # stores, CSR writes and accumulator writes wait for the check of a load
+  timed_behind_load "sw a0, 64(tp)", 0, 2
+  timed_behind_load "sw a0, 64(tp)", 1, 1
+  timed_behind_load "sw a0, 64(tp)", 2, 0
+  timed_behind_load "csrw mscratch, a0", 0, 2
+  timed_behind_load "csrw mscratch, a1", 1, 1
+  timed_behind_load "mac a0, a1", 0, 1
+  timed_behind_load "mac a0, a1", 1, 0
+  timed_behind_load "macwr 1, a0", 0, 1
+  timed_behind_load "macclr 1", 0, 1
+  timed_behind_load "lw t1, 4(tp)", 0, 0
+  macrd t0, 0, 0
+  keep t0
+  csrr t0, mscratch
+  keep t0
+  lw t0, 64(tp)
+  keep t0
 
   li t0, -1
   sw t0, time_offset(s1)
