@@ -218,3 +218,52 @@ contain these cases.
      - minor
      - A waiting injection is held until fetch restarts.
      - Planned bench case in ``test=resync``
+
+Second review of the plan
+=========================
+
+A second review worked further cases through the plan and the requirements.
+Each case below was first written into the bench and run on the design as it
+then stood, and the result is given with the cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - ``lw x5,0(x8)`` reads an uncorrectable word at P and ``sw x6,0(x8)``
+       follows. The store's request is sampled in the load's WB cycle, before
+       the syndrome is known, so P holds x6 with valid check bits when the
+       fault is taken. A handler that repairs P and runs the load again reads
+       x6. A store to EAST_START behind the load sends a block twice, and two
+       such loads back to back run the instruction behind them twice.
+     - serious
+     - Load faults are precise. Stores, CSR writes and MRET wait in EX while a
+       load is in MEM or WB, accumulator writes while a load is in MEM, and a
+       trap found in EX behind a load is fetched again. The fault, taken from
+       a registered flag, cancels the register write in WB and everything
+       younger, and ``mepc`` is the load.
+     - ``test=load_faults``: fourteen repaired loads, each with a store, east
+       start, CSR, accumulator or register write or trap behind it. Before
+       the fix the run failed (``load fault on 00001440: mepc 000000a4, the
+       load is at 000000a0`` and 29 more failures), after it the run passes.
+       ``test=hazards`` times the new stalls.
+   * - DR-25
+     - A resync halts the cores during a loop of ``mac`` with mac N in WB.
+       If only instructions with a granted request complete, N is flushed
+       and restarted after the voted accumulators already hold its product,
+       so the product is counted twice in all three cores.
+     - serious
+     - Every instruction in WB, and every instruction in MEM except a request
+       still waiting for its grant, completes, and the restart PC is the
+       oldest flushed instruction. The RTL already did this, and the
+       specification now states it.
+     - ``test=resync``: three upsets during a mac loop, each halting the cores
+       with macs in MEM and WB, and the accumulators compared with the model.
+       The run passed before and after the specification change. Restarting
+       at the MEM instruction instead makes it fail.

@@ -593,7 +593,11 @@ different sources in one cycle add.
      - 31:16
      - Failed-core marks
 
-A scrubber counts an uncorrectable word again on each pass over the memory.
+A scrubber counts an uncorrectable word again on each pass over the memory. A
+fetch counts its word when ID corrects or rejects it, also for an instruction
+that a branch, a trap or a load fault then cancels, and again when the
+instruction is fetched anew. A load counts its word in WB, except a load that
+an older load's fault cancels.
 
 FAULT_CORE (0x20)
 -----------------
@@ -800,22 +804,13 @@ A misaligned access is reported as misaligned even where it is also outside the
 map. ``mtval`` holds the faulting address, the fetch address for an instruction
 access fault, or 0 for an illegal instruction, an ECALL or an EBREAK.
 
-A load that reads an uncorrectable word takes its load access fault one cycle
-after it reaches WB, with ``mtval`` set to the load address. The load writes no
-register and does not retire. Of the younger instructions, those that have
-already taken effect (a data-memory request, a CSR write or an accumulator
-update) complete and retire, and the others are cancelled. ``mepc`` holds the PC
-of the youngest instruction that completed, or of the load itself if none did,
-so that a handler can resume the program at ``mepc`` + 4. A younger request
-still waiting for its grant delays the trap until it is granted, or until a
-resync flushes it.
-
-If another trap was entered in the two cycles before the load fault, the load
-fault replaces its ``mepc``, ``mcause`` and ``mtval`` and leaves ``mstatus`` as
-that trap saved it. If the other trap was itself the load fault of an older
-load, the younger fault moves only ``mepc``, and ``mcause`` and ``mtval`` keep
-naming the older load. The trap is imprecise, as listed in `Known
-limitations`_.
+A load that reads an uncorrectable word takes a precise load access fault in
+the cycle after it reaches WB. ``mepc`` holds the PC of the load, ``mcause`` 5
+and ``mtval`` the load address. The load writes no register and does not
+retire. No younger store, CSR write, MRET, accumulator write or trap has taken
+effect, and no younger register has been written. You can repair the word and return to ``mepc`` to run the load
+again, or return to ``mepc`` + 4 to skip it. The cycle cost of this rule is
+given in the Kozhikode-DSP specification.
 
 CSRs
 ----
@@ -976,12 +971,15 @@ or resource.
    * - Resync and a held core request
      - The resync flushes a request that is still waiting for its grant, and
        its instruction runs again after the restart. A request already granted
-       completes, a sub-word write-back included, and is not repeated.
+       completes, a sub-word write-back included, and is not repeated. So does
+       every other instruction in MEM or WB, and a ``mac`` there adds its
+       product exactly once.
    * - Load access fault and a held core request
-     - The fault of an uncorrectable load word waits while a younger core
-       request waits for its grant. The request then completes, and ``mepc``
-       names its instruction. A resync in the meantime flushes the request,
-       and the fault is taken during the drain.
+     - A younger request behind a faulting load can only be a load. Its
+       request stays held in DMEM, and the fault waits until it is granted.
+       The load is cancelled, its data are dropped, and ``mepc`` names the
+       faulting load. A resync in the meantime flushes the request, and the
+       fault is taken during the drain.
    * - Resync and a host request
      - The host request is unaffected. The cores make no requests during the
        resync, and only the streams and the scrubber compete with it.
@@ -1207,9 +1205,6 @@ take their first address phase at the edge after that.
 Known limitations
 =================
 
-* A load access fault caused by an uncorrectable load word is imprecise.
-  Younger instructions that have taken effect are not undone, and ``mepc``
-  names the youngest of them rather than the load, as described in `Traps`_.
 * While the fabric domain is in reset, and at the first two ``fab_clk`` edges
   after ``fab_rst_n`` rises, the slave ignores address phases. AHB-Lite
   requires ``ahb_hreadyout`` to be high during reset, so ``ahb_hreadyout``

@@ -131,9 +131,12 @@ write to the same register drops the pending value. Nothing is fetched again,
 so no granted request behind the load is executed twice.
 
 An uncorrectable fetch word gives an instruction access fault. An uncorrectable
-load word gives a load access fault after the load has left WB, by which time
-younger instructions may have taken effect. The rules for this imprecise trap
-are given in the Kozhikode-DSP interface specification.
+load word gives a precise load access fault, with ``mepc`` at the load. The
+syndrome arrives too late in WB to steer anything in that cycle, so it is
+registered, and the fault is taken in the cycle after WB. Whatever the fault
+cancels or holds is driven from that register (``fault_q``), never from the
+syndrome itself. The rules in `Precise load faults`_ make sure that no younger
+instruction has taken effect outside the register file by then.
 
 Hazards and forwarding
 ----------------------
@@ -171,8 +174,14 @@ load value described above.
      - 3 cycles (predicted not taken, resolved in EX)
    * - Access to ``minstret`` or ``minstreth``
      - waits in ID until EX, MEM and WB are empty
-   * - MRET directly behind a load, or with one instruction between
+   * - Store, CSR write or MRET directly behind a load, or with one
+       instruction between
      - 2 or 1 cycles
+   * - ``mac``, ``macwr`` or ``macclr`` directly behind a load
+     - 1 cycle
+   * - Trap found in EX directly behind a load, or with one instruction
+       between
+     - 4 cycles (fetched again)
    * - Fetched word with a correctable error
      - 1 cycle
    * - Load word with a correctable error
@@ -184,10 +193,50 @@ The multiplier arrays of the MAC lanes are 17 x 17 signed, so that they also
 serve the unsigned halves of MULHU and MULHSU. A 32 x 32 product takes four
 partial products, which two lanes form in two cycles and one lane in four.
 
-MRET waits in EX while an older load is in MEM or WB, because a load access
-fault taken after it could not undo its change of ``mstatus``. ``minstret``
-counts a retirement one cycle after WB, so an access to it waits until WB is
-empty as well.
+``minstret`` counts a retirement one cycle after WB, so an access to it waits
+until WB is empty as well.
+
+Precise load faults
+-------------------
+
+The load fault register is set in the cycle after the load's WB. Until then an
+instruction that would take effect outside the register file waits in EX, or
+does not take effect at all.
+
+.. list-table:: Instructions behind a load
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Instruction
+     - Takes effect
+     - Waits in EX while
+   * - Store (to DMEM or a control register), CSR write, MRET
+     - as it leaves EX (the request is sampled, or the CSR written)
+     - a load is in MEM or WB
+   * - ``mac``, ``macwr``, ``macclr``
+     - at the end of MEM
+     - a load is in MEM
+   * - Instruction that traps in EX, or an interrupt
+     - as it leaves EX
+     - not entered, fetched again
+   * - Load (DMEM or control register), ALU, branch, jump, MUL, CSR read
+     - register write in WB only
+     - never
+
+A trap found in EX behind a load in MEM or WB is not entered. The instruction
+is sent back to fetch like a taken branch, and it returns to EX four cycles
+later, when the older load has either retired or taken its fault. Holding it
+in EX would make the hold depend on the address adder, which already drives
+the data-memory request. A load of a control register has no side effect, so
+it does not wait.
+
+When the fault is taken, the instruction in WB writes no register and does not
+retire, and the instructions in MEM and EX are cancelled. A younger load still
+waiting in MEM for its grant keeps its request in DMEM, and the fault waits
+until the request is granted (the read data are then dropped) or a resync
+flushes it. ``mepc`` is the load's PC, ``mcause`` 5 and ``mtval`` the load
+address. A handler can repair the word and return to ``mepc`` to run the load
+again, or return to ``mepc`` + 4 to skip it.
 
 Each core has machine-mode CSRs only. ``mhartid`` reads 0 in all three cores,
 because any value that differs between the copies breaks lockstep.
@@ -238,11 +287,15 @@ Any registered mismatch starts the resync controller while CTRL.RUN is high. The
 controller runs these steps:
 
 #. It halts the cores. Fetch stops and the instruction buffers are emptied.
-   Instructions in MEM whose data-memory request has been granted, and those
-   in WB, run to completion. A sub-word write-back completes inside DMEM, a
-   pending corrected load value is written, and a pending load access fault is
-   taken. The instruction in EX and a request still waiting for its grant are
-   flushed, and the oldest flushed instruction's PC becomes the restart PC.
+   Every instruction that has reached WB runs to completion, and so does every
+   instruction in MEM except one whose request still waits for its grant. A
+   ``mac`` in MEM adds its product in that cycle, so a product is counted once,
+   before the copy. A sub-word write-back completes inside DMEM, a pending
+   corrected load value is written, and a pending load access fault is taken.
+   The instruction in EX and a request still waiting for its grant are
+   flushed. A flushed instruction has changed nothing, because EX writes no
+   state while the cores are halted and the flushed MEM request writes no
+   accumulator. The oldest flushed instruction's PC becomes the restart PC.
 #. Once each core that is not marked failed reports an empty pipeline, it
    votes the three restart PCs. It then copies 22 state items: x1 to x15, the
    two accumulators, and the CSRs in five packed items. One item a cycle is
@@ -267,7 +320,7 @@ injections, as described in `Fault injection`_.
      - Cycles
    * - Voter flag registered, then reduced into the controller's state
      - 2
-   * - Drain, in which granted MEM and WB instructions retire and a pending
+   * - Drain, in which MEM and WB instructions retire and a pending
        corrected load value is written, until the empty pipeline is reported
        and seen
      - 2 to 6
