@@ -196,12 +196,15 @@ partial products, which two lanes form in two cycles and one lane in four.
 ``minstret`` counts a retirement one cycle after WB, so an access to it waits
 until WB is empty as well.
 
+Each core has machine-mode CSRs only. ``mhartid`` reads 0 in all three cores,
+because any value that differs between the copies breaks lockstep.
+
 Precise load faults
 -------------------
 
-The load fault register is set in the cycle after the load's WB. Until then an
-instruction that would take effect outside the register file waits in EX, or
-does not take effect at all.
+The load fault register holds a fault from the cycle after the load's WB.
+Until then an instruction that would take effect outside the register file
+waits in EX, or does not take effect at all.
 
 .. list-table:: Instructions behind a load
    :header-rows: 1
@@ -209,19 +212,19 @@ does not take effect at all.
 
    * - Instruction
      - Takes effect
-     - Waits in EX while
+     - Behind a load
    * - Store (to DMEM or a control register), CSR write, MRET
      - as it leaves EX (the request is sampled, or the CSR written)
-     - a load is in MEM or WB
+     - waits in EX while a load is in MEM or WB
    * - ``mac``, ``macwr``, ``macclr``
      - at the end of MEM
-     - a load is in MEM
+     - waits in EX while a load is in MEM
    * - Instruction that traps in EX, or an interrupt
      - as it leaves EX
-     - not entered, fetched again
+     - not entered while a load is in MEM or WB, fetched again
    * - Load (DMEM or control register), ALU, branch, jump, MUL, CSR read
      - register write in WB only
-     - never
+     - goes on
 
 A trap found in EX behind a load in MEM or WB is not entered. The instruction
 is sent back to fetch like a taken branch, and it returns to EX four cycles
@@ -237,9 +240,6 @@ until the request is granted (the read data are then dropped) or a resync
 flushes it. ``mepc`` is the load's PC, ``mcause`` 5 and ``mtval`` the load
 address. A handler can repair the word and return to ``mepc`` to run the load
 again, or return to ``mepc`` + 4 to skip it.
-
-Each core has machine-mode CSRs only. ``mhartid`` reads 0 in all three cores,
-because any value that differs between the copies breaks lockstep.
 
 Voting and resync
 =================
