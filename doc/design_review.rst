@@ -252,21 +252,24 @@ run on the design.
        depend on all three.
      - Voted register check of the cell count on the synthesized netlist
        (``scripts/count_cells.tcl``)
-   * - DR-26
-     - A stuck ALU result bit in one core trips a voter soon after every
-       restart, but the tripping instruction retires with the voted result.
-       The two-in-a-row rule of DR-1 never marks the core, and the block spends
-       most of its time in resync without the failed-core status or its
-       interrupt.
+   * - DR-23
+     - ``lw x5,0(x8)`` reads an uncorrectable word at P and ``sw x6,0(x8)``
+       follows. The store's request is sampled in the load's WB cycle, before
+       the syndrome is known, so P holds x6 with valid check bits when the
+       fault is taken. A handler that repairs P and runs the load again reads
+       x6. A store to EAST_START behind the load sends a block twice, and two
+       such loads back to back run the instruction behind them twice.
      - serious
-     - A core is also marked when it is in the minority of four resyncs within
-       a window of 1,024 cycles, whether or not instructions retire between
-       them. The window and the counts are voted state registers.
-     - In the bench (``test=stuck``), with a held bit in a data register that
-       a loop reads, so that instructions retire between the resyncs as behind
-       a stuck ALU bit (mark on the fourth resync, FAIL bit, interrupt, no
-       resync after the mark, correct end of the program). A stuck ALU bit
-       cannot be set from the ports.
+     - Load faults are precise. Stores, CSR writes and MRET wait in EX while a
+       load is in MEM or WB, accumulator writes while a load is in MEM, and a
+       trap found in EX behind a load is fetched again. The fault, taken from
+       a registered flag, cancels the register write in WB and everything
+       younger, and ``mepc`` is the load.
+     - ``test=load_faults``: fourteen repaired loads, each with a store, east
+       start, CSR, accumulator or register write or trap behind it. Before
+       the fix the run failed (``load fault on 00001440: mepc 000000a4, the
+       load is at 000000a0`` and 29 more failures), after it the run passes.
+       ``test=hazards`` times the new stalls.
    * - DR-24
      - The host writes a fault injection during a resync, and ``fab_rst_n``
        is pulsed while the core side holds the copied request. The plan lets
@@ -282,6 +285,35 @@ run on the design.
        fault-injection write during a resync and across a DMEM read held by
        a memory clear, each followed by a STATUS read or a write at the first
        edge that the slave takes
+   * - DR-25
+     - A resync halts the cores during a loop of ``mac`` with mac N in WB.
+       If only instructions with a granted request complete, N is flushed
+       and restarted after the voted accumulators already hold its product,
+       so the product is counted twice in all three cores.
+     - serious
+     - Every instruction in WB, and every instruction in MEM except a request
+       still waiting for its grant, completes, and the restart PC is the
+       oldest flushed instruction. The RTL already did this, and the
+       specification now states it.
+     - ``test=resync``: three upsets during a mac loop, each halting the cores
+       with macs in MEM and WB, and the accumulators compared with the model.
+       The run passed before and after the specification change. Restarting
+       at the MEM instruction instead makes it fail.
+   * - DR-26
+     - A stuck ALU result bit in one core trips a voter soon after every
+       restart, but the tripping instruction retires with the voted result.
+       The two-in-a-row rule of DR-1 never marks the core, and the block spends
+       most of its time in resync without the failed-core status or its
+       interrupt.
+     - serious
+     - A core is also marked when it is in the minority of four resyncs within
+       a window of 1,024 cycles, whether or not instructions retire between
+       them. The window and the counts are voted state registers.
+     - In the bench (``test=stuck``), with a held bit in a data register that
+       a loop reads, so that instructions retire between the resyncs as behind
+       a stuck ALU bit (mark on the fourth resync, FAIL bit, interrupt, no
+       resync after the mark, correct end of the program). A stuck ALU bit
+       cannot be set from the ports.
    * - DR-27
      - ``rst_n`` is asserted asynchronously while a core stores to DMEM. The
        registers that drive a bank's enable, write enable, address and data
@@ -296,5 +328,5 @@ run on the design.
        Memory contents are kept, and ``clk`` must run during the reset.
      - Timing check ``scripts/reset_paths.tcl`` on the synthesized netlist,
        with clear arcs traced in the ``func`` mode: 400 paths from ``rst_n``
-       into bank inputs before the fix, none after (run outside CI). The
+       into bank inputs before the fix, none after (make reset-paths, also in CI). The
        reset timing at the ports in the bench (``test=resets``)
