@@ -158,7 +158,8 @@ if {$mode eq "flow"} {
 }
 
 # Asynchronous resets
-# rst_n and fab_rst_n are asserted at any time and released through two-flop synchronizers (bypassed in test), so
-# each is bounded to one core period from its pin and has no removal check.
+# rst_n is sampled on clk by a two-flop synchronizer in both directions, and fab_rst_n is asserted at any time and
+# released through one (both bypassed in test). Each is bounded to one core period from its pin and has no removal
+# check.
 set_max_delay 7.407 -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fab_rst_n}]

@@ -191,10 +191,11 @@ contain these cases.
        completed, writes nothing and becomes mepc, so the handler resumes
        after it and ``x6`` keeps stale data.
      - serious
-     - A load that finds an uncorrectable word while a load fault waits is
-       not counted as completed, so mepc stays at the instruction before it
-       and mepc + 4 runs it again.
-     - Planned bench case in ``test=ecc``
+     - Superseded by DR-23. Load faults are now precise: the faulting load
+       cancels everything younger and becomes mepc, so the second load runs
+       again after the handler returns.
+     - Bench case in ``test=load_faults`` (two uncorrectable loads back to
+       back, each trapping once with mepc at the load)
    * - DR-18
      - While a corrected value waits, every later load, clean ones too, goes
        to the pending register and is written without a vote.
