@@ -80,7 +80,10 @@
       "tests/cases/latency.hex",
       "tests/cases/mirror.hex",
       "tests/cases/fetch.hex",
-      "tests/cases/faults.hex"
+      "tests/cases/faults.hex",
+      "tests/cases/redirect.hex",
+      "tests/cases/irq.hex",
+      "tests/cases/receive.hex"
     ],
     "seconds": 5,
     "plusargs": [

@@ -375,6 +375,18 @@ module kdsp_tb;
     $display("[%0d] loaded %s: %0d words", clk_cycles, name, count);
   endtask
 
+  // stop the cores, clear what the last program left in the registers, and
+  // load the next program
+  task automatic reload_program(string name);
+    host_reg_write(REG_CTRL, 32'd0);
+    host_reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    host_reg_write(REG_ERR_IMEM, 32'd0);
+    host_reg_write(REG_ERR_DMEM, 32'd0);
+    host_reg_write(REG_MAILBOX0, 32'd0);
+    host_reg_write(REG_MAILBOX1, 32'd0);
+    load_program(name);
+  endtask
+
   function automatic int find_word(logic [31:0] value);
     for (int index = 0; index < 1024; index++) begin
       if (image[index] == value) return index;
@@ -595,6 +607,42 @@ module kdsp_tb;
     if (status !== model.status) fail($sformatf("STATUS %08h, model %08h", status, model.status));
     check_no_resync();
     check_dmem(0, 1023, 0);
+    test_fetch_interrupts();
+  endtask
+
+  // Straight-line issue rate, and interrupts taken while IF and the receive
+  // register hold words, in a plain block and among jumps to the next word
+  task automatic test_fetch_interrupts();
+    logic [31:0] figures [8];
+    logic [31:0] place;
+    longint cycles;
+    longint retired;
+    real rate;
+
+    $display("[%0d] issue rate and interrupts behind the fetch stages", clk_cycles);
+    reload_program("irq");
+    host_reg_write(REG_CTRL, CTRL_RUN);
+    model_finish();
+    wait_end();
+    check_mailboxes();
+    check_counters();
+    check_no_resync();
+    check_dmem(0, 'h2FF, 0);
+
+    // cycles and retirements of the block less those of the empty reference
+    for (int index = 0; index < 8; index++) bus_read(14'h1C00 + 14'(index * 4), figures[index]);
+    cycles = longint'(figures[2] - figures[0]) - longint'(figures[6] - figures[4]);
+    retired = longint'(figures[3] - figures[1]) - longint'(figures[7] - figures[5]);
+    rate = (cycles > 0) ? real'(retired) / real'(cycles) : 0.0;
+    $display("[%0d] straight-line block: %0d instructions in %0d cycles", clk_cycles, retired, cycles);
+    $display("FIGURE issue_per_cycle %0.4f", rate);
+    if (retired != 256) fail($sformatf("%0d instructions retired in the block, expected 256", retired));
+    if (rate < 0.99) fail($sformatf("straight-line issue rate %0.4f", rate));
+
+    for (int index = 0; index < 2; index++) begin
+      bus_read(14'h1C40 + 14'(index * 4), place);
+      $display("[%0d] interrupt %0d taken at byte %0d of its block", clk_cycles, index, place);
+    end
   endtask
 
   // hazard sequences
@@ -755,6 +803,58 @@ module kdsp_tb;
     end
     expect_read(REGS + 14'(REG_ERR_IMEM), 32'h0001_0000, "ERR_IMEM after reading scrubbed words");
     expect_read(REGS + 14'(REG_ERR_DMEM), 32'(dmem_ue) << 16, "ERR_DMEM after reading scrubbed words");
+    test_redirect_errors();
+  endtask
+
+  // Words with errors at and behind taken branches and jumps. Only the word
+  // right behind the branch reaches the checker in ID, so it is counted in
+  // ERR_IMEM, while the model, which never fetches it, counts nothing.
+  task automatic test_redirect_errors();
+    logic [31:0] shadow_words [$];
+    logic [31:0] status;
+    int target;
+    int wrong_path;
+    int index;
+
+    $display("[%0d] fetch errors at and behind redirects", clk_cycles);
+    reload_program("redirect");
+    shadow_words = '{32'h7A10_0513, 32'h7A20_0513, 32'h7A30_0513, 32'h7A40_0513,
+                     32'h7B10_0593, 32'h7B20_0593, 32'h7B30_0593, 32'h7C10_0613, 32'h7C20_0613};
+    foreach (shadow_words[entry]) begin
+      index = find_word(shadow_words[entry]);
+      if (index < 0) begin
+        fail($sformatf("word %08h not found in the redirect image", shadow_words[entry]));
+        return;
+      end
+      inject_word(14'(index * 4), image[index], 32'h0000_0201, 7'h00);
+    end
+    target = find_word(32'h2D10_0693);
+    wrong_path = find_word(32'h2E10_0693);
+    if (target < 0 || wrong_path < 0) begin
+      fail("corrected-word markers not found in the redirect image");
+      return;
+    end
+    inject_word(14'(target * 4), image[target], 32'h0000_0400, 7'h00);
+    inject_word(14'(wrong_path * 4), image[wrong_path], 32'h0000_0000, 7'h08);
+
+    host_reg_write(REG_CTRL, CTRL_RUN);
+    model_finish();
+    wait_end();
+
+    // three uncorrectable and one corrected word checked behind a redirect
+    model.imem_ue_count += 16'd3;
+    model.imem_ce_count += 16'd1;
+    model.status[STATUS_IMEM_UE] = 1'b1;
+    model.status[STATUS_IMEM_CE] = 1'b1;
+    check_counters();
+    reg_read(REG_STATUS, status);
+    if ((status & 32'h0000_00F0) !== (model.status & 32'h0000_00F0)) begin
+      fail($sformatf("STATUS %08h, model %08h", status, model.status));
+    end
+    check_mailboxes();
+    check_no_resync();
+    check_timing(14'h1C00);
+    check_dmem(0, 'h2FF, 0);
   endtask
 
   // requests behind a lost uncorrectable load
@@ -879,6 +979,19 @@ module kdsp_tb;
     check_counters();
     check_no_resync();
     check_dmem(0, 1023, 0);
+
+    // The program flips a register of core B itself, so the resync starts at
+    // a fixed point of a straight-line block, with words in IF, on the way
+    // from IMEM and in the receive register.
+    $display("[%0d] resync started in straight-line code", clk_cycles);
+    reload_program("receive");
+    host_reg_write(REG_CTRL, CTRL_RUN);
+    expect_resync("resync in straight-line code", RESYNC_EVENT_BOUND, 1, 0, 1);
+    model_finish();
+    wait_end();
+    check_mailboxes();
+    check_dmem(0, 'h2FF, 0);
+    reg_write(REG_FAULT_CORE, fault_command(CORE_NONE, 0, 0, 0, 0));
   endtask
 
   // stuck bits and failed-core marking
