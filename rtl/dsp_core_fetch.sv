@@ -29,15 +29,18 @@ module dsp_core_fetch (
   logic [31:2] head_pc_q;
   logic        if_valid_q;
   logic        arrive_q;
-  logic [1:0]  count_q;
+  logic        receive_valid_q;
+  logic [38:0] receive_word_q;
+  logic        receive_clk;
+  logic [2:0]  count_q;
   logic        clean_q;
-  logic [38:0] entry_q [3];
-  logic [2:0]  entry_clk;
-  logic [2:0]  entry_enable;
-  logic [38:0] entry_next [3];
+  logic [38:0] entry_q [4];
+  logic [3:0]  entry_clk;
+  logic [3:0]  entry_enable;
+  logic [38:0] entry_next [4];
 
   logic        flush;
-  logic        arrive;
+  logic        received;
   logic [2:0]  occupancy;
   logic        accepted;
   logic        from_buffer;
@@ -48,22 +51,23 @@ module dsp_core_fetch (
   logic        check_corrected;
   logic        check_uncorrectable;
 
-  assign flush  = redirect | halt | restart | ~run;
-  assign arrive = arrive_q & ~flush;
+  assign flush    = redirect | halt | restart | ~run;
+  assign received = receive_valid_q & ~flush;
 
   // Issue a fetch only while every word in flight still has a place in the
   // buffer if ID takes nothing more. The decision uses registered counts
   // alone, so the fetch voter never waits for a stall.
-  assign occupancy = {1'b0, count_q} + {2'b00, arrive_q} + {2'b00, if_valid_q};
-  assign fetch_req = run & ~halt & ~restart & (redirect | (occupancy <= 3'd2));
+  assign occupancy = count_q + {2'b00, receive_valid_q} + {2'b00, arrive_q} + {2'b00, if_valid_q};
+  assign fetch_req = run & ~halt & ~restart & (redirect | (occupancy <= 3'd3));
   assign fetch_addr = redirect ? {redirect_target, 2'b00} : {fetch_pc_q, 2'b00};
   assign accepted  = fetch_req & ~fetch_block;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_pc_q <= '0;
-      if_valid_q <= 1'b0;
-      arrive_q   <= 1'b0;
+      fetch_pc_q      <= '0;
+      if_valid_q      <= 1'b0;
+      arrive_q        <= 1'b0;
+      receive_valid_q <= 1'b0;
     end else begin
       if (!run) begin
         fetch_pc_q <= '0;
@@ -72,16 +76,31 @@ module dsp_core_fetch (
       end else begin
         fetch_pc_q <= fetch_addr[31:2] + {29'd0, accepted};
       end
-      if_valid_q <= accepted;
-      arrive_q   <= if_valid_q & ~flush;
+      if_valid_q      <= accepted;
+      arrive_q        <= if_valid_q & ~flush;
+      receive_valid_q <= arrive_q & ~flush;
     end
   end
 
+  // Register the word from IMEM as it arrives, with nothing in front of the
+  // register, because the select and the wire from the far bank take most of
+  // that cycle.
+  kdsp_clock_gate u_receive_gate (
+    .clk        (clk),
+    .enable     (arrive_q),
+    .test_enable(scan_en),
+    .gated_clk  (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk) begin
+    receive_word_q <= fetch_word;
+  end
+
   // present the oldest word to ID
-  assign from_buffer = count_q != 2'd0;
-  assign head_raw    = from_buffer ? entry_q[0] : fetch_word;
+  assign from_buffer = count_q != 3'd0;
+  assign head_raw    = from_buffer ? entry_q[0] : receive_word_q;
   assign head_clean  = from_buffer & clean_q;
-  assign head_valid  = (from_buffer | arrive_q) & ~flush;
+  assign head_valid  = (from_buffer | receive_valid_q) & ~flush;
   assign head_word   = head_raw[31:0];
   assign head_pc     = head_pc_q;
 
@@ -99,38 +118,34 @@ module dsp_core_fetch (
   assign head_correct       = head_valid & ~head_clean & ~head_out_of_range & check_error & check_corrected;
   assign head_uncorrectable = head_valid & ~head_clean & ~head_out_of_range & check_uncorrectable;
 
-  // shift the buffer as ID takes words and new words arrive
+  // shift the buffer as ID takes words and received words join
   always_comb begin
-    entry_enable = 3'b000;
-    entry_next[0] = fetch_word;
-    entry_next[1] = fetch_word;
-    entry_next[2] = fetch_word;
+    entry_enable = 4'b0000;
+    for (int e = 0; e < 4; e++) begin
+      entry_next[e] = receive_word_q;
+    end
     if (!flush) begin
+      for (int e = 0; e < 4; e++) begin
+        if (consume) begin
+          entry_enable[e] = (count_q > 3'(e + 1)) | ((count_q == 3'(e + 1)) & received);
+        end else begin
+          entry_enable[e] = (count_q == 3'(e)) & received;
+        end
+      end
+      for (int e = 0; e < 3; e++) begin
+        if (consume & (count_q > 3'(e + 1))) begin
+          entry_next[e] = entry_q[e + 1];
+        end
+      end
       if (head_correct) begin
         entry_enable[0] = 1'b1;
         entry_next[0]   = {7'd0, corrected_word};
-      end else if (consume) begin
-        entry_enable[0] = (count_q >= 2'd2) | ((count_q == 2'd1) & arrive);
-        if (count_q >= 2'd2) begin
-          entry_next[0] = entry_q[1];
-        end
-      end else begin
-        entry_enable[0] = (count_q == 2'd0) & arrive;
       end
-      if (consume) begin
-        entry_enable[1] = (count_q == 2'd3) | ((count_q == 2'd2) & arrive);
-        if (count_q == 2'd3) begin
-          entry_next[1] = entry_q[2];
-        end
-      end else begin
-        entry_enable[1] = (count_q == 2'd1) & arrive;
-      end
-      entry_enable[2] = ~consume & (count_q == 2'd2) & arrive;
     end
   end
 
   generate
-    for (genvar e = 0; e < 3; e++) begin : g_entry
+    for (genvar e = 0; e < 4; e++) begin : g_entry
       kdsp_clock_gate u_gate (
         .clk        (clk),
         .enable     (entry_enable[e]),
@@ -151,14 +166,14 @@ module dsp_core_fetch (
   // track buffer fill, the corrected head and its PC
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_q   <= 2'd0;
+      count_q   <= 3'd0;
       clean_q   <= 1'b0;
       head_pc_q <= '0;
     end else begin
       if (flush) begin
-        count_q <= 2'd0;
+        count_q <= 3'd0;
       end else begin
-        count_q <= count_q + {1'b0, arrive} - {1'b0, consume};
+        count_q <= count_q + {2'b00, received} - {2'b00, consume};
       end
       if (flush) begin
         clean_q <= 1'b0;

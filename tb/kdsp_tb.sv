@@ -1568,10 +1568,10 @@ module kdsp_tb;
 
   // A program turns each single west word around into a one-word east burst.
   // The word is counted in WEST_WRITE by edge 3 after its transfer, the poll
-  // loop (load, dependent branch, taken branch) samples every 7 cycles, the
+  // loop (load, dependent branch, taken branch) samples every 8 cycles, the
   // start write follows the sampling load by 4 edges, and the east word leaves
-  // within 5 edges of that write: 3 + 6 + 4 + 5 = 18.
-  localparam int TURNAROUND_BOUND = 18;
+  // within 5 edges of that write: 3 + 7 + 4 + 5 = 19.
+  localparam int TURNAROUND_BOUND = 19;
 
   task automatic test_turnaround();
     logic [31:0] value;
