@@ -86,9 +86,8 @@ records where a finding is covered, not the outcome of the run.
      - The ID stall to fetch after correction needed about 7.7 ns against
        7.4 ns.
      - serious
-     - ID works on the raw word. Fetch is issued from registered counts of a
-       three-entry instruction buffer, so no stall reaches next-PC in its own
-       cycle.
+     - ID works on the raw word. Fetch is issued from registered counts of
+       the instruction buffer, so no stall reaches next-PC in its own cycle.
      - Stall rows in the placed timing report of the run at commit b460e25,
        where the syndrome-to-clock-gate row misses by 4.37 ns (open), and
        hazard sequences in the bench (``test=hazards``)
@@ -218,3 +217,87 @@ contain these cases.
      - minor
      - A waiting injection is held until fetch restarts.
      - Planned bench case in ``test=resync``
+
+Pipeline registers at the memory boundaries
+===========================================
+
+Placed timing missed the core clock on every path that carries a bank-to-core
+wire in the same cycle as a vote, a multiplexer or a syndrome. The change to
+the architecture adds a register at each end of those wires. On the fetch side
+each core registers the fetch word in its receive register at the end of IR,
+as given in the specification, section Core pipeline. The review of the change
+found no fault in this part but could not settle the points in the table. Each
+row gives the point as the case that the bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - Buffer size and fetch rule with one more word in flight. Straight-line
+       code must still issue one instruction a cycle, and a stall must never
+       find a word without a place. With the old limit of two words in the
+       buffer and in flight before a fetch, now counting the receive
+       register, a block of 256 independent ALU instructions takes 341
+       cycles (0.75 a cycle).
+     - serious
+     - Four entries. A fetch is issued while the buffer, the receive
+       register, the arriving word and the requested word number at most
+       three, from registered counts only.
+     - In the bench (``test=isa``), with 256 independent ALU instructions
+       between two ``mcycle`` and ``minstret`` reads (``FIGURE
+       issue_per_cycle``, at least 0.99), and ``test=workload`` (``FIGURE
+       mac_per_cycle``)
+   * - F-2
+     - Interrupt taken while words are requested, arriving and in the receive
+       register. ``mepc`` must be the first instruction that has not run, in a
+       straight-line block and in a block of jumps to the next word, where the
+       interrupt meets a redirect in flight.
+     - serious
+     - The interrupt enters in place of the word in ID and saves its PC. The
+       trap redirect cancels the requested and arriving words and the
+       receive register.
+     - In the bench (``test=isa``), with a handler that checks ``mepc``
+       against the count of block instructions that ran, and the count after
+       the return
+   * - F-3
+     - Uncorrectable words on the wrong path of a taken ``beq``, ``jal`` and
+       ``jalr``: the word in ID while the branch is in EX, the word in the
+       receive register, the arriving word and the requested one. None may
+       trap.
+     - serious
+     - The redirect cancels the trap operation of the word in ID and every
+       later word. Only the word in ID is checked, and it is counted in
+       ERR_IMEM, as the interface specification states.
+     - In the bench (``test=ecc``), with no trap taken and three
+       uncorrectable words counted
+   * - F-4
+     - Correctable word at the target of a taken branch, and on its wrong
+       path.
+     - minor
+     - The target costs one cycle on top of the branch, the wrong-path word
+       costs nothing and is counted.
+     - In the bench (``test=ecc``), with both cycle counts against the stated
+       figures
+   * - F-5
+     - Cost of a taken branch or jump with the extra stage.
+     - minor
+     - Four cycles, stated in the specification's cycle costs.
+     - In the bench (``test=ecc``), with ``beq``, ``jal`` and ``jalr``
+       against a branch that is not taken
+   * - F-6
+     - Resync halt while words are requested, arriving and in the receive
+       register, in straight-line code. A word kept across the halt would run
+       at the wrong PC after the restart.
+     - serious
+     - Halt, restart and stop cancel the requested and arriving words and
+       the receive register, and the restart PC comes from the oldest
+       flushed instruction as before.
+     - In the bench (``test=resync``), with the program flipping a register
+       of core B through FAULT_CORE inside a 120-instruction block and
+       checking that each block instruction ran once

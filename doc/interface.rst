@@ -594,6 +594,9 @@ different sources in one cycle add.
      - Failed-core marks
 
 A scrubber counts an uncorrectable word again on each pass over the memory.
+A fetch also counts an error in the word that is in ID while a taken branch,
+jump, trap or MRET is in EX, although that word does not run and takes no
+fault. Later words on the wrong path are not checked.
 
 FAULT_CORE (0x20)
 -----------------

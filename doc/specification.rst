@@ -81,7 +81,7 @@ Section 1.1.3.
 Core pipeline
 =============
 
-Each core is a five-stage in-order pipeline.
+Each core is a six-stage in-order pipeline.
 
 .. list-table:: Pipeline stages
    :header-rows: 1
@@ -93,9 +93,15 @@ Each core is a five-stage in-order pipeline.
      - The three next-PC values are voted in IMEM, and the voted address is
        sampled by the bank at the edge that starts IF. The raw 39-bit word is
        captured beside its bank at the end of IF.
+   * - IR
+     - The captured word is selected by bank, crosses to each core and is
+       registered there at the end of IR, in the core's receive register. No
+       logic sits in front of that register.
    * - ID
-     - Each core decodes its copy of the raw word and reads its register
-       file. Its SEC-DED checker works on the same word in parallel.
+     - Each core decodes its copy of the raw word, from the receive register or
+       from the head of its instruction buffer, and reads its register file.
+       Its SEC-DED checker and the hazard compare work on the same word in
+       parallel.
    * - EX
      - ALU, branch resolution, address generation and access check, and the
        first half of the multiplier (partial products compressed to carry-save
@@ -109,15 +115,26 @@ Each core is a five-stage in-order pipeline.
        works in parallel. The result is voted per core and written into the
        register file.
 
-Each core fetches into a three-entry instruction buffer. It issues a fetch only
-while each word in flight still has a place in the buffer, and it decides this
-from registered counts alone. A hazard stall in ID therefore does not reach the
-next-PC logic or the fetch voter in the same cycle.
+Each core has a four-entry instruction buffer behind its receive register. A
+word in the receive register goes to ID if the buffer is empty and ID takes it,
+and into the buffer otherwise. A core issues a fetch only while the words in
+the buffer, in the receive register, arriving from IMEM and requested in the
+previous cycle number at most three, so that the new word still has a place if
+ID takes nothing more. The decision uses registered counts alone, and a hazard
+stall in ID therefore does not reach the next-PC logic or the fetch voter in
+the same cycle. In straight-line code the buffer stays empty and one
+instruction issues each cycle.
 
-Fetch and load data are used raw, because the fetch and load paths already carry
-the 0.9 mm fan-out from a bank to the far core. A fetched word with a
-correctable error holds ID for one cycle while the buffer entry is replaced by
-the corrected word.
+A redirect, a resync halt, a restart and a stop of the cores cancel the
+requested word, the arriving word and the word in the receive register, and
+they empty the buffer. The word in ID when a taken branch, jump, trap
+or MRET is in EX is checked, so an error in it is counted, but the redirect
+cancels it before it can trap. No later word on the wrong path reaches the
+checker.
+
+Fetch and load data are used raw, with each checker beside the path rather
+than in series with it. A fetched word with a correctable error holds ID for
+one cycle while the buffer entry is replaced by the corrected word.
 
 A load word with a correctable error costs no cycle. The syndrome cancels the
 raw register write, and the corrected value is kept in a pending register in
@@ -168,7 +185,7 @@ load value described above.
    * - ``mac`` back to back
      - none (one MAC a lane a cycle)
    * - Taken branch or jump
-     - 3 cycles (predicted not taken, resolved in EX)
+     - 4 cycles (predicted not taken, resolved in EX)
    * - Access to ``minstret`` or ``minstreth``
      - waits in ID until EX, MEM and WB are empty
    * - MRET directly behind a load, or with one instruction between
@@ -237,7 +254,8 @@ Resync sequence
 Any registered mismatch starts the resync controller while CTRL.RUN is high. The
 controller runs these steps:
 
-#. It halts the cores. Fetch stops and the instruction buffers are emptied.
+#. It halts the cores. Fetch stops, and the words in flight, the receive
+   registers and the instruction buffers are emptied.
    Instructions in MEM whose data-memory request has been granted, and those
    in WB, run to completion. A sub-word write-back completes inside DMEM, a
    pending corrected load value is written, and a pending load access fault is
@@ -845,12 +863,17 @@ the 7.407 ns period minus the estimate.
    * - IMEM clock to read data, capture flop beside the bank
      - 6.4 ns
      - 1.0 ns
-   * - Capture, fan-out, decode of the raw word, register read, ID bypass
+   * - Capture, bank select, fan-out to the far core, receive register
+     - 2.5 ns
+     - 4.9 ns
+   * - Receive register or buffer head, decode of the raw word, register
+       read, ID bypass
+     - 2.5 ns
+     - 4.9 ns
+   * - Receive register or buffer head, syndrome, hold of ID and the buffer
+       entry
      - 3.9 ns
      - 3.5 ns
-   * - Capture, fan-out, syndrome, hold of ID and the buffer entry
-     - 5.3 ns
-     - 2.1 ns
    * - Raw ID fields, hazard compare, stall to ID/EX
      - 3.0 ns
      - 4.4 ns
@@ -877,6 +900,11 @@ the 7.407 ns period minus the estimate.
    * - Read-modify-write capture, correction, merge, encode, data-in
      - 6.9 ns
      - 0.5 ns
+
+The receive register row holds only the bank select and the wire, so decode,
+the checker and the hazard compare start from a register in the core. The
+placed layout puts the far core up to 1.2 mm from a bank, which adds 0.2 ns to
+that row.
 
 The IMEM read row, for example, is 5.45 ns from the macro clock to read data,
 0.27 ns of derate on it, 0.15 ns of local wire, 0.3 ns setup and 0.22 ns
