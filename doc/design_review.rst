@@ -223,7 +223,8 @@ Pipeline registers at the memory boundaries
 
 Placed timing missed the core clock on every path that carries a bank-to-core
 wire in the same cycle as a vote, a multiplexer or a syndrome. The change to
-the architecture adds a register at each end of those wires. On the fetch side
+the architecture gives each of those wires a cycle of its own between two
+registers. On the fetch side
 each core registers the fetch word in its receive register at the end of IR,
 as given in the specification, section Core pipeline. The review of the change
 found no fault in this part but could not settle the points in the table. Each
