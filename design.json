@@ -82,7 +82,10 @@
       "tests/cases/mirror.hex",
       "tests/cases/fetch.hex",
       "tests/cases/faults.hex",
-      "tests/cases/scrub.hex"
+      "tests/cases/scrub.hex",
+      "tests/cases/redirect.hex",
+      "tests/cases/irq.hex",
+      "tests/cases/receive.hex"
     ],
     "seconds": 5,
     "plusargs": [

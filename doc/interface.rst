@@ -600,6 +600,7 @@ fetch counts its word when ID corrects or rejects it, also for an instruction
 that a branch, a trap or a load fault then cancels, and again when the
 instruction is fetched anew. A load counts its word in WB, except a load that
 an older load's fault cancels.
+Only the word in ID is checked, and later words on the wrong path are not.
 
 FAULT_CORE (0x20)
 -----------------
