@@ -1954,6 +1954,8 @@ module kdsp_tb;
     test_west_lengths();
     test_run_control();
     test_scrub_order();
+    test_read_data_ignored();
+    test_imem_scrub_after_write();
   endtask
 
   // The DMEM scrubber walks its words in order, so the word after a
@@ -1982,6 +1984,63 @@ module kdsp_tb;
     if (counts !== 32'h0000_0002) fail($sformatf("ERR_DMEM %08h 200 cycles after the first scrub correction", counts));
     expect_read(14'h1FBC, 32'h0C0F_FEE0, "scrubbed DMEM word");
     expect_read(14'h1FC0, 32'h0C0F_FEE1, "scrubbed DMEM word");
+  endtask
+
+  // AHB-Lite lets a master drive any ahb_hwdata during a read, and no register may take it
+  task automatic test_read_data_ignored();
+    logic [31:0] data;
+    logic [7:0] offsets [$];
+    bit error;
+    bit aborted;
+    int waits;
+
+    $display("[%0d] reads with junk write data", clk_cycles);
+    offsets = '{REG_CTRL, REG_IRQ_EN, REG_CORE_IRQ_EN, REG_FAULT_CORE, REG_INJECT_ADDR, REG_INJECT_DATA,
+                REG_INJECT_FLIP, REG_WEST_BASE, REG_WEST_LENGTH, REG_WEST_READ, REG_MAILBOX0, REG_MAILBOX1};
+    foreach (offsets[index]) begin
+      reg_write(offsets[index], 32'd0);
+
+      // read straight after the write, then again after a pause
+      ahb_transfer(0, REGS + 14'(offsets[index]), 32'hFFFF_FFFF, data, error, waits, aborted);
+      if (error || aborted || data !== 32'd0) begin
+        fail($sformatf("register %02h read with junk write data: %08h, error %0d", offsets[index], data, error));
+      end
+      fab_wait(8);
+      ahb_transfer(0, REGS + 14'(offsets[index]), 32'hA5A5_5A5A, data, error, waits, aborted);
+      if (error || aborted || data !== 32'd0) begin
+        fail($sformatf("register %02h read late with junk write data: %08h, error %0d", offsets[index], data, error));
+      end
+      expect_read(REGS + 14'(offsets[index]), 32'd0, $sformatf("register %02h after reads with junk write data",
+                                                                offsets[index]));
+    end
+  endtask
+
+  // The IMEM scrubber writes a corrected word back although the last host
+  // write went to the same word, since that write was long done.
+  task automatic test_imem_scrub_after_write();
+    logic [31:0] counts;
+    int polls;
+
+    $display("[%0d] IMEM scrub of the word that the host wrote last", clk_cycles);
+    reg_write(REG_CTRL, 32'd0);
+    inject_word(14'h0A40, 32'h5C2B_0A40, 32'h0000_0800, 7'h00);
+    reg_write(REG_ERR_IMEM, 32'd0);
+    reg_write(REG_CTRL, CTRL_IMEM_SCRUB);
+
+    // wait for the correction, then leave time for the write-back
+    polls = 0;
+    do begin
+      reg_read(REG_ERR_IMEM, counts);
+      polls++;
+    end while (counts[15:0] == 16'd0 && polls < 1000);
+    clk_wait(30);
+    reg_write(REG_CTRL, 32'd0);
+    $display("[%0d] ERR_IMEM %08h after %0d polls", clk_cycles, counts, polls);
+    if (counts !== 32'h0000_0001) fail($sformatf("ERR_IMEM %08h after the scrubber reached the injected word", counts));
+
+    // a host read of a written-back word counts nothing
+    expect_read(14'h0A40, 32'h5C2B_0A40, "IMEM word scrubbed after a host write to it");
+    expect_read(REGS + 14'(REG_ERR_IMEM), 32'h0000_0001, "ERR_IMEM after reading the scrubbed word");
   endtask
 
   // offer west words to rings of legal and illegal lengths
