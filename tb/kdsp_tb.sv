@@ -1449,6 +1449,47 @@ module kdsp_tb;
     check_dmem(0, 1023, 0);
   endtask
 
+  // With scan_mode high (capture mode) fab_rst_n acts straight from its pin
+  task automatic test_capture_fabric_reset();
+    $display("[%0d] fab_rst_n in the capture mode", clk_cycles);
+    reg_write(REG_INJECT_DATA, 32'h0CA9_7001);
+    expect_read(REGS + 14'(REG_INJECT_DATA), 32'h0CA9_7001, "INJECT_DATA before the capture mode");
+    fab_wait(2);
+    scan_mode = 1'b1;
+    fab_wait(2);
+
+    // the read data on ahb_hrdata clears with the assertion
+    fab_rst_n = 1'b0;
+    #1;
+    if (ahb_hrdata !== 32'd0 || ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      fail($sformatf("capture mode, fab_rst_n low: hrdata %08h hreadyout %b hresp %b", ahb_hrdata, ahb_hreadyout,
+                     ahb_hresp));
+    end
+
+    // a write offered during the reset is not accepted
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = REGS + 14'(REG_INJECT_DATA);
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      @(posedge fab_clk);
+      #1;
+      ahb_hwdata = 32'hBAD0_0006;
+      if (cycle > 0 && (hready_q !== 1'b1 || hresp_q !== 1'b0)) fail("capture mode: bus not ready and OKAY during fab_rst_n");
+    end
+    ahb_idle();
+    #2.7;
+    fab_rst_n = 1'b1;
+
+    // leave the capture mode once the synchronizer holds the released level
+    fab_wait(6);
+    scan_mode = 1'b0;
+    fab_wait(2);
+    expect_read(REGS + 14'(REG_INJECT_DATA), 32'h0CA9_7001, "INJECT_DATA after a write offered during fab_rst_n");
+    reg_write(REG_INJECT_DATA, 32'h0CA9_7002);
+    expect_read(REGS + 14'(REG_INJECT_DATA), 32'h0CA9_7002, "INJECT_DATA written after the capture mode");
+  endtask
+
   task automatic test_resets();
     bit error;
     bit aborted;
@@ -1507,6 +1548,7 @@ module kdsp_tb;
     check_no_resync();
 
     test_pulse_on_copied_request();
+    test_capture_fabric_reset();
   endtask
 
   // host waits under a fetch loop and a west burst
