@@ -82,7 +82,8 @@
       "tests/cases/mirror.hex",
       "tests/cases/fetch.hex",
       "tests/cases/faults.hex",
-      "tests/cases/scrub.hex"
+      "tests/cases/scrub.hex",
+      "tests/cases/csr_upset.hex"
     ],
     "seconds": 5,
     "plusargs": [

@@ -983,6 +983,32 @@ module kdsp_tb;
     check_counters();
     check_no_resync();
     check_dmem(0, 1023, 0);
+    test_csr_upset();
+  endtask
+
+  // A flipped bit of t0 in core A is copied into its mscratch before a
+  // voted write shows the upset. The resync must restore mscratch from the
+  // other two cores.
+  localparam logic [31:0] CSR_GO_TOKEN = 32'h0000_0C52;
+
+  task automatic test_csr_upset();
+    $display("[%0d] upset copied into mscratch before its resync", clk_cycles);
+    reg_write(REG_CTRL, 32'd0);
+    load_program("csr_upset");
+    host_reg_write(REG_MAILBOX0, 32'd0);
+    host_reg_write(REG_IRQ_EN, 32'h0000_000F);
+    host_reg_write(REG_CTRL, CTRL_RUN);
+    model_advance();
+    clk_wait(100);
+    reg_write(REG_FAULT_CORE, fault_command(CORE_A, 5, 13, 0, 1));
+    fab_wait(4);
+    host_reg_write(REG_MAILBOX1, CSR_GO_TOKEN);
+    expect_resync("upset copied into mscratch", RESYNC_EVENT_BOUND, 1, 0, 1);
+    model_finish();
+    wait_end();
+    check_mailboxes();
+    check_dmem(0, 1023, 0);
+    reg_write(REG_FAULT_CORE, fault_command(CORE_NONE, 0, 0, 0, 0));
   endtask
 
   // stuck bits and failed-core marking

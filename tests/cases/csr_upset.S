@@ -1,0 +1,33 @@
+# Register upset copied into mscratch ahead of its resync
+
+.include "kdsp.inc"
+
+.equ GO_TOKEN, 0x0C52
+
+.text
+.globl _start
+_start:
+  li gp, REGS
+  li s0, 0x1800
+  li t0, -1
+  csrw mscratch, t0
+
+  # the host flips a bit of t0 in one core while the loop polls
+  wait_host GO_TOKEN
+
+  # Copy t0 into mscratch, which no voter sees, then read it back into a
+  # voted register write. The nops let the copy retire before the resync.
+  csrw mscratch, t0
+  nop
+  nop
+  nop
+  csrr a0, mscratch
+  nop
+  nop
+  nop
+  nop
+  csrr a1, mscratch
+  put a0
+  put a1
+  put t0
+  finish
