@@ -1,0 +1,126 @@
+=======================
+Mutants and their tests
+=======================
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic, and runs all twelve testbench runs on each. You run it with
+``make test BUILD=...``, which runs ``lock,design,bench,mutants`` into its own
+folder. The draw follows the text of the RTL, so a change to the testbench alone
+keeps the same mutants and their numbers.
+
+At commit fb8ec3d the check passed both bars with six survivors. Each survivor
+was read in the RTL and then run from the check's own mutated netlist, with the
+testbench rebuilt against it, to find which port shows the change. Four of
+them now fail a directed case. The other two change no port in any mode that
+the testbench can drive, for the reasons in `Mutants that survive`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - fb8ec3d
+     - With the new cases
+   * - all, at least 85%
+     - 26 of 30, 86.7%
+     - 28 of 30, 93.3%
+   * - control, at least 70%
+     - 18 of 20, 90%
+     - 20 of 20, 100%
+
+New cases
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 22 40
+
+   * - Mutant
+     - Change
+     - Run and case
+     - What fails on the mutant
+   * - 12
+     - ``host_granted_q`` stuck at 1 in ``scrub_written`` of IMEM
+     - ``test=registers``, IMEM scrub of the word that the host wrote last
+     - The host address and write flag stay on the side path after a
+       transfer, so the scrubber sees the last injection as a write in every
+       cycle and drops its write-back. A later host read corrects the word
+       again: ``ERR_IMEM`` reads ``00000002``, expected ``00000001``.
+   * - 107
+     - ``write_strobe`` stuck at 1 for ``CORE_IRQ_EN``
+     - ``test=registers``, reads with junk write data
+     - A read of CORE_IRQ_EN loads the write data held in the crossing. The
+       earlier reads drove ``ahb_hwdata`` at 0 and so could not show it. After
+       reads with junk on ``ahb_hwdata`` the register reads ``000017ff``.
+   * - 30
+     - ``u_fab_reset`` output stuck at 1 with ``scan_mode`` high
+     - ``test=resets``, ``fab_rst_n`` in the capture mode
+     - The fabric side is never reset in the capture mode. ``ahb_hrdata``
+       keeps ``0ca97001`` after the assertion, and the write offered during
+       the reset is accepted with wait states.
+   * - 109
+     - core B takes the scratch item at every resync write
+     - ``test=resync``, upset copied into mscratch before its resync
+     - When the scratch item is read, core B's copy holds the high word of
+       ``minstret`` from an earlier item write, so it sides with core A's
+       upset copy in the vote. The word stored from mscratch after the resync
+       reads ``ffffdfff``, the model ``ffffffff``.
+
+The capture-mode case sets ``scan_mode`` with ``scan_en`` low and asserts only
+``fab_rst_n``. It leaves ``rst_n`` alone, because in that mode the core-domain
+reset would reach the bank drivers without the one-cycle hold described in the
+specification. The mscratch case uses the new program ``csr_upset.S``. The
+host flips bit 13 of t0 in core A while the program polls MAILBOX1. The program
+then copies t0 into mscratch, which no voter sees, and reads mscratch into a
+voted register, which starts the resync.
+
+Each case was seen to fail on its mutant and to pass on the design, with the
+mutated netlist of the check built against the new testbench. The check at
+commit 81dc175 then gave::
+
+  PASS  bench        16 of 16 items passed, 75 s
+  PASS  mutants      2 of 2 items passed, 369 s
+          note: survivor 19 (all): rtl/kdsp_dmem_request.sv:159: u_dmem.u_request.minority_q is never reset
+          note: survivor 20 (all): rtl/kdsp_scrubber.sv:138: '~granted_q' stuck at 1 in 'requested_q & ~granted_q', in the logic of u_dmem.u_scrub.lost
+
+The 75 s of the bench check include the Verilator build. The twelve runs
+themselves took 3.3 s of simulation together.
+
+Mutants that survive
+====================
+
+20 (all), ``rtl/kdsp_scrubber.sv`` line 138, ``lost`` without ``~granted_q``
+  ``lost`` only feeds the wait counter, and the counter only feeds ``aged_q``,
+  which is ANDed with ``req & lost``. A granted request drops ``req`` in the
+  next cycle, because ``req`` contains ``~granted_q``. The mutant therefore
+  counts one more cycle at the grant, in a cycle where ``req`` is low, and the
+  counter returns to zero one edge later with ``requested_q`` low, as in the
+  design. ``aged`` is the same in every cycle. This was proved for the
+  scrubber alone, with ``grant`` and every other input free, by k-induction in
+  SymbiYosys (depth 6, with the invariant that the two counters are equal or
+  the design's is 0 while ``requested_q`` is low). The same proof with the
+  counters held equal fails at the third step, so the counters do differ. The
+  proofs ran on copies in the build folder and are not part of the
+  repository.
+
+19 (all), ``rtl/kdsp_dmem_request.sv`` line 159, ``minority_q`` without reset
+  ``mismatch_q`` keeps its reset and is the OR of the bits that ``minority_q``
+  holds, since both load at the same edges from the same vote. The resync
+  controller reads ``dmem_minority`` only in a group whose ``dmem_mismatch``
+  is high. The mutant's ``minority_q`` can differ from the design's only from
+  the assertion of the core-domain reset up to the first ``clk`` edge after
+  its release. ``mismatch_q`` is 0 for all that time, and the resync
+  controller is held in reset by the same ``core_rst_n``. This holds in the
+  capture mode as well, where ``rst_n`` acts straight from its pin. A
+  k-induction proof of the request block alone (depth 4) showed that the
+  mutant's ``vote_minority`` equals the design's in every cycle with
+  ``vote_mismatch`` high. A copy with the mutant's minority bits rotated fails
+  the same proof.
+
+Not checked
+===========
+
+The new cases were not run on the synthesized netlist (gatesim), and coverage
+was not run. The capture-mode case checks the fabric reset only while
+``fab_rst_n`` is low and after the mode is left again. The specification
+gives no cycle figures for the capture mode, so the case checks no release
+timing.
