@@ -85,7 +85,8 @@
       "tests/cases/scrub.hex",
       "tests/cases/redirect.hex",
       "tests/cases/irq.hex",
-      "tests/cases/receive.hex"
+      "tests/cases/receive.hex",
+      "tests/cases/csr_upset.hex"
     ],
     "seconds": 5,
     "plusargs": [

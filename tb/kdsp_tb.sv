@@ -1095,6 +1095,31 @@ module kdsp_tb;
     wait_end();
     check_mailboxes();
     check_dmem(0, 'h2FF, 0);
+    test_csr_upset();
+  endtask
+
+  // A flipped bit of t0 in core A is copied into its mscratch before a
+  // voted write shows the upset. The resync must restore mscratch from the
+  // other two cores.
+  localparam logic [31:0] CSR_GO_TOKEN = 32'h0000_0C52;
+
+  task automatic test_csr_upset();
+    $display("[%0d] upset copied into mscratch before its resync", clk_cycles);
+    reg_write(REG_CTRL, 32'd0);
+    load_program("csr_upset");
+    host_reg_write(REG_MAILBOX0, 32'd0);
+    host_reg_write(REG_IRQ_EN, 32'h0000_000F);
+    host_reg_write(REG_CTRL, CTRL_RUN);
+    model_advance();
+    clk_wait(100);
+    reg_write(REG_FAULT_CORE, fault_command(CORE_A, 5, 13, 0, 1));
+    fab_wait(4);
+    host_reg_write(REG_MAILBOX1, CSR_GO_TOKEN);
+    expect_resync("upset copied into mscratch", RESYNC_EVENT_BOUND, 1, 0, 1);
+    model_finish();
+    wait_end();
+    check_mailboxes();
+    check_dmem(0, 1023, 0);
     reg_write(REG_FAULT_CORE, fault_command(CORE_NONE, 0, 0, 0, 0));
   endtask
 
@@ -1562,6 +1587,47 @@ module kdsp_tb;
     check_dmem(0, 1023, 0);
   endtask
 
+  // With scan_mode high (capture mode) fab_rst_n acts straight from its pin
+  task automatic test_capture_fabric_reset();
+    $display("[%0d] fab_rst_n in the capture mode", clk_cycles);
+    reg_write(REG_INJECT_DATA, 32'h0CA9_7001);
+    expect_read(REGS + 14'(REG_INJECT_DATA), 32'h0CA9_7001, "INJECT_DATA before the capture mode");
+    fab_wait(2);
+    scan_mode = 1'b1;
+    fab_wait(2);
+
+    // the read data on ahb_hrdata clears with the assertion
+    fab_rst_n = 1'b0;
+    #1;
+    if (ahb_hrdata !== 32'd0 || ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      fail($sformatf("capture mode, fab_rst_n low: hrdata %08h hreadyout %b hresp %b", ahb_hrdata, ahb_hreadyout,
+                     ahb_hresp));
+    end
+
+    // a write offered during the reset is not accepted
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = REGS + 14'(REG_INJECT_DATA);
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      @(posedge fab_clk);
+      #1;
+      ahb_hwdata = 32'hBAD0_0006;
+      if (cycle > 0 && (hready_q !== 1'b1 || hresp_q !== 1'b0)) fail("capture mode: bus not ready and OKAY during fab_rst_n");
+    end
+    ahb_idle();
+    #2.7;
+    fab_rst_n = 1'b1;
+
+    // leave the capture mode once the synchronizer holds the released level
+    fab_wait(6);
+    scan_mode = 1'b0;
+    fab_wait(2);
+    expect_read(REGS + 14'(REG_INJECT_DATA), 32'h0CA9_7001, "INJECT_DATA after a write offered during fab_rst_n");
+    reg_write(REG_INJECT_DATA, 32'h0CA9_7002);
+    expect_read(REGS + 14'(REG_INJECT_DATA), 32'h0CA9_7002, "INJECT_DATA written after the capture mode");
+  endtask
+
   task automatic test_resets();
     bit error;
     bit aborted;
@@ -1620,6 +1686,7 @@ module kdsp_tb;
     check_no_resync();
 
     test_pulse_on_copied_request();
+    test_capture_fabric_reset();
   endtask
 
   // host waits under a fetch loop and a west burst
@@ -2067,6 +2134,8 @@ module kdsp_tb;
     test_west_lengths();
     test_run_control();
     test_scrub_order();
+    test_read_data_ignored();
+    test_imem_scrub_after_write();
   endtask
 
   // The DMEM scrubber walks its words in order, so the word after a
@@ -2095,6 +2164,63 @@ module kdsp_tb;
     if (counts !== 32'h0000_0002) fail($sformatf("ERR_DMEM %08h 200 cycles after the first scrub correction", counts));
     expect_read(14'h1FBC, 32'h0C0F_FEE0, "scrubbed DMEM word");
     expect_read(14'h1FC0, 32'h0C0F_FEE1, "scrubbed DMEM word");
+  endtask
+
+  // AHB-Lite lets a master drive any ahb_hwdata during a read, and no register may take it
+  task automatic test_read_data_ignored();
+    logic [31:0] data;
+    logic [7:0] offsets [$];
+    bit error;
+    bit aborted;
+    int waits;
+
+    $display("[%0d] reads with junk write data", clk_cycles);
+    offsets = '{REG_CTRL, REG_IRQ_EN, REG_CORE_IRQ_EN, REG_FAULT_CORE, REG_INJECT_ADDR, REG_INJECT_DATA,
+                REG_INJECT_FLIP, REG_WEST_BASE, REG_WEST_LENGTH, REG_WEST_READ, REG_MAILBOX0, REG_MAILBOX1};
+    foreach (offsets[index]) begin
+      reg_write(offsets[index], 32'd0);
+
+      // read straight after the write, then again after a pause
+      ahb_transfer(0, REGS + 14'(offsets[index]), 32'hFFFF_FFFF, data, error, waits, aborted);
+      if (error || aborted || data !== 32'd0) begin
+        fail($sformatf("register %02h read with junk write data: %08h, error %0d", offsets[index], data, error));
+      end
+      fab_wait(8);
+      ahb_transfer(0, REGS + 14'(offsets[index]), 32'hA5A5_5A5A, data, error, waits, aborted);
+      if (error || aborted || data !== 32'd0) begin
+        fail($sformatf("register %02h read late with junk write data: %08h, error %0d", offsets[index], data, error));
+      end
+      expect_read(REGS + 14'(offsets[index]), 32'd0, $sformatf("register %02h after reads with junk write data",
+                                                                offsets[index]));
+    end
+  endtask
+
+  // The IMEM scrubber writes a corrected word back although the last host
+  // write went to the same word, since that write was long done.
+  task automatic test_imem_scrub_after_write();
+    logic [31:0] counts;
+    int polls;
+
+    $display("[%0d] IMEM scrub of the word that the host wrote last", clk_cycles);
+    reg_write(REG_CTRL, 32'd0);
+    inject_word(14'h0A40, 32'h5C2B_0A40, 32'h0000_0800, 7'h00);
+    reg_write(REG_ERR_IMEM, 32'd0);
+    reg_write(REG_CTRL, CTRL_IMEM_SCRUB);
+
+    // wait for the correction, then leave time for the write-back
+    polls = 0;
+    do begin
+      reg_read(REG_ERR_IMEM, counts);
+      polls++;
+    end while (counts[15:0] == 16'd0 && polls < 1000);
+    clk_wait(30);
+    reg_write(REG_CTRL, 32'd0);
+    $display("[%0d] ERR_IMEM %08h after %0d polls", clk_cycles, counts, polls);
+    if (counts !== 32'h0000_0001) fail($sformatf("ERR_IMEM %08h after the scrubber reached the injected word", counts));
+
+    // a host read of a written-back word counts nothing
+    expect_read(14'h0A40, 32'h5C2B_0A40, "IMEM word scrubbed after a host write to it");
+    expect_read(REGS + 14'(REG_ERR_IMEM), 32'h0000_0001, "ERR_IMEM after reading the scrubbed word");
   endtask
 
   // offer west words to rings of legal and illegal lengths
