@@ -224,7 +224,11 @@ module dsp_core #(
   logic        misaligned_target;
   logic        mem_fault;
   logic [3:0]  mem_fault_cause;
-  logic        memory_access;
+  logic        request_valid;
+  logic        request_write;
+  logic [13:0] request_addr;
+  logic [3:0]  request_be;
+  logic [31:0] request_wdata;
   logic        trap_now;
   logic [31:0] ex_trap_cause;
   logic [31:0] ex_trap_value;
@@ -263,8 +267,17 @@ module dsp_core #(
   logic        mem_mac_clear_q;
   logic        mem_lane_q;
   logic        mem_high_q;
+  logic        mem_request_q;
+  logic        mem_read_q;
+  logic        mem_receive_q;
+  logic        mem_write_q;
+  logic [13:0] mem_addr_q;
+  logic [3:0]  mem_be_q;
+  logic [31:0] mem_wdata_q;
 
   // MEM stage
+  logic        mem_blocked;
+  logic        mem_wait;
   logic        mem_kill;
   logic        mem_commit;
   logic [33:0] lane0_sum;
@@ -290,6 +303,8 @@ module dsp_core #(
   logic [2:0]  wb_funct3_q;
 
   // WB stage
+  logic        receive_clk;
+  logic [38:0] load_word_q;
   logic [31:0] load_raw;
   logic [31:0] load_corrected;
   logic        load_error;
@@ -316,6 +331,11 @@ module dsp_core #(
   logic        state_read_register;
   logic        state_write_register;
   logic [63:0] csr_state_rdata;
+  logic [63:0] state_item;
+  logic        state_item_clk;
+  logic [63:0] state_rdata_q;
+  logic        state_write_q;
+  logic [4:0]  state_write_index_q;
   logic        drained_now;
   logic        inject_wait;
 
@@ -560,25 +580,26 @@ module dsp_core #(
 
   // execute
 
-  // An instruction leaves EX unless a MUL step or a memory wait holds it.
+  // An instruction leaves EX unless a MUL step or a busy MEM holds it.
   // A redirect in MEM, a load fault, a halt or a stopped core cancels it.
   assign mul_last = ex_step_q == LAST_STEP;
   assign ex_live  = ex_valid_q & ~redirect_q & ~fault_q & ~resync_halt & run;
 
   // A load's syndrome is known, as the registered fault_q, only in the cycle
   // after its WB. An instruction that takes effect outside the register file
-  // waits until then, so that a load fault is precise. Stores, CSR writes and
-  // MRET take effect as they leave EX and wait while a load is in MEM or WB.
-  // Accumulator writes take effect at the end of MEM and wait only while a
-  // load is in MEM. A load from a control register has no side effect.
+  // waits until then, so that a load fault is precise. Stores take effect
+  // in MEM and CSR writes and MRET as they leave EX, so they wait while a
+  // load is in MEM or WB. Accumulator writes take effect at the end of MEM
+  // and wait only while a load is in MEM, which covers its three MEM cycles.
+  // A load from a control register has no side effect.
   assign load_in_mem     = mem_valid_q & mem_load_q;
   assign load_unchecked  = load_in_mem | (wb_valid_q & wb_load_q);
   assign ex_effect_early = ex_store_q | (ex_csr_q & ex_csr_write_q) | ex_mret_q;
   assign ex_effect_late  = ex_mac_q | ex_mac_write_q | ex_mac_clear_q;
 
-  assign ex_hold  = ex_live & (dmem_wait | (ex_multiply_q & ~mul_last) | (ex_effect_early & load_unchecked) | (ex_effect_late & load_in_mem));
+  assign ex_hold  = ex_live & (mem_wait | (ex_multiply_q & ~mul_last) | (ex_effect_early & load_unchecked) | (ex_effect_late & load_in_mem));
   assign ex_fire  = ex_live & ~ex_hold;
-  assign ex_step  = ex_live & ~dmem_wait;
+  assign ex_step  = ex_live & ~mem_wait;
   assign ex_ready = ~ex_valid_q | ex_fire;
 
   // vote the peers' results ahead of the forward multiplexer
@@ -658,22 +679,20 @@ module dsp_core #(
   assign redirect_branch   = (ex_branch_q & taken) | ex_jump_q | ex_jump_register_q;
   assign misaligned_target = redirect_branch & jump_target[1];
 
-  // request data memory
-  assign memory_access = ex_fire & (ex_load_q | ex_store_q);
-
+  // form the data-memory request for the EX/MEM register
   dsp_core_address u_address (
     .base           (forward_a),
     .offset         (ex_immediate_q[13:0]),
     .offset_negative(ex_immediate_q[31]),
     .store_data     (forward_b),
-    .access         (memory_access),
+    .access         (ex_load_q | ex_store_q),
     .store          (ex_store_q),
     .size           (ex_funct3_q[1:0]),
-    .dreq_valid     (dreq_valid),
-    .dreq_write     (dreq_write),
-    .dreq_addr      (dreq_addr),
-    .dreq_be        (dreq_be),
-    .dreq_wdata     (dreq_wdata),
+    .dreq_valid     (request_valid),
+    .dreq_write     (request_write),
+    .dreq_addr      (request_addr),
+    .dreq_be        (request_be),
+    .dreq_wdata     (request_wdata),
     .fault          (mem_fault),
     .fault_cause    (mem_fault_cause)
   );
@@ -756,8 +775,8 @@ module dsp_core #(
     .trap_vector      (trap_vector),
     .return_pc        (return_pc),
     .state_index      (state_index),
-    .state_write      (state_write),
-    .state_write_index(state_write_index),
+    .state_write      (state_write_q),
+    .state_write_index(state_write_index_q),
     .state_wdata      (state_wdata),
     .state_rdata      (csr_state_rdata)
   );
@@ -807,18 +826,32 @@ module dsp_core #(
 
   // execute to memory register
 
+  // A request is presented for one cycle from the EX/MEM register. DMEM
+  // ignores it while it holds an older request that missed its bank, and
+  // then the request is presented again. A load stays in MEM until its
+  // word is in the receive register: one request cycle, the array read
+  // (M2), which a held request delays, and the receive cycle (W1).
+  assign mem_blocked = dmem_wait & (mem_request_q | mem_read_q);
+  assign mem_wait    = mem_valid_q & (mem_blocked | (mem_load_q & ~mem_receive_q));
+
   // Cancel everything younger than a faulting load, and a request still
   // waiting for its grant under a resync halt. The hold rules in EX keep
   // stores and accumulator writes out of MEM while the fault is unknown.
-  assign mem_kill = (resync_halt & dmem_wait) | ~run | fault_q;
+  assign mem_kill = (resync_halt & mem_blocked) | ~run | fault_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_valid_q <= 1'b0;
-      mem_phase_q <= PHASE_NONE;
+      mem_valid_q   <= 1'b0;
+      mem_phase_q   <= PHASE_NONE;
+      mem_request_q <= 1'b0;
+      mem_read_q    <= 1'b0;
+      mem_receive_q <= 1'b0;
     end else begin
-      mem_valid_q <= (ex_fire & ~trap_now) | (mem_valid_q & dmem_wait & ~mem_kill);
-      mem_phase_q <= (ex_step & ex_multiply_q) ? step_phase : PHASE_NONE;
+      mem_valid_q   <= (ex_fire & ~trap_now) | (mem_valid_q & mem_wait & ~mem_kill);
+      mem_phase_q   <= (ex_step & ex_multiply_q) ? step_phase : PHASE_NONE;
+      mem_request_q <= (ex_fire & request_valid) | (mem_request_q & dmem_wait & ~mem_kill);
+      mem_read_q    <= mem_valid_q & mem_load_q & ~mem_kill & ((mem_request_q & ~dmem_wait) | (mem_read_q & dmem_wait));
+      mem_receive_q <= mem_valid_q & mem_load_q & ~mem_kill & mem_read_q & ~dmem_wait;
     end
   end
 
@@ -841,7 +874,18 @@ module dsp_core #(
     mem_mac_clear_q <= ex_mac_clear_q;
     mem_lane_q      <= ex_lane_q;
     mem_high_q      <= ex_funct3_q[1:0] != 2'b00;
+    mem_write_q     <= request_write;
+    mem_addr_q      <= request_addr;
+    mem_be_q        <= request_be;
+    mem_wdata_q     <= request_wdata;
   end
+
+  // drive the request ports from the EX/MEM register
+  assign dreq_valid = mem_request_q;
+  assign dreq_write = mem_write_q;
+  assign dreq_addr  = mem_addr_q;
+  assign dreq_be    = mem_be_q;
+  assign dreq_wdata = mem_wdata_q;
 
   // memory stage
 
@@ -858,7 +902,7 @@ module dsp_core #(
     .acc_write      (mem_commit & mem_mac_write_q & ~mem_lane_q),
     .acc_clear      (~run | (mem_commit & mem_mac_clear_q & ~mem_lane_q)),
     .write_value    (mem_result_q),
-    .state_load     (state_write & (state_write_index == 5'd16)),
+    .state_load     (state_write_q & (state_write_index_q == 5'd16)),
     .state_value    (state_wdata[39:0]),
     .product_sum    (lane0_sum),
     .product_carry  (lane0_carry),
@@ -879,7 +923,7 @@ module dsp_core #(
         .acc_write      (mem_commit & mem_mac_write_q & mem_lane_q),
         .acc_clear      (~run | (mem_commit & mem_mac_clear_q & mem_lane_q)),
         .write_value    (mem_result_q),
-        .state_load     (state_write & (state_write_index == 5'd17)),
+        .state_load     (state_write_q & (state_write_index_q == 5'd17)),
         .state_value    (state_wdata[39:0]),
         .product_sum    (lane1_sum),
         .product_carry  (lane1_carry),
@@ -914,13 +958,13 @@ module dsp_core #(
 
   // memory to write-back register
 
-  assign wb_take = mem_valid_q & ~dmem_wait;
+  assign wb_take = mem_valid_q & ~mem_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid_q <= 1'b0;
     end else begin
-      wb_valid_q <= run & mem_valid_q & ~mem_kill & ~dmem_wait;
+      wb_valid_q <= run & mem_valid_q & ~mem_kill & ~mem_wait;
     end
   end
 
@@ -940,10 +984,23 @@ module dsp_core #(
     wb_funct3_q   <= mem_funct3_q;
   end
 
+  // Register the load word in W1 with no logic ahead of it, because the
+  // word has just crossed from the bank to this core
+  kdsp_clock_gate u_receive_gate (
+    .clk        (clk),
+    .enable     (mem_receive_q),
+    .test_enable(scan_en),
+    .gated_clk  (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk) begin
+    load_word_q <= load_word;
+  end
+
   // write-back
 
   dsp_core_load_align u_load_align (
-    .load_word      (load_word),
+    .load_word      (load_word_q),
     .offset         (wb_result_q[1:0]),
     .funct3         (wb_funct3_q),
     .raw_value      (load_raw),
@@ -1000,9 +1057,9 @@ module dsp_core #(
   end
 
   // share the side port between resync items and the pending value
-  assign side_write = (state_write & state_write_register) | fix_write;
-  assign side_index = state_write ? state_write_index[3:0] : fix_index_q;
-  assign side_data  = state_write ? state_wdata[31:0] : fix_data_q;
+  assign side_write = (state_write_q & state_write_register) | fix_write;
+  assign side_index = state_write_q ? state_write_index_q[3:0] : fix_index_q;
+  assign side_data  = state_write_q ? state_wdata[31:0] : fix_data_q;
 
   assign wb_write_enable = wb_valid_q & wb_rd_write_q & ~fault_q & ~load_divert;
   assign wb_data         = wb_load_q ? load_raw : wb_result_q;
@@ -1063,12 +1120,13 @@ module dsp_core #(
 
   // Under halt the EX instruction and a MEM request still waiting for its
   // grant are flushed, and the oldest flushed PC becomes the restart PC.
+  // A load granted before the halt finishes its MEM cycles and retires.
   always_comb begin
     pc_load  = 1'b1;
     pc_value = redirect_target_q;
     if (redirect_q) begin
       pc_value = redirect_target_q;
-    end else if (resync_halt & mem_valid_q & dmem_wait) begin
+    end else if (resync_halt & mem_valid_q & mem_blocked) begin
       pc_value = mem_pc_q;
     end else if (resync_halt & ex_valid_q) begin
       pc_value = ex_pc_q;
@@ -1081,20 +1139,45 @@ module dsp_core #(
 
   assign restart_pc = {head_pc, 2'b00};
 
-  // Items are read at state_index and written at state_write_index, which
-  // trails it by the controller's two-cycle vote.
+  // An item is read at state_index into the item register, which the
+  // controller reads in the next cycle. The write command arrives one cycle
+  // ahead of its data and is registered here, so that the controller's
+  // state decode and the wire to this core share no cycle with the write.
   assign state_read_register  = (state_index[4] == 1'b0) & (state_index[3:0] != 4'd0);
-  assign state_write_register = (state_write_index[4] == 1'b0) & (state_write_index[3:0] != 4'd0);
+  assign state_write_register = (state_write_index_q[4] == 1'b0) & (state_write_index_q[3:0] != 4'd0);
 
   always_comb begin
     if (state_read_register) begin
-      state_rdata = {32'd0, rf_data_c};
+      state_item = {32'd0, rf_data_c};
     end else if (state_index == 5'd16) begin
-      state_rdata = {24'd0, acc0};
+      state_item = {24'd0, acc0};
     end else if (state_index == 5'd17) begin
-      state_rdata = {24'd0, acc1};
+      state_item = {24'd0, acc1};
     end else begin
-      state_rdata = csr_state_rdata;
+      state_item = csr_state_rdata;
+    end
+  end
+
+  kdsp_clock_gate u_state_item_gate (
+    .clk        (clk),
+    .enable     (resync_halt),
+    .test_enable(scan_en),
+    .gated_clk  (state_item_clk)
+  );
+
+  always_ff @(posedge state_item_clk) begin
+    state_rdata_q <= state_item;
+  end
+
+  assign state_rdata = state_rdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_write_q       <= 1'b0;
+      state_write_index_q <= 5'd0;
+    end else begin
+      state_write_q       <= state_write;
+      state_write_index_q <= state_write_index;
     end
   end
 

@@ -69,7 +69,12 @@ module kdsp_dmem (
   logic        core_dmem;
   logic        core_reg;
   logic        core_full_write;
-  logic        core_accepted;
+  logic        core_missed;
+  logic        held_valid;
+  logic        held_write;
+  logic [11:2] held_addr;
+  logic        held_full;
+  logic [38:0] held_word;
 
   logic        host_granted_q;
   logic        host_ack_q;
@@ -111,7 +116,6 @@ module kdsp_dmem (
   logic [1:0]  side_bank_q2;
   logic [1:0]  east_bank_q1;
   logic [1:0]  east_bank_q2;
-  logic [1:0]  load_bank_q1;
   logic [1:0]  load_bank_q2;
   logic        load_reg_q1;
   logic        load_reg_q2;
@@ -127,6 +131,8 @@ module kdsp_dmem (
   logic [3:0]        scrub_hit;
   logic [3:0]        scrub_force;
   logic [3:0]        core_grant;
+  logic [3:0]        held_hit;
+  logic [3:0]        held_sel;
   logic [3:0]        east_sel;
   logic [3:0]        west_sel;
   logic [3:0]        host_sel;
@@ -160,12 +166,19 @@ module kdsp_dmem (
     .dreq_wdata_b (dreq_wdata_b),
     .dreq_wdata_c (dreq_wdata_c),
     .flush        (flush),
-    .accepted     (core_accepted),
+    .missed       (core_missed),
+    .held_granted (|held_sel),
+    .store_word   (store_word),
     .req_valid    (req_valid),
     .req_write    (req_write),
     .req_addr     (req_addr),
     .req_be       (req_be),
     .req_wdata    (req_wdata),
+    .held_valid   (held_valid),
+    .held_write   (held_write),
+    .held_addr    (held_addr),
+    .held_full    (held_full),
+    .held_word    (held_word),
     .sampled_write(sampled_write),
     .sampled_addr (sampled_addr),
     .sampled_be   (sampled_be),
@@ -179,7 +192,7 @@ module kdsp_dmem (
   assign core_dmem       = req_valid & (req_addr[13:12] == 2'd1);
   assign core_reg        = req_valid & (req_addr[13:12] == 2'd2);
   assign core_full_write = req_write & (&req_be);
-  assign core_accepted   = ~core_dmem | (|core_grant);
+  assign core_missed     = core_dmem & ~(|core_grant);
 
   // Forward register accesses
   assign reg_req   = core_reg;
@@ -203,6 +216,7 @@ module kdsp_dmem (
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       core_hit[bank]    = core_dmem & (req_addr[11:10] == 2'(bank));
+      held_hit[bank]    = held_valid & (held_addr[11:10] == 2'(bank));
       east_hit[bank]    = east_req & (east_addr[9:8] == 2'(bank));
       west_hit[bank]    = west_req & (west_addr[9:8] == 2'(bank));
       host_hit[bank]    = host_pending & host_turn & (host_addr[9:8] == 2'(bank));
@@ -221,6 +235,8 @@ module kdsp_dmem (
       .hold           (clear_busy_q),
       .core_hit       (core_hit[bank]),
       .core_full_write(core_full_write),
+      .held_hit       (held_hit[bank]),
+      .held_full_write(held_full),
       .east_hit       (east_hit[bank]),
       .west_hit       (west_hit[bank]),
       .host_hit       (host_hit[bank]),
@@ -230,6 +246,7 @@ module kdsp_dmem (
       .scrub_force    (scrub_force[bank]),
       .scrub_write    (scrub_write),
       .core_grant     (core_grant[bank]),
+      .held_grant     (held_sel[bank]),
       .east_grant     (east_sel[bank]),
       .west_grant     (west_sel[bank]),
       .host_grant     (host_sel[bank]),
@@ -260,6 +277,9 @@ module kdsp_dmem (
       end else if (clear_write) begin
         bank_addr[bank]  = clear_index_q;
         bank_wdata[bank] = 39'd0;
+      end else if (held_sel[bank]) begin
+        bank_addr[bank]  = held_addr[9:2];
+        bank_wdata[bank] = held_word;
       end else if (east_sel[bank]) begin
         bank_addr[bank]  = east_addr[7:0];
         bank_wdata[bank] = side_wdata;
@@ -322,7 +342,7 @@ module kdsp_dmem (
     end
   end
 
-  // Capture each bank's word at the end of MEM.
+  // Capture each bank's word one edge after the bank samples the request.
   // Clock gates replace a load multiplexer, which would cost time after the macro's slow read.
   for (genvar bank = 0; bank < 4; bank++) begin : g_capture
     kdsp_clock_gate u_capture_gate (
@@ -341,13 +361,13 @@ module kdsp_dmem (
     assign capture[bank] = word_q;
   end
 
-  // Register the core grant alone.
+  // Register the core grant alone, new or held.
   // Everything else that follows a core access takes the sampled request in the next cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_granted_q <= 1'b0;
     end else begin
-      core_granted_q <= |core_grant;
+      core_granted_q <= (|core_grant) | (|held_sel);
     end
   end
 
@@ -399,7 +419,6 @@ module kdsp_dmem (
     if (!rst_n) begin
       load_reg_q1    <= 1'b0;
       load_reg_q2    <= 1'b0;
-      load_bank_q1   <= 2'd0;
       load_bank_q2   <= 2'd0;
       east_bank_q1   <= 2'd0;
       east_bank_q2   <= 2'd0;
@@ -408,8 +427,7 @@ module kdsp_dmem (
     end else begin
       load_reg_q1  <= core_reg;
       load_reg_q2  <= load_reg_q1;
-      load_bank_q1 <= req_addr[11:10];
-      load_bank_q2 <= load_bank_q1;
+      load_bank_q2 <= sampled_addr[11:10];
       east_bank_q1 <= east_addr[9:8];
       east_bank_q2 <= east_bank_q1;
       side_bank_q1 <= (host_pending & host_turn) ? host_addr[9:8] : scrub_index[9:8];

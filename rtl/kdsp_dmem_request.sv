@@ -19,12 +19,19 @@ module kdsp_dmem_request (
   input  logic [31:0] dreq_wdata_b,
   input  logic [31:0] dreq_wdata_c,
   input  logic        flush,
-  input  logic        accepted,
+  input  logic        missed,
+  input  logic        held_granted,
+  input  logic [38:0] store_word,
   output logic        req_valid,
   output logic        req_write,
   output logic [13:2] req_addr,
   output logic [3:0]  req_be,
   output logic [31:0] req_wdata,
+  output logic        held_valid,
+  output logic        held_write,
+  output logic [11:2] held_addr,
+  output logic        held_full,
+  output logic [38:0] held_word,
   output logic        sampled_write,
   output logic [11:2] sampled_addr,
   output logic [3:0]  sampled_be,
@@ -57,10 +64,11 @@ module kdsp_dmem_request (
   logic [2:0]  minority;
 
   logic        wait_q;
+  logic        drop;
   logic        held_write_q;
   logic [13:2] held_addr_q;
   logic [3:0]  held_be_q;
-  logic [31:0] held_wdata_q;
+  logic [38:0] held_word_q;
   logic        mismatch_q;
   logic [2:0]  minority_q;
 
@@ -122,19 +130,23 @@ module kdsp_dmem_request (
                   | ({3{access_used}} & (write_minority | addr_minority))
                   | ({3{store_used}} & (be_minority | wdata_minority));
 
-  // Present the held request while waiting, the voted one otherwise
-  assign req_valid = wait_q ? ~flush : voted_valid;
-  assign req_write = wait_q ? held_write_q : voted_write;
-  assign req_addr  = wait_q ? held_addr_q : voted_addr;
-  assign req_be    = wait_q ? held_be_q : voted_be;
-  assign req_wdata = wait_q ? held_wdata_q : voted_wdata;
+  // Ignore a new request while one is held.
+  // The cores see the wait flag in that cycle and present their request again.
+  assign req_valid = voted_valid & ~wait_q;
+  assign req_write = voted_write;
+  assign req_addr  = voted_addr;
+  assign req_be    = voted_be;
+  assign req_wdata = voted_wdata;
 
-  // Hold a request that was not accepted, drop it on flush
+  // Hold a request that missed its bank until it is granted.
+  // A flush drops a held load, whose instruction runs again, but a held store has retired and completes.
+  assign drop = flush & ~held_write_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_q <= 1'b0;
     end else begin
-      wait_q <= req_valid & ~accepted;
+      wait_q <= missed | (wait_q & ~held_granted & ~drop);
     end
   end
 
@@ -143,9 +155,16 @@ module kdsp_dmem_request (
       held_write_q <= voted_write;
       held_addr_q  <= voted_addr;
       held_be_q    <= voted_be;
-      held_wdata_q <= voted_wdata;
+      held_word_q  <= store_word;
     end
   end
+
+  // Present the held request as a requester of its own
+  assign held_valid = wait_q & ~drop;
+  assign held_write = held_write_q;
+  assign held_addr  = held_addr_q[11:2];
+  assign held_full  = held_write_q & (&held_be_q);
+  assign held_word  = held_word_q;
 
   assign dmem_wait = wait_q;
 
@@ -153,9 +172,9 @@ module kdsp_dmem_request (
   assign sampled_write = held_write_q;
   assign sampled_addr  = held_addr_q[11:2];
   assign sampled_be    = held_be_q;
-  assign sampled_wdata = held_wdata_q;
+  assign sampled_wdata = held_word_q[31:0];
 
-  // Register the vote flags of new requests only, because the cores' outputs are ignored while a request is held
+  // Register the vote flags of requests that are taken, since the cores present an ignored one again
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch_q <= 1'b0;

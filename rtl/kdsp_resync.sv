@@ -73,7 +73,7 @@ module kdsp_resync (
 
   localparam logic [4:0] FIRST_ITEM = 5'd1;
   localparam logic [4:0] LAST_ITEM  = 5'd22;
-  localparam logic [4:0] LAST_VOTE  = LAST_ITEM + 5'd1;
+  localparam logic [4:0] LAST_VOTE  = LAST_ITEM + 5'd2;
   localparam logic [4:0] WRITE_LAG  = 5'd2;
 
   localparam logic [1:0] TALLY_BEFORE_MARK = 2'd3;
@@ -356,11 +356,14 @@ module kdsp_resync (
     .q    (restart_pc_q)
   );
 
-  // Copy one item a cycle. An item is read at state_index, its three copies
-  // are registered beside the controller, voted in the next cycle and
-  // written two cycles after the read, so neither wire between the cores
-  // and the controller shares a cycle with the vote. The last write falls in
-  // the restart cycle, in which the cores fetch nothing.
+  // Copy one item a cycle. Each core registers the item read at
+  // state_index, its three copies are registered beside the controller in
+  // the next cycle and voted in the cycle after that. The write command
+  // leaves two cycles after the read and each core registers it, so the
+  // item is written three cycles after its read and no wire between the
+  // cores and the controller shares a cycle with the vote or the state
+  // decode. The last write falls in the restart cycle, in which the cores
+  // fetch nothing.
   assign copy = (state_q == COPY);
 
   kdsp_clock_gate u_item_gate (
@@ -443,7 +446,7 @@ module kdsp_resync (
   assign resync_halt = (state_q == DRAIN) | (state_q == COPY);
   assign dmem_flush = resync_halt;
   assign state_index       = index_q;
-  assign state_write       = (copy & (index_q > WRITE_LAG)) | (state_q == RESTART);
+  assign state_write       = copy & (index_q > WRITE_LAG);
   assign state_write_index = index_q - WRITE_LAG;
   assign state_wdata_a     = write_a_q;
   assign state_wdata_b     = write_b_q;

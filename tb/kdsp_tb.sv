@@ -16,6 +16,10 @@ module kdsp_tb;
   localparam logic [31:0] MAC_TOKEN = 32'h0000_3AC0;
   localparam logic [31:0] MAC_RUNNING_TOKEN = 32'h0000_3AC1;
   localparam logic [31:0] MAC_DONE_TOKEN = 32'h0000_3AC2;
+  localparam logic [31:0] STORE_TOKEN = 32'h0000_57E1;
+  localparam logic [31:0] FAULT_TOKEN = 32'h0000_57E2;
+  localparam logic [31:0] W1_TOKEN = 32'h0000_6A41;
+  localparam logic [31:0] M2_TOKEN = 32'h0000_6A42;
 
   localparam logic [31:0] CTRL_RUN = 32'h01;
   localparam logic [31:0] CTRL_IMEM_SCRUB = 32'h02;
@@ -901,6 +905,20 @@ module kdsp_tb;
     if (irq_evt !== 1'b0) fail($sformatf("%s: irq_evt still high after clearing STATUS", what));
   endtask
 
+  // flip x2 in one core, start a program case that reads it, and wait for its answer
+  task automatic resync_case(string what, int core, logic [31:0] token, int bound);
+    logic [31:0] data;
+    $display("[%0d] resync with a %s", clk_cycles, what);
+    reg_write(REG_FAULT_CORE, fault_command(core, 2, 3 + core, 0, 1));
+    host_reg_write(REG_MAILBOX1, token);
+    model_advance();
+    expect_resync(what, bound, 1, 0, 1);
+    do begin
+      fab_wait(8);
+      reg_read(REG_MAILBOX1, data);
+    end while (data != DONE_TOKEN);
+  endtask
+
   task automatic test_resync();
     logic [31:0] data;
     logic [31:0] busy;
@@ -952,6 +970,15 @@ module kdsp_tb;
     end while (data != DONE_TOKEN);
     reg_read(REG_MEM_CLEAR, busy);
     if (busy[1]) fail("program went on before the DMEM clear ended");
+
+    // Resyncs that halt the cores while DMEM holds a retired word store,
+    // the same behind an uncorrectable load, and while a granted load is
+    // in W1 or M2. Each store and load must take effect exactly once.
+    inject_word(14'h1870, 32'h7E57_0070, 32'h0000_0810, 7'h00);
+    resync_case("held store", CORE_C, STORE_TOKEN, 150);
+    resync_case("held store behind a load fault", CORE_A, FAULT_TOKEN, 150);
+    resync_case("granted load in W1", CORE_B, W1_TOKEN, 150);
+    resync_case("granted load in M2", CORE_C, M2_TOKEN, 150);
 
     // Upsets during a loop of mac instructions. Each resync halts the cores
     // with macs in MEM and WB, whose products must be counted exactly once
@@ -1274,7 +1301,15 @@ module kdsp_tb;
       if (cycle > 2 && (irq_err !== 1'b0 || irq_evt !== 1'b0)) fail("interrupt pins high during fab_rst_n");
     end
     ahb_idle();
-    if (west_accepted == west_before || east_words.size() == east_before) fail("streams stopped during fab_rst_n");
+
+    // A full ring can hold the west stream for a whole east burst, so wait up to 40 more edges for both streams
+    for (int cycle = 0; cycle < 40 && (west_accepted == west_before || east_words.size() == east_before); cycle++) begin
+      @(posedge fab_clk);
+    end
+    if (west_accepted == west_before || east_words.size() == east_before) begin
+      fail($sformatf("streams stopped during fab_rst_n: %0d west and %0d east words", west_accepted - west_before,
+                     east_words.size() - east_before));
+    end
     #2.7;
     fab_rst_n = 1'b1;
     released_edge = fab_cycles;
@@ -1728,10 +1763,10 @@ module kdsp_tb;
 
   // A program turns each single west word around into a one-word east burst.
   // The word is counted in WEST_WRITE by edge 3 after its transfer, the poll
-  // loop (load, dependent branch, taken branch) samples every 7 cycles, the
-  // start write follows the sampling load by 4 edges, and the east word leaves
-  // within 5 edges of that write: 3 + 6 + 4 + 5 = 18.
-  localparam int TURNAROUND_BOUND = 18;
+  // loop (load, dependent branch, taken branch) samples every 9 cycles, the
+  // start write follows the sampling load by 6 edges, and the east word leaves
+  // within 5 edges of that write: 3 + 8 + 6 + 5 = 22.
+  localparam int TURNAROUND_BOUND = 22;
 
   task automatic test_turnaround();
     logic [31:0] value;

@@ -133,6 +133,17 @@ _start:
   addi a3, a3, 1
   keep t1
 
+  # take the corrected value in EX and keep it while a second load holds MEM
+  lw t1, W_CE_LOAD(tp)
+  lw t2, W_CLEAN(tp)
+  add a3, a3, t1
+  keep a3
+  lw t1, W_CE_CHECK(tp)
+  lw t2, W_CLEAN(tp)
+  sw t1, W_PROBE + 4(tp)
+  lw a3, W_PROBE + 4(tp)
+  keep a3
+
   # no stall for a corrected load word
   tbegin
   lw t0, W_CE_LOAD(tp)

@@ -158,6 +158,35 @@ _start:
   lw x0, 0(tp)
   add t1, x0, x0
   keep t1
+
+  # an instruction held in EX behind a load keeps its forwarded operands
+  mv a2, tp
+  addi a2, a2, 4
+  lw t1, 0(tp)
+  lw t0, 0(a2)
+  keep t0
+  li t2, 0x1111
+  addi t2, t2, 0x222
+  lw t1, 0(tp)
+  sw t2, 80(tp)
+  lw t0, 80(tp)
+  keep t0
+  addi a2, a2, 80
+  lw t1, 0(tp)
+  sw t2, 0(a2)
+  lw t0, 84(tp)
+  keep t0
+  macclr 0
+  li t2, 0x30003
+  addi t2, t2, 4
+  lw t1, 0(tp)
+  mac t2, t2
+  macrd t0, 0, 0
+  keep t0
+  addi t2, t2, 1
+  lw t1, 0(tp)
+  add t0, t2, t2
+  keep t0
   addi x0, x0, 7
   add t1, x0, x0
   keep t1
@@ -436,7 +465,8 @@ _start:
   timed_behind_load "mac a0, a1", 1, 0
   timed_behind_load "macwr 1, a0", 0, 1
   timed_behind_load "macclr 1", 0, 1
-  timed_behind_load "lw t1, 4(tp)", 0, 0
+  # a load waits for nothing, and the 2 cycles are its own extra MEM cycles
+  timed_behind_load "lw t1, 4(tp)", 0, 2
   macrd t0, 0, 0
   keep t0
   csrr t0, mscratch

@@ -10,6 +10,10 @@
 .equ MAC_TOKEN, 0x3AC0
 .equ MAC_RUNNING_TOKEN, 0x3AC1
 .equ MAC_DONE_TOKEN, 0x3AC2
+.equ STORE_TOKEN, 0x57E1
+.equ FAULT_TOKEN, 0x57E2
+.equ W1_TOKEN, 0x6A41
+.equ M2_TOKEN, 0x6A42
 
 .text
 .globl _start
@@ -44,6 +48,14 @@ loop:
   beq a4, a5, spin_setup
   li a5, MAC_TOKEN
   beq a4, a5, mac_run
+  li a5, STORE_TOKEN
+  beq a4, a5, held_store
+  li a5, FAULT_TOKEN
+  beq a4, a5, fault_store
+  li a5, W1_TOKEN
+  beq a4, a5, granted_w1
+  li a5, M2_TOKEN
+  beq a4, a5, granted_m2
   li a5, STOP_TOKEN
   bne a4, a5, loop
 
@@ -102,6 +114,48 @@ held:
   sw a5, MAILBOX1(gp)
   j loop
 
+  # Use x2, then store a byte and a word into one bank. The word misses
+  # the bank behind the byte's read-modify-write, and the resync halts the
+  # cores while DMEM holds it, after the word store has retired.
+held_store:
+  add a0, sp, t1
+  sb t0, 97(tp)
+  sw t2, 104(tp)
+  sw a0, 108(tp)
+  j answer
+
+  # The same behind an uncorrectable load. The first pass traps at the
+  # load and cancels the stores, the handler repairs the word, and the
+  # second pass uses x2 and stores once.
+fault_store:
+  lw a2, 112(tp)
+  add a0, sp, t1
+  sb t0, 117(tp)
+  sw t2, 124(tp)
+  sw a2, 128(tp)
+  sw a0, 132(tp)
+  j answer
+
+  # Use x2 right ahead of a load, so that the resync halts the cores with
+  # the granted load in W1, and one cycle earlier with the load in M2.
+granted_w1:
+  add a0, sp, t1
+  lw a2, 16(tp)
+  sw a2, 136(tp)
+  j answer
+
+granted_m2:
+  add a0, sp, t1
+  nop
+  lw a2, 4(tp)
+  sw a2, 140(tp)
+
+answer:
+  sw a0, 144(tp)
+  li a5, DONE_TOKEN
+  sw a5, MAILBOX1(gp)
+  j loop
+
   # Run mac instructions with one voted register write per pass. The host
   # flips a1 in one core. The add that reads it is followed by macs, which
   # are in MEM and WB when the resync halts the cores.
@@ -146,8 +200,17 @@ after_spin:
   sw zero, CORE_IRQ_EN(gp)
   j loop
 
-# leave the spin with interrupts off
+# repair the word of a load access fault and run the load again
 trap_handler:
+  csrr a5, mcause
+  addi a5, a5, -5
+  bnez a5, 1f
+  csrr a5, mtval
+  sw t0, 0(a5)
+  mret
+
+# leave the spin with interrupts off
+1:
   csrr a5, mcause
   sw a5, 28(tp)
   la a5, after_spin
