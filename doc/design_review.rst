@@ -330,3 +330,112 @@ run on the design.
        with clear arcs traced in the ``func`` mode: 400 paths from ``rst_n``
        into bank inputs before the fix, none after (make reset-paths, also in CI). The
        reset timing at the ports in the bench (``test=resets``)
+
+Pipeline registers at the memory boundaries
+===========================================
+
+Placed timing misses the core clock wherever a word crosses between a memory
+and a core in the same cycle as a vote, a multiplexer or a syndrome. The
+design therefore registers the data-memory request in EX/MEM, the load word in
+each core (W1), and the resync item and write command in each core. The change
+was reviewed before it was made, on the specification alone. The rows below
+are the faults that the review showed, each with the fix in the design and the
+bench run that covers it, with its result on the RTL of this change. Where a
+row names a failing variant, that variant is the fixed RTL with the fix taken
+out again, run outside the repository to show that the case detects it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - ``addi a0,a0,4``, ``lw t1,0(a1)``, ``lw t0,0(a0)``. The second load
+       waits in EX while the first holds MEM for M2 and W1. The ``addi``
+       retires meanwhile, its MEM/WB forward goes away, and a held EX stage
+       falls back to the old ``a0``, in all three cores alike. The same holds
+       for store data, store addresses, ``mac`` operands, and the pending
+       corrected value of ``lw t0`` (correctable), ``lw t1``, ``add ..,t0``.
+     - serious
+     - An instruction held in EX reloads its operand registers from the
+       forward multiplexer in every held cycle, for every instruction kind,
+       and the hold from a busy MEM is part of that hold. The pending
+       corrected value is also kept in its register until the next
+       correction.
+     - ``test=hazards`` (load address, store data, store address, ``mac`` and
+       ALU operand behind a load) and ``test=ecc`` (add and store of a
+       corrected value behind a second load): both pass. With the reload
+       taken out, both runs fail on these cases.
+   * - R-2
+     - ``sb`` then ``sw`` to one bank. The word store misses the bank behind
+       the byte store's reservation, and with the bank sampling at the end of
+       MEM the miss is known one cycle later, after the store has left MEM
+       and retired. A resync that flushes held requests then loses the store.
+     - serious
+     - The cores stall from the registered wait flag. A store leaves MEM
+       after its cycle, DMEM completes a held store, also through a resync,
+       and a resync drops only a held load, whose instruction is still in MEM
+       and runs again.
+     - ``test=resync``: a resync that halts the cores while the word store
+       of ``sb``, ``sw`` is held, and the same behind an uncorrectable load
+       that traps first and is repaired. The run passes. With held stores
+       dropped like loads, the two stored words are missing and the run
+       fails.
+   * - R-3
+     - Host, west and east grant registers loaded one cycle after the bank
+       sample make a west word countable only at edge 4, let an east word
+       overtake one that a core load delayed, and grant a host request twice.
+     - serious
+     - The grant registers stay loaded at the edge that samples the bank.
+       Their cone now starts at the request register, like ``A_MEN``.
+     - ``test=streams`` (west latency and turnaround) and
+       ``test=east_conflict`` (order and count of east words with 16 core
+       loads in a burst): both pass.
+   * - R-4
+     - A scrubber write-back granted in the cycle after a store to its word
+       writes the old corrected word over the store when the memory reports
+       the write one cycle late.
+     - serious
+     - The memory reports each write one edge after it from registered
+       copies, and the scrubber uses that report in the cycle of its
+       write-back request. This change leaves it as it was.
+     - ``test=ecc``, byte store into a word held by the scrubber: passes.
+   * - R-5
+     - A load presents its request in all three of its MEM cycles, so it is
+       granted three times and costs an east burst three reads.
+     - minor
+     - Each core presents a request for one cycle, from a registered flag.
+       A request that is ignored behind a held one is presented again, and a
+       missed one is kept by DMEM.
+     - ``test=east_conflict``: 16 loads into the streamed bank leave 15 gaps
+       in 256 east words (14 or 15 expected), so each load costs one read.
+       With the request presented through M2 the run counts 31 gaps and
+       fails.
+   * - R-6
+     - The request path (request register, wire, voter, hold multiplexer,
+       bank decode, priority, ``A_MEN``) misses at the slow end of the gate
+       range.
+     - minor
+     - The held request is a requester of its own with a registered valid,
+       ahead of a new request, with no multiplexer behind the voter. The row
+       is in the specification's timing budget.
+     - Synthesis and a timing run without wires (ideal clocks, no scan
+       flops), before and after the change. The worst slack into DMEM
+       ``A_MEN`` and ``A_WEN`` went from 1.43 and 0.75 ns, from the EX
+       forward, to 4.42 and 4.47 ns from the request register. The paths
+       have not been placed yet.
+   * - R-7
+     - The resync length was understated (22 to 26 cycles).
+     - minor
+     - The specification gives 29 to 35 cycles from the mismatch to the
+       first fetch: the drain takes 2 to 8 cycles with a granted load
+       finishing M2 and W1, and the copy 24 with the item register in each
+       core.
+     - ``test=resync``, including resyncs that halt the cores with a granted
+       load in M2 and in W1: passes. The bench bounds the time from an
+       injection to the resync event (66 cycles for a single upset, seen
+       after 52) and does not count the resync alone.

@@ -973,17 +973,21 @@ or resource.
      - They share one path. The host goes first unless the scrubber has aged
        and the host has not.
    * - Resync and a held core request
-     - The resync flushes a request that is still waiting for its grant, and
-       its instruction runs again after the restart. A request already granted
-       completes, a sub-word write-back included, and is not repeated. So does
-       every other instruction in MEM or WB, and a ``mac`` there adds its
+     - A held store has left MEM and retired, so the resync waits until DMEM
+       has written it and does not repeat it. A held load is still in MEM.
+       The resync drops its request, and the load runs again after the
+       restart, as does a request that was ignored behind a held one. A
+       request already granted completes, a sub-word write-back included, and
+       is not repeated. So does every other instruction in MEM or WB, a
+       granted load finishes its M2 and W1 cycles, and a ``mac`` adds its
        product exactly once.
    * - Load access fault and a held core request
-     - A younger request behind a faulting load can only be a load. Its
-       request stays held in DMEM, and the fault waits until it is granted.
-       The load is cancelled, its data are dropped, and ``mepc`` names the
-       faulting load. A resync in the meantime flushes the request, and the
-       fault is taken during the drain.
+     - A younger request behind a faulting load can only be a load, because
+       a store waits in EX until the load is checked. Its request stays held
+       in DMEM, and the fault waits until it is granted. The load is
+       cancelled, its data are dropped, and ``mepc`` names the faulting load.
+       A resync in the meantime drops the request, and the fault is taken
+       during the drain.
    * - Resync and a host request
      - The host request is unaffected. The cores make no requests during the
        resync, and only the streams and the scrubber compete with it.
@@ -1091,8 +1095,9 @@ memory read takes 5 or 6 wait states. Three cases add to the bound:
 
 A register access waits for a cycle in which the cores make no register access.
 The cores leave such cycles at each taken branch, load-use stall and
-non-register instruction, so the wait is bounded by the longest run of
-back-to-back register loads and stores in the program.
+non-register instruction, and in the two extra MEM cycles of every load, so the
+wait is bounded by the longest run of back-to-back register stores in the
+program.
 
 West stream
 -----------
@@ -1137,8 +1142,9 @@ lost cycle stalls the three cores for one cycle. These bounds hold:
   cycles, a sub-word write-back and a memory clear still take cycles from the
   east stream. Each such cycle uses up a reserve word, or leaves a one-cycle
   gap in ``east_valid`` when the reserve is empty.
-* Resync flushes a core request still waiting for its grant, so the resync
-  bound of 40 cycles holds during a burst.
+* Resync drops a core load still waiting for its grant, and a held store
+  goes ahead of the stream, so the resync bound of 40 cycles holds during a
+  burst.
 
 Resets
 ======

@@ -99,15 +99,21 @@ Each core is a five-stage in-order pipeline.
    * - EX
      - ALU, branch resolution, address generation and access check, and the
        first half of the multiplier (partial products compressed to carry-save
-       form).
+       form). The data-memory request is registered in EX/MEM.
    * - MEM
-     - The data-memory request is voted and sampled by the bank at the start of
-       MEM. The second half of the multiplier and the 40-bit accumulate are
-       done here.
+     - The request is presented from EX/MEM for one cycle, voted and
+       arbitrated in DMEM and sampled by the bank at the end of that cycle.
+       The second half of the multiplier and the 40-bit accumulate are done
+       here.
+   * - M2, W1
+     - A load stays in MEM for two more cycles. In M2 the bank reads the word,
+       which is captured beside the bank at the end of M2. In W1 the word,
+       selected by bank in DMEM, is registered in each core with no logic
+       ahead of the register.
    * - WB
-     - Each core aligns its copy of the raw load data while its checker
-       works in parallel. The result is voted per core and written into the
-       register file.
+     - Each core aligns its copy of the registered load word while its
+       checker works in parallel. The result is voted per core and written
+       into the register file.
 
 Each core fetches into a three-entry instruction buffer. It issues a fetch only
 while each word in flight still has a place in the buffer, and it decides this
@@ -118,6 +124,13 @@ Fetch and load data are used raw, because the fetch and load paths already carry
 the 0.9 mm fan-out from a bank to the far core. A fetched word with a
 correctable error holds ID for one cycle while the buffer entry is replaced by
 the corrected word.
+
+A load holds MEM for its M2 and W1 cycles like a memory wait. The instructions
+behind it stay in ID and EX, older ones go on, and the forward network keeps its
+two voted inputs (EX/MEM and MEM/WB). An instruction held in EX reloads its
+operand registers from the forward multiplexer in every held cycle, for every
+instruction kind, so it keeps a MEM/WB or pending corrected value that retires
+while it waits. A load therefore costs three cycles.
 
 A load word with a correctable error costs no cycle. The syndrome cancels the
 raw register write, and the corrected value is kept in a pending register in
@@ -157,10 +170,12 @@ load value described above.
      - Cost
    * - ALU result used by the next instruction
      - none
+   * - Load (DMEM or control register)
+     - 2 cycles more than an ALU instruction (M2 and W1)
    * - Load result used by the next instruction
-     - 2 stall cycles
+     - 2 more stall cycles
    * - Load result used two instructions later
-     - 1 stall cycle
+     - 1 more stall cycle
    * - MUL, MULH, MULHSU or MULHU
      - 2 EX cycles with two lanes, 4 with one
    * - MUL-family result used by the next instruction
@@ -186,8 +201,11 @@ load value described above.
      - 1 cycle
    * - Load word with a correctable error
      - none
-   * - Fetch or core request that loses its bank
+   * - Fetch request or core load that loses its bank
      - 1 stall cycle for each lost cycle
+   * - Core store that loses its bank
+     - none, but the next data-memory access waits until the store is
+       granted
    * - Core request to the bank of a byte or halfword store directly ahead
        of it
      - 3 stall cycles
@@ -216,8 +234,11 @@ waits in EX, or does not take effect at all.
    * - Instruction
      - Takes effect
      - Behind a load
-   * - Store (to DMEM or a control register), CSR write, MRET
-     - as it leaves EX (the request is sampled, or the CSR written)
+   * - Store (to DMEM or a control register)
+     - at the end of its MEM cycle, where the request is sampled
+     - waits in EX while a load is in MEM (M2 and W1 included) or WB
+   * - CSR write, MRET
+     - as it leaves EX
      - waits in EX while a load is in MEM or WB
    * - ``mac``, ``macwr``, ``macclr``
      - at the end of MEM
@@ -229,20 +250,25 @@ waits in EX, or does not take effect at all.
      - register write in WB only
      - goes on
 
-A trap found in EX behind a load in MEM or WB is not entered. The instruction
-is sent back to fetch like a taken branch, and it returns to EX four cycles
-later, when the older load has either retired or taken its fault. Holding it
-in EX would make the hold depend on the address adder, which already drives
-the data-memory request. A load of a control register has no side effect, so
-it does not wait.
+A store leaves EX at the earliest in the cycle after the load's WB, in which the
+registered fault cancels it before its request is registered. A ``mac`` leaves
+EX at the earliest in the load's WB cycle, so it is in MEM together with the
+registered fault, which cancels its accumulate. A trap found in EX behind a load
+in MEM or WB is not entered. The instruction is sent back to fetch like a taken
+branch, and it returns to EX four cycles later, when the older load has either
+retired or taken its fault. Holding it in EX would make the hold depend on the
+address adder, which already drives the data-memory request. A load of a control
+register has no side effect, so it does not wait.
 
 When the fault is taken, the instruction in WB writes no register and does not
-retire, and the instructions in MEM and EX are cancelled. A younger load still
-waiting in MEM for its grant keeps its request in DMEM, and the fault waits
-until the request is granted (the read data are then dropped) or a resync
-flushes it. ``mepc`` is the load's PC, ``mcause`` 5 and ``mtval`` the load
-address. A handler can repair the word and return to ``mepc`` to run the load
-again, or return to ``mepc`` + 4 to skip it.
+retire, and the instructions in MEM and EX are cancelled. A younger load in MEM
+may have presented its request in the load's WB cycle. If that request missed
+its bank, DMEM keeps it, and the fault waits until the request is granted (the
+read data are then dropped) or a resync flushes it. A store is never held behind
+a faulting load, because it waits in EX for the load's check. ``mepc`` is the
+load's PC, ``mcause`` 5 and ``mtval`` the load address. A handler can repair the
+word and return to ``mepc`` to run the load again, or return to ``mepc`` + 4 to
+skip it.
 
 Voting and resync
 =================
@@ -269,14 +295,15 @@ Voting and resync
 
 Each voter gives the bitwise majority and a mismatch flag, and reports which
 copy disagreed. A voter raises its flag only where the voted value is used, so
-bubbles with undefined data do not count. A held DMEM request is voted once,
-when it is first presented. Each voter group registers its flag, and the
-resync controller OR-reduces the registered flags in the following cycle. The
-compare and the reduction therefore stay off the critical paths, and the delay
-is harmless because the voted values are already correct. This is the
-error-flag register of the simple self-recovering structure in *The Study on
-Self-Recovering Fault-Tolerant Controller Design Based on Hardening Token*,
-Section 2.4.
+bubbles with undefined data do not count. A DMEM request is voted once, in the
+cycle in which DMEM takes it. A request that the cores present while DMEM holds
+an older one is ignored and voted when it is presented again. Each voter group
+registers its flag, and the resync controller OR-reduces the registered flags in
+the following cycle. The compare and the reduction therefore stay off the
+critical paths, and the delay is harmless because the voted values are already
+correct. This is the error-flag register of the simple self-recovering structure
+in *The Study on Self-Recovering Fault-Tolerant Controller Design Based on
+Hardening Token*, Section 2.4.
 
 Accumulators and CSRs are not voted on each write, and neither is the write of
 a pending corrected load value, which each core corrects from its own copy of
@@ -291,23 +318,28 @@ controller runs these steps:
 
 #. It halts the cores. Fetch stops and the instruction buffers are emptied.
    Every instruction that has reached WB runs to completion, and so does every
-   instruction in MEM except one whose request still waits for its grant. A
-   ``mac`` in MEM adds its product in that cycle, so a product is counted once,
-   before the copy. A sub-word write-back completes inside DMEM, a pending
-   corrected load value is written, and a pending load access fault is taken.
-   The instruction in EX and a request still waiting for its grant are
-   flushed. A flushed instruction has changed nothing, because EX writes no
-   state while the cores are halted and the flushed MEM request writes no
-   accumulator. The oldest flushed instruction's PC becomes the restart PC.
+   instruction in MEM except one whose request still waits for its grant or
+   was ignored behind a held request. A load granted before the halt finishes
+   its M2 and W1 cycles and retires. A ``mac`` in MEM adds its product in that
+   cycle, so a product is counted once, before the copy. A store held in DMEM
+   has already retired, and DMEM completes it. A sub-word write-back completes
+   inside DMEM, a pending corrected load value is written, and a pending load
+   access fault is taken. The instruction in EX and a waiting load are
+   flushed, and DMEM drops a held load. A flushed instruction has changed
+   nothing, because EX writes no state while the cores are halted and the
+   flushed MEM instruction writes no accumulator. The oldest flushed
+   instruction's PC becomes the restart PC.
 #. Once each core that is not marked failed reports an empty pipeline, it
    votes the three restart PCs. It then copies 22 state items: x1 to x15, the
    two accumulators, and the CSRs in five packed items. One item a cycle is
-   read from the three cores at ``state_index`` and registered beside the
-   controller. The three copies are voted in the next cycle into one register
-   for each core, and the voted item is written into the three cores in the
-   cycle after that, at its own write index (``state_write_index``). No wire
-   between the cores and the controller then shares a cycle with the vote, and
-   an upset of one voted copy reaches only one core.
+   read at ``state_index`` into an item register in each core, and the three
+   copies are registered beside the controller in the next cycle. They are
+   voted in the cycle after that into one register for each core. The write
+   command (``state_write`` and ``state_write_index``) leaves the controller in
+   the same cycle and is registered in each core, so the voted item is written
+   three cycles after its read. No wire between the cores and the controller
+   then shares a cycle with the vote or with the decode of the controller's
+   state, and an upset of one voted copy reaches only one core.
 #. It restarts all three cores at the voted restart PC. The last item is
    written in this restart cycle, in which the cores fetch nothing.
 
@@ -323,20 +355,24 @@ injections, as described in `Fault injection`_.
      - Cycles
    * - Voter flag registered, then reduced into the controller's state
      - 2
-   * - Drain, in which MEM and WB instructions retire and a pending
-       corrected load value is written, until the empty pipeline is reported
-       and seen
-     - 2 to 6
-   * - 22 state items read one a cycle, each written two cycles after its read
-     - 23
+   * - Drain, in which MEM and WB instructions retire, a granted load
+       finishes M2 and W1, a held store is written and a pending corrected
+       load value is written, until the empty pipeline is reported and seen
+     - 2 to 8
+   * - 22 state items read one a cycle, each written three cycles after its
+       read
+     - 24
    * - Restart cycle
      - 1
    * - Total, from the mismatch to the first cycle of fetch
-     - 28 to 32
+     - 29 to 35
 
 The specification's bound is 40 cycles, counted from the last mismatch, which
-leaves a margin of 8 cycles. A mismatch during the copy restarts the sequence
-with an empty pipeline, and fetch restarts 27 cycles after it.
+leaves a margin of 5 cycles. A mismatch during the copy restarts the sequence
+with an empty pipeline, and fetch restarts 28 cycles after it. A store held
+behind a sub-word write-back or an aged host request adds at most 4 cycles to
+the drain, within the figure above. A memory clear can hold it longer, and the
+bound is stated without bank conflicts.
 
 Failed core
 -----------
@@ -460,12 +496,13 @@ cycle. The host goes first on that path unless only the scrubber has aged.
      - memory clear, an aged host or scrubber, fetch, host, scrubber
    * - DMEM
      - sub-word write-back and its two reserved cycles, memory clear, an aged
-       host or scrubber, core, east stream, west stream, host, scrubber
+       host or scrubber, held core request, core, east stream, west stream,
+       host, scrubber
 
 A host request that has lost the bank for 8 cycles takes the next cycle ahead
 of everything but a memory clear or a sub-word write-back, and the scrubber does
 the same after 1,024 cycles, so neither can starve behind a loop or a stream.
-In IMEM such a cycle blocks fetch for all banks. A fetch or core request that
+In IMEM such a cycle blocks fetch for all banks. A fetch or core load that
 loses a cycle stalls the three cores for one cycle. A stream engine absorbs a
 lost cycle in its FIFO. Control-register accesses from the cores do not meet a
 bank, and they go ahead of host register accesses.
@@ -474,26 +511,32 @@ Sub-word stores
 ---------------
 
 A store of a byte or halfword is a read-modify-write. The bank reads the word at
-the edge that starts MEM (edge E). DMEM captures it at E+1, corrects it with a
-separate decoder, merges the new bytes, encodes the result and registers the
-merged word at E+2. The word is written back from that register at edge E+3,
-so the bank's data-in and write enable come from flops through the bank's input
-multiplexer alone. No other requester is granted that bank at E+1, E+2 or E+3.
-A core request to that bank right behind the store therefore stalls the cores
-for three cycles, and a store to another bank goes ahead without a stall. Two
-sub-word stores to different banks can overlap, one stage apart. A correction
-of the old word is counted. If the old word is uncorrectable, the merged word
-is written with check bits 0 and 1 inverted. That pattern has even weight and
-keeps the word uncorrectable, and the error is counted.
+the edge that ends the store's MEM cycle (edge E). DMEM captures it at E+1,
+corrects it with a separate decoder, merges the new bytes, encodes the result
+and registers the merged word at E+2. The word is written back from that
+register at edge E+3, so the bank's data-in and write enable come from flops
+through the bank's input multiplexer alone. No other requester is granted that
+bank at E+1, E+2 or E+3. A core request to that bank right behind the store
+therefore stalls the cores for three cycles, and a store to another bank goes
+ahead without a stall. Two sub-word stores to different banks can overlap, one
+stage apart. A correction of the old word is counted. If the old word is
+uncorrectable, the merged word is written with check bits 0 and 1 inverted. That
+pattern has even weight and keeps the word uncorrectable, and the error is
+counted.
 
 The read stage takes the store from the request voter's hold registers, which
 hold the request that the banks sampled at the last edge, and from a registered
 copy of the core grant. No register of the read-modify-write is loaded through
 the arbiter in the cycle of the request.
 
-A core request that is not granted is held in DMEM, and all three cores stall
-until it is granted. The respin's east-stream priority uses this grant path, so
-the path exists and is tested in the base.
+A core request that is not granted is held in DMEM. The held request is a
+requester of its own, ahead of a new core request, with a registered valid, so
+no multiplexer lies between the request voter and the arbiter. DMEM ignores a
+new core request while it holds one, and the cores see this from the
+registered wait flag (``dmem_wait``) and present the request again. A load
+waits in M2 until it is granted. A store leaves MEM after its cycle whether or
+not it is granted, and DMEM completes it. The respin's east-stream priority
+uses this grant path, so the path exists and is tested in the base.
 
 The core decides the range and the bank of a request from the low 14 bits of
 the address sum and from a carry-free compare of the upper base bits, chosen by
@@ -609,7 +652,7 @@ transfer or the start register access is sampled.
    * - Resync completes
      - From the last mismatch, as in `Resync sequence`_
      - 40
-     - 28 to 32
+     - 29 to 35
 
 Host port
 =========
@@ -1004,24 +1047,43 @@ the 7.407 ns period minus the estimate.
    * - Raw ID fields, hazard compare, stall to ID/EX
      - 3.0 ns
      - 4.4 ns
-   * - Forward, low address add and range compare, request voter,
-       arbitration, DMEM ``A_MEN`` and ``A_WEN``
-     - 5.9 ns
-     - 1.5 ns
-   * - Load capture, fan-out, alignment, peer wire, WB vote, register write
-       and ID bypass
-     - 5.0 ns
-     - 2.4 ns
-   * - Load capture, fan-out, syndrome, cancel of the register-file row
-       enables and of the ID write bypass
-     - 5.9 ns
-     - 1.5 ns
-   * - Resync item index, wire to the far core, register-file or CSR read,
-       item select, wire back, item register beside the controller
+   * - Forward, low address add and range compare, request register in
+       EX/MEM
+     - 4.1 ns
+     - 3.3 ns
+   * - Request register, wire to DMEM, request voter, bank decode,
+       arbitration with the held request as a requester of its own, DMEM
+       ``A_MEN`` and ``A_WEN`` (also the host, west and east grant registers)
+     - 6.1 ns
+     - 1.3 ns
+   * - Load capture, bank select, wire to the far core, receive register (W1)
+     - 3.1 ns
+     - 4.3 ns
+   * - Receive register, alignment, peer wire, WB vote, register write and ID
+       bypass
+     - 4.9 ns
+     - 2.5 ns
+   * - Receive register, syndrome, cancel of the register-file row enables
+       and of the ID write bypass
+     - 4.6 ns
+     - 2.8 ns
+   * - Receive register, correction into the pending register
      - 5.4 ns
      - 2.0 ns
-   * - Voted item and write index, wire to the far core, register-file write
-       port and row enable
+   * - Resync item index, wire to the far core, register-file or CSR read,
+       item select, item register in the core
+     - 4.7 ns
+     - 2.7 ns
+   * - Item register in the core, wire to the controller, item register
+       beside the controller
+     - 1.9 ns
+     - 5.5 ns
+   * - Controller state, vote, write index and strobe, wire to the far core,
+       command register in the core
+     - 3.1 ns
+     - 4.3 ns
+   * - Command register and voted item, register-file write port and row
+       enable
      - 4.0 ns
      - 3.4 ns
    * - Read-modify-write capture, wire to the merge logic, correction,
@@ -1042,9 +1104,14 @@ later, and the wire is split across two cycles. Its two rows take the logic
 from the synthesized netlist without wires (4.2 ns and 0.1 ns with setup and
 uncertainty) and add 1.2 mm of wire, the width of two banks, to each.
 
-The resync rows assume 0.9 mm of wire between the controller and the far core,
-which the read row crosses twice. The vote of a resync item has a cycle of its
-own between two registers beside the controller and needs no row.
+The resync rows assume 0.9 mm of wire between the controller and the far core.
+The vote of a resync item has a cycle of its own between two registers beside
+the controller and needs no row. The rows of the request, receive and resync
+registers take the request and load wires as 1.2 mm between a bank and the far
+core, and the peer wire as 1.5 mm, as placed. The request row is 4.9 to 7.4 ns
+over the gate range and is the tightest path at the memory boundary. It
+closes at the slow end of the range only if the request voter and arbiter are
+placed beside the DMEM banks.
 
 .. list-table:: Port budgets
    :header-rows: 1

@@ -503,8 +503,9 @@ module dsp_core #(
     end
   end
 
-  // Operands of an instruction held in EX take the forwarded values, so
-  // a MUL step or a memory wait never loses its forward source.
+  // Operands of an instruction held in EX take the forwarded values in
+  // every held cycle, so an instruction waiting for a MUL step, a busy MEM
+  // or a load check never loses a forward source that retires meanwhile.
   kdsp_clock_gate u_ex_operand_gate (
     .clk        (clk),
     .enable     (ex_load | ex_hold),
@@ -985,7 +986,7 @@ module dsp_core #(
   end
 
   // Register the load word in W1 with no logic ahead of it, because the
-  // word has just crossed from the bank to this core
+  // word has just crossed from the bank to this core.
   kdsp_clock_gate u_receive_gate (
     .clk        (clk),
     .enable     (mem_receive_q),
