@@ -437,5 +437,5 @@ out again, run outside the repository to show that the case detects it.
        core.
      - ``test=resync``, including resyncs that halt the cores with a granted
        load in M2 and in W1: passes. The bench bounds the time from an
-       injection to the resync event (66 cycles for a single upset, seen
-       after 52) and does not count the resync alone.
+       injection to the resync event (77 cycles for a single upset, seen
+       after 41) and does not count the resync alone.

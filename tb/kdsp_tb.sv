@@ -16,10 +16,10 @@ module kdsp_tb;
   localparam logic [31:0] MAC_TOKEN = 32'h0000_3AC0;
   localparam logic [31:0] MAC_RUNNING_TOKEN = 32'h0000_3AC1;
   localparam logic [31:0] MAC_DONE_TOKEN = 32'h0000_3AC2;
-  localparam logic [31:0] STORE_TOKEN = 32'h0000_57E1;
-  localparam logic [31:0] FAULT_TOKEN = 32'h0000_57E2;
-  localparam logic [31:0] W1_TOKEN = 32'h0000_6A41;
-  localparam logic [31:0] M2_TOKEN = 32'h0000_6A42;
+  localparam logic [31:0] STORE_TOKEN = 32'h0000_6A41;
+  localparam logic [31:0] FAULT_TOKEN = 32'h0000_6A42;
+  localparam logic [31:0] W1_TOKEN = 32'h0000_6A43;
+  localparam logic [31:0] M2_TOKEN = 32'h0000_6A44;
 
   localparam logic [31:0] CTRL_RUN = 32'h01;
   localparam logic [31:0] CTRL_IMEM_SCRUB = 32'h02;
@@ -863,10 +863,10 @@ module kdsp_tb;
   // fault injection and resync
 
   // The RESYNC event on irq_evt follows an injection's write within one loop
-  // pass until the register is used (15 cycles), the resync (40) and the
-  // status bit's way through the synchronizer and flop onto fab_clk (4 fab
-  // cycles, 11).
-  localparam int RESYNC_EVENT_BOUND = 66;
+  // pass until the register is used (26 cycles, with a load of three), the
+  // resync (40) and the status bit's way through the synchronizer and flop
+  // onto fab_clk (4 fab cycles, 11).
+  localparam int RESYNC_EVENT_BOUND = 77;
 
   // A completion event less than 22 cycles (the state items alone) after the
   // second write means that write landed inside the first resync, so the

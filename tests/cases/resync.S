@@ -10,10 +10,10 @@
 .equ MAC_TOKEN, 0x3AC0
 .equ MAC_RUNNING_TOKEN, 0x3AC1
 .equ MAC_DONE_TOKEN, 0x3AC2
-.equ STORE_TOKEN, 0x57E1
-.equ FAULT_TOKEN, 0x57E2
-.equ W1_TOKEN, 0x6A41
-.equ M2_TOKEN, 0x6A42
+.equ STORE_TOKEN, 0x6A41
+.equ FAULT_TOKEN, 0x6A42
+.equ W1_TOKEN, 0x6A43
+.equ M2_TOKEN, 0x6A44
 
 .text
 .globl _start
@@ -48,14 +48,9 @@ loop:
   beq a4, a5, spin_setup
   li a5, MAC_TOKEN
   beq a4, a5, mac_run
-  li a5, STORE_TOKEN
-  beq a4, a5, held_store
-  li a5, FAULT_TOKEN
-  beq a4, a5, fault_store
-  li a5, W1_TOKEN
-  beq a4, a5, granted_w1
-  li a5, M2_TOKEN
-  beq a4, a5, granted_m2
+  srli a5, a4, 8
+  addi a5, a5, -0x6A
+  beqz a5, memory_cases
   li a5, STOP_TOKEN
   bne a4, a5, loop
 
@@ -113,6 +108,16 @@ held:
   li a5, DONE_TOKEN
   sw a5, MAILBOX1(gp)
   j loop
+
+  # pick one of the cases of tokens 0x6A41 to 0x6A44
+memory_cases:
+  li a5, STORE_TOKEN
+  beq a4, a5, held_store
+  li a5, FAULT_TOKEN
+  beq a4, a5, fault_store
+  li a5, W1_TOKEN
+  beq a4, a5, granted_w1
+  j granted_m2
 
   # Use x2, then store a byte and a word into one bank. The word misses
   # the bank behind the byte's read-modify-write, and the resync halts the
