@@ -3,6 +3,7 @@
 source flow/common.tcl
 load_design $build/3_4_repair.odb
 
+clear_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

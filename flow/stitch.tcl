@@ -172,6 +172,7 @@ puts [exec cat $build/reports/scan_chains.rpt]
 
 # Legalize the spares and chain buffers
 global_connect
+clear_fences
 detailed_placement
 
 save_stage 3_3_stitch

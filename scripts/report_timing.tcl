@@ -69,7 +69,7 @@ foreach row [lrange [lsort -real -index 0 $rows] 0 39] {
 puts "\nWorst setup paths at the slow corner"
 report_checks -path_delay max -corner slow -group_path_count 25 -endpoint_path_count 1 -format end
 puts "\nWorst paths in full"
-report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
+report_checks -path_delay max -corner slow -path_group clk -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
 
 # Rows of the plan's timing budget, each as its worst path
 proc budget_row {title args} {
