@@ -37,18 +37,23 @@ proc dbu {value} {
 
 # Move each cell into its own region and out of every exclusive fence that it does not belong to. The global placer
 # and the resizer leave some cells on the wrong side of a fence edge, and the legalizer searches only nearby sites.
+# The legalizer also keeps other cells out of an inclusive region, so a loose cell found in one joins its group.
 proc clear_fences {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set fences {}
+  set guides {}
   foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
     if {[$region getRegionType] eq "EXCLUSIVE"} {
-      set box [lindex [$region getBoundaries] 0]
       lappend fences [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend guides [list [lindex [$region getGroups] 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   set joined 0
   set evicted 0
+  set adopted 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
     set box [$inst getBBox]
@@ -57,6 +62,19 @@ proc clear_fences {} {
     set x [$box xMin]
     set y [$box yMin]
     set group [$inst getGroup]
+    if {$group eq "NULL"} {
+      set centre_x [expr {$x + $width / 2}]
+      set centre_y [expr {$y + $height / 2}]
+      foreach guide $guides {
+        lassign $guide guide_group gllx glly gurx gury
+        if {$centre_x >= $gllx && $centre_x < $gurx && $centre_y >= $glly && $centre_y < $gury} {
+          $guide_group addInst $inst
+          set group $guide_group
+          incr adopted
+          break
+        }
+      }
+    }
     set own NULL
     set limit [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
     if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
@@ -83,7 +101,7 @@ proc clear_fences {} {
       foreach {to_x to_y} [list [expr {$fllx - $width}] $y $furx $y $x [expr {$flly - $height}] $x $fury] {
         if {$to_x < $llx || $to_y < $lly || $to_x + $width > $urx || $to_y + $height > $ury} continue
         set blocked 0
-        foreach other $fences {
+        foreach other [concat $fences [expr {$own eq "NULL" ? $guides : {}}]] {
           lassign $other - ollx olly ourx oury
           if {$to_x < $ourx && $to_x + $width > $ollx && $to_y < $oury && $to_y + $height > $olly} {
             set blocked 1
@@ -104,5 +122,113 @@ proc clear_fences {} {
       break
     }
   }
-  puts "Cells pulled into their regions: $joined, pushed out of fences: $evicted"
+  puts "Cells pulled into their regions: $joined, joined to the region they sit in: $adopted, pushed out of fences: $evicted"
+}
+
+# Names of the cells in the block
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Owner of a cell: the core fence whose group holds it, else shared
+proc owner {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL" && [[$group getRegion] getRegionType] eq "EXCLUSIVE"} {
+    return [$group getName]
+  }
+  return shared
+}
+
+# Owners of the cells that drive a new cell, looking back through other new cells
+proc source_owners {inst} {
+  global before source_memo
+  if {[info exists source_memo($inst)]} {
+    return $source_memo($inst)
+  }
+  set source_memo($inst) {}
+  set owners {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      lappend owners shared
+    }
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [$other getInst]
+      if {[dict exists $before [$driver getName]]} {
+        lappend owners [owner $driver]
+      } else {
+        lappend owners {*}[source_owners $driver]
+      }
+    }
+  }
+  set source_memo($inst) [lsort -unique $owners]
+  return $source_memo($inst)
+}
+
+# Owners of the cells that a new cell drives, looking forward through other new cells
+proc load_owners {inst} {
+  global before load_memo
+  if {[info exists load_memo($inst)]} {
+    return $load_memo($inst)
+  }
+  set load_memo($inst) {}
+  set owners {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      lappend owners shared
+    }
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      set load [$other getInst]
+      if {[dict exists $before [$load getName]]} {
+        lappend owners [owner $load]
+      } else {
+        lappend owners {*}[load_owners $load]
+      }
+    }
+  }
+  set load_memo($inst) [lsort -unique $owners]
+  return $load_memo($inst)
+}
+
+# Join each cell made since the names in old were taken to the fence that it was placed in, but only if it carries
+# that core's signals alone, whether from the core or to it. Any other cell there would let one upset reach two
+# copies, so clear_fences moves it out.
+proc fence_new_cells {old} {
+  global before source_memo load_memo
+  set before $old
+  array unset source_memo
+  array unset load_memo
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      lappend fences [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]
+    }
+  }
+  set new 0
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    incr new
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {fence group} $fences {
+      if {$x < [$fence xMin] || $x >= [$fence xMax] || $y < [$fence yMin] || $y >= [$fence yMax]} continue
+      set name [$group getName]
+      if {[source_owners $inst] eq [list $name] || [load_owners $inst] eq [list $name]} {
+        $group addInst $inst
+        incr joined
+      }
+      break
+    }
+  }
+  puts "New cells: $new, joined to the fence they sit in: $joined"
 }

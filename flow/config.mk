@@ -55,7 +55,7 @@ export SRAM_GAP = 80
 export SRAM_HALO = 10
 # The cores must stay 20 um apart; 28 leaves room for legalization at the fence edges.
 export CORE_REGION_SPACING = 28
-export CORE_STRIP = 10
+export CORE_STRIP = 50
 export PIN_HOR_LAYER = Metal3
 export PIN_VER_LAYER = Metal4
 export MIN_ROUTING_LAYER = Metal2
@@ -78,4 +78,6 @@ export SPARE_REACH = 75
 
 # Repair
 export SETUP_SLACK_MARGIN = 0.05
+export REPAIR_ITERATIONS = 3000
+export LEGAL_REPAIR_ITERATIONS = 1500
 export MAX_FANOUT = 8

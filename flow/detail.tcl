@@ -2,13 +2,34 @@
 
 source flow/common.tcl
 load_design $build/3_4_repair.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Legalize
 clear_fences
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+puts "Legalized"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# Repair setup again on the legal positions. Legalization moves the repair buffers by up to 300 um and costs about
+# 2 ns. The WNS and TNS phases leave an endpoint that is stuck, where the default sequence stops the whole run on it.
+set before [cell_names]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS TNS} \
+  -max_iterations $::env(LEGAL_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+fence_new_cells $before
+clear_fences
+global_connect
+
+# Legalize the new and resized cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+puts "Final"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3

@@ -106,6 +106,14 @@ if {[info exists ::env(CHECK_MOVE_MACRO)]} {
   puts "Moved $::env(CHECK_MOVE_MACRO) by 50 um to the east"
 }
 
+# Optionally put one cell into the middle fence, to see the fence check fail
+if {[info exists ::env(CHECK_STRAY_CELL)]} {
+  set stray [$block findInst $::env(CHECK_STRAY_CELL)]
+  set fence [lindex [[$block findRegion core_b] getBoundaries] 0]
+  $stray setLocation [expr {([$fence xMin] + [$fence xMax]) / 2}] [expr {([$fence yMin] + [$fence yMax]) / 2}]
+  puts "Moved $::env(CHECK_STRAY_CELL) into the fence of u_core_b"
+}
+
 # Outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -291,6 +299,20 @@ foreach region [$block getRegions] {
   dict set boxes $name [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 result regions/count [expr {[dict size $boxes] == 3}] "fences: [lsort [dict keys $boxes]]"
+
+# Only a fence's own group may sit in it
+foreach region [$block getRegions] {
+  if {[$region getRegionType] ne "EXCLUSIVE"} continue
+  set fence [lindex [$region getBoundaries] 0]
+  set own [lindex [$region getGroups] 0]
+  set strays {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [$inst getGroup] eq $own || ![overlap [$inst getBBox] $fence]} continue
+    lappend strays [$inst getName]
+  }
+  result regions/[$region getName]/members [expr {![llength $strays]}] \
+    [expr {[llength $strays] ? "[llength $strays] other cells inside: [join [lrange $strays 0 5] {; }]" : "only its own group inside"}]
+}
 
 proc box_distance {a b} {
   lassign $a allx ally aurx aury
