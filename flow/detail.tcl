@@ -15,9 +15,10 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 
 # Repair setup again on the legal positions. Legalization moves the repair buffers by up to 300 um and costs about
-# 2 ns. The WNS and TNS phases leave an endpoint that is stuck, where the default sequence stops the whole run on it.
+# 2 ns. The WNS phase leaves an endpoint that is stuck and goes on to the next, where the default sequence stops the
+# whole run on it. The TNS phase is left out, because with 5,000 failing endpoints it runs for well over an hour.
 set before [cell_names]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS TNS} \
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} \
   -max_iterations $::env(LEGAL_REPAIR_ITERATIONS) -max_utilization 70 -verbose
 fence_new_cells $before
 clear_fences

@@ -290,7 +290,8 @@ foreach bterm [$block getBTerms] {
 result pins [expr {$pins > 0 && ![llength $misplaced]}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] off their side: [join [lrange $misplaced 0 5] {; }]" : "$pins pins: AHB north east of the instruction memory, streams low on west and east, the rest south"}]
 
-# Core regions: separate fences and separate cells
+# Core regions: separate fences and separate cells. A core's cells are the members of its fence's group, which
+# holds the core's synthesized cells and the repair buffers that carry only its signals.
 set boxes {}
 foreach region [$block getRegions] {
   set name [$region getName]
@@ -330,8 +331,9 @@ foreach core_name {a b c} {
   set ury -1e9
   set count 0
   set outside 0
+  set group [$block findGroup core_$core_name]
   foreach inst [$block getInsts] {
-    if {![string match u_core_${core_name}/* [$inst getName]] || ![$inst isPlaced]} continue
+    if {[$inst getGroup] ne $group || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     set llx [expr {min($llx, [microns [$box xMin]])}]
     set lly [expr {min($lly, [microns [$box yMin]])}]
@@ -432,6 +434,16 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Step back from a net through the buffers that repair put on it
+proc through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set chained {}
 set chain_faults {}
 set stitched 0
@@ -440,7 +452,7 @@ for {set i 0} {$i < 8} {incr i} {
   set source [$block findBTerm "scan_in\[$i\]"]
   set inst [expr {$net eq "NULL" ? "" : [driver_of $net]}]
   if {$inst ne "" && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
-    set inst [driver_of [[$inst findITerm A] getNet]]
+    set inst [driver_of [through_buffers [[$inst findITerm A] getNet]]]
   }
   if {$inst eq "" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
@@ -455,7 +467,7 @@ for {set i 0} {$i < 8} {incr i} {
     incr length
     dict set chained [$inst getName] $i
     lappend clocks [clock_source [$inst findITerm CLK]]
-    set net [[$inst findITerm SCD] getNet]
+    set net [through_buffers [[$inst findITerm SCD] getNet]]
     if {$net eq "NULL"} {
       lappend chain_faults "chain $i breaks at [$inst getName]"
       break
