@@ -232,3 +232,44 @@ proc fence_new_cells {old} {
   }
   puts "New cells: $new, joined to the fence they sit in: $joined"
 }
+
+# The rebuffer cell that is the only load of a rebuffer cell, and the rebuffer cell that drives one alone
+proc rebuffer_load {inst} {
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+proc rebuffer_driver {inst} {
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [rebuffer_load [$iterm getInst]] eq $inst} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}

@@ -70,3 +70,23 @@ been run, so overflow and DRC columns are empty.
      -
      - core 2,226 x 1,372 um, 52%, spares 2.75%
      - placement_record.rst
+   * - placement, 10 um strips (s10)
+     - af39c97
+     - timing repair (detailed placement failed, DPL-0036 on 169 cells)
+     - -4.387
+     - -11,573
+     - 0.091
+     -
+     -
+     - core 2,226 x 1,372 um
+     - placement_fences.rst
+   * - placement, 50 um strips (s50)
+     - af39c97
+     - detailed placement, legal
+     - -6.751
+     - -13,239
+     - -0.056
+     - not read (global route stopped)
+     -
+     - core 2,226 x 1,372 um, 57.2%
+     - placement_fences.rst
