@@ -106,6 +106,14 @@ if {[info exists ::env(CHECK_MOVE_MACRO)]} {
   puts "Moved $::env(CHECK_MOVE_MACRO) by 50 um to the east"
 }
 
+# Optionally put one cell into the middle fence, to see the fence check fail
+if {[info exists ::env(CHECK_STRAY_CELL)]} {
+  set stray [$block findInst $::env(CHECK_STRAY_CELL)]
+  set fence [lindex [[$block findRegion core_b] getBoundaries] 0]
+  $stray setLocation [expr {([$fence xMin] + [$fence xMax]) / 2}] [expr {([$fence yMin] + [$fence yMax]) / 2}]
+  puts "Moved $::env(CHECK_STRAY_CELL) into the fence of u_core_b"
+}
+
 # Outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -282,7 +290,8 @@ foreach bterm [$block getBTerms] {
 result pins [expr {$pins > 0 && ![llength $misplaced]}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] off their side: [join [lrange $misplaced 0 5] {; }]" : "$pins pins: AHB north east of the instruction memory, streams low on west and east, the rest south"}]
 
-# Core regions: separate fences and separate cells
+# Core regions: separate fences and separate cells. A core's cells are the members of its fence's group, which
+# holds the core's synthesized cells and the repair buffers that carry only its signals.
 set boxes {}
 foreach region [$block getRegions] {
   set name [$region getName]
@@ -291,6 +300,20 @@ foreach region [$block getRegions] {
   dict set boxes $name [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 result regions/count [expr {[dict size $boxes] == 3}] "fences: [lsort [dict keys $boxes]]"
+
+# Only a fence's own group may sit in it
+foreach region [$block getRegions] {
+  if {[$region getRegionType] ne "EXCLUSIVE"} continue
+  set fence [lindex [$region getBoundaries] 0]
+  set own [lindex [$region getGroups] 0]
+  set strays {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [$inst getGroup] eq $own || ![overlap [$inst getBBox] $fence]} continue
+    lappend strays [$inst getName]
+  }
+  result regions/[$region getName]/members [expr {![llength $strays]}] \
+    [expr {[llength $strays] ? "[llength $strays] other cells inside: [join [lrange $strays 0 5] {; }]" : "only its own group inside"}]
+}
 
 proc box_distance {a b} {
   lassign $a allx ally aurx aury
@@ -308,8 +331,9 @@ foreach core_name {a b c} {
   set ury -1e9
   set count 0
   set outside 0
+  set group [$block findGroup core_$core_name]
   foreach inst [$block getInsts] {
-    if {![string match u_core_${core_name}/* [$inst getName]] || ![$inst isPlaced]} continue
+    if {[$inst getGroup] ne $group || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     set llx [expr {min($llx, [microns [$box xMin]])}]
     set lly [expr {min($lly, [microns [$box yMin]])}]
@@ -410,6 +434,16 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Step back from a net through the buffers that repair put on it
+proc through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set chained {}
 set chain_faults {}
 set stitched 0
@@ -418,7 +452,7 @@ for {set i 0} {$i < 8} {incr i} {
   set source [$block findBTerm "scan_in\[$i\]"]
   set inst [expr {$net eq "NULL" ? "" : [driver_of $net]}]
   if {$inst ne "" && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
-    set inst [driver_of [[$inst findITerm A] getNet]]
+    set inst [driver_of [through_buffers [[$inst findITerm A] getNet]]]
   }
   if {$inst eq "" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
@@ -433,7 +467,7 @@ for {set i 0} {$i < 8} {incr i} {
     incr length
     dict set chained [$inst getName] $i
     lappend clocks [clock_source [$inst findITerm CLK]]
-    set net [[$inst findITerm SCD] getNet]
+    set net [through_buffers [[$inst findITerm SCD] getNet]]
     if {$net eq "NULL"} {
       lappend chain_faults "chain $i breaks at [$inst getName]"
       break
