@@ -338,6 +338,13 @@ module dsp_core #(
   logic [4:0]  state_write_index_q;
   logic        drained_now;
   logic        inject_wait;
+  logic        halt_q;
+  logic        flag_exmem_q;
+  logic        flag_memwb_q;
+  logic        flag_write_q;
+  logic [2:0]  minority_exmem_q;
+  logic [2:0]  minority_memwb_q;
+  logic [2:0]  minority_write_q;
 
   // fetch and decode
 
@@ -346,7 +353,7 @@ module dsp_core #(
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .run               (run),
-    .halt              (resync_halt),
+    .halt              (halt_q),
     .restart           (restart),
     .restart_pc        (restart_pc_voted[31:2]),
     .redirect          (redirect_q),
@@ -442,7 +449,7 @@ module dsp_core #(
     .scan_en     (scan_en),
     .read_index_a(id_rs1),
     .read_index_b(id_rs2),
-    .read_index_c(resync_halt ? state_index[3:0] : inject_index),
+    .read_index_c(halt_q ? state_index[3:0] : inject_index),
     .read_data_a (rf_data_a),
     .read_data_b (rf_data_b),
     .read_data_c (rf_data_c),
@@ -462,7 +469,7 @@ module dsp_core #(
   // A single flip waits through a resync, where port C follows the copy, and
   // through the WB cycle of a load diverted to its register, whose corrected
   // value the side port writes later and would otherwise write over the flip.
-  assign inject_wait = resync_halt | (load_divert & (wb_rd_q == inject_index));
+  assign inject_wait = halt_q | (load_divert & (wb_rd_q == inject_index));
 
   // bypass the voted write, then a pending corrected load
   assign id_write_a   = voted_write[36] & (id_rs1 != 4'd0) & (voted_write[35:32] == id_rs1);
@@ -482,7 +489,7 @@ module dsp_core #(
   // Interrupts enter as a trap operation in place of the head, which stays
   // for the return. They wait while a CSR instruction or trap is in EX so
   // that the enables they check are current.
-  assign irq_take = irq_pending & head_valid & ex_ready & ~resync_halt & ~(ex_valid_q & (ex_csr_q | ex_mret_q | ex_trap_q));
+  assign irq_take = irq_pending & head_valid & ex_ready & ~halt_q & ~(ex_valid_q & (ex_csr_q | ex_mret_q | ex_trap_q));
 
   assign id_advance = head_valid & ex_ready & ~id_stall & ~head_correct & ~irq_take;
   assign ex_load    = id_advance | irq_take;
@@ -584,7 +591,7 @@ module dsp_core #(
   // An instruction leaves EX unless a MUL step or a busy MEM holds it.
   // A redirect in MEM, a load fault, a halt or a stopped core cancels it.
   assign mul_last = ex_step_q == LAST_STEP;
-  assign ex_live  = ex_valid_q & ~redirect_q & ~fault_q & ~resync_halt & run;
+  assign ex_live  = ex_valid_q & ~redirect_q & ~fault_q & ~halt_q & run;
 
   // A load's syndrome is known, as the registered fault_q, only in the cycle
   // after its WB. An instruction that takes effect outside the register file
@@ -732,7 +739,7 @@ module dsp_core #(
   // has taken effect by then. A younger load may still wait for its grant,
   // which DMEM holds until it is granted or a resync flushes it, so the
   // trap waits for one of them.
-  assign fault_take = fault_q & (~dmem_wait | resync_halt);
+  assign fault_take = fault_q & (~dmem_wait | halt_q);
 
   // A trap found in EX behind an unchecked load is not entered. The
   // instruction is fetched again instead, and by the time it is back in EX
@@ -769,7 +776,7 @@ module dsp_core #(
     .trap_value       (trap_value),
     .return_select    (ex_fire & ex_mret_q),
     .trap_return      (ex_fire & ex_mret_q),
-    .count_cycle      (run & ~resync_halt),
+    .count_cycle      (run & ~halt_q),
     .count_instruction(retire),
     .irq_external     (irq_external),
     .irq_pending      (irq_pending),
@@ -838,7 +845,7 @@ module dsp_core #(
   // Cancel everything younger than a faulting load, and a request still
   // waiting for its grant under a resync halt. The hold rules in EX keep
   // stores and accumulator writes out of MEM while the fault is unknown.
-  assign mem_kill = (resync_halt & mem_blocked) | ~run | fault_q;
+  assign mem_kill = (halt_q & mem_blocked) | ~run | fault_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1119,6 +1126,17 @@ module dsp_core #(
 
   // resync port
 
+  // Register the halt at the core, because the controller's state decode and
+  // the wire from the die center leave no time for the row enables and the
+  // pipeline control behind it. The controller delays the DMEM flush to match.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halt_q <= 1'b0;
+    end else begin
+      halt_q <= resync_halt;
+    end
+  end
+
   // Under halt the EX instruction and a MEM request still waiting for its
   // grant are flushed, and the oldest flushed PC becomes the restart PC.
   // A load granted before the halt finishes its MEM cycles and retires.
@@ -1127,16 +1145,16 @@ module dsp_core #(
     pc_value = redirect_target_q;
     if (redirect_q) begin
       pc_value = redirect_target_q;
-    end else if (resync_halt & mem_valid_q & mem_blocked) begin
+    end else if (halt_q & mem_valid_q & mem_blocked) begin
       pc_value = mem_pc_q;
-    end else if (resync_halt & ex_valid_q) begin
+    end else if (halt_q & ex_valid_q) begin
       pc_value = ex_pc_q;
     end else begin
       pc_load = 1'b0;
     end
   end
 
-  assign drained_now = resync_halt & ~ex_valid_q & ~mem_valid_q & ~wb_valid_q & ~redirect_q & ~dmem_wait & ~fix_valid_q & ~fault_q;
+  assign drained_now = halt_q & ~ex_valid_q & ~mem_valid_q & ~wb_valid_q & ~redirect_q & ~dmem_wait & ~fix_valid_q & ~fault_q;
 
   assign restart_pc = {head_pc, 2'b00};
 
@@ -1161,7 +1179,7 @@ module dsp_core #(
 
   kdsp_clock_gate u_state_item_gate (
     .clk        (clk),
-    .enable     (resync_halt),
+    .enable     (halt_q),
     .test_enable(scan_en),
     .gated_clk  (state_item_clk)
   );
@@ -1190,6 +1208,25 @@ module dsp_core #(
   assign used_memwb = ex_valid_q & (ex_select_a_q[1] | ex_select_b_q[1]);
   assign used_write = rf_write[36] | peer0_rf_write[36] | peer1_rf_write[36];
 
+  // register each voter's flag, then merge the flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_exmem_q     <= 1'b0;
+      flag_memwb_q     <= 1'b0;
+      flag_write_q     <= 1'b0;
+      minority_exmem_q <= 3'b000;
+      minority_memwb_q <= 3'b000;
+      minority_write_q <= 3'b000;
+    end else begin
+      flag_exmem_q     <= mismatch_exmem & used_exmem;
+      flag_memwb_q     <= mismatch_memwb & used_memwb;
+      flag_write_q     <= mismatch_write & used_write;
+      minority_exmem_q <= {3{used_exmem}} & minority_exmem;
+      minority_memwb_q <= {3{used_memwb}} & minority_memwb;
+      minority_write_q <= {3{used_write}} & minority_write;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vote_mismatch  <= 1'b0;
@@ -1201,8 +1238,8 @@ module dsp_core #(
       load_ue        <= 1'b0;
       resync_drained <= 1'b0;
     end else begin
-      vote_mismatch  <= (mismatch_exmem & used_exmem) | (mismatch_memwb & used_memwb) | (mismatch_write & used_write);
-      vote_minority  <= ({3{used_exmem}} & minority_exmem) | ({3{used_memwb}} & minority_memwb) | ({3{used_write}} & minority_write);
+      vote_mismatch  <= flag_exmem_q | flag_memwb_q | flag_write_q;
+      vote_minority  <= minority_exmem_q | minority_memwb_q | minority_write_q;
       retire         <= retire_now;
       fetch_ce       <= head_correct;
       fetch_ue       <= id_advance & head_uncorrectable;

@@ -60,8 +60,6 @@ module kdsp_dmem_request (
 
   logic        access_used;
   logic        store_used;
-  logic        mismatch;
-  logic [2:0]  minority;
 
   logic        wait_q;
   logic        drop;
@@ -69,6 +67,8 @@ module kdsp_dmem_request (
   logic [13:2] held_addr_q;
   logic [3:0]  held_be_q;
   logic [38:0] held_word_q;
+  logic [4:0]  flag_q;
+  logic [2:0]  minority_field_q [5];
   logic        mismatch_q;
   logic [2:0]  minority_q;
 
@@ -122,14 +122,6 @@ module kdsp_dmem_request (
   assign access_used = voted_valid;
   assign store_used  = voted_valid & voted_write;
 
-  assign mismatch = valid_mismatch
-                  | (access_used & (write_mismatch | addr_mismatch))
-                  | (store_used & (be_mismatch | wdata_mismatch));
-
-  assign minority = valid_minority
-                  | ({3{access_used}} & (write_minority | addr_minority))
-                  | ({3{store_used}} & (be_minority | wdata_minority));
-
   // Ignore a new request while one is held.
   // The cores see the wait flag in that cycle and present their request again.
   assign req_valid = voted_valid & ~wait_q;
@@ -177,11 +169,32 @@ module kdsp_dmem_request (
   // Register the vote flags of requests that are taken, since the cores present an ignored one again
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      flag_q <= 5'd0;
+      for (int f = 0; f < 5; f++) begin
+        minority_field_q[f] <= 3'd0;
+      end
+    end else begin
+      flag_q[0] <= ~wait_q & valid_mismatch;
+      flag_q[1] <= ~wait_q & access_used & write_mismatch;
+      flag_q[2] <= ~wait_q & access_used & addr_mismatch;
+      flag_q[3] <= ~wait_q & store_used & be_mismatch;
+      flag_q[4] <= ~wait_q & store_used & wdata_mismatch;
+      minority_field_q[0] <= {3{~wait_q}} & valid_minority;
+      minority_field_q[1] <= {3{~wait_q & access_used}} & write_minority;
+      minority_field_q[2] <= {3{~wait_q & access_used}} & addr_minority;
+      minority_field_q[3] <= {3{~wait_q & store_used}} & be_minority;
+      minority_field_q[4] <= {3{~wait_q & store_used}} & wdata_minority;
+    end
+  end
+
+  // merge the flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       mismatch_q <= 1'b0;
       minority_q <= 3'd0;
     end else begin
-      mismatch_q <= ~wait_q & mismatch;
-      minority_q <= {3{~wait_q}} & minority;
+      mismatch_q <= |flag_q;
+      minority_q <= minority_field_q[0] | minority_field_q[1] | minority_field_q[2] | minority_field_q[3] | minority_field_q[4];
     end
   end
 

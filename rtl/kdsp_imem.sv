@@ -38,6 +38,10 @@ module kdsp_imem (
   logic [31:0] fetch_addr;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic        req_flag_q;
+  logic        addr_flag_q;
+  logic [2:0]  req_minority_q;
+  logic [2:0]  addr_minority_q;
   logic        mismatch_q;
   logic [2:0]  minority_q;
   logic        fetch_block_q;
@@ -104,14 +108,29 @@ module kdsp_imem (
     .minority(addr_minority)
   );
 
-  // Register the vote flags, address counts only with a request
+  // Register each vote flag, address counts only with a request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_flag_q      <= 1'b0;
+      addr_flag_q     <= 1'b0;
+      req_minority_q  <= 3'd0;
+      addr_minority_q <= 3'd0;
+    end else begin
+      req_flag_q      <= req_mismatch;
+      addr_flag_q     <= fetch_req & addr_mismatch;
+      req_minority_q  <= req_minority;
+      addr_minority_q <= {3{fetch_req}} & addr_minority;
+    end
+  end
+
+  // merge the flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch_q <= 1'b0;
       minority_q <= 3'd0;
     end else begin
-      mismatch_q <= req_mismatch | (fetch_req & addr_mismatch);
-      minority_q <= req_minority | ({3{fetch_req}} & addr_minority);
+      mismatch_q <= req_flag_q | addr_flag_q;
+      minority_q <= req_minority_q | addr_minority_q;
     end
   end
 

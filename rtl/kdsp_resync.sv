@@ -112,6 +112,8 @@ module kdsp_resync (
   logic [2:0] frequent_core;
   logic [2:0] mark_core;
   logic       retire_voted;
+  logic       halt;
+  logic       halt_seen;
   logic       all_drained;
   logic       drain_done;
 
@@ -242,9 +244,22 @@ module kdsp_resync (
 
   assign mark_core = repeat_core | frequent_core;
 
+  // Each core registers the halt, so the cores and the DMEM flush see it one
+  // cycle after the state. A drained flag counts only once the halt was
+  // seen, because a core still reports the last resync's empty pipeline in
+  // the cycle after a restart.
+  assign halt = (state_q == DRAIN) | (state_q == COPY);
+
+  kdsp_tmr_reg #(.WIDTH(1)) u_halt_seen (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (halt),
+    .q    (halt_seen)
+  );
+
   // wait only for the cores that still count
   assign all_drained = &({drained_c, drained_b, drained_a} | failed_q);
-  assign drain_done = (state_q == DRAIN) & ~rerun & all_drained;
+  assign drain_done = (state_q == DRAIN) & ~rerun & halt_seen & all_drained;
 
   // sequence halt, drain, copy and restart
   always_comb begin
@@ -443,8 +458,8 @@ module kdsp_resync (
   assign run_b = run_q;
   assign run_c = run_q;
 
-  assign resync_halt = (state_q == DRAIN) | (state_q == COPY);
-  assign dmem_flush = resync_halt;
+  assign resync_halt = halt;
+  assign dmem_flush = halt_seen;
   assign state_index       = index_q;
   assign state_write       = copy & (index_q > WRITE_LAG);
   assign state_write_index = index_q - WRITE_LAG;
