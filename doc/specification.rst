@@ -314,13 +314,16 @@ Each voter gives the bitwise majority and a mismatch flag, and reports which
 copy disagreed. A voter raises its flag only where the voted value is used, so
 bubbles with undefined data do not count. A DMEM request is voted once, in the
 cycle in which DMEM takes it. A request that the cores present while DMEM holds
-an older one is ignored and voted when it is presented again. Each voter group
-registers its flag, and the resync controller OR-reduces the registered flags in
-the following cycle. The compare and the reduction therefore stay off the
-critical paths, and the delay is harmless because the voted values are already
-correct. This is the error-flag register of the simple self-recovering structure
-in *The Study on Self-Recovering Fault-Tolerant Controller Design Based on
-Hardening Token*, Section 2.4.
+an older one is ignored and voted when it is presented again. Each voter
+registers its own mismatch flag and minority vector. Its group (the three
+voters of a core, the fields of the fetch request or of the DMEM request) ORs
+the registered flags into one flag register in the next cycle, and the resync
+controller merges the groups' flags in the cycle after that. The compare, the
+OR within a group and the wire to the controller therefore each have a cycle of
+their own, and the delay is harmless because the voted values are already
+correct. This is the error-flag register of the simple self-recovering
+structure in *The Study on Self-Recovering Fault-Tolerant Controller Design
+Based on Hardening Token*, Section 2.4.
 
 Accumulators and CSRs are not voted on each write, and neither is the write of
 a pending corrected load value, which each core corrects from its own copy of
@@ -333,8 +336,11 @@ Resync sequence
 Any registered mismatch starts the resync controller while CTRL.RUN is high. The
 controller runs these steps:
 
-#. It halts the cores. Fetch stops, and the words in flight, the receive
-   registers and the instruction buffers are emptied.
+#. It halts the cores. Each core registers the halt, which therefore takes
+   effect one cycle after the controller enters the drain, and DMEM takes its
+   flush from a voted register of the halt in the same cycle as the cores.
+   Fetch stops, and the words in flight, the receive registers and the
+   instruction buffers are emptied.
    Every instruction that has reached WB runs to completion, and so does every
    instruction in MEM except one whose request still waits for its grant or
    was ignored behind a held request. A load granted before the halt finishes
@@ -347,9 +353,9 @@ controller runs these steps:
    nothing, because EX writes no state while the cores are halted and the
    flushed MEM instruction writes no accumulator. The oldest flushed
    instruction's PC becomes the restart PC.
-#. Once each core that is not marked failed reports an empty pipeline, it
-   votes the three restart PCs. It then copies 22 state items: x1 to x15, the
-   two accumulators, and the CSRs in five packed items. One item a cycle is
+#. Once each core that is not marked failed reports an empty pipeline under
+   this halt, it votes the three restart PCs. It then copies 22 state items:
+   x1 to x15, the two accumulators, and the CSRs in five packed items. One item a cycle is
    read at ``state_index`` into an item register in each core, and the three
    copies are registered beside the controller in the next cycle. They are
    voted in the cycle after that into one register for each core. The write
@@ -359,10 +365,15 @@ controller runs these steps:
    then shares a cycle with the vote or with the decode of the controller's
    state, and an upset of one voted copy reaches only one core.
 #. It restarts all three cores at the voted restart PC. The last item is
-   written in this restart cycle, in which the cores fetch nothing.
+   written in this restart cycle, in which the cores fetch nothing. The cores
+   still see their registered halt in this cycle, and DMEM its flush, which
+   change nothing because the pipelines are empty.
 
 A mismatch during the drain or the copy starts the sequence again from the
-drain. Interrupts wait until fetch restarts, and so do register fault
+drain. The halt stays asserted, so the cores report their empty pipelines at
+once. A drained report counts only once the halt has been seen by the cores,
+because a core still reports the previous resync's empty pipeline in the cycle
+after a restart. Interrupts wait until fetch restarts, and so do register fault
 injections, as described in `Fault injection`_.
 
 .. list-table:: Resync length in cycles
@@ -371,23 +382,25 @@ injections, as described in `Fault injection`_.
 
    * - Step
      - Cycles
-   * - Voter flag registered, then reduced into the controller's state
-     - 2
-   * - Drain, in which MEM and WB instructions retire, a granted load
-       finishes M2 and W1, a held store is written and a pending corrected
-       load value is written, until the empty pipeline is reported and seen
-     - 2 to 8
+   * - Voter flag registered, OR of the group registered, then merged into
+       the controller's state
+     - 3
+   * - Halt registered in the cores, then the drain, in which MEM and WB
+       instructions retire, a granted load finishes M2 and W1, a held store
+       is written and a pending corrected load value is written, until the
+       empty pipeline is reported and seen
+     - 3 to 9
    * - 22 state items read one a cycle, each written three cycles after its
        read
      - 24
    * - Restart cycle
      - 1
    * - Total, from the mismatch to the first cycle of fetch
-     - 29 to 35
+     - 31 to 37
 
 The specification's bound is 40 cycles, counted from the last mismatch, which
-leaves a margin of 5 cycles. A mismatch during the copy restarts the sequence
-with an empty pipeline, and fetch restarts 28 cycles after it. A store held
+leaves a margin of 3 cycles. A mismatch during the copy restarts the sequence
+with an empty pipeline, and fetch restarts 29 cycles after it. A store held
 behind a sub-word write-back or an aged host request adds at most 4 cycles to
 the drain, within the figure above. A memory clear can hold it longer, and the
 bound is stated without bank conflicts.
@@ -425,10 +438,10 @@ upset that started it, so independent upsets would have to hit one core four
 times within 7.6 us to mark it. Four rather than two leaves a margin for two or
 three upsets that happen to fall close together. A fault that trips at least
 once in 341 cycles is marked within one window, since three intervals then fit
-into 1,024 cycles. At that rate its resyncs of 28 to 32 cycles already take at
-least 8% of the cycles. A rarer intermittent fault is repaired each time at a
+into 1,024 cycles. At that rate its resyncs of at least 31 cycles already take
+at least 9% of the cycles. A rarer intermittent fault is repaired each time at a
 lower cost, and ERR_RESYNC shows its rate. A fault that trips in every pass of a
-short loop starts a resync every 40 to 50 cycles, so it is marked within about
+short loop starts a resync every 42 to 52 cycles, so it is marked within about
 200 cycles, after which the loop runs at full speed.
 
 The resync controller keeps its sequence state, its failed marks, its history,
@@ -670,7 +683,7 @@ transfer or the start register access is sampled.
    * - Resync completes
      - From the last mismatch, as in `Resync sequence`_
      - 40
-     - 29 to 35
+     - 31 to 37
 
 Host port
 =========
