@@ -497,10 +497,11 @@ repository to show that the case detects it.
    * - R-7
      - The resync length was understated (22 to 26 cycles).
      - minor
-     - The specification gives 29 to 35 cycles from the mismatch to the
-       first fetch: the drain takes 2 to 8 cycles with a granted load
-       finishing M2 and W1, and the copy 24 with the item register in each
-       core.
+     - The specification gives 31 to 37 cycles from the mismatch to the
+       first fetch: 3 for the flag registers and the halt register in each
+       core, 3 to 9 for the drain with a granted load finishing M2 and W1,
+       24 for the copy with the item register in each core, and 1 to
+       restart.
      - ``test=resync``, including resyncs that halt the cores with a granted
        load in M2 and in W1: passes. The bench bounds the time from an
        injection to the resync event (77 cycles for a single upset, seen
