@@ -83,7 +83,7 @@ passed on the diagnosis netlist, in 63 s). They remain so that the result does
 not depend on the order of delta cycles behind the clock gates or a later
 clock tree.
 
-The check fails on the current database::
+The check first failed on the database of commit af39c97 (placement run s50)::
 
   chain 0 on clk      1010 flops
   chain 7 on fab_clk   100 flops
@@ -143,11 +143,17 @@ simulated with ``SCAN_NETLIST`` pointing at it::
   chain 0:  1011 flops expected, 33 of 64 bits wrong, output follows the input by 1010 cycles, FAIL
   SCAN SHIFT FAIL: 1 of 8 chains
 
-The fix belongs to the spare-cell and stitching stages. When a spare flop is
-stitched into a chain, its ``SCE`` must be taken off the tie and connected to
-``scan_en``. It has not been made, so ``make scan-sim`` remains a listed miss. The
-placed-design check counts the flops in each chain but does not look at their
-test enables, so it passed on the same database.
+The placed-design check counts the flops in each chain but does not look at
+their test enables, so it passed on the same database.
+
+The spare-cell stage now connects each spare flop's ``SCE`` to ``scan_en``
+(commit 20c51ba). ``make stitch scan-sim`` on the placed database of the same
+netlist, rebuilt from global placement with that stage, gave::
+
+  chain 0:  1010 flops, 65 bits back in order, pass
+  chain 3:  1011 flops, 64 bits back in order, pass
+  chain 7:   100 flops, 975 bits back in order, pass
+  SCAN SHIFT PASS
 
 Not checked
 ===========
