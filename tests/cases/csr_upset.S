@@ -27,7 +27,17 @@ _start:
   nop
   nop
   csrr a1, mscratch
+
+  # Read mscratch again once the resync has surely ended. The first two
+  # reads can both fall before the halt and are then repaired as registers,
+  # so only this read shows an item copy that left mscratch wrong.
+  li a2, 64
+1:
+  addi a2, a2, -1
+  bnez a2, 1b
+  csrr a2, mscratch
   put a0
   put a1
   put t0
+  put a2
   finish
