@@ -85,10 +85,58 @@ commit 81dc175 then gave::
 The 75 s of the bench check include the Verilator build. The twelve runs
 themselves took 3.3 s of simulation together.
 
+Registered resync halt
+======================
+
+Once each core registered the resync halt, the check again passed both bars,
+with four survivors. Two are the scrubber and request survivors below, which
+the new draw numbers 19 and 23. The other two are new::
+
+  PASS  mutants      2 of 2 items passed, 516 s
+          note: survivor 17 (all): rtl/kdsp_resync.sv:316: 'mark_core[core] | fail_clear[core]' stuck at 0, in the logic of u_resync.u_window.d
+          note: survivor 108 (control): rtl/dsp_core_csr.sv:118: 'state_write_index == ITEM_SCRATCH' stuck at 1, in the logic of u_core_b.u_csr.state_scratch
+
+Mutant 108 is the scratch-item mutant that the mscratch case caught before.
+It still corrupts the copy. Core B's mscratch holds the high word of an
+earlier item (0) when the scratch item is read, so the vote with core A's
+upset copy gives ``ffffdfff`` and all three cores are written with it. The
+case no longer saw this, because the registered flags and halt delay the
+halt, so the second ``csrr`` of mscratch now reads before the halt as well.
+Both registers are then restored by the register items of the copy, and
+nothing reads mscratch after the resync. The program now waits 64 loop passes and reads mscratch a third
+time into a stored word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Mutant 108
+   * - ``test=resync``, before
+     - pass, 3 words compared
+     - pass
+   * - ``test=resync``, third read of mscratch
+     - pass, 4 words compared
+     - ``FAIL: DMEM 180c = ffffdfff, model ffffffff``
+
+The mutant runs used the check's own mutated build with
+``+signoff_mutant=108``, which loads the new program image at run time.
+
+Mutant 17 is still open. It keeps a core's tally in the resync window when
+the core is marked or its FAIL bit is cleared. A mark on the fourth resync
+wraps the two-bit tally to 0 anyway, so only a mark as a repeat, or a clear,
+leaves a different count. The effect at the ports is a later series of
+resyncs inside the same window (1024 cycles from its first resync) that
+marks the core after fewer than four resyncs, which shows in STATUS, ``irq_err`` and the
+mark count of ERR_RESYNC. The stuck-bit cases in ``test=stuck`` clear the
+mark after the window has closed, so they cannot see it. A directed case that
+marks a core as a repeat, clears it and starts a stuck data bit within the
+same window has not been written yet.
+
 Mutants that survive
 ====================
 
-20 (all), ``rtl/kdsp_scrubber.sv`` line 138, ``lost`` without ``~granted_q``
+19 (all), ``rtl/kdsp_scrubber.sv`` line 138, ``lost`` without ``~granted_q``
   ``lost`` only feeds the wait counter, and the counter only feeds ``aged_q``,
   which is ANDed with ``req & lost``. A granted request drops ``req`` in the
   next cycle, because ``req`` contains ``~granted_q``. The mutant therefore
@@ -102,7 +150,7 @@ Mutants that survive
   proofs ran on copies in the build folder and are not part of the
   repository.
 
-19 (all), ``rtl/kdsp_dmem_request.sv`` line 159, ``minority_q`` without reset
+23 (all), ``rtl/kdsp_dmem_request.sv`` line 191, ``minority_q`` without reset
   ``mismatch_q`` keeps its reset and is the OR of the bits that ``minority_q``
   holds, since both load at the same edges from the same vote. The resync
   controller reads ``dmem_minority`` only in a group whose ``dmem_mismatch``
@@ -120,7 +168,7 @@ Not checked
 ===========
 
 The new cases were not run on the synthesized netlist (gatesim), and coverage
-was not run. The capture-mode case checks the fabric reset only while
+was not run. Mutant 17 has no case, so it still survives. The capture-mode case checks the fabric reset only while
 ``fab_rst_n`` is low and after the mode is left again. The specification
 gives no cycle figures for the capture mode, so the case checks no release
 timing.
