@@ -121,6 +121,16 @@ time into a stored word.
 
 The mutant runs used the check's own mutated build with
 ``+signoff_mutant=108``, which loads the new program image at run time.
+The check with the new program then gave 27 of 30 in the all draw (90%) and
+20 of 20 in control logic, with mutant 108 caught by ``test=resync``::
+
+  PASS  bench        16 of 16 items passed, 84 s
+  PASS  mutants      2 of 2 items passed, 233 s
+          note: survivor 17 (all): rtl/kdsp_resync.sv:316: 'mark_core[core] | fail_clear[core]' stuck at 0, in the logic of u_resync.u_window.d
+          note: survivor 19 (all): rtl/kdsp_scrubber.sv:138: '~granted_q' stuck at 1 in 'requested_q & ~granted_q', in the logic of u_dmem.u_scrub.lost
+          note: survivor 23 (all): rtl/kdsp_dmem_request.sv:191: u_dmem.u_request.minority_q is never reset
+
+The twelve runs took 4.8 s of simulation together.
 
 Mutant 17 is still open. It keeps a core's tally in the resync window when
 the core is marked or its FAIL bit is cleared. A mark on the fourth resync
