@@ -90,3 +90,53 @@ been run, so overflow and DRC columns are empty.
      -
      - core 2,226 x 1,372 um, 57.2%
      - placement_fences.rst
+   * - run1, memory side and fetch receive
+     - a1181ec
+     - timing repair, before legalization
+     - -2.456
+     - -6,409
+     - -0.115
+     -
+     -
+     - core 2,244 x 1,383 um
+     - timing_pipeline.rst
+   * - run2, all memory-boundary registers
+     - af02f23
+     - timing repair, before legalization
+     - -1.459
+     - -2,588
+     - -0.126
+     -
+     -
+     - core 2,270 x 1,402 um
+     - timing_pipeline.rst
+   * - run2, all memory-boundary registers
+     - af02f23
+     - detailed placement, legal
+     - -4.992
+     - -3,576
+     - -0.130
+     -
+     -
+     - core 2,270 x 1,402 um
+     - timing_pipeline.rst
+   * - run6, halt and voter flags registered
+     - a00573d
+     - timing repair, before legalization
+     - -0.622
+     - -225
+     - -0.133
+     -
+     -
+     - core 2,275 x 1,402 um, spares 2.44%
+     - timing_pipeline.rst
+   * - run6, halt and voter flags registered
+     - a00573d
+     - detailed placement, legal
+     - -3.439
+     - -820
+     - -0.134
+     -
+     -
+     - core 2,275 x 1,402 um
+     - timing_pipeline.rst, placement_run6.png

@@ -57,6 +57,13 @@ the design review table, section Pipeline registers at the memory boundaries.
      - 32c1381
      - DMEM ``A_WEN`` 0.75 to 4.47, load to register file 0.63 to 1.86
 
+A fourth change followed run2 (commit dbd87a9): each core registers the
+resync halt at its input, and each voter registers its own mismatch flag and
+minority vector, which are merged in the next cycle, as the plan asks. Without
+wires, the resync state to register-file group went from 2.02 to 3.01 ns and
+the peer results to the flag registers from 2.75 to 2.96 ns. A resync now
+takes 31 to 37 cycles from the last mismatch.
+
 The flow changes of the same period (commit 921154d, record
 ``placement_fences.rst``) take stray cells out of the core fences before each
 legalization and give the shared logic 50 um strips.
@@ -132,6 +139,46 @@ wires; they end up in the south strip up to 360 um away. The worst path of the
 final database, from the read-modify-write register ``u_dmem/u_rmw.writeback``
 through the bank arbitration to ``A_ADDR`` of bank 3, spans about 500 um of the
 south strip with some 30 cells in series.
+
+Run6 (commit a00573d, all four changes, the same flow) reached after timing
+repair, before legalization::
+
+  clock    check  corner    wns_ns      tns_ns   failing endpoints
+  clk      setup  slow     -0.622    -224.982      1455     16396
+  clk      hold   fast     -0.133      -1.384        31     16396
+  fab_clk  setup  slow      7.780       0.000         0       197
+  fab_clk  hold   fast      0.051       0.000         0       197
+
+   -0.622    33  u_core_*/fwd_memwb[*] -> u_core_*/u_lane0.product_sum[*]
+   -0.593     1  u_dmem/side_bank_q2[*] -> u_host/u_regs.dmem_ce_events_q[*]
+   -0.554     1  u_dmem/u_request.dmem_wait -> u_east/granted_q
+   -0.442     7  u_dmem/u_rmw.merge_bank_q[*] -> u_dmem/u_rmw.wb_word[*]
+   -0.423    12  u_core_*/fwd_memwb[*] -> u_core_*/fwd_exmem[*]
+   -0.420   473  u_resync/inject_index[*] -> u_core_*/u_regfile.g_row[*].value_q[*]
+
+That is 0.25 ns short of the trial target of -0.37 ns. The worst paths are the
+forward vote into the multiplier's first half, the error-event count from the
+side-port bank register in DMEM to the host's counters, and the DMEM wait into
+the east grant. Legalization then took the same database to -5.158 ns
+(TNS -2,288 ns), for the reason given for run2. The detail stage's second repair brought it back
+to -0.47 ns, and after the removal of 413 chained rebuffer cells, slew repair
+and the last legalization (cells moved up to 208 um) the legal database
+``3_5_detail.odb`` reads::
+
+  clk      setup  slow     -3.439    -820.070      2173     16396
+  clk      hold   fast     -0.134      -1.425        29     16396
+  fab_clk  setup  slow      7.779       0.000         0       197
+
+   -3.439     8  u_dmem/u_request.held_addr_q[*] -> u_dmem/u_bank0/u_sram/A_ADDR[*]
+   -2.742     1  u_dmem/u_rmw.writeback[*] -> u_dmem/u_request.dmem_wait
+   -2.209    39  u_dmem/u_request.held_addr_q[*] -> u_dmem/u_bank3/u_sram/A_DIN[*]
+
+All of the worst paths are now in the DMEM request and arbitration logic,
+which the picture (``placement_run6.png``) shows strung along the south strip
+and up the gaps between the core fences. The next step is a region of its own
+for the DMEM voter and arbiter beside the DMEM block, with the gaps between
+the core fences closed to the global placer, so that repair and legalization
+see the same positions.
 
 Not done in these runs: clock tree, global routing (no overflow figure), and
 the ``func``-mode timing of the database, which would drop the reset bypass

@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Placed layout](runs/placement_lanes1_small.png)
+![Placed layout, run6 after detailed placement](runs/placement_run6_small.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,45 +21,48 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The RTL at full size passes 15 of the 16
-bench items, the miss being `test=load_faults` (an instruction behind two
-back-to-back uncorrectable loads runs twice), and the placed design misses
-the core clock by 5.8 ns. `signoff/pending` lists every open item.
-The table gives each target against the latest measurement.
+The design is **not signed off**. The RTL passes all 16 bench items and its
+mutants, and placed timing on the core clock misses the trial netlist's target
+(-0.37 ns) after timing repair and by more after legalization. `signoff/pending`
+lists every open item. The table gives each target against the latest
+measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 (trial: >= -0.37 ns at placement) | -5.787 ns setup (TNS -16,169 ns, 4,604 endpoints); hold +0.007 ns at the fast corner | runs/placement_record.rst (commit b460e25, after timing repair) |
-| Fabric clock | 20 ns | +7.260 ns setup, +0.051 ns hold | runs/placement_record.rst (commit b460e25, after timing repair) |
-| Cell count | about 34,000 | 64,019 with `MAC_LANES = 1` (71,769 with two), buffers and ties aside | runs/synthesis.rst (commit b460e25) |
-| MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | bench run test=workload, commit 25becf1 |
-| West words per cycle | >= 0.99 | 1.000 | bench run test=workload |
-| East words per cycle | >= 0.99 | 1.000 | bench run test=workload |
-| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,266.56 x 1,417.50 um (1.599:1), core 2,226.24 x 1,372.14 um, 52% at the floorplan | runs/placement_record.rst (commit b460e25, after timing repair) |
-| Core regions apart | >= 20 um | 28 um | placed-design check on the trial placement, runs/placement_lanes1.rst |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register | 2.75% of cell area with 20 spare flops on both clocks (runs/placement_record.rst); every register within 56 um of a spare gate on the trial placement (runs/placement_lanes1.rst) | |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 (trial: >= -0.37 ns at placement) | -0.622 ns setup after timing repair, before legalization (TNS -225 ns, 1,455 of 16,396 endpoints); hold -0.133 ns at the fast corner with ideal clocks; after detailed placement -3.439 ns (TNS -820 ns, 2,173 endpoints), hold -0.134 ns | runs/timing_pipeline.rst, run6 (commit a00573d) |
+| Fabric clock | 20 ns | +7.779 ns setup, +0.051 ns hold after detailed placement | runs/timing_pipeline.rst, run6 |
+| Cell count | about 34,000 | 66,258 (cores 17,213 / 16,915 / 17,035) with `MAC_LANES = 1`, buffers and ties aside | `make cells`, run6 (commit a00573d) |
+| MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit f17f899 |
+| West words per cycle | >= 0.99 | 1.000 | `make test`, commit f17f899 |
+| East words per cycle | >= 0.99 | 1.000 | `make test`, commit f17f899 |
+| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,315.52 x 1,447.74 um (1.599:1, 3.352 mm2), core 2,275.20 x 1,402.38 um, 52% of cells and macros at the floorplan | floorplan log of run6 |
+| Core regions apart | >= 20 um | 28 um | placed-design check |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register | 2.44% of cell area, 20 spare flops on both clocks in the chains | spare-cell report of run6 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
-| Resync | within 40 cycles of the last mismatch | 28 to 32 cycles (count from the RTL) | doc/specification.rst, Resync sequence |
-| West latency, east first word | 3 and 5 cycles | 2 and 4 cycles (traced in the RTL, not yet measured by a test) | doc/specification.rst |
-| Bench | every run passes | 15 of 16 items; `test=load_faults` fails | `make test` on commit 49ca69b |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.6% lines, 99.0% branches; 27 of 30 and 18 of 20 mutants, measured before `test=load_faults` was listed (mutants are not judged while a run fails) | signoff `--only coverage,mutants` on commit 25becf1 |
+| Resync | within 40 cycles of the last mismatch | 31 to 37 cycles (counted in the RTL), the bench bounds it from the injection | doc/specification.rst, Resync sequence |
+| West latency, east first word | 3 and 5 cycles | 3 and 5 cycles in the RTL; the bench measures the west-to-east turnaround (16 to 22 cycles, bound 23), not each bound alone | doc/specification.rst, Latency bounds |
+| Bench | every run passes | 16 of 16 items | `make test`, commit f17f899 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.42% branches (commit fceddec); mutants 27 of 30 (90%) and 20 of 20 (100%), survivors 17, 19 and 23 (runs/mutants.rst) | signoff `--only coverage`; `make test` |
+| Own checks | reset four-state simulation, scan shift, SRAM reset paths | pass, pass, pass | `make xcheck`, `make scan-sim`, `make reset-paths` (runs/own_checks.rst) |
 | Routing, IR drop, DRC, LVS, gate-level simulation | as the specification | not run | |
 
 ## What is open
 
-- Placed timing on `clk` misses by 5.8 ns. Every path between a core and a
-  memory misses by 4 to 6 ns (fetch and load words into decode and the
-  register files, the EX-stage request into the DMEM voter and arbiter, the
-  sub-word read-modify-write), and paths inside a core by about 3 ns. The
-  analysis and the pipeline changes it calls for are in
-  `runs/placement_record.rst`; they need a design review before they are made.
-- Detailed placement of the record database failed (DPL-0036): 187 shared-logic
-  cells left inside the core fences could not be legalized out. The clock
-  tree and everything after it have not been run.
-- The first synthesis is about 1.85 times the planned 34,000 cells, so the
-  block is larger than the plan at either `MAC_LANES` value.
-- Gate-level simulation, clock tree, routing, GDS and the full sign-off have
-  not been run.
+- Placed timing on `clk`. Registering the words that cross between the
+  memories and the cores (fetch word, data-memory request, load word, resync
+  item, write command and halt, the voters' flags) took the repaired placement
+  from -5.8 ns to -0.62 ns, and the worst paths now lie inside a core
+  and in the DMEM arbitration. Legalization moves a few thousand shared cells
+  that the global placer left in the gaps between the core fences, which costs
+  several nanoseconds again (runs/timing_pipeline.rst).
+- The cell count is about 1.9 times the planned 34,000 at either `MAC_LANES`
+  value.
+- Mutant 17 (a core's count in the resync window not cleared on a mark or a
+  FAIL clear) changes what the ports show but has no test that catches it yet
+  (runs/mutants.rst). Mutants 19 and 23 cannot change anything at the ports,
+  as runs/mutants.rst explains.
+- Clock tree, routing, GDS, full sign-off and gate-level simulation have not
+  been run.
 
 ## Running it
 
@@ -89,9 +92,10 @@ and both run in Icarus Verilog with the kit's SRAM model read from `$PDK_ROOT`.
 of its RTL, and `make scan-sim-bad` adds one flop to chain 0 in a copy of the
 chain report. Each must see its check fail. A missing tool, model, database or
 report, a crash or a time-out fails a check as well. `make scan-sim` takes more
-than a minute once the chains shift data, so CI does not run it. The scan
-simulation fails on the current database, because the 20 spare flops sit in the
-chains with their scan enable tied low (`runs/own_checks.rst`).
+than a minute once the chains shift data, so CI does not run it. `make
+reset-paths` runs after synthesis (also in CI) and fails if a reset pin reaches
+an SRAM bank's enable, write enable, address or data through a flop's clear
+arc.
 
 Test programs are assembled from `tests/cases/*.S` by `make -C tests/cases`;
 their images are committed beside them.
