@@ -43,7 +43,7 @@ measurement.
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles in the RTL; the bench measures the west-to-east turnaround (16 to 22 cycles, bound 23), not each bound alone | doc/specification.rst, Latency bounds |
 | Bench | every run passes | 16 of 16 items | `make test`, commit f17f899 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.42% branches (commit fceddec); mutants 27 of 30 (90%) and 20 of 20 (100%), survivors 17, 19 and 23 (runs/mutants.rst) | signoff `--only coverage`; `make test` |
-| Own checks | reset four-state simulation, scan shift, SRAM reset paths | pass, pass, pass | `make xcheck`, `make scan-sim`, `make reset-paths` (runs/own_checks.rst) |
+| Own checks | reset four-state simulation, scan shift, SRAM reset paths | pass, pass, pass | `make xcheck` and `make reset-paths` in CI on commit d4b16de; `make scan-sim` on the stitched database of the commit af39c97 netlist rebuilt with the spare-flop fix of 20c51ba, not yet on run6 (runs/own_checks.rst) |
 | Routing, IR drop, DRC, LVS, gate-level simulation | as the specification | not run | |
 
 ## What is open
