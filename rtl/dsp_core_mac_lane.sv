@@ -24,6 +24,10 @@ module dsp_core_mac_lane (
 
   logic [33:0] array_sum;
   logic [33:0] array_carry;
+  logic [33:0] array_extra;
+  logic [33:0] product_sum_q;
+  logic [33:0] product_carry_q;
+  logic [33:0] product_extra_q;
   logic        product_clk;
   logic        acc_clk;
   logic        acc_enable;
@@ -40,10 +44,11 @@ module dsp_core_mac_lane (
     .multiplicand(multiplicand),
     .multiplier  (multiplier),
     .sum         (array_sum),
-    .carry       (array_carry)
+    .carry       (array_carry),
+    .extra       (array_extra)
   );
 
-  // carry-save product between EX and MEM
+  // three carry-save rows between EX and MEM
   kdsp_clock_gate u_product_gate (
     .clk        (clk),
     .enable     (product_load),
@@ -52,9 +57,14 @@ module dsp_core_mac_lane (
   );
 
   always_ff @(posedge product_clk) begin
-    product_sum   <= array_sum;
-    product_carry <= array_carry;
+    product_sum_q   <= array_sum;
+    product_carry_q <= array_carry;
+    product_extra_q <= array_extra;
   end
+
+  // last level of the array
+  assign product_sum   = product_sum_q ^ product_carry_q ^ product_extra_q;
+  assign product_carry = ((product_sum_q & product_carry_q) | (product_sum_q & product_extra_q) | (product_carry_q & product_extra_q)) << 1;
 
   // add product, bias correction and accumulator in carry-save form
   assign addend       = add_accumulator ? accumulator : 40'd0;

@@ -4,12 +4,13 @@ module dsp_core_multiplier (
   input  logic [16:0] multiplicand,
   input  logic [16:0] multiplier,
   output logic [33:0] sum,
-  output logic [33:0] carry
+  output logic [33:0] carry,
+  output logic [33:0] extra
 );
 
   // Every row carries its sign bit inverted, which adds a fixed bias of
-  // 0x1_AAAA_0000 and keeps all rows non-negative. The carry-save pair then
-  // adds up exactly to product + bias, and the bias is removed after the
+  // 0x1_AAAA_0000 and keeps all rows non-negative. The three output rows then
+  // add up exactly to product + bias, and the bias is removed after the
   // carry-propagate add.
 
   logic [17:0] single;
@@ -19,7 +20,6 @@ module dsp_core_multiplier (
   logic [33:0] row [9];
   logic [33:0] level1 [6];
   logic [33:0] level2 [4];
-  logic [33:0] level3 [3];
   logic [18:0] window;
 
   assign single = {multiplicand[16], multiplicand};
@@ -56,7 +56,7 @@ module dsp_core_multiplier (
     row[8][14] = negative[7];
   end
 
-  // compress nine rows to two
+  // compress nine rows to three
   always_comb begin
     for (int g = 0; g < 3; g++) begin
       level1[2*g]   = row[3*g] ^ row[3*g+1] ^ row[3*g+2];
@@ -66,11 +66,9 @@ module dsp_core_multiplier (
       level2[2*g]   = level1[3*g] ^ level1[3*g+1] ^ level1[3*g+2];
       level2[2*g+1] = ((level1[3*g] & level1[3*g+1]) | (level1[3*g] & level1[3*g+2]) | (level1[3*g+1] & level1[3*g+2])) << 1;
     end
-    level3[0] = level2[0] ^ level2[1] ^ level2[2];
-    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
-    level3[2] = level2[3];
-    sum       = level3[0] ^ level3[1] ^ level3[2];
-    carry     = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
+    sum   = level2[0] ^ level2[1] ^ level2[2];
+    carry = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
+    extra = level2[3];
   end
 
 endmodule

@@ -88,10 +88,10 @@ puts "\nTiming budget rows (worst slack in ns at the slow corner)"
 set registers [all_registers]
 budget_row "EX/MEM result, peer vote, forward, ALU, EX/MEM" \
   -from [get_cells -hierarchical u_core_*/fwd_exmem*] -to [get_cells -hierarchical u_core_*/fwd_exmem*]
-budget_row "Forward, Booth selection and carry-save tree (EX half)" \
-  -from $registers -to [get_cells -hierarchical {u_core_*/*u_lane*.product_sum* u_core_*/*u_lane*.product_carry*}]
-budget_row "Carry-save product, 40-bit accumulate (MEM half)" \
-  -from [get_cells -hierarchical {u_core_*/*product_sum* u_core_*/*product_carry*}] -to [get_cells -hierarchical u_core_*/*accumulator*]
+budget_row "Forward, Booth selection and three levels of the carry-save tree (EX half)" \
+  -from $registers -to [get_cells -hierarchical u_core_*/*u_lane*.product_*_q*]
+budget_row "Three carry-save rows, last level, 40-bit accumulate (MEM half)" \
+  -from [get_cells -hierarchical u_core_*/*u_lane*.product_*_q*] -to [get_cells -hierarchical u_core_*/*accumulator*]
 budget_row "PC, next PC, fetch voter, bank select, IMEM A_MEN" -from $registers -to [get_pins -hierarchical u_imem/u_bank*/u_sram/A_MEN]
 budget_row "IMEM clock to read data, capture flop" -from [get_pins -hierarchical u_imem/u_bank*/u_sram/A_CLK]
 budget_row "Capture, fan-out, decode, register read, ID bypass" \
