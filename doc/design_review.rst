@@ -506,3 +506,75 @@ repository to show that the case detects it.
        load in M2 and in W1: passes. The bench bounds the time from an
        injection to the resync event (77 cycles for a single upset, seen
        after 41) and does not count the resync alone.
+
+Placed timing changes
+=====================
+
+The changes below move logic between pipeline stages to close placed timing.
+Latency and results stay as the specification gives them. The slack figures
+come from the synthesized netlist timed without wires at the slow corner:
+``repair_design`` with no wire length, ideal clocks and plain flops in place of
+scan flops. They are far above placed figures, so only the difference between
+two netlists counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - PT-1
+     - Run6 (commit a00573d), after timing repair: a peer's forwarded result
+       through the forward vote, the operand multiplexer, Booth selection and
+       four 3:2 levels into the MAC lane's product registers misses by
+       0.622 ns (33 endpoints). The MEM half has 1.2 ns of slack.
+     - serious
+     - The product registers hold three carry-save rows after the third
+       level, and the last level moves into MEM. The accumulator addend
+       still enters one level ahead of the bias correction, and the multiply
+       result assembly reads the pair after the moved level. The cost is 17
+       flops in each core (80 instead of 63 after constant bits are removed)
+       and 0.2% of the synthesized cell area. A split after the second level
+       (four rows, 32 flops more than before in each core) gained another
+       0.06 ns in EX but lost 0.19 ns into the accumulator and 0.24 ns into
+       the product registers, so three rows are used.
+     - ``make test`` at commit e3838ca passes. The bench gives the same
+       figures as at 835590f (``mac_per_cycle`` 0.9961, ``cycles`` 9122), and
+       the mutants check catches 27 of 30 and 20 of 20 with the known
+       survivors 17, 19 and 23. The timing without wires is in the table
+       below. Placed timing has not been run on this change.
+
+.. list-table:: Worst slack without wires (ns), netlists of commits 835590f and e3838ca
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Group
+     - Four levels in EX
+     - Three levels in EX
+   * - Any register to the product registers (EX half)
+     - 2.580
+     - 2.953
+   * - ``fwd_memwb`` to the product registers
+     - 2.739
+     - 2.953
+   * - ``fwd_exmem`` to the product registers
+     - 2.580
+     - 2.995
+   * - Product registers to the accumulator (MEM half)
+     - 3.164
+     - 3.085
+   * - ``mem_valid_q`` to the accumulator
+     - 2.859
+     - 2.929
+   * - ``mem_valid_q`` to ``u_product`` ``high_q``
+     - 2.921
+     - 2.895
+   * - Product registers to ``u_product`` ``high_q``
+     - 3.135
+     - 3.113
+   * - Product registers to ``fwd_memwb`` (multiply result)
+     - 3.158
+     - 3.078

@@ -104,13 +104,14 @@ Each core is a six-stage in-order pipeline.
        parallel.
    * - EX
      - ALU, branch resolution, address generation and access check, and the
-       first half of the multiplier (partial products compressed to carry-save
-       form). The data-memory request is registered in EX/MEM.
+       first half of the multiplier (Booth selection and three 3:2 levels,
+       which leave three carry-save rows). The data-memory request is
+       registered in EX/MEM.
    * - MEM
      - The request is presented from EX/MEM for one cycle, voted and
        arbitrated in DMEM and sampled by the bank at the end of that cycle.
-       The second half of the multiplier and the 40-bit accumulate are done
-       here.
+       The second half of the multiplier (the last 3:2 level of the array)
+       and the 40-bit accumulate are done here.
    * - M2, W1
      - A load stays in MEM for two more cycles. In M2 the bank reads the word,
        which is captured beside the bank at the end of M2. In W1 the word,
@@ -230,6 +231,9 @@ load value described above.
 The multiplier arrays of the MAC lanes are 17 x 17 signed, so that they also
 serve the unsigned halves of MULHU and MULHSU. A 32 x 32 product takes four
 partial products, which two lanes form in two cycles and one lane in four.
+Each lane registers three carry-save rows of its array at the end of EX. In MEM
+the last 3:2 level reduces them to one carry-save pair, which both the
+accumulate and the assembly of a multiply result read.
 
 ``minstret`` counts a retirement one cycle after WB, so an access to it waits
 until WB is empty as well.
@@ -1056,12 +1060,13 @@ the 7.407 ns period minus the estimate.
        ALU, EX/MEM
      - 4.9 ns
      - 2.5 ns
-   * - Forward, Booth selection and carry-save tree (EX half of the multiplier)
-     - 6.3 ns
-     - 1.1 ns
-   * - Carry-save product, 40-bit accumulate, saturation (MEM half)
-     - 6.3 ns
-     - 1.1 ns
+   * - Forward, Booth selection and three carry-save levels (EX half of the
+       multiplier)
+     - 5.9 ns
+     - 1.5 ns
+   * - Three carry-save rows, last 3:2 level, 40-bit accumulate (MEM half)
+     - 6.7 ns
+     - 0.7 ns
    * - PC, increment, next-PC multiplexer, fetch voter, bank select, IMEM
        ``A_MEN``
      - 4.8 ns
