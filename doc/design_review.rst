@@ -506,3 +506,128 @@ repository to show that the case detects it.
        load in M2 and in W1: passes. The bench bounds the time from an
        injection to the resync event (77 cycles for a single upset, seen
        after 41) and does not count the resync alone.
+
+Placed timing changes
+=====================
+
+After timing repair and before legalization, the placed design missed the
+core clock at the slow corner in groups where a signal crosses the block in the
+same cycle as logic. The rows below give each such group outside the
+multiplier with its worst placed slack, the change in the design or the reason
+for none, and the result. Slack without wires is taken from the synthesized
+netlist after ``repair_design``, with ideal clocks, before and after the
+change. A count of cells after the wire is the number of cells between the
+far unit's boundary and the end register on the worst path. None of the changes
+has been placed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - A host read's error flags miss by 0.593 ns (DMEM_CE), 0.492 ns
+       (IMEM_CE), 0.370 ns (DMEM_UE) and 0.355 ns (IMEM_UE). The path is the
+       side-path bank select in the memory, the wire to the host corner, and
+       the syndrome and flag decode of the host port's decoder into the event
+       registers.
+     - minor
+     - The host port registers the read's syndrome with an IMEM and a DMEM
+       read flag (9 flops) and decodes the flags from that register in the
+       next cycle. The count and STATUS bit change two ``clk`` edges after the
+       read data register, before the transfer ends. Without wires, 19 cells
+       after the wire at 3.21 ns of slack became 7 cells at 4.32 ns, and the
+       flag decode has 5.61 ns.
+     - ``test=registers`` (counts read right after a corrected host read)
+       and ``test=ecc`` (counts after host reads of scrubbed words): pass.
+   * - P-2
+     - ``dmem_wait`` is one flop that feeds the three cores, the DMEM
+       arbiters (and through them the east and west grant registers) and
+       the hold registers. It misses by 0.554 ns into the east grant, 0.491
+       and 0.456 ns into ``return_pc`` and ``mtval`` of a core, 0.434 ns into
+       DMEM data-in and 0.376 ns into itself, after 1.2 to 1.6 ns of fan-out
+       buffers and wire.
+     - minor
+     - DMEM keeps five kept copies of the flag with one next state and one
+       reset: one for the arbiters, one for the hold registers and one for
+       each core. An upset of a core's copy reaches that core alone. Without
+       wires the arbiter copy gives 4.99 ns into the east grant (was 4.58),
+       5.11 ns into the west grant (4.29), 5.25 ns into the copies (4.74) and
+       5.85 ns into data-in (5.38). The core paths keep 20 to 21 cells in the
+       core (4.16 and 3.94 ns, were 4.13 and 3.96), because the copies remove
+       wire and fan-out that a run without wires does not see.
+     - All twelve bench runs pass. The synthesized netlist has the five
+       flops.
+   * - P-3
+     - The injection index misses by 0.420 ns at 473 register-file flops. The
+       path is the wire from the resync controller to the far core (1.2 ns)
+       and 26 cells of read port C, row decode and bit flip.
+     - minor
+     - Each core registers ONCE, HOLD, the register index and the bit (11
+       flops) and decodes its own copy, so the wire ends at a flop (6.71 ns
+       without wires) and the 25 cells behind it start in the core (3.18 ns,
+       was 3.22 ns with the wire in front). A flip takes effect one cycle
+       later. The interface specification states no cycle count for it, so
+       its text is unchanged.
+     - ``test=stuck`` and ``test=resync`` (held and one-time flips): pass.
+   * - P-4
+     - The sub-word store merge misses by 0.442 ns. The path is the bank
+       select of the capture flops, the wire, syndrome, correction, byte
+       merge, encoder and poison into the merged-word register.
+     - minor
+     - The raw merge is encoded beside the syndrome, and the correction is
+       applied afterwards. A corrected bit in a kept byte is inverted, and
+       the syndrome is added to the check bits, which gives the same word
+       because the code is linear. Without wires 2.95 ns became 3.12 ns. The
+       select fan-out and the wire are unchanged.
+     - A Yosys equivalence check (``equiv_make``, ``equiv_simple``,
+       ``equiv_induct``) of the old and new module proved all 239 matched
+       signals equal. It failed with 7 unproven signals on a copy that also
+       adds the syndrome for a corrected bit in a replaced byte. The check
+       ran in the build folder and is not part of the repository.
+       ``test=ecc`` and ``test=hazards``: pass.
+   * - P-5
+     - A redirect misses by 0.438 ns into IMEM ``A_WEN`` (``A_MEN`` 0.289
+       ns). ``redirect_q`` drives the fetch flush, the EX cancel and the PC
+       load, and its fan-out tree (2.5 ns placed) lies before the fetch
+       request and address, the fetch voter, the bank decode and the host
+       and scrubber selects of IMEM.
+     - minor
+     - Each core keeps a second redirect flop with the same next state and
+       reset, and both carry the keep attribute. The copy drives only the
+       fetch request and address bits 11:10. Without wires ``A_WEN`` went
+       from 3.84 to 4.30 ns and ``A_MEN`` from 3.79 to 4.03 ns, with 11 and
+       13 cells in IMEM. A copy that also drove the other 28 address bits
+       gave 3.47 ns, because their selects need the same fan-out tree.
+     - All twelve bench runs pass. The two mutants that the sign-off check
+       drew in the copy's next state are caught by ``test=load_faults``.
+   * - P-6
+     - A load word misses by 0.419 ns into ``load_ue`` and 0.376 ns into the
+       pending corrected value. The path is the W1 receive register, five
+       XOR levels of the syndrome, and then 36 ``sg13g2_buf_1`` in series
+       (3.3 ns, fan-out 1 each) that timing repair inserted on one syndrome
+       net.
+     - minor
+     - None in the RTL. Without wires both paths have 3.75 and 3.04 ns of
+       slack with 20 and 24 cells, so the logic depth is not the cause. The
+       buffer chain has to be removed by the repair step of the flow.
+     - Not covered. The next placed run shows whether the chain comes back.
+   * - P-7
+     - ``rst_n`` misses by 0.409 ns into host registers (MAILBOX0,
+       INJECT_DATA, among others) and 0.384 ns into the fetch PC of a core.
+       The flow leaves ``scan_mode`` free, so the pin reaches the reset pins
+       through the capture bypass of ``kdsp_core_reset`` (two ``nand2``)
+       and about ten buffers of the core reset tree, within the bound of one
+       core period from the pin after its 3.7 ns input delay.
+     - minor
+     - None in the RTL. In the functional mode the path starts at the
+       reset register of ``kdsp_core_reset``. In the capture mode the bypass
+       must carry the pin straight to the reset pins, so that test patterns
+       control every reset, and a register in that path would remove this
+       control. The path is real in the capture mode, and whether it needs
+       the one-period bound there is a question for the constraints.
+     - Not covered. The constraints are unchanged.

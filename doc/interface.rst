@@ -567,7 +567,10 @@ Error counters (0x14, 0x18, 0x1C)
 
 Each counter saturates at 0xFFFF. A write of any value to the register clears
 both of its counters, and events in the cycle of the clear are kept. Events from
-different sources in one cycle add.
+different sources in one cycle add. A word that a host read finds corrected or
+uncorrectable is counted, and its STATUS bit set, two ``clk`` edges after the
+host port registers the read data, which is before the read's AHB-Lite transfer
+ends.
 
 .. list-table::
    :header-rows: 1

@@ -131,6 +131,11 @@ stall in ID therefore does not reach the next-PC logic or the fetch voter in
 the same cycle. In straight-line code the buffer stays empty and one
 instruction issues each cycle.
 
+The fetch request and the bank bits of the fetch address (11:10) decide the
+IMEM bank enables late in the cycle. Each core therefore selects them with a
+second copy of its redirect flag, which has the same next state and reset as
+the first and drives nothing else. Both copies carry the ``keep`` attribute.
+
 A redirect, a resync halt, a restart and a stop of the cores cancel the
 requested word, the arriving word and the word in the receive register, and
 they empty the buffer. The word in ID when a taken branch, jump, trap
@@ -475,6 +480,11 @@ voting, resync, failed-core marking, scrubbing and error counting can be tested
 at the block's ports. Their register fields are given in the Kozhikode-DSP
 interface specification.
 
+The resync controller drives the injection command (ONCE, HOLD, register index
+and bit) across the block to all three cores. Each core registers the command
+beside its register file and decodes it from there, so a flip takes effect one
+cycle after the controller issues it.
+
 Residual risks
 --------------
 
@@ -543,8 +553,11 @@ Sub-word stores
 
 A store of a byte or halfword is a read-modify-write. The bank reads the word at
 the edge that ends the store's MEM cycle (edge E). DMEM captures it at E+1,
-corrects it with a separate decoder, merges the new bytes, encodes the result
-and registers the merged word at E+2. The word is written back from that
+merges the new bytes into the raw word and registers the merged word at E+2.
+The merge is encoded while a separate decoder finds the old word's syndrome.
+Because the code is linear, a corrected bit in a kept byte is then inverted in
+the data, and the syndrome is added to the check bits. The result equals the
+encoded merge of the corrected word. The word is written back from that
 register at edge E+3, so the bank's data-in and write enable come from flops
 through the bank's input multiplexer alone. No other requester is granted that
 bank at E+1, E+2 or E+3. A core request to that bank right behind the store
@@ -564,7 +577,12 @@ A core request that is not granted is held in DMEM. The held request is a
 requester of its own, ahead of a new core request, with a registered valid, so
 no multiplexer lies between the request voter and the arbiter. DMEM ignores a
 new core request while it holds one, and the cores see this from the
-registered wait flag (``dmem_wait``) and present the request again. A load
+registered wait flag (``dmem_wait``) and present the request again. DMEM keeps
+five copies of the wait flag: one for the arbiters, one for the hold registers
+and one for each core. The copies share one next state and one reset, so they
+are equal in every cycle, and they carry the ``keep`` attribute so that
+synthesis does not merge them. An upset of a core's copy reaches only that
+core and is overwritten at the next edge. A load
 waits in M2 until it is granted. A store leaves MEM after its cycle whether or
 not it is granted, and DMEM completes it. The respin's east-stream priority
 uses this grant path, so the path exists and is tested in the base.
@@ -1122,10 +1140,11 @@ the 7.407 ns period minus the estimate.
        enable
      - 4.0 ns
      - 3.4 ns
-   * - Read-modify-write capture, wire to the merge logic, correction,
-       merge, encode, merged-word register
-     - 4.9 ns
-     - 2.5 ns
+   * - Read-modify-write capture, wire to the merge logic, syndrome beside
+       the encoder of the raw merge, correction of data and check bits,
+       merged-word register
+     - 5.0 ns
+     - 2.4 ns
    * - Merged-word register, wire to the bank, input multiplexer, data-in
      - 0.8 ns
      - 6.6 ns
@@ -1142,7 +1161,7 @@ capture flops to data-in, with the write-back at E+2. Placed, the wires from
 the capture flops to the shared merge logic and back to the far bank made it
 miss by 5.8 ns, so the merged word is now registered and written one edge
 later, and the wire is split across two cycles. Its two rows take the logic
-from the synthesized netlist without wires (4.2 ns and 0.1 ns with setup and
+from the synthesized netlist without wires (4.3 ns and 0.1 ns with setup and
 uncertainty) and add 1.2 mm of wire, the width of two banks, to each.
 
 The resync rows assume 0.9 mm of wire between the controller and the far core.

@@ -59,7 +59,8 @@ module dsp_core #(
   localparam logic [1:0] LAST_STEP   = (MAC_LANES == 2) ? 2'd1 : 2'd3;
 
   // redirect state
-  logic        redirect_q;
+  (* keep *) logic redirect_q;
+  (* keep *) logic redirect_request_q;
   logic [31:2] redirect_target_q;
   logic        redirect_next;
   logic [31:2] ex_target;
@@ -338,6 +339,10 @@ module dsp_core #(
   logic [4:0]  state_write_index_q;
   logic        drained_now;
   logic        inject_wait;
+  logic        inject_once_q;
+  logic        inject_hold_q;
+  logic [3:0]  inject_index_q;
+  logic [4:0]  inject_bit_q;
   logic        halt_q;
   logic        flag_exmem_q;
   logic        flag_memwb_q;
@@ -357,6 +362,7 @@ module dsp_core #(
     .restart           (restart),
     .restart_pc        (restart_pc_voted[31:2]),
     .redirect          (redirect_q),
+    .redirect_request  (redirect_request_q),
     .redirect_target   (redirect_target_q),
     .pc_load           (pc_load),
     .pc_value          (pc_value),
@@ -443,13 +449,29 @@ module dsp_core #(
     .select_b      (id_select_b)
   );
 
+  // Register the injection command beside the register file.
+  // It comes from the resync controller across the block and is decoded into every row.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_once_q  <= 1'b0;
+      inject_hold_q  <= 1'b0;
+      inject_index_q <= 4'd0;
+      inject_bit_q   <= 5'd0;
+    end else begin
+      inject_once_q  <= inject_once;
+      inject_hold_q  <= inject_hold;
+      inject_index_q <= inject_index;
+      inject_bit_q   <= inject_bit;
+    end
+  end
+
   dsp_core_regfile u_regfile (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .read_index_a(id_rs1),
     .read_index_b(id_rs2),
-    .read_index_c(halt_q ? state_index[3:0] : inject_index),
+    .read_index_c(halt_q ? state_index[3:0] : inject_index_q),
     .read_data_a (rf_data_a),
     .read_data_b (rf_data_b),
     .read_data_c (rf_data_c),
@@ -459,17 +481,17 @@ module dsp_core #(
     .side_write  (side_write),
     .side_index  (side_index),
     .side_data   (side_data),
-    .inject_once (inject_once),
-    .inject_hold (inject_hold),
+    .inject_once (inject_once_q),
+    .inject_hold (inject_hold_q),
     .inject_wait (inject_wait),
-    .inject_index(inject_index),
-    .inject_bit  (inject_bit)
+    .inject_index(inject_index_q),
+    .inject_bit  (inject_bit_q)
   );
 
   // A single flip waits through a resync, where port C follows the copy, and
   // through the WB cycle of a load diverted to its register, whose corrected
   // value the side port writes later and would otherwise write over the flip.
-  assign inject_wait = halt_q | (load_divert & (wb_rd_q == inject_index));
+  assign inject_wait = halt_q | (load_divert & (wb_rd_q == inject_index_q));
 
   // bypass the voted write, then a pending corrected load
   assign id_write_a   = voted_write[36] & (id_rs1 != 4'd0) & (voted_write[35:32] == id_rs1);
@@ -1112,11 +1134,15 @@ module dsp_core #(
   assign redirect_next        = fault_take | (ex_fire & (trap_now | ex_mret_q | redirect_branch));
   assign redirect_target_next = fault_take ? trap_vector : ex_target;
 
+  // Keep a copy of the redirect flag for the fetch request and bank bits alone.
+  // Both copies share next state and reset, and the copy spares the path to the IMEM bank enables the fan-out of the flush.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      redirect_q <= 1'b0;
+      redirect_q         <= 1'b0;
+      redirect_request_q <= 1'b0;
     end else begin
-      redirect_q <= run & redirect_next;
+      redirect_q         <= run & redirect_next;
+      redirect_request_q <= run & redirect_next;
     end
   end
 

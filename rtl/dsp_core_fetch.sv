@@ -9,6 +9,7 @@ module dsp_core_fetch (
   input  logic        restart,
   input  logic [31:2] restart_pc,
   input  logic        redirect,
+  input  logic        redirect_request,
   input  logic [31:2] redirect_target,
   input  logic        pc_load,
   input  logic [31:2] pc_value,
@@ -58,9 +59,14 @@ module dsp_core_fetch (
   // buffer if ID takes nothing more. The decision uses registered counts
   // alone, so the fetch voter never waits for a stall.
   assign occupancy = count_q + {2'b00, receive_valid_q} + {2'b00, arrive_q} + {2'b00, if_valid_q};
-  assign fetch_req = run & ~halt & ~restart & (redirect | (occupancy <= 3'd3));
-  assign fetch_addr = redirect ? {redirect_target, 2'b00} : {fetch_pc_q, 2'b00};
+  assign fetch_req = run & ~halt & ~restart & (redirect_request | (occupancy <= 3'd3));
   assign accepted  = fetch_req & ~fetch_block;
+
+  // Take the bank bits, like the request, from the redirect copy that drives nothing else.
+  // They decide the IMEM bank enables at the end of the cycle.
+  assign fetch_addr[31:12] = redirect ? redirect_target[31:12] : fetch_pc_q[31:12];
+  assign fetch_addr[11:10] = redirect_request ? redirect_target[11:10] : fetch_pc_q[11:10];
+  assign fetch_addr[9:0]   = redirect ? {redirect_target[9:2], 2'b00} : {fetch_pc_q[9:2], 2'b00};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -22,7 +22,9 @@ module kdsp_dmem (
   input  logic [31:0] dreq_wdata_a,
   input  logic [31:0] dreq_wdata_b,
   input  logic [31:0] dreq_wdata_c,
-  output logic        dmem_wait,
+  output logic        dmem_wait_a,
+  output logic        dmem_wait_b,
+  output logic        dmem_wait_c,
   output logic [38:0] load_word,
   output logic        vote_mismatch,
   output logic [2:0]  vote_minority,
@@ -183,7 +185,9 @@ module kdsp_dmem (
     .sampled_addr (sampled_addr),
     .sampled_be   (sampled_be),
     .sampled_wdata(sampled_wdata),
-    .dmem_wait    (dmem_wait),
+    .dmem_wait_a  (dmem_wait_a),
+    .dmem_wait_b  (dmem_wait_b),
+    .dmem_wait_c  (dmem_wait_c),
     .vote_mismatch(vote_mismatch),
     .vote_minority(vote_minority)
   );

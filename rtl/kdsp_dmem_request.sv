@@ -36,7 +36,9 @@ module kdsp_dmem_request (
   output logic [11:2] sampled_addr,
   output logic [3:0]  sampled_be,
   output logic [31:0] sampled_wdata,
-  output logic        dmem_wait,
+  output logic        dmem_wait_a,
+  output logic        dmem_wait_b,
+  output logic        dmem_wait_c,
   output logic        vote_mismatch,
   output logic [2:0]  vote_minority
 );
@@ -61,7 +63,12 @@ module kdsp_dmem_request (
   logic        access_used;
   logic        store_used;
 
-  logic        wait_q;
+  logic        wait_next;
+  (* keep *) logic wait_q;
+  (* keep *) logic wait_sample_q;
+  (* keep *) logic wait_core_a_q;
+  (* keep *) logic wait_core_b_q;
+  (* keep *) logic wait_core_c_q;
   logic        drop;
   logic        held_write_q;
   logic [13:2] held_addr_q;
@@ -134,16 +141,29 @@ module kdsp_dmem_request (
   // A flush drops a held load, whose instruction runs again, but a held store has retired and completes.
   assign drop = flush & ~held_write_q;
 
+  assign wait_next = missed | (wait_q & ~held_granted & ~drop);
+
+  // Keep one wait flop for the arbiters, one for the hold registers and one for each core.
+  // The copies share their next state and reset, so they are equal in every cycle, and an upset of a
+  // core's copy reaches only that core and is gone at the next edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_q <= 1'b0;
+      wait_q        <= 1'b0;
+      wait_sample_q <= 1'b0;
+      wait_core_a_q <= 1'b0;
+      wait_core_b_q <= 1'b0;
+      wait_core_c_q <= 1'b0;
     end else begin
-      wait_q <= missed | (wait_q & ~held_granted & ~drop);
+      wait_q        <= wait_next;
+      wait_sample_q <= wait_next;
+      wait_core_a_q <= wait_next;
+      wait_core_b_q <= wait_next;
+      wait_core_c_q <= wait_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!wait_q) begin
+    if (!wait_sample_q) begin
       held_write_q <= voted_write;
       held_addr_q  <= voted_addr;
       held_be_q    <= voted_be;
@@ -158,7 +178,9 @@ module kdsp_dmem_request (
   assign held_full  = held_write_q & (&held_be_q);
   assign held_word  = held_word_q;
 
-  assign dmem_wait = wait_q;
+  assign dmem_wait_a = wait_core_a_q;
+  assign dmem_wait_b = wait_core_b_q;
+  assign dmem_wait_c = wait_core_c_q;
 
   // The hold registers also give the request as the banks sampled it at the last edge
   assign sampled_write = held_write_q;
@@ -174,16 +196,16 @@ module kdsp_dmem_request (
         minority_field_q[f] <= 3'd0;
       end
     end else begin
-      flag_q[0] <= ~wait_q & valid_mismatch;
-      flag_q[1] <= ~wait_q & access_used & write_mismatch;
-      flag_q[2] <= ~wait_q & access_used & addr_mismatch;
-      flag_q[3] <= ~wait_q & store_used & be_mismatch;
-      flag_q[4] <= ~wait_q & store_used & wdata_mismatch;
-      minority_field_q[0] <= {3{~wait_q}} & valid_minority;
-      minority_field_q[1] <= {3{~wait_q & access_used}} & write_minority;
-      minority_field_q[2] <= {3{~wait_q & access_used}} & addr_minority;
-      minority_field_q[3] <= {3{~wait_q & store_used}} & be_minority;
-      minority_field_q[4] <= {3{~wait_q & store_used}} & wdata_minority;
+      flag_q[0] <= ~wait_sample_q & valid_mismatch;
+      flag_q[1] <= ~wait_sample_q & access_used & write_mismatch;
+      flag_q[2] <= ~wait_sample_q & access_used & addr_mismatch;
+      flag_q[3] <= ~wait_sample_q & store_used & be_mismatch;
+      flag_q[4] <= ~wait_sample_q & store_used & wdata_mismatch;
+      minority_field_q[0] <= {3{~wait_sample_q}} & valid_minority;
+      minority_field_q[1] <= {3{~wait_sample_q & access_used}} & write_minority;
+      minority_field_q[2] <= {3{~wait_sample_q & access_used}} & addr_minority;
+      minority_field_q[3] <= {3{~wait_sample_q & store_used}} & be_minority;
+      minority_field_q[4] <= {3{~wait_sample_q & store_used}} & wdata_minority;
     end
   end
 

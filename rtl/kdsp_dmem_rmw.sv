@@ -41,10 +41,14 @@ module kdsp_dmem_rmw (
   logic        ue_q;
 
   logic [38:0] old_word;
-  logic [31:0] old_data;
+  logic [38:0] old_check_word;
+  logic [6:0]  old_syndrome;
+  logic [31:0] old_flip;
   logic        old_corrected;
   logic        old_uncorrectable;
-  logic [31:0] merged_data;
+  logic [31:0] kept_flip;
+  logic [31:0] merged_raw;
+  logic [38:0] raw_word;
   logic [38:0] merged_word;
 
   // Track the store through merge, write-back and the edge after it
@@ -93,30 +97,45 @@ module kdsp_dmem_rmw (
   assign writeback = write_bank_q;
   assign active    = read_valid | merge_valid_q | (|write_bank_q);
 
-  // Correct the old word with a decoder of its own
+  // Find the old word's syndrome
   assign old_word = capture[merge_bank_q];
 
+  kdsp_secded_enc u_old_check (
+    .data(old_word[31:0]),
+    .word(old_check_word)
+  );
+
+  assign old_syndrome = old_word[38:32] ^ old_check_word[38:32];
+
+  // Decode the syndrome alone. A zero data word with the syndrome as its check bits has that
+  // syndrome, so the decoder's data output is the correction mask.
   /* verilator lint_off PINCONNECTEMPTY */
   kdsp_secded_dec u_dec (
-    .word         (old_word),
-    .data         (old_data),
+    .word         ({old_syndrome, 32'h0000_0000}),
+    .data         (old_flip),
     .error        (),
     .corrected    (old_corrected),
     .uncorrectable(old_uncorrectable)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Merge the new bytes
+  // Merge the new bytes into the raw old word
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      merged_data[8*lane +: 8] = merge_be_q[lane] ? merge_wdata_q[8*lane +: 8] : old_data[8*lane +: 8];
+      merged_raw[8*lane +: 8] = merge_be_q[lane] ? merge_wdata_q[8*lane +: 8] : old_word[8*lane +: 8];
+      kept_flip[8*lane +: 8]  = merge_be_q[lane] ? 8'h00 : old_flip[8*lane +: 8];
     end
   end
 
+  // Encode the raw merge beside the decoder, then correct data and check bits.
+  // The code is linear and a flipped data bit's column equals the syndrome, so the result equals the
+  // encoded corrected merge, without a second parity tree behind the syndrome.
   kdsp_secded_enc u_enc (
-    .data(merged_data),
-    .word(merged_word)
+    .data(merged_raw),
+    .word(raw_word)
   );
+
+  assign merged_word = {raw_word[38:32] ^ (old_syndrome & {7{|kept_flip}}), merged_raw ^ kept_flip};
 
   assign wb_word   = write_word_q;
   assign wb_index  = write_index_q;

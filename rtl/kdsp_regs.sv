@@ -178,6 +178,10 @@ module kdsp_regs #(
   logic [38:0] flip_word;
   logic [38:0] read_word;
   logic [31:0] read_fixed;
+  logic [38:0] read_check_word;
+  logic [6:0]  read_syndrome_q;
+  logic        imem_read_q;
+  logic        dmem_read_q;
   logic        read_corrected;
   logic        read_uncorrectable;
   logic        host_read_done;
@@ -419,20 +423,52 @@ module kdsp_regs #(
   // check host read data
   assign read_word = dmem_req_q ? dmem_host_rdata : imem_host_rdata;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   kdsp_secded_dec u_decoder (
     .word         (read_word),
     .data         (read_fixed),
     .error        (),
-    .corrected    (read_corrected),
-    .uncorrectable(read_uncorrectable)
+    .corrected    (),
+    .uncorrectable()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign host_read_done = (cmd_state_q == CMD_MEM_WAIT) & mem_ack & ~mem_write_q;
 
-  assign host_imem_ce = host_read_done & imem_req_q & read_corrected;
-  assign host_imem_ue = host_read_done & imem_req_q & read_uncorrectable;
-  assign host_dmem_ce = host_read_done & dmem_req_q & read_corrected;
-  assign host_dmem_ue = host_read_done & dmem_req_q & read_uncorrectable;
+  // Register the syndrome of a host read and classify it one edge later.
+  // The read word comes across the block from the memories, and the flags behind the syndrome do not fit after it.
+  kdsp_secded_enc u_read_check (
+    .data(read_word[31:0]),
+    .word(read_check_word)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      imem_read_q     <= 1'b0;
+      dmem_read_q     <= 1'b0;
+      read_syndrome_q <= 7'h00;
+    end else begin
+      imem_read_q     <= host_read_done & imem_req_q;
+      dmem_read_q     <= host_read_done & dmem_req_q;
+      read_syndrome_q <= read_word[38:32] ^ read_check_word[38:32];
+    end
+  end
+
+  // A zero data word with the syndrome as its check bits has that syndrome
+  /* verilator lint_off PINCONNECTEMPTY */
+  kdsp_secded_dec u_syndrome_decoder (
+    .word         ({read_syndrome_q, 32'h0000_0000}),
+    .data         (),
+    .error        (),
+    .corrected    (read_corrected),
+    .uncorrectable(read_uncorrectable)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign host_imem_ce = imem_read_q & read_corrected;
+  assign host_imem_ue = imem_read_q & read_uncorrectable;
+  assign host_dmem_ce = dmem_read_q & read_corrected;
+  assign host_dmem_ue = dmem_read_q & read_uncorrectable;
 
 
   assign imem_host_req = imem_req_q;

@@ -66,7 +66,9 @@ module kozhikode_dsp #(
   logic [31:0] dreq_wdata_a;
   logic [31:0] dreq_wdata_b;
   logic [31:0] dreq_wdata_c;
-  logic        dmem_wait;
+  logic        dmem_wait_a;
+  logic        dmem_wait_b;
+  logic        dmem_wait_c;
   logic [38:0] load_word;
 
   // peer results
@@ -250,7 +252,7 @@ module kozhikode_dsp #(
     .dreq_addr       (dreq_addr_a),
     .dreq_be         (dreq_be_a),
     .dreq_wdata      (dreq_wdata_a),
-    .dmem_wait       (dmem_wait),
+    .dmem_wait       (dmem_wait_a),
     .load_word       (load_word),
     .fwd_exmem       (fwd_exmem_a),
     .fwd_memwb       (fwd_memwb_a),
@@ -301,7 +303,7 @@ module kozhikode_dsp #(
     .dreq_addr       (dreq_addr_b),
     .dreq_be         (dreq_be_b),
     .dreq_wdata      (dreq_wdata_b),
-    .dmem_wait       (dmem_wait),
+    .dmem_wait       (dmem_wait_b),
     .load_word       (load_word),
     .fwd_exmem       (fwd_exmem_b),
     .fwd_memwb       (fwd_memwb_b),
@@ -352,7 +354,7 @@ module kozhikode_dsp #(
     .dreq_addr       (dreq_addr_c),
     .dreq_be         (dreq_be_c),
     .dreq_wdata      (dreq_wdata_c),
-    .dmem_wait       (dmem_wait),
+    .dmem_wait       (dmem_wait_c),
     .load_word       (load_word),
     .fwd_exmem       (fwd_exmem_c),
     .fwd_memwb       (fwd_memwb_c),
@@ -435,7 +437,9 @@ module kozhikode_dsp #(
     .dreq_wdata_a (dreq_wdata_a),
     .dreq_wdata_b (dreq_wdata_b),
     .dreq_wdata_c (dreq_wdata_c),
-    .dmem_wait    (dmem_wait),
+    .dmem_wait_a  (dmem_wait_a),
+    .dmem_wait_b  (dmem_wait_b),
+    .dmem_wait_c  (dmem_wait_c),
     .load_word    (load_word),
     .vote_mismatch(dmem_mismatch),
     .vote_minority(dmem_minority),
