@@ -132,16 +132,83 @@ The check with the new program then gave 27 of 30 in the all draw (90%) and
 
 The twelve runs took 4.8 s of simulation together.
 
-Mutant 17 is still open. It keeps a core's tally in the resync window when
-the core is marked or its FAIL bit is cleared. A mark on the fourth resync
-wraps the two-bit tally to 0 anyway, so only a mark as a repeat, or a clear,
-leaves a different count. The effect at the ports is a later series of
-resyncs inside the same window (1024 cycles from its first resync) that
-marks the core after fewer than four resyncs, which shows in STATUS, ``irq_err`` and the
-mark count of ERR_RESYNC. The stuck-bit cases in ``test=stuck`` clear the
-mark after the window has closed, so they cannot see it. A directed case that
-marks a core as a repeat, clears it and starts a stuck data bit within the
-same window has not been written yet.
+Mutant 17 keeps a core's tally in the resync window when the core is marked
+or its FAIL bit is cleared. A mark on the fourth resync wraps the two-bit tally
+to 0 anyway, so only a mark as a repeat, or a clear, leaves a different count.
+At the ports, a later series of resyncs inside the same window (1024 cycles
+from its first resync) then marks the core after fewer than four resyncs. The
+stuck-bit cases in ``test=stuck`` cleared the mark only after the window had
+closed, so they could not see it.
+
+Resync window
+=============
+
+The mutant is bit 0 of the OR, so it keeps the tally of core A alone.
+
+``test=stuck`` now ends with a case that marks core A as a repeat and clears
+the mark inside the same window. The x5 bit of the previous case is released,
+FAIL_C is cleared, and one resync repairs core C. The case then waits 1100
+cycles, so that the repair's own window is closed, and sends the program into
+its spin through x1. With bit 7 of x1 held in core A, the first resync opens
+the window and the second marks core A as a repeat. The host reads ERR_RESYNC
+and clears FAIL_A at once. The held bit then trips the loop on every pass, with
+instructions retiring between the resyncs, so the design must mark core A again
+on the fourth resync after the clear. The case checks that ERR_RESYNC grew by
+exactly four resyncs and one mark, and that the second mark came within 900
+cycles of the first, which keeps every resync inside the window.
+
+The reference model was not changed. It has no cycle timing, so it cannot
+track the window. The testbench checks the counts from the rule in the
+specification, section Failed core, and sets the model's FAIL_A bit after each
+mark as the earlier stuck-bit cases do for FAIL_C.
+
+The case was first written with core C. It failed on a copy of
+``kdsp_resync.sv`` in the build folder whose line 316 read ``if (1'b0)
+begin``, which drops the clear for all three cores, with ERR_RESYNC
+``00020004`` after the second mark. The check's own mutant 17 passed it,
+because that mutant leaves cores B and C alone. The case was then moved to
+core A and run from the check's own mutated build with ``+signoff_mutant=17``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ERR_RESYNC after the repeat mark
+     - After the second mark
+     - Cycles between the marks
+     - ``test=stuck``
+   * - RTL
+     - ``00010002``
+     - ``00020006``
+     - 251
+     - pass
+   * - Mutant 17
+     - ``00010002``
+     - ``00020004``
+     - 132
+     - fail
+
+The check's mutated build gave, with ``+signoff_mutant=17``::
+
+  [9524] window: repeat mark 44 cycles after x1 held, ERR_RESYNC 00010002, FAIL_A cleared
+  [9654] window: second mark 132 cycles after the first, STATUS 00000003 ERR_RESYNC 00020004
+  FAIL: window: ERR_RESYNC 00020004, expected 00020006 for a mark on the fourth resync after the clear
+  BENCH FAIL
+
+The same build with no mutant selected passed, with the second mark 251
+cycles after the first and ERR_RESYNC ``00020006``.
+
+The mutant keeps the tally of 2 that the repeat mark left, so it marks core A
+on the second resync after the clear. The twelve runs on the RTL took 4.8 s of
+simulation together, of which ``test=stuck`` took 0.25 s.
+
+The check with the new case then gave 28 of 30 in the all draw (93.3%) and
+20 of 20 in control logic, with mutant 17 caught by ``test=stuck``::
+
+  PASS  bench        16 of 16 items passed, 105 s
+  PASS  mutants      2 of 2 items passed, 513 s
+          note: survivor 19 (all): rtl/kdsp_scrubber.sv:138: '~granted_q' stuck at 1 in 'requested_q & ~granted_q', in the logic of u_dmem.u_scrub.lost
+          note: survivor 23 (all): rtl/kdsp_dmem_request.sv:191: u_dmem.u_request.minority_q is never reset
 
 Mutants that survive
 ====================
@@ -178,7 +245,12 @@ Not checked
 ===========
 
 The new cases were not run on the synthesized netlist (gatesim), and coverage
-was not run. Mutant 17 has no case, so it still survives. The capture-mode case checks the fabric reset only while
+was not run. The window case's guards (the 900-cycle bound, the repeat mark on
+the second resync and the fall of ``irq_err`` after the clear) were not seen
+to fail, because no build was made that breaks them. Only its ERR_RESYNC check
+was seen to fail, on mutant 17. For core A it was seen to fail only in the
+check's mutated build, since a build from a copy of the RTL with core A's
+clear alone removed did not finish in the time given. The capture-mode case checks the fabric reset only while
 ``fab_rst_n`` is low and after the mode is left again. The specification
 gives no cycle figures for the capture mode, so the case checks no release
 timing.

@@ -1234,6 +1234,8 @@ module kdsp_tb;
     if (counts != 32'd0) fail($sformatf("x5 held: ERR_RESYNC %08h after the mark, expected no resync", counts));
     if (status[3:0] != 4'b1000) fail($sformatf("x5 held: STATUS %08h after the mark, expected FAIL_C alone", status));
 
+    test_mark_in_window();
+
     host_reg_write(REG_MAILBOX1, STOP_TOKEN);
     model_finish();
     wait_end();
@@ -1241,6 +1243,70 @@ module kdsp_tb;
     check_mailboxes();
     check_counters();
     check_dmem(0, 1023, 0);
+  endtask
+
+  // The second mark must come within 900 cycles of the first, because the
+  // window opened one resync (at least 31 cycles) before the first mark.
+  localparam int WINDOW_GUARD = 900;
+
+  // Mark core A as a repeat in the spin, clear FAIL_A at once and let the
+  // same held x1 bit trip the loop. The count of core A starts again at the
+  // clear, so the mark must come on the fourth resync after it, in the
+  // window that the spin opened.
+  task automatic test_mark_in_window();
+    logic [31:0] status;
+    logic [31:0] earlier;
+    logic [31:0] counts;
+    longint first_mark;
+    longint second_mark;
+    int cycles;
+
+    // repair core C and let the repair's window close
+    $display("[%0d] repeat mark cleared inside its window", clk_cycles);
+    reg_write(REG_FAULT_CORE, fault_command(CORE_NONE, 0, 0, 0, 0));
+    reg_write(REG_ERR_RESYNC, 32'd0);
+    host_reg_write(REG_STATUS, 32'h0000_0009);
+    expect_resync("repair of core C after x5", 400, 1, 0, 1);
+    clk_wait(1100);
+
+    // enter the spin with every core counted
+    host_reg_write(REG_MAILBOX1, SPIN_TOKEN);
+    model_advance();
+    do begin
+      fab_wait(8);
+      reg_read(REG_MAILBOX1, status);
+    end while (status != SPINNING_TOKEN);
+
+    // hold x1 of core A until the repeat mark
+    reg_write(REG_FAULT_CORE, fault_command(CORE_A, 1, 7, 1, 1));
+    wait_pin(1, 1'b1, 3000, cycles);
+    first_mark = clk_cycles;
+    reg_read(REG_ERR_RESYNC, earlier);
+    reg_write(REG_STATUS, 32'h0000_0002);
+    $display("[%0d] window: repeat mark %0d cycles after x1 held, ERR_RESYNC %08h, FAIL_A cleared", clk_cycles,
+             cycles, earlier);
+    if (cycles >= 3000) fail("window: core A not marked in the spin");
+    if (earlier != 32'h0001_0002) fail($sformatf("window: ERR_RESYNC %08h, expected a mark on the second resync", earlier));
+    model.status[STATUS_FAIL_A] = 1'b1;
+    model_advance();
+
+    // the fourth resync after the clear marks core A again
+    wait_pin(1, 1'b0, 200, cycles);
+    if (irq_err !== 1'b0) fail("window: irq_err still high after clearing FAIL_A");
+    wait_pin(1, 1'b1, 2000, cycles);
+    second_mark = clk_cycles;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_ERR_RESYNC, counts);
+    $display("[%0d] window: second mark %0d cycles after the first, STATUS %08h ERR_RESYNC %08h", clk_cycles,
+             second_mark - first_mark, status, counts);
+    if (irq_err !== 1'b1) fail("window: core A not marked again after the clear");
+    if (status[3:1] != 3'b001) fail($sformatf("window: STATUS %08h, expected FAIL_A alone", status));
+    if (counts != earlier + 32'h0001_0004) begin
+      fail($sformatf("window: ERR_RESYNC %08h, expected %08h for a mark on the fourth resync after the clear", counts,
+                     earlier + 32'h0001_0004));
+    end
+    if (second_mark - first_mark > WINDOW_GUARD) fail("window: the second series ran past the window");
+    model.status[STATUS_FAIL_A] = 1'b1;
   endtask
 
   // resets of each domain alone
