@@ -56,6 +56,14 @@ switch $mode {
   }
 }
 
+# Resets in test
+if {$mode in {flow capture shift}} {
+  # The tester holds both reset pins high through capture and shift and changes them only between patterns, so the
+  # synchronizer bypass carries no transition at speed. The flow holds them as well, so that timing repair sees the
+  # functional reset tree, which starts at the synchronizers, and not a 3.7 ns budget from the pin to 8,000 flops.
+  set_case_analysis 1 [get_ports {rst_n fab_rst_n}]
+}
+
 # Electrical limits
 # The library allows 2.5 ns of slew, at which long wires out of the cores cost several nanoseconds. Hold
 # every net to 0.8 ns so that repair buffers them.
@@ -159,7 +167,7 @@ if {$mode eq "flow"} {
 
 # Asynchronous resets
 # rst_n is sampled on clk by a two-flop synchronizer in both directions, and fab_rst_n is asserted at any time and
-# released through one (both bypassed in test). Each is bounded to one core period from its pin and has no removal
+# released through one. In the functional mode each is bounded to one core period from its pin and has no removal
 # check.
 set_max_delay 7.407 -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fab_rst_n}]
