@@ -46,10 +46,17 @@ proc clear_fences {} {
   foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
     if {[$region getRegionType] eq "EXCLUSIVE"} {
-      lappend fences [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     } else {
       lappend guides [list [lindex [$region getGroups] 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+  }
+
+  # Treat the hard placement blockages like fences that have no members
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    lappend fences [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set joined 0
   set evicted 0
@@ -95,7 +102,7 @@ proc clear_fences {} {
 
     # Push any other cell out of a fence across the nearest edge that leads to free space
     foreach fence $fences {
-      lassign $fence region fllx flly furx fury
+      lassign $fence fence_name fllx flly furx fury
       if {$x >= $furx || $x + $width <= $fllx || $y >= $fury || $y + $height <= $flly} continue
       set best {}
       foreach {to_x to_y} [list [expr {$fllx - $width}] $y $furx $y $x [expr {$flly - $height}] $x $fury] {
@@ -114,7 +121,7 @@ proc clear_fences {} {
         }
       }
       if {$best eq ""} {
-        error "no way out of fence [$region getName] for [$inst getName]"
+        error "no way out of $fence_name for [$inst getName]"
       }
       lassign $best - x y
       $inst setLocation $x $y

@@ -55,7 +55,11 @@ export SRAM_GAP = 80
 export SRAM_HALO = 10
 # The cores must stay 20 um apart; 28 leaves room for legalization at the fence edges.
 export CORE_REGION_SPACING = 28
-export CORE_STRIP = 50
+# Strips between the core fences and the banks hold the memories' voters, arbiters and the resync controller.
+export CORE_STRIP_SOUTH = 80
+export CORE_STRIP_NORTH = 60
+# The global placer counts the channel blockages against every region's area (GPL-0301 at 0.5).
+export STREAM_REGION_DENSITY = 0.3
 export PIN_HOR_LAYER = Metal3
 export PIN_VER_LAYER = Metal4
 export MIN_ROUTING_LAYER = Metal2

@@ -160,22 +160,47 @@ proc fence {name type box prefix} {
   }
 }
 
-set strip $::env(CORE_STRIP)
 set spacing $::env(CORE_REGION_SPACING)
-set band_lly [expr {$core_lly + ceil(($dmem_top + $strip - $core_lly) / $row_height) * $row_height}]
-set band_ury [expr {$core_lly + floor(($imem_inner - $strip - $core_lly) / $row_height) * $row_height}]
+set band_lly [expr {$core_lly + ceil(($dmem_top + $::env(CORE_STRIP_SOUTH) - $core_lly) / $row_height) * $row_height}]
+set band_ury [expr {$core_lly + floor(($imem_inner - $::env(CORE_STRIP_NORTH) - $core_lly) / $row_height) * $row_height}]
 set region_width [expr {floor(($core_width - 2 * $spacing) / 3 / $site_width) * $site_width}]
 set core_b_llx [expr {$core_llx + floor(($core_width - $region_width) / 2 / $site_width) * $site_width}]
-fence core_a EXCLUSIVE [list $core_llx $band_lly [expr {$core_llx + $region_width}] $band_ury] u_core_a
+set core_a_urx [expr {$core_llx + $region_width}]
+set core_c_llx [expr {$core_urx - $region_width}]
+fence core_a EXCLUSIVE [list $core_llx $band_lly $core_a_urx $band_ury] u_core_a
 fence core_b EXCLUSIVE [list $core_b_llx $band_lly [expr {$core_b_llx + $region_width}] $band_ury] u_core_b
-fence core_c EXCLUSIVE [list [expr {$core_urx - $region_width}] $band_lly $core_urx $band_ury] u_core_c
+fence core_c EXCLUSIVE [list $core_c_llx $band_lly $core_urx $band_ury] u_core_c
+
+# Close the channels between the fences to the global placer. Cells that it packs into these 28 um strips overflow
+# them, and the legalizer then moves them hundreds of microns. The blockages are soft, so repair buffers and the
+# legalizer can still use the channels.
+foreach {llx urx} [list $core_a_urx $core_b_llx [expr {$core_b_llx + $region_width}] $core_c_llx] {
+  set channel_blockage [odb::dbBlockage_create $block [dbu $llx] [dbu $band_lly] [dbu $urx] [dbu $band_ury]]
+  $channel_blockage setSoft
+}
+
+# Size each stream engine's corner region to its cells, on the die edge beside its pins. A full corner would keep
+# the data memory's own logic away from its banks, since the legalizer places no other cell inside a region.
+proc unit_area {prefix} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix/* [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
 
 set corner_east [expr {$core_llx + ceil(($block_urx + $halo - $core_llx) / $site_width) * $site_width}]
 set corner_west [expr {$core_llx + floor(($block_llx - $halo - $core_llx) / $site_width) * $site_width}]
 set corner_top [expr {$core_lly + ceil(($dmem_top - $core_lly) / $row_height) * $row_height}]
+set corner_height [expr {$corner_top - $core_lly}]
+set west_width [expr {ceil([unit_area u_west] / $::env(STREAM_REGION_DENSITY) / $corner_height / $site_width) * $site_width}]
+set east_width [expr {ceil([unit_area u_east] / $::env(STREAM_REGION_DENSITY) / $corner_height / $site_width) * $site_width}]
 fence host INCLUSIVE [list $corner_east $imem_inner $core_urx $core_ury] u_host
-fence west INCLUSIVE [list $core_llx $core_lly $corner_west $corner_top] u_west
-fence east INCLUSIVE [list $corner_east $core_lly $core_urx $corner_top] u_east
+fence west INCLUSIVE [list $core_llx $core_lly [expr {min($core_llx + $west_width, $corner_west)}] $corner_top] u_west
+fence east INCLUSIVE [list [expr {max($core_urx - $east_width, $corner_east)}] $core_lly $core_urx $corner_top] u_east
 
 # Pin sides
 set ahb_ports [get_ports ahb_*]

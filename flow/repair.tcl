@@ -15,6 +15,13 @@ set before [cell_names]
 # Slew, capacitance and fanout
 repair_design -max_utilization 70
 
+# Legalize the new buffer trees before timing repair, so that setup is repaired on real positions
+fence_new_cells $before
+clear_fences
+detailed_placement
+check_placement
+set before [cell_names]
+
 # Setup. The iteration limit bounds the run, since thousands of endpoints miss by several ns.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_iterations $::env(REPAIR_ITERATIONS) \
