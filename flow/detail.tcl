@@ -47,6 +47,21 @@ global_connect
 
 # Legalize the new and resized cells
 detailed_placement
+check_placement
+estimate_parasitics -placement
+puts "Legalized after the first round"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# Repair setup once more on the legal positions. The removed chains and the legalizer's moves cost about 0.5 ns in
+# the first round, and a second round on legal positions wins most of it back with few new cells.
+set before [cell_names]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} \
+  -max_iterations $::env(LEGAL_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+fence_new_cells $before
+clear_fences
+global_connect
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
