@@ -775,6 +775,11 @@ them. Each maximum-delay constraint on the crossing is at most
      - 1
      - 40 ns on both clock pins
 
+In ``capture`` and ``shift`` the tester holds ``rst_n`` and ``fab_rst_n`` high
+and changes them only between patterns. The synchronizer bypass then carries
+the pins to every register's reset at the speed of a static signal, and the
+constraints time no path from them in those modes.
+
 ``fab_rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. The fabric domain leaves reset at the second rising ``fab_clk``
 edge after the pin rises.
@@ -947,11 +952,11 @@ block mirrored on the south edge.
    * - Block height 300.22 um
      - 2 x 118.78 + 60 um channel, with the inner row moved to the next row
        boundary
-   * - Band between the blocks 765.74 um
+   * - Band between the blocks 803.54 um
      - From the top of DMEM at y = 322.90 um to the bottom of IMEM at
-       y = 1,088.64 um
-   * - Corner beside a block, about 472 x 300 um
-     - (2,217.12 - 1,272.96) / 2 wide
+       y = 1,126.44 um
+   * - Corner beside a block, about 504 x 302 um
+     - (2,281.44 - 1,272.96) / 2 wide
 
 Core regions
 ------------
@@ -961,7 +966,15 @@ three cores in exclusive placement regions, ``u_core_a``, ``u_core_b`` and
 ``u_core_c`` from west to east. The regions must be at least 20 um apart, so
 that one particle strike or one local defect cannot reach two copies. The
 floorplan spaces them 28 um apart to leave room for legalization at the region
-edges.
+edges, and closes those channels to the global placer with soft blockages. The
+legalizer and timing repair can still use them.
+
+A strip of 80 um between DMEM and the regions holds the request voter, the
+arbiters, the read-modify-write logic and the scrubber. A strip of 60 um below
+IMEM holds the fetch voter, IMEM's arbitration and the resync controller. With
+strips of 50 um, the global placer packed these units into the strips and the
+channels beyond their capacity. Legalization then moved about 4,000 cells by
+more than 40 um, and the run lost 2.8 ns of setup slack in it.
 
 .. list-table:: Core regions
    :header-rows: 1
@@ -969,27 +982,30 @@ edges.
 
    * - Item
      - Derivation
-   * - Region width 720 um
-     - (2,217.12 - 2 x 28) / 3, rounded down to whole sites
-   * - Space between regions 28.32 and 28.80 um
+   * - Region width 741.60 um
+     - (2,281.44 - 2 x 28) / 3, rounded down to whole sites
+   * - Space between regions 28.32 um
      - ``u_core_b`` centered in the core, the others at the core edges
-   * - Region height 740.88 um
-     - The band less 13.52 um above DMEM and 11.34 um below IMEM, at row
+   * - Region height 661.50 um
+     - The band less 81.56 um above DMEM and 60.48 um below IMEM, at row
        boundaries
-   * - Region area 533,434 um2
-     - 720 x 740.88
-   * - One core's cells, about 245,000 um2
-     - With scan flops and ties, as counted by the floorplan stage
-   * - Local utilization about 46%
-     - 245,000 / 533,434
+   * - Region area 490,568 um2
+     - 741.60 x 661.50
+   * - One core's cells, about 269,000 um2
+     - With scan flops and ties, before timing repair
+   * - Local utilization about 55%
+     - 269,000 / 490,568, and about 60% after timing repair
 
 The shared logic sits outside the core regions. The host port is guided into
 the north-east corner near its pins, the west engine into the south-west corner
-and the east engine into the south-east corner. The memory units, with the
-fetch and request voters, and the resync controller have no region of their
-own. The shared units add up to about 17,200 cells, or about 277,000 um2 with
-scan flops and ties, against about 867,000 um2 of core area outside the macros
-and the core regions.
+and the east engine into the south-east corner. The stream engines' regions are
+sized to their cells at 30% density on the die edge beside their pins (about
+276 x 302 um and 264 x 302 um), so that the rest of each corner stays free for
+DMEM's logic. The placer keeps other cells out of a region, and it counts the
+channel blockages against every region's area, which rules out a denser
+region. The memory units, with the fetch and request voters, and the resync
+controller have no region of their own. The shared units add up to about
+291,000 um2 with scan flops, ties and spare cells, before timing repair.
 
 Pins
 ----
