@@ -140,3 +140,33 @@ been run, so overflow and DRC columns are empty.
      -
      - core 2,275 x 1,402 um
      - timing_pipeline.rst, placement_run6.png
+   * - run7b, strips and legal repair, three carry-save rows
+     - d80c8f2 with the flow of 086fab1
+     - detailed placement, legal
+     - -0.780
+     - -405
+     - -0.128
+     -
+     -
+     - core 2,281 x 1,406 um
+     - placement_run7.rst
+   * - run7c, with the cross-die path changes
+     - b5f5401 with the flow of 086fab1
+     - detailed placement, legal
+     - -0.265
+     - -193
+     - -0.103
+     -
+     -
+     - core 2,281 x 1,406 um
+     - placement_run7.rst
+   * - run7d, second legal repair round, reset pins held in test
+     - 9d05c82
+     - detailed placement, legal
+     - -0.009
+     - -0.009
+     - -0.103
+     - see placement_run7.rst
+     -
+     - core 2,281 x 1,406 um, 57.7%, fences about 61%
+     - placement_run7.rst, placement_run7d.png

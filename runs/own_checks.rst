@@ -155,6 +155,24 @@ netlist, rebuilt from global placement with that stage, gave::
   chain 7:   100 flops, 975 bits back in order, pass
   SCAN SHIFT PASS
 
+Run on the detailed placement of run7d
+--------------------------------------
+
+Timing repair upsizes 673 scan flops to ``sg13g2_sdfrbpq_2``. The first call
+on run7d's ``3_5_detail.odb`` stopped on the model count guard, with
+``scan flops of a type without a delayed model in tb/cells``, so the
+drive-2 flop got its own wrapper. The run then gave::
+
+  make scan-sim BUILD=/var/cache/kdsp-build/ss7d SCAN_DB=.../run7d/flow/3_5_detail.odb \
+    SCAN_REPORT=.../run7d/flow/reports/scan_chains.rpt
+  chain 0:  1145 flops, 65 bits back in order, pass
+  chain 6:  1146 flops, 64 bits back in order, pass
+  chain 7:   100 flops, 1110 bits back in order, pass
+  SCAN SHIFT PASS
+
+``make check`` (``scripts/check_placed.tcl``) on the same database passed 70
+of 70 items.
+
 Not checked
 ===========
 

@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Placed layout, run6 after detailed placement](runs/placement_run6_small.png)
+![Placed layout, run7d after detailed placement](runs/placement_run7d_small.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -22,45 +22,38 @@ covers them). Run records are in `runs/`.
 ## Status
 
 The design is **not signed off**. The RTL passes all 16 bench items and its
-mutants, and placed timing on the core clock misses the trial netlist's target
-(-0.37 ns) after timing repair and by more after legalization. `signoff/pending`
-lists every open item. The table gives each target against the latest
-measurement.
+mutants. The legal placement of run7d meets the trial netlist's target on the
+core clock (-0.009 ns against -0.37 ns), with hold still to be repaired after
+the clock tree. `signoff/pending` lists every open item. The table gives each
+target against the latest measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 (trial: >= -0.37 ns at placement) | -0.622 ns setup after timing repair, before legalization (TNS -225 ns, 1,455 of 16,396 endpoints); hold -0.133 ns at the fast corner with ideal clocks; after detailed placement -3.439 ns (TNS -820 ns, 2,173 endpoints), hold -0.134 ns | runs/timing_pipeline.rst, run6 (commit a00573d) |
-| Fabric clock | 20 ns | +7.779 ns setup, +0.051 ns hold after detailed placement | runs/timing_pipeline.rst, run6 |
-| Cell count | about 34,000 | 66,258 (cores 17,213 / 16,915 / 17,035) with `MAC_LANES = 1`, buffers and ties aside | `make cells`, run6 (commit a00573d) |
-| MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit f17f899 |
-| West words per cycle | >= 0.99 | 1.000 | `make test`, commit f17f899 |
-| East words per cycle | >= 0.99 | 1.000 | `make test`, commit f17f899 |
-| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,315.52 x 1,447.74 um (1.599:1, 3.352 mm2), core 2,275.20 x 1,402.38 um, 52% of cells and macros at the floorplan | floorplan log of run6 |
-| Core regions apart | >= 20 um | 28 um | placed-design check |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register | 2.44% of cell area, 20 spare flops on both clocks in the chains | spare-cell report of run6 |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 (trial: >= -0.37 ns at placement) | -0.009 ns setup after detailed placement, legal (TNS -0.009 ns, 1 of 16,596 endpoints); hold -0.103 ns at the fast corner with ideal clocks (28 endpoints) | runs/placement_run7.rst, run7d (commit 9d05c82) |
+| Fabric clock | 20 ns | +7.642 ns setup, +0.051 ns hold after detailed placement | runs/placement_run7.rst, run7d |
+| Cell count | about 34,000 | 66,633 (cores 17,159 / 17,200 / 17,078) with `MAC_LANES = 1`, buffers and ties aside | `make cells`, run7d (commit 9d05c82) |
+| MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
+| West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
+| East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
+| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 52% of cells and macros at the floorplan, 57.7% after detailed placement | floorplan report of run7d |
+| Core regions apart | >= 20 um | 28.32 um | placed-design check, run7d |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register | 2.77% of cell area (30,478 um2), 20 spare flops on both clocks in the chains | spare-cell report of run7d |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 31 to 37 cycles (counted in the RTL), the bench bounds it from the injection | doc/specification.rst, Resync sequence |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles in the RTL; the bench measures the west-to-east turnaround (16 to 22 cycles, bound 23), not each bound alone | doc/specification.rst, Latency bounds |
-| Bench | every run passes | 16 of 16 items | `make test`, commit f17f899 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.42% branches (commit fceddec); mutants 27 of 30 (90%) and 20 of 20 (100%), survivors 17, 19 and 23 (runs/mutants.rst) | signoff `--only coverage`; `make test` |
-| Own checks | reset four-state simulation, scan shift, SRAM reset paths | pass, pass, pass | `make xcheck` and `make reset-paths` in CI on commit d4b16de; `make scan-sim` on the stitched database of the commit af39c97 netlist rebuilt with the spare-flop fix of 20c51ba, not yet on run6 (runs/own_checks.rst) |
+| Bench | every run passes | 16 of 16 items | `make test`, commit b088800 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.42% branches (commit fceddec, before the placed timing changes); mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage`; `make test`, commit b088800 |
+| Own checks | reset four-state simulation, scan shift, SRAM reset paths, placed design | pass, pass, pass, 70 of 70 | `make xcheck` and `make reset-paths` in CI; `make scan-sim` and `make check` on run7d (runs/own_checks.rst) |
 | Routing, IR drop, DRC, LVS, gate-level simulation | as the specification | not run | |
 
 ## What is open
 
-- Placed timing on `clk`. Registering the words that cross between the
-  memories and the cores (fetch word, data-memory request, load word, resync
-  item, write command and halt, the voters' flags) took the repaired placement
-  from -5.8 ns to -0.62 ns, and the worst paths now lie inside a core
-  and in the DMEM arbitration. Legalization moves a few thousand shared cells
-  that the global placer left in the gaps between the core fences, which costs
-  several nanoseconds again (runs/timing_pipeline.rst).
-- The cell count is about 1.9 times the planned 34,000 at either `MAC_LANES`
-  value.
-- Mutant 17 (a core's count in the resync window not cleared on a mark or a
-  FAIL clear) changes what the ports show but has no test that catches it yet
-  (runs/mutants.rst). Mutants 19 and 23 cannot change anything at the ports,
-  as runs/mutants.rst explains.
+- Hold on `clk` misses by up to 0.103 ns at 28 endpoints with ideal clocks.
+  Hold repair belongs after the clock tree, which has not been built.
+- The cell count is about 1.96 times the planned 34,000 at either
+  `MAC_LANES` value.
+- Mutants 19 and 23 cannot change anything at the ports, as
+  runs/mutants.rst explains.
 - Clock tree, routing, GDS, full sign-off and gate-level simulation have not
   been run.
 
