@@ -42,7 +42,7 @@ target against the latest measurement.
 | Resync | within 40 cycles of the last mismatch | 31 to 37 cycles (counted in the RTL), the bench bounds it from the injection | doc/specification.rst, Resync sequence |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles in the RTL; the bench measures the west-to-east turnaround (16 to 22 cycles, bound 23), not each bound alone | doc/specification.rst, Latency bounds |
 | Bench | every run passes | 16 of 16 items | `make test`, commit b088800 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.42% branches (commit fceddec, before the placed timing changes); mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage`; `make test`, commit b088800 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.43% branches (commit c6bafc1); mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage`; `make test`, commit b088800 |
 | Own checks | reset four-state simulation, scan shift, SRAM reset paths, placed design | pass, pass, pass, 70 of 70 | `make xcheck` and `make reset-paths` in CI; `make scan-sim` and `make check` on run7d (runs/own_checks.rst) |
 | Routing, IR drop, DRC, LVS, gate-level simulation | as the specification | not run | |
 
