@@ -166,7 +166,7 @@ been run, so overflow and DRC columns are empty.
      - -0.009
      - -0.009
      - -0.103
-     - see placement_run7.rst
+     - 2,223 (1,708 over the SRAM pin rows)
      -
      - core 2,281 x 1,406 um, 57.7%, fences about 61%
      - placement_run7.rst, placement_run7d.png

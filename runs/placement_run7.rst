@@ -202,13 +202,35 @@ The placed-design check (``scripts/check_placed.tcl`` on run7d's
 ``3_5_detail.odb``) passes 70 of 70 items. The layout is
 ``placement_run7d.png``.
 
+Congestion
+==========
+
+``scripts/congestion.tcl`` routed run7d's ``3_5_detail.odb`` globally in 35
+minutes at 4 threads, with the layer adjustments Metal2 0.65, Metal3 0.5 and
+0.15 above, and finished with congestion::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          249545        149562           59.93%             1 /  2 / 564
+   Metal3          433895        274333           63.23%            11 /  1 / 682
+   Metal4          616476        238924           38.76%             1 /  4 / 702
+   Metal5          736843        305905           41.52%             9 /  0 / 275
+   Total          2036759        968724           47.56%            22 /  7 / 2223
+   [INFO GRT-0018] Total wirelength: 8942680 um
+
+Of the 2,223 overflows, 1,708 lie in grid cells over the SRAM edges that have
+no capacity at all (the banks' pin rows), 360 in grid cells with capacity in
+the strips beside the banks (237 south, 123 north), and 5 in the core band.
+Timing on the global routes read -6.047 ns (TNS -1,044 ns), against -0.009
+ns with placement estimates. The paths behind that figure were not read in
+this run; they belong to the routing pass.
+
 Not covered
 ===========
 
 - Hold is from ideal clocks before the tree, and its 28 failing endpoints
   wait for hold repair after clock tree synthesis.
-- The run records no global route of its own stage. Congestion is in the run
-  log, from ``scripts/congestion.tcl`` on run7d.
+- The global route above is a trial by a script, not a stage of the flow, and
+  its timing was not analysed.
 - Run7c's floorplan to stitch databases were overwritten by a later make call
   with another source tree. Its repair and detailed placement databases, and
   the figures above, are from the run itself.
