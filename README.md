@@ -54,8 +54,11 @@ target against the latest measurement.
   `MAC_LANES` value.
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
-- Clock tree, routing, GDS, full sign-off and gate-level simulation have not
-  been run.
+- A trial global route of run7d finished with 2,223 overflows, 1,708 of them
+  in the SRAM pin rows, and read -6.05 ns on `clk` on the global routes
+  (runs/placement_run7.rst). Those paths have not been analysed.
+- Clock tree, detailed routing, GDS, full sign-off and gate-level simulation
+  have not been run.
 
 ## Running it
 
