@@ -25,8 +25,8 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 STAGE_DEPS = flow/config.mk flow/common.tcl $(SDC_FILE)
 run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
-.PHONY: all synth cells reset-paths floorplan scan pdn place spares stitch repair detail placed check check-bad early \
-  timing congestion image test ci clean-flow run-script
+.PHONY: all synth cells reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt route finish \
+  check check-bad early timing congestion image clock-report clock-report-bad test ci clean-flow run-script
 
 all: placed
 
@@ -82,6 +82,50 @@ spares: $(FLOW)/3_2_spares.odb
 stitch: $(FLOW)/3_3_stitch.odb
 repair: $(FLOW)/3_4_repair.odb
 detail placed: $(FLOW)/3_5_detail.odb
+
+# Clock tree, routing and finish
+ROUTE_DEPS = flow/route_common.tcl $(STAGE_DEPS)
+
+$(FLOW)/4_1_cts.odb: $(FLOW)/3_5_detail.odb flow/cts.tcl $(ROUTE_DEPS)
+	$(call run_stage,cts)
+
+$(FLOW)/5_1_grt.odb: $(FLOW)/4_1_cts.odb flow/grt.tcl $(ROUTE_DEPS)
+	$(call run_stage,grt)
+
+$(FLOW)/5_2_route.odb: $(FLOW)/5_1_grt.odb flow/route.tcl $(ROUTE_DEPS)
+	$(call run_stage,route)
+
+$(FLOW)/final.odb: $(FLOW)/5_2_route.odb flow/finish.tcl $(ROUTE_DEPS)
+	$(call run_stage,finish)
+
+# Stream the GDS from the final DEF with the kit's layer map, and merge the cells' and the SRAM's GDS. The LEF paths
+# in the generated technology file count from the DEF's folder, or the GDS loses its vias.
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+$(FLOW)/final.gds: $(FLOW)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FLOW)/objects/final.lyt --reference-dir $(FLOW) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW)/objects/final.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/gds.log
+
+cts: $(FLOW)/4_1_cts.odb
+grt: $(FLOW)/5_1_grt.odb
+route: $(FLOW)/5_2_route.odb
+finish: $(FLOW)/final.gds
+
+# Clock skew and insertion delay, registers and SRAMs apart
+CLOCK_DB ?= $(FLOW)/4_1_cts.odb
+clock-report: $(CLOCK_DB)
+	mkdir -p $(FLOW)/reports
+	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW)/reports/clock_$(notdir $(CLOCK_DB:.odb=)).rpt
+
+# Allows 1 ps of skew, so the report must fail.
+clock-report-bad: $(CLOCK_DB)
+	mkdir -p $(FLOW)/reports
+	! CLOCK_DB=$(CLOCK_DB) CLOCK_SKEW_LIMIT=0.001 $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	  | tee $(FLOW)/reports/clock_bad.rpt
+	grep -q '^CLOCK REPORT FAIL: register skew' $(FLOW)/reports/clock_bad.rpt
 
 # Own checks of the placed design
 CHECK_DB ?= $(FLOW)/3_3_stitch.odb

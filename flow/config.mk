@@ -81,3 +81,37 @@ export SETUP_SLACK_MARGIN = 0.05
 export REPAIR_ITERATIONS = 3000
 export LEGAL_REPAIR_ITERATIONS = 1500
 export MAX_FANOUT = 8
+
+# Clock tree
+# The diameter keeps a leaf cluster of 8 inside one fence, and the buffer distance is within the 50 to 200 um that
+# served on this kit.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export CTS_MACRO_CLUSTER_SIZE = 4
+export CTS_MACRO_CLUSTER_DIAMETER = 100
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_MAX_DELAY_BUFFERS = 20
+export CTS_REPAIR_ITERATIONS = 1500
+export HOLD_SLACK_MARGIN = 0.03
+# Largest spread of register clock arrivals that the clock report accepts at any corner
+export CLOCK_SKEW_LIMIT = 0.30
+
+# Global route
+# Metal2 and Metal3 keep most of their tracks for pin access, which more than halved detailed routing on this kit.
+export ANTENNA_CELL = sg13g2_antennanp
+export GRT_ADJUST_METAL2 = 0.65
+export GRT_ADJUST_METAL3 = 0.5
+export GRT_ADJUST_UPPER = 0.15
+
+# Detailed route
+# Detailed routing starts only from a global route without overflow and with setup at least this close to met.
+export ROUTE_START_SLACK = -0.1
+export ANTENNA_RATIO_MARGIN = 30
+export DRT_END_ITERATION = 30
+export DRT_ANTENNA_ROUNDS = 2
+
+# Finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -1,0 +1,91 @@
+# Clock tree
+
+source flow/route_common.tcl
+load_design $build/3_5_detail.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set before [cell_names]
+
+# Build the trees of clk and fab_clk
+# Liberty's fanout limit of 8 binds the tree too, hence the leaf clusters of 8. The clock gates and the SRAMs go on a
+# tree of their own, and small clusters there narrowed the spread of the gated registers from 0.57 to 0.38 ns.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -repair_clock_nets
+
+# Delay the register tree to the gated branches
+# The tree builder balances the clock gates and the SRAMs as sinks of a tree of their own, leaving out the delay of
+# the gate and of its subtree, so the ungated registers arrive about 0.4 ns early. Buffers in front of the register
+# tree's root close that gap at the slow corner.
+estimate_parasitics -placement
+propagate_clocks
+set free {}
+set gated {}
+foreach pin [lindex [clock_sinks clk] 0] {
+  if {[behind_gate $pin]} {
+    lappend gated $pin
+  } else {
+    lappend free $pin
+  }
+}
+proc register_gap {} {
+  global free gated
+  set late [lindex [dict get [arrival_spread $gated clk] slow] 2]
+  set early [lindex [dict get [arrival_spread $free clk] slow] 2]
+  set gap [expr {$late - $early}]
+  puts [format "Gated registers against ungated ones: %+.3f ns" $gap]
+  return $gap
+}
+set gap [register_gap]
+if {$gap > 0} {
+  set root_input [get_pins clkbuf_regs_0_clk/A]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins $root_input -buffer_name clkbuf_regs_delay_0
+  estimate_parasitics -placement
+  set step [expr {$gap - [set gap [register_gap]]}]
+  set more [expr {min(round($gap / $step), $::env(CTS_MAX_DELAY_BUFFERS))}]
+  for {set count 1} {$count <= $more} {incr count} {
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins $root_input -buffer_name clkbuf_regs_delay_$count
+  }
+  estimate_parasitics -placement
+  register_gap
+}
+
+# Legalize the clock buffers
+fence_new_cells $before
+clear_fences
+detailed_placement
+check_placement
+
+# Count the port budgets from the legal tree
+estimate_parasitics -placement
+propagate_clocks
+puts "\nClock arrivals after the tree"
+report_clock_arrivals {clk fab_clk}
+report_clock_slack "After the tree"
+
+# Repair setup
+set before [cell_names]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} \
+  -max_iterations $::env(CTS_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+remove_rebuffer_chains
+repair_design -max_utilization 70
+
+# Repair hold at both corners
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 70 -verbose
+
+# Legalize the repair cells
+fence_new_cells $before
+clear_fences
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "\nClock arrivals after repair"
+report_clock_arrivals {clk fab_clk}
+report_clock_slack "After repair and legalization"
+
+save_stage 4_1_cts

@@ -1,0 +1,67 @@
+# Detailed route
+
+source flow/route_common.tcl
+load_design $build/5_1_grt.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+
+# Start only from a global route without overflow and with setup nearly met
+set congestion_report $build/reports/congestion_5_1_grt.rpt
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global routes"
+}
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  error "global route overflows, see $congestion_report"
+}
+estimate_parasitics -global_routing
+propagate_clocks
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "Worst setup slack at global route: %.3f ns" $worst]
+if {$worst < $::env(ROUTE_START_SLACK)} {
+  error [format "worst setup slack %.3f ns is below %.3f ns, so detailed routing would not pay" $worst \
+    $::env(ROUTE_START_SLACK)]
+}
+
+# Repair antennas on the global routes
+set before [cell_names]
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+
+# Legalize the diodes inside the fences
+global_route -start_incremental
+fence_new_cells $before
+clear_fences
+global_connect
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# Route in detail
+set drc_report $build/reports/5_2_route_drc.rpt
+set start [clock seconds]
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 5 -verbose 1
+puts [format "Detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+
+# Repair antennas left by the detailed routes, then route again
+for {set round 1} {$round <= $::env(DRT_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  set before [cell_names]
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  fence_new_cells $before
+  clear_fences
+  detailed_placement
+  set start [clock seconds]
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  puts [format "Antenna round %d, detailed route took %.1f min" $round [expr {([clock seconds] - $start) / 60.0}]]
+}
+check_antennas -report_file $build/reports/5_2_route_antennas.rpt
+
+# Count what is left
+set file [open $drc_report]
+set violations [regexp -all {violation type} [read $file]]
+close $file
+puts "Detailed route violations: $violations"
+report_design_area
+
+save_stage 5_2_route

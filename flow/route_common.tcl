@@ -1,0 +1,189 @@
+# Clock tree and routing stages
+
+source flow/common.tcl
+
+# Worst and total negative slack of a clock's endpoints at one corner
+proc clock_slack {clock delay corner} {
+  set paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  return [list $worst $total $failing [llength $paths]]
+}
+
+# Print setup at the slow corner and hold at both corners for each clock
+proc report_clock_slack {title} {
+  puts "\n$title"
+  puts [format "%-8s %-6s %-5s %9s %11s %9s %9s" clock check corner wns_ns tns_ns failing endpoints]
+  foreach clock {clk fab_clk} {
+    foreach {delay check corner} {max setup slow min hold slow min hold fast} {
+      lassign [clock_slack $clock $delay $corner] worst total failing endpoints
+      if {$worst eq ""} {
+        set worst NaN
+      }
+      puts [format "%-8s %-6s %-5s %9.3f %11.3f %9d %9d" $clock $check $corner $worst $total $failing $endpoints]
+    }
+  }
+}
+
+# Rising-edge clock arrival at a pin for each corner, midway between early and late, as {corner ns ...}
+proc pin_arrivals {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name]} continue
+      if {$name ne $clock} continue
+      dict lappend times $corner [expr {[$path arrival] * 1e9}]
+    }
+    $paths finish
+  }
+  set result {}
+  dict for {corner values} $times {
+    dict set result $corner [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  }
+  return $result
+}
+
+# Clock pins of a clock's sinks split into registers and SRAMs, clock gates left out
+proc clock_sinks {clock} {
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock]} {
+      lappend macros $pin
+    } elseif {![string match *lgcp* [$master getName]]} {
+      lappend registers $pin
+    }
+  }
+  return [list $registers $macros]
+}
+
+# Whether a register clock pin sits behind a clock gate, looking back through the tree's buffers
+proc behind_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match *lgcp* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Arrival statistics of a set of pins at each corner as {corner {count min mean max worst_pin earliest_pin}}
+proc arrival_spread {pins clock} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set stats {}
+  foreach pin $pins {
+    dict for {corner time} [pin_arrivals $pin $clock] {
+      if {![dict exists $stats $corner]} {
+        dict set stats $corner [list 0 $time 0.0 $time "" ""]
+      }
+      lassign [dict get $stats $corner] count low sum high late early
+      if {$time >= $high} {
+        set high $time
+        set late [get_full_name $pin]
+      }
+      if {$time <= $low} {
+        set low $time
+        set early [get_full_name $pin]
+      }
+      dict set stats $corner [list [incr count] $low [expr {$sum + $time}] $high $late $early]
+    }
+  }
+  set result {}
+  dict for {corner values} $stats {
+    lassign $values count low sum high late early
+    dict set result $corner [list $count $low [expr {$sum / $count}] $high $late $early]
+  }
+  return $result
+}
+
+# Print insertion delay and skew of each clock, registers and SRAM clock pins apart, with the SRAMs' offset from the
+# registers' mean, and return the worst register skew of any clock
+proc report_clock_arrivals {clocks} {
+  puts [format "%-8s %-9s %-5s %6s %8s %8s %8s %8s" clock sinks corner count min_ns mean_ns max_ns skew_ns]
+  set worst 0.0
+  set notes {}
+  foreach clock $clocks {
+    lassign [clock_sinks $clock] registers macros
+    set spreads {}
+    foreach kind {registers srams} pins [list $registers $macros] {
+      if {![llength $pins]} continue
+      dict set spreads $kind [arrival_spread $pins $clock]
+      dict for {corner values} [dict get $spreads $kind] {
+        lassign $values count low mean high late early
+        set skew [expr {$high - $low}]
+        puts [format "%-8s %-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $clock $kind $corner $count $low $mean $high $skew]
+        if {$kind eq "registers"} {
+          set worst [expr {max($worst, $skew)}]
+        }
+        lappend notes "$clock $kind $corner: earliest $early, latest $late"
+      }
+    }
+    if {[dict exists $spreads srams] && [dict exists $spreads registers]} {
+      dict for {corner values} [dict get $spreads srams] {
+        lassign $values - low mean high
+        set centre [lindex [dict get $spreads registers $corner] 2]
+        lappend notes [format "%s srams %s against the register mean: %+.3f to %+.3f ns" $clock $corner \
+          [expr {$low - $centre}] [expr {$high - $centre}]]
+      }
+    }
+  }
+  puts [join $notes \n]
+  return $worst
+}
+
+# Remove chains of four or more single-load rebuffer cells, which legalization would spread into long wires
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set chain [list $inst]
+    while {[set next [rebuffer_load [lindex $chain end]]] ne ""} {
+      lappend chain $next
+    }
+    if {[llength $chain] >= 4 && [rebuffer_driver $inst] eq ""} {
+      lappend chained {*}[lmap cell $chain {$cell getName}]
+    }
+  }
+  puts "Rebuffer cells in chains: [llength $chained]"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+}
+
+# Propagate the clocks and read the constraints again, so that the port budgets count from the tree
+proc propagate_clocks {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
