@@ -91,12 +91,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $ahb_inputs
 set_load 0.020 $ahb_outputs
 
 # Reset, scan and interrupt
-set core_south_inputs [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set fabric_south_inputs [get_ports {fab_rst_n scan_in[7]}]
+set core_south_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set fabric_south_inputs [get_ports {scan_in[7]}]
+set reset_inputs [get_ports {rst_n fab_rst_n}]
 set test_inputs [get_ports {scan_mode scan_en}]
 set core_south_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set fabric_south_outputs [get_ports {scan_out[7] irq_err irq_evt}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $core_south_inputs $fabric_south_inputs $test_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $core_south_inputs $fabric_south_inputs $reset_inputs $test_inputs]
 set_load 0.015 [concat $core_south_outputs $fabric_south_outputs]
 
 # Port budgets count from the mean clock arrival at the registers, so they are set after every load.
@@ -134,6 +135,14 @@ set_output_delay {*}$core_edge -max 3.7 $core_south_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_south_outputs
 set_output_delay {*}$fabric_edge -max 3.7 $fabric_south_outputs
 set_output_delay {*}$fabric_edge -min 0.0 $fabric_south_outputs
+
+# Reset budget
+# The resets count from the clock edge at the pin rather than from the tree's mean arrival. Their bound below ignores
+# clock latency, so a reference pin would add the tree's latency to the launch alone (2.5 ns after the tree).
+set_input_delay -clock clk -max 3.7 [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+set_input_delay -clock fab_clk -max 3.7 [get_ports fab_rst_n]
+set_input_delay -clock fab_clk -min 0.0 [get_ports fab_rst_n]
 
 # Test pin budget
 set_input_delay {*}$core_edge -max 3.7 $test_inputs

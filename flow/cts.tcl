@@ -14,12 +14,21 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
   -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -repair_clock_nets
 
+# Legalize the clock buffers
+fence_new_cells $before
+clear_fences
+detailed_placement
+check_placement
+
+# Count the port budgets from the legal tree
+estimate_parasitics -placement
+propagate_clocks
+
 # Delay the register tree to the gated branches
 # The tree builder balances the clock gates and the SRAMs as sinks of a tree of their own, leaving out the delay of
 # the gate and of its subtree, so the ungated registers arrive about 0.4 ns early. Buffers in front of the register
-# tree's root close that gap at the slow corner.
-estimate_parasitics -placement
-propagate_clocks
+# tree's root close that gap at the slow corner. They are placed with the repair cells.
+set before [cell_names]
 set free {}
 set gated {}
 foreach pin [lindex [clock_sinks clk] 0] {
@@ -51,21 +60,11 @@ if {$gap > 0} {
   register_gap
 }
 
-# Legalize the clock buffers
-fence_new_cells $before
-clear_fences
-detailed_placement
-check_placement
-
-# Count the port budgets from the legal tree
-estimate_parasitics -placement
-propagate_clocks
 puts "\nClock arrivals after the tree"
 report_clock_arrivals {clk fab_clk}
 report_clock_slack "After the tree"
 
 # Repair setup
-set before [cell_names]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} \
   -max_iterations $::env(CTS_REPAIR_ITERATIONS) -max_utilization 70 -verbose
 remove_rebuffer_chains

@@ -75,4 +75,8 @@ estimate_parasitics -global_routing
 report_clock_arrivals {clk fab_clk}
 report_clock_slack "After global route"
 
+# Save the layout with the congestion map, rendered without a display
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 2 -display_option {"Heat Maps/Routing Congestion" true} $build/5_1_grt_congestion.png
+
 save_stage 5_1_grt

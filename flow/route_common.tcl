@@ -4,7 +4,7 @@ source flow/common.tcl
 
 # Worst and total negative slack of a clock's endpoints at one corner
 proc clock_slack {clock delay corner} {
-  set paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -group_path_count 100000 \
+  set paths [find_timing_paths -path_group [list $clock] -path_delay $delay -corner $corner -group_path_count 100000 \
     -endpoint_path_count 1 -sort_by_slack]
   set worst ""
   set total 0.0
@@ -22,17 +22,17 @@ proc clock_slack {clock delay corner} {
   return [list $worst $total $failing [llength $paths]]
 }
 
-# Print setup at the slow corner and hold at both corners for each clock
+# Print setup at the slow corner and hold at both corners for each clock, for the recovery and removal checks and
+# for the paths under set_max_delay
 proc report_clock_slack {title} {
   puts "\n$title"
-  puts [format "%-8s %-6s %-5s %9s %11s %9s %9s" clock check corner wns_ns tns_ns failing endpoints]
-  foreach clock {clk fab_clk} {
+  puts [format "%-12s %-6s %-5s %9s %11s %9s %9s" group check corner wns_ns tns_ns failing endpoints]
+  foreach clock {clk fab_clk asynchronous {path delay}} {
     foreach {delay check corner} {max setup slow min hold slow min hold fast} {
       lassign [clock_slack $clock $delay $corner] worst total failing endpoints
-      if {$worst eq ""} {
-        set worst NaN
-      }
-      puts [format "%-8s %-6s %-5s %9.3f %11.3f %9d %9d" $clock $check $corner $worst $total $failing $endpoints]
+      if {$worst eq ""} continue
+      puts [format "%-12s %-6s %-5s %9.3f %11.3f %9d %9d" [string map {" " _} $clock] $check $corner $worst $total \
+        $failing $endpoints]
     }
   }
 }
