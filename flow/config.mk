@@ -104,6 +104,7 @@ export ANTENNA_CELL = sg13g2_antennanp
 export GRT_ADJUST_METAL2 = 0.65
 export GRT_ADJUST_METAL3 = 0.5
 export GRT_ADJUST_UPPER = 0.15
+export GRT_CONGESTION_ITERATIONS = 100
 
 # Detailed route
 # Detailed routing starts only from a global route without overflow and with setup at least this close to met.

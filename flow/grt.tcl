@@ -63,7 +63,7 @@ set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 set congestion_report $build/reports/congestion_5_1_grt.rpt
 file delete $congestion_report
-global_route -congestion_iterations 100 -allow_congestion -verbose -congestion_report_file $congestion_report
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion -verbose -congestion_report_file $congestion_report
 
 # Report congestion
 # The router writes the report only for gcells that still overflow.

@@ -193,3 +193,72 @@ but the last legalization failed::
 Of the 106 cells, 65 belong to ``u_dmem`` and 15 to ``u_imem``, and most of
 the rest are spare cells, in the strips between the core fences and the banks.
 The run7c floorplan widened those strips, and its legalization passed.
+
+Global route of run7c
+=====================
+
+The global route stage (``flow/grt.tcl``) puts an ``sg13g2_antennanp`` beside
+every SRAM input and every gate that an SRAM drives, legalizes them, and
+routes Metal2 to Metal5 with adjustments of 0.65 on Metal2, 0.5 on Metal3 and
+0.15 above. It places 2,056 antenna cells, none of them in a core fence, and
+their legalization moved the cells near the banks' pin edges by up to 324 um
+(HPWL +5%)::
+
+  Antenna cells at the SRAMs: 2056
+  New cells: 2056, joined to the fence they sit in: 0
+  max displacement          323.9 u
+  delta HPWL                    5 %
+
+With those adjustments the router keeps a third of Metal2 and half of Metal3::
+
+  Layer     Direction    Original      Derated      Resource
+  Metal2     Vertical       760820        249545          67.20%
+  Metal3     Horizontal     907353        433895          52.18%
+  Metal4     Vertical       768358        616476          19.77%
+  Metal5     Horizontal     897270        736843          17.88%
+
+The initial routing overflowed, and the router started its extra iterations
+to remove overflow. With 100 allowed, the run was stopped by hand at the 13th,
+after about 15 minutes, at up to a minute an iteration. A second run with 10
+allowed (``GRT_CONGESTION_ITERATIONS=10``, build folder ``run7c-it10``) still
+overflowed after them. The router then took the non-default rules off clock
+nets and began another round of 10, four rounds in all, with 13 clock nets
+stripped (gated branches of ``u_imem``, ``u_dmem`` and ``u_core_b``)::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_core_b\/mem_clk
+
+It was stopped by hand after 29 minutes of routing, in the fourth round. So
+neither run reached the overflow table, the timing on the global routes or
+the congestion picture, and no ``5_1_grt.odb`` was written. The global route of
+this placement does not converge with these adjustments, and detailed routing
+was not started. The next steps are to judge the overflow with a few
+iterations and ``-allow_congestion`` only, to find the congested gcells from
+the report, and to try the soft blockages at the channel mouths and lower
+adjustments, judged at global route.
+
+Not run or not checked
+======================
+
+- Detailed routing (``flow/route.tcl``), the finish stage (``flow/finish.tcl``)
+  and the GDS stream (``make finish``) were written but not run, because the
+  global route overflows and setup misses by 1.5 ns after the tree. Their
+  antenna rounds, fill and stream are therefore unchecked. ``route.tcl``
+  refuses to start on a congestion report that is not empty or on a worst
+  setup slack below ``ROUTE_START_SLACK`` (-0.1 ns).
+- The strict antenna deck and ``check_antennas`` were not run.
+- No sign-off check was run on the changed SDC or on any of these databases.
+- The in-session clock figures of the tree stage disagree with a fresh load,
+  and the cause is open.
+- The register skew of ``clk`` (0.69 ns) fails the clock report's 0.30 ns
+  limit, and the legalization after repair costs 1.3 ns of setup.
+
+``make clock-report-bad`` runs the clock report with a limit of 1 ps and
+passes only if the report fails::
+
+  CLOCK REPORT FAIL: register skew 0.451 ns is over the limit of 0.001 ns
+
+That was shown on the unlegalized trial tree of run7c. A limit that is not a
+positive number stops the report before the database is read
+(``make clock-report CLOCK_SKEW_LIMIT=abc``)::
+
+  CLOCK REPORT FAIL: CLOCK_SKEW_LIMIT must be a positive number of ns, not 'abc'

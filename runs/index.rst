@@ -4,8 +4,8 @@ Run log
 
 One row a run that reached a stage worth recording. Slack is at the slow
 corner with estimated wires, 5% derates and the specification's uncertainty;
-hold is at the fast corner. Global routing, detailed routing and DRC have not
-been run, so overflow and DRC columns are empty.
+hold is at the fast corner. Detailed routing and DRC have not been run, so the
+DRC column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,33 @@ been run, so overflow and DRC columns are empty.
      -
      - core 2,275 x 1,402 um
      - timing_pipeline.rst, placement_run6.png
+   * - run6, clock tree
+     - a00573d, stages of 397fee5
+     - clock tree and repair (last legalization failed, DPL-0036 on 106 cells)
+     - -3.591 before legalization
+     -
+     - 0.029
+     -
+     -
+     -
+     - clock_tree.rst
+   * - run7c, clock tree
+     - cb4dbb7, stages of b06eb1d
+     - clock tree, repair, legal
+     - -1.509
+     - -486
+     - 0.003
+     -
+     -
+     - core as run7c, 60 hold buffers
+     - clock_tree.rst
+   * - run7c, global route
+     - cb4dbb7, stages of b06eb1d
+     - global route stopped by hand, overflow not cleared after 4 rounds of 10 extra iterations
+     -
+     -
+     -
+     - yes, not measured
+     -
+     - 2,056 antenna cells
+     - clock_tree.rst
