@@ -21,10 +21,10 @@ The tree builder puts the eight SRAM clock pins on a tree of their own, and
 the 133 clock gates of ``clk`` with them::
 
   [INFO CTS-0011]  Clock net "clk" for macros has 141 sinks.
-  [INFO CTS-0011]  Clock net "clk_regs" for registers has 1864 sinks.
+  [INFO CTS-0011]  Clock net "clk_regs" for registers has 1913 sinks.
 
 It then balances the two trees with delay buffers at the root, but counts a
-clock gate as a sink, without the gate's own delay and its subtree. The 1,864
+clock gate as a sink, without the gate's own delay and its subtree. The 1,913
 ungated registers therefore arrived 0.34 ns (run6) to 0.50 ns (run7c) before
 the gated ones. ``-balance_levels`` and ``-delay_buffer_derate`` of 1.3 and
 1.6 left every arrival as it was, and ``-no_insertion_delay`` doubled the
