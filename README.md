@@ -68,7 +68,11 @@ The test command is
 
 which runs `signoff run signoff/kozhikode_dsp.toml --only lock,design,bench,mutants`.
 `make synth`, `make floorplan`, `make place`, `make repair` and `make detail`
-build the stages into `build/flow`, each saving a database; `make check` holds
+build the stages into `build/flow`, each saving a database, and `make cts`,
+`make grt`, `make route` and `make finish` continue to the clock trees, the
+global and detailed routes, `final.odb` and `final.gds` (only the clock tree
+stage has run so far, runs/clock_tree.rst); `make clock-report` gives skew and
+insertion delay of each clock; `make check` holds
 the placed design to the floorplan and scan targets and `make check-bad` shows
 the check failing on a moved SRAM; `make early` runs the early sign-off on the
 placed database; `make timing` and `make image` write the timing report and
