@@ -170,6 +170,16 @@ DRC column is empty.
      -
      - core 2,281 x 1,406 um, 57.7%, fences about 61%
      - placement_run7.rst, placement_run7d.png
+   * - run7e, load flags in W1 (not taken)
+     - 829ce68, run-time merge of 9d05c82 and 3355fc6
+     - detailed placement, legal
+     - -0.562
+     - -414
+     - -0.109
+     -
+     -
+     - core 2,281 x 1,406 um
+     - placement_run7.rst
    * - run6, clock tree
      - a00573d, stages of 397fee5
      - clock tree and repair (last legalization failed, DPL-0036 on 106 cells)

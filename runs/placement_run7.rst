@@ -202,6 +202,21 @@ The placed-design check (``scripts/check_placed.tcl`` on run7d's
 ``3_5_detail.odb``) passes 70 of 70 items. The layout is
 ``placement_run7d.png``.
 
+Run7e: load flags in W1, not taken
+==================================
+
+A further change computed the load word's syndrome in W1 and registered the
+error flags beside the receive register, gave the fetch buffer a registered
+head select and split the EX fix select (branch ``wt-loadsyn``, commit
+3355fc6). Without wires it gained 0.13 ns on the load group into the register
+file and 0.6 to 0.9 ns on the fetch-buffer groups. Placed with the flow of
+run7d (run7e, run-time merge 829ce68 of 9d05c82 and that branch), it ended at
+-0.562 ns (TNS -414 ns, 1,752 endpoints), against -0.009 ns for run7d. The
+worst group moved to the resync controller's state into the register-file
+rows (1,346 endpoints at -0.562 ns), which had 0.483 ns in run7d. The change
+is not in the main line, and the difference between the two placements was
+not analysed further.
+
 Congestion
 ==========
 
