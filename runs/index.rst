@@ -210,3 +210,13 @@ DRC column is empty.
      -
      - 2,056 antenna cells
      - clock_tree.rst
+   * - run8, clock tree on run7d
+     - 9d05c82 placement, stages of ff580b4
+     - clock tree, repair, legal
+     - -1.305
+     - -771
+     - 0.002
+     -
+     -
+     - clk register skew 0.70 ns, 54 hold buffers
+     - clock_tree_run8.rst
