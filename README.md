@@ -48,8 +48,10 @@ target against the latest measurement.
 
 ## What is open
 
-- Hold on `clk` misses by up to 0.103 ns at 28 endpoints with ideal clocks.
-  Hold repair belongs after the clock tree, which has not been built.
+- Run8 built the clock trees on run7d's placement: hold is met at both
+  corners, but setup on `clk` reads -1.305 ns after the stage's last
+  legalization (-0.229 ns before it), and the registers of `clk` spread over
+  0.70 ns (runs/clock_tree_run8.rst).
 - The cell count is about 1.96 times the planned 34,000 at either
   `MAC_LANES` value.
 - Mutants 19 and 23 cannot change anything at the ports, as
@@ -57,8 +59,8 @@ target against the latest measurement.
 - A trial global route of run7d finished with 2,223 overflows, 1,708 of them
   in the SRAM pin rows, and read -6.05 ns on `clk` on the global routes
   (runs/placement_run7.rst). Those paths have not been analysed.
-- Clock tree, detailed routing, GDS, full sign-off and gate-level simulation
-  have not been run.
+- Detailed routing, GDS, full sign-off and gate-level simulation have not been
+  run.
 
 ## Running it
 
