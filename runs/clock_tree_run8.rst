@@ -3,8 +3,8 @@ Clock tree on run7d's placement
 ==================================
 
 Run8 took the legal placement of run7d (commit 9d05c82, -0.009 ns with ideal
-clocks) through the clock tree and global route stages of commit ff580b4, with
-8 threads (``make grt THREADS=8 GRT_CONGESTION_ITERATIONS=30``). The databases
+clocks) through the clock tree stage of commit ff580b4 and into its global route
+stage, with 8 threads (``make grt THREADS=8 GRT_CONGESTION_ITERATIONS=30``). The databases
 of run7d were copied into the run's folder, and the stages before the tree
 were not run again. Figures are from the stages' own reports, with wires
 estimated from placement up to the tree.
@@ -69,9 +69,24 @@ The global route stage placed 2,056 antenna cells beside the SRAMs' inputs and
 the gates that the SRAMs drive. Their legalization moved 20,178 cells, up to
 326 um, and added 5% to the wire length.
 
+Global route
+============
+
+The global route of the stage (layer adjustments Metal2 0.65, Metal3 0.5,
+0.15 above, 30 extra iterations a round) did not clear its overflow in the
+first round of 30 iterations (about 45 minutes at 8 threads), took the
+non-default rules off 8 clock nets and began a second round. It was stopped
+by hand at the sixth iteration of that round, so ``5_1_grt.odb`` was not
+written and no overflow or timing on the global routes was read. The trial
+global route of run7d's placement before the tree, which allowed congestion
+and stopped after one round of 50 iterations, left 2,223 overflows, 1,708 of
+them over the SRAM pin rows (placement_run7.rst).
+
 Not covered
 ===========
 
 - The clock report's skew limit (0.30 ns) fails on this database, and the
   cause of the 0.70 ns spread was not analysed.
 - No setup repair followed the tree stage's last legalization.
+- Global route did not finish, so detailed routing, the GDS and sign-off of
+  a routed design were not run.

@@ -220,3 +220,13 @@ DRC column is empty.
      -
      - clk register skew 0.70 ns, 54 hold buffers
      - clock_tree_run8.rst
+   * - run8, global route
+     - 9d05c82 placement, stages of ff580b4
+     - global route stopped by hand in its second round of extra iterations
+     -
+     -
+     -
+     - yes, not measured
+     -
+     - 2,056 antenna cells
+     - clock_tree_run8.rst
