@@ -51,13 +51,20 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 20
 export SRAM_CHANNEL = 60
-export SRAM_GAP = 80
+# The gap between the inner banks is the only way north for the outer banks' signals, since no signal crosses a bank
+# north-south. At 80 um, run7d's trial global route took about 30 nets a column straight across the inner banks.
+export SRAM_GAP = 160
 export SRAM_HALO = 10
+# The global router's grid: 15 Metal2 pitches from the die's origin. Each bank's pin edge lies this far inside a grid
+# cell, so that the cell with the pins is mostly outside the bank.
+export GRT_GCELL = 7.2
+export SRAM_PIN_COVER = 0.8
 # The cores must stay 20 um apart; 28 leaves room for legalization at the fence edges.
 export CORE_REGION_SPACING = 28
 # Strips between the core fences and the banks hold the memories' voters, arbiters and the resync controller.
-export CORE_STRIP_SOUTH = 80
-export CORE_STRIP_NORTH = 60
+# Legalization after run8's clock tree moved strip cells up to 270 um along full strips, so both grew.
+export CORE_STRIP_SOUTH = 88
+export CORE_STRIP_NORTH = 72
 # The global placer counts the channel blockages against every region's area (GPL-0301 at 0.5).
 export STREAM_REGION_DENSITY = 0.3
 export PIN_HOR_LAYER = Metal3
@@ -98,7 +105,8 @@ export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_MAX_DELAY_BUFFERS = 20
 export CTS_REPAIR_ITERATIONS = 1500
-export HOLD_SLACK_MARGIN = 0.03
+# 0.03 ns left nothing at sign-off on this kit.
+export HOLD_SLACK_MARGIN = 0.05
 # Largest spread of register clock arrivals that the clock report accepts at any corner
 export CLOCK_SKEW_LIMIT = 0.30
 

@@ -98,11 +98,26 @@ set block_width [expr {2 * $sram_width + $gap}]
 set block_llx [expr {$core_llx + floor(($core_width - $block_width) / 2 / $site_width) * $site_width}]
 set block_urx [expr {$block_llx + $block_width}]
 set columns [list $block_llx [expr {$block_llx + $sram_width + $gap}]]
-set imem_outer [expr {$core_lly + floor(($core_height - $sram_height) / $row_height) * $row_height}]
-set imem_inner [expr {$core_lly + floor(($imem_outer - $channel - $sram_height - $core_lly) / $row_height) * $row_height}]
-set dmem_outer $core_lly
-set dmem_inner [expr {$core_lly + ceil(($sram_height + $channel) / $row_height) * $row_height}]
-set dmem_top [expr {$dmem_inner + $sram_height}]
+# Align each bank's pin edge with the global router's grid (GRT_GCELL from the die's origin). The router takes a grid
+# cell that a bank covers in part as blocked, so a pin edge deep inside a cell leaves the pins' nets no way out but
+# across the bank: run7d's trial global route had 1,708 of its 2,223 overflows in such cells. With the edge
+# SRAM_PIN_COVER inside the cell, the bank covers that little of the cell that holds its pins. The banks only move
+# away from the core's edge. Data memory's pins are on the top edge (MX) and instruction memory's on the bottom (R0).
+set gcell $::env(GRT_GCELL)
+set cover $::env(SRAM_PIN_COVER)
+proc pin_edge_up {edge} {
+  global gcell cover
+  return [expr {round((ceil(($edge - $cover) / $gcell - 1e-6) * $gcell + $cover) * 1000) / 1000.0}]
+}
+proc pin_edge_down {edge} {
+  global gcell cover
+  return [expr {round((floor(($edge - $gcell + $cover) / $gcell + 1e-6) * $gcell + $gcell - $cover) * 1000) / 1000.0}]
+}
+set dmem_outer [expr {[pin_edge_up [expr {$core_lly + $sram_height}]] - $sram_height}]
+set dmem_top [pin_edge_up [expr {$dmem_outer + 2 * $sram_height + $channel}]]
+set dmem_inner [expr {$dmem_top - $sram_height}]
+set imem_outer [pin_edge_down [expr {$core_ury - $sram_height}]]
+set imem_inner [pin_edge_down [expr {$imem_outer - $channel - $sram_height}]]
 
 # Place the banks, instruction memory on the north edge facing south and data memory mirrored on the south edge
 set placed 0
