@@ -70,11 +70,26 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -p
 remove_rebuffer_chains
 repair_design -max_utilization 70
 
-# Repair hold at both corners
+# Legalize the repair cells
+fence_new_cells $before
+clear_fences
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_slack "After the first repair and legalization"
+
+# Repair setup once more on the legal positions, as the placement stage does. In run8 the legalization of the first
+# round's cells took clk from -0.229 to -1.305 ns, and no repair followed it.
+set before [cell_names]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} \
+  -max_iterations $::env(LEGAL_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+
+# Repair hold at both corners, last, so that no later setup move undoes it
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 70 -verbose
 
-# Legalize the repair cells
+# Legalize the new cells
 fence_new_cells $before
 clear_fences
 global_connect

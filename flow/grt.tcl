@@ -7,54 +7,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 propagate_clocks
 
-# Place an antenna cell on a net at a point, as a new cell for the legalizer
-set antenna_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
-set antenna_count 0
-proc add_antenna {net x y} {
-  global block antenna_master antenna_count
-  set inst [odb::dbInst_create $block $antenna_master antenna_sram_[incr antenna_count]]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
-
-# Put antenna cells beside every SRAM input and every gate that an SRAM drives
-# The SRAM's abstract has no antenna values, so nets across its edge can break the antenna rule in the GDS while
-# check_antennas passes.
-set before [cell_names]
-set row_height [$antenna_master getHeight]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    lassign [$iterm getAvgXY] - x y
-    if {[$iterm isInputSignal]} {
-      # Stand below a pin on the bottom edge and above one on the top edge
-      if {$y - [$box yMin] < [$box yMax] - $y} {
-        set y [expr {[$box yMin] - [dbu $::env(SRAM_HALO)] - $row_height}]
-      } else {
-        set y [expr {[$box yMax] + [dbu $::env(SRAM_HALO)]}]
-      }
-      add_antenna $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        set load_box [[$load getInst] getBBox]
-        add_antenna $net [$load_box xMin] [$load_box yMin]
-      }
-    }
-  }
-}
-puts "Antenna cells at the SRAMs: $antenna_count"
-
-# Legalize the antenna cells
-fence_new_cells $before
-clear_fences
-global_connect
-detailed_placement
-check_placement
+# No antenna cells are placed ahead of the route. The SRAM's LEF gives each input its gate area
+# (ANTENNAGATEAREA) and each output its diffusion area (ANTENNADIFFAREA), so the router's antenna check and
+# repair_antennas in the detailed route stage see the nets across a bank's edge. In run8, 2,056 antenna cells placed
+# beside the banks' pins and loads moved 20,178 cells up to 326 um in legalization.
 
 # Route globally
 # Metal2 and Metal3 keep most of their tracks free for pin access, which shortens detailed routing.
