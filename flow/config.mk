@@ -65,8 +65,9 @@ export CORE_REGION_SPACING = 28
 # Legalization after run8's clock tree moved strip cells up to 270 um along full strips, so both grew.
 export CORE_STRIP_SOUTH = 88
 export CORE_STRIP_NORTH = 72
-# The global placer counts the channel blockages against every region's area (GPL-0301 at 0.5).
-export STREAM_REGION_DENSITY = 0.3
+# Share of a stream engine's region that its cells fill, not counting the blocked area that the global placer
+# subtracts from every region
+export STREAM_REGION_DENSITY = 0.6
 export PIN_HOR_LAYER = Metal3
 export PIN_VER_LAYER = Metal4
 export MIN_ROUTING_LAYER = Metal2

@@ -196,23 +196,44 @@ foreach {llx urx} [list $core_a_urx $core_b_llx [expr {$core_b_llx + $region_wid
 
 # Size each stream engine's corner region to its cells, on the die edge beside its pins. A full corner would keep
 # the data memory's own logic away from its banks, since the legalizer places no other cell inside a region.
+# Flops count at the area of their scan twins.
 proc unit_area {prefix} {
+  set db [ord::get_db]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $prefix/* [$inst getName]]} {
       set master [$inst getMaster]
+      set twin [$db findMaster [regsub {^sg13g2_d} [$master getName] sg13g2_sd]]
+      if {[string match sg13g2_df* [$master getName]] && $twin ne "NULL"} {
+        set master $twin
+      }
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
   return $area
 }
 
+# The global placer subtracts the blocked part of every placement blockage from each region's area (GPL-0301 in run9's
+# first try, with the wider gap), so each region carries that area on top of its cells.
+set blocked_area 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set share [expr {[$blockage isSoft] ? 1.0 : 1.0 - [$blockage getMaxDensity] / 100.0}]
+  set blocked_area [expr {$blocked_area + $share * [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+puts [format "Blocked area counted against each region: %.0f um2" $blocked_area]
+proc region_width {prefix height} {
+  global blocked_area site_width
+  set area [expr {[unit_area $prefix] / $::env(STREAM_REGION_DENSITY) + $blocked_area}]
+  return [expr {ceil($area / $height / $site_width) * $site_width}]
+}
+
 set corner_east [expr {$core_llx + ceil(($block_urx + $halo - $core_llx) / $site_width) * $site_width}]
 set corner_west [expr {$core_llx + floor(($block_llx - $halo - $core_llx) / $site_width) * $site_width}]
 set corner_top [expr {$core_lly + ceil(($dmem_top - $core_lly) / $row_height) * $row_height}]
 set corner_height [expr {$corner_top - $core_lly}]
-set west_width [expr {ceil([unit_area u_west] / $::env(STREAM_REGION_DENSITY) / $corner_height / $site_width) * $site_width}]
-set east_width [expr {ceil([unit_area u_east] / $::env(STREAM_REGION_DENSITY) / $corner_height / $site_width) * $site_width}]
+set west_width [region_width u_west $corner_height]
+set east_width [region_width u_east $corner_height]
 fence host INCLUSIVE [list $corner_east $imem_inner $core_urx $core_ury] u_host
 fence west INCLUSIVE [list $core_llx $core_lly [expr {min($core_llx + $west_width, $corner_west)}] $corner_top] u_west
 fence east INCLUSIVE [list [expr {max($core_urx - $east_width, $corner_east)}] $core_lly $core_urx $corner_top] u_east
