@@ -938,8 +938,17 @@ IMEM banks are placed in R0 and DMEM banks in MX.
 IMEM is a block of two rows of two banks, centered on the north edge. Both rows
 face south. The row on the edge drives a 60 um channel between the rows, which
 holds that row's capture flops and drivers, and the channel drains south
-through an 80 um gap between the two banks of the inner row. DMEM is the same
-block mirrored on the south edge.
+through a 160 um gap between the two banks of the inner row. DMEM is the same
+block mirrored on the south edge. A trial global route with an 80 um gap took
+about 30 nets a column straight across the inner banks, where no layer is free
+north-south, and left 2,223 overflows. The gap holds logic at 30% density at
+most, so that routes keep their way through.
+
+The global router divides the die into cells of 7.2 um (15 Metal2 pitches)
+from its origin, and it takes a grid cell that a bank covers in part as
+blocked. Each bank's pin edge therefore lies 0.8 um inside a grid cell, so that
+the cell that holds the pins is mostly outside the bank. The banks move away
+from the core's edge by up to one grid cell for this.
 
 .. list-table:: Memory block size
    :header-rows: 1
@@ -947,16 +956,18 @@ block mirrored on the south edge.
 
    * - Dimension
      - Derivation
-   * - Block width 1,272.96 um
-     - 2 x 596.48 + 80 um gap
-   * - Block height 300.22 um
-     - 2 x 118.78 + 60 um channel, with the inner row moved to the next row
-       boundary
-   * - Band between the blocks 803.54 um
-     - From the top of DMEM at y = 322.90 um to the bottom of IMEM at
-       y = 1,126.44 um
-   * - Corner beside a block, about 504 x 302 um
-     - (2,281.44 - 1,272.96) / 2 wide
+   * - Block width 1,352.96 um
+     - 2 x 596.48 + 160 um gap
+   * - DMEM rows at y = 26.02 and 206.02 um
+     - Pin edges at 144.80 and 324.80 um (20 and 45 grid cells, + 0.8 um),
+       60 um channel or more between the rows
+   * - IMEM rows at y = 1,309.60 and 1,129.60 um
+     - Pin edges 0.8 um below the grid lines at 1,310.40 and 1,130.40 um
+   * - Band between the blocks 804.80 um
+     - From the top of DMEM at y = 324.80 um to the bottom of IMEM at
+       y = 1,129.60 um
+   * - Corner beside a block, about 464 x 302 um
+     - (2,281.44 - 1,352.96) / 2 wide
 
 Core regions
 ------------
@@ -969,12 +980,13 @@ floorplan spaces them 28 um apart to leave room for legalization at the region
 edges, and closes those channels to the global placer with soft blockages. The
 legalizer and timing repair can still use them.
 
-A strip of 80 um between DMEM and the regions holds the request voter, the
-arbiters, the read-modify-write logic and the scrubber. A strip of 60 um below
+A strip of 88 um between DMEM and the regions holds the request voter, the
+arbiters, the read-modify-write logic and the scrubber. A strip of 72 um below
 IMEM holds the fetch voter, IMEM's arbitration and the resync controller. With
 strips of 50 um, the global placer packed these units into the strips and the
-channels beyond their capacity. Legalization then moved about 4,000 cells by
-more than 40 um, and the run lost 2.8 ns of setup slack in it.
+channels beyond their capacity, and legalization then moved about 4,000 cells
+by more than 40 um. With strips of 80 and 60 um, the legalization after the
+clock tree still moved strip cells up to 270 um along the strips.
 
 .. list-table:: Core regions
    :header-rows: 1
@@ -986,26 +998,25 @@ more than 40 um, and the run lost 2.8 ns of setup slack in it.
      - (2,281.44 - 2 x 28) / 3, rounded down to whole sites
    * - Space between regions 28.32 um
      - ``u_core_b`` centered in the core, the others at the core edges
-   * - Region height 661.50 um
-     - The band less 81.56 um above DMEM and 60.48 um below IMEM, at row
+   * - Region height 638.82 um
+     - The band less 91.00 um above DMEM and 74.98 um below IMEM, at row
        boundaries
-   * - Region area 490,568 um2
-     - 741.60 x 661.50
-   * - One core's cells, about 269,000 um2
+   * - Region area 473,749 um2
+     - 741.60 x 638.82
+   * - One core's cells, about 300,000 um2
      - With scan flops and ties, before timing repair
-   * - Local utilization about 55%
-     - 269,000 / 490,568, and about 60% after timing repair
+   * - Local utilization about 63%
+     - 300,000 / 473,749, before timing repair
 
 The shared logic sits outside the core regions. The host port is guided into
 the north-east corner near its pins, the west engine into the south-west corner
-and the east engine into the south-east corner. The stream engines' regions are
-sized to their cells at 30% density on the die edge beside their pins (about
-276 x 302 um and 264 x 302 um), so that the rest of each corner stays free for
-DMEM's logic. The placer keeps other cells out of a region, and it counts the
-channel blockages against every region's area, which rules out a denser
-region. The memory units, with the fetch and request voters, and the resync
-controller have no region of their own. The shared units add up to about
-291,000 um2 with scan flops, ties and spare cells, before timing repair.
+and the east engine into the south-east corner. The global placer subtracts
+the blocked part of every placement blockage (59,464 um2 for the channels and
+the gaps) from each region's area, so each stream engine's region is sized to
+its cells with scan flops at 60% density plus that area, on the die edge
+beside its pins (353.76 x 302.40 um and 347.04 x 302.40 um). The rest of each
+corner stays free for DMEM's logic. The memory units, with the fetch and
+request voters, and the resync controller have no region of their own.
 
 Pins
 ----
