@@ -102,6 +102,7 @@ $(FLOW)/final.odb: $(FLOW)/5_2_route.odb flow/finish.tcl $(ROUTE_DEPS)
 # in the generated technology file count from the DEF's folder, or the GDS loses its vias.
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 $(FLOW)/final.gds: $(FLOW)/final.odb
+	mkdir -p $(FLOW)/objects $(FLOW)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FLOW)/objects/final.lyt --reference-dir $(FLOW) --map-files $(PLATFORM_DIR)/sg13g2.map \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
@@ -225,6 +226,91 @@ scan-sim-bad: $(SCAN_NETLIST)
 	! $(MAKE) --no-print-directory scan-sim SCAN_SIM=$(SCAN_SIM)/bad SCAN_NETLIST=$(SCAN_NETLIST) \
 	  SCAN_REPORT=$(SCAN_SIM)/bad/scan_chains.rpt
 	grep -q '^chain 0: .*FAIL$$' $(SCAN_SIM)/bad/scan_shift.log
+
+# Hand-off views
+# The GDS is the finish stage's. The other views come from the routed database, and each Liberty view from a
+# session of its own with only that corner's libraries read.
+.PHONY: views views-check views-bad
+
+VIEWS_DB ?= $(FLOW)/final.odb
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+VIEWS ?= $(FLOW)/views
+VIEWS_PARASITICS ?= extract
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
+VIEW_LIBS_typ_1p20V_25C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+VIEW_SESSION_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.lef .v .pg.v .spef .sdc)
+VIEW_FILES = $(VIEWS)/$(DESIGN_NAME).gds $(VIEW_SESSION_FILES) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN_NAME)_%.lib)
+export VIEWS VIEWS_DB VIEWS_PARASITICS
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(VIEWS_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEW_SESSION_FILES) &: $(VIEWS_DB) scripts/write_views.tcl $(SDC_FILE)
+	mkdir -p $(VIEWS)/logs
+	$(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/logs/views.log
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).spef scripts/write_timing_view.tcl $(SDC_FILE)
+	VIEWS_CORNER=$* VIEWS_LIBS="$(VIEW_LIBS_$*)" $(OPENROAD) scripts/write_timing_view.tcl 2>&1 \
+	  | tee $(VIEWS)/logs/timing_$*.log
+
+views: $(VIEW_FILES)
+
+views-check:
+	mkdir -p $(VIEWS)/logs
+	klayout -b -rd views=$(VIEWS) -rd design=$(DESIGN_NAME) -rd corners="$(VIEW_CORNERS)" -r scripts/check_views.py \
+	  2>&1 | tee $(VIEWS)/logs/check.log
+	grep -q '^VIEWS CHECK PASS$$' $(VIEWS)/logs/check.log
+
+# Links the views into a second folder, renames the abstract's macro, puts the slow Liberty in place of the fast one
+# and empties the SPEF, so the check must fail on all three.
+VIEWS_BAD = $(VIEWS)_bad
+views-bad:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	ln -s $(abspath $(VIEW_FILES)) $(VIEWS_BAD)
+	rm $(VIEWS_BAD)/$(DESIGN_NAME).lef $(VIEWS_BAD)/$(DESIGN_NAME)_fast_1p32V_m40C.lib $(VIEWS_BAD)/$(DESIGN_NAME).spef
+	sed 's/^MACRO $(DESIGN_NAME)$$/MACRO $(DESIGN_NAME)_old/' $(VIEWS)/$(DESIGN_NAME).lef >$(VIEWS_BAD)/$(DESIGN_NAME).lef
+	cp $(VIEWS)/$(DESIGN_NAME)_slow_1p08V_125C.lib $(VIEWS_BAD)/$(DESIGN_NAME)_fast_1p32V_m40C.lib
+	touch $(VIEWS_BAD)/$(DESIGN_NAME).spef
+	! $(MAKE) --no-print-directory views-check VIEWS=$(VIEWS_BAD)
+	grep -q '^FAIL: .*_fast_1p32V_m40C.lib .*same' $(VIEWS_BAD)/logs/check.log
+	grep -q '^FAIL: .*\.spef is empty' $(VIEWS_BAD)/logs/check.log
+	grep -q '^FAIL: .*\.lef names $(DESIGN_NAME)_old' $(VIEWS_BAD)/logs/check.log
+
+# Sign-off from the sources
+# Every result is removed first, so that the verdict rests on one build from this checkout. A step runs even when
+# one before it failed, and the own checks are given their database with -o, so that a failed stage is not built
+# again. A check whose database is missing cannot run, and counts as failed.
+.PHONY: signoff
+
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
+
+# Run a step if its inputs exist and note the result
+signoff_step = $(if $(DRY_RUN),$(3),@echo "== $(1)"; missing="$$(for file in $(2); do [ -e $$file ] || echo -n " $$file"; done)"; \
+  if [ -n "$$missing" ]; then result="not run, missing$$missing"; elif $(3); then result=pass; else result=FAIL; fi; \
+  echo "$(1): $$result" | tee -a $(SIGNOFF_SUMMARY))
+
+signoff:
+	rm -rf $(FLOW) $(XCHECK) $(SCAN_SIM) $(SIGNOFF_SUMMARY)
+	mkdir -p $(BUILD)
+	$(call signoff_step,flow,,$(MAKE) --no-print-directory finish)
+	$(call signoff_step,views,$(VIEWS_DB) $(VIEWS_GDS),$(MAKE) --no-print-directory -o $(VIEWS_DB) -o $(VIEWS_GDS) views)
+	$(call signoff_step,signoff run,,signoff run signoff/kozhikode_dsp.toml -D build=$(BUILD) -j $(THREADS) 2>&1 \
+	  | tee $(BUILD)/signoff_run.log)
+	$(call signoff_step,xcheck,,$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,reset-paths,$(SYNTH_ODB),$(MAKE) --no-print-directory -o $(SYNTH_ODB) reset-paths)
+	$(call signoff_step,scan-sim,$(SCAN_DB),$(MAKE) --no-print-directory -o $(SCAN_DB) scan-sim)
+	$(call signoff_step,check,$(CHECK_DB),$(MAKE) --no-print-directory -o $(CHECK_DB) check)
+	$(call signoff_step,clock-report,$(CLOCK_DB),$(MAKE) --no-print-directory -o $(CLOCK_DB) clock-report)
+	$(call signoff_step,views-check,,$(MAKE) --no-print-directory views-check)
+	@echo "Sign-off summary"
+	@cat $(SIGNOFF_SUMMARY)
+	@grep -h '^SIGNOFF ' $(BUILD)/signoff_run.log || echo "signoff run gave no verdict"
+	! grep -qv ': pass$$' $(SIGNOFF_SUMMARY)
 
 # Runs a script of your own in the flow's environment, for example make run-script SCRIPT=debug.tcl
 run-script:

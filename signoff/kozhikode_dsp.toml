@@ -1,10 +1,14 @@
 include = "signoff/kozhikode_dsp.limits.toml"
 design = "design.json"
 
+# The build folder, as make's BUILD
+[vars]
+build = "build"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/kozhikode_dsp/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$build/flow/results/ihp-sg13g2/kozhikode_dsp/base/1_2_yosys.v"
+odb = "$build/flow/final.odb"
+gds = "$build/flow/final.gds"
 
 # Both test pins low
 [[mode]]

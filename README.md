@@ -99,6 +99,56 @@ reset-paths` runs after synthesis (also in CI) and fails if a reset pin reaches
 an SRAM bank's enable, write enable, address or data through a flop's clear
 arc.
 
+`make views` writes the hand-off views of `build/flow/final.odb` into
+`build/flow/views`. Each Liberty view is written in an OpenROAD session of its
+own, with only that corner's cell and SRAM libraries read, since with several
+corners loaded the fast view takes the slow corner's clock-to-output.
+
+| File | Written by | Content |
+|---|---|---|
+| `kozhikode_dsp.gds` | finish stage | `final.gds`, copied |
+| `kozhikode_dsp.lef` | `write_abstract_lef -bloat_occupied_layers` | abstract, every layer that the block uses blocked |
+| `kozhikode_dsp.v`, `kozhikode_dsp.pg.v` | `write_verilog` | netlist, and the same with supply pins |
+| `kozhikode_dsp.spef` | `extract_parasitics`, `write_spef` | parasitics from the kit's `rcx_patterns.rules` |
+| `kozhikode_dsp.sdc` | `write_sdc` | functional mode, clocks propagated |
+| `kozhikode_dsp_slow_1p08V_125C.lib`, `_typ_1p20V_25C.lib`, `_fast_1p32V_m40C.lib` | `write_timing_model` | functional mode at each corner |
+
+The SDC is written by the tool rather than copied, because the project's SDC
+needs the sign-off command's helper and a mode, and picks the reference pins of
+its port budgets from the built tree. The written file holds the functional
+mode's values and those pins, and reads into any STA tool. For capture and
+shift, use `constraints/kozhikode_dsp.sdc` with `SIGNOFF_MODE` set. The Liberty
+sessions read a copy of the project's SDC without its `set_driving_cell` lines,
+because `write_timing_model` counts the clock port's driver into every arc. On
+run8's database the driver added 0.14 ns to each clock-to-output arc of `clk`
+and 0.06 ns to those of `fab_clk` at the slow corner. The views keep the 5%
+derate, so a top that derates cell delays must exempt this cell. The kit's
+extraction rules have a single RC model, so every corner reads the same SPEF.
+
+`make views-check` fails unless every view exists, is not empty and names
+`kozhikode_dsp` as its top cell, and unless the three Liberty views differ in
+timing. `make views-bad` renames the abstract's macro, puts the slow Liberty in
+place of the fast one and empties the SPEF in a linked copy, and must see the
+check fail on all three. `VIEWS_DB=...` writes the views of another database,
+with the GDS of the same name beside it. `VIEWS_PARASITICS=placement` estimates
+the parasitics of an unrouted database instead of extracting them, which serves
+for tests alone. On run8's clock tree database at 4 threads with placement
+estimates, `make views` took 3 minutes and the check 5 s. Extraction of the
+routed layout has not been timed.
+
+`make signoff` deletes `build/flow` and the simulation folders, builds every
+stage from synthesis to `final.gds`, writes the views, and runs `signoff run
+signoff/kozhikode_dsp.toml` in full (its report goes to
+`build/signoff/kozhikode_dsp`). It then runs `make xcheck`, `make reset-paths`,
+`make scan-sim` and `make check` (both on `3_3_stitch.odb`), `make
+clock-report` (on `4_1_cts.odb`) and `make views-check`. A failed step does not
+stop the ones after it, and a check whose database is missing counts as failed.
+Each step's result is written to `build/signoff_summary.txt` and printed at the
+end with the sign-off verdict. The target fails unless every step passed, and
+`SIGNOFF OPEN` counts as a pass, since the command exits 0 then. The run takes
+hours and has not been run in full. `make -n signoff` prints its commands in
+order. The own checks after the build took 4.4 minutes on run8's databases.
+
 Test programs are assembled from `tests/cases/*.S` by `make -C tests/cases`;
 their images are committed beside them.
 
