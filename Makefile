@@ -26,7 +26,8 @@ STAGE_DEPS = flow/config.mk flow/common.tcl $(SDC_FILE)
 run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
 .PHONY: all synth cells reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt route finish \
-  check check-bad early timing congestion image clock-report clock-report-bad test ci clean-flow run-script
+  check check-bad early timing congestion image clock-report clock-report-bad test ci clean-flow run-script \
+  power-sources
 
 all: placed
 
@@ -311,6 +312,11 @@ signoff:
 	@cat $(SIGNOFF_SUMMARY)
 	@grep -h '^SIGNOFF ' $(BUILD)/signoff_run.log || echo "signoff run gave no verdict"
 	! grep -qv ': pass$$' $(SIGNOFF_SUMMARY)
+
+# Supply feed points for the sign-off's drop analysis, from the power grid
+POWER_DB ?= $(FLOW)/2_3_pdn.odb
+power-sources: $(POWER_DB)
+	POWER_DB=$(POWER_DB) POWER_TOML=signoff/kozhikode_dsp.power.toml $(OPENROAD) scripts/power_sources.tcl
 
 # Runs a script of your own in the flow's environment, for example make run-script SCRIPT=debug.tcl
 run-script:

@@ -1,4 +1,7 @@
-include = "signoff/kozhikode_dsp.limits.toml"
+include = ["signoff/kozhikode_dsp.limits.toml", "signoff/kozhikode_dsp.power.toml"]
+
+# About 96,000 instances with fill, so each tool gets four times its usual time
+patience = 4
 design = "design.json"
 
 # The build folder, as make's BUILD
