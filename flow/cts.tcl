@@ -63,9 +63,12 @@ if {$gap > 0} {
 puts "\nClock arrivals after the tree"
 report_clock_arrivals {clk fab_clk}
 report_clock_slack "After the tree"
+save_stage 4_0_tree
 
 # Repair setup
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} \
+# Without buffer removal, since in run9 this step removed and inserted the same buffers on one endpoint for over 3,000
+# iterations without a gain.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} -skip_buffer_removal \
   -max_iterations $::env(CTS_REPAIR_ITERATIONS) -max_utilization 70 -verbose
 remove_rebuffer_chains
 repair_design -max_utilization 70
@@ -82,7 +85,7 @@ report_clock_slack "After the first repair and legalization"
 # Repair setup once more on the legal positions, as the placement stage does. In run8 the legalization of the first
 # round's cells took clk from -0.229 to -1.305 ns, and no repair followed it.
 set before [cell_names]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} \
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} -skip_buffer_removal \
   -max_iterations $::env(LEGAL_REPAIR_ITERATIONS) -max_utilization 70 -verbose
 
 # Repair hold at both corners, last, so that no later setup move undoes it

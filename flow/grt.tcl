@@ -13,10 +13,7 @@ propagate_clocks
 # beside the banks' pins and loads moved 20,178 cells up to 326 um in legalization.
 
 # Route globally
-# Metal2 and Metal3 keep most of their tracks free for pin access, which shortens detailed routing.
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+set_global_routing_layers
 set congestion_report $build/reports/congestion_5_1_grt.rpt
 file delete $congestion_report
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion -verbose -congestion_report_file $congestion_report

@@ -3,10 +3,7 @@
 source flow/route_common.tcl
 load_design $build/5_1_grt.odb
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+set_global_routing_layers
 
 # Start only from a global route without overflow and with setup nearly met
 set congestion_report $build/reports/congestion_5_1_grt.rpt
@@ -41,7 +38,8 @@ global_route -end_incremental
 # Route in detail
 set drc_report $build/reports/5_2_route_drc.rpt
 set start [clock seconds]
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 5 -verbose 1
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 puts [format "Detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 # Repair antennas left by the detailed routes, then route again
@@ -52,7 +50,8 @@ for {set round 1} {$round <= $::env(DRT_ANTENNA_ROUNDS) && [check_antennas]} {in
   clear_fences
   detailed_placement
   set start [clock seconds]
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
   puts [format "Antenna round %d, detailed route took %.1f min" $round [expr {([clock seconds] - $start) / 60.0}]]
 }
 check_antennas -report_file $build/reports/5_2_route_antennas.rpt

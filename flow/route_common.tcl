@@ -2,6 +2,21 @@
 
 source flow/common.tcl
 
+# Set the global router's layers and their adjustments
+# The global router blocks each of its layers over a macro, its top layer too, so with Metal5 on top no route could
+# cross a bank east-west, although the detailed router can use Metal5 there between the supply straps. The router
+# therefore also gets the layer above Metal5, with no capacity. In run9 this raised Metal5's resources from 896,718
+# to 983,979. Metal2 and Metal3 keep most of their tracks free for pin access, which shortens detailed routing.
+proc set_global_routing_layers {} {
+  set cut [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getUpperLayer]
+  set above [[$cut getUpperLayer] getName]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$above
+  set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+  set_global_routing_layer_adjustment $above 1.0
+}
+
 # Worst and total negative slack of a clock's endpoints at one corner
 proc clock_slack {clock delay corner} {
   set paths [find_timing_paths -path_group [list $clock] -path_delay $delay -corner $corner -group_path_count 100000 \
