@@ -226,6 +226,60 @@ scan-sim-bad: $(SCAN_NETLIST)
 	  SCAN_REPORT=$(SCAN_SIM)/bad/scan_chains.rpt
 	grep -q '^chain 0: .*FAIL$$' $(SCAN_SIM)/bad/scan_shift.log
 
+# Own checks on bad inputs
+# Each target feeds one check a bad input and passes only when that check reports the fault it was given.
+.PHONY: check-cores-bad check-spares-bad check-start-bad latency-bad
+
+# Puts one cell of u_core_a 10 um west of the fence of u_core_b.
+check-cores-bad: $(CHECK_DB)
+	mkdir -p $(FLOW)/logs
+	! CHECK_DB=$(CHECK_DB) CHECK_CLOSE_CELL=1 $(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(FLOW)/logs/check_cores_bad.log
+	grep -q '^FAIL regions/apart_ab: .* cells 10\.[0-9] um apart' $(FLOW)/logs/check_cores_bad.log
+
+# Hangs one spare flop on the root net of its clock in a database with clock trees.
+LEAF_DB ?= $(FLOW)/4_1_cts.odb
+check-spares-bad: $(LEAF_DB)
+	mkdir -p $(FLOW)/logs
+	! CHECK_DB=$(LEAF_DB) CHECK_SPARE_ON_ROOT=1 $(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(FLOW)/logs/check_spares_bad.log
+	grep -qE '^FAIL spares/leaves: .* on (fab_)?clk(;|$$)' $(FLOW)/logs/check_spares_bad.log
+
+# Reads the placed database as the floorplan, whose cells fill more than 52% of the core.
+check-start-bad: $(CHECK_DB)
+	mkdir -p $(FLOW)/logs
+	! CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_DB) $(OPENROAD) scripts/check_placed.tcl 2>&1 \
+	  | tee $(FLOW)/logs/check_start_bad.log
+	grep -q '^FAIL utilization/start:' $(FLOW)/logs/check_start_bad.log
+
+# Each sed script in tests/cases delays one event in a copy of one RTL file, and the bench run that measures it
+# must print its LATENCY FAIL line. The bench is built at -O0, which compiles in a few minutes where -O1 takes a
+# quarter of an hour.
+LATENCY_BAD ?= $(BUILD)/latency_bad
+BENCH_FLAGS = --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module kdsp_tb -o bench --x-initial unique --x-assign unique
+
+# $(1) case, $(2) RTL file, $(3) bench run, $(4) expected line
+define late_bench
+	mkdir -p $(LATENCY_BAD)/$(1)
+	sed -f tests/cases/late_$(1).sed rtl/$(2) >$(LATENCY_BAD)/$(1)/$(2)
+	! cmp -s rtl/$(2) $(LATENCY_BAD)/$(1)/$(2)
+	verilator $(BENCH_FLAGS) --Mdir $(LATENCY_BAD)/$(1)/obj $(SIM_SRAM) tb/cells/sg13g2_slgcp_1.sv \
+	  $(patsubst rtl/$(2),$(LATENCY_BAD)/$(1)/$(2),$(RTL_FILES)) model/kdsp_model.sv tb/kdsp_tb.sv \
+	  >$(LATENCY_BAD)/$(1)/build.log 2>&1 || { tail -20 $(LATENCY_BAD)/$(1)/build.log; exit 1; }
+	$(MAKE) --no-print-directory -s -C $(LATENCY_BAD)/$(1)/obj -f Vkdsp_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 \
+	  >>$(LATENCY_BAD)/$(1)/build.log 2>&1 || { tail -20 $(LATENCY_BAD)/$(1)/build.log; exit 1; }
+	timeout 300 $(LATENCY_BAD)/$(1)/obj/bench +test=$(3) +period_ns=7.407 >$(LATENCY_BAD)/$(1)/$(3).log 2>&1 || true
+	grep -E '^(LATENCY|FIGURE)' $(LATENCY_BAD)/$(1)/$(3).log || true
+	grep -q '^$(4)' $(LATENCY_BAD)/$(1)/$(3).log
+	echo "$(1): the bench failed on the late copy of $(2), as intended"
+endef
+
+# WEST_WRITE counts a word one edge late, the east engine takes each start one edge late, and the resync
+# controller copies eight unused state items ahead of the real ones.
+latency-bad:
+	$(call late_bench,west,kdsp_west.sv,streams,LATENCY FAIL west word readable)
+	$(call late_bench,east,kdsp_east.sv,streams,LATENCY FAIL first east word)
+	$(call late_bench,resync,kdsp_resync.sv,resync,LATENCY FAIL resync)
+
 # Runs a script of your own in the flow's environment, for example make run-script SCRIPT=debug.tcl
 run-script:
 	$(OPENROAD) $(SCRIPT)

@@ -86,7 +86,8 @@
       "tests/cases/redirect.hex",
       "tests/cases/irq.hex",
       "tests/cases/receive.hex",
-      "tests/cases/csr_upset.hex"
+      "tests/cases/csr_upset.hex",
+      "tests/cases/restart.hex"
     ],
     "seconds": 5,
     "plusargs": [

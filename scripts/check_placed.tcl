@@ -114,6 +114,20 @@ if {[info exists ::env(CHECK_STRAY_CELL)]} {
   puts "Moved $::env(CHECK_STRAY_CELL) into the fence of u_core_b"
 }
 
+# Optionally put one cell of u_core_a 10 um west of the fence of u_core_b, to see the separation check fail
+if {[info exists ::env(CHECK_CLOSE_CELL)]} {
+  set group [$block findGroup core_a]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq $group && [$inst isPlaced] && ![$inst isFixed]} break
+  }
+  set fence [lindex [[$block findRegion core_b] getBoundaries] 0]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x [expr {[$fence xMin] - [ord::microns_to_dbu 10] - [[$inst getMaster] getWidth]}]
+  set x [expr {$x - $x % [$site getWidth]}]
+  $inst setLocation $x [lindex [$inst getLocation] 1]
+  puts "Moved [$inst getName] to [format %.2f [microns [expr {[$fence xMin] - $x - [[$inst getMaster] getWidth]}]]] um west of the fence of u_core_b"
+}
+
 # Outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -155,6 +169,35 @@ set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_h
 result utilization [expr {$utilization >= $::env(CORE_UTILIZATION) - 1 && $utilization <= $::env(CORE_UTILIZATION) + 10}] \
   [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2; start %s%%, at most 10 points of growth)" \
     $utilization $cell_area $macro_area $::env(CORE_UTILIZATION)]
+puts [format "FIGURE utilization_end %.2f" $utilization]
+
+# Utilization at the floorplan against the specification's 52%, each flop counted at the area of its scan twin.
+# The core is rounded up to whole sites and rows, so the figure may fall a little short of 52%.
+set floorplan_file [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : \
+  [file join [file dirname $::env(CHECK_DB)] 2_1_floorplan.odb]}]
+if {[file exists $floorplan_file]} {
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan_file
+  set floorplan_block [[$floorplan_db getChip] getBlock]
+  set start_area 0.0
+  foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    set twin [$floorplan_db findMaster [regsub {^sg13g2_d} [$master getName] sg13g2_sd]]
+    if {![$master isBlock] && [string match sg13g2_df* [$master getName]] && $twin ne "NULL"} {
+      set master $twin
+    }
+    set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set floorplan_core [$floorplan_block getCoreArea]
+  set start [expr {100 * $start_area / ([microns [$floorplan_core dx]] * [microns [$floorplan_core dy]])}]
+  result utilization/start [expr {abs($start - 52) <= 0.5}] \
+    [format "%.2f%% of the core in %s (cells with scan flops and macros %.0f um2; the specification's 52%%, within 0.5 points)" \
+      $start [file tail $floorplan_file] $start_area]
+  puts [format "FIGURE utilization_start %.2f" $start]
+  odb::dbDatabase_destroy $floorplan_db
+} else {
+  result utilization/start 0 "no floorplan database at $floorplan_file"
+}
 
 # Macros: count, status, orientation and rows
 result macros/count [expr {[llength $macros] == 8}] "[llength $macros] SRAM banks"
@@ -434,11 +477,15 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Step back from a net through the buffers that repair put on it
+# Step back from a net through the buffers that repair put on it, and the delay cells of hold repair
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
 proc through_buffers {net} {
   while {$net ne "NULL"} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
+    if {$driver eq "" || ![is_buffer $driver]} break
     set net [[$driver findITerm A] getNet]
   }
   return $net
@@ -451,7 +498,7 @@ for {set i 0} {$i < 8} {incr i} {
   set net [[$block findBTerm "scan_out\[$i\]"] getNet]
   set source [$block findBTerm "scan_in\[$i\]"]
   set inst [expr {$net eq "NULL" ? "" : [driver_of $net]}]
-  if {$inst ne "" && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+  if {$inst ne "" && [is_buffer $inst]} {
     set inst [driver_of [through_buffers [[$inst findITerm A] getNet]]]
   }
   if {$inst eq "" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -500,11 +547,24 @@ if {$stitched} {
   puts "INFO scan/chains: not stitched yet"
 }
 
+# Optionally hang one spare flop on the root net of its clock, to see the tree leaf check fail
+if {[info exists ::env(CHECK_SPARE_ON_ROOT)]} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} break
+  }
+  set clock_pin [$inst findITerm CLK]
+  set root [[$block findBTerm [clock_source $clock_pin]] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $root
+  puts "Moved the clock pin of [$inst getName] to the root net [$root getName]"
+}
+
 # Spare cells: their share of the area, flops on both clocks and a gate near every register
 set spare_area 0.0
 set other_area 0.0
 set spare_gates {}
 set spare_flops {}
+set spare_flop_insts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
@@ -516,6 +576,7 @@ foreach inst [$block getInsts] {
   set spare_area [expr {$spare_area + $area}]
   if {[string match sg13g2_sdf* [$master getName]]} {
     dict incr spare_flops [clock_source [$inst findITerm CLK]]
+    lappend spare_flop_insts $inst
   } elseif {![string match sg13g2_tie* [$master getName]]} {
     lappend spare_gates $inst
   }
@@ -555,6 +616,56 @@ if {[llength $spare_gates]} {
     }
   }
   result spares/reach [expr {$far == 0}] [format "%d registers beyond %s um of a spare gate; the farthest is %.1f um away" $far $reach $worst]
+
+  # Spare flops in the scan chains
+  if {$stitched} {
+    set unchained {}
+    foreach inst $spare_flop_insts {
+      if {![dict exists $chained [$inst getName]]} {
+        lappend unchained [$inst getName]
+      }
+    }
+    result spares/chains [expr {[llength $spare_flop_insts] > 0 && ![llength $unchained]}] \
+      [expr {[llength $unchained] ? "[llength $unchained] spare flops outside the chains: [lrange $unchained 0 5]" : "all [llength $spare_flop_insts] spare flops in the chains"}]
+  } else {
+    puts "INFO spares/chains: not stitched yet"
+  }
+
+  # Spare flops on clock tree leaves. A leaf is a net driven by a tree buffer that feeds no further buffer, where a
+  # dummy load of the tree, a buffer that drives nothing, does not count.
+  set tree_built 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      set tree_built 1
+      break
+    }
+  }
+  if {$tree_built} {
+    set off_leaf {}
+    foreach inst $spare_flop_insts {
+      set net [[$inst findITerm CLK] getNet]
+      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+      set leaf [expr {$driver ne "" && [string match sg13g2_buf* [[$driver getMaster] getName]]}]
+      if {$leaf} {
+        foreach load [$net getITerms] {
+          set branch [[$load getInst] findITerm X]
+          if {[$load isInputSignal] && $branch ne "NULL" && [$branch getNet] ne "NULL" && \
+            [llength [[$branch getNet] getITerms]] > 1} {
+            set leaf 0
+          }
+        }
+      }
+      if {!$leaf} {
+        lappend off_leaf "[$inst getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+    }
+    result spares/leaves [expr {[llength $spare_flop_insts] > 0 && ![llength $off_leaf]}] \
+      [expr {[llength $off_leaf] ? "[llength $off_leaf] spare flops off the tree leaves: [join [lrange $off_leaf 0 5] {; }]" : "all [llength $spare_flop_insts] spare flops on clock tree leaves"}]
+  } else {
+    puts "INFO spares/leaves: no clock tree in this database"
+  }
 } else {
   puts "INFO spares: none yet"
 }

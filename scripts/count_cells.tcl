@@ -73,6 +73,12 @@ foreach unit [lsort -unique $units] {
 puts [format "%-14s %8d %8d %8d %8d %8d %8d %10.0f" total {*}[lmap column $columns {set total($column)}] $total_area]
 puts [format "Cells without buffers and ties: %d, %+.1f%% against the planned 34,000" $total(cells) \
   [expr {100.0 * ($total(cells) - 34000) / 34000}]]
+puts "FIGURE cell_count $total(cells)"
+
+# Hold the count to the specification's 34,000 cells within 10%
+set count_ok [expr {abs($total(cells) - 34000) <= 3400}]
+puts [format "%s cell count: %d cells, buffers and ties aside, against 34,000 within 10%% (30,600 to 37,400)" \
+  [expr {$count_ok ? "PASS" : "FAIL"}] $total(cells)]
 
 # Voted state registers
 
@@ -229,3 +235,20 @@ if {$register_failures} {
   exit 1
 }
 puts "PASS every bit of [expr {[llength $registers] / 2}] voted registers has three copies and a real vote"
+
+# A missed count lets the run end without an error only while signoff/pending lists it as cell_count
+if {!$count_ok} {
+  set listed 0
+  if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    set listed [regexp -line {^cell_count\s} [read $pending]]
+    close $pending
+  }
+  if {!$listed} {
+    puts "CELLS FAIL: the cell count is missed and not listed in signoff/pending"
+    exit 1
+  }
+  puts "CELLS OPEN: the cell count is missed, as listed under cell_count in signoff/pending"
+} else {
+  puts "CELLS PASS"
+}

@@ -221,6 +221,22 @@ module kdsp_tb;
     if (east_closed_check && east_valid) fail($sformatf("east_valid high while closed (cycle %0d)", clk_cycles));
   end
 
+  // west_ready changes, for timing core stores to CTRL
+
+  bit     ready_watch = 0;
+  logic   ready_last = 1'b0;
+  longint ready_changes [$];
+
+  always @(posedge clk) begin
+    if (ready_watch && west_ready !== ready_last) ready_changes.push_back(clk_cycles);
+    ready_last <= west_ready;
+  end
+
+  // time of the last clk edge, to spot a fabric edge at the same time
+  realtime clk_edge_time = 0;
+
+  always @(posedge clk) clk_edge_time = $realtime;
+
   // AHB-Lite master
 
   bit          ahb_data_phase = 0;
@@ -960,6 +976,11 @@ module kdsp_tb;
     check_dmem(0, 'h3FF, 0);
   endtask
 
+  // The specification's latency bounds, in cycles
+  localparam int WEST_READABLE_BOUND = 3;
+  localparam int EAST_FIRST_BOUND = 5;
+  localparam int RESYNC_BOUND = 40;
+
   // fault injection and resync
 
   // The RESYNC event on irq_evt follows an injection's write within one loop
@@ -1123,6 +1144,7 @@ module kdsp_tb;
     check_mailboxes();
     check_dmem(0, 'h2FF, 0);
     test_csr_upset();
+    test_resync_length();
   endtask
 
   // A flipped bit of t0 in core A is copied into its mscratch before a
@@ -1148,6 +1170,63 @@ module kdsp_tb;
     check_mailboxes();
     check_dmem(0, 1023, 0);
     reg_write(REG_FAULT_CORE, fault_command(CORE_NONE, 0, 0, 0, 0));
+  endtask
+
+  // The program stores to CTRL in every cycle, each store toggling WEST_EN,
+  // and the first store mismatches at the request vote. The resync halts the
+  // cores inside this run and restarts them at the first store that had not
+  // taken effect, so west_ready toggles in every cycle but those of the
+  // resync. Both ends are CTRL stores, so the delay from a store to
+  // west_ready cancels. The mismatch falls in the MEM cycle of the first
+  // store. The restarted store is fetched in the first cycle of fetch and
+  // reaches MEM five cycles later, after IF, IR, ID and EX.
+  localparam int RESTART_STORES = 18;
+  localparam int RESTART_TO_MEM = 5;
+
+  task automatic test_resync_length();
+    int breaks;
+    int restart;
+    longint length;
+
+    $display("[%0d] resync length between CTRL stores", clk_cycles);
+    reload_program("restart");
+    west_enable = 0;
+    west_queue.delete();
+    host_reg_write(REG_WEST_BASE, 32'h300);
+    host_reg_write(REG_WEST_LENGTH, 32'd16);
+    host_reg_write(REG_IRQ_EN, 32'h0000_0001);
+    ready_changes.delete();
+    ready_watch = 1;
+    host_reg_write(REG_CTRL, CTRL_RUN);
+    expect_resync("resync between CTRL stores", 150, 1, 0, 1);
+    model_finish();
+    wait_end();
+    ready_watch = 0;
+    check_mailboxes();
+    check_dmem(0, 1023, 0);
+    reg_write(REG_FAULT_CORE, fault_command(CORE_NONE, 0, 0, 0, 0));
+
+    // one break in the run of toggles, and every store seen once
+    breaks = 0;
+    restart = 0;
+    for (int index = 1; index < ready_changes.size(); index++) begin
+      if (ready_changes[index] != ready_changes[index - 1] + 1) begin
+        breaks++;
+        restart = index;
+      end
+    end
+    $display("[%0d] west_ready toggled %0d times, %0d before the resync", clk_cycles, ready_changes.size(), restart);
+    if (ready_changes.size() != RESTART_STORES) fail($sformatf("%0d CTRL stores seen, expected %0d", ready_changes.size(), RESTART_STORES));
+    if (breaks != 1) fail($sformatf("%0d breaks in the CTRL stores, expected 1", breaks));
+    length = (breaks == 1) ? ready_changes[restart] - ready_changes[0] - RESTART_TO_MEM : 0;
+    $display("[%0d] resync from the mismatch to the first cycle of fetch: %0d cycles", clk_cycles, length);
+    $display("FIGURE resync_cycles %0d", length);
+    if (breaks == 1 && ready_changes.size() == RESTART_STORES && length <= RESYNC_BOUND) begin
+      $display("LATENCY PASS resync within %0d cycles of the last mismatch (measured %0d)", RESYNC_BOUND, length);
+    end else begin
+      fail($sformatf("resync of %0d cycles, bound %0d", length, RESYNC_BOUND));
+      $display("LATENCY FAIL resync within %0d cycles of the last mismatch (measured %0d)", RESYNC_BOUND, length);
+    end
   endtask
 
   // stuck bits and failed-core marking
@@ -2004,7 +2083,174 @@ module kdsp_tb;
     wait_east_words(first + 6, 2000);
     clk_wait(50);
     check_east(0);
+    test_west_readable();
+    test_east_first_word();
     test_turnaround();
+  endtask
+
+  // Edge 0 of a host register access is the third clk edge after the
+  // fab_clk edge that raises the crossing's request level: two edges in the
+  // synchronizer and one in which the core side takes the request. A read
+  // raises the level at its address phase and a write one fab_clk cycle
+  // later. This holds only with the crossing idle, so each sample starts six
+  // fab_clk cycles after the last transfer, and with the cores stopped, so
+  // that no core register access delays the host.
+  longint host_access_edge = 0;
+  bit     host_edge_clash = 0;
+
+  task automatic watch_host_access(bit write);
+    realtime request_time;
+    @(posedge fab_clk);
+    if (write) @(posedge fab_clk);
+    request_time = $realtime;
+    host_edge_clash = (clk_edge_time == request_time);
+    @(posedge clk);
+    if ($realtime == request_time) host_edge_clash = 1;
+    repeat (2) @(posedge clk);
+    host_access_edge = clk_cycles;
+  endtask
+
+  // A west word is readable by a register access sampled WEST_READABLE_BOUND
+  // edges after its transfer. Each sample reads WEST_WRITE with the host
+  // while one word arrives. The read starts one fab_clk cycle after the
+  // sample starts, and the word is offered 0 to 9 clk edges after the start,
+  // so the distance from the transfer to the read's edge 0 takes every value
+  // from a few edges before the transfer to several after it.
+  task automatic test_west_readable();
+    logic [31:0] value;
+    logic [31:0] index;
+    logic [31:0] previous;
+    bit error;
+    bit aborted;
+    int waits;
+    int distance;
+    int samples;
+    int seen_first;
+    int unseen_last;
+    int at_bound;
+    int below_bound;
+    int late;
+
+    $display("[%0d] west word readable: host reads of WEST_WRITE around single words", clk_cycles);
+    host_reg_write(REG_CTRL, 32'd0);
+    west_enable = 0;
+    west_queue.delete();
+    host_reg_write(REG_WEST_BASE, 32'h300);
+    host_reg_write(REG_WEST_LENGTH, 32'd64);
+    host_reg_write(REG_CTRL, CTRL_WEST);
+    west_gap_percent = 0;
+    west_enable = 1;
+    value = 32'h2468_ACE1;
+    previous = 0;
+    samples = 0;
+    seen_first = 1000;
+    unseen_last = -1000;
+    at_bound = 0;
+    below_bound = 0;
+    late = 0;
+    for (int sample = 0; sample < 30; sample++) begin
+      value = lfsr_next(value);
+      fab_wait(6);
+      west_reset_counts();
+      fork
+        begin
+          fab_wait(1);
+          fork
+            ahb_transfer(0, REGS + 14'(REG_WEST_WRITE), 32'd0, index, error, waits, aborted);
+            watch_host_access(0);
+          join
+        end
+        begin
+          repeat (sample % 10) @(posedge clk);
+          #0.5;
+          west_queue.push_back(value);
+        end
+      join
+      while (west_accepted == 0) @(posedge clk);
+      if (error || aborted) fail("WEST_WRITE read failed");
+      distance = int'(host_access_edge - west_last_cycle);
+      if (!host_edge_clash) begin
+        samples++;
+        if (index == previous + 1) begin
+          if (distance < seen_first) seen_first = distance;
+        end else if (index == previous) begin
+          if (distance > unseen_last) unseen_last = distance;
+          if (distance >= WEST_READABLE_BOUND) begin
+            late++;
+            fail($sformatf("west word not readable %0d edges after its transfer, bound %0d", distance, WEST_READABLE_BOUND));
+          end
+        end else begin
+          fail($sformatf("WEST_WRITE reads %0d, expected %0d or %0d", index, previous, previous + 1));
+        end
+        $display("[%0d] west word at edge %0d, read at edge %0d, %0d apart: %s", clk_cycles, west_last_cycle,
+                 host_access_edge, distance, (index == previous + 1) ? "new index" : "old index");
+        if (distance == WEST_READABLE_BOUND) at_bound++;
+        if (distance == WEST_READABLE_BOUND - 1) below_bound++;
+      end
+      previous = previous + 1;
+      bus_write(REGS + 14'(REG_WEST_READ), previous);
+      expect_read(14'h1000 + 14'((32'h300 + previous - 1) * 4), value, "west ring word");
+    end
+    $display("[%0d] west word read from %0d edges after its transfer, last missed at %0d; %0d samples, %0d at the bound",
+             clk_cycles, seen_first, unseen_last, samples, at_bound);
+    $display("FIGURE west_readable_cycles %0d", seen_first);
+    if (at_bound == 0 || below_bound == 0) fail("west readable: no sample at the bound or one edge below it");
+    if (unseen_last >= seen_first) fail("west readable: an earlier read saw the word and a later one did not");
+    if (late == 0 && at_bound > 0 && below_bound > 0 && unseen_last < seen_first && seen_first <= WEST_READABLE_BOUND) begin
+      $display("LATENCY PASS west word readable within %0d cycles (measured %0d)", WEST_READABLE_BOUND, seen_first);
+    end else begin
+      $display("LATENCY FAIL west word readable within %0d cycles (measured %0d)", WEST_READABLE_BOUND, seen_first);
+    end
+  endtask
+
+  // The first east word of a burst started by a host write to EAST_START
+  // must be taken within EAST_FIRST_BOUND edges of the write's edge 0.
+  task automatic test_east_first_word();
+    int first;
+    int samples;
+    longint latency;
+    longint worst;
+    longint best;
+    logic [31:0] data;
+
+    $display("[%0d] first east word: host writes of EAST_START", clk_cycles);
+    host_reg_write(REG_CTRL, CTRL_EAST);
+    east_ready_percent = 100;
+    east_hold_low = 0;
+    for (int index = 0; index < 8; index++) begin
+      host_write(14'h1000 + 14'((32'h340 + index) * 4), 32'hEA57_0000 + 32'(index));
+    end
+    samples = 0;
+    worst = 0;
+    best = 1000;
+    for (int sample = 0; sample < 8; sample++) begin
+      fab_wait(6 + sample % 3);
+      first = east_words.size();
+      fork
+        reg_write(REG_EAST_START, (32'd1 << 16) | (32'h340 + 32'(sample)));
+        watch_host_access(1);
+      join
+      wait_east_words(first + 1, 200);
+      if (east_words.size() <= first) continue;
+      data = east_words[first];
+      if (data !== 32'hEA57_0000 + 32'(sample)) fail($sformatf("east word %08h, expected %08h", data, 32'hEA57_0000 + 32'(sample)));
+      if (host_edge_clash) continue;
+      latency = east_cycles[first] - host_access_edge;
+      samples++;
+      if (latency > worst) worst = latency;
+      if (latency < best) best = latency;
+    end
+    $display("[%0d] first east word taken %0d to %0d edges after the start write, %0d samples", clk_cycles, best, worst, samples);
+    $display("FIGURE east_first_word_cycles %0d", worst);
+    if (samples > 0 && worst <= EAST_FIRST_BOUND) begin
+      $display("LATENCY PASS first east word within %0d cycles (measured %0d)", EAST_FIRST_BOUND, worst);
+    end else begin
+      fail($sformatf("first east word after %0d edges, bound %0d", worst, EAST_FIRST_BOUND));
+      $display("LATENCY FAIL first east word within %0d cycles (measured %0d)", EAST_FIRST_BOUND, worst);
+    end
+    east_words.delete();
+    east_cycles.delete();
+    host_reg_write(REG_CTRL, 32'd0);
   endtask
 
   // A program turns each single west word around into a one-word east burst.
