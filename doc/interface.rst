@@ -1103,6 +1103,13 @@ non-register instruction, and in the two extra MEM cycles of every load, so the
 wait is bounded by the longest run of back-to-back register stores in the
 program.
 
+In a simulation, where no level changes too close to an edge, a register
+access from an idle crossing is sampled in the core domain at the third
+``clk`` edge after the ``fab_clk`` edge that raises the request level, unless
+the cores make a register access in that cycle. A read raises the level at its
+address phase and a write one ``fab_clk`` cycle later. The testbench takes this
+edge as edge 0 when it measures the west and east bounds below.
+
 West stream
 -----------
 

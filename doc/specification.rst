@@ -707,6 +707,14 @@ transfer or the start register access is sampled.
      - 40
      - 31 to 37
 
+The testbench measures each bound at the ports. The west and east bounds are
+timed from the edge at which a host access to WEST_WRITE or EAST_START is
+sampled, as given in the Kozhikode-DSP interface specification, section Host
+wait. The resync is
+timed between two core stores to CTRL, the first of which mismatches at the
+request vote. Each store changes WEST_EN, so ``west_ready`` shows when the first
+store and the first store after the restart reach MEM.
+
 Host port
 =========
 
@@ -840,7 +848,9 @@ the slow-corner library, once with ``MAC_LANES`` set to 2 and once with 1. Both
 netlists are about twice the size of the plan. The one-lane count, 62,811
 cells, is about 1.85 times the 34,000 cells that the plan aimed at, so the
 plan's estimate was missed by that factor. One lane is the value nearest
-34,000, and the floorplan is derived from the one-lane netlist.
+34,000, and the floorplan is derived from the one-lane netlist. The project's
+cell count holds each netlist, buffers and ties aside, to 34,000 cells within
+10%, which the one-lane netlist fails.
 
 Most of the difference lies in the cores. The resync controller has also grown
 beyond its planned 800 cells, because the registered item copy adds six 64-bit

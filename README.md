@@ -31,19 +31,19 @@ target against the latest measurement.
 |---|---|---|---|
 | Core clock, slow corner with OCV | 7.407 ns, slack >= 0 (trial: >= -0.37 ns at placement) | -0.009 ns setup after detailed placement, legal (TNS -0.009 ns, 1 of 16,596 endpoints); hold -0.103 ns at the fast corner with ideal clocks (28 endpoints) | runs/placement_run7.rst, run7d (commit 9d05c82) |
 | Fabric clock | 20 ns | +7.642 ns setup, +0.051 ns hold after detailed placement | runs/placement_run7.rst, run7d |
-| Cell count | about 34,000 | 66,633 (cores 17,159 / 17,200 / 17,078) with `MAC_LANES = 1`, buffers and ties aside | `make cells`, run7d (commit 9d05c82) |
+| Cell count | about 34,000, held to 34,000 within 10% | 66,633 (cores 17,159 / 17,200 / 17,078) with `MAC_LANES = 1`, buffers and ties aside, **fail** | `make cells`, run7d (commit 9d05c82) and run8 (commit a7d3705) |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
-| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 52% of cells and macros at the floorplan, 57.7% after detailed placement | floorplan report of run7d |
+| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 51.97% of cells and macros at the floorplan, 57.7% after detailed placement, 61.8% after the clock tree | floorplan report of run7d; placed-design check on run8 (runs/own_checks_run8.rst) |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run7d |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register | 2.77% of cell area (30,478 um2), 20 spare flops on both clocks in the chains | spare-cell report of run7d |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.20% of the other cells after the clock tree (30,478 um2), a gate within 55.5 um of every register, 20 spare flops on both clocks, all in the chains; 11 of the 16 on `clk` sit one level above the leaves (**fail**) | placed-design check on run8 (runs/own_checks_run8.rst) |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
-| Resync | within 40 cycles of the last mismatch | 31 to 37 cycles (counted in the RTL), the bench bounds it from the injection | doc/specification.rst, Resync sequence |
-| West latency, east first word | 3 and 5 cycles | 3 and 5 cycles in the RTL; the bench measures the west-to-east turnaround (16 to 22 cycles, bound 23), not each bound alone | doc/specification.rst, Latency bounds |
-| Bench | every run passes | 16 of 16 items | `make test`, commit b088800 |
+| Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
+| West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
+| Bench | every run passes | 16 of 16 items | `make test`, commit a7d3705 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.43% branches (commit c6bafc1); mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage`; `make test`, commit b088800 |
-| Own checks | reset four-state simulation, scan shift, SRAM reset paths, placed design | pass, pass, pass, 70 of 70 | `make xcheck` and `make reset-paths` in CI; `make scan-sim` and `make check` on run7d (runs/own_checks.rst) |
+| Own checks | reset four-state simulation, scan shift, SRAM reset paths, placed design | pass, pass, pass; placed design 69 of 72 on run8's detailed placement and 69 of 73 after its clock tree | `make xcheck` and `make reset-paths` in CI; `make scan-sim` on run7d (runs/own_checks.rst); `make check` on run8 (runs/own_checks_run8.rst) |
 | Routing, IR drop, DRC, LVS, gate-level simulation | as the specification | not run | |
 
 ## What is open
@@ -54,6 +54,10 @@ target against the latest measurement.
   0.70 ns (runs/clock_tree_run8.rst).
 - The cell count is about 1.96 times the planned 34,000 at either
   `MAC_LANES` value.
+- On run8's clock trees, 11 of the 16 spare flops on `clk` hang on nets of
+  level 6, which also drive leaf buffers, rather than on leaves.
+- `flow/config.mk` sets an SRAM gap of 160 um, while the specification and
+  the placed-design check give 80 um, so `make check` fails on that setting.
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
 - A trial global route of run7d finished with 2,223 overflows, 1,708 of them
@@ -98,6 +102,19 @@ than a minute once the chains shift data, so CI does not run it. `make
 reset-paths` runs after synthesis (also in CI) and fails if a reset pin reaches
 an SRAM bank's enable, write enable, address or data through a flop's clear
 arc.
+
+The bench measures the three latency bounds on their own and prints a
+`LATENCY PASS` or `LATENCY FAIL` line for each. `make latency-bad` builds it on
+a copy of `kdsp_west.sv`, `kdsp_east.sv` or `kdsp_resync.sv` made late by a sed
+script in `tests/cases`, and each measurement must fail (about 3 minutes).
+`make check` also holds the spare flops to the chains and, on a database after
+the clock tree (`CHECK_DB=build/flow/4_1_cts.odb`), to the tree leaves, and it
+checks the utilization of `2_1_floorplan.odb` beside the database against 52%.
+`make check-cores-bad` moves a cell of `u_core_a` to 10 um from the fence of
+`u_core_b`, `make check-spares-bad` hangs a spare flop on its clock's root net
+in `4_1_cts.odb`, and `make check-start-bad` reads the placed database as the
+floorplan. `make cells` fails the cell count against 34,000 within 10%, and
+ends without an error only while `signoff/pending` lists that miss.
 
 Test programs are assembled from `tests/cases/*.S` by `make -C tests/cases`;
 their images are committed beside them.
