@@ -46,6 +46,12 @@ target against the latest measurement.
 | Own checks | reset four-state simulation, scan shift, SRAM reset paths, placed design | pass, pass, pass; placed design 69 of 72 on run8's detailed placement and 69 of 73 after its clock tree | `make xcheck` and `make reset-paths` in CI; `make scan-sim` on run7d (runs/own_checks.rst); `make check` on run8 (runs/own_checks_run8.rst) |
 | Routing, IR drop, DRC, LVS, gate-level simulation | as the specification | not run | |
 
+## RTL freeze
+
+The RTL is frozen at commit b5f5401, the sources of run7d and run9. From
+there on CI also runs the sign-off command's coverage, and an RTL change must
+name the report line, review finding or failing test that asks for it.
+
 ## What is open
 
 - Run8 built the clock trees on run7d's placement: hold is met at both
