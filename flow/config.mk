@@ -47,6 +47,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7407
 
 # Floorplan
 export REMOVE_ABC_BUFFERS = 1
+export TIE_FANOUT = 16
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 20
@@ -62,9 +63,11 @@ export SRAM_PIN_COVER = 0.8
 # The cores must stay 20 um apart; 28 leaves room for legalization at the fence edges.
 export CORE_REGION_SPACING = 28
 # Strips between the core fences and the banks hold the memories' voters, arbiters and the resync controller.
-# Legalization after run8's clock tree moved strip cells up to 270 um along full strips, so both grew.
+# Legalization after run8's clock tree moved strip cells up to 270 um along full strips, so both grew. The north
+# strip holds the resync controller, IMEM's logic and the fetch voters, whose buses to the three cores gave 37% of
+# run9's global-route overflow after the tree.
 export CORE_STRIP_SOUTH = 88
-export CORE_STRIP_NORTH = 72
+export CORE_STRIP_NORTH = 100
 # Share of a stream engine's region that its cells fill, not counting the blocked area that the global placer
 # subtracts from every region
 export STREAM_REGION_DENSITY = 0.6
@@ -114,9 +117,11 @@ export CLOCK_SKEW_LIMIT = 0.30
 # Global route
 # Metal2 and Metal3 keep most of their tracks for pin access, which more than halved detailed routing on this kit.
 export ANTENNA_CELL = sg13g2_antennanp
-export GRT_ADJUST_METAL2 = 0.65
-export GRT_ADJUST_METAL3 = 0.5
-export GRT_ADJUST_UPPER = 0.15
+# With 0.65, 0.5 and 0.15, run9's trial route of its placement stopped on GRT-0229 at the third extra iteration, and
+# with these it ended 50 iterations with 1,560 overflows.
+export GRT_ADJUST_METAL2 = 0.5
+export GRT_ADJUST_METAL3 = 0.4
+export GRT_ADJUST_UPPER = 0.1
 export GRT_CONGESTION_ITERATIONS = 100
 
 # Detailed route
