@@ -47,7 +47,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 7407
 
 # Floorplan
 export REMOVE_ABC_BUFFERS = 1
-export TIE_FANOUT = 16
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 20

@@ -7,10 +7,8 @@ set block [ord::get_db_block]
 
 # Split tie fanout, then drop the synthesis buffers
 set tie_library [get_name [get_property [lindex [get_lib_cells sg13g2_tielo] 0] library]]
-# Up to TIE_FANOUT loads share a tie cell. With one tie a load, each bank's tied test and mask pins put about a
-# hundred tie cells into its pin row, where run9's last legalization moved them up to 238 um.
-repair_tie_fanout -separation 5 -max_fanout $::env(TIE_FANOUT) $tie_library/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 -max_fanout $::env(TIE_FANOUT) $tie_library/sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 $tie_library/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 $tie_library/sg13g2_tiehi/L_HI
 if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
