@@ -990,12 +990,14 @@ edges, and closes those channels to the global placer with soft blockages. The
 legalizer and timing repair can still use them.
 
 A strip of 88 um between DMEM and the regions holds the request voter, the
-arbiters, the read-modify-write logic and the scrubber. A strip of 72 um below
+arbiters, the read-modify-write logic and the scrubber. A strip of 100 um below
 IMEM holds the fetch voter, IMEM's arbitration and the resync controller. With
 strips of 50 um, the global placer packed these units into the strips and the
 channels beyond their capacity, and legalization then moved about 4,000 cells
 by more than 40 um. With strips of 80 and 60 um, the legalization after the
-clock tree still moved strip cells up to 270 um along the strips.
+clock tree still moved strip cells up to 270 um along the strips. With a north
+strip of 72 um, the global route after the tree overflowed most in that strip,
+on the buses of the resync controller, IMEM and the fetch voters.
 
 .. list-table:: Core regions
    :header-rows: 1
@@ -1007,23 +1009,23 @@ clock tree still moved strip cells up to 270 um along the strips.
      - (2,281.44 - 2 x 28) / 3, rounded down to whole sites
    * - Space between regions 28.32 um
      - ``u_core_b`` centered in the core, the others at the core edges
-   * - Region height 638.82 um
-     - The band less 91.00 um above DMEM and 74.98 um below IMEM, at row
+   * - Region height 612.36 um
+     - The band less 91.00 um above DMEM and 101.44 um below IMEM, at row
        boundaries
-   * - Region area 473,749 um2
-     - 741.60 x 638.82
+   * - Region area 454,126 um2
+     - 741.60 x 612.36
    * - One core's cells, about 300,000 um2
      - With scan flops and ties, before timing repair
-   * - Local utilization about 63%
-     - 300,000 / 473,749, before timing repair
+   * - Local utilization about 66%
+     - 300,000 / 454,126, before timing repair
 
 The shared logic sits outside the core regions. The host port is guided into
 the north-east corner near its pins, the west engine into the south-west corner
 and the east engine into the south-east corner. The global placer subtracts
-the blocked part of every placement blockage (59,464 um2 for the channels and
+the blocked part of every placement blockage (57,965 um2 for the channels and
 the gaps) from each region's area, so each stream engine's region is sized to
 its cells with scan flops at 60% density plus that area, on the die edge
-beside its pins (353.76 x 302.40 um and 347.04 x 302.40 um). The rest of each
+beside its pins (348.48 x 302.40 um and 342.24 x 302.40 um). The rest of each
 corner stays free for DMEM's logic. The memory units, with the fetch and
 request voters, and the resync controller have no region of their own.
 
