@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Placed layout, run7d after detailed placement](runs/placement_run7d_small.png)
+![Layout of run9 after the clock tree](runs/route_run9_cts_small.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,30 +21,32 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The RTL passes all 16 bench items and its
-mutants. The legal placement of run7d meets the trial netlist's target on the
-core clock (-0.009 ns against -0.37 ns), with hold still to be repaired after
-the clock tree. `signoff/pending` lists every open item. The table gives each
-target against the latest measurement.
+The design is **not signed off**, and it has not been routed. Run9 took the
+frozen RTL through a new floorplan, placement and the clock trees, but its
+global route did not clear its overflow, so detailed routing, the GDS and a
+full sign-off run have not been made (runs/route_run9.rst). `signoff/pending`
+lists every open item. The table gives each target against the latest
+measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 (trial: >= -0.37 ns at placement) | -0.009 ns setup after detailed placement, legal (TNS -0.009 ns, 1 of 16,596 endpoints); hold -0.103 ns at the fast corner with ideal clocks (28 endpoints) | runs/placement_run7.rst, run7d (commit 9d05c82) |
-| Fabric clock | 20 ns | +7.642 ns setup, +0.051 ns hold after detailed placement | runs/placement_run7.rst, run7d |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | after the clock tree and its repair: -2.082 ns setup (TNS -993 ns, 2,546 of 16,596 endpoints), hold +0.008 ns slow and +0.004 ns fast; -0.020 ns after detailed placement with ideal clocks | runs/route_run9.rst, run9 (RTL b5f5401, flow 51ac697) |
+| Fabric clock | 20 ns | +7.496 ns setup, +0.048 ns hold after the clock tree | runs/route_run9.rst, run9 |
 | Cell count | about 34,000, held to 34,000 within 10% | 66,633 (cores 17,159 / 17,200 / 17,078) with `MAC_LANES = 1`, buffers and ties aside, **fail** | `make cells`, run7d (commit 9d05c82) and run8 (commit a7d3705) |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
-| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 51.97% of cells and macros at the floorplan, 57.7% after detailed placement, 61.8% after the clock tree | floorplan report of run7d; placed-design check on run8 (runs/own_checks_run8.rst) |
-| Core regions apart | >= 20 um | 28.32 um | placed-design check, run7d |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.20% of the other cells after the clock tree (30,478 um2), a gate within 55.5 um of every register, 20 spare flops on both clocks, all in the chains; 11 of the 16 on `clk` sit one level above the leaves (**fail**) | placed-design check on run8 (runs/own_checks_run8.rst) |
+| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 51.97% of cells and macros at the floorplan, 57.7% after detailed placement, 61.97% after the clock tree | placed-design check on run9 (runs/route_run9.rst) |
+| Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.19% of the other cells after the clock tree (30,417 um2), a gate within 57.6 um of every register, 20 spare flops on both clocks, all in the chains; 8 of the 16 on `clk` sit one level above the leaves (**fail**) | placed-design check on run9's tree (runs/route_run9.rst) |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
-| Bench | every run passes | 16 of 16 items | `make test`, commit a7d3705 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.43% branches (commit c6bafc1); mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage`; `make test`, commit b088800 |
-| Own checks | reset four-state simulation, scan shift, SRAM reset paths, placed design | pass, pass, pass; placed design 69 of 72 on run8's detailed placement and 69 of 73 after its clock tree | `make xcheck` and `make reset-paths` in CI; `make scan-sim` on run7d (runs/own_checks.rst); `make check` on run8 (runs/own_checks_run8.rst) |
-| Routing, IR drop, DRC, LVS, gate-level simulation | as the specification | not run | |
+| Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run7d, pass; placed design 72 of 73 on run9's tree; clock report **fail** (0.653 ns register skew against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim` on run7d; `make check` and `make clock-report` on run9 |
+| Global route | no overflow, then detailed routing | overflow not cleared (run9: 17,010 after 4 extra iterations on the tree's database) | runs/route_run9.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, gate-level simulation, full sign-off | as the specification | not run | |
 
 ## RTL freeze
 
@@ -54,23 +56,29 @@ name the report line, review finding or failing test that asks for it.
 
 ## What is open
 
-- Run8 built the clock trees on run7d's placement: hold is met at both
-  corners, but setup on `clk` reads -1.305 ns after the stage's last
-  legalization (-0.229 ns before it), and the registers of `clk` spread over
-  0.70 ns (runs/clock_tree_run8.rst).
-- The cell count is about 1.96 times the planned 34,000 at either
-  `MAC_LANES` value.
-- On run8's clock trees, 11 of the 16 spare flops on `clk` hang on nets of
-  level 6, which also drive leaf buffers, rather than on leaves.
-- `flow/config.mk` sets an SRAM gap of 160 um, while the specification and
-  the placed-design check give 80 um, so `make check` fails on that setting.
+- Global route. On run9's clock-tree database the router still had 17,010
+  overflows after four extra iterations, most of them in the north strip on
+  the buses of the resync controller, IMEM and the fetch voters, and in
+  crossings of the banks. The shared units are packed into the strips while
+  the corners west of the memory blocks stay empty (runs/route_run9.rst).
+  Detailed routing waits for a global route without overflow.
+- The global router blocks its top layer over the banks; the stage gives it
+  `TopMetal1` with no capacity so that Metal5 stays usable there. With the
+  stage's layer adjustments the router stopped twice with `GRT-0229` (an edge
+  usage of 65535) on run9's detailed placement.
+- Setup after the clock tree (-2.082 ns in run9). The clock gates sit on the
+  SRAMs' tree, about 1.4 ns ahead of the registers that launch their enables,
+  and the last legalization moved cells up to 324 um.
+- Register skew of `clk`: 0.653 ns in the clock report against its 0.30 ns
+  limit. The tree stage's own report read 0.959 ns on the same database, and
+  the difference is not explained.
+- Eight of the 16 spare flops on `clk` hang on level-6 nets of the tree, not
+  on leaves.
+- The cell count is about 1.96 times the planned 34,000.
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
-- A trial global route of run7d finished with 2,223 overflows, 1,708 of them
-  in the SRAM pin rows, and read -6.05 ns on `clk` on the global routes
-  (runs/placement_run7.rst). Those paths have not been analysed.
-- Detailed routing, GDS, full sign-off and gate-level simulation have not been
-  run.
+- Detailed routing, GDS, hand-off views of a routed design, a full sign-off
+  run in every mode and corner, and gate-level simulation have not been run.
 
 ## Running it
 
