@@ -230,3 +230,23 @@ DRC column is empty.
      -
      - 2,056 antenna cells
      - clock_tree_run8.rst
+   * - run9, placement
+     - RTL b5f5401, stages of 13c2e1f
+     - detailed placement, legal
+     - -0.020
+     - -0.028
+     - -0.131 (ideal clocks)
+     - none on 3_1_place; 1,560 on 3_5_detail with 0.5 / 0.4 / 0.1
+     -
+     - 57.7%, fences 741.60 x 638.82 um, 160 um bank gap
+     - route_run9.rst
+   * - run9, clock tree
+     - RTL b5f5401, stages of 51ac697
+     - clock tree, two setup rounds, hold, legal; read in a fresh session
+     - -1.993
+     - -1,741
+     - -0.205
+     - 17,010 after 4 extra iterations (trial on a copy)
+     -
+     - 61.97%, clk register skew 0.653 ns
+     - route_run9.rst
