@@ -21,8 +21,8 @@ detailed_placement
 check_placement
 
 # Count the port budgets from the legal tree
-estimate_parasitics -placement
 propagate_clocks
+estimate_parasitics -placement
 
 # Delay the register tree to the gated branches
 # The tree builder balances the clock gates and the SRAMs as sinks of a tree of their own, leaving out the delay of

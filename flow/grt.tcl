@@ -4,8 +4,8 @@ source flow/route_common.tcl
 load_design $build/4_1_cts.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
 propagate_clocks
+estimate_parasitics -placement
 
 # No antenna cells are placed ahead of the route. The SRAM's LEF gives each input its gate area
 # (ANTENNAGATEAREA) and each output its diffusion area (ANTENNADIFFAREA), so the router's antenna check and

@@ -13,8 +13,8 @@ if {![grt::have_routes]} {
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   error "global route overflows, see $congestion_report"
 }
-estimate_parasitics -global_routing
 propagate_clocks
+estimate_parasitics -global_routing
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "Worst setup slack at global route: %.3f ns" $worst]
 if {$worst < $::env(ROUTE_START_SLACK)} {

@@ -198,6 +198,8 @@ proc remove_rebuffer_chains {} {
 }
 
 # Propagate the clocks and read the constraints again, so that the port budgets count from the tree
+# Call it ahead of estimate_parasitics, which gives the nets of an ideal clock no wires: a clock report that estimated
+# first read run9's register arrivals 1.25 ns early and its skew as 0.653 ns for 0.959.
 proc propagate_clocks {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)

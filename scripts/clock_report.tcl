@@ -14,6 +14,8 @@ load_design $::env(CLOCK_DB)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Estimate wires from the global routes where the database has them
+# The clocks are propagated first, since the estimate leaves the nets of an ideal clock without wires.
+propagate_clocks
 if {[grt::have_routes]} {
   puts "Parasitics from the global routes"
   estimate_parasitics -global_routing
@@ -21,7 +23,6 @@ if {[grt::have_routes]} {
   puts "Parasitics from placement"
   estimate_parasitics -placement
 }
-propagate_clocks
 
 # Compare the register skew of each clock with the limit
 # report_clock_skew is not used, because it read 1.1 ns where the registers' arrivals spread by 0.35 ns.
