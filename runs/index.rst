@@ -242,11 +242,11 @@ DRC column is empty.
      - route_run9.rst
    * - run9, clock tree
      - RTL b5f5401, stages of 51ac697
-     - clock tree, two setup rounds, hold, legal; read in a fresh session
-     - -1.993
-     - -1,741
-     - -0.205
+     - clock tree, two setup rounds, hold, legal
+     - -2.082
+     - -993
+     - 0.004
      - 17,010 after 4 extra iterations (trial on a copy)
      -
-     - 61.97%, clk register skew 0.653 ns
+     - 61.97%, clk register skew 0.959 ns
      - route_run9.rst

@@ -119,43 +119,23 @@ including 1.4 ns of buffered wire, with the capture clock 0.25 ns earlier
 than the launch (one leaf buffer less and the derate on the branches below
 ``clkbuf_0_clk_regs``).
 
-A fresh session on the saved ``4_1_cts.odb`` reads other clock arrivals and
-slacks than the stage read in its own session before saving it. The clock
-report (``make clock-report``, commit 175caf8) and a timing script with the
-stage's own procedures (placement estimates, both corners) agree with each
-other:
+The clock report (``make clock-report`` on a copy of ``4_1_cts.odb``) first
+read the registers of ``clk`` 1.25 ns earlier than the stage did (mean 2.492
+ns, skew 0.653 ns at the slow corner), and so did a timing script built the
+same way: hold -0.349 ns slow and -0.205 ns fast, setup -1.993 ns. Both
+estimated the wires before propagating the clocks, and the estimate gives
+the nets of an ideal clock no wires (``report_net`` on a leaf net read a wire
+capacitance of 0.00 pF there and 0.02 pF in the stage). With the clocks
+propagated first, as the stage does and the report now does (commit
+7afebad), a fresh session on the saved database reads the stage's figures
+exactly: setup -2.082 ns, hold +0.008 ns slow and +0.004 ns fast, register
+skew 0.959 ns slow and 0.649 ns fast. The route stage's slack gate had the same
+order and was corrected with it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Tree stage, own session
-     - Fresh session on 4_1_cts.odb
-   * - clk registers, slow corner, min / mean / max (ns)
-     - 3.484 / 3.743 / 4.443
-     - 2.183 / 2.492 / 2.836
-   * - clk register skew, slow / fast (ns)
-     - 0.959 / 0.649
-     - 0.653 / 0.295
-   * - clk setup WNS / TNS (ns)
-     - -2.082 / -993
-     - -1.993 / -1,741 (2,982 endpoints)
-   * - clk hold, slow / fast (ns)
-     - +0.008 / +0.004
-     - -0.349 / -0.205 (292 and 395 endpoints)
-   * - fab_clk setup / hold fast (ns)
-     - +7.496 / +0.048
-     - +7.581 / +0.089
-
-The register arrivals differ by about 1.25 ns, close to the delay of the
-14 ``sg13g2_buf_16`` cells in front of the register tree. The cause was not
-found; the likeliest is that the clock nets kept the tree builder's own wire
-estimate in the stage's session. Hold was repaired against the stage's view,
-so the saved database misses hold in the fresh view. The clock report fails
-its 0.30 ns limit at the slow corner. The placed-design check on the same
-database passed 72 of 73 items; ``spares/leaves`` failed with 8 of the 16
-spare flops of ``clk`` on nets of level 6 rather than on leaves. Utilization
-was 51.97% at the floorplan and 61.97% after the tree.
+The clock report fails its 0.30 ns limit at both corners. The placed-design
+check on the same database passed 72 of 73 items; ``spares/leaves`` failed
+with 8 of the 16 spare flops of ``clk`` on nets of level 6 rather than on
+leaves. Utilization was 51.97% at the floorplan and 61.97% after the tree.
 
 Global route
 ============

@@ -30,8 +30,8 @@ measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | after the clock tree, read on the saved database: -1.993 ns setup (TNS -1,741 ns, 2,982 of 16,596 endpoints), hold -0.349 ns slow and -0.205 ns fast; the tree stage read -2.082 ns and hold met in its own session; -0.020 ns after detailed placement with ideal clocks | runs/route_run9.rst, run9 (RTL b5f5401, flow 51ac697) |
-| Fabric clock | 20 ns | +7.581 ns setup, +0.089 ns hold after the clock tree, read on the saved database | runs/route_run9.rst, run9 |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | after the clock tree and its repair: -2.082 ns setup (TNS -993 ns, 2,546 of 16,596 endpoints), hold +0.008 ns slow and +0.004 ns fast; -0.020 ns after detailed placement with ideal clocks | runs/route_run9.rst, run9 (RTL b5f5401, flow 51ac697) |
+| Fabric clock | 20 ns | +7.496 ns setup, +0.048 ns hold after the clock tree | runs/route_run9.rst, run9 |
 | Cell count | about 34,000, held to 34,000 within 10% | 66,633 (cores 17,159 / 17,200 / 17,078) with `MAC_LANES = 1`, buffers and ties aside, **fail** | `make cells`, run7d (commit 9d05c82) and run8 (commit a7d3705) |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
@@ -44,7 +44,7 @@ measurement.
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run7d, pass; placed design 72 of 73 on run9's tree; clock report **fail** (0.653 ns register skew against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim` on run7d; `make check` and `make clock-report` on run9 |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run7d, pass; placed design 72 of 73 on run9's tree; clock report **fail** (0.959 ns register skew against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim` on run7d; `make check` and `make clock-report` on run9 |
 | Global route | no overflow, then detailed routing | overflow not cleared (run9: 17,010 after 4 extra iterations on the tree's database) | runs/route_run9.rst |
 | Detailed routing, GDS, DRC, LVS, IR drop, antennas, gate-level simulation, full sign-off | as the specification | not run | |
 
@@ -66,15 +66,11 @@ name the report line, review finding or failing test that asks for it.
   `TopMetal1` with no capacity so that Metal5 stays usable there. With the
   stage's layer adjustments the router stopped twice with `GRT-0229` (an edge
   usage of 65535) on run9's detailed placement.
-- Setup and hold after the clock tree (run9's saved database: -1.993 ns
-  setup, hold -0.349 ns slow and -0.205 ns fast). The clock gates sit on the
-  SRAMs' tree, about 1.4 ns ahead of the registers that launch their enables,
-  and the last legalization moved cells up to 324 um.
-- The tree stage reads clock arrivals about 1.25 ns later in its own session
-  than a fresh session reads on the database it saves, so its hold repair
-  worked on the wrong view. The cause is not found.
-- Register skew of `clk`: 0.653 ns in the clock report against its 0.30 ns
-  limit (0.959 ns in the tree stage's own session).
+- Setup after the clock tree (-2.082 ns in run9, hold met). The clock gates
+  sit on the SRAMs' tree, about 1.4 ns ahead of the registers that launch
+  their enables, and the last legalization moved cells up to 324 um.
+- Register skew of `clk`: 0.959 ns at the slow corner in the clock report
+  against its 0.30 ns limit.
 - Eight of the 16 spare flops on `clk` hang on level-6 nets of the tree, not
   on leaves.
 - The cell count is about 1.96 times the planned 34,000.
