@@ -89,8 +89,8 @@ which runs `signoff run signoff/kozhikode_dsp.toml --only lock,design,bench,muta
 `make synth`, `make floorplan`, `make place`, `make repair` and `make detail`
 build the stages into `build/flow`, each saving a database, and `make cts`,
 `make grt`, `make route` and `make finish` continue to the clock trees, the
-global and detailed routes, `final.odb` and `final.gds` (only the clock tree
-stage has run so far, runs/clock_tree.rst); `make clock-report` gives skew and
+global and detailed routes, `final.odb` and `final.gds` (the detailed route
+and finish stages have not run yet, runs/route_run9.rst); `make clock-report` gives skew and
 insertion delay of each clock; `make check` holds
 the placed design to the floorplan and scan targets and `make check-bad` shows
 the check failing on a moved SRAM; `make early` runs the early sign-off on the
