@@ -250,3 +250,13 @@ DRC column is empty.
      -
      - 61.97%, clk register skew 0.959 ns
      - route_run9.rst
+   * - run10, clock tree
+     - RTL b5f5401, stages of 2d4d254
+     - clock tree, two setup rounds, hold, legal
+     - -1.562
+     - -346
+     - 0.025
+     - 1,141 after 4 extra iterations (trial on a copy), -2.240 ns
+     -
+     - north strip 100 um, fences 741.60 x 612.36 um, clk register skew 0.737 ns
+     - route_run9.rst

@@ -1,6 +1,6 @@
-=====================================================
-Run9: aligned banks, wider gap, clock tree and routes
-=====================================================
+=============================================================
+Runs 9 and 10: aligned banks, wider gap, clock tree and routes
+=============================================================
 
 Run9 took the RTL of commit b5f5401 from synthesis (the netlist of run7d,
 same sources) through a new floorplan, placement, the clock tree and global
@@ -192,3 +192,63 @@ between the IMEM rows, while the corners west of both memory blocks stay
 empty. The global placer pulls each unit towards the cores and fills the strip
 up to its density target of 0.70, and the tree's buffers and the repair cells
 then have no room there.
+
+Run10: a wider north strip
+==========================
+
+Run10 repeated run9 from the floorplan with the stages of commit 2d4d254, 8
+threads: a north strip of 100 um (the fences 612.36 um high), and global-route
+adjustments of 0.5 on Metal2, 0.4 on Metal3 and 0.1 above. The same commit
+also asked ``repair_tie_fanout`` for at most 16 loads a tie cell, which
+inserted the same 1,041 ``sg13g2_tielo`` and 7,105 ``sg13g2_tiehi`` cells as
+before, so the option was taken out again (commit 514a5f2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - run9
+     - run10
+   * - clk setup after detailed placement, ideal clocks (ns)
+     - -0.020 / -0.028
+     - -0.026 / -1.049
+   * - Gated against ungated registers before the stage's delay buffers (ns)
+     - +0.556
+     - +0.311
+   * - clk setup after the tree (ns)
+     - -1.625 / -1,362
+     - -1.391 / -1,364
+   * - clk setup after the tree stage (ns)
+     - -2.082 / -993
+     - -1.562 / -346 (1,950 endpoints)
+   * - clk hold after the tree stage, slow / fast (ns)
+     - +0.008 / +0.004
+     - +0.050 / +0.025
+   * - clk register skew, slow / fast (ns)
+     - 0.959 / 0.649
+     - 0.737 / 0.475
+   * - Last legalization, total / largest move (um)
+     - 238,755 / 324
+     - 127,921 / 321
+   * - Trial global route of the tree's database, after 2 extra iterations
+     - 20,975 overflows
+     - 7,556 overflows, 5,100 of them in one grid column over DMEM bank 3
+       (x = 1,648.8 um), on two nets
+   * - The same after 4 extra iterations
+     - 17,010 overflows
+     - 1,141 overflows (Metal2 36, Metal3 73, Metal4 809, Metal5 223), 837 of
+       them vertical crossings of banks, most in IMEM's east column and its
+       gap; -2.240 ns (TNS -396 ns) on the global routes
+
+The north strip no longer overflows in run10's trial. The one column over
+DMEM bank 3 read about 300 overflows an edge for two nets after two
+iterations and 6 after four, which no real demand explains; it looks like the
+state that ``GRT-0229`` stops on. A trial
+route of run10's detailed placement with the stage's settings stopped with
+``GRT-0229`` at its sixth extra iteration (grid cell 176, 158, inside IMEM
+bank 3 above its pin row).
+
+.. image:: route_run10_cts.png
+
+With the wider north strip the shared units spread into a taller band under
+the IMEM block, and the corners west of the memory blocks are still empty.

@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Layout of run9 after the clock tree](runs/route_run9_cts_small.png)
+![Layout of run10 after the clock tree](runs/route_run10_cts_small.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,17 +21,18 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**, and it has not been routed. Run9 took the
-frozen RTL through a new floorplan, placement and the clock trees, but its
-global route did not clear its overflow, so detailed routing, the GDS and a
-full sign-off run have not been made (runs/route_run9.rst). `signoff/pending`
+The design is **not signed off**, and it has not been routed. Run9 and run10
+took the frozen RTL through a new floorplan, placement and the clock trees.
+Neither global route has cleared its overflow, and setup after the tree is
+about 1.6 ns short, so detailed routing, the GDS and a full sign-off run have
+not been made (runs/route_run9.rst). `signoff/pending`
 lists every open item. The table gives each target against the latest
 measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | after the clock tree and its repair: -2.082 ns setup (TNS -993 ns, 2,546 of 16,596 endpoints), hold +0.008 ns slow and +0.004 ns fast; -0.020 ns after detailed placement with ideal clocks | runs/route_run9.rst, run9 (RTL b5f5401, flow 51ac697) |
-| Fabric clock | 20 ns | +7.496 ns setup, +0.048 ns hold after the clock tree | runs/route_run9.rst, run9 |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | after the clock tree and its repair: -1.562 ns setup (TNS -346 ns, 1,950 of 16,596 endpoints), hold +0.050 ns slow and +0.025 ns fast; -2.240 ns on the global routes of a trial; -0.026 ns after detailed placement with ideal clocks | runs/route_run9.rst, run10 (RTL b5f5401, flow 2d4d254) |
+| Fabric clock | 20 ns | +7.270 ns setup, +0.088 ns hold after the clock tree | runs/route_run9.rst, run10 |
 | Cell count | about 34,000, held to 34,000 within 10% | 66,633 (cores 17,159 / 17,200 / 17,078) with `MAC_LANES = 1`, buffers and ties aside, **fail** | `make cells`, run7d (commit 9d05c82) and run8 (commit a7d3705) |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
@@ -44,8 +45,8 @@ measurement.
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run7d, pass; placed design 72 of 73 on run9's tree; clock report **fail** (0.959 ns register skew against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim` on run7d; `make check` and `make clock-report` on run9 |
-| Global route | no overflow, then detailed routing | overflow not cleared (run9: 17,010 after 4 extra iterations on the tree's database) | runs/route_run9.rst |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run7d, pass; placed design 72 of 73 on run9's tree; clock report **fail** (0.737 ns register skew on run10, 0.959 ns on run9, against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim` on run7d; `make check` on run9, `make clock-report` on run9 and run10 |
+| Global route | no overflow, then detailed routing | overflow not cleared: 1,141 after 4 extra iterations of a trial on run10's tree database (17,010 in run9) | runs/route_run9.rst |
 | Detailed routing, GDS, DRC, LVS, IR drop, antennas, gate-level simulation, full sign-off | as the specification | not run | |
 
 ## RTL freeze
@@ -60,17 +61,21 @@ name the report line, review finding or failing test that asks for it.
   overflows after four extra iterations, most of them in the north strip on
   the buses of the resync controller, IMEM and the fetch voters, and in
   crossings of the banks. The shared units are packed into the strips while
-  the corners west of the memory blocks stay empty (runs/route_run9.rst).
-  Detailed routing waits for a global route without overflow.
+  the corners west of the memory blocks stay empty. Run10's north strip of
+  100 um brought a trial on its tree database to 1,141 overflows after four
+  iterations, most of them crossings of IMEM's east banks
+  (runs/route_run9.rst). Detailed routing waits for a global route without
+  overflow and with setup nearly met.
 - The global router blocks its top layer over the banks; the stage gives it
   `TopMetal1` with no capacity so that Metal5 stays usable there. With the
   stage's layer adjustments the router stopped twice with `GRT-0229` (an edge
   usage of 65535) on run9's detailed placement.
-- Setup after the clock tree (-2.082 ns in run9, hold met). The clock gates
-  sit on the SRAMs' tree, about 1.4 ns ahead of the registers that launch
-  their enables, and the last legalization moved cells up to 324 um.
-- Register skew of `clk`: 0.959 ns at the slow corner in the clock report
-  against its 0.30 ns limit.
+- Setup after the clock tree (-1.562 ns in run10, -2.082 ns in run9, hold
+  met in both). The clock gates sit on the SRAMs' tree, ahead of the
+  registers that launch their enables, and the last legalization moved cells
+  up to 321 um.
+- Register skew of `clk`: 0.737 ns at the slow corner in the clock report on
+  run10 (0.959 ns on run9) against its 0.30 ns limit.
 - Eight of the 16 spare flops on `clk` hang on level-6 nets of the tree, not
   on leaves.
 - The cell count is about 1.96 times the planned 34,000.
