@@ -252,3 +252,8 @@ bank 3 above its pin row).
 
 With the wider north strip the shared units spread into a taller band under
 the IMEM block, and the corners west of the memory blocks are still empty.
+The placed-design check on run10's ``4_1_cts.odb`` (commit 757c48f) passed 72
+of 73 items; ``spares/leaves`` failed with 9 spare flops of ``clk`` off the
+leaves. Utilization was 61.80% after the tree. The clock report read
+registers of ``clk`` at 3.356 to 4.093 ns at the slow corner (skew 0.737 ns)
+and failed its limit.

@@ -39,13 +39,13 @@ measurement.
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 51.97% of cells and macros at the floorplan, 57.7% after detailed placement, 61.97% after the clock tree | placed-design check on run9 (runs/route_run9.rst) |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.19% of the other cells after the clock tree (30,417 um2), a gate within 57.6 um of every register, 20 spare flops on both clocks, all in the chains; 8 of the 16 on `clk` sit one level above the leaves (**fail**) | placed-design check on run9's tree (runs/route_run9.rst) |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.19% of the other cells after the clock tree (30,417 um2), a gate within 57.6 um of every register, 20 spare flops on both clocks, all in the chains; 8 of the 16 on `clk` sit one level above the leaves in run9, 9 in run10 (**fail**) | placed-design check on run9's and run10's trees (runs/route_run9.rst) |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run7d, pass; placed design 72 of 73 on run9's tree; clock report **fail** (0.737 ns register skew on run10, 0.959 ns on run9, against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim` on run7d; `make check` on run9, `make clock-report` on run9 and run10 |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run7d, pass; placed design 72 of 73 on run9's and on run10's tree; clock report **fail** (0.737 ns register skew on run10, 0.959 ns on run9, against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim` on run7d; `make check` on run9, `make clock-report` on run9 and run10 |
 | Global route | no overflow, then detailed routing | overflow not cleared: 1,141 after 4 extra iterations of a trial on run10's tree database (17,010 in run9) | runs/route_run9.rst |
 | Detailed routing, GDS, DRC, LVS, IR drop, antennas, gate-level simulation, full sign-off | as the specification | not run | |
 
@@ -76,8 +76,8 @@ name the report line, review finding or failing test that asks for it.
   up to 321 um.
 - Register skew of `clk`: 0.737 ns at the slow corner in the clock report on
   run10 (0.959 ns on run9) against its 0.30 ns limit.
-- Eight of the 16 spare flops on `clk` hang on level-6 nets of the tree, not
-  on leaves.
+- Eight (run9) and nine (run10) of the 16 spare flops on `clk` hang on
+  level-6 nets of the tree, not on leaves.
 - The cell count is about 1.96 times the planned 34,000.
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
