@@ -257,3 +257,18 @@ of 73 items; ``spares/leaves`` failed with 9 spare flops of ``clk`` off the
 leaves. Utilization was 61.80% after the tree. The clock report read
 registers of ``clk`` at 3.356 to 4.093 ns at the slow corner (skew 0.737 ns)
 and failed its limit.
+
+Not covered
+===========
+
+- The stages' own global routes (100 extra iterations a round) of run9 and
+  run10 were still running when this record was written; the overflow
+  figures above come from trials on copies of the tree databases.
+- No detailed route, GDS, DRC, LVS, antenna check, drop analysis or full
+  sign-off run exists, and the hand-off views and ``make signoff`` have not
+  run on a routed design.
+- The cause of ``GRT-0229`` inside FastRoute was not found; it appeared on
+  the detailed-placement databases of both runs with the stage's settings
+  and not on the tree databases so far.
+- The scan shift simulation was not run on run9's or run10's stitched
+  databases.
