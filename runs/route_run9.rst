@@ -261,9 +261,12 @@ and failed its limit.
 Not covered
 ===========
 
-- The stages' own global routes (100 extra iterations a round) of run9 and
-  run10 were still running when this record was written; the overflow
-  figures above come from trials on copies of the tree databases.
+- The stages' own global routes (100 extra iterations a round) did not finish.
+  Run10's ended its first round with overflow after about an hour at 8
+  threads, took the non-default rule off one clock net and began a second
+  round; run9's was at its 62nd iteration of the first round after more than
+  three hours. Neither wrote ``5_1_grt.odb``, and the overflow figures above
+  come from the trials on copies of the tree databases.
 - No detailed route, GDS, DRC, LVS, antenna check, drop analysis or full
   sign-off run exists, and the hand-off views and ``make signoff`` have not
   run on a routed design.

@@ -63,8 +63,8 @@ name the report line, review finding or failing test that asks for it.
   crossings of the banks. The shared units are packed into the strips while
   the corners west of the memory blocks stay empty. Run10's north strip of
   100 um brought a trial on its tree database to 1,141 overflows after four
-  iterations, most of them crossings of IMEM's east banks
-  (runs/route_run9.rst). Detailed routing waits for a global route without
+  iterations, most of them crossings of IMEM's east banks, but the stage's own
+  route still had overflow after 100 iterations (runs/route_run9.rst). Detailed routing waits for a global route without
   overflow and with setup nearly met.
 - The global router blocks its top layer over the banks; the stage gives it
   `TopMetal1` with no capacity so that Metal5 stays usable there. With the
