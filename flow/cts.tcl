@@ -8,11 +8,14 @@ set before [cell_names]
 # Build the trees of clk and fab_clk
 # Liberty's fanout limit of 8 binds the tree too, hence the leaf clusters of 8. The clock gates and the SRAMs go on a
 # tree of their own, and small clusters there narrowed the spread of the gated registers from 0.57 to 0.38 ns.
+# The clock nets get no non-default rule. The global router drops such a rule on a congested net and then starts its
+# extra iterations again, which it did 15 times in 20 minutes on run10's tree; with the rules cleared, four
+# iterations took 75 s.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -repair_clock_nets
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -repair_clock_nets -apply_ndr none
 
 # Legalize the clock buffers
 fence_new_cells $before
@@ -87,6 +90,12 @@ report_clock_slack "After the first repair and legalization"
 set before [cell_names]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} -skip_buffer_removal \
   -max_iterations $::env(LEGAL_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+
+# Remove the rebuffer chains of this round too
+# Run10's tree stage left a chain of 24 single-load buffers (3.3 ns) on its worst path. Removing the chains
+# from a copy of its database took it from -1.562 to -0.846 ns, and one more repair round to -0.470 ns.
+remove_rebuffer_chains
+repair_design -max_utilization 70
 
 # Repair hold at both corners, last, so that no later setup move undoes it
 estimate_parasitics -placement
