@@ -121,9 +121,6 @@ export ANTENNA_CELL = sg13g2_antennanp
 export GRT_ADJUST_METAL2 = 0.5
 export GRT_ADJUST_METAL3 = 0.4
 export GRT_ADJUST_UPPER = 0.1
-# The channels between the rows of banks are for routing, and keep more of their tracks
-export GRT_CHANNEL_ADJUST_LOWER = 0.3
-export GRT_CHANNEL_ADJUST_UPPER = 0.0
 export GRT_CONGESTION_ITERATIONS = 100
 
 # Detailed route

@@ -15,36 +15,6 @@ proc set_global_routing_layers {} {
   set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
   set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
   set_global_routing_layer_adjustment $above 1.0
-  set_channel_adjustments
-}
-
-# Give the router more of the tracks in the channel between each memory's two rows of banks
-# No signal crosses a bank north-south, so the outer row's nets and the host port's nets to instruction memory run
-# east-west in this channel to the gap between the banks. With the layer adjustments alone, run11's tree database
-# kept 313 overflows after 60 extra iterations: 90 in the channel and 223 in gcells over the banks, which nets took
-# when the channel was full.
-proc set_channel_adjustments {} {
-  global sram_name
-  set rows {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_name} continue
-    regexp {^u_(imem|dmem)/} [$inst getName] -> memory
-    set box [$inst getBBox]
-    dict lappend rows $memory [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  }
-  set core [[ord::get_db_block] getCoreArea]
-  dict for {memory boxes} $rows {
-    set bottoms [lsort -real -unique [lmap box $boxes {lindex $box 1}]]
-    set tops [lsort -real -unique [lmap box $boxes {lindex $box 3}]]
-    set channel [list [microns [$core xMin]] [lindex $tops 0] [microns [$core xMax]] [lindex $bottoms end]]
-    puts [format "Channel of %s: %.2f %.2f %.2f %.2f" $memory {*}$channel]
-    foreach layer {Metal2 Metal3} {
-      set_global_routing_region_adjustment $channel -layer $layer -adjustment $::env(GRT_CHANNEL_ADJUST_LOWER)
-    }
-    foreach layer {Metal4 Metal5} {
-      set_global_routing_region_adjustment $channel -layer $layer -adjustment $::env(GRT_CHANNEL_ADJUST_UPPER)
-    }
-  }
 }
 
 # Worst and total negative slack of a clock's endpoints at one corner
