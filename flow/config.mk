@@ -124,8 +124,11 @@ export GRT_ADJUST_UPPER = 0.1
 export GRT_CONGESTION_ITERATIONS = 100
 
 # Detailed route
-# Detailed routing starts only from a global route without overflow and with setup at least this close to met.
-export ROUTE_START_SLACK = -0.1
+# Detailed routing starts only from a global route without overflow and with setup at least this close to met. The
+# first routed pass starts from what the tree stage leaves (-0.755 to -0.846 ns in runs 11 and 12, and setup reads
+# about 0.6 ns worse on global routes), so that the extracted slack and the routing, antenna, DRC and LVS results
+# are known before timing closure goes on.
+export ROUTE_START_SLACK = -1.5
 export ANTENNA_RATIO_MARGIN = 30
 export DRT_END_ITERATION = 30
 export DRT_ANTENNA_ROUNDS = 2
