@@ -87,6 +87,8 @@ export SRAM_M5_STRAP_PITCH = 20.0
 
 # Placement
 export PLACE_DENSITY = 0.70
+# Side of the square whose tied pins share a tie cell
+export TIE_SHARE_GRID = 40
 export SPARE_AREA_PCT = 2.5
 export SPARE_REACH = 75
 
