@@ -186,6 +186,45 @@ fence core_a EXCLUSIVE [list $core_llx $band_lly $core_a_urx $band_ury] u_core_a
 fence core_b EXCLUSIVE [list $core_b_llx $band_lly [expr {$core_b_llx + $region_width}] $band_ury] u_core_b
 fence core_c EXCLUSIVE [list $core_c_llx $band_lly $core_urx $band_ury] u_core_c
 
+# Keep the channel between each memory's rows for the outer banks' own cells
+# No signal crosses a bank north-south, so every other net in this channel must leave by its ends or the gap. In
+# run11 the channel between the IMEM rows held 953 cells of the host port, 719 of DMEM and 1,034 of IMEM, 38% of its
+# area, and the global route kept 313 overflows there and across the banks after 60 extra iterations. An exclusive
+# region takes the cells on the signal nets of one outer bank alone, leaving out the clock.
+foreach {memory lower upper} [list imem [expr {$imem_inner + $sram_height}] $imem_outer \
+  dmem [expr {$dmem_outer + $sram_height}] $dmem_inner] {
+  set region [odb::dbRegion_create $block ${memory}_channel]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $block_llx] [dbu $lower] [dbu $block_urx] [dbu $upper]
+  set group [odb::dbGroup_create $region ${memory}_channel]
+  set count 0
+  foreach bank [$block getInsts] {
+    if {![[$bank getMaster] isBlock] || ![regexp "^u_${memory}/u_bank\[01\]/" [$bank getName]]} continue
+    foreach iterm [$bank getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::env(MAX_FANOUT) + 1} continue
+      set cells {}
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] isBlock]} {
+          if {$inst ne $bank} {
+            set cells {}
+            break
+          }
+        } elseif {[$inst getGroup] eq "NULL"} {
+          lappend cells $inst
+        }
+      }
+      foreach inst $cells {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  puts [format "Region %-12s %-9s %8.2f %8.2f %8.2f %8.2f  %d cells" ${memory}_channel EXCLUSIVE $block_llx $lower \
+    $block_urx $upper $count]
+}
+
 # Close the channels between the fences to the global placer. Cells that it packs into these 28 um strips overflow
 # them, and the legalizer then moves them hundreds of microns. The blockages are soft, so repair buffers and the
 # legalizer can still use the channels.
