@@ -260,3 +260,35 @@ DRC column is empty.
      -
      - north strip 100 um, fences 741.60 x 612.36 um, clk register skew 0.737 ns
      - route_run9.rst
+   * - run11, clock tree
+     - placement of run10, tree stage of b4438c9
+     - clock tree, two setup rounds with chain removal, hold, legal
+     - -0.846
+     - -344
+     - 0.025
+     - 313 after 60 extra iterations (trial); 529 to 1,725 with channel
+       region adjustments (8f0d795)
+     -
+     - clk register skew 0.737 ns
+     - route_run11.rst
+   * - run12, clock tree and global route
+     - RTL b5f5401, stages of fa458f6 (shared tie cells), global route of
+       9f205b5
+     - global route with overflow
+     - -0.755 after the tree; -6.085 on the global routes
+     - -397 after the tree
+     - 0.041
+     - 258 after 86 extra iterations
+     -
+     - 1,629 tie cells for 8,146, clk register skew 0.731 ns
+     - route_run11.rst
+   * - run13, clock tree
+     - RTL b5f5401, stages of 31d8cfe (channel regions, shared tie cells)
+     - clock tree, two setup rounds, hold, legal; global route running
+     - -2.617
+     - -885
+     - 0.037
+     - none on 3_4_repair after 23 extra iterations (trial)
+     -
+     - 56.29% after detailed placement, clk register skew 0.558 ns
+     - route_run11.rst

@@ -120,3 +120,87 @@ Metal3 and Metal5 than the layer adjustments alone give::
 
 The region adjustments were taken out again (commit 5a83aff). No global route
 of run11 without overflow exists, so run11 was not routed in detail.
+
+Run12: shared tie cells
+=======================
+
+Synthesis leaves a tie cell on every tied pin: 7,105 ``sg13g2_tiehi``, most
+of them on the reset pins of flops that have no reset, and 1,041
+``sg13g2_tielo``, many on the banks' test and mask pins, 419 of them in the
+channel between the IMEM rows. The global placement stage now lets the loads
+of one group within a 40 um square share one tie cell at their centre, up to
+the fanout limit of 8 (commit fa458f6). Run12 took the whole flow from the
+floorplan with that change (4 threads, tree stage of commit b4438c9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - run10
+     - run12
+   * - Tie cells after placement
+     - 8,146
+     - 1,629 (1,476 high, 153 low)
+   * - clk setup after the placement stages (ns)
+     - -0.026 / -1.049
+     - -0.052 / -0.964
+   * - clk setup after the tree stage (ns)
+     - -1.562 / -346
+     - -0.755 / -397 (2,129 endpoints)
+   * - clk hold after the tree stage, slow / fast (ns)
+     - +0.050 / +0.025
+     - +0.014 / +0.041
+   * - clk register skew after the tree stage, slow (ns)
+     - 0.737
+     - 0.731
+   * - Global route stage (100 extra iterations at most)
+     - not finished
+     - 258 overflows after 86 iterations, 48 min, 225 of them over the
+       IMEM banks' east column on 73 nets; -6.085 ns on the global routes
+
+The worst path on run12's global routes ends at a data input of DMEM bank
+3, where one gate drives 0.90 pF of global route (2.59 ns, and 4.40 ns in
+the buffer after it), a detour around the congested channel. Shared tie
+cells alone did not clear the channel.
+
+Run13: a region for each channel
+================================
+
+Run13 (commit 31d8cfe, 8 threads, from the floorplan) keeps the channel
+between each memory's rows for the cells on nets of one outer bank alone,
+by an exclusive region over the channel: 436 cells for IMEM and 514 for DMEM
+at the floorplan, tie cells included. The host port, DMEM and the rest of
+IMEM must then place their cells in the strips, the gap and the host's
+corner.
+
+A trial global route of run13's ``3_4_repair.odb`` (2 threads on a copy, the
+stage's adjustments) had no overflow after 23 extra iterations, in about 8 min. On
+run13's detailed placement, setup was -0.313 ns (TNS -101 ns) with ideal
+clocks, hold -0.105 ns, and the placed-design check passed 74 of 74 items
+(utilization 51.97% at the floorplan, 56.29% after detailed placement).
+
+Run13's tree stage (commit b4438c9's tree stage, 8 threads) ended at -2.617
+ns (TNS -885 ns, 2,476 endpoints), hold +0.032 ns slow and +0.037 ns fast,
+with 921 hold buffers, a register skew of 0.558 ns slow and 0.364 ns fast,
+and the SRAMs' clock pins within -0.202 to +0.107 ns of the registers' mean.
+The second setup round had reached -0.537 ns before the hold buffers and the
+last legalization. The worst path runs through the IMEM scrubber's check-bit
+logic, from ``u_imem/u_scrub.req_wdata[8]`` to ``req_wdata[34]``: 20
+``sg13g2_nand2_1`` and similar gates at about 0.4 ns each, each driving 0.02
+to 0.05 pF of wire. The drivers of the outer banks' inputs sit in the
+channel's region, while the logic in front of them may not enter it and
+spreads along the channel's mouths. Of the 161 endpoints below -0.6 ns, 114
+are inside core A and 23 inside IMEM.
+
+A further setup round after the hold repair, with chain removal, hold repair
+and legalization, was tried on a copy of the stage's database (8 threads,
+6 min): it reached -0.489 ns before legalization and -2.000 ns (TNS -782 ns)
+after it, with hold +0.049 ns fast. It is not part of the flow, and run13 was
+routed from the stage's own database.
+
+.. image:: placement_run13.png
+
+The picture of run13's detailed placement (``make image``) shows both
+channels between the rows of banks sparsely used, most of their cells near
+the gap, and the host port, DMEM and IMEM logic in the strips, the gap and
+the host's corner.

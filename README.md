@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Layout of run10 after the clock tree](runs/route_run10_cts_small.png)
+![Layout of run13 after detailed placement](runs/placement_run13_small.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,32 +21,34 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**, and it has not been routed. Run9 and run10
-took the frozen RTL through a new floorplan, placement and the clock trees.
-Neither global route has cleared its overflow, and setup after the tree is
-about 1.6 ns short, so detailed routing, the GDS and a full sign-off run have
-not been made (runs/route_run9.rst). `signoff/pending`
-lists every open item. The table gives each target against the latest
-measurement.
+The design is **not signed off**, and it has not been routed. Runs 11 to 13
+took the frozen RTL through the clock trees and the global route. The
+channel between each memory's rows now holds only the cells of its outer
+banks' own nets, and a global route of run13's placement had no overflow,
+but no global route after the clock tree has yet ended without overflow, so
+detailed routing, the GDS and a full sign-off run have not been made
+(runs/route_run11.rst). Setup after the tree stage is 2.6 ns short in run13
+and 0.76 ns short in run12. `signoff/pending` lists every open item. The
+table gives each target against the latest measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | after the clock tree and its repair: -1.562 ns setup (TNS -346 ns, 1,950 of 16,596 endpoints), hold +0.050 ns slow and +0.025 ns fast; -2.240 ns on the global routes of a trial; -0.026 ns after detailed placement with ideal clocks | runs/route_run9.rst, run10 (RTL b5f5401, flow 2d4d254) |
-| Fabric clock | 20 ns | +7.270 ns setup, +0.088 ns hold after the clock tree | runs/route_run9.rst, run10 |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | after the clock tree stage: -2.617 ns setup (TNS -885 ns, 2,476 of 16,596 endpoints), hold +0.032 ns slow and +0.037 ns fast in run13; -0.755 ns (TNS -397 ns) in run12, -6.085 ns on its global routes; -0.313 ns after run13's detailed placement with ideal clocks | runs/route_run11.rst, run13 (RTL b5f5401, flow 31d8cfe) and run12 |
+| Fabric clock | 20 ns | +7.633 ns setup, +0.051 ns hold at the fast corner after the clock tree stage | runs/route_run11.rst, run13 |
 | Cell count | about 34,000, held to 34,000 within 10% | 66,633 (cores 17,159 / 17,200 / 17,078) with `MAC_LANES = 1`, buffers and ties aside, **fail** | `make cells`, run7d (commit 9d05c82) and run8 (commit a7d3705) |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
-| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 51.97% of cells and macros at the floorplan, 57.7% after detailed placement, 61.97% after the clock tree | placed-design check on run9 (runs/route_run9.rst) |
+| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 51.97% of cells and macros at the floorplan, 56.29% after detailed placement with shared tie cells | placed-design check on run13 (runs/route_run11.rst) |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.19% of the other cells after the clock tree (30,417 um2), a gate within 57.6 um of every register, 20 spare flops on both clocks, all in the chains; 8 of the 16 on `clk` sit one level above the leaves in run9, 9 in run10 (**fail**) | placed-design check on run9's and run10's trees (runs/route_run9.rst) |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.11% of the other cells after the clock tree (28,203 um2), a gate within 60.8 um of every register, 20 spare flops on both clocks, all in the chains; 8 of the 16 on `clk` sit one level above the leaves (**fail**) | placed-design check on run13's tree (runs/route_run11.rst) |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run7d, pass; placed design 72 of 73 on run9's and on run10's tree; clock report **fail** (0.737 ns register skew on run10, 0.959 ns on run9, against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim` on run7d; `make check` on run9, `make clock-report` on run9 and run10 |
-| Global route | no overflow, then detailed routing | overflow not cleared: 1,141 after 4 extra iterations of a trial on run10's tree database (17,010 in run9) | runs/route_run9.rst |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run7d, pass; placed design 74 of 74 on run13's detailed placement and 74 of 75 on its tree; clock report **fail** (0.558 ns register skew on run13 against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim` on run7d; `make check` and `make clock-report` on run13 |
+| Global route | no overflow, then detailed routing | no overflow on run13's placement (a trial after 23 extra iterations); after the clock tree 258 overflows in run12's stage after 86 extra iterations, run13's stage not ended when this was written | runs/route_run11.rst |
 | Detailed routing, GDS, DRC, LVS, IR drop, antennas, gate-level simulation, full sign-off | as the specification | not run | |
 
 ## RTL freeze
@@ -57,27 +59,23 @@ name the report line, review finding or failing test that asks for it.
 
 ## What is open
 
-- Global route. On run9's clock-tree database the router still had 17,010
-  overflows after four extra iterations, most of them in the north strip on
-  the buses of the resync controller, IMEM and the fetch voters, and in
-  crossings of the banks. The shared units are packed into the strips while
-  the corners west of the memory blocks stay empty. Run10's north strip of
-  100 um brought a trial on its tree database to 1,141 overflows after four
-  iterations, most of them crossings of IMEM's east banks, but the stage's own
-  route still had overflow after 100 iterations (runs/route_run9.rst). Detailed routing waits for a global route without
-  overflow and with setup nearly met.
-- The global router blocks its top layer over the banks; the stage gives it
-  `TopMetal1` with no capacity so that Metal5 stays usable there. With the
-  stage's layer adjustments the router stopped twice with `GRT-0229` (an edge
-  usage of 65535) on run9's detailed placement.
-- Setup after the clock tree (-1.562 ns in run10, -2.082 ns in run9, hold
-  met in both). The clock gates sit on the SRAMs' tree, ahead of the
-  registers that launch their enables, and the last legalization moved cells
-  up to 321 um.
-- Register skew of `clk`: 0.737 ns at the slow corner in the clock report on
-  run10 (0.959 ns on run9) against its 0.30 ns limit.
-- Eight (run9) and nine (run10) of the 16 spare flops on `clk` hang on
-  level-6 nets of the tree, not on leaves.
+- Global route after the clock tree. No signal crosses a bank north-south,
+  and until run12 the channel between the IMEM rows also held host-port,
+  DMEM and other IMEM logic, so nets crossed the banks' east column in the
+  router's solution (258 overflows in run12's stage). Run13 keeps each
+  channel for the cells of its outer banks' own nets; its placement routed
+  globally without overflow, and its stage's route after the tree had not
+  ended when this was written (runs/route_run11.rst). Detailed routing waits
+  for a global route without overflow.
+- Setup after the clock tree: -2.617 ns in run13, whose worst paths run
+  through logic in front of the channel's drivers that may not enter the
+  channel (the IMEM scrubber's check bits), and -0.755 ns in run12. The hold
+  buffers and the last legalization cost about 2 ns in run13. The route stage
+  starts from -1.5 ns on the global routes for this first routed pass.
+- Register skew of `clk`: 0.558 ns at the slow corner in the clock report on
+  run13 against its 0.30 ns limit.
+- Eight of the 16 spare flops on `clk` hang on level-6 nets of the tree, not
+  on leaves.
 - The cell count is about 1.96 times the planned 34,000.
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
@@ -95,7 +93,7 @@ which runs `signoff run signoff/kozhikode_dsp.toml --only lock,design,bench,muta
 build the stages into `build/flow`, each saving a database, and `make cts`,
 `make grt`, `make route` and `make finish` continue to the clock trees, the
 global and detailed routes, `final.odb` and `final.gds` (the detailed route
-and finish stages have not run yet, runs/route_run9.rst); `make clock-report` gives skew and
+and finish stages have not run yet, runs/route_run11.rst); `make clock-report` gives skew and
 insertion delay of each clock; `make check` holds
 the placed design to the floorplan and scan targets and `make check-bad` shows
 the check failing on a moved SRAM; `make early` runs the early sign-off on the
