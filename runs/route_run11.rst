@@ -204,3 +204,31 @@ The picture of run13's detailed placement (``make image``) shows both
 channels between the rows of banks sparsely used, most of their cells near
 the gap, and the host port, DMEM and IMEM logic in the strips, the gap and
 the host's corner.
+
+Run13's global route after the tree
+====================================
+
+A trial of 12 extra iterations on a copy of run13's tree database (2
+threads) left 888 overflows (Metal3 114, Metal4 417, Metal5 332). They moved
+from the IMEM channel to the gap between the inner IMEM banks and the north
+strip below it (x = 1,000 to 1,600 um, y = 1,000 to 1,200 um): 414 of them in
+gcells over the inner banks beside the gap, on 117 nets of IMEM's capture
+flops, read data and address and the host port's write data, and about 290
+horizontal overflows in the strip. The logic that had filled the channel now
+sits in the strip and the gap, and the outer banks' nets and the clock
+branches to the capture flops pass the same 160 um gap. The stage's own
+global route of run13 (4 threads, 100 extra iterations at most) and one of
+the further repaired copy described above had not ended when this record was
+written.
+
+Not covered
+===========
+
+- No global route after the clock tree ended without overflow, so run11 to
+  run13 have no detailed route, GDS, DRC, LVS, antenna check, drop analysis
+  or full sign-off run, and the hand-off views and ``make signoff`` have not
+  run on a routed design.
+- The scan shift simulation was not run on the stitched databases of run11
+  to run13. Run11 reused run10's stitched database.
+- The global router prints no overflow between its extra iterations, so the
+  trials above give the state only at their ends.

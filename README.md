@@ -64,9 +64,11 @@ name the report line, review finding or failing test that asks for it.
   DMEM and other IMEM logic, so nets crossed the banks' east column in the
   router's solution (258 overflows in run12's stage). Run13 keeps each
   channel for the cells of its outer banks' own nets; its placement routed
-  globally without overflow, and its stage's route after the tree had not
-  ended when this was written (runs/route_run11.rst). Detailed routing waits
-  for a global route without overflow.
+  globally without overflow, but after the tree a trial kept 888 overflows
+  after 12 extra iterations, now in the 160 um gap between the inner IMEM
+  banks and the strip below it, and the stage's own route had not ended when
+  this was written (runs/route_run11.rst). Detailed routing waits for a
+  global route without overflow.
 - Setup after the clock tree: -2.617 ns in run13, whose worst paths run
   through logic in front of the channel's drivers that may not enter the
   channel (the IMEM scrubber's check bits), and -0.755 ns in run12. The hold
