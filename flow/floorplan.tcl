@@ -190,7 +190,9 @@ fence core_c EXCLUSIVE [list $core_c_llx $band_lly $core_urx $band_ury] u_core_c
 # No signal crosses a bank north-south, so every other net in this channel must leave by its ends or the gap. In
 # run11 the channel between the IMEM rows held 953 cells of the host port, 719 of DMEM and 1,034 of IMEM, 38% of its
 # area, and the global route kept 313 overflows there and across the banks after 60 extra iterations. An exclusive
-# region takes the cells on the signal nets of one outer bank alone, leaving out the clock.
+# region takes the flops and tie cells on the signal nets of one outer bank alone, leaving out the clock. With the
+# gates in front of the banks' inputs in the region too, run13's IMEM scrubber strung its check-bit logic along the
+# channel's mouths and missed setup by 2.6 ns.
 foreach {memory lower upper} [list imem [expr {$imem_inner + $sram_height}] $imem_outer \
   dmem [expr {$dmem_outer + $sram_height}] $dmem_inner] {
   set region [odb::dbRegion_create $block ${memory}_channel]
@@ -211,7 +213,7 @@ foreach {memory lower upper} [list imem [expr {$imem_inner + $sram_height}] $ime
             set cells {}
             break
           }
-        } elseif {[$inst getGroup] eq "NULL"} {
+        } elseif {[$inst getGroup] eq "NULL" && [regexp {^sg13g2_(df|tie)} [[$inst getMaster] getName]]} {
           lappend cells $inst
         }
       }
