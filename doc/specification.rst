@@ -948,10 +948,11 @@ IMEM is a block of two rows of two banks, centered on the north edge. Both rows
 face south. The row on the edge drives a 60 um channel between the rows, which
 holds that row's capture flops and drivers, and the channel drains south
 through a 160 um gap between the two banks of the inner row. An exclusive
-placement region over the channel takes only the cells on nets of one outer
-bank alone, tie cells included. Without it the channel also held host-port,
-DMEM and other IMEM logic, and the global route after the clock tree took
-nets across the banks. DMEM is the same
+placement region over the channel takes only the flops and tie cells on nets
+of one outer bank alone. Without it the channel also held host-port, DMEM and
+other IMEM logic, and the global route after the clock tree took nets across
+the banks. With the gates in front of the banks' inputs in the region as
+well, the logic ahead of them was strung along the channel's mouths. DMEM is the same
 block mirrored on the south edge. A trial global route with an 80 um gap took
 about 30 nets a column straight across the inner banks, where no layer is free
 north-south, and left 2,223 overflows. The gap holds logic at 30% density at

@@ -221,6 +221,11 @@ global route of run13 (4 threads, 100 extra iterations at most) and one of
 the further repaired copy described above had not ended when this record was
 written.
 
+Run14 (commit 1ae0c0a) started again from the floorplan with only the flops
+and tie cells of those nets in the channel regions (412 cells in each), so
+that the gates in front of the banks' inputs can sit with the logic ahead of
+them. It had not reached the clock tree when this record was written.
+
 Not covered
 ===========
 
