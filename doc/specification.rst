@@ -1004,6 +1004,20 @@ clock tree still moved strip cells up to 270 um along the strips. With a north
 strip of 72 um, the global route after the tree overflowed most in that strip,
 on the buses of the resync controller, IMEM and the fetch voters.
 
+Timing repair buffers the buses between the memories and the three cores along
+the strips. In run13 the middle of both strips held 55 to 70% of its area after
+global placement and 90 to 110% after repair, and legalization after the tree
+then moved the IMEM scrubber's gates 150 to 250 um to either side of the full
+area. The placement stage therefore reserves 40% of each strip between the
+ends of its memory block during global placement, with unconnected fixed
+cells that it removes before anything else is placed (``STRIP_RESERVE``). The
+strips' ends, the north-west corner and the gap stay open to the displaced
+logic. A placement blockage cannot serve, since the global placer takes the
+blocked area of every blockage off each fence's area as well. The global
+placer's target density is 0.65: the fenced cores fill 57% of their regions at
+global placement and 71% after the tree, and with a target of 0.70 the repairs
+took 40 x 25 um bins inside the regions to 100 to 126%.
+
 .. list-table:: Core regions
    :header-rows: 1
    :widths: 40 60

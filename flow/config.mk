@@ -86,7 +86,11 @@ export SRAM_M5_STRAP_WIDTH = 2.0
 export SRAM_M5_STRAP_PITCH = 20.0
 
 # Placement
-export PLACE_DENSITY = 0.70
+# The fenced cores fill 57% of their fences at global placement and 71% after the tree stage (run13), and with a target
+# of 0.70 the placer left 40x25 um bins inside the fences that the repairs took to 100 to 126%.
+export PLACE_DENSITY = 0.65
+# Share of the strips beside the memory blocks that global placement leaves to the repair stages
+export STRIP_RESERVE = 0.4
 # Side of the square whose tied pins share a tie cell
 export TIE_SHARE_GRID = 40
 export SPARE_AREA_PCT = 2.5
@@ -118,11 +122,12 @@ export CLOCK_SKEW_LIMIT = 0.30
 # Global route
 # Metal2 and Metal3 keep most of their tracks for pin access, which more than halved detailed routing on this kit.
 export ANTENNA_CELL = sg13g2_antennanp
-# With 0.65, 0.5 and 0.15, run9's trial route of its placement stopped on GRT-0229 at the third extra iteration, and
-# with these it ended 50 iterations with 1,560 overflows.
-export GRT_ADJUST_METAL2 = 0.5
-export GRT_ADJUST_METAL3 = 0.4
-export GRT_ADJUST_UPPER = 0.1
+# With 0.65, 0.5 and 0.15, run9's trial route of its placement stopped on GRT-0229 at the third extra iteration. On
+# run13's tree database, 12 extra iterations left 888 overflows with 0.5, 0.4 and 0.1, 221 with 0.5, 0.3 and 0.05, and
+# 23 with these. Metal4 and Metal5 need no reserve for pin access, and Metal5 is the only way across a bank.
+export GRT_ADJUST_METAL2 = 0.4
+export GRT_ADJUST_METAL3 = 0.25
+export GRT_ADJUST_UPPER = 0.0
 export GRT_CONGESTION_ITERATIONS = 100
 
 # Detailed route

@@ -4,8 +4,68 @@ source flow/common.tcl
 load_design $build/2_3_pdn.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Reserve a share of the strips beside the memory blocks for the repair stages
+# Timing repair buffers the nets between the memories and the three cores along these strips. In run13 it took the
+# middle of both strips from the placer's 55 to 70% to 90 to 110% of their area, and the legalizer then moved
+# the IMEM scrubber's gates 150 to 250 um to either side (run13's worst path after the tree, -2.617 ns). Unconnected
+# fixed cells hold the share during global placement, and go before anything else is placed. A placement blockage
+# cannot do this, since the global placer takes the blocked area of every blockage off each fence's area too.
+proc reserve_strips {share} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_inv_16]
+  set width [$master getWidth]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set pitch [expr {int(ceil($width / $share / $site_width)) * $site_width}]
+  set die [$block getDieArea]
+  lassign [list [$die xMax] [$die xMin] [$die yMax] [$die yMin]] llx urx north_top south_bottom
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set llx [expr {min($llx, [$box xMin])}]
+    set urx [expr {max($urx, [$box xMax])}]
+    if {[string match u_imem/* [$inst getName]]} {
+      set north_top [expr {min($north_top, [$box yMin])}]
+    } else {
+      set south_bottom [expr {max($south_bottom, [$box yMax])}]
+    }
+  }
+  set band [lindex [[$block findRegion core_a] getBoundaries] 0]
+  set strips [list [list [$band yMax] $north_top] [list $south_bottom [$band yMin]]]
+  set count 0
+  set rows 0
+  set cells {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set inside 0
+    foreach strip $strips {
+      if {[$box yMin] >= [lindex $strip 0] && [$box yMax] <= [lindex $strip 1]} { set inside 1 }
+    }
+    if {!$inside} continue
+    set x0 [$box xMin]
+    set start [expr {max($x0, $llx)}]
+    set start [expr {$x0 + int(ceil(double($start - $x0) / $site_width)) * $site_width}]
+    if {[incr rows] % 2} {
+      incr start [expr {($pitch / 2 / $site_width) * $site_width}]
+    }
+    for {set x $start} {$x + $width <= min([$box xMax], $urx)} {incr x $pitch} {
+      set inst [odb::dbInst_create $block $master reserve_[incr count]]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      lappend cells $inst
+    }
+  }
+  puts [format "Reserved %d cells of %s in the strips, one every %.2f um" $count [$master getName] [microns $pitch]]
+  return $cells
+}
+set reserved [reserve_strips $::env(STRIP_RESERVE)]
+
 # Place without padding. One site a side took the fenced cores from 61% to 79% of their area, above the target.
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
+foreach inst $reserved {
+  odb::dbInst_destroy $inst
+}
 estimate_parasitics -placement
 puts "Global placement"
 report_worst_slack -max -digits 3
