@@ -17,6 +17,43 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
   -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -repair_clock_nets -apply_ndr none
 
+# Give each spare flop a leaf of its own where the tree left it on a branch
+# The tree builder put 8 of run13's 16 spare flops on clk on nets that also drive further tree buffers. A spare flop
+# that an ECO takes needs about a leaf's clock delay, so such a flop gets a leaf buffer of its own on the same branch.
+# A leaf is a clock net driven by a tree buffer whose loads drive no further clock net of more than one pin.
+proc tree_leaf {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    set branch [$inst findITerm X]
+    if {$branch ne "NULL" && [$branch getNet] ne "NULL" && [llength [[$branch getNet] getITerms]] > 1} {
+      return 0
+    }
+  }
+  return [expr {$driver ne "" && [string match sg13g2_buf* [[$driver getMaster] getName]]}]
+}
+proc hang_spares_on_leaves {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [set clock_pin [$inst findITerm CLK]] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [tree_leaf $net]} continue
+    incr count
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins [get_pins [$inst getName]/CLK] \
+      -buffer_name clkbuf_spare_$count -net_name clknet_spare_$count
+    set leaf [$clock_pin getNet]
+    $leaf setSigType CLOCK
+    puts "Spare flop [$inst getName] on [$net getName] gets leaf [$leaf getName]"
+  }
+  puts "Spare flops given a leaf of their own: $count"
+}
+hang_spares_on_leaves
+
 # Legalize the clock buffers
 fence_new_cells $before
 clear_fences
