@@ -132,10 +132,11 @@ export GRT_CONGESTION_ITERATIONS = 100
 
 # Detailed route
 # Detailed routing starts only from a global route without overflow and with setup at least this close to met. The
-# first routed pass starts from what the tree stage leaves (-0.755 to -0.846 ns in runs 11 and 12, and setup reads
-# about 0.6 ns worse on global routes), so that the extracted slack and the routing, antenna, DRC and LVS results
-# are known before timing closure goes on.
-export ROUTE_START_SLACK = -1.5
+# first routed pass starts from what the tree stage leaves, so that the extracted slack and the routing, antenna, DRC
+# and LVS results are known before timing closure goes on: run14's global routes read -2.296 ns (-1.472 ns after its
+# tree stage; setup reads 0.6 to 0.8 ns worse on global routes than on placement estimates). Closure raises this
+# bound to 0.
+export ROUTE_START_SLACK = -2.5
 export ANTENNA_RATIO_MARGIN = 30
 export DRT_END_ITERATION = 30
 export DRT_ANTENNA_ROUNDS = 2
