@@ -22,18 +22,26 @@ if {$worst < $::env(ROUTE_START_SLACK)} {
     $::env(ROUTE_START_SLACK)]
 }
 
-# Repair antennas on the global routes
+# Repair antennas on the global routes, with diodes alone
+# In run14 the repair also moved 233 route segments to higher layers (jumpers), and the incremental global route
+# after the diodes' legalization then ended with overflow (GRT-0116), with Metal4 and Metal5 given to the router
+# in full.
 set before [cell_names]
-repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only
 
-# Legalize the diodes inside the fences
+# Legalize the diodes inside the fences, and start only from a global route that is still clean
 global_route -start_incremental
 fence_new_cells $before
 clear_fences
 global_connect
 detailed_placement
 check_placement
-global_route -end_incremental
+set antenna_congestion_report $build/reports/congestion_5_2_antennas.rpt
+file delete $antenna_congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $antenna_congestion_report
+if {[file exists $antenna_congestion_report] && [file size $antenna_congestion_report] > 0} {
+  error "the global route overflows after the antenna repair, see $antenna_congestion_report"
+}
 
 # Route in detail
 set drc_report $build/reports/5_2_route_drc.rpt
