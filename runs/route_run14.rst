@@ -154,3 +154,102 @@ memory block with unconnected fixed cells during global placement, and the
 placer's target density is 0.65 (commit 20c55c4). A placement blockage would
 not serve: the global placer subtracts the blocked area of every blockage
 from each fence's area as well (see ``route_run9.rst``).
+
+Run15: strips reserved
+======================
+
+Run15 took the stages of commit d5f0a0e (the strip reserve, target density
+0.65, the new adjustments, and a leaf buffer of its own for each spare flop
+that the tree builder leaves on a branch) from the floorplan, 4 threads, on
+run14's synthesis. Global placement held 2,662 reserve cells
+(``sg13g2_inv_16``, one every 23.04 um in every strip row). After it, the
+strips' middle held 20 to 55% of its area (x = 900 to 1,700 um), and the
+displaced logic sat in the strips' ends, the north-west corner (60 to 76%
+west of the IMEM block) and the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - run14
+     - run15
+   * - Setup after the repair stage (ns)
+     - -1.141 (TNS -746)
+     - -0.540 (TNS -387)
+   * - Setup after detailed placement, ideal clocks (ns)
+     - -0.259 (TNS -6.2)
+     - TNS -47.5, hold -0.253
+   * - Setup after the tree stage (ns)
+     - -1.472 (TNS -988)
+     - -1.193 (TNS -1,451, 2,988 endpoints)
+   * - Hold after the tree stage, slow / fast (ns)
+     - +0.038 / +0.024
+     - +0.068 / +0.031
+   * - clk register skew after the tree stage, slow / fast (ns)
+     - 0.500 / 0.355
+     - 1.013 / 0.700
+   * - Spare flops off the leaves after the tree
+     - not counted
+     - 8 given a leaf buffer each
+   * - Global route stage
+     - no overflow after 17 extra iterations, 5 min
+     - no overflow after 9 extra iterations, 2.6 min
+   * - Setup / hold on the global routes (ns)
+     - -2.296 (TNS -2,678) / -0.156
+     - -1.806 (TNS -3,038) / -0.143
+   * - clk register skew on the global routes, slow (ns)
+     - 0.923
+     - 1.285
+
+In run15 the tree builder clocked some registers of core C (latest
+``u_core_c/minority_write_q[2]``) about 0.7 ns after the mean already before
+the repairs, which accounts for the higher skew and part of the larger TNS.
+Its cause was not looked into. Run15 was not routed in detail: run14's route
+held the cores at the time, and run17 carries the synthesis fix below.
+
+Sign-off's logic checks ahead of the route
+==========================================
+
+``signoff run --only logic`` on run13's tree database (``4_1_cts.odb`` linked
+as the final database in a scratch build folder, 4 threads) was the first run
+of these checks on a placed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run13's tree
+     - Cause and change
+   * - size
+     - pass, 2 of 2
+     -
+   * - equiv
+     - pass, 6 of 6, 108 s
+     -
+   * - structure
+     - fail, 5 of 6: ``ahb_htrans[0]`` unread
+     - HTRANS[0] tells SEQ from NONSEQ, and the slave takes both alike; listed
+       under ``[[allow]]`` with that reason (commit 2350c60)
+   * - crossings
+     - fail, 2 of 4: 250 crossings in ``func`` and 245 in ``capture`` with no
+       ``[[crossing]]`` entry
+     - the configuration listed none; seven entries now give the host port's
+       handshake (two reset pins, three synchronizer groups, two groups of
+       held data as ``qualified``), and the check passed 11 of 11 on the same
+       database (commit 2350c60)
+   * - rtl
+     - fail, 5 of 6, 760 s: 966 of 8,115 registers' next states differ from
+       the RTL
+     - Yosys's FSM pass had recoded each core's 4-bit ``ex_csr_index_q`` as
+       13 one-hot flops (``ex_csr_index_q[1]`` to ``[13]`` in the netlist),
+       which have no partner in the RTL. ``flow/synth_keep.tcl`` now sets
+       ``fsm_encoding`` to ``none`` on every wire (commit 2350c60)
+
+Run16 is that synthesis (commit 2350c60, 2 threads, 12 min): 67,082 cells
+without buffers and ties (66,633 before), 8,062 flops, and
+``ex_csr_index_q[0]`` to ``[3]`` in every core. ``signoff run --only
+rtl,size`` with its netlist as the final one passed rtl 6 of 6 in 128 s.
+Runs 14 and 15 carry the old synthesis, so the rtl check fails on them.
+
+Run17 takes run16's synthesis through the stages of commit 2350c60 (the
+strip reserve, the new adjustments, the spare flops' leaves), 4 threads.
