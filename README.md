@@ -21,35 +21,37 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**, and it has not been routed. Runs 11 to 13
-took the frozen RTL through the clock trees and the global route. The
-channel between each memory's rows now holds only the cells of its outer
-banks' own nets, and a global route of run13's placement had no overflow,
-but no global route after the clock tree has yet ended without overflow, so
-detailed routing, the GDS and a full sign-off run have not been made
-(runs/route_run11.rst). Setup after the tree stage is 2.6 ns short in run13
-and 0.76 ns short in run12. `signoff/pending` lists every open item. The
-table gives each target against the latest measurement.
+The design is **not signed off**, and it has no finished detailed route.
+Run14 (RTL b5f5401, stages of commit 1ae0c0a with the global-route settings
+of commit 20c55c4) reached the first global route after the clock tree
+without overflow, repaired its antennas on the global routes and started the
+detailed route, which had not ended when this was written
+(runs/route_run14.rst). Setup is 1.5 ns short after the tree stage and 2.3
+ns short on the global routes. Runs 15 and 17 reserve part of the strips
+beside the memory blocks during placement, and run17 carries a synthesis
+that keeps the RTL's register encoding, which the sign-off's netlist-to-RTL
+comparison needs. `signoff/pending` lists every open item. The table gives
+each target against the latest measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | after the clock tree stage: -2.617 ns setup (TNS -885 ns, 2,476 of 16,596 endpoints), hold +0.032 ns slow and +0.037 ns fast in run13; -0.755 ns (TNS -397 ns) in run12, -6.085 ns on its global routes; -0.313 ns after run13's detailed placement with ideal clocks | runs/route_run11.rst, run13 (RTL b5f5401, flow 31d8cfe) and run12 |
-| Fabric clock | 20 ns | +7.633 ns setup, +0.051 ns hold at the fast corner after the clock tree stage | runs/route_run11.rst, run13 |
-| Cell count | about 34,000, held to 34,000 within 10% | 66,633 (cores 17,159 / 17,200 / 17,078) with `MAC_LANES = 1`, buffers and ties aside, **fail** | `make cells`, run7d (commit 9d05c82) and run8 (commit a7d3705) |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run14: -1.472 ns setup after the clock tree stage (TNS -988 ns, 2,774 of 16,596 endpoints), hold +0.038 ns slow and +0.024 ns fast; -2.296 ns (TNS -2,678 ns) and hold -0.156 ns fast on its global routes; run17 (new synthesis): -1.834 ns after the tree stage, -2.581 ns on the global routes | runs/route_run14.rst, run14 (RTL b5f5401, stages of 1ae0c0a) and run17 (stages of 2350c60) |
+| Fabric clock | 20 ns | +7.238 ns setup after run14's tree stage, +7.115 ns on its global routes, hold +0.107 ns at the fast corner on the global routes | runs/route_run14.rst, run14 |
+| Cell count | about 34,000, held to 34,000 within 10% | 67,082 with `MAC_LANES = 1`, buffers and ties aside, after the synthesis of commit 2350c60 (66,633 before it), **fail** | `make cells` on run16 (commit 2350c60), and in CI |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
-| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 51.97% of cells and macros at the floorplan, 56.29% after detailed placement with shared tie cells | placed-design check on run13 (runs/route_run11.rst) |
+| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 51.99% of cells and macros at the floorplan, 60.43% after the tree stage | placed-design check on run17's tree (runs/route_run14.rst) |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.11% of the other cells after the clock tree (28,203 um2), a gate within 60.8 um of every register, 20 spare flops on both clocks, all in the chains; 8 of the 16 on `clk` sit one level above the leaves (**fail**) | placed-design check on run13's tree (runs/route_run11.rst) |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.10% of the other cells (28,203 um2), a gate within 58.4 um of every register, 20 spare flops on both clocks, all in the chains and all on tree leaves | placed-design check on run17's tree (commit 2350c60) |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run7d, pass; placed design 74 of 74 on run13's detailed placement and 74 of 75 on its tree; clock report **fail** (0.558 ns register skew on run13 against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim` on run7d; `make check` and `make clock-report` on run13 |
-| Global route | no overflow, then detailed routing | no overflow on run13's placement (a trial after 23 extra iterations); after the clock tree 258 overflows in run12's stage after 86 extra iterations, run13's stage not ended when this was written | runs/route_run11.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, gate-level simulation, full sign-off | as the specification | not run | |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run14's tree, pass; placed design 75 of 75 on run17's tree; clock report **fail** (0.664 ns register skew on run17's tree, 0.500 ns on run14's, against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check` and `make clock-report` on the tree databases |
+| Global route | no overflow, then detailed routing | no overflow after the clock tree: run14 after 17 extra iterations (5 min), run15 and run17 after 9; antenna repair on run14's global routes left them without overflow | runs/route_run14.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification | run14's detailed route had not ended when this was written; no GDS, DRC, LVS, drop analysis or full sign-off run. Gate-level simulation (sign-off `gatesim`) passed 24 of 24 with run13's tree netlist as the final one | runs/route_run14.rst |
 
 ## RTL freeze
 
