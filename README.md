@@ -61,30 +61,30 @@ name the report line, review finding or failing test that asks for it.
 
 ## What is open
 
-- Global route after the clock tree. No signal crosses a bank north-south,
-  and until run12 the channel between the IMEM rows also held host-port,
-  DMEM and other IMEM logic, so nets crossed the banks' east column in the
-  router's solution (258 overflows in run12's stage). Run13 keeps each
-  channel for the cells of its outer banks' own nets; its placement routed
-  globally without overflow, but after the tree a trial kept 888 overflows
-  after 12 extra iterations, now in the 160 um gap between the inner IMEM
-  banks and the strip below it, and the stage's own route had not ended when
-  this was written (runs/route_run11.rst). Detailed routing waits for a
-  global route without overflow.
-- Setup after the clock tree: -2.617 ns in run13, whose worst paths run
-  through logic in front of the channel's drivers that may not enter the
-  channel (the IMEM scrubber's check bits), and -0.755 ns in run12. The hold
-  buffers and the last legalization cost about 2 ns in run13. The route stage
-  starts from -1.5 ns on the global routes for this first routed pass.
-- Register skew of `clk`: 0.558 ns at the slow corner in the clock report on
-  run13 against its 0.30 ns limit.
-- Eight of the 16 spare flops on `clk` hang on level-6 nets of the tree, not
-  on leaves.
-- The cell count is about 1.96 times the planned 34,000.
+- Detailed routing. Run14's detailed route (8 threads, from the antenna
+  stage's database) spent 7 min on pin access and more than 60 min on its
+  first pass, with 91,004 violations at 80% of it, and had not ended when
+  this was written. The global-route adjustments that cleared the global
+  route (0.4, 0.25 and 0.0) leave the detailed router less room than the
+  0.65, 0.5 and 0.15 that served smaller blocks on this kit. No GDS, DRC,
+  LVS, antenna check on detailed routes, drop analysis, hand-off views of a
+  routed design or full sign-off run exist.
+- Setup: -1.472 ns after run14's tree stage and -2.296 ns on its global
+  routes, over many path classes: the host port and the DMEM
+  read-modify-write into the SRAM inputs, the cores' fetch counters into the
+  EX operands and the fetch buffer, the multiplier's partial products, and
+  the resync controller's copies into the register files
+  (runs/route_run14.rst). Hold is -0.156 ns at the fast corner on the global
+  routes. The route stage starts from -2.5 ns for this first routed pass.
+- Register skew of `clk`: 0.500 ns (run14) and 0.664 ns (run17) after the
+  tree against the clock report's 0.30 ns limit, and 0.9 to 1.3 ns on the
+  global routes.
+- Runs 14 and 15 carry the synthesis before commit 2350c60, in which
+  Yosys's FSM pass recoded `ex_csr_index_q`, so the sign-off's `rtl` check
+  fails on them; run17 has the new synthesis.
+- The cell count is about 1.97 times the planned 34,000.
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
-- Detailed routing, GDS, hand-off views of a routed design, a full sign-off
-  run in every mode and corner, and gate-level simulation have not been run.
 
 ## Running it
 
@@ -95,9 +95,10 @@ The test command is
 which runs `signoff run signoff/kozhikode_dsp.toml --only lock,design,bench,mutants`.
 `make synth`, `make floorplan`, `make place`, `make repair` and `make detail`
 build the stages into `build/flow`, each saving a database, and `make cts`,
-`make grt`, `make route` and `make finish` continue to the clock trees, the
-global and detailed routes, `final.odb` and `final.gds` (the detailed route
-and finish stages have not run yet, runs/route_run11.rst); `make clock-report` gives skew and
+`make grt`, `make antennas`, `make route` and `make finish` continue to the
+clock trees, the global route, its antenna repair, the detailed route,
+`final.odb` and `final.gds` (the detailed route has not ended in any run and
+the finish stage has not run on a routed design, runs/route_run14.rst); `make clock-report` gives skew and
 insertion delay of each clock; `make check` holds
 the placed design to the floorplan and scan targets and `make check-bad` shows
 the check failing on a moved SRAM; `make early` runs the early sign-off on the
