@@ -3,9 +3,9 @@ Run log
 ========
 
 One row a run that reached a stage worth recording. Slack is at the slow
-corner with estimated wires, 5% derates and the specification's uncertainty;
-hold is at the fast corner. Detailed routing and DRC have not been run, so the
-DRC column is empty.
+corner with estimated wires, 5% derates and the specification's uncertainty,
+unless the row says global routes; hold is at the fast corner. No detailed
+route has ended, so the DRC column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +292,44 @@ DRC column is empty.
      -
      - 56.29% after detailed placement, clk register skew 0.558 ns
      - route_run11.rst
+   * - run14, global route and antennas
+     - RTL b5f5401, stages of 1ae0c0a (flops and ties in the channel
+       regions), global-route adjustments of 20c55c4, route stages of e1e3685
+     - global route, antenna repair; detailed route running
+     - -1.472 after the tree; -2.296 on the global routes
+     - -988 after the tree; -2,678 on the global routes
+     - 0.024 after the tree; -0.156 on the global routes
+     - none after 17 extra iterations; none after the antenna repair
+     -
+     - clk register skew 0.500 ns after the tree
+     - route_run14.rst
+   * - run15, global route
+     - RTL b5f5401, stages of d5f0a0e (strip reserve, density 0.65)
+     - global route
+     - -1.193 after the tree; -1.806 on the global routes
+     - -1,451 after the tree; -3,038 on the global routes
+     - 0.031 after the tree; -0.143 on the global routes
+     - none after 9 extra iterations
+     -
+     - clk register skew 1.013 ns after the tree
+     - route_run14.rst
+   * - run16, synthesis
+     - RTL b5f5401, synthesis of 2350c60 (no FSM recoding)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 67,082 cells; sign-off rtl 6 of 6
+     - route_run14.rst
+   * - run17, global route
+     - run16's synthesis, stages of 2350c60
+     - global route
+     - -1.834 after the tree; -2.581 on the global routes
+     - -1,132 after the tree; -2,998 on the global routes
+     - 0.038 after the tree; -0.159 on the global routes
+     - none after 9 extra iterations
+     -
+     - 60.43% after the tree, clk register skew 0.664 ns, make check 75 of 75
+     - route_run14.rst
