@@ -253,3 +253,15 @@ Runs 14 and 15 carry the old synthesis, so the rtl check fails on them.
 
 Run17 takes run16's synthesis through the stages of commit 2350c60 (the
 strip reserve, the new adjustments, the spare flops' leaves), 4 threads.
+
+.. image:: route_run14_antennas.png
+
+Run14 after the antenna repair on its global routes (``make image`` on
+``5_1_antennas.odb``): the cores in their fences, the host port north-east,
+the stream engines in the southern corners, IMEM and DMEM logic in the
+strips, the gaps and the channels between the rows of banks.
+
+.. image:: route_run14_congestion.png
+
+The router's congestion map of run14's global routes (``5_1_grt_congestion.png``,
+scaled down).

@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Layout of run13 after detailed placement](runs/placement_run13_small.png)
+![Layout of run14 after the antenna repair on its global routes](runs/route_run14_antennas_small.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
