@@ -117,6 +117,44 @@ propagated clocks, worst of each group):
 The congestion map of the global routes (``5_1_grt_congestion.png`` of the
 stage) is highest over core B and the strips at the middle of the die.
 
+Run14's antenna repair and detailed route
+=========================================
+
+The route stage had not run on this design before, and its first three
+tries on run14's global routes (8 threads) each stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - What stopped it
+     - Change
+   * - 1 (route stage of 8208b15)
+     - ``repair_antennas`` found 268 violations on the global routes and
+       fixed them with 258 diodes and 233 jumpers (route segments moved to a
+       higher layer) in five rounds, 16 min; the incremental global route
+       after the diodes' legalization then stopped with ``GRT-0116``
+       (overflow)
+     - diodes alone (``-diode_only``), and an overflow report after the
+       incremental route that stops the stage (commit a967fd5)
+   * - 2 (a967fd5)
+     - five rounds of diodes (472, 176, 91, 63 and 60; 41 violations left
+       on the global routes), 862 new cells, legalization moved one by
+       205 um, the incremental global route ended without overflow; then
+       ``detailed_route`` stopped on ``DRT-0509``: its layer options are
+       deprecated
+     - the antenna repair is a stage of its own (``flow/antennas.tcl``,
+       ``5_1_antennas.odb``), and the detailed router takes its layers from
+       ``set_routing_layers`` (commit e1e3685)
+   * - 3 (e1e3685)
+     - the antenna stage again (the same 862 diodes, 15 min), then the
+       detailed route
+     -
+
+The third try's detailed route (90,044 components, 86,887 nets, 788,906
+route guides) spent 7 min on pin access, and its first pass had reached
+90% after 74 min, with 91,004 violations counted at 80% and 90%.
+
 The strips beside the memory blocks
 ===================================
 
