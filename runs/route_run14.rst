@@ -131,7 +131,7 @@ tries on run14's global routes (8 threads) each stopped:
      - Change
    * - 1 (route stage of 8208b15)
      - ``repair_antennas`` found 268 violations on the global routes and
-       fixed them with 258 diodes and 233 jumpers (route segments moved to a
+       fixed them with 242 diodes and 233 jumpers (route segments moved to a
        higher layer) in five rounds, 16 min; the incremental global route
        after the diodes' legalization then stopped with ``GRT-0116``
        (overflow)
