@@ -123,11 +123,13 @@ export CLOCK_SKEW_LIMIT = 0.30
 # Metal2 and Metal3 keep most of their tracks for pin access, which more than halved detailed routing on this kit.
 export ANTENNA_CELL = sg13g2_antennanp
 # With 0.65, 0.5 and 0.15, run9's trial route of its placement stopped on GRT-0229 at the third extra iteration. On
-# run13's tree database, 12 extra iterations left 888 overflows with 0.5, 0.4 and 0.1, 221 with 0.5, 0.3 and 0.05, and
-# 23 with these. Metal4 and Metal5 need no reserve for pin access, and Metal5 is the only way across a bank.
-export GRT_ADJUST_METAL2 = 0.4
-export GRT_ADJUST_METAL3 = 0.25
-export GRT_ADJUST_UPPER = 0.0
+# run13's tree database, 12 extra iterations left 888 overflows with these, 221 with 0.5, 0.3 and 0.05, and 23 with
+# 0.4, 0.25 and 0.0. Run14 routed globally without overflow with 0.4, 0.25 and 0.0, but the first pass of its detailed
+# route took 84 min at 8 threads and ended with 142,573 violations. With the strips reserved during placement, a trial
+# on run17's tree database ended without overflow after 16 extra iterations with these.
+export GRT_ADJUST_METAL2 = 0.5
+export GRT_ADJUST_METAL3 = 0.4
+export GRT_ADJUST_UPPER = 0.1
 export GRT_CONGESTION_ITERATIONS = 100
 
 # Detailed route
