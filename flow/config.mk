@@ -135,10 +135,10 @@ export GRT_CONGESTION_ITERATIONS = 100
 # Detailed route
 # Detailed routing starts only from a global route without overflow and with setup at least this close to met. The
 # first routed pass starts from what the tree stage leaves, so that the extracted slack and the routing, antenna, DRC
-# and LVS results are known before timing closure goes on: run14's global routes read -2.296 ns (-1.472 ns after its
-# tree stage; setup reads 0.6 to 0.8 ns worse on global routes than on placement estimates). Closure raises this
-# bound to 0.
-export ROUTE_START_SLACK = -2.5
+# and LVS results are known before timing closure goes on: run14's global routes read -2.296 ns and run17's -2.581 ns
+# (-1.472 and -1.834 ns after their tree stages; setup reads 0.6 to 0.8 ns worse on global routes than on placement
+# estimates). Closure raises this bound to 0.
+export ROUTE_START_SLACK = -3.0
 export ANTENNA_RATIO_MARGIN = 30
 export DRT_END_ITERATION = 30
 export DRT_ANTENNA_ROUNDS = 2
