@@ -59,7 +59,13 @@ Metal3 / Metal4 and Metal5:
      - 23
 
 Metal4 and Metal5 need no reserve for pin access, and Metal5 is the only
-layer across a bank. The flow takes 0.4, 0.25 and 0.0 (commit 20c55c4).
+layer across a bank. The flow took 0.4, 0.25 and 0.0 (commit 20c55c4), and
+run14 routed globally with them. Its detailed route then took 84 min for the
+first pass and ended it with 142,573 violations (below). With the strips
+reserved during placement (run17), a trial global route of the tree database
+with 0.5, 0.4 and 0.1 (2 threads) ended without overflow after 16 extra
+iterations, so the flow went back to those values, which leave the detailed
+router more of Metal2 and Metal3 (commit c1c0d46).
 The first two trials of this series were run with the adjustments set in the
 environment, which ``flow/config.mk`` overrides, and gave the old figure; they
 were run again with the values on make's command line.
