@@ -295,7 +295,8 @@ route has ended, so the DRC column is empty.
    * - run14, global route and antennas
      - RTL b5f5401, stages of 1ae0c0a (flops and ties in the channel
        regions), global-route adjustments of 20c55c4, route stages of e1e3685
-     - global route, antenna repair; detailed route running
+     - global route, antenna repair; detailed route not ended (142,573
+       violations after the first pass, 122,683 at 90% of the second)
      - -1.472 after the tree; -2.296 on the global routes
      - -988 after the tree; -2,678 on the global routes
      - 0.024 after the tree; -0.156 on the global routes
@@ -323,13 +324,17 @@ route has ended, so the DRC column is empty.
      -
      - 67,082 cells; sign-off rtl 6 of 6
      - route_run14.rst
-   * - run17, global route
-     - run16's synthesis, stages of 2350c60
-     - global route
-     - -1.834 after the tree; -2.581 on the global routes
-     - -1,132 after the tree; -2,998 on the global routes
-     - 0.038 after the tree; -0.159 on the global routes
-     - none after 9 extra iterations
+   * - run17, global route and antennas
+     - run16's synthesis, stages of 2350c60, route stages of 7443e99
+       (adjustments 0.5, 0.4 and 0.1)
+     - global route, antenna repair; detailed route not ended (27,879
+       violations at 60% of the first pass)
+     - -1.834 after the tree; -2.523 on the global routes
+     - -1,132 after the tree; -2,781 on the global routes
+     - 0.038 after the tree; -0.159 on the global routes with 0.4, 0.25
+       and 0.0
+     - none (0.4, 0.25 and 0.0 after 9 extra iterations; 0.5, 0.4 and 0.1
+       in 5.6 min); none after the antenna repair
      -
      - 60.43% after the tree, clk register skew 0.664 ns, make check 75 of 75
      - route_run14.rst

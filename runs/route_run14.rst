@@ -158,8 +158,44 @@ tries on run14's global routes (8 threads) each stopped:
      -
 
 The third try's detailed route (90,044 components, 86,887 nets, 788,906
-route guides) spent 7 min on pin access, and its first pass had reached
-90% after 74 min, with 91,004 violations counted at 80% and 90%.
+route guides, 8 threads) spent 7 min on pin access. Its first pass took 84
+min and ended with 142,573 violations. The second pass was at 90% after 89
+min with 122,683 violations when this record was written (11:22 UTC), and
+the route had not ended; at that pace it would not have ended within the
+hour. Run14 therefore has no routed database.
+
+Run17's route
+=============
+
+Run17's stages after the tree ran from commit 7443e99's flow files with the
+adjustments 0.5, 0.4 and 0.1 and the route bound of -3.0 ns (6 threads,
+``make route`` with the tree database held by ``-o``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - run14
+     - run17
+   * - Global route stage
+     - 0.4 / 0.25 / 0.0: no overflow after 17 extra iterations, 5 min
+     - 0.5 / 0.4 / 0.1: no overflow, 5.6 min
+   * - Setup on the global routes (ns)
+     - -2.296 (TNS -2,678)
+     - -2.523 (TNS -2,781)
+   * - Antenna stage
+     - 268 violations, 862 diodes in five rounds, 41 left on the global
+       routes
+     - 219 violations, 551 diodes in five rounds, 18 left on the global
+       routes
+   * - Detailed route, first pass at 60%
+     - 64,141 violations after 45 min (8 threads)
+     - 27,879 violations after 39 min (6 threads)
+
+Run17's first pass was at 60% when this record was written, and its route
+had not ended either. The strips' reserve and the larger adjustments gave
+the detailed router less than half the violations at the same point of its
+first pass, at fewer threads.
 
 The strips beside the memory blocks
 ===================================

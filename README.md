@@ -25,8 +25,8 @@ The design is **not signed off**, and it has no finished detailed route.
 Run14 (RTL b5f5401, stages of commit 1ae0c0a with the global-route settings
 of commit 20c55c4) reached the first global route after the clock tree
 without overflow, repaired its antennas on the global routes and started the
-detailed route, which had not ended when this was written
-(runs/route_run14.rst). Setup is 1.5 ns short after the tree stage and 2.3
+detailed route, which had not ended when this was written; run17's had not
+either (runs/route_run14.rst). Setup is 1.5 ns short after the tree stage and 2.3
 ns short on the global routes. Runs 15 and 17 reserve part of the strips
 beside the memory blocks during placement, and run17 carries a synthesis
 that keeps the RTL's register encoding, which the sign-off's netlist-to-RTL
@@ -50,7 +50,7 @@ each target against the latest measurement.
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
 | Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run14's tree, pass; placed design 75 of 75 on run17's tree; clock report **fail** (0.664 ns register skew on run17's tree, 0.500 ns on run14's, against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check` and `make clock-report` on the tree databases |
-| Global route | no overflow, then detailed routing | no overflow after the clock tree: run14 after 17 extra iterations (5 min), run15 and run17 after 9; antenna repair on run14's global routes left them without overflow | runs/route_run14.rst |
+| Global route | no overflow, then detailed routing | no overflow after the clock tree: run14 after 17 extra iterations (5 min), run15 and run17 after 9 with the adjustments 0.4, 0.25 and 0.0, and run17 again with 0.5, 0.4 and 0.1 (5.6 min); the antenna repair left run14's and run17's global routes without overflow | runs/route_run14.rst |
 | Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification | run14's detailed route had not ended when this was written; no GDS, DRC, LVS, drop analysis or full sign-off run. Gate-level simulation (sign-off `gatesim`) passed 24 of 24 with run13's tree netlist as the final one | runs/route_run14.rst |
 
 ## RTL freeze
@@ -62,12 +62,14 @@ name the report line, review finding or failing test that asks for it.
 ## What is open
 
 - Detailed routing. Run14's detailed route (8 threads, from the antenna
-  stage's database) spent 7 min on pin access and more than 60 min on its
-  first pass, with 91,004 violations at 80% of it, and had not ended when
-  this was written. The global-route adjustments that cleared the global
-  route (0.4, 0.25 and 0.0) leave the detailed router less room than the
-  0.65, 0.5 and 0.15 that served smaller blocks on this kit. No GDS, DRC,
-  LVS, antenna check on detailed routes, drop analysis, hand-off views of a
+  stage's database) spent 84 min on its first pass, which ended with 142,573
+  violations, and was at 90% of its second pass with 122,683 after a further
+  89 min when this was written. The global-route adjustments that it had
+  (0.4, 0.25 and 0.0) left the detailed router too little of Metal2 and
+  Metal3; run17, with the strips reserved and 0.5, 0.4 and 0.1, had 27,879
+  violations at 60% of its first pass where run14 had 64,141, and had not
+  ended either (runs/route_run14.rst). No routed database, GDS, DRC, LVS,
+  antenna check on detailed routes, drop analysis, hand-off views of a
   routed design or full sign-off run exist.
 - Setup: -1.472 ns after run14's tree stage and -2.296 ns on its global
   routes, over many path classes: the host port and the DMEM
