@@ -345,3 +345,33 @@ strips, the gaps and the channels between the rows of banks.
 
 The router's congestion map of run14's global routes (``5_1_grt_congestion.png``,
 scaled down).
+
+Other checks run on these databases
+===================================
+
+- ``make scan-sim`` on run14's tree database (``SCAN_DB`` set to
+  ``4_1_cts.odb``): SCAN SHIFT PASS, all eight chains.
+- ``make check`` on run17's tree database: 75 of 75, utilization 51.99% at
+  the floorplan and 60.43% after the tree, all 20 spare flops on tree leaves.
+- ``make clock-report`` on run17's tree database: FAIL, register skew 0.664
+  ns slow and 0.368 ns fast against 0.30 ns.
+- ``signoff run --only gatesim`` with run13's tree netlist as the final one:
+  24 of 24 in 278 s.
+- To learn the deck checks' run time, ``signoff run --only drc,lvs`` ran on a
+  GDS streamed from run14's global-route database with filler cells, without
+  detailed routes (4 jobs): lvs ended in 1,528 s and failed on the 86,806
+  unrouted nets, as it must there; two of the DRC's rule decks ended in 844 s
+  and 1,650 s, and the run was stopped after 40 min to free the cores for
+  run17's route. Neither result judges the design.
+
+Not covered
+===========
+
+- No detailed route ended, so runs 14 to 17 have no routed database, GDS,
+  DRC, LVS, antenna check on detailed routes, drop analysis, hand-off views
+  or full sign-off run in any mode or corner.
+- No ECO stage for hold or setup on a routed database exists yet.
+- The cause of run15's late core-C registers after the tree, and of the
+  higher register skew on global routes (0.9 to 1.3 ns against 0.5 to 1.0 ns
+  on placement estimates), was not looked into.
+- The scan shift simulation was not run on runs 15 and 17.
