@@ -35,7 +35,7 @@ each target against the latest measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run14: -1.472 ns setup after the clock tree stage (TNS -988 ns, 2,774 of 16,596 endpoints), hold +0.038 ns slow and +0.024 ns fast; -2.296 ns (TNS -2,678 ns) and hold -0.156 ns fast on its global routes; run17 (new synthesis): -1.834 ns after the tree stage, -2.581 ns on the global routes | runs/route_run14.rst, run14 (RTL b5f5401, stages of 1ae0c0a) and run17 (stages of 2350c60) |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run14: -1.472 ns setup after the clock tree stage (TNS -988 ns, 2,774 of 16,596 endpoints), hold +0.038 ns slow and +0.024 ns fast; -2.296 ns (TNS -2,678 ns) and hold -0.156 ns fast on its global routes; run17 (new synthesis): -1.834 ns after the tree stage, -2.523 ns on the global routes of its stage with the adjustments 0.5, 0.4 and 0.1 | runs/route_run14.rst, run14 (RTL b5f5401, stages of 1ae0c0a) and run17 (stages of 2350c60) |
 | Fabric clock | 20 ns | +7.238 ns setup after run14's tree stage, +7.115 ns on its global routes, hold +0.107 ns at the fast corner on the global routes | runs/route_run14.rst, run14 |
 | Cell count | about 34,000, held to 34,000 within 10% | 67,082 with `MAC_LANES = 1`, buffers and ties aside, after the synthesis of commit 2350c60 (66,633 before it), **fail** | `make cells` on run16 (commit 2350c60), and in CI |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
