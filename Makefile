@@ -25,7 +25,7 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 STAGE_DEPS = flow/config.mk flow/common.tcl $(SDC_FILE)
 run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
-.PHONY: all synth cells reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt antennas route finish \
+.PHONY: all synth cells reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt antennas route eco finish \
   check check-bad early timing congestion image clock-report clock-report-bad test ci clean-flow run-script \
   power-sources
 
@@ -99,6 +99,10 @@ $(FLOW)/5_1_antennas.odb: $(FLOW)/5_1_grt.odb flow/antennas.tcl $(ROUTE_DEPS)
 $(FLOW)/5_2_route.odb: $(FLOW)/5_1_antennas.odb flow/route.tcl $(ROUTE_DEPS)
 	$(call run_stage,route)
 
+# Hold repair on the extracted routes, routed again incrementally
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route.odb flow/eco.tcl $(ROUTE_DEPS)
+	$(call run_stage,eco)
+
 $(FLOW)/final.odb: $(FLOW)/5_2_route.odb flow/finish.tcl $(ROUTE_DEPS)
 	$(call run_stage,finish)
 
@@ -118,13 +122,16 @@ cts: $(FLOW)/4_1_cts.odb
 grt: $(FLOW)/5_1_grt.odb
 antennas: $(FLOW)/5_1_antennas.odb
 route: $(FLOW)/5_2_route.odb
+eco: $(FLOW)/5_3_eco.odb
 finish: $(FLOW)/final.gds
 
 # Clock skew and insertion delay, registers and SRAMs apart
 CLOCK_DB ?= $(FLOW)/4_1_cts.odb
+# The finished layout is timed with the extraction that the finish stage writes beside it
+CLOCK_SPEF ?= $(if $(filter %final.odb,$(CLOCK_DB)),$(CLOCK_DB:.odb=.spef))
 clock-report: $(CLOCK_DB)
 	mkdir -p $(FLOW)/reports
-	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW)/reports/clock_$(notdir $(CLOCK_DB:.odb=)).rpt
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW)/reports/clock_$(notdir $(CLOCK_DB:.odb=)).rpt
 
 # Allows 1 ps of skew, so the report must fail.
 clock-report-bad: $(CLOCK_DB)
@@ -293,6 +300,8 @@ views-bad:
 
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
+# The own checks of the placed design and the clock report judge the finished layout
+FINAL_DB = $(FLOW)/final.odb
 
 # Run a step if its inputs exist and note the result
 signoff_step = $(if $(DRY_RUN),$(3),@echo "== $(1)"; missing="$$(for file in $(2); do [ -e $$file ] || echo -n " $$file"; done)"; \
@@ -309,8 +318,9 @@ signoff:
 	$(call signoff_step,xcheck,,$(MAKE) --no-print-directory xcheck)
 	$(call signoff_step,reset-paths,$(SYNTH_ODB),$(MAKE) --no-print-directory -o $(SYNTH_ODB) reset-paths)
 	$(call signoff_step,scan-sim,$(SCAN_DB),$(MAKE) --no-print-directory -o $(SCAN_DB) scan-sim)
-	$(call signoff_step,check,$(CHECK_DB),$(MAKE) --no-print-directory -o $(CHECK_DB) check)
-	$(call signoff_step,clock-report,$(CLOCK_DB),$(MAKE) --no-print-directory -o $(CLOCK_DB) clock-report)
+	$(call signoff_step,check,$(FINAL_DB),$(MAKE) --no-print-directory -o $(FINAL_DB) check CHECK_DB=$(FINAL_DB))
+	$(call signoff_step,clock-report,$(FINAL_DB) $(FINAL_DB:.odb=.spef),$(MAKE) --no-print-directory -o $(FINAL_DB) \
+	  clock-report CLOCK_DB=$(FINAL_DB))
 	$(call signoff_step,views-check,,$(MAKE) --no-print-directory views-check)
 	@echo "Sign-off summary"
 	@cat $(SIGNOFF_SUMMARY)

@@ -52,6 +52,17 @@ read_db $::env(CHECK_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# A finished layout's filler cells are taken out of this session's copy (nothing is written back), so that they count
+# in no area and stand in no fence
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+puts "Filler cells left out: $fillers"
+
 set unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   rename ::$command ::real_$command

@@ -13,10 +13,19 @@ if {![string is double -strict $limit] || $limit <= 0} {
 load_design $::env(CLOCK_DB)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Estimate wires from the global routes where the database has them
+# Read the extracted parasitics of a finished layout, else estimate wires from the global routes where the database
+# has them
 # The clocks are propagated first, since the estimate leaves the nets of an ideal clock without wires.
 propagate_clocks
-if {[grt::have_routes]} {
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+if {$spef ne ""} {
+  if {![file exists $spef]} {
+    puts "CLOCK REPORT FAIL: the parasitics $spef are missing"
+    exit 1
+  }
+  puts "Parasitics from the extraction $spef"
+  read_spef $spef
+} elseif {[grt::have_routes]} {
   puts "Parasitics from the global routes"
   estimate_parasitics -global_routing
 } else {
