@@ -684,19 +684,35 @@ if {[llength $spare_gates]} {
 # Routing layers
 set top_layer [[$db getTech] findLayer $::env(MAX_ROUTING_LAYER)]
 set above {}
+# Each wire is decoded: a path, junction or short names its layer, and a via the layer that it reaches
+set decoder [odb::new_dbWireDecoder]
+set wired 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
+  incr wired
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer NULL
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    }
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
       lappend above [$net getName]
       break
     }
   }
 }
+odb::delete_dbWireDecoder $decoder
+puts "INFO layers: $wired signal nets with detailed wires decoded"
 result layers/signals [expr {![llength $above] && $::env(MAX_ROUTING_LAYER) eq "Metal5"}] \
-  [expr {[llength $above] ? "nets above Metal5: [lrange $above 0 5]" : "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"}]
+  [expr {[llength $above] ? "nets above $::env(MAX_ROUTING_LAYER): [lrange $above 0 5]" : "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"}]
 
 # Supplies
 set open {}
