@@ -4,8 +4,9 @@ Run log
 
 One row a run that reached a stage worth recording. Slack is at the slow
 corner with estimated wires, 5% derates and the specification's uncertainty,
-unless the row says global routes; hold is at the fast corner. No detailed
-route has ended, so the DRC column is empty.
+unless the row says global routes or extraction; hold is at the fast
+corner. No detailed route has ended; the DRC column gives the router's
+violations where a route was cut short.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +339,26 @@ route has ended, so the DRC column is empty.
      -
      - 60.43% after the tree, clk register skew 0.664 ns, make check 75 of 75
      - route_run14.rst
+   * - run18, rebuild and detailed route
+     - b63acac (RTL b5f5401, synthesis of 2350c60, route stages of
+       7443e99), 12 threads, route at 14
+     - antenna repair; detailed route stopped at 90% of its sixth pass
+     - -1.834 after the tree; -2.543 on the global routes
+     - -1,132 after the tree; -2,941 on the global routes
+     - 0.038 after the tree; -0.199 on the global routes
+     - none; none after the antenna repair
+     - 772 at 90% of the sixth pass (3,581 after the fourth, 970 after the
+       fifth)
+     - 60.43% after the tree, clk register skew 0.664 ns
+     - route_run18.rst
+   * - run18q, first routed pass
+     - run18's antenna-stage database, route cut after two passes
+     - detailed route (two passes), filler cells, GDS, views, sign-off
+     - -3.989 extracted (sign-off), -3.292 in the finish stage's report
+     - -5,214 extracted (sign-off)
+     - -0.262 extracted (-0.719 at the slow corner)
+     - none at the global route
+     - 40,867 (20,007 markers in the router's report)
+     - 60.53% at the end, clk register skew 1.185 ns extracted, make check 75
+       of 75
+     - route_run18.rst

@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Layout of run14 after the antenna repair on its global routes](runs/route_run14_antennas_small.png)
+![Layout of run18q after the detailed route and the filler cells](runs/route_run18q_final_small.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,37 +21,39 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**, and it has no finished detailed route.
-Run14 (RTL b5f5401, stages of commit 1ae0c0a with the global-route settings
-of commit 20c55c4) reached the first global route after the clock tree
-without overflow, repaired its antennas on the global routes and started the
-detailed route, which had not ended when this was written; run17's had not
-either (runs/route_run14.rst). Setup is 1.5 ns short after the tree stage and 2.3
-ns short on the global routes. Runs 15 and 17 reserve part of the strips
-beside the memory blocks during placement, and run17 carries a synthesis
-that keeps the RTL's register encoding, which the sign-off's netlist-to-RTL
-comparison needs. `signoff/pending` lists every open item. The table gives
-each target against the latest measurement.
+The design is **not signed off**. Run18 rebuilt every stage from the
+sources of commit b63acac (RTL b5f5401, synthesis of commit 2350c60), and
+run18q took its antenna-stage database through a detailed route cut after
+two passes (40,867 violations left), filler cells and a GDS
+(runs/route_run18.rst). The route was cut so that every sign-off check could
+run on a routed layout within the session; this first routed pass shows
+each class of violation that closure must burn down. On its extracted
+wires setup misses by 3.99 ns and hold by 0.72 ns (slow) and 0.26 ns
+(fast), and the sign-off command's results on it are in the table and in
+`signoff/pending`. Run18's own detailed route, which had come down to 772
+violations in its sixth pass, was stopped before it ended (a mistake,
+runs/route_run18.rst). The table gives each target against the latest
+measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run14: -1.472 ns setup after the clock tree stage (TNS -988 ns, 2,774 of 16,596 endpoints), hold +0.038 ns slow and +0.024 ns fast; -2.296 ns (TNS -2,678 ns) and hold -0.156 ns fast on its global routes; run17 (new synthesis): -1.834 ns after the tree stage, -2.523 ns on the global routes of its stage with the adjustments 0.5, 0.4 and 0.1 | runs/route_run14.rst, run14 (RTL b5f5401, stages of 1ae0c0a) and run17 (stages of 2350c60) |
-| Fabric clock | 20 ns | +7.238 ns setup after run14's tree stage, +7.115 ns on its global routes, hold +0.107 ns at the fast corner on the global routes | runs/route_run14.rst, run14 |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run18q, extracted (sign-off `slack`): setup -3.989 ns in `func` and `capture` at the slow corner (4,287 of 16,685 endpoints, TNS -5,214 ns), worst from `u_resync/u_run/copy_b_q` to IMEM bank 0's `A_REN`; hold -0.719 ns slow, -0.428 ns typical, -0.262 ns fast in all three modes (188, 181 and 233 endpoints, worst into `u_imem/g_capture[1].word_q[4]`'s scan input); the finish stage's own report read -3.292 ns (TNS -3,646). Run18: -1.834 ns after the tree stage, -2.543 ns on its global routes | runs/route_run18.rst, run18 (commit b63acac) and run18q |
+| Fabric clock | 20 ns | run18q extracted: +7.121 ns setup slow, hold +0.263 ns slow and +0.090 ns fast (finish stage's report); the sign-off's `slack` fails on `clk` paths alone | runs/route_run18.rst, run18q |
 | Cell count | about 34,000, held to 34,000 within 10% | 67,082 with `MAC_LANES = 1`, buffers and ties aside, after the synthesis of commit 2350c60 (66,633 before it), **fail** | `make cells` on run16 (commit 2350c60), and in CI |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
-| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,321.76 x 1,451.52 um (1.600:1, 3.370 mm2), core 2,281.44 x 1,406.16 um, 51.99% of cells and macros at the floorplan, 60.43% after the tree stage | placed-design check on run17's tree (runs/route_run14.rst) |
+| Outline | 1.6:1, long side east-west, 52% start utilization | die 2,322.24 x 1,451.52 um (1.600:1, 3.371 mm2), 51.99% of cells and macros at the floorplan, 60.53% at the end (filler cells aside) | `make check` on run18q's `final.odb` (runs/route_run18.rst) |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.10% of the other cells (28,203 um2), a gate within 58.4 um of every register, 20 spare flops on both clocks, all in the chains and all on tree leaves | placed-design check on run17's tree (commit 2350c60) |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.09% of the other cells (28,203 um2), a gate within 58.4 um of every register, 20 spare flops on both clocks, all in the chains and all on tree leaves | `make check` on run18q's `final.odb` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run14's tree, pass; placed design 75 of 75 on run17's tree; clock report **fail** (0.664 ns register skew on run17's tree, 0.500 ns on run14's, against 0.30 ns); views not made for a routed design | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check` and `make clock-report` on the tree databases |
-| Global route | no overflow, then detailed routing | no overflow after the clock tree: run14 after 17 extra iterations (5 min), run15 and run17 after 9 with the adjustments 0.4, 0.25 and 0.0, and run17 again with 0.5, 0.4 and 0.1 (5.6 min); the antenna repair left run14's and run17's global routes without overflow | runs/route_run14.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification | run14's detailed route had not ended when this was written; no GDS, DRC, LVS, drop analysis or full sign-off run. Gate-level simulation (sign-off `gatesim`) passed 24 of 24 with run13's tree netlist as the final one | runs/route_run14.rst |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run18q's final netlist, pass; placed design 75 of 75 on run18q's `final.odb`; clock report **fail** (1.185 ns register skew slow and 0.503 ns fast on run18q's extracted wires, 0.664 ns after run18's tree stage, against 0.30 ns); views of run18q written, VIEWS CHECK PASS | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check`, `make clock-report` and `make views` on run18q (runs/route_run18.rst) |
+| Global route | no overflow, then detailed routing | no overflow after the clock tree in runs 14, 15, 17 and 18; run18's antenna stage left its global routes without overflow | runs/route_run14.rst, runs/route_run18.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification | run18q: detailed route cut after two passes with 40,867 violations (20,007 markers in the router's report), GDS streamed; sign-off checks (three `--only` runs): placement, grid, macros, parasitics, corners, power, ir (static drop 1.66 mV on VDD and 1.62 mV on VSS, 0.14%), sdc, constrained, exceptions pass; **fail** routing (13,311 shorts), lvs (3,591 shorts), antenna (73 nets), electrical, slack, clocks; the DRC decks had not ended when this was written (two of the extra rule decks ended without a marker); the logic, function and coverage checks all pass | runs/route_run18.rst |
 
 ## RTL freeze
 
@@ -61,29 +63,36 @@ name the report line, review finding or failing test that asks for it.
 
 ## What is open
 
-- Detailed routing. Run14's detailed route (8 threads, from the antenna
-  stage's database) spent 84 min on its first pass, which ended with 142,573
-  violations, and was at 90% of its second pass with 122,683 after a further
-  89 min when this was written. The global-route adjustments that it had
-  (0.4, 0.25 and 0.0) left the detailed router too little of Metal2 and
-  Metal3; run17, with the strips reserved and 0.5, 0.4 and 0.1, had 27,879
-  violations at 60% of its first pass where run14 had 64,141, and had not
-  ended either (runs/route_run14.rst). No routed database, GDS, DRC, LVS,
-  antenna check on detailed routes, drop analysis, hand-off views of a
-  routed design or full sign-off run exist.
-- Setup: -1.472 ns after run14's tree stage and -2.296 ns on its global
-  routes, over many path classes: the host port and the DMEM
-  read-modify-write into the SRAM inputs, the cores' fetch counters into the
-  EX operands and the fetch buffer, the multiplier's partial products, and
-  the resync controller's copies into the register files
-  (runs/route_run14.rst). Hold is -0.156 ns at the fast corner on the global
-  routes. The route stage starts from -2.5 ns for this first routed pass.
-- Register skew of `clk`: 0.500 ns (run14) and 0.664 ns (run17) after the
-  tree against the clock report's 0.30 ns limit, and 0.9 to 1.3 ns on the
-  global routes.
-- Runs 14 and 15 carry the synthesis before commit 2350c60, in which
-  Yosys's FSM pass recoded `ex_csr_index_q`, so the sign-off's `rtl` check
-  fails on them; run17 has the new synthesis.
+- Detailed routing. Run18q's route was cut after two passes and keeps
+  40,867 violations, mostly Metal2 shorts and spacing; its GDS carries them.
+  Run18's full route from the same database (14 threads) had 3,581
+  violations after its fourth pass and 772 at 90% of its sixth, about 2 h
+  in, when it was stopped (runs/route_run18.rst). Next: route run18's
+  `5_1_antennas.odb` to its end, then finish and run the sign-off again.
+- Setup: -3.99 ns on run18q's extracted wires (4,287 endpoints), -1.83 ns
+  after the tree stage and -2.54 ns on the global routes, over many path
+  classes: the resync controller's copy state and the host port into IMEM's
+  enables, the DMEM read-modify-write into the SRAM inputs, the cores' fetch
+  counters into the EX operands, the multiplier's partial products, and the
+  resync copies into the register files. The route stage starts from -3.0
+  ns for this first routed pass; closure raises that bound to 0.
+- Hold: -0.72 ns slow, -0.43 ns typical and -0.26 ns fast on run18q's
+  extracted wires, in all three modes. `make eco` (hold repair on the
+  routed database, routed again incrementally) is written and has not run.
+- Slew and capacitance (sign-off `electrical`): 2,890 pins over their slew
+  limit at the slow corner on run18q, and SRAM outputs driving up to 135 fF
+  against 64 fF.
+- Clock: register skew 1.185 ns on run18q's extracted wires against the
+  clock report's 0.30 ns; six `fab_clk` register pins at 233 ps of slew
+  against 150 ps at the typical corner (sign-off `clocks`).
+- Antennas on the detailed routes: 73 nets over the ratio (sign-off
+  `antenna`); run18q's route had no antenna rounds.
+- Routing, LVS and DRC on run18q's cut route: 13,311 shorts (sign-off
+  `routing`, 4 of 16 items), 3,591 shorts in LVS (VDD with VSS among them),
+  and DRC decks that had not ended when this was written.
+- Sign-off ran on this pass in three `--only` runs, not one full run, and
+  `runs/signoff.csv` does not exist yet, so the `record` check cannot pass
+  before a full run with `--record`.
 - The cell count is about 1.97 times the planned 34,000.
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
@@ -99,9 +108,10 @@ which runs `signoff run signoff/kozhikode_dsp.toml --only lock,design,bench,muta
 build the stages into `build/flow`, each saving a database, and `make cts`,
 `make grt`, `make antennas`, `make route` and `make finish` continue to the
 clock trees, the global route, its antenna repair, the detailed route,
-`final.odb` and `final.gds` (the detailed route has not ended in any run and
-the finish stage has not run on a routed design, runs/route_run14.rst); `make clock-report` gives skew and
-insertion delay of each clock; `make check` holds
+`final.odb` and `final.gds` (run18q's route was cut after two passes,
+runs/route_run18.rst); `make eco` repairs hold on the routed database (not
+yet run); `make clock-report` gives skew and insertion delay of each clock,
+from the extraction beside `final.odb` when given that database; `make check` holds
 the placed design to the floorplan and scan targets and `make check-bad` shows
 the check failing on a moved SRAM; `make early` runs the early sign-off on the
 placed database; `make timing` and `make image` write the timing report and
@@ -167,8 +177,9 @@ routed layout has not been timed.
 stage from synthesis to `final.gds`, writes the views, and runs `signoff run
 signoff/kozhikode_dsp.toml` in full (its report goes to
 `build/signoff/kozhikode_dsp`). It then runs `make xcheck`, `make reset-paths`,
-`make scan-sim` and `make check` (both on `3_3_stitch.odb`), `make
-clock-report` (on `4_1_cts.odb`) and `make views-check`. A failed step does not
+`make scan-sim` (on `3_3_stitch.odb`), `make check` and `make clock-report`
+(both on `final.odb`, the clock report with `final.spef`) and `make
+views-check`. A failed step does not
 stop the ones after it, and a check whose database is missing counts as failed.
 Each step's result is written to `build/signoff_summary.txt` and printed at the
 end with the sign-off verdict. The target fails unless every step passed, and
