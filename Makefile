@@ -103,7 +103,9 @@ $(FLOW)/5_2_route.odb: $(FLOW)/5_1_antennas.odb flow/route.tcl $(ROUTE_DEPS)
 $(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route.odb flow/eco.tcl $(ROUTE_DEPS)
 	$(call run_stage,eco)
 
-$(FLOW)/final.odb: $(FLOW)/5_2_route.odb flow/finish.tcl $(ROUTE_DEPS)
+# The finish stage starts from the detailed route, or from the ECO stage with FINISH_FROM=5_3_eco
+export FINISH_FROM ?= 5_2_route
+$(FLOW)/final.odb: $(FLOW)/$(FINISH_FROM).odb flow/finish.tcl $(ROUTE_DEPS)
 	$(call run_stage,finish)
 
 # Stream the GDS from the final DEF with the kit's layer map, and merge the cells' and the SRAM's GDS. The LEF paths

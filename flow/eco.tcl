@@ -29,7 +29,22 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 75 -
 fence_new_cells $before
 clear_fences
 global_connect
+
+# Only the new and the resized cells may move: every other cell is locked while they are legalized, so that its
+# wires stay as they are (in the dry run on run18q's routes, 383 new buffers moved 2,123 cells and 4,057 nets)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Take the wires off each net whose pins were added, resized or moved, so that the router lays them again

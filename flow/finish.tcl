@@ -1,7 +1,7 @@
 # Filler cells and final views
 
 source flow/route_common.tcl
-load_design $build/5_2_route.odb
+load_design $build/$::env(FINISH_FROM).odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Fill the empty sites with filler cells alone
