@@ -26,7 +26,7 @@ STAGE_DEPS = flow/config.mk flow/common.tcl $(SDC_FILE)
 run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
 .PHONY: all synth cells reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt antennas route eco finish \
-  check check-bad early timing congestion image clock-report clock-report-bad test ci clean-flow run-script \
+  check check-bad early timing skew-paths congestion image clock-report clock-report-bad test ci clean-flow run-script \
   power-sources
 
 all: placed
@@ -161,6 +161,12 @@ TIMING_DB ?= $(FLOW)/3_5_detail.odb
 timing: $(TIMING_DB)
 	mkdir -p $(FLOW)/reports
 	TIMING_DB=$(TIMING_DB) $(OPENROAD) scripts/report_timing.tcl 2>&1 | tee $(FLOW)/reports/timing_$(notdir $(TIMING_DB:.odb=)).rpt
+
+# Clock arrivals at both ends of the failing setup paths, grouped by register
+skew-paths: $(TIMING_DB)
+	mkdir -p $(FLOW)/reports
+	SKEW_DB=$(TIMING_DB) SKEW_SPEF=$(SKEW_SPEF) SKEW_PATHS_FILE=$(FLOW)/reports/skew_paths_$(notdir $(TIMING_DB:.odb=)).tsv \
+	  $(OPENROAD) scripts/skew_paths.tcl 2>&1 | tee $(FLOW)/reports/skew_paths_$(notdir $(TIMING_DB:.odb=)).rpt
 
 congestion: $(TIMING_DB)
 	mkdir -p $(FLOW)/reports
