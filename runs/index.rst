@@ -5,8 +5,8 @@ Run log
 One row a run that reached a stage worth recording. Slack is at the slow
 corner with estimated wires, 5% derates and the specification's uncertainty,
 unless the row says global routes or extraction; hold is at the fast
-corner. No detailed route has ended; the DRC column gives the router's
-violations where a route was cut short.
+corner. The DRC column gives the router's violations unless it names the
+kit's decks.
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +362,25 @@ violations where a route was cut short.
      - 60.53% at the end, clk register skew 1.185 ns extracted, make check 75
        of 75
      - route_run18.rst
+   * - run18q, full sign-off run
+     - run18q's layout, signoff 1.6d with ``--record``
+     - every check in one run: SIGNOFF FAIL (22 pass, record failed on a
+       stale pending row, seven open)
+     - -3.989 extracted
+     - -5,214 extracted
+     - -0.262 extracted (-0.719 at the slow corner)
+     -
+     - kit decks: 8 of 11 items fail (Metal2 space 8,221)
+     - power 51.76 mW; ``runs/signoff.csv`` written
+     - route_run18r.rst
+   * - run18r, run18's second detailed route
+     - run18's antenna-stage database, 14 threads, commit b63acac's route
+       stage
+     - detailed route, 31 passes in 203.7 min; antenna rounds
+     -
+     -
+     -
+     -
+     - 3 after the main passes; 117 antenna nets before the antenna rounds
+     -
+     - route_run18r.rst

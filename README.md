@@ -25,19 +25,19 @@ The design is **not signed off**. Run18 rebuilt every stage from the
 sources of commit b63acac (RTL b5f5401, synthesis of commit 2350c60), and
 run18q took its antenna-stage database through a detailed route cut after
 two passes (40,867 violations left), filler cells and a GDS
-(runs/route_run18.rst). The route was cut so that every sign-off check could
-run on a routed layout within the session; this first routed pass shows
-each class of violation that closure must burn down. On its extracted
-wires setup misses by 3.99 ns and hold by 0.72 ns (slow) and 0.26 ns
-(fast), and the sign-off command's results on it are in the table and in
-`signoff/pending`. Run18's own detailed route, which had come down to 772
-violations in its sixth pass, was stopped before it ended (a mistake,
-runs/route_run18.rst). The table gives each target against the latest
+(runs/route_run18.rst). One full sign-off run with `--record` on run18q's
+layout (runs/route_run18r.rst) gave SIGNOFF FAIL: 22 checks pass, `record`
+failed only on a stale pending row (now removed; `runs/signoff.csv` holds
+its figures), and routing, antenna, drc, lvs, slack, clocks and electrical
+are open. On its extracted wires setup misses by 3.99 ns and hold by 0.72
+ns (slow) and 0.26 ns (fast). Run18's own detailed route, run again from
+the same database, came down to 3 violations; what followed it is in
+runs/route_run18r.rst. The table gives each target against the latest
 measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run18q, extracted (sign-off `slack`): setup -3.989 ns in `func` and `capture` at the slow corner (4,287 of 16,685 endpoints, TNS -5,214 ns), worst from `u_resync/u_run/copy_b_q` to IMEM bank 0's `A_REN`; hold -0.719 ns slow, -0.428 ns typical, -0.262 ns fast in all three modes (188, 181 and 233 endpoints, worst into `u_imem/g_capture[1].word_q[4]`'s scan input); the finish stage's own report read -3.292 ns (TNS -3,646). Run18: -1.834 ns after the tree stage, -2.543 ns on its global routes | runs/route_run18.rst, run18 (commit b63acac) and run18q |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run18q, extracted (sign-off `slack`): setup -3.989 ns in `func` and `capture` at the slow corner (4,287 of 16,685 endpoints, TNS -5,214 ns), worst from `u_resync/u_run/copy_b_q` to IMEM bank 0's `A_REN`; hold -0.719 ns slow, -0.428 ns typical, -0.262 ns fast in all three modes (188, 181 and 233 endpoints, worst into `u_imem/g_capture[1].word_q[4]`'s scan input); the finish stage's own report read -3.292 ns (TNS -3,646). Run18: -1.834 ns after the tree stage, -2.543 ns on its global routes | runs/route_run18.rst, run18 (commit b63acac) and run18q; the full sign-off run in runs/route_run18r.rst |
 | Fabric clock | 20 ns | run18q extracted: +7.121 ns setup slow, hold +0.263 ns slow and +0.090 ns fast (finish stage's report); the sign-off's `slack` fails on `clk` paths alone | runs/route_run18.rst, run18q |
 | Cell count | about 34,000, held to 34,000 within 10% | 67,082 with `MAC_LANES = 1`, buffers and ties aside, after the synthesis of commit 2350c60 (66,633 before it), **fail** | `make cells` on run16 (commit 2350c60), and in CI |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
@@ -53,7 +53,7 @@ measurement.
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
 | Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run18q's final netlist, pass; placed design 75 of 75 on run18q's `final.odb`; clock report **fail** (1.185 ns register skew slow and 0.503 ns fast on run18q's extracted wires, 0.664 ns after run18's tree stage, against 0.30 ns); views of run18q written, VIEWS CHECK PASS | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check`, `make clock-report` and `make views` on run18q (runs/route_run18.rst) |
 | Global route | no overflow, then detailed routing | no overflow after the clock tree in runs 14, 15, 17 and 18; run18's antenna stage left its global routes without overflow | runs/route_run14.rst, runs/route_run18.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification | run18q: detailed route cut after two passes with 40,867 violations (20,007 markers in the router's report), GDS streamed; sign-off checks (three `--only` runs): placement, grid, macros, parasitics, corners, power, ir (static drop 1.66 mV on VDD and 1.62 mV on VSS, 0.14%), sdc, constrained, exceptions pass; **fail** routing (13,311 shorts), lvs (3,591 shorts), antenna (73 nets), electrical, slack, clocks; the DRC decks had not ended when this was written (two of the extra rule decks ended without a marker); the logic, function and coverage checks all pass | runs/route_run18.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification | run18q: detailed route cut after two passes with 40,867 violations, GDS streamed; one full sign-off run on it (`--record`): placement, grid, macros, parasitics, corners, power (51.76 mW), ir (static drop 1.66 mV on VDD and 1.62 mV on VSS, 0.14%), sdc, constrained, exceptions and the logic, function and coverage checks pass; **open** routing (13,311 shorts), lvs (3,591 shorts), drc (8 of 11 items: Metal2 space 8,221, Metal4 space 277, Metal3 space 212 and others; density not checked), antenna (73 nets), electrical, slack, clocks. Run18's second full detailed route: 3 violations after its main passes | runs/route_run18.rst, runs/route_run18r.rst |
 
 ## RTL freeze
 
@@ -64,11 +64,11 @@ name the report line, review finding or failing test that asks for it.
 ## What is open
 
 - Detailed routing. Run18q's route was cut after two passes and keeps
-  40,867 violations, mostly Metal2 shorts and spacing; its GDS carries them.
-  Run18's full route from the same database (14 threads) had 3,581
-  violations after its fourth pass and 772 at 90% of its sixth, about 2 h
-  in, when it was stopped (runs/route_run18.rst). Next: route run18's
-  `5_1_antennas.odb` to its end, then finish and run the sign-off again.
+  40,867 violations; its GDS carries them. Run18's second full route from
+  the same database came down to 3 violations after 30 passes (about 3 h 20
+  min at 14 threads); the last hundred sat at the inner ends of the DMEM
+  and IMEM banks' pin rows beside the gap between the bank columns
+  (runs/route_run18r.rst).
 - Setup: -3.99 ns on run18q's extracted wires (4,287 endpoints), -1.83 ns
   after the tree stage and -2.54 ns on the global routes, over many path
   classes: the resync controller's copy state and the host port into IMEM's
@@ -78,7 +78,9 @@ name the report line, review finding or failing test that asks for it.
   ns for this first routed pass; closure raises that bound to 0.
 - Hold: -0.72 ns slow, -0.43 ns typical and -0.26 ns fast on run18q's
   extracted wires, in all three modes. `make eco` (hold repair on the
-  routed database, routed again incrementally) is written and has not run.
+  routed database, routed again incrementally) took hold from -0.630 to
+  -0.005 ns in a trial on run18q's routes that stopped before its detailed
+  route; it has not run to its end (runs/route_run18r.rst).
 - Slew and capacitance (sign-off `electrical`): 2,890 pins over their slew
   limit at the slow corner on run18q, and SRAM outputs driving up to 135 fF
   against 64 fF.
@@ -90,9 +92,11 @@ name the report line, review finding or failing test that asks for it.
 - Routing, LVS and DRC on run18q's cut route: 13,311 shorts (sign-off
   `routing`, 4 of 16 items), 3,591 shorts in LVS (VDD with VSS among them),
   and DRC decks that had not ended when this was written.
-- Sign-off ran on this pass in three `--only` runs, not one full run, and
-  `runs/signoff.csv` does not exist yet, so the `record` check cannot pass
-  before a full run with `--record`.
+- The clock tree: the register tree and the tree of the clock gates and
+  SRAMs part at the `clk` port, so none of the 4 ns of insertion is common
+  to launch and capture, and on 3,479 of the 3,632 failing paths on the
+  global routes the capture clock comes before the launch clock, by 0.36 ns
+  on average (`make skew-paths`, runs/route_run18r.rst).
 - The cell count is about 1.97 times the planned 34,000.
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
@@ -109,8 +113,10 @@ build the stages into `build/flow`, each saving a database, and `make cts`,
 `make grt`, `make antennas`, `make route` and `make finish` continue to the
 clock trees, the global route, its antenna repair, the detailed route,
 `final.odb` and `final.gds` (run18q's route was cut after two passes,
-runs/route_run18.rst); `make eco` repairs hold on the routed database (not
-yet run); `make clock-report` gives skew and insertion delay of each clock,
+runs/route_run18.rst); `make eco` repairs hold on the routed database (tried
+up to its detailed route only), and `make finish FINISH_FROM=5_3_eco`
+finishes from it; `make skew-paths` lists the clock arrivals at both ends of
+the failing setup paths; `make clock-report` gives skew and insertion delay of each clock,
 from the extraction beside `final.odb` when given that database; `make check` holds
 the placed design to the floorplan and scan targets and `make check-bad` shows
 the check failing on a moved SRAM; `make early` runs the early sign-off on the
