@@ -376,7 +376,8 @@ kit's decks.
    * - run18r, run18's second detailed route
      - run18's antenna-stage database, 14 threads, commit b63acac's route
        stage
-     - detailed route, 31 passes in 203.7 min; antenna rounds
+     - detailed route, 31 passes in 203.7 min; lost in the first antenna
+       round (DRT-0206), nothing written
      -
      -
      -

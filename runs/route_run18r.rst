@@ -137,11 +137,33 @@ west end) and 33 at x = 1,220 to 1,260 um, y = 320 to 360 um (DMEM bank 3's
 west end).
 
 After the main passes, ``check_antennas`` found 117 nets and 125 pins over
-the ratio on the detailed routes, and the stage's first antenna round
-(``repair_antennas``, legalization, ``detailed_route`` again) began at
-20:54 UTC.
+the ratio on the detailed routes, and the stage's first antenna round began
+at 20:54 UTC: ``repair_antennas`` inserted 214 diodes (placing 50 cells
+legally itself), ``fence_new_cells`` joined 46 of them to their fences and
+pushed 53 cells out, and the stage's own ``detailed_placement`` then
+legalized again, which moved routed cells up to 148 um off their wires. The
+round's detailed route (7,132, 865 and 587 violations after its first three
+passes) stopped at 21:16 UTC in its post-processing with::
 
-ROUTE_STOP_TEXT
+   [ERROR DRT-0206] checkConnectivity error.
+
+on ``u_dmem/net23322`` (the output of the hold buffer
+``u_dmem/hold23330``), whose wires no longer reached its pins. The stage
+writes its database only at its end, so the 3.4 h of main passes were lost
+with it, and run18 still has no routed database. No earlier route had reached
+an antenna round (``runs/index.rst``), and run18q's route had none.
+
+The stage is mended in commit 152d4be: it writes ``5_2_route_passes.odb``
+after the main passes, so that a failed round costs only that round (``make
+finish FINISH_FROM=5_2_route_passes`` finishes from it), and a round no
+longer legalizes after ``repair_antennas``, whose diode placement stands;
+a new cell that overlaps a core's fence whose group it may not join is
+dropped instead of moved, and its net keeps its antenna violation. In a dry
+run of the mended round on run18q's routed database (4 threads, the round's
+detailed route replaced by a stop; scratch script in the session log only):
+73 nets over the ratio, 126 diodes, 25 joined to their fence, 35 dropped,
+``check_placement`` clean, and none of the cells that were there before
+moved. The mended round has not routed yet.
 
 The hold ECO stage, tried without its detailed route
 ====================================================
@@ -333,8 +355,13 @@ minutes, and the kit's full deck, flat and single-threaded, in 58 minutes
 Not covered
 ===========
 
-- The sign-off run above judged run18q's cut route, not run18's second
-  route. ROUTE_NOT_COVERED
+- The sign-off run above judged run18q's cut route: run18's second route
+  ended its main passes with 3 violations but was lost in its first antenna
+  round, so no finished route exists. The mended antenna round ran only up
+  to its detailed route.
+- The 35 diodes that the mended round dropped in its dry run leave their
+  nets over the antenna ratio; where such nets enter a fence, a diode
+  outside the fence with a longer wire is not tried.
 - The hold ECO stage has not run to its end on any database.
 - The clock-tree and fetch-path findings above led to no change yet.
 - The density rules of the DRC decks were not checked (the sign-off

@@ -31,8 +31,10 @@ failed only on a stale pending row (now removed; `runs/signoff.csv` holds
 its figures), and routing, antenna, drc, lvs, slack, clocks and electrical
 are open. On its extracted wires setup misses by 3.99 ns and hold by 0.72
 ns (slow) and 0.26 ns (fast). Run18's own detailed route, run again from
-the same database, came down to 3 violations; what followed it is in
-runs/route_run18r.rst. The table gives each target against the latest
+the same database, ended its main passes with 3 violations after 3.4 h, and
+was then lost when its first antenna round stopped with DRT-0206; the route
+stage now saves the main passes first and no longer legalizes in its
+antenna rounds (runs/route_run18r.rst). The table gives each target against the latest
 measurement.
 
 | Target | Specification | Measured | Source |
@@ -53,7 +55,7 @@ measurement.
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
 | Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run18q's final netlist, pass; placed design 75 of 75 on run18q's `final.odb`; clock report **fail** (1.185 ns register skew slow and 0.503 ns fast on run18q's extracted wires, 0.664 ns after run18's tree stage, against 0.30 ns); views of run18q written, VIEWS CHECK PASS | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check`, `make clock-report` and `make views` on run18q (runs/route_run18.rst) |
 | Global route | no overflow, then detailed routing | no overflow after the clock tree in runs 14, 15, 17 and 18; run18's antenna stage left its global routes without overflow | runs/route_run14.rst, runs/route_run18.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification | run18q: detailed route cut after two passes with 40,867 violations, GDS streamed; one full sign-off run on it (`--record`): placement, grid, macros, parasitics, corners, power (51.76 mW), ir (static drop 1.66 mV on VDD and 1.62 mV on VSS, 0.14%), sdc, constrained, exceptions and the logic, function and coverage checks pass; **open** routing (13,311 shorts), lvs (3,591 shorts), drc (8 of 11 items: Metal2 space 8,221, Metal4 space 277, Metal3 space 212 and others; density not checked), antenna (73 nets), electrical, slack, clocks. Run18's second full detailed route: 3 violations after its main passes | runs/route_run18.rst, runs/route_run18r.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification | run18q: detailed route cut after two passes with 40,867 violations, GDS streamed; one full sign-off run on it (`--record`): placement, grid, macros, parasitics, corners, power (51.76 mW), ir (static drop 1.66 mV on VDD and 1.62 mV on VSS, 0.14%), sdc, constrained, exceptions and the logic, function and coverage checks pass; **open** routing (13,311 shorts), lvs (3,591 shorts), drc (8 of 11 items: Metal2 space 8,221, Metal4 space 277, Metal3 space 212 and others; density not checked), antenna (73 nets), electrical, slack, clocks. Run18's second full detailed route: 3 violations after its main passes, then lost in its first antenna round (DRT-0206) | runs/route_run18.rst, runs/route_run18r.rst |
 
 ## RTL freeze
 
@@ -65,10 +67,12 @@ name the report line, review finding or failing test that asks for it.
 
 - Detailed routing. Run18q's route was cut after two passes and keeps
   40,867 violations; its GDS carries them. Run18's second full route from
-  the same database came down to 3 violations after 30 passes (about 3 h 20
-  min at 14 threads); the last hundred sat at the inner ends of the DMEM
-  and IMEM banks' pin rows beside the gap between the bank columns
-  (runs/route_run18r.rst).
+  the same database came down to 3 violations after 31 passes (203.7 min
+  at 14 threads); the last hundred sat at the inner ends of the DMEM and
+  IMEM banks' pin rows beside the gap between the bank columns. Its first
+  antenna round legalized routed cells off their wires and stopped with
+  DRT-0206, and the stage wrote nothing; the stage is mended (commit
+  152d4be) but the mended round has not routed yet (runs/route_run18r.rst).
 - Setup: -3.99 ns on run18q's extracted wires (4,287 endpoints), -1.83 ns
   after the tree stage and -2.54 ns on the global routes, over many path
   classes: the resync controller's copy state and the host port into IMEM's
@@ -113,7 +117,9 @@ build the stages into `build/flow`, each saving a database, and `make cts`,
 `make grt`, `make antennas`, `make route` and `make finish` continue to the
 clock trees, the global route, its antenna repair, the detailed route,
 `final.odb` and `final.gds` (run18q's route was cut after two passes,
-runs/route_run18.rst); `make eco` repairs hold on the routed database (tried
+runs/route_run18.rst; the route stage also writes `5_2_route_passes.odb`
+before its antenna rounds, and `make finish FINISH_FROM=5_2_route_passes`
+finishes from it); `make eco` repairs hold on the routed database (tried
 up to its detailed route only), and `make finish FINISH_FROM=5_3_eco`
 finishes from it; `make skew-paths` lists the clock arrivals at both ends of
 the failing setup paths; `make clock-report` gives skew and insertion delay of each clock,
