@@ -163,7 +163,13 @@ run of the mended round on run18q's routed database (4 threads, the round's
 detailed route replaced by a stop; scratch script in the session log only):
 73 nets over the ratio, 126 diodes, 25 joined to their fence, 35 dropped,
 ``check_placement`` clean, and none of the cells that were there before
-moved. The mended round has not routed yet.
+moved. The same round was then run with its detailed route (11 threads,
+``DRT_END_ITERATION=0``, so one pass, and ``DRT_ANTENNA_ROUNDS=1``; the main
+passes skipped by the same kind of scratch script): the pass took 9.3 min,
+left 42,437 violations on run18q's cut route (40,867 before), and passed
+the post-processing where run18r's round had stopped; ``check_antennas``
+then found 22 nets and 22 pins over the ratio, against 73 and 75 before the
+round. The mended round has not run on a clean route.
 
 The hold ECO stage, tried without its detailed route
 ====================================================
@@ -357,8 +363,8 @@ Not covered
 
 - The sign-off run above judged run18q's cut route: run18's second route
   ended its main passes with 3 violations but was lost in its first antenna
-  round, so no finished route exists. The mended antenna round ran only up
-  to its detailed route.
+  round, so no finished route exists. The mended antenna round has run one
+  router pass on run18q's cut route only.
 - The 35 diodes that the mended round dropped in its dry run leave their
   nets over the antenna ratio; where such nets enter a fence, a diode
   outside the fence with a longer wire is not tried.

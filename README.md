@@ -72,7 +72,9 @@ name the report line, review finding or failing test that asks for it.
   IMEM banks' pin rows beside the gap between the bank columns. Its first
   antenna round legalized routed cells off their wires and stopped with
   DRT-0206, and the stage wrote nothing; the stage is mended (commit
-  152d4be) but the mended round has not routed yet (runs/route_run18r.rst).
+  152d4be), and on run18q's cut route the mended round passed the check
+  where run18r's stopped and took the antenna nets from 73 to 22; it has
+  not run on a clean route (runs/route_run18r.rst).
 - Setup: -3.99 ns on run18q's extracted wires (4,287 endpoints), -1.83 ns
   after the tree stage and -2.54 ns on the global routes, over many path
   classes: the resync controller's copy state and the host port into IMEM's
