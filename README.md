@@ -34,8 +34,8 @@ ns (slow) and 0.26 ns (fast). Run18's own detailed route, run again from
 the same database, ended its main passes with 3 violations after 3.4 h, and
 was then lost when its first antenna round stopped with DRT-0206; the route
 stage now saves the main passes first and no longer legalizes in its
-antenna rounds (runs/route_run18r.rst). The table gives each target against the latest
-measurement.
+antenna rounds (runs/route_run18r.rst). The table gives each target
+against the latest measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -97,10 +97,12 @@ name the report line, review finding or failing test that asks for it.
   `antenna`); run18q's route had no antenna rounds.
 - Routing, LVS and DRC on run18q's cut route: 13,311 shorts (sign-off
   `routing`, 4 of 16 items), 3,591 shorts in LVS (VDD with VSS among them),
-  and DRC decks that had not ended when this was written.
+  and the kit's decks failing 8 of 11 items (Metal2 space 8,221, Metal4
+  space 277, Metal3 space 212 and others); the density rules were not
+  checked.
 - The clock tree: the register tree and the tree of the clock gates and
   SRAMs part at the `clk` port, so none of the 4 ns of insertion is common
-  to launch and capture, and on 3,479 of the 3,632 failing paths on the
+  to launch and capture (read on one path of run18's tree stage), and on 3,479 of the 3,632 failing paths on the
   global routes the capture clock comes before the launch clock, by 0.36 ns
   on average (`make skew-paths`, runs/route_run18r.rst).
 - The cell count is about 1.97 times the planned 34,000.
