@@ -160,12 +160,12 @@ longer legalizes after ``repair_antennas``, whose diode placement stands;
 a new cell that overlaps a core's fence whose group it may not join is
 dropped instead of moved, and its net keeps its antenna violation. In a dry
 run of the mended round on run18q's routed database (4 threads, the round's
-detailed route replaced by a stop; scratch script in the session log only):
+detailed route replaced by a stop; ``runs/trial_round_dry.tcl``):
 73 nets over the ratio, 126 diodes, 25 joined to their fence, 35 dropped,
 ``check_placement`` clean, and none of the cells that were there before
 moved. The same round was then run with its detailed route (11 threads,
 ``DRT_END_ITERATION=0``, so one pass, and ``DRT_ANTENNA_ROUNDS=1``; the main
-passes skipped by the same kind of scratch script): the pass took 9.3 min,
+passes skipped; ``runs/trial_round_one.tcl``): the pass took 9.3 min,
 left 42,437 violations on run18q's cut route (40,867 before), and passed
 the post-processing where run18r's round had stopped; ``check_antennas``
 then found 22 nets and 22 pins over the ratio, against 73 and 75 before the
@@ -177,7 +177,7 @@ The hold ECO stage, tried without its detailed route
 ``flow/eco.tcl`` (``make eco``) had never run. To test it before a route
 ended, it ran on run18q's routed database (two passes, 40,867 violations)
 with ``detailed_route`` replaced by a stop (1 thread, a scratch build
-folder, the script in the session log only), twice:
+folder, ``runs/trial_eco_dry.tcl``), twice:
 
 - First try (commit 3591a2a's script): extracted before the ECO, hold -0.630
   ns slow and -0.306 ns fast (184 and 236 endpoints), as the finish stage of
@@ -231,7 +231,8 @@ launching and at the capturing clock pin.
 
 The worst path of that group on run18's tree-stage database
 (``4_1_cts.odb``, placement estimates, slow corner, ``report_checks
--format full_clock_expanded`` in a scratch session; slack -1.834 ns there)
+-format full_clock_expanded``, ``runs/trial_clock_path.tcl``; slack -1.834 ns
+there)
 shows where the time goes:
 
 - Launch clock, 4.088 ns: the ``clk`` port drives two loads, the first of
