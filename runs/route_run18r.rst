@@ -295,6 +295,33 @@ the port. The SRAM pins' placement on the tree was crude (bank 0 of each
 memory was 0.75 ns early). The trial was not taken into the flow, and no
 later stage ran on it.
 
+The tree stage's repair
+=======================
+
+The worst path above (``u_core_b/u_fetch.count_q[0]`` to
+``u_core_b/u_fetch.g_entry[0].word_q[37]``) was timed on three of run18's
+databases (``runs/trial_data_path.tcl``, placement estimates, slow corner;
+data path counted from the launching clock pin): after detailed placement
+with ideal clocks (``3_5_detail.odb``), 6.53 ns and +0.281 ns of slack;
+after the tree (``4_0_tree.odb``), 6.88 ns and -0.305 ns; after the tree
+stage's repairs (``4_1_cts.odb``), 8.39 ns and -1.834 ns. The repairs of
+the tree stage made this path 1.5 ns longer:
+its fan-out from ``rebuffer20930`` now runs through ``fanout16837``
+(``sg13g2_buf_2``) and ``fanout16835`` (``sg13g2_buf_1``, eight loads, 0.53
+ns).
+
+The stage's own log (run18, ``logs/cts.log``) shows where: its first
+``repair_timing -setup`` took WNS from -1.509 to -0.672 ns on estimated
+wires (517 buffers inserted, 586 cells sized up), and after the removal of
+188 rebuffer cells in chains of four or more, ``repair_design`` and
+legalization it read -1.260 ns. A trial of the stage with the chain removal
+left out (``runs/trial_cts_keep_rebuffers.tcl``, 12 threads, from run18's
+``3_5_detail.odb``; stopped after that report) read -2.449 ns (TNS -1,085.9)
+at the same point, so the removal is not what loses the time: the
+legalization of the repair's cells is. Closure needs a repair whose gains
+survive legalization (repair on legal placements, with timing-driven
+legalization or smaller steps), and this is where to measure it.
+
 One full sign-off run on run18q's layout
 ========================================
 
