@@ -81,7 +81,10 @@ name the report line, review finding or failing test that asks for it.
   enables, the DMEM read-modify-write into the SRAM inputs, the cores' fetch
   counters into the EX operands, the multiplier's partial products, and the
   resync copies into the register files. The route stage starts from -3.0
-  ns for this first routed pass; closure raises that bound to 0.
+  ns for this first routed pass; closure raises that bound to 0. The tree
+  stage's first setup repair reaches -0.672 ns on estimated wires and loses
+  it in legalization (-1.260 ns after it; run18's worst path has 6.88 ns of
+  data after the tree and 8.39 ns after the stage), runs/route_run18r.rst.
 - Hold: -0.72 ns slow, -0.43 ns typical and -0.26 ns fast on run18q's
   extracted wires, in all three modes. `make eco` (hold repair on the
   routed database, routed again incrementally) took hold from -0.630 to
