@@ -231,25 +231,24 @@ launching and at the capturing clock pin.
 
 The worst path of that group on run18's tree-stage database
 (``4_1_cts.odb``, placement estimates, slow corner, ``report_checks
--format full_clock_expanded``, ``runs/trial_clock_path.tcl``; slack -1.834 ns
-there)
-shows where the time goes:
+-format full_clock_expanded``, ``runs/trial_clock_path.tcl``; slack -1.834
+ns there) shows where the time goes:
 
 - Launch clock, 4.088 ns: the ``clk`` port drives two loads, the first of
   nine ``delaybuf_*_clk`` buffers that the tree builder put in front of the
   register tree, and ``clkbuf_0_clk``, the root of the tree of the clock
   gates and SRAMs; then the four ``clkbuf_regs_delay`` buffers of the tree
-  stage, then twelve ``sg13g2_buf_8`` of the register tree, most of them in
-  runs of three or four with one load each, and a leaf.
-- Capture clock, 3.833 ns to the fetch entry's clock gate, plus 0.191 ns in
-  the gate and 0.299 ns in its own two-level tree. The capture side leaves
+  stage, then the register tree's root and thirteen ``sg13g2_buf_8``, most
+  of them in runs of two to four with one load each, and a leaf.
+- Capture clock, 3.833 ns: 3.335 ns to the fetch entry's clock gate, 0.191
+  ns in the gate and 0.307 ns in its own two-level tree. The capture side leaves
   the port over a wire that reaches ``clkbuf_0_clk`` with 0.934 ns of slew
   (0.521 ns at the port against 0.146 ns on the launch side).
 - Clock reconvergence pessimism 0.000 ns: the two trees part at the port, so
   none of the 4 ns is common to launch and capture.
-- Data, 8.393 ns from the clock pin: clock-to-output 0.390 ns, then 33
+- Data, 8.393 ns from the clock pin: clock-to-output 0.390 ns, then 34
   cells, among them two ``sg13g2_buf_1`` fan-out buffers of eight loads each
-  at 0.44 to 0.53 ns and 0.43 to 0.49 ns of slew, and a run of five
+  at 0.49 and 0.53 ns with 0.43 and 0.49 ns of slew, and a run of five
   ``xnor2``/``xor2`` cells (1.07 ns).
 
 No change was made from this. It says where closure has to start: a root
