@@ -104,8 +104,8 @@ From 19:36 UTC a full sign-off run (below) shared the machine with it.
 The first five passes repeat the first attempt's counts exactly. From the
 sixth pass (pass 5) on the router works on a few small windows at a time,
 so 14 threads kept two cores or fewer busy (CPU over elapsed time 1.9 in
-pass 5, 1.1 to 2.3 in passes 6 to 17), and passes 6 to 9 each removed less than a fifth
-of what was left; the router's later passes (its guide and
+pass 5, 1.1 to 2.3 in passes 6 to 17), and passes 6 to 9 each removed less
+than a fifth of what was left; the router's later passes (its guide and
 stubborn-tile passes) then took it from 473 to 3. The main passes ended at
 20:53 UTC after 203.7 min with 3 violations, the end iteration (30) reached.
 
