@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the planned 34,000 cells
+# planned size: about 34,000 cells in the requirements, 67,000 at one MAC lane after the first synthesis;
+# the size check allows 1.5 times this figure
 cells = 68000
 
 [limits]
@@ -97,3 +98,8 @@ min = 0.99
 [[goal]]
 figure = "bench_east_words_per_cycle"
 min = 0.99
+
+# outline at RTL freeze: 1.6:1 at 52% starting utilization, 2,322.24 x 1,451.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 3371000
