@@ -25,7 +25,7 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 STAGE_DEPS = flow/config.mk flow/common.tcl $(SDC_FILE)
 run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
-.PHONY: all synth cells reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt antennas route eco finish \
+.PHONY: all synth cells cells-bad reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt antennas route eco finish \
   check check-bad early timing skew-paths congestion image clock-report clock-report-bad test ci clean-flow run-script \
   power-sources
 
@@ -42,6 +42,12 @@ synth: $(SYNTH_ODB)
 cells: $(SYNTH_ODB)
 	mkdir -p $(FLOW)/reports
 	$(OPENROAD) scripts/count_cells.tcl 2>&1 | tee $(FLOW)/reports/cells_$(FLOW_VARIANT).rpt
+
+# Holds the count to the requirements' 34,000 cells, which no netlist of this design meets, so the count must fail.
+cells-bad: $(SYNTH_ODB)
+	mkdir -p $(FLOW)/reports
+	! CELLS_PLANNED=34000 $(OPENROAD) scripts/count_cells.tcl 2>&1 | tee $(FLOW)/reports/cells_bad.rpt
+	grep -q '^CELLS FAIL: the cell count is missed' $(FLOW)/reports/cells_bad.rpt
 
 # Reset clear arcs must not reach a bank input
 reset-paths: $(SYNTH_ODB)

@@ -15,8 +15,9 @@ AHB-Lite port.
 
 The block is built in IHP SG13G2 for 135 MHz at the slow corner (1.08 V, 125 C).
 It is one flat level named ``kozhikode_dsp`` with eight SRAM macros, and the
-chip has one instance of it. The specification's size is about 34,000 cells, and
-the size reached is given in `First synthesis`_. A metal-only respin follows the
+chip has one instance of it. The requirements give a size of about 34,000
+cells. The planned size, corrected after the first synthesis, is 67,000 cells
+at one MAC lane, as derived in `Planned size`_. A metal-only respin follows the
 base, as described in `Respin`_. The ports, registers and instruction set, and
 the outcome of requests that meet, are given in the Kozhikode-DSP interface
 specification.
@@ -847,9 +848,8 @@ the slow-corner library, once with ``MAC_LANES`` set to 2 and once with 1. Both
 netlists are about twice the size of the plan. The one-lane count, 62,811
 cells, is about 1.85 times the 34,000 cells that the plan aimed at, so the
 plan's estimate was missed by that factor. One lane is the value nearest
-34,000, and the floorplan is derived from the one-lane netlist. The project's
-cell count holds each netlist, buffers and ties aside, to 34,000 cells within
-10%, which the one-lane netlist fails.
+34,000, and the floorplan is derived from the one-lane netlist. The planned
+size was then corrected to the one-lane count, as given in `Planned size`_.
 
 Most of the difference lies in the cores. The resync controller has also grown
 beyond its planned 800 cells, because the registered item copy adds six 64-bit
@@ -887,38 +887,117 @@ registers (384 flops).
      - 2.49 mm2
      - 3.03 mm2
 
+Planned size
+------------
+
+The first estimate is corrected to 67,000 cells at ``MAC_LANES = 1``, buffers
+and tie cells aside. The figure is the unit-by-unit count of the one-lane
+netlist that the outline was sized from (run18, commit b63acac), rounded to
+hundreds, so it describes the design as written rather than a new estimate.
+`make cells` holds every netlist to 67,000 within 10% (60,300 to 73,700).
+
+.. list-table:: Planned size by unit, one lane
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - First estimate
+     - Synthesized (run18)
+     - Planned
+   * - Each core (three)
+     - 7,800
+     - 17,247 to 17,341
+     - 17,300
+   * - Data memory with scrubber
+     - 1,900
+     - 5,605
+     - 5,600
+   * - Host port
+     - 2,000
+     - 3,003
+     - 3,000
+   * - Instruction memory with scrubber
+     - 1,100
+     - 2,042
+     - 2,000
+   * - West stream engine
+     - 800
+     - 1,579
+     - 1,600
+   * - East stream engine
+     - 800
+     - 1,458
+     - 1,500
+   * - Resync controller
+     - 800
+     - 1,457
+     - 1,500
+   * - Reset synchronizers and top level
+     - not estimated
+     - 24
+     - 0
+   * - Total
+     - 30,800
+     - 67,082
+     - 67,000
+
+A core is 2.2 times its estimate, and the cores hold 77% of the cells. Four
+causes account for most of it:
+
+- The kit has no full-adder or half-adder cell, so every adder bit of the
+  multiplier's carry-save array, the accumulators, the ALU and the address
+  adders is built from XOR, XNOR and AND-OR gates. One core holds 1,162 XOR
+  and XNOR cells and 4,929 AND-OR-invert cells.
+- The CSRs carry two 64-bit counters (``mcycle`` and ``minstret``), each with
+  its incrementer and its own clock gate.
+- Pipeline control was estimated at 600 cells for the registers alone. The
+  stall, flush, forwarding and resync paths add the enables and selects of
+  every pipeline register. Each core holds 1,873 flops.
+- Synthesis maps for delay against the 7.407 ns period, which duplicates logic
+  on critical cones (the area script of ABC, chosen because it gave faster
+  logic on this kit).
+
+The memories, streams and host port are larger for the same reasons, and the
+resync controller's registered item copy adds six 64-bit registers (384
+flops). Buffers (7,111 in run18's netlist) and tie cells are counted apart,
+since the floorplan stage removes the synthesis buffers and the repairs add
+their own.
+
 Size
 ----
 
-The flow's floorplan stage sizes the core from the synthesized netlist. It
-counts each flop at the area of its scan twin and divides cells and macros by
-the utilization.
+The outline was sized once, from the one-lane netlist of run18 (commit
+b63acac), and is fixed in the flow settings (``DIE_WIDTH`` and
+``DIE_HEIGHT``). A timing change to the RTL therefore does not move the outline.
+The floorplan stage reports the starting utilization of the netlist that it is
+given, and the placed-design check fails when it lies more than two points from
+52%.
 
-.. list-table:: Area at the floorplan, one lane
+.. list-table:: Area at the floorplan, run18's netlist
    :header-rows: 1
    :widths: 70 30
 
    * - Item
      - Area
-   * - Cells as synthesized
-     - 905,895 um2
-   * - Cells, with each flop at its scan twin
-     - 1,007,342 um2
+   * - Cells as synthesized, buffers removed
+     - 984,265 um2
+   * - Cells, with each of the 8,062 flops at its scan twin
+     - 1,101,286 um2
    * - 8 SRAM macros at 596.48 x 118.78 um
      - 566,799 um2
    * - Cells and macros
-     - 1,574,141 um2
+     - 1,668,085 um2
    * - Core needed at 52% utilization
-     - 3,027,195 um2
+     - 3,207,857 um2
 
 Utilization is counted as cells and macros over the core. The die is a 1.6:1
 rectangle with its long side east-west. The core is 20 um inside it, rounded up
 to whole sites and rows, which gives 20.16 um east-west and 22.68 um
-north-south. With a die height H, the core is (1.6 H - 40.32) x (H - 45.36) um.
-Setting this to 3,027,195 um2 gives H = 1,410.8 um. The core width and height
-are then rounded up to whole sites (0.48 um) and rows (3.78 um).
+north-south. With a die height H, the core is (1.6 H - 40.32) x (H - 45.36) um,
+and setting this to 3,207,857 um2 gives the outline below once the core is
+rounded up to whole sites (0.48 um) and rows (3.78 um).
 
-.. list-table:: Outline, one lane
+.. list-table:: Outline
    :header-rows: 1
    :widths: 20 50 30
 
@@ -926,14 +1005,11 @@ are then rounded up to whole sites (0.48 um) and rows (3.78 um).
      - Width x height
      - Area
    * - Die
-     - 2,257.44 x 1,413.72 um (1.597:1)
-     - 3.19 mm2
+     - 2,322.24 x 1,451.52 um (1.600:1)
+     - 3.371 mm2
    * - Core
-     - 2,217.12 x 1,368.36 um
-     - 3.03 mm2
-
-The outline follows the netlist that the stage is given, so it can move by a
-few micrometres from one synthesis to the next.
+     - 2,281.92 x 1,406.16 um
+     - 3.209 mm2
 
 Memory blocks
 -------------

@@ -47,8 +47,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7407
 
 # Floorplan
 export REMOVE_ABC_BUFFERS = 1
+# The outline was sized at 52% starting utilization and 1.6:1 from the netlist of commit b63acac, and stays fixed.
 export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1.6
+export DIE_WIDTH = 2322.24
+export DIE_HEIGHT = 1451.52
 export CORE_MARGIN = 20
 export SRAM_CHANNEL = 60
 # The gap between the inner banks is the only way north for the outer banks' signals, since no signal crosses a bank

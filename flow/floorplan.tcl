@@ -34,44 +34,37 @@ foreach inst [$block getInsts] {
   set scan_cell_area [expr {$scan_cell_area + $area}]
 }
 
-# Size core and die
+# Take the outline fixed at RTL freeze
+# The die and core come from committed figures, so that a timing change to the RTL does not move the outline. The
+# utilization that results is reported against the 52% that sized the outline.
 foreach library [$db getLibs] {
   if {[set site [$library findSite CoreSite]] ne "NULL"} break
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($scan_cell_area + $macro_area) / $utilization}]
-
-# The floorplan snaps the core's corner to the site grid, so the margins round up to whole sites and rows.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-
-# Solve (aspect * H - 2 * margin_x) * (H - 2 * margin_y) = core area for the die height H
-set b [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
-set c [expr {4 * $margin_x * $margin_y - $core_area}]
-set die_estimate [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_width [expr {ceil(($aspect * $die_estimate - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($die_estimate - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
 set core_llx $margin_x
 set core_lly $margin_y
 set core_urx [expr {$margin_x + $core_width}]
 set core_ury [expr {$margin_y + $core_height}]
+set utilization [expr {100 * ($scan_cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# Record the derivation
+# Record the outline and the utilization that results
 set report [open $build/reports/floorplan.rpt w]
 puts $report [format "cells as synthesized       %10.0f um2" $cell_area]
 puts $report [format "cells with scan flops      %10.0f um2 (%d flops)" $scan_cell_area $flops]
 puts $report [format "macros                     %10.0f um2" $macro_area]
-puts $report [format "utilization                %10.2f" $utilization]
-puts $report [format "core area needed           %10.0f um2" $core_area]
 puts $report [format "core                       %10.2f x %.2f um, %.0f um2 (rows of %.2f um)" \
   $core_width $core_height [expr {$core_width * $core_height}] $row_height]
-puts $report [format "die                        %10.2f x %.2f um (%.3f:1)" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $report [format "die                        %10.2f x %.2f um (%.3f:1), %.0f um2" $die_width $die_height \
+  [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
 puts $report [format "core inside the die by     %10.2f um east-west, %.2f um north-south" $margin_x $margin_y]
+puts $report [format "starting utilization       %10.2f%% (outline sized at %s%%)" $utilization $::env(CORE_UTILIZATION)]
 close $report
 puts [exec cat $build/reports/floorplan.rpt]
 

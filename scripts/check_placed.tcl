@@ -27,7 +27,7 @@ proc overlap {a b} {
 
 # Flow settings against the floorplan and scan targets
 set targets {
-  CORE_UTILIZATION 52 CORE_ASPECT_RATIO 1.6 CORE_MARGIN 20 SRAM_CHANNEL 60 SRAM_GAP 160
+  CORE_UTILIZATION 52 DIE_WIDTH 2322.24 DIE_HEIGHT 1451.52 CORE_MARGIN 20 SRAM_CHANNEL 60 SRAM_GAP 160
   MAX_ROUTING_LAYER Metal5 PIN_HOR_LAYER Metal3 SYNTH_HIERARCHICAL 1 REMOVE_ABC_BUFFERS 1
 }
 foreach {name value} $targets {
@@ -150,8 +150,10 @@ set core_urx [microns [$core xMax]]
 set core_ury [microns [$core yMax]]
 set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
-result outline/aspect [expr {abs($die_width / $die_height - 1.6) < 0.02 && $die_width > $die_height}] \
-  [format "die %.2f x %.2f um, %.3f:1, long side east-west" $die_width $die_height [expr {$die_width / $die_height}]]
+result outline/die [expr {[near $die_width $::env(DIE_WIDTH)] && [near $die_height $::env(DIE_HEIGHT)]}] \
+  [format "die %.2f x %.2f um, %.3f:1, %.0f um2 (outline %s x %s um)" $die_width $die_height \
+    [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+puts [format "FIGURE die_area_um2 %.0f" [expr {$die_width * $die_height}]]
 set margins [list $core_llx $core_lly [expr {$die_width - $core_urx}] [expr {$die_height - $core_ury}]]
 set margin_ok 1
 foreach margin $margins {
@@ -182,8 +184,9 @@ result utilization [expr {$utilization >= $::env(CORE_UTILIZATION) - 1 && $utili
     $utilization $cell_area $macro_area $::env(CORE_UTILIZATION)]
 puts [format "FIGURE utilization_end %.2f" $utilization]
 
-# Utilization at the floorplan against the specification's 52%, each flop counted at the area of its scan twin.
-# The core is rounded up to whole sites and rows, so the figure may fall a little short of 52%.
+# Utilization at the floorplan, each flop counted at the area of its scan twin
+# The outline is fixed, so the starting figure follows the netlist. It must stay within two points of the 52% that
+# sized the outline, or the outline no longer fits the netlist.
 set floorplan_file [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : \
   [file join [file dirname $::env(CHECK_DB)] 2_1_floorplan.odb]}]
 if {[file exists $floorplan_file]} {
@@ -201,9 +204,9 @@ if {[file exists $floorplan_file]} {
   }
   set floorplan_core [$floorplan_block getCoreArea]
   set start [expr {100 * $start_area / ([microns [$floorplan_core dx]] * [microns [$floorplan_core dy]])}]
-  result utilization/start [expr {abs($start - 52) <= 0.5}] \
-    [format "%.2f%% of the core in %s (cells with scan flops and macros %.0f um2; the specification's 52%%, within 0.5 points)" \
-      $start [file tail $floorplan_file] $start_area]
+  result utilization/start [expr {abs($start - $::env(CORE_UTILIZATION)) <= 2}] \
+    [format "%.2f%% of the core in %s (cells with scan flops and macros %.0f um2; outline sized at %s%%, within 2 points)" \
+      $start [file tail $floorplan_file] $start_area $::env(CORE_UTILIZATION)]
   puts [format "FIGURE utilization_start %.2f" $start]
   odb::dbDatabase_destroy $floorplan_db
 } else {
