@@ -57,6 +57,10 @@ export SRAM_CHANNEL = 60
 # north-south. At 80 um, run7d's trial global route took about 30 nets a column straight across the inner banks.
 export SRAM_GAP = 160
 export SRAM_HALO = 10
+# Cells are thinned out over this width on each side of the gap, and this depth in front of the inner banks' pins
+export SRAM_MOUTH_WIDTH = 120
+export SRAM_MOUTH_DEPTH = 36
+export SRAM_MOUTH_DENSITY = 40
 # The global router's grid: 15 Metal2 pitches from the die's origin. Each bank's pin edge lies this far inside a grid
 # cell, so that the cell with the pins is mostly outside the bank.
 export GRT_GCELL = 7.2
