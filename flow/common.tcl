@@ -204,6 +204,25 @@ proc load_owners {inst} {
   return $load_memo($inst)
 }
 
+# Whether a cell is an antenna diode on a net that reaches a pin of the group
+# A diode holds no state, so one beside a core's input may join that core's fence although the net comes from
+# shared logic.
+proc diode_owner {inst group} {
+  if {[[$inst getMaster] getName] ne $::env(ANTENNA_CELL)} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getGroup] eq $group} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Join each cell made since the names in old were taken to the fence that it was placed in, but only if it carries
 # that core's signals alone, whether from the core or to it. Any other cell there would let one upset reach two
 # copies, so clear_fences moves it out.
@@ -230,7 +249,7 @@ proc fence_new_cells {old} {
     foreach {fence group} $fences {
       if {$x < [$fence xMin] || $x >= [$fence xMax] || $y < [$fence yMin] || $y >= [$fence yMax]} continue
       set name [$group getName]
-      if {[source_owners $inst] eq [list $name] || [load_owners $inst] eq [list $name]} {
+      if {[source_owners $inst] eq [list $name] || [load_owners $inst] eq [list $name] || [diode_owner $inst $group]} {
         $group addInst $inst
         incr joined
       }
