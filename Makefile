@@ -397,3 +397,56 @@ latency-bad:
 # Runs a script of your own in the flow's environment, for example make run-script SCRIPT=debug.tcl
 run-script:
 	$(OPENROAD) $(SCRIPT)
+
+# Metal-only respin
+# The respin's sources are a copy of the frozen RTL, testbench and model with the patches in eco/ applied in order,
+# so that rtl/ and tb/ keep building the base.
+.PHONY: respin-sources respin-test respin-synth respin-cells respin-bench-bad
+
+RESPIN ?= $(BUILD)/respin
+RESPIN_SRC = $(RESPIN)/src
+RESPIN_PATCHES = eco/east_priority.patch eco/scrub_flag.patch eco/bench_east_priority.patch eco/bench_scrub_flag.patch
+RESPIN_RTL_FILES = $(RTL_FILES:%=$(RESPIN_SRC)/%)
+
+respin-sources:
+	rm -rf $(RESPIN_SRC)
+	mkdir -p $(RESPIN_SRC)
+	cp -r rtl tb model $(RESPIN_SRC)
+	for patch in $(RESPIN_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -s -p1 -d $(RESPIN_SRC) --no-backup-if-mismatch -r - <$$patch || exit 1; \
+	done
+	sed -E 's#"(rtl|tb|model)/#"$(RESPIN_SRC)/\1/#' design.json >$(RESPIN_SRC)/design.json
+
+respin-test: respin-sources
+	signoff run signoff/kozhikode_dsp_respin.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(RESPIN)/signoff_test
+
+# Synthesis of the patched RTL beside the base's, for the mapping onto spares
+respin-synth: respin-sources
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=respin RTL_FILES="$(RESPIN_RTL_FILES)"
+
+respin-cells: respin-synth
+	$(MAKE) --no-print-directory cells FLOW_VARIANT=respin RTL_FILES="$(RESPIN_RTL_FILES)"
+
+# Runs the respin's testbench on the frozen RTL, so the east stream and scrubber flag cases must fail.
+RESPIN_BAD = $(RESPIN)/bench_bad
+respin-bench-bad: respin-sources
+	rm -rf $(RESPIN_BAD)
+	mkdir -p $(RESPIN_BAD)
+	verilator $(BENCH_FLAGS) --Mdir $(RESPIN_BAD)/obj $(SIM_SRAM) tb/cells/sg13g2_slgcp_1.sv $(RTL_FILES) \
+	  $(RESPIN_SRC)/model/kdsp_model.sv $(RESPIN_SRC)/tb/kdsp_tb.sv >$(RESPIN_BAD)/build.log 2>&1 \
+	  || { tail -20 $(RESPIN_BAD)/build.log; exit 1; }
+	$(MAKE) --no-print-directory -s -C $(RESPIN_BAD)/obj -f Vkdsp_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 \
+	  >>$(RESPIN_BAD)/build.log 2>&1 || { tail -20 $(RESPIN_BAD)/build.log; exit 1; }
+	for run in east_conflict registers; do \
+	  echo "running $$run on the frozen RTL"; \
+	  timeout 300 $(RESPIN_BAD)/obj/bench +test=$$run +period_ns=7.407 >$(RESPIN_BAD)/$$run.log 2>&1 || true; \
+	  grep '^FAIL' $(RESPIN_BAD)/$$run.log | head -5; \
+	  grep -q '^BENCH FAIL' $(RESPIN_BAD)/$$run.log || exit 1; \
+	done
+	grep -q '^FAIL: .* gaps, expected none' $(RESPIN_BAD)/east_conflict.log
+	grep -q '^FAIL: a load into the streamed bank stalled' $(RESPIN_BAD)/east_conflict.log
+	grep -q '^FAIL: STATUS .* after the DMEM scrubber' $(RESPIN_BAD)/registers.log
+	grep -q '^FAIL: irq_err not 1 .* after the DMEM scrubber' $(RESPIN_BAD)/registers.log
+	echo "the respin's bench failed on the frozen RTL, as intended"
