@@ -429,6 +429,28 @@ respin-synth: respin-sources
 respin-cells: respin-synth
 	$(MAKE) --no-print-directory cells FLOW_VARIANT=respin RTL_FILES="$(RESPIN_RTL_FILES)"
 
+# Layer comparison of the base and respin GDS below Metal1
+.PHONY: respin-layers respin-layers-bad
+
+BASE_GDS ?= $(FLOW)/final.gds
+RESPIN_GDS ?= $(RESPIN)/flow/final.gds
+LAYER_COMPARE_LOG ?= $(RESPIN)/logs/compare_layers.log
+
+respin-layers:
+	mkdir -p $(dir $(LAYER_COMPARE_LOG))
+	klayout -b -rd base=$(BASE_GDS) -rd respin=$(RESPIN_GDS) -rd tech_lef=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd threads=$(THREADS) \
+	  -r scripts/compare_layers.py 2>&1 | tee $(LAYER_COMPARE_LOG)
+	grep -q '^LAYER COMPARE PASS$$' $(LAYER_COMPARE_LOG)
+
+# Moves one NAND cell of the base by one site in a copy, so the comparison must fail on the layers below Metal1.
+respin-layers-bad:
+	mkdir -p $(RESPIN)/bad
+	klayout -b -rd source=$(BASE_GDS) -rd master=sg13g2_nand2_2 -rd out=$(RESPIN)/bad/moved.gds -r eco/move_cell.py
+	! $(MAKE) --no-print-directory respin-layers RESPIN_GDS=$(RESPIN)/bad/moved.gds \
+	  LAYER_COMPARE_LOG=$(RESPIN)/bad/compare_layers.log
+	grep -q '^FAIL: layer 1/0 (Activ' $(RESPIN)/bad/compare_layers.log
+
 # Runs the respin's testbench on the frozen RTL, so the east stream and scrubber flag cases must fail.
 RESPIN_BAD = $(RESPIN)/bench_bad
 respin-bench-bad: respin-sources
