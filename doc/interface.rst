@@ -412,7 +412,8 @@ ignore writes.
      - Scratch
 
 ID reads 0x4B44_0102 when the block is built with
-``MAC_LANES`` set to 2.
+``MAC_LANES`` set to 2. The respin reads REVISION 0x02, as given in
+`Respin`_.
 
 A core store to a register takes effect one edge after the store's request is
 sampled.
@@ -555,8 +556,8 @@ STATUS or IRQ_EN within one ``clk`` cycle and four ``fab_clk`` cycles.
    * - 11
      - reserved
      - error
-     - Reads 0 and ignores writes in the base. In the respin it is the sticky
-       flag of an uncorrectable word found by a scrubber.
+     - Reads 0 and ignores writes in the base. In the respin it is SCRUB_UE,
+       as given in `Scrubber uncorrectable flag`_.
    * - 12
      - MAILBOX
      - event
@@ -1140,19 +1141,20 @@ conflicting loads in one burst leave n - 1 gaps, for example 15 gaps for 16
 loads in a 256-word burst. A queued burst continues with the reserve left by the
 burst before it.
 
-Respin
-------
+East stream in the respin
+-------------------------
 
-In the respin the east stream wins every conflict with a core load, and each
-lost cycle stalls the three cores for one cycle. These bounds hold:
+The first word keeps the bound of the base. In the respin the east stream goes
+ahead of every core load, so these bounds hold during a burst:
 
 * ``east_valid`` has no gap caused by a core load.
 * A load to the streamed bank waits until the burst moves off that bank, the
-  burst ends, or the east engine has its five places full.
-* A host request that has waited 8 cycles, a scrubber that has waited 1,024
-  cycles, a sub-word write-back and a memory clear still take cycles from the
-  east stream. Each such cycle uses up a reserve word, or leaves a one-cycle
-  gap in ``east_valid`` when the reserve is empty.
+  burst ends, or the east engine has its five places full. Each cycle that it
+  waits stalls the three cores for one cycle.
+* A core store, a host request that has waited 8 cycles, a scrubber that has
+  waited 1,024 cycles, a sub-word store with its write-back and a memory clear
+  still take cycles from the east stream. Each such cycle uses up a reserve
+  word, or leaves a one-cycle gap in ``east_valid`` when the reserve is empty.
 * Resync drops a core load still waiting for its grant, and a held store
   goes ahead of the stream, so the resync bound of 40 cycles holds during a
   burst.
@@ -1259,3 +1261,143 @@ Known limitations
   returns 0. The fabric must release its master so that no address phase to
   the block is sampled before the third ``fab_clk`` edge after ``fab_rst_n``
   rises.
+
+Respin
+======
+
+The block ships in two revisions, the base and a metal-only respin. The respin
+keeps every port, budget and register of the base, and differs only where this
+section says. Software tells the two apart by ID.
+
+.. list-table:: Differences between the revisions
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base
+     - Respin
+   * - ID, one MAC lane
+     - 0x4B44_0101
+     - 0x4B44_0201
+   * - ID, two MAC lanes
+     - 0x4B44_0102
+     - 0x4B44_0202
+   * - East stream against a core load on one DMEM bank
+     - The load goes first
+     - The east stream goes first, and the cores stall
+   * - STATUS bit 11
+     - Reserved, reads 0
+     - SCRUB_UE, the scrubbers' uncorrectable flag
+   * - IRQ_EN bit 11
+     - Reserved, reads 0
+     - Enables SCRUB_UE onto ``irq_err``
+   * - CORE_IRQ_EN bit 11
+     - Reserved, reads 0
+     - Reserved, reads 0
+
+DMEM bank priority
+------------------
+
+Each DMEM bank grants one requester a cycle. In the respin the order is as
+follows, highest first. In every pair the requester in the higher row is
+granted, and the other loses the cycle as its row gives.
+
+.. list-table:: DMEM bank priority in the respin
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Rank
+     - Requester
+     - On a lost cycle
+   * - 1
+     - Sub-word write-back and its two reserved cycles
+     - Never loses
+   * - 2
+     - Memory clear
+     - Waits only for a write-back in progress
+   * - 3
+     - Host or scrubber that has aged (8 or 1,024 lost cycles)
+     - Never loses to ranks 4 to 9
+   * - 4
+     - Core store, new or held
+     - A new store is held and requested again in the next cycle. The cores
+       go on unless their next DMEM request comes while it is held.
+   * - 5
+     - East stream read
+     - The FIFO's reserve absorbs it, or ``east_valid`` has a one-cycle gap
+   * - 6
+     - Core load, new or held
+     - The load is held, and the three cores stall one cycle
+   * - 7
+     - West stream write
+     - The FIFO absorbs it
+   * - 8
+     - Host
+     - The request waits and ages
+   * - 9
+     - Scrubber
+     - The request waits and ages
+
+Some pairs never meet. A new core request is ignored while one is held, so a
+held request and a new one are never requested together. The host and the
+scrubber of one memory share one path and never request in the same cycle, so
+only one of them can be aged. IMEM keeps the order of the base.
+
+The pairs whose outcome differs from the base are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests on one bank
+     - Outcome in the respin
+   * - An east read and a core load
+     - The east read is granted and the load is held. The load is granted in
+       the first cycle in which the east engine does not request that bank,
+       so it waits until the burst moves to another bank, the burst ends, or
+       the engine's five places are full. The load reads the same word as in
+       the base, because no write is granted in between.
+   * - An east read and a held load
+     - The same as a new load
+   * - An east read and a core store, new or held
+     - The store is granted, as in the base. An east read of that word granted
+       in a later cycle sends the new word.
+   * - A west write and a held load behind an east read
+     - The east read is granted. The west write waits for a cycle in which
+       neither the east stream nor the load requests the bank.
+
+A core load that waits behind the east stream and a resync meet as in the
+base: the resync drops the load, which runs again after the restart.
+
+Scrubber uncorrectable flag
+---------------------------
+
+STATUS bit 11 (SCRUB_UE) is an error bit. It is set when the IMEM or the DMEM
+scrubber reads an uncorrectable word, on every pass that finds it. The same
+event also sets IMEM_UE or DMEM_UE and counts in ERR_IMEM or ERR_DMEM, as in the
+base. An uncorrectable word found by a fetch, a core load, an east read, a host
+read or the read of a sub-word store sets IMEM_UE or DMEM_UE only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Action
+     - Effect on SCRUB_UE
+   * - Scrubber finds an uncorrectable word
+     - Set at the fifth ``clk`` edge after the bank samples the scrubber's
+       read, together with IMEM_UE or DMEM_UE
+   * - Write with bit 11 high to STATUS, from the host or a core
+     - Cleared, unless a scrubber sets it in the same cycle, in which case it
+       stays set
+   * - Write with bit 11 low to STATUS
+     - No change
+   * - Core-domain reset
+     - Cleared
+
+IRQ_EN bit 11 is read and written like the other enables, and ``irq_err`` is
+high while SCRUB_UE and IRQ_EN bit 11 are both set. The pin follows a change of
+either within one ``clk`` cycle and four ``fab_clk`` cycles, as for the other
+bits. CORE_IRQ_EN bit 11 stays reserved, so SCRUB_UE never reaches the cores'
+``mip.MEIP``. Clear the flag only after the scrubber is disabled or the word is
+rewritten, because the next pass finds the word again.
