@@ -416,7 +416,9 @@ respin-sources:
 	  echo "applying $$patch"; \
 	  patch -s -p1 -d $(RESPIN_SRC) --no-backup-if-mismatch -r - <$$patch || exit 1; \
 	done
-	sed -E 's#"(rtl|tb|model)/#"$(RESPIN_SRC)/\1/#' design.json >$(RESPIN_SRC)/design.json
+	sed -E 's#"(rtl|tb|model)/#"$(RESPIN_SRC)/\1/#; s#^( *)"tests/cases/conflict.hex",#&\n\1"tests/cases/east_stall.hex",#' \
+	  design.json >$(RESPIN_SRC)/design.json
+	grep -q east_stall.hex $(RESPIN_SRC)/design.json
 
 respin-test: respin-sources
 	signoff run signoff/kozhikode_dsp_respin.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,mutants \
