@@ -385,3 +385,14 @@ kit's decks.
      - 3 after the main passes; 117 antenna nets before the antenna rounds
      -
      - route_run18r.rst
+   * - respin1, respin patches (build folder kdsp-respin)
+     - 5c0a3ad and 767d21f
+     - patched RTL synthesized; testbench, mutants and layer comparison, no
+       layout
+     -
+     -
+     -
+     -
+     -
+     - 73,856 cells as synthesized (74,225 for the base of the same commit)
+     - respin_patches.rst
