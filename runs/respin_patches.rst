@@ -99,9 +99,9 @@ runs the respin's testbench on the frozen RTL instead, and it fails as it must::
      - 28 of 30, 20 of 20
      - 28 of 30, 20 of 20
 
-The four patches also apply to the RTL of branch ``rtlfix`` (commit 3297c9f,
-nine RTL files changed for timing, ``kdsp_dmem.sv`` among them), and all twelve
-runs pass there too, with the same gaps and stalls (own build at -O0, not the
+The four patches also apply to the RTL of commit 3297c9f, which changes nine
+RTL files for timing, ``kdsp_dmem.sv`` among them, and all twelve runs pass
+there too, with the same gaps and stalls (own build at -O0, not the
 sign-off command).
 
 The bench's figures are unchanged on the respin (``bench_mac_per_cycle``
