@@ -104,6 +104,10 @@ RTL files for timing, ``kdsp_dmem.sv`` among them, and all twelve runs pass
 there too, with the same gaps and stalls (own build at -O0, not the
 sign-off command).
 
+Coverage on the respin (``--only coverage``) passes with 99.764% of lines and
+99.291% of branches, the base's figures, and no uncovered line is in the
+patched files.
+
 The bench's figures are unchanged on the respin (``bench_mac_per_cycle``
 0.9961, ``bench_resync_cycles`` 33, ``bench_west_readable_cycles`` 3,
 ``bench_east_first_word_cycles`` 5).
@@ -222,4 +226,5 @@ The ECO scripts, the respin's layout, GDS and views, its equivalence proof and
 its timing were not run. The layer comparison has run only on run18q's GDS and
 two copies made from it, not on a respin. The gate counts of the scrubber flag
 are a hand mapping, and the read path of bit 11 may need more once the nets
-are found. Coverage was not run on the respin.
+are found. Gate-level simulation of the respin needs its netlist and has not
+run.
