@@ -466,7 +466,7 @@ respin-bench-bad: respin-sources
 	for run in east_conflict registers; do \
 	  echo "running $$run on the frozen RTL"; \
 	  timeout 300 $(RESPIN_BAD)/obj/bench +test=$$run +period_ns=7.407 >$(RESPIN_BAD)/$$run.log 2>&1 || true; \
-	  grep '^FAIL' $(RESPIN_BAD)/$$run.log | head -5; \
+	  grep '^FAIL' $(RESPIN_BAD)/$$run.log | head -5 || true; \
 	  grep -q '^BENCH FAIL' $(RESPIN_BAD)/$$run.log || exit 1; \
 	done
 	grep -q '^FAIL: .* gaps, expected none' $(RESPIN_BAD)/east_conflict.log
