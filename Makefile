@@ -403,3 +403,80 @@ latency-bad:
 # Runs a script of your own in the flow's environment, for example make run-script SCRIPT=debug.tcl
 run-script:
 	$(OPENROAD) $(SCRIPT)
+
+# Metal-only respin
+# The respin's sources are a copy of the frozen RTL, testbench and model with the patches in eco/ applied in order,
+# so that rtl/ and tb/ keep building the base.
+.PHONY: respin-sources respin-test respin-synth respin-cells respin-bench-bad
+
+RESPIN ?= $(BUILD)/respin
+RESPIN_SRC = $(RESPIN)/src
+RESPIN_PATCHES = eco/east_priority.patch eco/scrub_flag.patch eco/bench_east_priority.patch eco/bench_scrub_flag.patch
+RESPIN_RTL_FILES = $(RTL_FILES:%=$(RESPIN_SRC)/%)
+
+respin-sources:
+	rm -rf $(RESPIN_SRC)
+	mkdir -p $(RESPIN_SRC)
+	cp -r rtl tb model $(RESPIN_SRC)
+	for patch in $(RESPIN_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -s -p1 -d $(RESPIN_SRC) --no-backup-if-mismatch -r - <$$patch || exit 1; \
+	done
+	sed -E 's#"(rtl|tb|model)/#"$(RESPIN_SRC)/\1/#; s#^( *)"tests/cases/conflict.hex",#&\n\1"tests/cases/east_stall.hex",#' \
+	  design.json >$(RESPIN_SRC)/design.json
+	grep -q east_stall.hex $(RESPIN_SRC)/design.json
+
+respin-test: respin-sources
+	signoff run signoff/kozhikode_dsp_respin.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(RESPIN)/signoff_test
+
+# Synthesis of the patched RTL beside the base's, for the mapping onto spares
+respin-synth: respin-sources
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=respin RTL_FILES="$(RESPIN_RTL_FILES)"
+
+respin-cells: respin-synth
+	$(MAKE) --no-print-directory cells FLOW_VARIANT=respin RTL_FILES="$(RESPIN_RTL_FILES)"
+
+# Layer comparison of the base and respin GDS below Metal1
+.PHONY: respin-layers respin-layers-bad
+
+BASE_GDS ?= $(FLOW)/final.gds
+RESPIN_GDS ?= $(RESPIN)/flow/final.gds
+LAYER_COMPARE_LOG ?= $(RESPIN)/logs/compare_layers.log
+
+respin-layers:
+	mkdir -p $(dir $(LAYER_COMPARE_LOG))
+	klayout -b -rd base=$(BASE_GDS) -rd respin=$(RESPIN_GDS) -rd tech_lef=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd threads=$(THREADS) \
+	  -r scripts/compare_layers.py 2>&1 | tee $(LAYER_COMPARE_LOG)
+	grep -q '^LAYER COMPARE PASS$$' $(LAYER_COMPARE_LOG)
+
+# Moves one NAND cell of the base by one site in a copy, so the comparison must fail on the layers below Metal1.
+respin-layers-bad:
+	mkdir -p $(RESPIN)/bad
+	klayout -b -rd source=$(BASE_GDS) -rd master=sg13g2_nand2_2 -rd out=$(RESPIN)/bad/moved.gds -r eco/move_cell.py
+	! $(MAKE) --no-print-directory respin-layers RESPIN_GDS=$(RESPIN)/bad/moved.gds \
+	  LAYER_COMPARE_LOG=$(RESPIN)/bad/compare_layers.log
+	grep -q '^FAIL: layer 1/0 (Activ' $(RESPIN)/bad/compare_layers.log
+
+# Runs the respin's testbench on the frozen RTL, so the east stream and scrubber flag cases must fail.
+RESPIN_BAD = $(RESPIN)/bench_bad
+respin-bench-bad: respin-sources
+	rm -rf $(RESPIN_BAD)
+	mkdir -p $(RESPIN_BAD)
+	verilator $(BENCH_FLAGS) --Mdir $(RESPIN_BAD)/obj $(SIM_SRAM) tb/cells/sg13g2_slgcp_1.sv $(RTL_FILES) \
+	  $(RESPIN_SRC)/model/kdsp_model.sv $(RESPIN_SRC)/tb/kdsp_tb.sv >$(RESPIN_BAD)/build.log 2>&1 \
+	  || { tail -20 $(RESPIN_BAD)/build.log; exit 1; }
+	$(MAKE) --no-print-directory -s -C $(RESPIN_BAD)/obj -f Vkdsp_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 \
+	  >>$(RESPIN_BAD)/build.log 2>&1 || { tail -20 $(RESPIN_BAD)/build.log; exit 1; }
+	for run in east_conflict registers; do \
+	  echo "running $$run on the frozen RTL"; \
+	  timeout 300 $(RESPIN_BAD)/obj/bench +test=$$run +period_ns=7.407 >$(RESPIN_BAD)/$$run.log 2>&1 || true; \
+	  grep '^FAIL' $(RESPIN_BAD)/$$run.log | head -5 || true; \
+	  grep -q '^BENCH FAIL' $(RESPIN_BAD)/$$run.log || exit 1; \
+	done
+	grep -q '^FAIL: .* gaps, expected none' $(RESPIN_BAD)/east_conflict.log
+	grep -q '^FAIL: a load into the streamed bank stalled' $(RESPIN_BAD)/east_conflict.log
+	grep -q '^FAIL: STATUS .* after the DMEM scrubber' $(RESPIN_BAD)/registers.log
+	grep -q '^FAIL: irq_err not 1 .* after the DMEM scrubber' $(RESPIN_BAD)/registers.log
+	echo "the respin's bench failed on the frozen RTL, as intended"
