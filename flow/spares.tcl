@@ -49,7 +49,8 @@ set flop_master sg13g2_sdfrbp_1
 set core_flops 4
 set fabric_flops 4
 set shared_flops 4
-set flop_count [expr {3 * $core_flops + $fabric_flops + $shared_flops}]
+set register_flops 4
+set flop_count [expr {3 * $core_flops + $fabric_flops + $shared_flops + $register_flops}]
 set flop_area [expr {$flop_count * ([master_area $flop_master] + [master_area sg13g2_tielo] + [master_area sg13g2_tiehi])}]
 set cluster_budget [expr {($budget - $flop_area) / [llength $clusters]}]
 set menu {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_o21ai_1 sg13g2_and2_1 \
@@ -174,6 +175,37 @@ add_flops $core_flops clk u_core_b/*
 add_flops $core_flops clk u_core_c/*
 add_flops $shared_flops clk {u_[di]mem/*}
 add_flops $fabric_flops fab_clk u_host/u_ahb.*
+add_flops $register_flops clk u_host/u_regs*
+
+# Add a cluster beside the cell that drives each DMEM bank's enable
+# The respin's east priority changes each bank arbiter's decision, which needs more NOR gates there than one
+# cluster holds.
+set arbiter_cells {sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nand2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1}
+foreach bank [$block getInsts] {
+  if {![[$bank getMaster] isBlock] || ![string match u_dmem/* [$bank getName]]} continue
+  set enable [[$bank findITerm A_MEN] getNet]
+  set driver NULL
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "no driver of [$bank getName]/A_MEN"
+  }
+  lassign [$driver getLocation] x y
+  set x [microns $x]
+  set y [microns $y]
+  set group [$driver getGroup]
+  set tie_net NULL
+  foreach master $arbiter_cells {
+    set inst [make_spare $master $x $y $group]
+    tie_inputs $inst $x $y $group
+    lappend untouchable $inst
+    set x [expr {$x + [microns [[$inst getMaster] getWidth]]}]
+  }
+  puts "Spare cluster beside [$driver getName], the driver of [$bank getName]/A_MEN"
+}
 
 global_connect
 

@@ -4,6 +4,10 @@
 setattr -mod -set keep_hierarchy 1 kozhikode_dsp/c:* %M
 setattr -mod -set keep_hierarchy 1 {dsp_core$*} {kdsp_sram_bank$*} {kdsp_tmr_reg$*}
 
+# Keep the DMEM bank arbiters and the host's register block, whose decisions and status bits the respin changes by
+# a metal-only ECO. Flattened, their grants and write strobes have no net of their own to patch.
+setattr -mod -set keep_hierarchy 1 {kdsp_dmem_arbiter$*} {kdsp_regs$*}
+
 # Keep every register whose variable the RTL marks keep. A keep on the variable alone does not stop opt_merge from
 # folding the three copies of a voted register, which share one input, into one flop.
 setattr -set keep 1 w:* a:keep %i %ci1 {t:$*dff*} %i
