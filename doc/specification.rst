@@ -508,6 +508,110 @@ voted run control.
 A core marked failed leaves the block unable to correct a second upset until
 the host clears the mark or resets the core domain.
 
+The resync controller keeps its sequence, failed marks, history, window, run
+control and restart PC in voted registers. The flops in the table below are
+single, and none of them is voted. The injection flops carry the command that
+the host writes to FAULT_CORE, and the register file ignores a command whose
+register index is 0. While FAULT_CORE.INDEX is 0, as after a reset, an upset of
+any one injection flop therefore changes no register. After a fault-injection
+test, write FAULT_CORE with INDEX 0 and CORE 3 to return the block to that
+state. INDEX, BIT and CORE in the table are the fields of FAULT_CORE.
+
+.. list-table:: Single flops of the resync controller and of its host registers
+   :header-rows: 1
+   :widths: 22 16 44 18
+
+   * - Flops
+     - Output
+     - Effect of one upset
+     - Repair
+   * - ``once_pending_q``
+     - ``inject_once_a`` to ``inject_once_c``
+     - Set: a one-time flip of BIT in register INDEX of core CORE, issued in
+       the next cycle in which the controller is idle. Cleared: a flip that
+       the host wrote during a resync is lost.
+     - As an upset of that register: a voter sees it at its next use, and
+       the resync rewrites it
+   * - ``once_q``, one for each core
+     - ``inject_once_a`` to ``inject_once_c``, for one cycle
+     - Set: the same one-time flip, in that core. Cleared: a flip that the
+       host wrote is lost.
+     - As above
+   * - ``hold_q``, one for each core
+     - ``inject_hold_a`` to ``inject_hold_c``
+     - Set while the controller is idle: for one cycle, a write of register
+       INDEX in that core has BIT inverted. Set during a resync: the bit stays
+       set until the controller is idle again, so the copy can write register
+       INDEX wrong in that core, and a second resync follows its first use.
+       Cleared during a held-flip test: the stuck bit is absent for up to one
+       resync.
+     - The next resync. Because the second resync blames that core, the core
+       is marked failed if the first one blamed it as well and nothing
+       retired in between. The host then clears the mark.
+   * - ``index_field_q``, ``bit_field_q``
+     - ``inject_index``, ``inject_bit``
+     - None while no flip is active. During a held flip, the flip moves to
+       another register or bit for one cycle, or for the rest of a resync.
+     - Loaded again from FAULT_CORE in every idle cycle
+   * - ``start_q``
+     - ``resync_start``
+     - ERR_RESYNC bits 15:0 count one resync more, or miss one. Nothing else
+       changes.
+     - None. The count stays wrong until the host clears ERR_RESYNC.
+   * - ``fail_set_q``
+     - ``fail_set``
+     - ERR_RESYNC bits 31:16 count one mark more, or miss one. STATUS and
+       ``irq_err`` follow the voted marks and do not change.
+     - None, as above
+   * - ``read_a_q``, ``read_b_q``, ``read_c_q``
+     - The item vote
+     - During the copy, one copy of one item is wrong and is outvoted.
+       Otherwise none.
+     - The item vote
+   * - ``write_a_q``, ``write_b_q``, ``write_c_q``
+     - ``state_wdata_a`` to ``state_wdata_c``
+     - During the copy, between the vote and the write, one core is given a
+       wrong item. Otherwise none, because each is loaded again before it is
+       written.
+     - As an upset of that item in that core
+   * - Host registers: INDEX, BIT, CORE and HOLD of FAULT_CORE
+     - ``fault_index``, ``fault_bit``, ``fault_core``, and HOLD through
+       ``fault_hold_q``
+     - HOLD set while INDEX is not 0: a stuck bit in one core from then on,
+       which marks that core failed after two to four resyncs, and the block
+       runs on two copies. Any other field alone: none, but FAULT_CORE reads
+       back the upset value.
+     - A host write of FAULT_CORE
+   * - Host registers: ``fault_once_pending_q``, ``fault_once_q``,
+       ``fault_hold_q``
+     - ``fault_once``, ``fault_hold``
+     - As ``once_pending_q`` and ``hold_q``
+     - As above
+   * - Host registers: ``fail_clear_q``, one for each core
+     - ``fail_clear``
+     - Set: for one cycle the core's mark, history and window count clear. A
+       core that is still faulty is marked again after two to four resyncs,
+       and counted again, and ``irq_err`` falls and rises again. A healthy core
+       is marked later than it would be.
+     - The controller marks the core again
+   * - Host registers: ``resync_start_q``, ``fail_set_q``
+     - ERR_RESYNC counts
+     - As ``start_q`` and ``fail_set_q``
+     - As above
+
+Each core registers the injection command beside its register file, and each
+voter registers its mismatch flag and minority vector. These are single flops
+too, but every core and every voter has its own. An upset of a core's copy of
+the command acts on that core alone, like any other upset in it. A mismatch
+flag that an upset sets starts a resync, which rewrites the same values and
+costs its 31 to 37 cycles and one count in ERR_RESYNC. It blames a core only if
+the minority vector beside it blames one too.
+
+The item registers share one clock gate, whose enable comes from the voted
+state. An upset of the gate's latch can only end a pulse early, or add an edge
+in the first half of a cycle that follows one with the gate closed. No item
+is waiting to be written in such a cycle, so no core is changed.
+
 Memories
 ========
 
