@@ -7,9 +7,15 @@ specification, was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. The table keeps each fault they showed,
 with its failing case, severity, the fix now in the design, and the test or run
-that covers it. A bench run is named by its plusarg. Each cover is marked as in
-the bench, where the run already contains the case, or as planned. The table
-records where a finding is covered, not the outcome of the run.
+that covers it. A bench run is named by its plusarg. Each cover gives the run
+or check and its result. Every bench run named in the table passes on the
+frozen RTL of commit b5f5401, which run18q was built from as well (16 of 16
+items of the sign-off command's ``bench`` check). Timing figures come from
+the full sign-off run on run18q (commit b63acac), with extracted wires at the
+slow corner in the ``func`` mode. Run18q's detailed route was cut after two
+passes, so these figures show where the paths stand, not what the final
+layout will give. A figure is the worst slack among the endpoints of the row,
+and the start of that worst path is named with it.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +79,9 @@ records where a finding is covered, not the outcome of the run.
        Resync flushes an ungranted request. The east engine queues a start.
        Base reserve and respin bounds are stated.
      - Core loads into the streamed bank, in the bench
-       (``test=east_conflict``) for the base and planned for the respin. A
-       resync during a held load, in the bench (``test=resync``)
+       (``test=east_conflict``) for the base: pass. The respin case has not
+       run, because no respin has been built yet (a miss). A resync during a
+       held load, in the bench (``test=resync``): pass
    * - DR-6
      - ``lbu``, one unrelated instruction, then a consumer took the raw word,
        a MUL consumer took carry-save terms, and ``macrd`` after a write read
@@ -91,9 +98,11 @@ records where a finding is covered, not the outcome of the run.
      - serious
      - ID works on the raw word. Fetch is issued from registered counts of
        the instruction buffer, so no stall reaches next-PC in its own cycle.
-     - Stall rows in the placed timing report of the run at commit b460e25,
-       where the syndrome-to-clock-gate row misses by 4.37 ns (open), and
-       hazard sequences in the bench (``test=hazards``)
+     - Stall rows on run18q: the enables of the ID/EX clock gates miss by
+       up to 2.18 ns and the next-PC registers by up to 1.47 ns (open). The
+       worst path into each starts at the fetch count register or the run
+       control, not at the syndrome. Hazard sequences in the bench
+       (``test=hazards``): pass
    * - DR-8
      - The load write-back path left out the 0.9 mm fan-out and the 0.65 mm
        peer wire, about 7.1 to 7.5 ns.
@@ -102,9 +111,13 @@ records where a finding is covered, not the outcome of the run.
        nonzero syndrome holds ID for a fetch. For a load it cancels the
        register write, and the corrected value is forwarded from a pending
        register and written in a later free cycle, without a refetch.
-     - Load rows in the placed timing report of the run at commit b460e25,
-       which miss by 5.68 and 4.00 ns (open), and loads and fetches of words
-       with a single injected error in the bench (``test=ecc``)
+     - Load rows on run18q: the load word into the W1 register misses by up
+       to 1.37 ns, from DMEM's bank select register (open). From the W1
+       register, the pending corrected value has +0.47 ns and the fault flag
+       +0.28 ns. The register-file rows miss by up to 1.81 ns, but from the
+       resync halt, and the load path into them was not read alone. Loads
+       and fetches of words with a single injected error in the bench
+       (``test=ecc``): pass
    * - DR-9
      - The unit estimates added up to 29,200 cells against 5,000 more flops in
        the floorplan, so utilization was 49.5% and not 52%.
@@ -142,27 +155,33 @@ records where a finding is covered, not the outcome of the run.
      - Liberty figures stated, request rows end on ``A_MEN`` and ``A_WEN``,
        enables from low address bits and a range compare, SRAM clocks
        balanced.
-     - Request and fetch-address rows in the placed timing report of the run
-       at commit b460e25, which miss by 4.37 and 3.32 ns (open); hold at the
-       fast corner is +0.007 ns before the clock tree (planned after it)
+     - Request and fetch-address rows on run18q: DMEM ``A_MEN`` and
+       ``A_WEN`` miss by 2.11 and 2.22 ns, from the held request address and
+       the read-modify-write register, and IMEM ``A_MEN`` by 1.99 ns, from
+       the run control (open). Hold into all 400 SRAM input pins is met at
+       the fast corner in ``func`` and ``capture``, by 0.027 ns at the least.
+       The SRAM clock pins arrive 0.170 ns before to 0.030 ns after the
+       register mean (finish stage of run18q)
    * - DR-14
      - The band between the memory blocks was miscounted.
      - minor
      - Recomputed from the first synthesis. The band is 765.74 um high and
        holds core regions of 720 x 741 um.
      - Placed-design check in CI (``scripts/check_placed.tcl``, core regions
-       and their separation)
+       and their separation), and on run18q's final layout: pass, 75 of 75
    * - DR-15
      - An IR analysis fed from every strap shows almost no drop.
      - minor
      - Each rail is fed at the chip's TopMetal2 crossings every 75.6 um.
-     - Sign-off drop check with those sources (planned)
+     - Sign-off ``ir`` check on run18q, fed at those crossings (570 points
+       on VDD, 540 on VSS): 1.66 mV on VDD and 1.62 mV on VSS, 0.14% of the
+       supply, pass
    * - DR-16
      - DMEM banks facing north cannot be placed unrotated.
      - minor
      - IMEM in R0, DMEM in MX.
      - Placed-design check of macro orientation in CI
-       (``scripts/check_placed.tcl``)
+       (``scripts/check_placed.tcl``), and on run18q's final layout: pass
 
 Review of the later architecture changes
 ========================================
@@ -171,9 +190,16 @@ Two changes made after the plan was reviewed were reviewed the same way, by a
 reviewer with no part in them: the correction of load words through a pending
 register in each core, and the pipelined resync copy. The reviewer worked the
 cases below through the specification and confirmed each in the RTL. All five
-are fixed in the RTL, and each fix was checked against its failing case in a
-separate simulation harness outside the repository. The bench does not yet
-contain these cases.
+are fixed in the RTL. DR-18 to DR-21 need an internal state that the ports
+cannot set at a chosen cycle, such as a flip that reaches a core in the WB
+cycle of a corrected load, or an upset of one copy of a voted register. A
+probe bound into the bench therefore sets that state in the cycle that the
+case needs, checks the result inside the design, and puts the register back,
+so that the bench run goes on to its own checks. You run the four cases with
+``make -C tests/review``, and with ``make -C tests/review bad`` each case runs
+on a copy of the RTL with its fix undone and must fail there. Both pass on
+the frozen RTL, as the run record Review cases and routed review figures
+gives.
 
 .. list-table::
    :header-rows: 1
@@ -201,26 +227,45 @@ contain these cases.
      - minor
      - Only a load whose word has an error goes to the pending register.
        Clean loads write through the voted port.
-     - Planned bench case in ``test=ecc``
+     - Probe on ``test=ecc``: 903 clean and 195 corrected loads, and no
+       clean load diverted, pass. The check fails on a copy that diverts
+       every load. The failing case itself can no longer be built, so the fix
+       is never exercised, and the row stands as a miss. A load holds MEM for
+       M2 and W1 and leaves WB empty in those cycles, and the pending value is
+       written there, before the next load reaches WB. No clean load met a
+       waiting value in any of the twelve bench runs, and a copy with the fix
+       undone passes as well.
    * - DR-19
      - A once-injection into a register in the WB cycle of a corrected load
        to that register is overwritten by the corrected value and lost.
      - minor
      - The injection waits and applies to the pending write.
-     - Planned bench case in ``test=resync``
+     - Probe on ``test=ecc``: in each core, a one-time flip of the load's
+       register reaches the register file in the WB cycle of a corrected
+       load. The register holds the flip after the pending write, in all
+       three rounds, pass. With the load term taken out of the injection's
+       wait, the flip goes in first and the pending write erases it, fail.
    * - DR-20
      - The restart PC waits about 24 cycles in one unvoted register, so one
        upset restarts all three cores at the same wrong address.
      - serious
      - The restart PC is held in a voted state register.
-     - Planned unit case (an upset cannot be forced from the ports)
+     - Probe on ``test=resync``: one copy of the restart PC upset during the
+       copy of three resyncs, a different copy each time. The restart PC
+       stays the voted one and the bench run passes. With the PC in a single
+       register, the cores restarted at 0x6c instead of 0x7c, fail. The bench
+       run still passed there, because the restart repeated four instructions
+       of a loop that leave the same result.
    * - DR-21
      - A once-injection still waiting when a resync starts is applied during
        the drain to the register that the resync read port selects, and is
        then erased by the copy.
      - minor
      - A waiting injection is held until fetch restarts.
-     - Planned bench case in ``test=resync``
+     - Probe on ``test=resync``: a one-time flip left waiting in a core's
+       register file as the halt reaches it, in three resyncs and each core.
+       Every flip lands after fetch restarts, pass. With the halt taken out
+       of the wait, each flip goes in during the resync, fail.
 
 Second review of the plan
 =========================
@@ -617,7 +662,10 @@ cells between the far unit's boundary and the end register on the worst path.
      - None in the RTL. Without wires both paths have 3.75 and 3.04 ns of
        slack with 20 and 24 cells, so the logic depth is not the cause. The
        buffer chain has to be removed by the repair step of the flow.
-     - Not covered. The next placed run shows whether the chain comes back.
+     - On run18q the pending corrected value and the fault flag, both now
+       read from the W1 register, have +0.47 and +0.28 ns, so the paths
+       pass. Whether repair left a buffer chain on a syndrome net was not
+       read.
    * - P-7
      - ``rst_n`` misses by 0.409 ns into host registers (MAILBOX0,
        INJECT_DATA, among others) and 0.384 ns into the fetch PC of a core.
@@ -632,7 +680,11 @@ cells between the far unit's boundary and the end register on the worst path.
        control every reset, and a register in that path would remove this
        control. The path is real in the capture mode, and whether it needs
        the one-period bound there is a question for the constraints.
-     - Not covered. The constraints are unchanged.
+     - The constraints now hold ``rst_n`` and ``fab_rst_n`` high in
+       ``capture`` and ``shift``, as the tester does, so the path is not
+       timed in those modes. On run18q all 1,306 recovery checks in ``func``
+       pass, the worst by 0.658 ns from the reset register of
+       ``kdsp_core_reset``.
    * - P-8
      - Run6 (commit a00573d), after timing repair: a peer's forwarded result
        through the forward vote, the operand multiplexer, Booth selection and
@@ -652,7 +704,9 @@ cells between the far unit's boundary and the end register on the worst path.
        figures as at 835590f (``mac_per_cycle`` 0.9961, ``cycles`` 9122), and
        the mutants check catches 27 of 30 and 20 of 20 with the known
        survivors 17, 19 and 23. The timing without wires is in the table
-       below. Placed timing has not been run on this change.
+       below. On run18q the product registers miss by up to 1.57 ns, from
+       the multiplier's step register, and the accumulators by up to 1.84 ns,
+       from ``mem_valid_q`` (open).
 
 .. list-table:: Worst slack without wires (ns), netlists of commits 835590f and e3838ca
    :header-rows: 1
