@@ -515,7 +515,10 @@ the host writes to FAULT_CORE, and the register file ignores a command whose
 register index is 0. While FAULT_CORE.INDEX is 0, as after a reset, an upset of
 any one injection flop therefore changes no register. After a fault-injection
 test, write FAULT_CORE with INDEX 0 and CORE 3 to return the block to that
-state. INDEX, BIT and CORE in the table are the fields of FAULT_CORE.
+state. The review probe (``make -C tests/review``, case INJECT-IDLE) upsets
+eight of these flops in turn while the workload runs with INDEX 0, and the
+three cores stay alike with no resync. INDEX, BIT and CORE in the table are
+the fields of FAULT_CORE.
 
 .. list-table:: Single flops of the resync controller and of its host registers
    :header-rows: 1

@@ -385,3 +385,14 @@ kit's decks.
      - 3 after the main passes; 117 antenna nets before the antenna rounds
      -
      - route_run18r.rst
+   * - review cases, probe and bench
+     - RTL of b5f5401; timing facts of run18q's sign-off run
+     - RTL simulation: DR-19 to DR-21 and INJECT-IDLE pass and fail with
+       their fix undone; DR-18's case cannot be built; bench 16 of 16
+     - (run18q's figures per review row)
+     -
+     -
+     -
+     -
+     -
+     - review_cases.rst

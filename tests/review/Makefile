@@ -14,8 +14,9 @@ BENCH_FLAGS = --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lin
   -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -DFUNCTIONAL --top-module kdsp_tb -o bench --x-initial unique --x-assign unique
 PROBE = tests/review/review_probe.sv tests/review/review_single_reg.sv
 
-# case, bench run, RTL file that its undo script changes
-CASES = DR-18:ecc:dsp_core.sv DR-19:ecc:dsp_core.sv DR-20:resync:kdsp_resync.sv DR-21:resync:dsp_core.sv
+# case, bench run, RTL file that its undo script changes (none for INJECT-IDLE, whose bad input is a register index)
+CASES = DR-18:ecc:dsp_core.sv DR-19:ecc:dsp_core.sv DR-20:resync:kdsp_resync.sv DR-21:resync:dsp_core.sv \
+  INJECT-IDLE:workload:-
 
 .PHONY: all bad
 
@@ -44,24 +45,32 @@ all:
 	done; \
 	exit $$status
 
-# Each case runs on a copy of the RTL with its fix undone by tests/cases/review_*.sed and must fail there.
+# Each DR case runs on a copy of the RTL with its fix undone by tests/cases/review_*.sed, and INJECT-IDLE with
+# FAULT_CORE.INDEX at 5. Each must fail there.
 bad:
 	@status=0; \
 	for entry in $(CASES); do \
 	  IFS=: read -r name run file <<<"$$entry"; \
 	  folder=$(BUILD)/bad_$$name; \
-	  script=$(ROOT)/tests/cases/review_$$(echo $$name | tr -d '-' | tr 'A-Z' 'a-z').sed; \
 	  mkdir -p $$folder; \
-	  sed -f $$script $(ROOT)/rtl/$$file >$$folder/$$file; \
-	  if cmp -s $(ROOT)/rtl/$$file $$folder/$$file; then echo "$$name: $$script changes nothing"; status=1; continue; fi; \
-	  echo "building the bench for $$name with $$file undone"; \
-	  files="$(RTL_FILES)"; files=$${files/rtl\/$$file/$$folder\/$$file}; \
+	  files="$(RTL_FILES)"; \
+	  extra=+review_index=5; \
+	  if [ "$$file" != - ]; then \
+	    script=$(ROOT)/tests/cases/review_$$(echo $$name | tr -d '-' | tr 'A-Z' 'a-z').sed; \
+	    sed -f $$script $(ROOT)/rtl/$$file >$$folder/$$file; \
+	    if cmp -s $(ROOT)/rtl/$$file $$folder/$$file; then echo "$$name: $$script changes nothing"; status=1; continue; fi; \
+	    files=$${files/rtl\/$$file/$$folder\/$$file}; \
+	    extra=; \
+	    echo "building the bench for $$name with $$file undone"; \
+	  else \
+	    echo "building the bench for $$name, to run with $$extra"; \
+	  fi; \
 	  $(MAKE) --no-print-directory -s build-one FOLDER=$$folder FILES="$$files" || { status=1; continue; }; \
 	  log=$$folder/$$name.log; \
-	  (cd $(ROOT) && timeout 1800 $$folder/obj/bench +test=$$run +period_ns=7.407 +review=$$name >$$log 2>&1) || true; \
+	  (cd $(ROOT) && timeout 1800 $$folder/obj/bench +test=$$run +period_ns=7.407 +review=$$name $$extra >$$log 2>&1) || true; \
 	  grep -E 'REVIEW|BENCH' $$log | tail -8 || true; \
-	  if grep -q "^REVIEW FAIL $$name" $$log; then echo "$$name: fails on the undone copy, as intended"; \
-	  else echo "$$name: did NOT fail on the undone copy"; status=1; fi; \
+	  if grep -q "^REVIEW FAIL $$name" $$log; then echo "$$name: fails there, as intended"; \
+	  else echo "$$name: did NOT fail"; status=1; fi; \
 	done; \
 	exit $$status
 

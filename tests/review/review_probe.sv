@@ -263,6 +263,50 @@ module review_probe;
     end
   endtask
 
+  // The residual risks: one upset of each injection flop while FAULT_CORE.INDEX
+  // is 0 changes no register and starts no resync. +review_index=N sets the
+  // index first, and the case must then fail.
+  localparam int FLIP_STEPS = 8;
+  localparam int FLIP_WATCH_CYCLES = 60;
+
+  task automatic upset_injection_flop(int step);
+    case (step)
+      0: kdsp_tb.dut.u_resync.once_pending_q = 1'b1;
+      1: kdsp_tb.dut.u_resync.once_q = 3'b010;
+      2: kdsp_tb.dut.u_resync.hold_q = 3'b100;
+      3: kdsp_tb.dut.u_core_a.inject_once_q = 1'b1;
+      4: kdsp_tb.dut.u_core_b.inject_hold_q = 1'b1;
+      5: kdsp_tb.dut.u_host.u_regs.fault_once_pending_q = 1'b1;
+      6: kdsp_tb.dut.u_host.u_regs.fault_once_q = 1'b1;
+      default: kdsp_tb.dut.u_host.u_regs.fault_hold_q = 1'b1;
+    endcase
+  endtask
+
+  task automatic injection_flops_idle();
+    int index = 0;
+    int changed;
+    void'($value$plusargs("review_index=%d", index));
+    do @(negedge clk); while (kdsp_tb.dut.u_resync.run_q !== 1'b1);
+    repeat (200) @(negedge clk);
+    kdsp_tb.dut.u_host.u_regs.fault_index_q = 4'(index);
+    repeat (10) @(negedge clk);
+    for (int step = 0; step < FLIP_STEPS; step++) begin
+      $display("[%0t] REVIEW %s: upset %0d of the injection flops, FAULT_CORE.INDEX %0d", $time, case_name, step,
+               index);
+      upset_injection_flop(step);
+      changed = 0;
+      for (int cycle = 0; cycle < FLIP_WATCH_CYCLES; cycle++) begin
+        @(negedge clk);
+        for (int r = 1; r < 16; r++) begin
+          if (row(0, 4'(r)) !== row(1, 4'(r)) || row(1, 4'(r)) !== row(2, 4'(r))) changed++;
+        end
+        if (kdsp_tb.dut.u_resync.state_q != 2'd0) changed++;
+      end
+      if (changed != 0) miss($sformatf("upset %0d changed a register or started a resync", step));
+      else passes++;
+    end
+  endtask
+
   initial begin
     if ($value$plusargs("review=%s", case_name)) begin
       $display("[%0t] REVIEW %s: started", $time, case_name);
@@ -271,6 +315,7 @@ module review_probe;
         "DR-19": flip_in_load_writeback();
         "DR-20": restart_pc_upset();
         "DR-21": waiting_flip_at_halt();
+        "INJECT-IDLE": injection_flops_idle();
         default: miss("unknown case");
       endcase
     end
@@ -283,6 +328,8 @@ module review_probe;
         $display("REVIEW %s: %0d clean loads, %0d of them while a corrected value waited, %0d corrected loads",
                  case_name, clean_loads, clean_while_pending, diverted_loads);
         if (clean_loads == 0 || diverted_loads == 0) miss("the run has no clean or no corrected loads");
+      end else if (case_name == "INJECT-IDLE") begin
+        if (passes < FLIP_STEPS) miss($sformatf("%0d of %0d upsets left the cores alike", passes, FLIP_STEPS));
       end else if (passes < ROUNDS) begin
         miss($sformatf("%0d of %0d rounds passed", passes, ROUNDS));
       end
