@@ -592,10 +592,11 @@ the fields of FAULT_CORE.
      - As above
    * - Host registers: ``fail_clear_q``, one for each core
      - ``fail_clear``
-     - Set: for one cycle the core's mark, history and window count clear. A
-       core that is still faulty is marked again after two to four resyncs,
-       and counted again, and ``irq_err`` falls and rises again. A healthy core
-       is marked later than it would be.
+     - Set: the core's mark, history and window count are cleared, as by a
+       host clear through STATUS. A marked core that is still faulty is
+       marked again after two to four resyncs and counted again, and
+       ``irq_err`` falls and rises again. For a core without a mark, only its
+       count starts again.
      - The controller marks the core again
    * - Host registers: ``resync_start_q``, ``fail_set_q``
      - ERR_RESYNC counts
