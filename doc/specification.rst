@@ -533,8 +533,8 @@ the fields of FAULT_CORE.
      - Set: a one-time flip of BIT in register INDEX of core CORE, issued in
        the next cycle in which the controller is idle. Cleared: a flip that
        the host wrote during a resync is lost.
-     - As an upset of that register: a voter sees it at its next use, and
-       the resync rewrites it
+     - As an upset of that register, which a voter sees at its next use and
+       the resync then rewrites
    * - ``once_q``, one for each core
      - ``inject_once_a`` to ``inject_once_c``, for one cycle
      - Set: the same one-time flip, in that core. Cleared: a flip that the
@@ -595,7 +595,7 @@ the fields of FAULT_CORE.
      - Set: the core's mark, history and window count are cleared, as by a
        host clear through STATUS. A marked core that is still faulty is
        marked again after two to four resyncs and counted again, and
-       ``irq_err`` falls and rises again. For a core without a mark, only its
+       ``irq_err`` can fall and rise again. For a core without a mark, only its
        count starts again.
      - The controller marks the core again
    * - Host registers: ``resync_start_q``, ``fail_set_q``
