@@ -14,7 +14,7 @@ module review_probe;
 
   wire clk = kdsp_tb.clk;
 
-  // per-core views, index 0 for core A
+  // view each core's signals, index 0 for core A
   logic [2:0]  wb_load;
   logic [2:0]  load_error;
   logic [2:0]  load_divert;
@@ -108,7 +108,7 @@ module review_probe;
     $display("[%0t] REVIEW %s: %s", $time, case_name, message);
   endfunction
 
-  // DR-18: a clean load writes through the voted port, also while a corrected value waits
+  // check that a clean load writes through the voted port, also while a corrected value waits (DR-18)
   task automatic clean_loads_voted();
     forever begin
       @(negedge clk);
@@ -126,7 +126,7 @@ module review_probe;
     end
   endtask
 
-  // DR-19: a flip into the register of a corrected load, given in its WB cycle, lands in the pending write
+  // give a flip of a corrected load's register in its WB cycle, and find it in the pending write (DR-19)
   task automatic flip_in_load_writeback();
     logic [3:0]  index;
     logic [4:0]  bit_index;
@@ -182,7 +182,7 @@ module review_probe;
     end
   endtask
 
-  // DR-20: one upset copy of the restart PC changes neither the voted PC nor the restart
+  // upset one copy of the restart PC, and check the restart (DR-20)
   task automatic restart_pc_upset();
     logic [31:0] voted_at_drain;
     logic [29:0] mask;
@@ -213,7 +213,7 @@ module review_probe;
     end
   endtask
 
-  // DR-21: a one-time flip that waits in the register file as the halt arrives lands after fetch restarts
+  // leave a one-time flip waiting as the halt arrives, and find it after fetch restarts (DR-21)
   task automatic waiting_flip_at_halt();
     logic [3:0]  index;
     logic [4:0]  bit_index;
@@ -263,9 +263,9 @@ module review_probe;
     end
   endtask
 
-  // The residual risks: one upset of each injection flop while FAULT_CORE.INDEX
-  // is 0 changes no register and starts no resync. +review_index=N sets the
-  // index first, and the case must then fail.
+  // Upset each injection flop once while FAULT_CORE.INDEX is 0, which must
+  // change no register and start no resync. +review_index=N sets the index
+  // first, and the case must then fail.
   localparam int FLIP_STEPS = 8;
   localparam int FLIP_WATCH_CYCLES = 60;
 

@@ -14,7 +14,7 @@ module review_single_reg #(
   logic [WIDTH-1:0] copy_b_q;
   logic [WIDTH-1:0] copy_c_q;
 
-  // one flop drives the output, the other copies are never read
+  // drive the output from one flop alone
   assign q = copy_a_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
