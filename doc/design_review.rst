@@ -15,7 +15,10 @@ the full sign-off run on run18q (commit b63acac), with extracted wires at the
 slow corner in the ``func`` mode. Run18q's detailed route was cut after two
 passes, so these figures show where the paths stand, not what the final
 layout will give. A figure is the worst slack among the endpoints of the row,
-and the start of that worst path is named with it.
+and the start of that worst path is named with it. A figure read alone comes
+from a trial on the same layout for one group of starts, with the flow's
+timing setup and the finish stage's extraction. It reads 0.25 ns more slack
+than the sign-off run on the one path that both report.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +104,10 @@ and the start of that worst path is named with it.
      - Stall rows on run18q: the enables of the ID/EX clock gates miss by
        up to 2.18 ns and the next-PC registers by up to 1.47 ns (open). The
        worst path into each starts at the fetch count register or the run
-       control, not at the syndrome. Hazard sequences in the bench
-       (``test=hazards``): pass
+       control, not at the syndrome. Read alone, the fetch word reaches the
+       gates at -0.69 ns, and no path from it into the next-PC registers has
+       less than 6.19 ns. Hazard sequences in the bench (``test=hazards``):
+       pass
    * - DR-8
      - The load write-back path left out the 0.9 mm fan-out and the 0.65 mm
        peer wire, about 7.1 to 7.5 ns.
@@ -115,8 +120,9 @@ and the start of that worst path is named with it.
        to 1.37 ns, from DMEM's bank select register (open). From the W1
        register, the pending corrected value has +0.47 ns and the fault flag
        +0.28 ns. The register-file rows miss by up to 1.81 ns, but from the
-       resync halt, and the load path into them was not read alone. Loads
-       and fetches of words with a single injected error in the bench
+       resync halt. Read alone, the load word reaches them at -0.74 ns, from
+       core C's W1 register through the write vote into core B. Loads and
+       fetches of words with a single injected error in the bench
        (``test=ecc``): pass
    * - DR-9
      - The unit estimates added up to 29,200 cells against 5,000 more flops in
@@ -664,8 +670,9 @@ cells between the far unit's boundary and the end register on the worst path.
        buffer chain has to be removed by the repair step of the flow.
      - On run18q the pending corrected value and the fault flag, both now
        read from the W1 register, have +0.47 and +0.28 ns, so the paths
-       pass. Whether repair left a buffer chain on a syndrome net was not
-       read.
+       pass. Read alone, the worst path into the pending value has 20 cells,
+       among them three ``sg13g2_buf_1`` fan-out buffers in series (0.89 ns),
+       so the long chain has not come back.
    * - P-7
      - ``rst_n`` misses by 0.409 ns into host registers (MAILBOX0,
        INJECT_DATA, among others) and 0.384 ns into the fetch PC of a core.
@@ -705,7 +712,7 @@ cells between the far unit's boundary and the end register on the worst path.
        the mutants check catches 27 of 30 and 20 of 20 with the known
        survivors 17, 19 and 23. The timing without wires is in the table
        below. On run18q the product registers miss by up to 1.57 ns, from
-       the multiplier's step register, and the accumulators by up to 1.84 ns,
+       the multiply step counter, and the accumulators by up to 1.84 ns,
        from ``mem_valid_q`` (open).
 
 .. list-table:: Worst slack without wires (ns), netlists of commits 835590f and e3838ca

@@ -169,6 +169,34 @@ boundary registers have since moved every row, so a row of the table compares
 the same function, not the same path. The IR drop row (DR-15) reads the same
 run's ``ir`` check: 1.66 mV on VDD and 1.62 mV on VSS.
 
+Paths read alone
+================
+
+Since the timing facts hold only the worst path into each endpoint, the
+syndrome and load paths of DR-7, DR-8 and P-6 were timed alone in a trial,
+``runs/review_paths.tcl``, on run18q's ``final.odb`` with the finish stage's
+``final.spef``, both linked into ``/var/cache/kdsp-review/paths``::
+
+  make run-script SCRIPT=runs/review_paths.tcl BUILD=/var/cache/kdsp-review/paths THREADS=2 \
+    REVIEW_DB=/var/cache/kdsp-review/paths/final.odb REVIEW_SPEF=/var/cache/kdsp-review/paths/final.spef
+
+It reads the project's constraints in the flow's mode and took 2 min. On the
+one path that both report, into ``u_core_b/fix_data_q[20]``, it reads +0.725
+ns where the sign-off run read +0.471 ns, so its figures are about 0.25 ns
+better than the sign-off's::
+
+  REVIEW PATH fetch word to the ID/EX clock gates: slack -0.693 ns, u_core_c/u_fetch.receive_word_q[15]$_DFF_P_/Q -> u_core_c/u_ex_operand_gate.u_cell/GATE
+  REVIEW PATH fetch word to the next PC: slack 6.189 ns, u_core_b/u_fetch.g_entry[2].word_q[36]$_DFF_P_/Q -> u_core_c/u_fetch.fetch_pc_q[13]$_DFF_PN0_/SCD
+  REVIEW PATH load word to the register-file rows: slack -0.740 ns, u_core_c/load_word_q[1]$_DFF_P_/Q -> u_core_b/u_regfile.g_row[14].value_q[3]$_DFF_P_/D
+  REVIEW PATH load word to the pending corrected value: slack 0.725 ns, u_core_b/load_word_q[31]$_DFF_P_/Q -> u_core_b/fix_data_q[20]$_DFF_P_/D
+
+The worst path from the fetch word into the next-PC registers is a scan hop,
+so no functional path there comes near the limit. The path into the pending
+value runs through six ``xnor2`` levels of the syndrome, a ``rebuffer`` cell,
+the correction and three ``sg13g2_buf_1`` fan-out buffers in series (0.89
+ns), 20 cells in all. The chain of 36 buffers that P-6 found in run6 is not
+there.
+
 The residual risks
 ==================
 
@@ -190,8 +218,8 @@ Not covered
 
 - DR-18's fix is not exercised, as above.
 - DR-5's respin case has not run, because no respin has been built.
-- The load path into the register-file rows and the syndrome paths of DR-7
-  were not read alone, and P-6's buffer chain was not looked for.
+- The paths read alone come from the trial's timing setup, not from the
+  sign-off command, and only at the slow corner.
 - The effects in the residual-risk table other than INJECT-IDLE's rest on the
   reading of the RTL, not on a run.
 - The probe reaches signals by their RTL names, so a rename in the RTL stops
