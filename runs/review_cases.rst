@@ -95,8 +95,8 @@ Routed figures for the review table
 ===================================
 
 The timing rows of the review table now read run18q's full sign-off run with
-``--record`` (route_run18r.rst), on the layout of commit b63acac. No timing was
-run again. The figures come from the sign-off
+``--record`` (route_run18r.rst), on the layout of commit b63acac. The
+sign-off timing was not run again. The figures come from the sign-off
 command's timing facts for the ``func`` mode (``timing/func/*/sta.tsv`` in
 that run's output folder), which hold the worst path for each endpoint. Each
 row below is the worst slack of a group of endpoints, with the start of that
