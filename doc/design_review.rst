@@ -201,9 +201,10 @@ cannot set at a chosen cycle, such as a flip that reaches a core in the WB
 cycle of a corrected load, or an upset of one copy of a voted register. A
 probe bound into the bench therefore sets that state in the cycle that the
 case needs, checks the result inside the design, and puts the register back,
-so that the bench run goes on to its own checks. You run the four cases with
-``make -C tests/review``, and with ``make -C tests/review bad`` each case runs
-on a copy of the RTL with its fix undone and must fail there. Both pass on
+so that the bench run goes on to its own checks. You run the four cases, and
+a fifth for the specification's residual risks, with ``make -C tests/review``.
+With ``make -C tests/review bad`` each case runs on a copy of the RTL with its
+fix undone and must fail there. Both pass on
 the frozen RTL, as the run record Review cases and routed review figures
 gives.
 

@@ -98,7 +98,7 @@ The timing rows of the review table now read run18q's full sign-off run with
 ``--record`` (route_run18r.rst), on the layout of commit b63acac. The
 sign-off timing was not run again. The figures come from the sign-off
 command's timing facts for the ``func`` mode (``timing/func/*/sta.tsv`` in
-that run's output folder), which hold the worst path for each endpoint. Each
+that run's output folder, ``/var/cache/kdsp-run18q/so_full``), which hold the worst path for each endpoint. Each
 row below is the worst slack of a group of endpoints, with the start of that
 path. A path that is not the worst into its endpoint is not in these facts, so
 a row cannot be read for one start alone.
