@@ -396,3 +396,14 @@ kit's decks.
      -
      - 73,856 cells as synthesized (74,225 for the base of the same commit)
      - respin_patches.rst
+   * - review cases, probe and bench
+     - RTL of b5f5401; timing facts of run18q's sign-off run
+     - RTL simulation: DR-19 to DR-21 and INJECT-IDLE pass and fail with
+       their fix undone; DR-18's case cannot be built; bench 16 of 16
+     - (run18q's figures per review row)
+     -
+     -
+     -
+     -
+     -
+     - review_cases.rst
