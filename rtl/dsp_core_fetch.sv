@@ -34,6 +34,13 @@ module dsp_core_fetch (
   logic [38:0] receive_word_q;
   logic        receive_clk;
   logic [2:0]  count_q;
+  (* keep *) logic [3:0] filled_q;
+  (* keep *) logic head_select_low_q;
+  (* keep *) logic head_select_middle_q;
+  (* keep *) logic head_select_high_q;
+  logic [3:0]  filled_next;
+  logic [3:0]  filled_before;
+  logic [3:0]  filled_after;
   logic        clean_q;
   logic [38:0] entry_q [4];
   logic [3:0]  entry_clk;
@@ -44,7 +51,6 @@ module dsp_core_fetch (
   logic        received;
   logic [2:0]  occupancy;
   logic        accepted;
-  logic        from_buffer;
   logic [38:0] head_raw;
   logic        head_clean;
   logic [31:0] corrected_word;
@@ -102,13 +108,18 @@ module dsp_core_fetch (
     receive_word_q <= fetch_word;
   end
 
-  // present the oldest word to ID
-  assign from_buffer = count_q != 3'd0;
-  assign head_raw    = from_buffer ? entry_q[0] : receive_word_q;
-  assign head_clean  = from_buffer & clean_q;
-  assign head_valid  = (from_buffer | receive_valid_q) & ~flush;
-  assign head_word   = head_raw[31:0];
-  assign head_pc     = head_pc_q;
+  // Present the oldest word to ID. Each third of the head multiplexer has its
+  // own copy of the buffer's first fill flag, because one flop driving all 39
+  // selects put two fan-out buffer levels at the start of the syndrome path.
+  // The copies are separate variables, since synthesis merged equal bits of
+  // one vector in spite of the keep attribute.
+  assign head_raw[12:0]  = head_select_low_q ? entry_q[0][12:0] : receive_word_q[12:0];
+  assign head_raw[25:13] = head_select_middle_q ? entry_q[0][25:13] : receive_word_q[25:13];
+  assign head_raw[38:26] = head_select_high_q ? entry_q[0][38:26] : receive_word_q[38:26];
+  assign head_clean      = filled_q[0] & clean_q;
+  assign head_valid      = (filled_q[0] | receive_valid_q) & ~flush;
+  assign head_word       = head_raw[31:0];
+  assign head_pc         = head_pc_q;
 
   assign head_out_of_range = head_pc_q[31:12] != 20'd0;
 
@@ -124,29 +135,41 @@ module dsp_core_fetch (
   assign head_correct       = head_valid & ~head_clean & ~head_out_of_range & check_error & check_corrected;
   assign head_uncorrectable = head_valid & ~head_clean & ~head_out_of_range & check_uncorrectable;
 
-  // shift the buffer as ID takes words and received words join
+  // Shift the buffer as ID takes words and received words join. An entry
+  // takes the next one while that is filled and the received word otherwise.
+  // The choice leaves out consume, which is late, because an entry whose
+  // successor is filled is written only when ID takes a word.
+  assign filled_before = {filled_q[2:0], 1'b1};
+  assign filled_after  = {1'b0, filled_q[3:1]};
+
   always_comb begin
     entry_enable = 4'b0000;
-    for (int e = 0; e < 4; e++) begin
-      entry_next[e] = receive_word_q;
+    for (int e = 0; e < 3; e++) begin
+      entry_next[e] = filled_q[e + 1] ? entry_q[e + 1] : receive_word_q;
     end
+    entry_next[3] = receive_word_q;
     if (!flush) begin
-      for (int e = 0; e < 4; e++) begin
-        if (consume) begin
-          entry_enable[e] = (count_q > 3'(e + 1)) | ((count_q == 3'(e + 1)) & received);
-        end else begin
-          entry_enable[e] = (count_q == 3'(e)) & received;
-        end
-      end
-      for (int e = 0; e < 3; e++) begin
-        if (consume & (count_q > 3'(e + 1))) begin
-          entry_next[e] = entry_q[e + 1];
-        end
+      if (consume) begin
+        entry_enable = filled_after | (filled_q & {4{received}});
+      end else begin
+        entry_enable = filled_before & ~filled_q & {4{received}};
       end
       if (head_correct) begin
         entry_enable[0] = 1'b1;
         entry_next[0]   = {7'd0, corrected_word};
       end
+    end
+  end
+
+  // follow the fill as a thermometer code, one flag for each entry
+  always_comb begin
+    filled_next = filled_q;
+    if (flush) begin
+      filled_next = 4'b0000;
+    end else if (received & ~consume) begin
+      filled_next = filled_before;
+    end else if (consume & ~received) begin
+      filled_next = filled_after;
     end
   end
 
@@ -172,10 +195,18 @@ module dsp_core_fetch (
   // track buffer fill, the corrected head and its PC
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_q   <= 3'd0;
-      clean_q   <= 1'b0;
-      head_pc_q <= '0;
+      count_q              <= 3'd0;
+      filled_q             <= 4'b0000;
+      head_select_low_q    <= 1'b0;
+      head_select_middle_q <= 1'b0;
+      head_select_high_q   <= 1'b0;
+      clean_q              <= 1'b0;
+      head_pc_q            <= '0;
     end else begin
+      filled_q             <= filled_next;
+      head_select_low_q    <= filled_next[0];
+      head_select_middle_q <= filled_next[0];
+      head_select_high_q   <= filled_next[0];
       if (flush) begin
         count_q <= 3'd0;
       end else begin
