@@ -44,8 +44,10 @@ module kdsp_east (
 
   // read side
   logic [9:0]  read_addr_q;
+  logic [9:0]  read_addr_next_q;
   logic [10:0] read_left_q;
   logic        read_last_q;
+  logic        read_more_q;
   logic        granted_q;
   logic        arriving_q;
   logic [9:0]  next_addr;
@@ -130,10 +132,12 @@ module kdsp_east (
   end
 
   // The grant arrives late in the cycle, so it only sets a flag here and the
-  // address and count catch up in the next cycle.
-  assign next_addr = read_addr_q + {9'd0, granted_q};
+  // address and count catch up in the next cycle. The following address and
+  // the count's test for zero are registered a cycle ahead, so that the grant
+  // flag reaches the bank select through one multiplexer, not an adder.
+  assign next_addr = granted_q ? read_addr_next_q : read_addr_q;
   assign next_left = read_left_q - {10'd0, granted_q};
-  assign reading = (read_left_q != 11'd0) & ~(granted_q & read_last_q);
+  assign reading = read_more_q & ~(granted_q & read_last_q);
   assign switching = ~reading & queue_unread_q;
 
   // pick the running burst, the queued one, or a fresh start
@@ -153,8 +157,9 @@ module kdsp_east (
 
   // Read only when the word is sure of a place: words held, words in flight
   // and this one must fit even if nothing leaves for three cycles.
-  assign committed = {3'd0, out_full_q} + {1'b0, count} + {3'd0, granted_q} + {3'd0, arriving_q};
-  assign credit = committed < 4'(CAPACITY);
+  // The grant flag only picks between two compares made without it.
+  assign committed = {3'd0, out_full_q} + {1'b0, count} + {3'd0, arriving_q};
+  assign credit = granted_q ? (committed < 4'(CAPACITY - 1)) : (committed < 4'(CAPACITY));
 
   assign east_req = request_any & credit;
   assign east_addr = request_addr;
@@ -162,14 +167,18 @@ module kdsp_east (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_addr_q <= 10'd0;
+      read_addr_next_q <= 10'd1;
       read_left_q <= 11'd0;
       read_last_q <= 1'b0;
+      read_more_q <= 1'b0;
       granted_q <= 1'b0;
       arriving_q <= 1'b0;
     end else begin
       read_addr_q <= request_addr;
+      read_addr_next_q <= request_addr + 10'd1;
       read_left_q <= request_left;
       read_last_q <= (request_left == 11'd1);
+      read_more_q <= (request_left != 11'd0);
       granted_q <= east_grant & east_req;
       arriving_q <= granted_q;
     end
