@@ -30,10 +30,11 @@ module kdsp_west (
   logic [31:0] in_data_q;
 
   logic [9:0]  entry_addr [DEPTH];
-  logic [31:0] entry_data [DEPTH];
-  logic [31:0] head_data;
+  logic [38:0] entry_word [DEPTH];
+  logic [38:0] in_word;
   logic [2:0]  write_ptr_q;
   logic [2:0]  read_ptr_q;
+  logic [2:0]  read_ptr_next_q;
   logic        granted_q;
   logic [2:0]  head_ptr;
   logic [2:0]  count;
@@ -69,16 +70,24 @@ module kdsp_west (
   end
 
   // The grant arrives late in the cycle, so it only sets a flag here. The
-  // read pointer catches up with it in the next cycle.
-  assign head_ptr = read_ptr_q + {2'b00, granted_q};
+  // read pointer catches up with it in the next cycle, picking a pointer that
+  // was incremented a cycle ahead.
+  assign head_ptr = granted_q ? read_ptr_next_q : read_ptr_q;
   assign count = write_ptr_q - head_ptr;
   assign push = in_valid_q & ~count[2];
+
+  // Encode the word before it enters the FIFO, so that the check bits are
+  // not computed behind the late head select on the way to the bank.
+  kdsp_secded_enc u_enc (
+    .data(in_data_q),
+    .word(in_word)
+  );
 
   // write the next ring slot at push
   always_ff @(posedge clk) begin
     if (push) begin
       entry_addr[write_ptr_q[1:0]] <= ring_base + alloc_q[9:0];
-      entry_data[write_ptr_q[1:0]] <= in_data_q;
+      entry_word[write_ptr_q[1:0]] <= in_word;
     end
   end
 
@@ -89,17 +98,20 @@ module kdsp_west (
     if (!rst_n) begin
       write_ptr_q <= 3'd0;
       read_ptr_q <= 3'd0;
+      read_ptr_next_q <= 3'd1;
       granted_q <= 1'b0;
       alloc_q <= 11'd0;
       write_q <= 11'd0;
     end else if (ring_clear) begin
       write_ptr_q <= 3'd0;
       read_ptr_q <= 3'd0;
+      read_ptr_next_q <= 3'd1;
       granted_q <= 1'b0;
       alloc_q <= 11'd0;
       write_q <= 11'd0;
     end else begin
       read_ptr_q <= head_ptr;
+      read_ptr_next_q <= head_ptr + 3'd1;
       granted_q <= west_grant & west_req;
       if (push) begin
         write_ptr_q <= write_ptr_q + 3'd1;
@@ -114,12 +126,7 @@ module kdsp_west (
   // present the oldest word
   assign west_req = (count != 3'd0);
   assign west_addr = entry_addr[head_ptr[1:0]];
-  assign head_data = entry_data[head_ptr[1:0]];
-
-  kdsp_secded_enc u_enc (
-    .data(head_data),
-    .word(west_wdata)
-  );
+  assign west_wdata = entry_word[head_ptr[1:0]];
 
   // count free ring slots from the software read index
   always_comb begin
