@@ -240,6 +240,14 @@ Each lane registers three carry-save rows of its array at the end of EX. In MEM
 the last 3:2 level reduces them to one carry-save pair, which both the
 accumulate and the assembly of a multiply result read.
 
+With one lane, the halves of the operands that each step feeds to the array
+are chosen by two flops (``multiplicand_high_q`` and ``multiplier_high_q``)
+that are loaded with the decode of the next step, not by a decode of
+``ex_step_q``. The accumulator enters the MEM half's sum only for a valid MAC.
+That condition is registered a cycle ahead in two flops
+(``mem_accumulate_low_q`` and ``mem_accumulate_high_q``), one for each 20-bit
+half of the accumulator. These four flops carry the ``keep`` attribute.
+
 ``minstret`` counts a retirement one cycle after WB, so an access to it waits
 until WB is empty as well.
 

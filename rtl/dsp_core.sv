@@ -153,6 +153,7 @@ module dsp_core #(
   // ID/EX register
   logic        ex_valid_q;
   logic [1:0]  ex_step_q;
+  logic [1:0]  ex_step_next;
   logic        ex_operand_clk;
   logic        ex_control_clk;
   logic [31:0] ex_op_a_q;
@@ -264,6 +265,8 @@ module dsp_core #(
   logic        mem_load_q;
   logic [2:0]  mem_funct3_q;
   logic        mem_mac_q;
+  (* keep *) logic mem_accumulate_low_q;
+  (* keep *) logic mem_accumulate_high_q;
   logic        mem_mac_write_q;
   logic        mem_mac_clear_q;
   logic        mem_lane_q;
@@ -518,17 +521,22 @@ module dsp_core #(
 
   // decode to execute register
 
+  always_comb begin
+    ex_step_next = ex_step_q;
+    if (ex_load) begin
+      ex_step_next = 2'd0;
+    end else if (ex_step & ex_multiply_q & ~mul_last) begin
+      ex_step_next = ex_step_q + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ex_valid_q <= 1'b0;
       ex_step_q  <= 2'd0;
     end else begin
       ex_valid_q <= ex_load | ex_hold;
-      if (ex_load) begin
-        ex_step_q <= 2'd0;
-      end else if (ex_step & ex_multiply_q & ~mul_last) begin
-        ex_step_q <= ex_step_q + 2'd1;
-      end
+      ex_step_q  <= ex_step_next;
     end
   end
 
@@ -837,8 +845,24 @@ module dsp_core #(
       assign lane1_multiplier   = b_high;
       assign step_phase         = (ex_step_q == 2'd0) ? PHASE_LOW : PHASE_FINAL;
     end else begin : g_operands_one
-      assign lane0_multiplicand = (ex_step_q == 2'd1 || ex_step_q == 2'd2) ? a_high : a_low;
-      assign lane0_multiplier   = ex_step_q[0] ? b_high : b_low;
+      // Decode the operand halves of the next step into flops of their own.
+      // Taken from ex_step_q, each select reached its 17 multiplexers only
+      // through three levels of fan-out buffers.
+      (* keep *) logic multiplicand_high_q;
+      (* keep *) logic multiplier_high_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          multiplicand_high_q <= 1'b0;
+          multiplier_high_q   <= 1'b0;
+        end else begin
+          multiplicand_high_q <= (ex_step_next == 2'd1) | (ex_step_next == 2'd2);
+          multiplier_high_q   <= ex_step_next[0];
+        end
+      end
+
+      assign lane0_multiplicand = multiplicand_high_q ? a_high : a_low;
+      assign lane0_multiplier   = multiplier_high_q ? b_high : b_low;
       assign lane1_multiplicand = 17'd0;
       assign lane1_multiplier   = 17'd0;
       always_comb begin
@@ -869,16 +893,24 @@ module dsp_core #(
   // stores and accumulator writes out of MEM while the fault is unknown.
   assign mem_kill = (halt_q & mem_blocked) | ~run | fault_q;
 
+  // A MAC in MEM adds the accumulator to its product. That test
+  // (mem_valid_q & mem_mac_q) is kept a cycle ahead in two flops, one for
+  // each half of the accumulator, so that it reaches the 40 addend gates
+  // without a tree of fan-out buffers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_valid_q   <= 1'b0;
       mem_phase_q   <= PHASE_NONE;
+      mem_accumulate_low_q  <= 1'b0;
+      mem_accumulate_high_q <= 1'b0;
       mem_request_q <= 1'b0;
       mem_read_q    <= 1'b0;
       mem_receive_q <= 1'b0;
     end else begin
       mem_valid_q   <= (ex_fire & ~trap_now) | (mem_valid_q & mem_wait & ~mem_kill);
       mem_phase_q   <= (ex_step & ex_multiply_q) ? step_phase : PHASE_NONE;
+      mem_accumulate_low_q  <= ((ex_fire & ~trap_now) | (mem_valid_q & mem_wait & ~mem_kill)) & (ex_fire ? ex_mac_q : mem_mac_q);
+      mem_accumulate_high_q <= ((ex_fire & ~trap_now) | (mem_valid_q & mem_wait & ~mem_kill)) & (ex_fire ? ex_mac_q : mem_mac_q);
       mem_request_q <= (ex_fire & request_valid) | (mem_request_q & dmem_wait & ~mem_kill);
       mem_read_q    <= mem_valid_q & mem_load_q & ~mem_kill & ((mem_request_q & ~dmem_wait) | (mem_read_q & dmem_wait));
       mem_receive_q <= mem_valid_q & mem_load_q & ~mem_kill & mem_read_q & ~dmem_wait;
@@ -927,7 +959,7 @@ module dsp_core #(
     .multiplicand   (lane0_multiplicand),
     .multiplier     (lane0_multiplier),
     .product_load   (product_load),
-    .add_accumulator(mem_valid_q & mem_mac_q),
+    .add_accumulator({mem_accumulate_high_q, mem_accumulate_low_q}),
     .accumulate     (mem_commit & mem_mac_q),
     .acc_write      (mem_commit & mem_mac_write_q & ~mem_lane_q),
     .acc_clear      (~run | (mem_commit & mem_mac_clear_q & ~mem_lane_q)),
@@ -948,7 +980,7 @@ module dsp_core #(
         .multiplicand   (lane1_multiplicand),
         .multiplier     (lane1_multiplier),
         .product_load   (product_load),
-        .add_accumulator(mem_valid_q & mem_mac_q),
+        .add_accumulator({mem_accumulate_high_q, mem_accumulate_low_q}),
         .accumulate     (mem_commit & mem_mac_q),
         .acc_write      (mem_commit & mem_mac_write_q & mem_lane_q),
         .acc_clear      (~run | (mem_commit & mem_mac_clear_q & mem_lane_q)),

@@ -6,7 +6,7 @@ module dsp_core_mac_lane (
   input  logic [16:0] multiplicand,
   input  logic [16:0] multiplier,
   input  logic        product_load,
-  input  logic        add_accumulator,
+  input  logic [1:0]  add_accumulator,
   input  logic        accumulate,
   input  logic        acc_write,
   input  logic        acc_clear,
@@ -67,7 +67,8 @@ module dsp_core_mac_lane (
   assign product_carry = ((product_sum_q & product_carry_q) | (product_sum_q & product_extra_q) | (product_carry_q & product_extra_q)) << 1;
 
   // add product, bias correction and accumulator in carry-save form
-  assign addend       = add_accumulator ? accumulator : 40'd0;
+  assign addend[19:0]  = add_accumulator[0] ? accumulator[19:0] : 20'd0;
+  assign addend[39:20] = add_accumulator[1] ? accumulator[39:20] : 20'd0;
   assign merged_sum   = addend ^ {6'd0, product_sum} ^ {6'd0, product_carry};
   assign merged_carry = ((addend & {6'd0, product_sum}) | (addend & {6'd0, product_carry}) | ({6'd0, product_sum} & {6'd0, product_carry})) << 1;
   assign biased_sum   = merged_sum ^ merged_carry ^ BIAS_CORRECTION;
