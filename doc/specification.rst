@@ -386,6 +386,10 @@ controller runs these steps:
    still see their registered halt in this cycle, and DMEM its flush, which
    change nothing because the pipelines are empty.
 
+Each core registers the halt in two flops with the same next state:
+``halt_q`` for the pipeline and ``halt_read_q`` for the index select of read
+port C, which starts the item read. Both carry the ``keep`` attribute.
+
 A mismatch during the drain or the copy starts the sequence again from the
 drain. The halt stays asserted, so the cores report their empty pipelines at
 once. A drained report counts only once the halt has been seen by the cores,

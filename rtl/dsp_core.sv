@@ -346,7 +346,8 @@ module dsp_core #(
   logic        inject_hold_q;
   logic [3:0]  inject_index_q;
   logic [4:0]  inject_bit_q;
-  logic        halt_q;
+  (* keep *) logic halt_q;
+  (* keep *) logic halt_read_q;
   logic        flag_exmem_q;
   logic        flag_memwb_q;
   logic        flag_write_q;
@@ -474,7 +475,7 @@ module dsp_core #(
     .scan_en     (scan_en),
     .read_index_a(id_rs1),
     .read_index_b(id_rs2),
-    .read_index_c(halt_q ? state_index[3:0] : inject_index_q),
+    .read_index_c(halt_read_q ? state_index[3:0] : inject_index_q),
     .read_data_a (rf_data_a),
     .read_data_b (rf_data_b),
     .read_data_c (rf_data_c),
@@ -1187,11 +1188,15 @@ module dsp_core #(
   // Register the halt at the core, because the controller's state decode and
   // the wire from the die center leave no time for the row enables and the
   // pipeline control behind it. The controller delays the DMEM flush to match.
+  // A second copy (halt_read_q) drives only the index select of read port C,
+  // which starts the path through the register file's read multiplexer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      halt_q <= 1'b0;
+      halt_q      <= 1'b0;
+      halt_read_q <= 1'b0;
     end else begin
-      halt_q <= resync_halt;
+      halt_q      <= resync_halt;
+      halt_read_q <= resync_halt;
     end
   end
 
