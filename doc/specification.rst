@@ -136,6 +136,11 @@ The fetch request and the bank bits of the fetch address (11:10) decide the
 IMEM bank enables late in the cycle. Each core therefore selects them with a
 second copy of its redirect flag, which has the same next state and reset as
 the first and drives nothing else. Both copies carry the ``keep`` attribute.
+The request is enabled by a flop in each core (``fetch_run_q``), which the
+resync controller loads with the next cycle's run and restart condition
+(``fetch_run_next``). It equals CTRL.RUN with no restart in every cycle, and
+it keeps the controller's vote and the wire from the die center out of the
+cycle that ends at the IMEM bank enables.
 
 A redirect, a resync halt, a restart and a stop of the cores cancel the
 requested word, the arriving word and the word in the receive register, and

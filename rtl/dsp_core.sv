@@ -7,6 +7,7 @@ module dsp_core #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        run,
+  input  logic        fetch_run_next,
   output logic [31:0] fetch_addr,
   output logic        fetch_req,
   input  logic        fetch_block,
@@ -348,6 +349,7 @@ module dsp_core #(
   logic [4:0]  inject_bit_q;
   (* keep *) logic halt_q;
   (* keep *) logic halt_read_q;
+  logic        fetch_run_q;
   logic        flag_exmem_q;
   logic        flag_memwb_q;
   logic        flag_write_q;
@@ -362,6 +364,7 @@ module dsp_core #(
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .run               (run),
+    .request_run       (fetch_run_q),
     .halt              (halt_q),
     .restart           (restart),
     .restart_pc        (restart_pc_voted[31:2]),
@@ -1197,6 +1200,16 @@ module dsp_core #(
     end else begin
       halt_q      <= resync_halt;
       halt_read_q <= resync_halt;
+    end
+  end
+
+  // Register the fetch permission from the controller's next state. It equals
+  // run & ~restart in every cycle, but starts the fetch request in this core.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_run_q <= 1'b0;
+    end else begin
+      fetch_run_q <= fetch_run_next;
     end
   end
 

@@ -5,6 +5,7 @@ module dsp_core_fetch (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        run,
+  input  logic        request_run,
   input  logic        halt,
   input  logic        restart,
   input  logic [31:2] restart_pc,
@@ -65,7 +66,7 @@ module dsp_core_fetch (
   // buffer if ID takes nothing more. The decision uses registered counts
   // alone, so the fetch voter never waits for a stall.
   assign occupancy = count_q + {2'b00, receive_valid_q} + {2'b00, arrive_q} + {2'b00, if_valid_q};
-  assign fetch_req = run & ~halt & ~restart & (redirect_request | (occupancy <= 3'd3));
+  assign fetch_req = request_run & ~halt & (redirect_request | (occupancy <= 3'd3));
   assign accepted  = fetch_req & ~fetch_block;
 
   // Take the bank bits, like the request, from the redirect copy that drives nothing else.

@@ -41,6 +41,9 @@ module kdsp_resync (
   output logic        run_a,
   output logic        run_b,
   output logic        run_c,
+  output logic        fetch_run_next_a,
+  output logic        fetch_run_next_b,
+  output logic        fetch_run_next_c,
   output logic        resync_halt,
   output logic        dmem_flush,
   output logic [4:0]  state_index,
@@ -457,6 +460,14 @@ module kdsp_resync (
   assign run_a = run_q;
   assign run_b = run_q;
   assign run_c = run_q;
+
+  // Each core registers the next cycle's fetch permission (run and no restart)
+  // beside its fetch logic. Decoded from the voted state here, the same
+  // condition crossed the die twice in one cycle on its way to the IMEM bank
+  // enables, through the far core and back.
+  assign fetch_run_next_a = run_next & (state_next != RESTART);
+  assign fetch_run_next_b = run_next & (state_next != RESTART);
+  assign fetch_run_next_c = run_next & (state_next != RESTART);
 
   assign resync_halt = halt;
   assign dmem_flush = halt_seen;

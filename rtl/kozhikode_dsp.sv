@@ -98,6 +98,9 @@ module kozhikode_dsp #(
   logic        run_a;
   logic        run_b;
   logic        run_c;
+  logic        fetch_run_next_a;
+  logic        fetch_run_next_b;
+  logic        fetch_run_next_c;
   logic        retire_a;
   logic        retire_b;
   logic        retire_c;
@@ -243,6 +246,7 @@ module kozhikode_dsp #(
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .run             (run_a),
+    .fetch_run_next  (fetch_run_next_a),
     .fetch_addr      (fetch_addr_a),
     .fetch_req       (fetch_req_a),
     .fetch_block     (fetch_block),
@@ -294,6 +298,7 @@ module kozhikode_dsp #(
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .run             (run_b),
+    .fetch_run_next  (fetch_run_next_b),
     .fetch_addr      (fetch_addr_b),
     .fetch_req       (fetch_req_b),
     .fetch_block     (fetch_block),
@@ -345,6 +350,7 @@ module kozhikode_dsp #(
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .run             (run_c),
+    .fetch_run_next  (fetch_run_next_c),
     .fetch_addr      (fetch_addr_c),
     .fetch_req       (fetch_req_c),
     .fetch_block     (fetch_block),
@@ -510,6 +516,9 @@ module kozhikode_dsp #(
     .run_a           (run_a),
     .run_b           (run_b),
     .run_c           (run_c),
+    .fetch_run_next_a(fetch_run_next_a),
+    .fetch_run_next_b(fetch_run_next_b),
+    .fetch_run_next_c(fetch_run_next_c),
     .resync_halt     (resync_halt),
     .dmem_flush      (dmem_flush),
     .state_index     (state_index),
