@@ -122,6 +122,10 @@ Each core is a six-stage in-order pipeline.
        checker works in parallel. The result is voted per core and written
        into the register file.
 
+IMEM and DMEM carry the bank of each read beside it until the captured word
+is selected, in the second cycle as a one-hot code, so that each select flop
+drives the 39 gates of one bank's word.
+
 Each core has a four-entry instruction buffer behind its receive register. A
 word in the receive register goes to ID if the buffer is empty and ID takes it,
 and into the buffer otherwise. A core issues a fetch only while the words in

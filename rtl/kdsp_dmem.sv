@@ -115,10 +115,10 @@ module kdsp_dmem (
   logic [38:0] side_wdata;
   logic [38:0] side_word;
   logic [1:0]  side_bank_q1;
-  logic [1:0]  side_bank_q2;
+  logic [3:0]  side_select_q2;
   logic [1:0]  east_bank_q1;
-  logic [1:0]  east_bank_q2;
-  logic [1:0]  load_bank_q2;
+  logic [3:0]  east_select_q2;
+  logic [3:0]  load_select_q2;
   logic        load_reg_q1;
   logic        load_reg_q2;
   logic        reg_read_q;
@@ -418,30 +418,40 @@ module kdsp_dmem (
     end
   end
 
-  // Track which banks the load, the east stream and the side path used
+  // Track which banks the load, the east stream and the side path used. The
+  // second stage is one-hot, so that each select flop drives one bank's 39
+  // gates. As a 2-bit code, bit 0 of each select fanned out to 156 gates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_reg_q1    <= 1'b0;
       load_reg_q2    <= 1'b0;
-      load_bank_q2   <= 2'd0;
+      load_select_q2 <= 4'b0001;
       east_bank_q1   <= 2'd0;
-      east_bank_q2   <= 2'd0;
+      east_select_q2 <= 4'b0001;
       side_bank_q1   <= 2'd0;
-      side_bank_q2   <= 2'd0;
+      side_select_q2 <= 4'b0001;
     end else begin
-      load_reg_q1  <= core_reg;
-      load_reg_q2  <= load_reg_q1;
-      load_bank_q2 <= sampled_addr[11:10];
-      east_bank_q1 <= east_addr[9:8];
-      east_bank_q2 <= east_bank_q1;
-      side_bank_q1 <= (host_pending & host_turn) ? host_addr[9:8] : scrub_index[9:8];
-      side_bank_q2 <= side_bank_q1;
+      load_reg_q1    <= core_reg;
+      load_reg_q2    <= load_reg_q1;
+      load_select_q2 <= (4'b0001 << sampled_addr[11:10]) & {4{~load_reg_q1}};
+      east_bank_q1   <= east_addr[9:8];
+      east_select_q2 <= 4'b0001 << east_bank_q1;
+      side_bank_q1   <= (host_pending & host_turn) ? host_addr[9:8] : scrub_index[9:8];
+      side_select_q2 <= 4'b0001 << side_bank_q1;
     end
   end
 
-  assign load_word  = load_reg_q2 ? reg_word_q : capture[load_bank_q2];
-  assign east_rdata = capture[east_bank_q2];
-  assign side_word  = capture[side_bank_q2];
+  // select the captured words
+  always_comb begin
+    load_word  = {39{load_reg_q2}} & reg_word_q;
+    east_rdata = 39'd0;
+    side_word  = 39'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      load_word  = load_word | ({39{load_select_q2[bank]}} & capture[bank]);
+      east_rdata = east_rdata | ({39{east_select_q2[bank]}} & capture[bank]);
+      side_word  = side_word | ({39{side_select_q2[bank]}} & capture[bank]);
+    end
+  end
   assign host_rdata = side_word;
 
   // Acknowledge the host two edges after its grant

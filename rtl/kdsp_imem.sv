@@ -46,7 +46,7 @@ module kdsp_imem (
   logic [2:0]  minority_q;
   logic        fetch_block_q;
   logic [1:0]  fetch_bank_q1;
-  logic [1:0]  fetch_bank_q2;
+  logic [3:0]  fetch_select_q2;
 
   logic        host_granted_q;
   logic        host_ack_q;
@@ -73,7 +73,7 @@ module kdsp_imem (
   logic        clear_busy_next;
 
   logic [1:0]  side_bank_q1;
-  logic [1:0]  side_bank_q2;
+  logic [3:0]  side_select_q2;
   logic [7:0]  side_addr;
   logic [38:0] side_wdata;
   logic [38:0] side_word;
@@ -246,23 +246,32 @@ module kdsp_imem (
     assign capture[bank] = word_q;
   end
 
-  // Track which banks the fetch and the side path used
+  // Track which banks the fetch and the side path used. The second stage is
+  // one-hot, so that each select flop drives one bank's 39 gates. As a 2-bit
+  // code, bit 0 of each select fanned out to 156 gates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_bank_q1 <= 2'd0;
-      fetch_bank_q2 <= 2'd0;
-      side_bank_q1  <= 2'd0;
-      side_bank_q2  <= 2'd0;
+      fetch_bank_q1   <= 2'd0;
+      fetch_select_q2 <= 4'b0001;
+      side_bank_q1    <= 2'd0;
+      side_select_q2  <= 4'b0001;
     end else begin
-      fetch_bank_q1 <= fetch_addr[11:10];
-      fetch_bank_q2 <= fetch_bank_q1;
-      side_bank_q1  <= host_grant ? host_addr[9:8] : scrub_index[9:8];
-      side_bank_q2  <= side_bank_q1;
+      fetch_bank_q1   <= fetch_addr[11:10];
+      fetch_select_q2 <= 4'b0001 << fetch_bank_q1;
+      side_bank_q1    <= host_grant ? host_addr[9:8] : scrub_index[9:8];
+      side_select_q2  <= 4'b0001 << side_bank_q1;
     end
   end
 
-  assign fetch_word = capture[fetch_bank_q2];
-  assign side_word  = capture[side_bank_q2];
+  // select the captured words
+  always_comb begin
+    fetch_word = 39'd0;
+    side_word  = 39'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      fetch_word = fetch_word | ({39{fetch_select_q2[bank]}} & capture[bank]);
+      side_word  = side_word | ({39{side_select_q2[bank]}} & capture[bank]);
+    end
+  end
   assign host_rdata = side_word;
 
   // Acknowledge the host two edges after its grant
