@@ -136,6 +136,15 @@ stall in ID therefore does not reach the next-PC logic or the fetch voter in
 the same cycle. In straight-line code the buffer stays empty and one
 instruction issues each cycle.
 
+The buffer's fill is held twice: as a binary count (``count_q``) for the fetch
+decision and as a thermometer code (``filled_q``, one flag an entry) for the
+buffer itself. An entry takes its successor while that is filled and the
+received word otherwise, so the shift selects do not depend on whether ID takes
+a word in that cycle. The choice between the receive register and the buffer
+head is made by three further copies of the first flag, each driving a third of
+the 39-bit word. All seven flops carry the ``keep`` attribute, and the copies
+are separate variables, because synthesis merges equal bits of one vector.
+
 The fetch request and the bank bits of the fetch address (11:10) decide the
 IMEM bank enables late in the cycle. Each core therefore selects them with a
 second copy of its redirect flag, which has the same next state and reset as
@@ -664,8 +673,8 @@ Streams
 West stream
 -----------
 
-The west engine registers each accepted word, moves it into a four-entry FIFO,
-encodes it and writes it into a ring buffer in DMEM set by base and length
+The west engine registers each accepted word, encodes it on its way into a
+four-entry FIFO and writes it into a ring buffer in DMEM set by base and length
 registers. ``west_ready`` comes from a flop. It falls one cycle ahead of need,
 because ``west_valid`` arrives too late in the cycle to be counted. It is low
 while the FIFO or the ring, counting the words still in the engine, could not
@@ -676,6 +685,10 @@ A word that finds the FIFO empty and meets no bank conflict is written into the
 bank two edges after its transfer, and the write index counts it one edge
 later. A backlog left by earlier conflicts persists until ``west_valid`` drops,
 and a word behind it waits for the words ahead of it.
+
+A grant only sets a flag (``granted_q``), and the FIFO's read pointer catches
+up with it in the next cycle by choosing between the pointer and its increment,
+which is registered a cycle ahead.
 
 East stream
 -----------
@@ -688,6 +701,12 @@ flops. The engine accepts the next start while a burst runs, so back-to-back
 blocks leave without idle cycles. It issues a read only when the word is sure of
 a place, counting the port register, the FIFO and the two words in flight
 against five places.
+
+A grant reaches the engine late in the cycle, so it only sets a flag
+(``granted_q``), and the read address and the count of words left catch up in
+the next cycle. The incremented address and the test of the count for zero are
+registered beside them a cycle ahead, so that the flag selects the next
+address, and the read request, through a multiplexer.
 
 The sampled write of EAST_START raises ``east_start`` in the next cycle, one
 cycle ahead of the stored copy of the register. The engine uses that cycle to
