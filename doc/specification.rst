@@ -264,7 +264,9 @@ that are loaded with the decode of the next step, not by a decode of
 ``ex_step_q``. The accumulator enters the MEM half's sum only for a valid MAC.
 That condition is registered a cycle ahead in two flops
 (``mem_accumulate_low_q`` and ``mem_accumulate_high_q``), one for each 20-bit
-half of the accumulator. These four flops carry the ``keep`` attribute.
+half of the accumulator. These four flops carry the ``keep`` attribute, and so
+does ``ex_step_q``, whose bit 0 synthesis otherwise merges with
+``multiplier_high_q``.
 
 ``minstret`` counts a retirement one cycle after WB, so an access to it waits
 until WB is empty as well.

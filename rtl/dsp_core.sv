@@ -153,7 +153,7 @@ module dsp_core #(
 
   // ID/EX register
   logic        ex_valid_q;
-  logic [1:0]  ex_step_q;
+  (* keep *) logic [1:0] ex_step_q;
   logic [1:0]  ex_step_next;
   logic        ex_operand_clk;
   logic        ex_control_clk;
