@@ -408,7 +408,9 @@ controller runs these steps:
 
 Each core registers the halt in two flops with the same next state:
 ``halt_q`` for the pipeline and ``halt_read_q`` for the index select of read
-port C, which starts the item read. Both carry the ``keep`` attribute.
+port C, which starts the item read. The write strobe is held in two flops as
+well: ``state_write_q`` for the register file and the accumulators and
+``state_write_csr_q`` for the CSRs. All four carry the ``keep`` attribute.
 
 A mismatch during the drain or the copy starts the sequence again from the
 drain. The halt stays asserted, so the cores report their empty pipelines at

@@ -339,7 +339,8 @@ module dsp_core #(
   logic [63:0] state_item;
   logic        state_item_clk;
   logic [63:0] state_rdata_q;
-  logic        state_write_q;
+  (* keep *) logic state_write_q;
+  (* keep *) logic state_write_csr_q;
   logic [4:0]  state_write_index_q;
   logic        drained_now;
   logic        inject_wait;
@@ -817,7 +818,7 @@ module dsp_core #(
     .trap_vector      (trap_vector),
     .return_pc        (return_pc),
     .state_index      (state_index),
-    .state_write      (state_write_q),
+    .state_write      (state_write_csr_q),
     .state_write_index(state_write_index_q),
     .state_wdata      (state_wdata),
     .state_rdata      (csr_state_rdata)
@@ -1266,12 +1267,18 @@ module dsp_core #(
 
   assign state_rdata = state_rdata_q;
 
+  // Register the write command. The CSR unit takes its own copy of the
+  // strobe, because one flop for the register file's side port, the
+  // accumulators and the CSR counters reached the counters through a tree of
+  // fan-out buffers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_write_q       <= 1'b0;
+      state_write_csr_q   <= 1'b0;
       state_write_index_q <= 5'd0;
     end else begin
       state_write_q       <= state_write;
+      state_write_csr_q   <= state_write;
       state_write_index_q <= state_write_index;
     end
   end
