@@ -385,3 +385,13 @@ kit's decks.
      - 3 after the main passes; 117 antenna nets before the antenna rounds
      -
      - route_run18r.rst
+   * - rtlfix, RTL fan-out and cross-unit changes
+     - 2c71400
+     - synthesis (``make synth cells``), bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - 66,572 cells, 8,156 flops (run18: 67,082 and 8,062)
+     - rtl_fanout.rst
