@@ -123,6 +123,10 @@ Each core is a six-stage in-order pipeline.
        checker works in parallel. The result is voted per core and written
        into the register file.
 
+IMEM and DMEM carry the bank of each read beside it until the captured word
+is selected, in the second cycle as a one-hot code, so that each select flop
+drives the 39 gates of one bank's word.
+
 Each core has a four-entry instruction buffer behind its receive register. A
 word in the receive register goes to ID if the buffer is empty and ID takes it,
 and into the buffer otherwise. A core issues a fetch only while the words in
@@ -133,10 +137,24 @@ stall in ID therefore does not reach the next-PC logic or the fetch voter in
 the same cycle. In straight-line code the buffer stays empty and one
 instruction issues each cycle.
 
+The buffer's fill is held twice: as a binary count (``count_q``) for the fetch
+decision and as a thermometer code (``filled_q``, one flag an entry) for the
+buffer itself. An entry takes its successor while that is filled and the
+received word otherwise, so the shift selects do not depend on whether ID takes
+a word in that cycle. The choice between the receive register and the buffer
+head is made by three further copies of the first flag, each driving a third of
+the 39-bit word. All seven flops carry the ``keep`` attribute, and the copies
+are separate variables, because synthesis merges equal bits of one vector.
+
 The fetch request and the bank bits of the fetch address (11:10) decide the
 IMEM bank enables late in the cycle. Each core therefore selects them with a
 second copy of its redirect flag, which has the same next state and reset as
 the first and drives nothing else. Both copies carry the ``keep`` attribute.
+The request is enabled by a flop in each core (``fetch_run_q``), which the
+resync controller loads with the next cycle's run and restart condition
+(``fetch_run_next``). It equals CTRL.RUN with no restart in every cycle, and
+it keeps the controller's vote and the wire from the die center out of the
+cycle that ends at the IMEM bank enables.
 
 A redirect, a resync halt, a restart and a stop of the cores cancel the
 requested word, the arriving word and the word in the receive register, and
@@ -240,6 +258,16 @@ partial products, which two lanes form in two cycles and one lane in four.
 Each lane registers three carry-save rows of its array at the end of EX. In MEM
 the last 3:2 level reduces them to one carry-save pair, which both the
 accumulate and the assembly of a multiply result read.
+
+With one lane, the halves of the operands that each step feeds to the array
+are chosen by two flops (``multiplicand_high_q`` and ``multiplier_high_q``)
+that are loaded with the decode of the next step, not by a decode of
+``ex_step_q``. The accumulator enters the MEM half's sum only for a valid MAC.
+That condition is registered a cycle ahead in two flops
+(``mem_accumulate_low_q`` and ``mem_accumulate_high_q``), one for each 20-bit
+half of the accumulator. These four flops carry the ``keep`` attribute, and so
+does ``ex_step_q``, whose bit 0 synthesis otherwise merges with
+``multiplier_high_q``.
 
 ``minstret`` counts a retirement one cycle after WB, so an access to it waits
 until WB is empty as well.
@@ -378,6 +406,12 @@ controller runs these steps:
    written in this restart cycle, in which the cores fetch nothing. The cores
    still see their registered halt in this cycle, and DMEM its flush, which
    change nothing because the pipelines are empty.
+
+Each core registers the halt in two flops with the same next state:
+``halt_q`` for the pipeline and ``halt_read_q`` for the index select of read
+port C, which starts the item read. The write strobe is held in two flops as
+well: ``state_write_q`` for the register file and the accumulators and
+``state_write_csr_q`` for the CSRs. All four carry the ``keep`` attribute.
 
 A mismatch during the drain or the copy starts the sequence again from the
 drain. The halt stays asserted, so the cores report their empty pipelines at
@@ -752,8 +786,8 @@ Streams
 West stream
 -----------
 
-The west engine registers each accepted word, moves it into a four-entry FIFO,
-encodes it and writes it into a ring buffer in DMEM set by base and length
+The west engine registers each accepted word, encodes it on its way into a
+four-entry FIFO and writes it into a ring buffer in DMEM set by base and length
 registers. ``west_ready`` comes from a flop. It falls one cycle ahead of need,
 because ``west_valid`` arrives too late in the cycle to be counted. It is low
 while the FIFO or the ring, counting the words still in the engine, could not
@@ -764,6 +798,10 @@ A word that finds the FIFO empty and meets no bank conflict is written into the
 bank two edges after its transfer, and the write index counts it one edge
 later. A backlog left by earlier conflicts persists until ``west_valid`` drops,
 and a word behind it waits for the words ahead of it.
+
+A grant only sets a flag (``granted_q``), and the FIFO's read pointer catches
+up with it in the next cycle by choosing between the pointer and its increment,
+which is registered a cycle ahead.
 
 East stream
 -----------
@@ -776,6 +814,12 @@ flops. The engine accepts the next start while a burst runs, so back-to-back
 blocks leave without idle cycles. It issues a read only when the word is sure of
 a place, counting the port register, the FIFO and the two words in flight
 against five places.
+
+A grant reaches the engine late in the cycle, so it only sets a flag
+(``granted_q``), and the read address and the count of words left catch up in
+the next cycle. The incremented address and the test of the count for zero are
+registered beside them a cycle ahead, so that the flag selects the next
+address, and the read request, through a multiplexer.
 
 The sampled write of EAST_START raises ``east_start`` in the next cycle, one
 cycle ahead of the stored copy of the register. The engine uses that cycle to

@@ -407,3 +407,13 @@ kit's decks.
      -
      -
      - review_cases.rst
+   * - rtlfix, RTL fan-out and cross-unit changes
+     - 2c71400
+     - synthesis (``make synth cells``), bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - 66,572 cells, 8,156 flops (run18: 67,082 and 8,062)
+     - rtl_fanout.rst
