@@ -147,19 +147,6 @@ foreach y [list $imem_inner $dmem_inner] {
   create_blockage -region [list $gap_llx $y $gap_urx [expr {$y + $sram_height}]] -max_density 30
 }
 
-# Thin out the cells in front of the inner banks' pins beside the gap
-# Run18r's detailed route spent its last two hours on a few hundred violations within 100 um of the gap, on the pin
-# edges of the inner banks, where the outer banks' nets leave the gap along the same strip that the inner banks' pins
-# reach into. Fewer cell pins there leave those tracks to the routes.
-set mouth $::env(SRAM_MOUTH_WIDTH)
-set mouth_depth $::env(SRAM_MOUTH_DEPTH)
-set mouth_llx [expr {[lindex $columns 0] + $sram_width - $mouth}]
-set mouth_urx [expr {[lindex $columns 1] + $mouth}]
-create_blockage -region [list $mouth_llx [expr {$imem_inner - $halo - $mouth_depth}] $mouth_urx [expr {$imem_inner - $halo}]] \
-  -max_density $::env(SRAM_MOUTH_DENSITY)
-create_blockage -region [list $mouth_llx [expr {$dmem_top + $halo}] $mouth_urx [expr {$dmem_top + $halo + $mouth_depth}]] \
-  -max_density $::env(SRAM_MOUTH_DENSITY)
-
 # Fence a region for each core, and guide the stream engines and host port into their corners
 proc fence {name type box prefix} {
   set block [ord::get_db_block]

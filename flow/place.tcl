@@ -10,15 +10,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # the IMEM scrubber's gates 150 to 250 um to either side (run13's worst path after the tree, -2.617 ns). Unconnected
 # fixed cells hold the share during global placement, and go before anything else is placed. A placement blockage
 # cannot do this, since the global placer takes the blocked area of every blockage off each fence's area too.
-proc reserve_strips {share} {
+#
+# In front of the inner banks' pins beside the gap between them, a larger share is held. Run18r's detailed route spent
+# its last two hours on a few hundred violations within 100 um of the gap on those pin edges, where the outer banks'
+# nets leave the gap along the same strip that the inner banks' pins reach into. A partial placement blockage cannot
+# hold it, since the placer counts its blocked area against the channel regions too (GPL-0301).
+proc reserve_strips {share mouth_share} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_inv_16]
   set width [$master getWidth]
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
   set pitch [expr {int(ceil($width / $share / $site_width)) * $site_width}]
+  set mouth_pitch [expr {int(ceil($width / $mouth_share / $site_width)) * $site_width}]
   set die [$block getDieArea]
   lassign [list [$die xMax] [$die xMin] [$die yMax] [$die yMin]] llx urx north_top south_bottom
+  set inner {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -28,6 +35,27 @@ proc reserve_strips {share} {
       set north_top [expr {min($north_top, [$box yMin])}]
     } else {
       set south_bottom [expr {max($south_bottom, [$box yMax])}]
+    }
+    if {[regexp {^u_(imem|dmem)/u_bank[23]/} [$inst getName] -> memory]} {
+      dict lappend inner $memory $box
+    }
+  }
+
+  # Mouth boxes: across the gap and this far along each inner bank, this deep in front of the pins
+  set halo [dbu $::env(SRAM_HALO)]
+  set reach [dbu $::env(SRAM_MOUTH_WIDTH)]
+  set depth [dbu $::env(SRAM_MOUTH_DEPTH)]
+  set mouths {}
+  dict for {memory boxes} $inner {
+    lassign [lsort -integer -index 0 [lmap box $boxes {list [$box xMin] [$box xMax] [$box yMin] [$box yMax]}]] west east
+    set mouth_llx [expr {[lindex $west 1] - $reach}]
+    set mouth_urx [expr {[lindex $east 0] + $reach}]
+    if {$memory eq "imem"} {
+      set mouth_ury [expr {[lindex $west 2] - $halo}]
+      lappend mouths [list $mouth_llx [expr {$mouth_ury - $depth}] $mouth_urx $mouth_ury]
+    } else {
+      set mouth_lly [expr {[lindex $west 3] + $halo}]
+      lappend mouths [list $mouth_llx $mouth_lly $mouth_urx [expr {$mouth_lly + $depth}]]
     }
   }
   set band [lindex [[$block findRegion core_a] getBoundaries] 0]
@@ -48,18 +76,26 @@ proc reserve_strips {share} {
     if {[incr rows] % 2} {
       incr start [expr {($pitch / 2 / $site_width) * $site_width}]
     }
-    for {set x $start} {$x + $width <= min([$box xMax], $urx)} {incr x $pitch} {
+    for {set x $start} {$x + $width <= min([$box xMax], $urx)} {} {
       set inst [odb::dbInst_create $block $master reserve_[incr count]]
       $inst setOrient [$row getOrient]
       $inst setLocation $x [$box yMin]
       $inst setPlacementStatus FIRM
       lappend cells $inst
+      set step $pitch
+      foreach mouth $mouths {
+        lassign $mouth mllx mlly murx mury
+        if {$x >= $mllx && $x < $murx && [$box yMin] >= $mlly && [$box yMax] <= $mury} {
+          set step $mouth_pitch
+        }
+      }
+      incr x $step
     }
   }
   puts [format "Reserved %d cells of %s in the strips, one every %.2f um" $count [$master getName] [microns $pitch]]
   return $cells
 }
-set reserved [reserve_strips $::env(STRIP_RESERVE)]
+set reserved [reserve_strips $::env(STRIP_RESERVE) [expr {1.0 - $::env(SRAM_MOUTH_DENSITY) / 100.0}]]
 
 # Place without padding. One site a side took the fenced cores from 61% to 79% of their area, above the target.
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
