@@ -220,6 +220,22 @@ floorplan. `make cells` fails the cell count against 67,000 within 10%, and
 ends without an error only while `signoff/pending` lists that miss;
 `make cells-bad` holds the count to the requirements' 34,000 instead, so it must fail.
 
+`make -C tests/review` binds a probe into the bench and runs the review
+cases DR-19 to DR-21 and INJECT-IDLE, each setting the internal state that it
+needs (`doc/design_review.rst`); `make -C tests/review bad` runs each on a copy
+of the RTL with its fix undone, where it must fail. DR-18's case cannot be
+built and stands as a listed miss (runs/review_cases.rst). CI does not run the
+probe.
+
+The metal-only respin is built from the base by patches in `eco/`.
+`make respin-sources` copies the sources and applies them, `make respin-test`
+runs the sign-off bench and mutants of `signoff/kozhikode_dsp_respin.toml` on
+the patched RTL, `make respin-bench-bad` runs the respin bench on the base RTL,
+where it must fail, and `make respin-layers` compares the layers below Metal1
+of the base and respin GDS (`make respin-layers-bad` on a copy with one cell
+moved, where it must fail). The respin's layout has not been built
+(runs/respin_patches.rst).
+
 Test programs are assembled from `tests/cases/*.S` by `make -C tests/cases`;
 their images are committed beside them.
 
