@@ -103,16 +103,15 @@ export LEGAL_REPAIR_ITERATIONS = 1500
 export MAX_FANOUT = 8
 
 # Clock tree
-# The diameter keeps a leaf cluster of 8 inside one fence, and the buffer distance is within the 50 to 200 um that
-# served on this kit.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
-export CTS_MACRO_CLUSTER_SIZE = 4
-export CTS_MACRO_CLUSTER_DIAMETER = 100
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-export CTS_ROOT_BUF = sg13g2_buf_16
-export CTS_MAX_DELAY_BUFFERS = 20
+# Liberty's fanout limit of 8 binds the clock tree too. Each buffer is sized to its load, at about 12 fF per unit of
+# drive, where a stage takes about as long as a clock gate that drives one buffer. The wire estimate is the platform's
+# clock wire capacitance in pF/um.
+export CLOCK_FANOUT = 8
+export CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_STAGE_LOAD = 0.012
+export CLOCK_WIRE_CAPACITANCE = 1.44812e-4
+# Subtrees whose mean register arrival is within this many ns of the mean of their level keep their buffer
+export CLOCK_BALANCE_TOLERANCE = 0.025
 export CTS_REPAIR_ITERATIONS = 1500
 # 0.03 ns left nothing at sign-off on this kit.
 export HOLD_SLACK_MARGIN = 0.05
