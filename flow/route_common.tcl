@@ -73,19 +73,75 @@ proc pin_arrivals {pin clock} {
   return $result
 }
 
-# Clock pins of a clock's sinks split into registers and SRAMs, clock gates left out
+# Clock pins of a clock's sinks as {registers srams gates}
+# all_registers leaves out the clock gates, so they are found by the clock that reaches their clock pin.
 proc clock_sinks {clock} {
   set registers {}
   set macros {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {[$master isBlock]} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       lappend macros $pin
-    } elseif {![string match *lgcp* [$master getName]]} {
+    } else {
       lappend registers $pin
     }
   }
-  return [list $registers $macros]
+  sta::worst_slack_cmd max
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    if {[dict size [pin_arrivals $pin $clock]]} {
+      lappend gates $pin
+    }
+  }
+  return [list $registers $macros $gates]
+}
+
+# Driver of the net on a cell's clock or buffer input
+proc clock_parent {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        return [$other getInst]
+      }
+    }
+  }
+  return ""
+}
+
+# Last cell of the tree that every register of a clock shares, or "" where the registers part at the port
+proc shared_cell {registers} {
+  set first [[sta::sta_to_db_pin [lindex $registers 0]] getInst]
+  set rank [dict create]
+  set path {}
+  for {set cell [clock_parent $first]} {$cell ne ""} {set cell [clock_parent $cell]} {
+    lappend path $cell
+  }
+  set index 0
+  foreach cell $path {
+    dict set rank $cell $index
+    incr index
+  }
+  set shared 0
+  set reached [dict create]
+  foreach pin [lrange $registers 1 end] {
+    set walked {}
+    set cell [clock_parent [[sta::sta_to_db_pin $pin] getInst]]
+    while {$cell ne "" && ![dict exists $rank $cell] && ![dict exists $reached $cell]} {
+      lappend walked $cell
+      set cell [clock_parent $cell]
+    }
+    set meet [expr {$cell eq "" ? "" : [dict exists $rank $cell] ? $cell : [dict get $reached $cell]}]
+    foreach other $walked {
+      dict set reached $other $meet
+    }
+    if {$meet eq ""} {
+      return ""
+    }
+    set shared [expr {max($shared, [dict get $rank $meet])}]
+  }
+  return [lindex $path $shared]
 }
 
 # Whether a register clock pin sits behind a clock gate, looking back through the tree's buffers
@@ -143,16 +199,17 @@ proc arrival_spread {pins clock} {
   return $result
 }
 
-# Print insertion delay and skew of each clock, registers and SRAM clock pins apart, with the SRAMs' offset from the
-# registers' mean, and return the worst register skew of any clock
+# Print insertion delay and skew of each clock for registers, clock gates and SRAM clock pins apart, with the SRAMs'
+# offset from the registers' mean and the part of the insertion that every register shares, and return the worst
+# register skew of any clock
 proc report_clock_arrivals {clocks} {
   puts [format "%-8s %-9s %-5s %6s %8s %8s %8s %8s" clock sinks corner count min_ns mean_ns max_ns skew_ns]
   set worst 0.0
   set notes {}
   foreach clock $clocks {
-    lassign [clock_sinks $clock] registers macros
+    lassign [clock_sinks $clock] registers macros gates
     set spreads {}
-    foreach kind {registers srams} pins [list $registers $macros] {
+    foreach kind {registers gates srams} pins [list $registers $gates $macros] {
       if {![llength $pins]} continue
       dict set spreads $kind [arrival_spread $pins $clock]
       dict for {corner values} [dict get $spreads $kind] {
@@ -172,6 +229,20 @@ proc report_clock_arrivals {clocks} {
         lappend notes [format "%s srams %s against the register mean: %+.3f to %+.3f ns" $clock $corner \
           [expr {$low - $centre}] [expr {$high - $centre}]]
       }
+    }
+
+    # Shared part of the insertion, at the output of the last cell that every register's clock passes
+    if {![llength $registers]} continue
+    set shared [shared_cell $registers]
+    if {$shared eq ""} {
+      lappend notes "$clock registers share no tree cell"
+      continue
+    }
+    set output [get_pins [$shared getName]/[expr {[$shared findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
+    dict for {corner time} [pin_arrivals $output $clock] {
+      set mean [lindex [dict get $spreads registers $corner] 2]
+      lappend notes [format "%s registers %s share %.3f ns of their mean %.3f ns (%.0f%%), up to %s" $clock $corner \
+        $time $mean [expr {100 * $time / $mean}] [$shared getName]]
     }
   }
   puts [join $notes \n]
