@@ -29,7 +29,7 @@ proc clock_region {inst clock} {
 }
 
 # A node of the planned tree is a list {x y kind reference children}: kind pin has an input ITerm as its reference,
-# kind gate a clock gate instance with its one child, kind buffer a buffer still to be made.
+# kinds gate and fixed_gate a clock gate instance with its one child, kind buffer a buffer still to be made.
 proc pin_node {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -113,6 +113,16 @@ proc gate_node {gate} {
     incr level
   }
   set top [lindex $nodes 0]
+
+  # Keep a gate outside a region that it cannot join, with its buffer beside it
+  # A capture gate of a memory channel was pushed out of the channel and back across a bank in run19, and its registers
+  # arrived 1.4 ns late on the global routes.
+  if {[lsort -unique [lmap iterm $pins {owner [$iterm getInst]}]] ne [list [owner $gate]]} {
+    set box [$gate getBBox]
+    lset top 0 [expr {[$box xMax] + [dbu 3]}]
+    lset top 1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [list [list [lindex $top 0] [lindex $top 1] fixed_gate $gate [list $top]] [expr {$level + 1}]]
+  }
   return [list [list [lindex $top 0] [lindex $top 1] gate $gate [list $top]] [expr {$level + 1}]]
 }
 
@@ -167,11 +177,13 @@ proc build_node {node level name} {
     return $reference
   }
   set block [ord::get_db_block]
-  if {$kind eq "gate"} {
+  if {$kind in {gate fixed_gate}} {
 
     # Move the gate beside the buffer that it drives
-    set box [$reference getBBox]
-    $reference setLocation [expr {$x - [$box getDX]}] [expr {$y - [$box getDY] / 2}]
+    if {$kind eq "gate"} {
+      set box [$reference getBBox]
+      $reference setLocation [expr {$x - [$box getDX]}] [expr {$y - [$box getDY] / 2}]
+    }
     set net [[$reference findITerm GCLK] getNet]
     set input [build_node [lindex $children 0] [expr {$level - 1}] $name]
     $input connect $net
@@ -299,7 +311,7 @@ proc build_clock_tree {clock branches} {
 }
 
 # Late rising clock arrival of a pin at the slow corner in ns
-proc slow_arrival {pin clock} {
+proc late_arrival {pin clock} {
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   set arrival ""
   while {[$paths has_next]} {
@@ -337,11 +349,15 @@ proc tree_ancestor {iterm clock level} {
 
 # Balance the subtrees below one level by sizing their top buffers
 # A subtree whose registers arrive early on average gets the next smaller buffer, a late one the next larger, which
-# shifts it by 30 to 100 ps at the slow corner. The wires are estimated from placement each round.
+# shifts it by 30 to 100 ps at the slow corner. The wires are estimated from placement each round, with the clock
+# wires at the values of a middle layer: the platform's clock estimate is four times as resistive as Metal4 and
+# Metal5, where the global router takes the long branches, and balancing on it left run19's remote regions early by
+# up to 0.26 ns on the global routes.
 proc balance_level {clock level rounds} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set sinks [lindex [clock_sinks $clock] 0]
+  set_wire_rc -clock -layer $::env(CLOCK_BALANCE_LAYER)
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -349,7 +365,7 @@ proc balance_level {clock level rounds} {
     foreach pin $sinks {
       set buffer [tree_ancestor [sta::sta_to_db_pin $pin] $clock $level]
       if {$buffer eq ""} continue
-      dict lappend arrivals $buffer [slow_arrival $pin $clock]
+      dict lappend arrivals $buffer [late_arrival $pin $clock]
     }
     set means [dict map {buffer times} $arrivals {expr {[tcl::mathfunc::sum {*}$times] / [llength $times]}}]
     set values [dict values $means]
@@ -368,6 +384,7 @@ proc balance_level {clock level rounds} {
       [dict size $means] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $resized]
     if {!$resized} break
   }
+  source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
 proc tcl::mathfunc::sum {args} {

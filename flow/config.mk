@@ -107,11 +107,12 @@ export MAX_FANOUT = 8
 # drive, where a stage takes about as long as a clock gate that drives one buffer. The wire estimate is the platform's
 # clock wire capacitance in pF/um.
 export CLOCK_FANOUT = 8
-export CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_STAGE_LOAD = 0.012
 export CLOCK_WIRE_CAPACITANCE = 1.44812e-4
 # Subtrees whose mean register arrival is within this many ns of the mean of their level keep their buffer
 export CLOCK_BALANCE_TOLERANCE = 0.025
+export CLOCK_BALANCE_LAYER = Metal4
 export CTS_REPAIR_ITERATIONS = 1500
 # 0.03 ns left nothing at sign-off on this kit.
 export HOLD_SLACK_MARGIN = 0.05
