@@ -1,31 +1,58 @@
 # Clock tree from the floorplan
 
 # Region of a clock sink
-# The cores, the stream engines and the host port keep their own regions. A sink outside every region goes north or
+# The cores, the stream engines, the host port and the memory channels between the bank rows keep their own regions.
+# An SRAM whose clock pin faces a channel joins the channel, and any other sink outside every region goes north or
 # south of the cores' band.
-proc clock_region {inst clock} {
+proc clock_region {iterm clock} {
+  set inst [$iterm getInst]
   set group [$inst getGroup]
   set name [expr {$group eq "NULL" ? "" : [$group getName]}]
   if {$clock eq "fab_clk"} {
     return [expr {$name eq "host" ? "host" : "south"}]
   }
-  switch -- $name {
-    core_a - core_b - core_c - west - east {
-      return $name
-    }
-    host {
-      return host
-    }
-    imem_channel {
-      return north
-    }
-    dmem_channel {
-      return south
+  if {$name ne ""} {
+    return $name
+  }
+  lassign [$iterm getAvgXY] - x y
+  if {[set channel [channel_at $x $y]] ne "NULL"} {
+    return [$channel getName]
+  }
+  set die [[ord::get_db_block] getDieArea]
+  return [expr {2 * $y > [$die yMin] + [$die yMax] ? "north" : "south"}]
+}
+
+# Group of the memory channel that holds a point, within a micron of its edge
+proc channel_at {x y} {
+  set margin [dbu 1]
+  foreach region [[ord::get_db_block] getRegions] {
+    if {![string match *_channel [$region getName]]} continue
+    set box [lindex [$region getBoundaries] 0]
+    if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] - $margin && \
+      $y <= [$box yMax] + $margin} {
+      return [lindex [$region getGroups] 0]
     }
   }
-  set box [$inst getBBox]
-  set die [[ord::get_db_block] getDieArea]
-  return [expr {[$box yMin] + [$box yMax] > [$die yMin] + [$die yMax] ? "north" : "south"}]
+  return NULL
+}
+
+# Join the tree's cells that stand in a memory channel to the channel's group
+# The channels are exclusive regions for the banks' own flops, and the legalizer would otherwise push a clock buffer
+# or gate out across a bank. The channel's nets then cross the bank through the gap between the banks, which made
+# run19's capture registers 1.4 ns late on the global routes. Clock cells carry no bank signal, so they may join.
+proc join_channels {clock} {
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[$inst getGroup] ne "NULL" || !([string match clock_tree_${clock}_* [$inst getName]] || [string match *lgcp* $name])} continue
+    set box [$inst getBBox]
+    set group [channel_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "  $clock: $joined clock cells joined to the memory channels"
 }
 
 # A node of the planned tree is a list {x y kind reference children}: kind pin has an input ITerm as its reference,
@@ -114,10 +141,9 @@ proc gate_node {gate} {
   }
   set top [lindex $nodes 0]
 
-  # Keep a gate outside a region that it cannot join, with its buffer beside it
-  # A capture gate of a memory channel was pushed out of the channel and back across a bank in run19, and its registers
-  # arrived 1.4 ns late on the global routes.
-  if {[lsort -unique [lmap iterm $pins {owner [$iterm getInst]}]] ne [list [owner $gate]]} {
+  # Keep a gate that cannot follow its registers into a core fence where it is, with its buffer beside it
+  set owners [lsort -unique [lmap iterm $pins {owner [$iterm getInst]}]]
+  if {$owners ne [list [owner $gate]] && !([llength $owners] == 1 && [string match *_channel $owners])} {
     set box [$gate getBBox]
     lset top 0 [expr {[$box xMax] + [dbu 3]}]
     lset top 1 [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -248,13 +274,14 @@ proc build_clock_tree {clock branches} {
   foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set region [clock_region $inst $clock]
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
       lassign [gate_node $inst] node level
+      set loads [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      set region [clock_region [lindex $loads 0] $clock]
       dict set gates $region $level [concat [expr {[dict exists $gates $region $level] ? [dict get $gates $region $level] : {}}] [list $node]]
       incr gate_count
     } else {
-      dict lappend pins $region $iterm
+      dict lappend pins [clock_region $iterm $clock] $iterm
     }
   }
   set regions [lsort -unique [concat [dict keys $pins] [dict keys $gates]]]
@@ -306,6 +333,7 @@ proc build_clock_tree {clock branches} {
   set width [[$root_inst getMaster] getWidth]
   $root_inst setLocation [expr {min(max($port_x - $width / 2, [$core xMin]), [$core xMax] - $width)}] \
     [expr {min(max($port_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  join_channels $clock
   set tree_depth($clock) [expr {$depth + 3}]
   puts "  $clock: $tree_count buffers, $tree_depth($clock) stages from the port to every register"
 }

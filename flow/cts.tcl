@@ -10,7 +10,7 @@ set before [cell_names]
 # no non-default rule. The global router drops such a rule on a congested net and then starts its extra iterations
 # again, which it did 15 times in 20 minutes on run10's tree.
 source flow/clock_tree.tcl
-build_clock_tree clk {west {core_a west} centre {core_b north south} east {core_c east host}}
+build_clock_tree clk {west {core_a west} centre {core_b north south imem_channel dmem_channel} east {core_c east host}}
 build_clock_tree fab_clk {host {host south}}
 
 # Legalize the clock buffers
