@@ -25,7 +25,8 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 STAGE_DEPS = flow/config.mk flow/common.tcl $(SDC_FILE)
 run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
-.PHONY: all synth cells reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt antennas route eco finish \
+.PHONY: all synth cells reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt grt-repair antennas route \
+  eco finish \
   check check-bad early timing skew-paths congestion image clock-report clock-report-bad test ci clean-flow run-script \
   power-sources
 
@@ -93,7 +94,11 @@ $(FLOW)/4_1_cts.odb: $(FLOW)/3_5_detail.odb flow/cts.tcl $(ROUTE_DEPS)
 $(FLOW)/5_1_grt.odb: $(FLOW)/4_1_cts.odb flow/grt.tcl $(ROUTE_DEPS)
 	$(call run_stage,grt)
 
-$(FLOW)/5_1_antennas.odb: $(FLOW)/5_1_grt.odb flow/antennas.tcl $(ROUTE_DEPS)
+# Repair on the global routes, which are routed again incrementally
+$(FLOW)/5_1_grt_repair.odb: $(FLOW)/5_1_grt.odb flow/grt_repair.tcl $(ROUTE_DEPS)
+	$(call run_stage,grt_repair)
+
+$(FLOW)/5_1_antennas.odb: $(FLOW)/5_1_grt_repair.odb flow/antennas.tcl $(ROUTE_DEPS)
 	$(call run_stage,antennas)
 
 $(FLOW)/5_2_route.odb: $(FLOW)/5_1_antennas.odb flow/route.tcl $(ROUTE_DEPS)
@@ -122,6 +127,7 @@ $(FLOW)/final.gds: $(FLOW)/final.odb
 
 cts: $(FLOW)/4_1_cts.odb
 grt: $(FLOW)/5_1_grt.odb
+grt-repair: $(FLOW)/5_1_grt_repair.odb
 antennas: $(FLOW)/5_1_antennas.odb
 route: $(FLOW)/5_2_route.odb
 eco: $(FLOW)/5_3_eco.odb

@@ -1,14 +1,14 @@
 # Antenna repair on the global routes
 
 source flow/route_common.tcl
-load_design $build/5_1_grt.odb
+load_design $build/5_1_grt_repair.odb
 set block [ord::get_db_block]
 set_global_routing_layers
 
 # Start only from a global route without overflow and with setup nearly met
-set congestion_report $build/reports/congestion_5_1_grt.rpt
+set congestion_report $build/reports/congestion_5_1_grt_repair.rpt
 if {![grt::have_routes]} {
-  error "5_1_grt.odb holds no global routes"
+  error "5_1_grt_repair.odb holds no global routes"
 }
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   error "global route overflows, see $congestion_report"

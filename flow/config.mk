@@ -131,6 +131,10 @@ export GRT_ADJUST_METAL2 = 0.5
 export GRT_ADJUST_METAL3 = 0.4
 export GRT_ADJUST_UPPER = 0.1
 export GRT_CONGESTION_ITERATIONS = 100
+# Repair on the global routes. Run18's worst path after the tree had two sg13g2_buf_1 fan-out buffers of eight loads
+# each (0.49 and 0.53 ns), so the smallest buffer is kept out of the repairs.
+export GRT_REPAIR_ITERATIONS = 1000
+export GRT_REPAIR_DONT_USE = sg13g2_buf_1
 
 # Detailed route
 # Detailed routing starts only from a global route without overflow and with setup at least this close to met. The

@@ -1,0 +1,121 @@
+# Repair on the global routes
+
+source flow/route_common.tcl
+load_design $build/5_1_grt.odb
+set block [ord::get_db_block]
+set_global_routing_layers
+set_dont_use $::env(GRT_REPAIR_DONT_USE)
+propagate_clocks
+estimate_parasitics -global_routing
+set start [clock seconds]
+
+# Nets with more loads than the fanout limit, antenna diodes aside
+# The timer's own count (sta::max_fanout_violation_count) crashes in CheckFanouts::check on this design.
+proc nets_over_fanout {} {
+  set over 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(ANTENNA_CELL)} {
+        incr loads
+      }
+    }
+    incr over [expr {$loads > $::env(MAX_FANOUT)}]
+  }
+  return $over
+}
+
+# Print the drive violations and the slack on the global routes
+proc report_repair {title} {
+  puts [format "\n%s (%.1f min)" $title [expr {([clock seconds] - $::start) / 60.0}]]
+  puts "Slew violations: [sta::max_slew_violation_count]"
+  puts "Capacitance violations: [sta::max_capacitance_violation_count]"
+  puts "Nets over the fanout limit: [nets_over_fanout]"
+  report_clock_slack $title
+}
+
+# Legalize the cells made since the names in old were taken, and route their nets again
+proc legalize_and_route {old report} {
+  fence_new_cells $old
+  clear_fences
+  global_connect
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $old [$inst getName]]} {
+      lappend placed $inst {*}[$inst getLocation]
+    }
+  }
+  detailed_placement
+  check_placement
+
+  # Measure how far the legalizer took the new cells
+  set total 0.0
+  set farthest 0.0
+  foreach {inst x y} $placed {
+    lassign [$inst getLocation] legal_x legal_y
+    set distance [microns [expr {abs($legal_x - $x) + abs($legal_y - $y)}]]
+    set total [expr {$total + $distance}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  set count [expr {[llength $placed] / 3}]
+  puts [format "New cells moved in legalization: %.1f um on average, %.1f um at most, %d cells" \
+    [expr {$count ? $total / $count : 0.0}] $farthest $count]
+  file delete $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set overflow [expr {[file exists $report] && [file size $report] > 0}]
+  puts "Global route overflow: [expr {$overflow ? "yes, see $report" : {none}}]"
+  estimate_parasitics -global_routing
+}
+
+report_repair "Before repair on the global routes"
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
+
+# Repair slew, capacitance and fanout
+# The incremental global route is opened ahead of each repair, so that the resizer routes every net it changes
+# before it times it again.
+global_route -start_incremental
+set before [cell_names]
+repair_design -max_utilization 70
+report_repair "After the drive repair, before legalization"
+legalize_and_route $before $build/reports/congestion_5_1_grt_design.rpt
+report_repair "After the drive repair and legalization"
+
+# Repair setup
+# Chains of rebuffer cells stay, unlike in the placement stages: their removal left the merged nets without routes,
+# and the next repair_design stopped on RSZ-0074 (a route to 1 of 5 pins).
+global_route -start_incremental
+set before [cell_names]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} -skip_buffer_removal \
+  -max_iterations $::env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+report_worst_slack -max -digits 3
+repair_design -max_utilization 70
+report_repair "After the setup repair, before legalization"
+legalize_and_route $before $build/reports/congestion_5_1_grt_setup.rpt
+report_repair "After the setup repair and legalization"
+
+# Repair setup once more on the legal positions, by sizing and pin swaps alone, so that the legalizer has no new
+# cells to find room for
+global_route -start_incremental
+set before [cell_names]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal -max_iterations $::env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+report_repair "After sizing, before legalization"
+legalize_and_route $before $build/reports/congestion_5_1_grt_sizing.rpt
+report_repair "After sizing and legalization"
+
+# Repair hold at both corners, last
+global_route -start_incremental
+set before [cell_names]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 70 -verbose
+report_repair "After hold repair, before legalization"
+legalize_and_route $before $build/reports/congestion_5_1_grt_repair.rpt
+
+report_repair "After repair on the global routes"
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
+report_clock_arrivals {clk fab_clk}
+
+save_stage 5_1_grt_repair
