@@ -5,6 +5,9 @@ load_design $build/3_3_stitch.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Buffer the SRAM outputs at their pins, ahead of the repairs
+source flow/sram_outputs.tcl
+
 estimate_parasitics -placement
 puts "Before repair"
 report_worst_slack -max -digits 3
