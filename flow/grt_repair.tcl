@@ -49,7 +49,7 @@ proc legalize_and_route {old report} {
       lappend placed $inst {*}[$inst getLocation]
     }
   }
-  detailed_placement
+  detailed_placement -incremental
   check_placement
 
   # Measure how far the legalizer took the new cells
@@ -75,43 +75,32 @@ report_repair "Before repair on the global routes"
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
 
 # Repair slew, capacitance and fanout
-# The incremental global route is opened ahead of each repair, so that the resizer routes every net it changes
-# before it times it again.
+# The drive, setup and hold repairs share one legalization, since every legalization of run18's fences cost 0.2 to
+# 0.8 ns of setup, whether it placed 358 new cells or only made room for 74 resized ones. The incremental global
+# route is opened ahead of the repairs, so that the resizer routes every net it changes before it times it again.
 global_route -start_incremental
 set before [cell_names]
 repair_design -max_utilization 70
-report_repair "After the drive repair, before legalization"
-legalize_and_route $before $build/reports/congestion_5_1_grt_design.rpt
-report_repair "After the drive repair and legalization"
+report_repair "After the drive repair"
 
-# Repair setup
-# Chains of rebuffer cells stay, unlike in the placement stages: their removal left the merged nets without routes,
-# and the next repair_design stopped on RSZ-0074 (a route to 1 of 5 pins).
-global_route -start_incremental
-set before [cell_names]
+# Repair setup, leaving the chains of rebuffer cells in place
+# Their removal, as in the placement stages, left the merged nets without routes, and the next repair_design stopped
+# on RSZ-0074 (a route to 1 of 5 pins).
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} -skip_buffer_removal \
   -max_iterations $::env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
-report_worst_slack -max -digits 3
 repair_design -max_utilization 70
-report_repair "After the setup repair, before legalization"
-legalize_and_route $before $build/reports/congestion_5_1_grt_setup.rpt
-report_repair "After the setup repair and legalization"
+report_repair "After the setup repair"
 
-# Repair setup once more on the legal positions, by sizing and pin swaps alone, so that the legalizer has no new
-# cells to find room for
-global_route -start_incremental
-set before [cell_names]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal -max_iterations $::env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
-report_repair "After sizing, before legalization"
-legalize_and_route $before $build/reports/congestion_5_1_grt_sizing.rpt
-report_repair "After sizing and legalization"
-
-# Repair hold at both corners, last
-global_route -start_incremental
-set before [cell_names]
+# Repair hold at both corners
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 70 -verbose
 report_repair "After hold repair, before legalization"
+legalize_and_route $before $build/reports/congestion_5_1_grt_legal.rpt
+report_repair "After legalization"
+
+# Repair the drive on the legal positions
+global_route -start_incremental
+set before [cell_names]
+repair_design -max_utilization 70
 legalize_and_route $before $build/reports/congestion_5_1_grt_repair.rpt
 
 report_repair "After repair on the global routes"
