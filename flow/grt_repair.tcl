@@ -45,25 +45,37 @@ proc legalize_and_route {old report} {
   global_connect
   set placed {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $old [$inst getName]]} {
+    if {![[$inst getMaster] isBlock]} {
       lappend placed $inst {*}[$inst getLocation]
     }
   }
   detailed_placement -incremental
   check_placement
 
-  # Measure how far the legalizer took the new cells
-  set total 0.0
-  set farthest 0.0
+  # Measure how far the legalizer took new and old cells, and name the five farthest
+  set moves {}
+  foreach kind {new old} {
+    set total($kind) 0.0
+    set moved($kind) 0
+  }
   foreach {inst x y} $placed {
     lassign [$inst getLocation] legal_x legal_y
     set distance [microns [expr {abs($legal_x - $x) + abs($legal_y - $y)}]]
-    set total [expr {$total + $distance}]
-    set farthest [expr {max($farthest, $distance)}]
+    if {$distance == 0} continue
+    set kind [expr {[dict exists $old [$inst getName]] ? "old" : "new"}]
+    set total($kind) [expr {$total($kind) + $distance}]
+    incr moved($kind)
+    set group [$inst getGroup]
+    lappend moves [list $distance [$inst getName] [[$inst getMaster] getName] $kind \
+      [expr {$group eq "NULL" ? "no region" : [$group getName]}] [microns $x] [microns $y]]
   }
-  set count [expr {[llength $placed] / 3}]
-  puts [format "New cells moved in legalization: %.1f um on average, %.1f um at most, %d cells" \
-    [expr {$count ? $total / $count : 0.0}] $farthest $count]
+  foreach kind {new old} {
+    puts [format "%s cells moved in legalization: %d, %.1f um on average" [string totitle $kind] $moved($kind) \
+      [expr {$moved($kind) ? $total($kind) / $moved($kind) : 0.0}]]
+  }
+  foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 4] {
+    puts [format "  %.1f um: %s (%s, %s, %s) from %.1f %.1f" {*}$move]
+  }
   file delete $report
   global_route -end_incremental -allow_congestion -congestion_report_file $report
   set overflow [expr {[file exists $report] && [file size $report] > 0}]
