@@ -385,3 +385,16 @@ kit's decks.
      - 3 after the main passes; 117 antenna nets before the antenna rounds
      -
      - route_run18r.rst
+   * - grtrep, repair on the global routes
+     - run18's global-route database, repair stage of b5432bd, 3 threads
+     - repair on the global routes; antenna stage on an earlier version of
+       the stage; SRAM output buffers on run18's placement (A_DOUT loads
+       6.8 fF at most, 147.3 before)
+     - -2.457 on the global routes (-1.349 before legalization; -2.543
+       before the stage)
+     - -2,948 on the global routes
+     - -0.152 on the global routes (-0.239 at the slow corner)
+     - none
+     -
+     - 21 slew violations on the global routes (428 before)
+     - route_grt_repair.rst
