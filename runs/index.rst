@@ -386,9 +386,9 @@ kit's decks.
      -
      - route_run18r.rst
    * - grtrep, repair on the global routes
-     - run18's global-route database, repair stage of b5432bd, 3 threads
-     - repair on the global routes; antenna stage on an earlier version of
-       the stage; SRAM output buffers on run18's placement (A_DOUT loads
+     - run18's global-route database, repair stage of 61836bc, 4 threads
+     - antenna repair after the repair on the global routes (547 diodes);
+       SRAM output buffers on run18's placement (A_DOUT loads
        6.8 fF at most, 147.3 before)
      - -2.457 on the global routes (-1.349 before legalization; -2.543
        before the stage)

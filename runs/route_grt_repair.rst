@@ -320,11 +320,13 @@ Not checked
 - No detailed route started from this stage's output, so its estimate is
   not compared with an extraction of the repaired netlist. The comparison
   above is for run18's netlist without the stage.
-- The antenna stage ran (1 thread, 16 min) on the output of the
-  incremental-legalizer version, not on the committed one's: it started
-  at -2.496 ns, found 233 violations and placed 545 diodes in five rounds
-  (the fifth still found 19, run18's 21), and its incremental global route
-  ended without overflow.
+- The antenna stage (``make antennas``, 4 threads, 15.1 min) ran on the
+  committed version's output and wrote its database, which no detailed
+  route has used yet: it started at -2.457 ns, found 240
+  violations and placed 547 diodes in five rounds (the fifth still found
+  21, as in run18), and its incremental global route ended without
+  overflow. On the incremental-legalizer version's output (1 thread, 16
+  min) it found 233 and placed 545.
 - fab_clk's register skew rose from 0.205 to 0.236 ns at the slow corner
   in the stage, which repairs no clock net. This was not looked into.
 - The stage's earlier versions ran at 3 threads, so that a trial harness
