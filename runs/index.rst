@@ -417,3 +417,16 @@ kit's decks.
      -
      - 66,572 cells, 8,156 flops (run18: 67,082 and 8,062)
      - rtl_fanout.rst
+   * - grtrep, repair on the global routes
+     - run18's global-route database, repair stage of 61836bc, 4 threads
+     - antenna repair after the repair on the global routes (547 diodes);
+       SRAM output buffers on run18's placement (A_DOUT loads
+       6.8 fF at most, 147.3 before)
+     - -2.457 on the global routes (-1.349 before legalization; -2.543
+       before the stage)
+     - -2,948 on the global routes
+     - -0.152 on the global routes (-0.239 at the slow corner)
+     - none
+     -
+     - 21 slew violations on the global routes (428 before)
+     - route_grt_repair.rst
