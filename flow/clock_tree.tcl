@@ -376,7 +376,7 @@ proc tree_ancestor {iterm clock level} {
 }
 
 # Balance the subtrees below one level by sizing their top buffers
-# A subtree whose registers arrive early on average gets the next smaller buffer, a late one the next larger, which
+# A subtree whose registers and SRAM pins arrive early on average gets the next smaller buffer, a late one the next larger, which
 # shifts it by 30 to 100 ps at the slow corner. The wires are estimated from placement each round, with the clock
 # wires at the values of a middle layer: the platform's clock estimate is four times as resistive as Metal4 and
 # Metal5, where the global router takes the long branches, and balancing on it left run19's remote regions early by
@@ -384,7 +384,7 @@ proc tree_ancestor {iterm clock level} {
 proc balance_level {clock level rounds} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set sinks [lindex [clock_sinks $clock] 0]
+  set sinks [concat {*}[lrange [clock_sinks $clock] 0 1]]
   set_wire_rc -clock -layer $::env(CLOCK_BALANCE_LAYER)
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
