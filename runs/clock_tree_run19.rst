@@ -130,71 +130,71 @@ Results
      - 3.651, 3.907, 4.291
      - 2.025, 2.240, 2.456
      - 2.114, 2.341, 2.632
-     - RUN19C_TREE
+     - 2.069, 2.279, 2.562
    * - After the tree: register skew (fast)
      - 0.640 (0.368)
      - 0.432 (0.317)
      - 0.517 (0.449)
-     - RUN19C_TREESKEW
+     - 0.493 (0.464)
    * - After the tree: clock gates, mean
      - 3.257 (``4_1_cts``)
      - not reported
      - 1.745
-     - RUN19C_GATES
+     - 1.701
    * - After the tree: SRAM pins against the register mean
      - -0.119 to +0.065
      - -0.021 to +0.064
      - +0.033 to +0.125
-     - RUN19C_SRAMS
+     - -0.291 to +0.197
    * - Part of the insertion that every register shares
      - none
      - not reported
      - 0.627 of 2.341 (27%)
-     - RUN19C_SHARE
+     - 0.647 of 2.279 (28%)
    * - Setup after the tree (TNS)
      - -1.562 (-1,166)
      - -1.217 (-298)
      - -1.241 (-429)
-     - RUN19C_SETUPTREE
+     - -1.185 (-369)
    * - Setup at the end of the stage (TNS)
      - -1.834 (-1,132)
      - -0.462 (-136)
      - -0.609 (-402)
-     - RUN19C_SETUPEND
+     - -0.483 (-282)
    * - Hold at the end of the stage, slow / fast
      - +0.021 / +0.038
      - +0.060 / +0.035
      - +0.045 / +0.045
-     - RUN19C_HOLDEND
+     - +0.063 / +0.035
    * - Global routes: min, mean, max
      - 3.251, 3.549, 4.287
      - 1.621, 1.878, 3.146
      - 1.909, 2.107, 2.351
-     - RUN19C_GRT
+     - 1.687, 1.869, 2.054
    * - Global routes: register skew (fast)
      - 1.036 (0.436)
      - 1.525 (0.675)
      - 0.442 (0.372)
-     - RUN19C_GRTSKEW
+     - 0.367 (0.294)
    * - Global routes: setup (TNS)
      - -2.543 (-2,941)
      - -1.704 (-1,034)
      - -1.902 (-1,054)
-     - RUN19C_GRTSETUP
+     - -1.727 (-1,026)
    * - Global routes: hold, slow / fast
      - -0.303 / -0.199
      - -0.284 / -0.191
      - -0.293 / -0.231
-     - RUN19C_GRTHOLD
+     - -0.056 / +0.002
    * - Global route overflow
      - none
      - none
      - none
-     - RUN19C_OVERFLOW
+     - none
 
 Run18's column is its ``4_0_tree`` and ``4_1_cts`` figures from its stage log,
 and ``make clock-report`` on its ``4_1_cts.odb`` for the gates. The tree
-stage of run19c made CELLS19C clock buffers for ``clk`` and 27 for
+stage of run19c made 1,434 clock buffers for ``clk`` and 27 for
 ``fab_clk``, against run18's tree with 4 delay buffers at the root and 9
 delay cells.
 
@@ -211,20 +211,41 @@ through the gap between the banks. Run19b kept such gates in place, and
 run19c gave the channels regions of their own whose clock cells join the
 channel.
 
-On run19b's global routes ``make skew-paths`` found 2,849 failing setup
-paths. Of the 2,834 that start at a register, the capture clock comes first on
-1,418 (0.072 ns earlier on average) and later on 1,416, where run18 had
-3,479 of 3,632 with the capture first (0.36 ns). The worst paths are data
-paths across units, with the clock close to even::
+On run19c's global routes ``make skew-paths`` (run through ``make
+run-script`` with ``SKEW_DB``) found 2,741 failing setup paths. Of the 2,717
+that start at a register or an SRAM, the capture clock comes first on 1,642
+(0.080 ns earlier on average) and later on 1,075 (0.042 ns), where run18 had
+3,479 of 3,632 with the capture first (0.36 ns on average). Run19b's global
+routes gave 1,418 and 1,416. The worst paths are data paths across units,
+which this branch does not change::
 
   worst_ns  paths launch_ns capture_ns  skew_ns  group
-    -1.902      1     2.148      2.165   +0.017  u_resync/u_run/copy_c_q -> u_imem/u_bank0/u_sram/A_REN
-    -0.943     13     2.142      2.194   +0.052  u_east/granted_q -> u_dmem/u_bank0/u_sram/A_DIN[*]
-    -0.784    480     2.093      2.145   +0.052  u_core_c/load_word_q[*] -> u_core_b/u_regfile.g_row[*].value_q[*]
-    -0.734      4     2.020      1.543   -0.477  u_core_c/u_fetch.count_q[*] -> u_core_c/u_fetch.g_entry[*].u_gate.u_cell/GATE
+    -1.727      1     1.851      1.749   -0.103  u_resync/u_run/copy_c_q -> u_imem/u_bank0/u_sram/A_REN
+    -1.330      2     1.907      1.617   -0.290  u_west/granted_q -> u_dmem/u_bank1/u_sram/A_ADDR[*]
+    -1.128     27     1.923      1.618   -0.305  u_east/granted_q -> u_dmem/u_bank0/u_sram/A_DIN[*]
+    -0.863    480     1.883      1.850   -0.034  u_core_c/load_word_q[*] -> u_core_b/u_regfile.g_row[*].value_q[*]
+    -0.756      4     1.856      1.289   -0.566  u_core_c/u_fetch.count_q[*] -> u_core_c/u_fetch.g_entry[*].u_gate.u_cell/GATE
 
-Clock gate enables are now clocked about 0.5 ns before their registers (the
-gate, its buffer and the leaf), where run18 had 0.7 to 1.3 ns.
+In run19c the two DMEM banks whose clock pins face the channel are clocked
+0.25 ns before the register mean on the global routes (-0.252 to +0.105 ns
+for the eight banks), which costs their input paths 0.3 ns. The balancing
+counted registers only, and the channel's SRAM branch is short. Clock gate
+enables are clocked about 0.5 to 0.6 ns before their registers (the gate, its
+buffer and the leaf), where run18 had 0.7 to 1.3 ns.
+
+On run19c's global routes the registers of each region spread as follows (ns,
+slow)::
+
+  core_a gated        1717 min 1.829 mean 1.939 max 2.084
+  core_b gated        1717 min 1.837 mean 1.946 max 2.052
+  north free           365 min 1.771 mean 1.903 max 2.003
+  north gated          462 min 1.773 mean 1.988 max 2.090
+  south gated           78 min 2.070 mean 2.103 max 2.156
+
+7,246 of the 7,982 registers lie between 1.85 and 2.05 ns. The region roots
+are within 0.09 ns of each other, and the spread of the arrivals at each level
+grows from there to 0.22 ns one level down and 0.42 ns at the leaf buffers'
+inputs.
 
 The fabric clock
 ================
@@ -240,7 +261,7 @@ The skew of ``fab_clk`` is a placement matter. ``u_fab_reset/stage1_q`` and
 ``fab_rst_n`` pin, 1,300 um from the other 98 ``fab_clk`` registers in the host
 corner. Their branch of the tree is a run of single-load buffers and arrives
 0.45 ns before the host's registers (``fab_clk`` skew 0.505 ns after the tree
-in run19c, 0.367 ns on run19b's global routes). They should be placed in the
+and 0.355 ns on the global routes in run19c). They should be placed in the
 host region (1847.52 to 2302.08 by 1129.6 to 1428.84 um), beside the host's
 synchronizers near (2040, 1390) um. A trial that moved the two flops there
 and built the ``fab_clk`` tree alone on run18's placement gave::
@@ -253,30 +274,43 @@ The floorplan is not changed on this branch.
 Checks
 ======
 
-``make check`` on run19b's ``4_1_cts.odb`` (run directly with ``CHECK_DB``):
-75 checks, 0 failed, among them::
+``make check`` on the ``4_1_cts.odb`` of run19b and of run19c (run through
+``make run-script`` with ``CHECK_DB``): 75 checks, 0 failed, among them::
 
   PASS regions/core_a/members: only its own group inside
+  PASS regions/imem_channel/members: only its own group inside
   PASS regions/dmem_channel/members: only its own group inside
   PASS spares/leaves: all 20 spare flops on clock tree leaves
 
-``make clock-report`` FAILs on run18's ``4_1_cts.odb`` (0.664 ns) and on
-RUN19C_REPORTDB (RUN19C_REPORT). ``make clock-report-bad`` RUN19C_BAD.
+The clock report (``scripts/clock_report.tcl``, run through ``make
+run-script`` with ``CLOCK_DB``) fails, as it must, on run18's ``4_1_cts.odb``
+(0.664 ns) and on run19c's ``5_1_grt.odb``::
+
+  Parasitics from the global routes
+  CLOCK REPORT FAIL: register skew 0.367 ns is over the limit of 0.300 ns
+
+With ``CLOCK_SKEW_LIMIT=0.001`` on make's command line it fails on run19c's
+``4_1_cts.odb`` with ``register skew 0.508 ns is over the limit of 0.001 ns``.
+The limit must be given on make's command line: from the environment,
+``flow/config.mk`` overrides it.
 
 What failed or was not checked
 ==============================
 
-- The register skew misses the clock report's 0.30 ns on placement estimates
-  and on the global routes in every run. The spread is now inside the regions
-  (RUN19C_SPREAD), and the balancing by sizing does not settle at levels 2
-  and 3 (83 of 255 subtrees were resized in run19c's last round).
-- The common share of the insertion is 26 to 28% for registers in different
-  regions. Registers in one region share the path to their region root,
-  about half of the insertion.
+- The register skew misses the clock report's 0.30 ns in every run, on
+  placement estimates (0.493 ns after run19c's tree) and on the global routes
+  (0.367 ns). The spread is now inside the regions, and the balancing by
+  sizing does not settle at levels 2 and 3 (81 and 83 of 255 subtrees were
+  resized in run19c's two rounds at level 2).
+- The part of the insertion that every register shares is 21 to 28%, since
+  registers in different regions share only the root and the centre.
+  Registers in one region share the path to their region root, about half of
+  the insertion.
 - Nothing was extracted or routed in detail, so the targets at the slow
   corner on extracted wires were not measured, and no sign-off check was
-  run.
+  run. Typical-corner clock slew was not read, since the flow loads the slow
+  and fast corners only.
 - ``fab_clk`` keeps its skew until ``u_fab_reset`` is placed in the host
   region.
-- The clock gates' enable paths still fail by up to 0.73 ns on the global
+- The clock gates' enable paths still fail by up to 0.76 ns on the global
   routes (``u_fetch.count_q`` into the fetch buffer gates).
