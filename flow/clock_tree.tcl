@@ -305,6 +305,9 @@ proc build_clock_tree {clock branches} {
     }
     if {[dict size $roots] == [llength $regions]} break
   }
+  if {[dict size $roots] != [llength $regions]} {
+    error "the regions of $clock need more than $depth levels"
+  }
   puts "  $clock: [llength $regions] regions at depth $depth, $gate_count clock gates"
 
   # Plan the trunk
