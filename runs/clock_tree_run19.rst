@@ -7,7 +7,7 @@ at both corners, on placement estimates unless a line says global routes.
 Clock arrivals are the late arrival at the slow corner unless a line says
 fast.
 
-Runs 19, 19b and 19c started from run18's legal placement (``3_5_detail.odb``
+Runs 19 to 19d started from run18's legal placement (``3_5_detail.odb``
 of commit b63acac, linked read-only into the build folder
 ``/var/cache/kdsp-clock``) and ran the tree stage and the global route stage
 of this branch with 4 threads::
@@ -31,6 +31,9 @@ of this branch with 4 threads::
    * - run19c
      - e895a26
      - the memory channels as regions of their own
+   * - run19d
+     - 5f542cb
+     - SRAM clock pins counted in the balancing
 
 Cause in run18
 ==============
@@ -126,67 +129,81 @@ Results
      - run19
      - run19b
      - run19c
+     - run19d
    * - After the tree: min, mean, max
      - 3.651, 3.907, 4.291
      - 2.025, 2.240, 2.456
      - 2.114, 2.341, 2.632
      - 2.069, 2.279, 2.562
+     - 2.069, 2.274, 2.568
    * - After the tree: register skew (fast)
      - 0.640 (0.368)
      - 0.432 (0.317)
      - 0.517 (0.449)
      - 0.493 (0.464)
+     - 0.498 (0.466)
    * - After the tree: clock gates, mean
      - 3.257 (``4_1_cts``)
      - not reported
      - 1.745
      - 1.701
+     - 1.698
    * - After the tree: SRAM pins against the register mean
      - -0.119 to +0.065
      - -0.021 to +0.064
      - +0.033 to +0.125
      - -0.291 to +0.197
+     - -0.239 to +0.202
    * - Part of the insertion that every register shares
      - none
      - not reported
      - 0.627 of 2.341 (27%)
      - 0.647 of 2.279 (28%)
+     - 0.647 of 2.274 (28%)
    * - Setup after the tree (TNS)
      - -1.562 (-1,166)
      - -1.217 (-298)
      - -1.241 (-429)
      - -1.185 (-369)
+     - -1.250 (-341)
    * - Setup at the end of the stage (TNS)
      - -1.834 (-1,132)
      - -0.462 (-136)
      - -0.609 (-402)
      - -0.483 (-282)
+     - -0.408 (-164)
    * - Hold at the end of the stage, slow / fast
      - +0.021 / +0.038
      - +0.060 / +0.035
      - +0.045 / +0.045
      - +0.063 / +0.035
+     - +0.065 / +0.033
    * - Global routes: min, mean, max
      - 3.251, 3.549, 4.287
      - 1.621, 1.878, 3.146
      - 1.909, 2.107, 2.351
      - 1.687, 1.869, 2.054
+     - 1.743, 1.899, 2.057
    * - Global routes: register skew (fast)
      - 1.036 (0.436)
      - 1.525 (0.675)
      - 0.442 (0.372)
      - 0.367 (0.294)
+     - 0.314 (0.248)
    * - Global routes: setup (TNS)
      - -2.543 (-2,941)
      - -1.704 (-1,034)
      - -1.902 (-1,054)
      - -1.727 (-1,026)
+     - -1.903 (-899)
    * - Global routes: hold, slow / fast
      - -0.303 / -0.199
      - -0.284 / -0.191
      - -0.293 / -0.231
      - -0.056 / +0.002
+     - +0.001 / +0.043
    * - Global route overflow
+     - none
      - none
      - none
      - none
@@ -194,7 +211,7 @@ Results
 
 Run18's column is its ``4_0_tree`` and ``4_1_cts`` figures from its stage log,
 and ``make clock-report`` on its ``4_1_cts.odb`` for the gates. The tree
-stage of run19c made 1,434 clock buffers for ``clk`` and 27 for
+stages of run19c and run19d made 1,434 clock buffers for ``clk`` and 27 for
 ``fab_clk``, against run18's tree with 4 delay buffers at the root and 9
 delay cells.
 
@@ -229,7 +246,13 @@ which this branch does not change::
 In run19c the two DMEM banks whose clock pins face the channel are clocked
 0.25 ns before the register mean on the global routes (-0.252 to +0.105 ns
 for the eight banks), which costs their input paths 0.3 ns. The balancing
-counted registers only, and the channel's SRAM branch is short. Clock gate
+counted registers only, and the channel's SRAM branch is short. Run19d counts
+the SRAM pins too, and on its global routes the banks arrive -0.169 to +0.040
+ns from the register mean and every register within 0.314 ns. Its setup WNS
+on the global routes (-1.903 ns) is the resync copy into IMEM's ``A_REN``
+again, with launch and capture 0.042 ns apart. Of run19d's 2,855 failing
+paths, 2,836 start at a register or an SRAM, and the capture clock comes first
+on 1,465 (0.065 ns earlier on average) and later on 1,371. Clock gate
 enables are clocked about 0.5 to 0.6 ns before their registers (the gate, its
 buffer and the leaf), where run18 had 0.7 to 1.3 ns.
 
@@ -274,8 +297,9 @@ The floorplan is not changed on this branch.
 Checks
 ======
 
-``make check`` on the ``4_1_cts.odb`` of run19b and of run19c (run through
-``make run-script`` with ``CHECK_DB``): 75 checks, 0 failed, among them::
+``make check`` on the ``4_1_cts.odb`` of run19b, run19c and run19d (run
+through ``make run-script`` with ``CHECK_DB``): 75 checks, 0 failed, among
+them::
 
   PASS regions/core_a/members: only its own group inside
   PASS regions/imem_channel/members: only its own group inside
@@ -283,8 +307,8 @@ Checks
   PASS spares/leaves: all 20 spare flops on clock tree leaves
 
 The clock report (``scripts/clock_report.tcl``, run through ``make
-run-script`` with ``CLOCK_DB``) fails, as it must, on run18's ``4_1_cts.odb``
-(0.664 ns) and on run19c's ``5_1_grt.odb``::
+run-script`` with ``CLOCK_DB``) fails on run18's ``4_1_cts.odb`` (0.664 ns)
+and on run19c's ``5_1_grt.odb``::
 
   Parasitics from the global routes
   CLOCK REPORT FAIL: register skew 0.367 ns is over the limit of 0.300 ns
@@ -298,10 +322,10 @@ What failed or was not checked
 ==============================
 
 - The register skew misses the clock report's 0.30 ns in every run, on
-  placement estimates (0.493 ns after run19c's tree) and on the global routes
-  (0.367 ns). The spread is now inside the regions, and the balancing by
-  sizing does not settle at levels 2 and 3 (81 and 83 of 255 subtrees were
-  resized in run19c's two rounds at level 2).
+  placement estimates (0.498 ns after run19d's tree) and on the global routes
+  (0.314 ns in run19d). The spread is now inside the regions, and the
+  balancing by sizing does not settle at level 2 (75 and 70 of 257 subtrees
+  were resized in run19d's two rounds).
 - The part of the insertion that every register shares is 21 to 28%, since
   registers in different regions share only the root and the centre.
   Registers in one region share the path to their region root, about half of
@@ -312,5 +336,8 @@ What failed or was not checked
   and fast corners only.
 - ``fab_clk`` keeps its skew until ``u_fab_reset`` is placed in the host
   region.
-- The clock gates' enable paths still fail by up to 0.76 ns on the global
-  routes (``u_fetch.count_q`` into the fetch buffer gates).
+- The clock gates' enable paths still fail by up to 0.76 ns on run19c's
+  global routes (``u_fetch.count_q`` into the fetch buffer gates).
+- The clock report script itself was not run on run19d's databases. Its
+  figures for run19d come from the same procedures in the stage logs
+  (``logs/cts.log`` and ``logs/grt.log``).

@@ -385,14 +385,15 @@ kit's decks.
      - 3 after the main passes; 117 antenna nets before the antenna rounds
      -
      - route_run18r.rst
-   * - run19c, the clock tree from the floorplan (``/var/cache/kdsp-clock``)
-     - e895a26 on run18's placement
+   * - run19d, the clock tree from the floorplan (``/var/cache/kdsp-clock``;
+       runs 19 to 19c in the same record)
+     - 5f542cb on run18's placement
      - global route
-     - -0.483 after the tree stage, -1.727 on global routes
-     - -282, -1,026 on global routes
-     - +0.035, +0.002 on global routes
+     - -0.408 after the tree stage, -1.903 on global routes
+     - -164 after the tree stage, -899 on global routes
+     - +0.033 after the tree stage, +0.043 on global routes
      - none
      -
-     - 1,434 clock buffers on ``clk``; register skew 0.367 ns and mean
-       insertion 1.869 ns on global routes
+     - 1,434 clock buffers on ``clk``; register skew 0.314 ns and mean
+       insertion 1.899 ns on global routes
      - clock_tree_run19.rst
