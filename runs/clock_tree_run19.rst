@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run19: the clock tree built from the floorplan
-=============================================
+==============================================
 
 Slack is at the slow corner with OCV and the specification's uncertainty, hold
 at both corners, on placement estimates unless a line says global routes.
