@@ -269,6 +269,16 @@ set corner_height [expr {$corner_top - $core_lly}]
 set west_width [region_width u_west $corner_height]
 set east_width [region_width u_east $corner_height]
 fence host INCLUSIVE [list $corner_east $imem_inner $core_urx $core_ury] u_host
+
+# Put the fabric reset synchronizer with the host port
+# Placed beside its reset pin on the south edge, its two flops were 1,300 um from the other 98 fab_clk registers, and
+# its clock pins had 233 ps of slew in run18q (150 ps allowed). The reset pin's path to it is asynchronous.
+set host_group [$block findGroup host]
+foreach inst [$block getInsts] {
+  if {[string match u_fab_reset/* [$inst getName]]} {
+    $host_group addInst $inst
+  }
+}
 fence west INCLUSIVE [list $core_llx $core_lly [expr {min($core_llx + $west_width, $corner_west)}] $corner_top] u_west
 fence east INCLUSIVE [list [expr {max($core_urx - $east_width, $corner_east)}] $core_lly $core_urx $corner_top] u_east
 
