@@ -1334,13 +1334,28 @@ clock-tree leaves and in the scan chains.
 Clocking
 ========
 
-One clock tree serves ``clk``, rooted at its south pin, with leaf clusters of at
-most 8 because of the library's fanout limit. The SRAM clock pins are balanced
-with the registers. An early SRAM clock would help only the read path, which has
-slack, and would cost the request and fetch-address paths that end on ``A_MEN``
-and ``A_WEN``. Hold buffers go on the SRAM inputs, on branches off the critical
-paths. ``fab_clk`` has a separate small tree from its south pin to the host port
-at the north-east. A project script reports skew and insertion delay.
+The clock trees are built by ``flow/clock_tree.tcl`` from the floorplan, not by
+the tree builder of the flow. ``clk`` has one root buffer at its south pin and a
+trunk with three branches across the middle band (west, centre and east). Each
+branch feeds one root for each region beside it: the three core fences, the
+west and east stream corners, the host corner, the two memory channels, and the
+logic north and south of the cores. Below the region roots, registers and SRAM
+clock pins are grouped into leaf clusters of at most 8, because of the
+library's fanout limit, and a cluster never holds cells of two fences. Every
+region is planned to the same depth, and a clock gate stands at the level that
+its own subtree gives it, so that every register of ``clk`` sees the same
+number of stages (nine). Buffers are sized to their load, and each level is
+then balanced by resizing on wire values of Metal4. There are no delay-buffer
+chains.
+
+The SRAM clock pins are balanced with the registers. An early SRAM clock would
+help only the read path, which has slack, and would cost the request and
+fetch-address paths that end on ``A_MEN`` and ``A_WEN``. Hold buffers go on the
+SRAM inputs, on branches off the critical paths. ``fab_clk`` has a tree of its
+own from its south pin to the host port at the north-east, whose region also
+holds the fabric reset synchronizer. ``make clock-report`` reports insertion
+and skew for registers, clock gates and SRAM pins apart, and the share of the
+insertion that all registers have in common.
 
 Timing budget
 =============
