@@ -163,8 +163,17 @@ fences (444 nets, 1,022 buffers) was tried on run20's ``3_3_stitch.odb`` ahead
 of the repair stage's drive repair (``runs/trial_fence_entries.tcl``). It did
 not help: clear_fences still pushed 1,860 new cells out of the fences, against
 1,876 in run20, and 132 bins stood over 100% (worst 357%). The cells pushed
-out are therefore not the buffers of nets shared by the cores, and which nets
-they serve has not been found yet.
+out are therefore mostly not the buffers of nets shared by the cores.
+``runs/trial_fence_strays.tcl`` sorted the 895 new cells that run21b's repair
+stage left outside every group within 4 um of a core fence by cell and by the
+owners of what they drive and what drives them. Most are repeaters on long
+wires that cross another fence: 303 ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+between shared logic on both ends (north strip to south strip across a core),
+81 ``sg13g2_buf_8`` from shared logic to ``u_core_a`` placed over another
+fence, and 43 ``sg13g2_buf_16`` from ``u_core_c`` to the other two cores. Such
+a repeater belongs where its wire crosses the fence, and the triple
+redundancy forbids it there, so the repairs need room for repeaters along the
+channels and strips, or buffering that keeps out of foreign fences.
 
 Not checked
 ===========
