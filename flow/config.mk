@@ -107,6 +107,9 @@ export SETUP_SLACK_MARGIN = 0.05
 export REPAIR_ITERATIONS = 3000
 export LEGAL_REPAIR_ITERATIONS = 1500
 export MAX_FANOUT = 8
+# Run18's worst path after the tree had two sg13g2_buf_1 fan-out buffers of eight loads each (0.49 and 0.53 ns), so
+# the smallest buffer is kept out of every repair.
+export REPAIR_DONT_USE = sg13g2_buf_1
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the clock tree too. Each buffer is sized to its load, at about 12 fF per unit of
@@ -137,10 +140,8 @@ export GRT_ADJUST_METAL2 = 0.5
 export GRT_ADJUST_METAL3 = 0.4
 export GRT_ADJUST_UPPER = 0.1
 export GRT_CONGESTION_ITERATIONS = 100
-# Repair on the global routes. Run18's worst path after the tree had two sg13g2_buf_1 fan-out buffers of eight loads
-# each (0.49 and 0.53 ns), so the smallest buffer is kept out of the repairs.
+# Repair on the global routes
 export GRT_REPAIR_ITERATIONS = 1000
-export GRT_REPAIR_DONT_USE = sg13g2_buf_1
 
 # Detailed route
 # Detailed routing starts only from a global route without overflow and with setup at least this close to met. The

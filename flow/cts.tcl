@@ -35,6 +35,7 @@ puts "\nClock arrivals after the tree"
 report_clock_arrivals {clk fab_clk}
 report_clock_slack "After the tree"
 save_stage 4_0_tree
+set_dont_use $::env(REPAIR_DONT_USE)
 set before [cell_names]
 
 # Repair setup

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 load_design $build/3_4_repair.odb
+set_dont_use $::env(REPAIR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Legalize

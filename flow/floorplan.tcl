@@ -247,18 +247,9 @@ proc unit_area {prefix} {
   return $area
 }
 
-# The global placer subtracts the blocked part of every placement blockage from each region's area (GPL-0301 in run9's
-# first try, with the wider gap), so each region carries that area on top of its cells.
-set blocked_area 0.0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  set share [expr {[$blockage isSoft] ? 1.0 : 1.0 - [$blockage getMaxDensity] / 100.0}]
-  set blocked_area [expr {$blocked_area + $share * [microns [$box getDX]] * [microns [$box getDY]]}]
-}
-puts [format "Blocked area counted against each region: %.0f um2" $blocked_area]
 proc region_width {prefix height} {
-  global blocked_area site_width
-  set area [expr {[unit_area $prefix] / $::env(STREAM_REGION_DENSITY) + $blocked_area}]
+  global site_width
+  set area [expr {[unit_area $prefix] / $::env(STREAM_REGION_DENSITY)}]
   return [expr {ceil($area / $height / $site_width) * $site_width}]
 }
 

@@ -4,7 +4,7 @@ source flow/route_common.tcl
 load_design $build/5_1_grt.odb
 set block [ord::get_db_block]
 set_global_routing_layers
-set_dont_use $::env(GRT_REPAIR_DONT_USE)
+set_dont_use $::env(REPAIR_DONT_USE)
 propagate_clocks
 estimate_parasitics -global_routing
 set start [clock seconds]

@@ -97,6 +97,47 @@ proc reserve_strips {share mouth_share} {
 }
 set reserved [reserve_strips $::env(STRIP_RESERVE) [expr {1.0 - $::env(SRAM_MOUTH_DENSITY) / 100.0}]]
 
+# Hold the floorplan's soft and partial blockages by reserve cells too
+# The global placer counts the blocked area of every such blockage against each region, wherever the blockage lies.
+# With the two gaps and the three channels between the fences, it took 59,166 um2 off each core fence and raised
+# the fences' target density from 0.65 to 0.76 and 0.77 (GPL-0302 in run20), so the cores were packed tighter than
+# the target and their repairs overflowed in legalization. Reserve cells count against no region.
+proc reserve_blockages {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_inv_16]
+  set width [$master getWidth]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} continue
+    set box [$blockage getBBox]
+    set share [expr {[$blockage isSoft] ? 1.0 : 1.0 - [$blockage getMaxDensity] / 100.0}]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $share]
+    odb::dbBlockage_destroy $blockage
+  }
+  set cells {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set x0 [$row_box xMin]
+    foreach box $boxes {
+      lassign $box llx lly urx ury share
+      if {[$row_box yMin] < $lly || [$row_box yMax] > $ury} continue
+      set pitch [expr {int(ceil($width / $share / $site_width)) * $site_width}]
+      set start [expr {$x0 + int(ceil(double(max($llx, $x0) - $x0) / $site_width)) * $site_width}]
+      for {set x $start} {$x + $width <= min($urx, [$row_box xMax])} {incr x $pitch} {
+        set inst [odb::dbInst_create $block $master reserve_blockage_[llength $cells]]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        lappend cells $inst
+      }
+    }
+  }
+  puts [format "Reserved %d cells of %s in %d blockages" [llength $cells] [$master getName] [llength $boxes]]
+  return $cells
+}
+lappend reserved {*}[reserve_blockages]
+
 # Place without padding. One site a side took the fenced cores from 61% to 79% of their area, above the target.
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
 foreach inst $reserved {

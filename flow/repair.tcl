@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 load_design $build/3_3_stitch.odb
+set_dont_use $::env(REPAIR_DONT_USE)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
