@@ -95,6 +95,7 @@ export SRAM_M5_STRAP_PITCH = 20.0
 # The fenced cores fill 57% of their fences at global placement and 71% after the tree stage (run13), and with a target
 # of 0.70 the placer left 40x25 um bins inside the fences that the repairs took to 100 to 126%.
 export PLACE_DENSITY = 0.65
+export PLACE_MAX_PHI_COEF = 1.0
 # Share of the strips beside the memory blocks that global placement leaves to the repair stages
 export STRIP_RESERVE = 0.4
 # Side of the square whose tied pins share a tie cell

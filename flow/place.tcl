@@ -139,7 +139,9 @@ proc reserve_blockages {} {
 lappend reserved {*}[reserve_blockages]
 
 # Place without padding. One site a side took the fenced cores from 61% to 79% of their area, above the target.
-global_placement -density $::env(PLACE_DENSITY) -routability_driven
+# With the blockages held by reserve cells, the memory channels' regions fill only 8% of their area, and the placer
+# stopped on GPL-0307 (divergence) with its default step bound of 1.05, also with -disable_revert_if_diverge.
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -max_phi_coef $::env(PLACE_MAX_PHI_COEF)
 foreach inst $reserved {
   odb::dbInst_destroy $inst
 }
