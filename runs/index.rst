@@ -430,3 +430,15 @@ kit's decks.
      -
      - 21 slew violations on the global routes (428 before)
      - route_grt_repair.rst
+   * - run19d, the clock tree from the floorplan (``/var/cache/kdsp-clock``;
+       runs 19 to 19c in the same record)
+     - 5f542cb on run18's placement
+     - global route
+     - -0.408 after the tree stage, -1.903 on global routes
+     - -164 after the tree stage, -899 on global routes
+     - +0.033 after the tree stage, +0.043 on global routes
+     - none
+     -
+     - 1,434 clock buffers on ``clk``; register skew 0.314 ns and mean
+       insertion 1.899 ns on global routes
+     - clock_tree_run19.rst
