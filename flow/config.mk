@@ -95,6 +95,7 @@ export SRAM_M5_STRAP_PITCH = 20.0
 # The fenced cores fill 57% of their fences at global placement and 71% after the tree stage (run13), and with a target
 # of 0.70 the placer left 40x25 um bins inside the fences that the repairs took to 100 to 126%.
 export PLACE_DENSITY = 0.65
+export PLACE_MAX_PHI_COEF = 1.0
 # Share of the strips beside the memory blocks that global placement leaves to the repair stages
 export STRIP_RESERVE = 0.4
 # Side of the square whose tied pins share a tie cell
@@ -107,6 +108,9 @@ export SETUP_SLACK_MARGIN = 0.05
 export REPAIR_ITERATIONS = 3000
 export LEGAL_REPAIR_ITERATIONS = 1500
 export MAX_FANOUT = 8
+# Run18's worst path after the tree had two sg13g2_buf_1 fan-out buffers of eight loads each (0.49 and 0.53 ns), so
+# the smallest buffer is kept out of every repair.
+export REPAIR_DONT_USE = sg13g2_buf_1
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the clock tree too. Each buffer is sized to its load, at about 12 fF per unit of
@@ -137,10 +141,8 @@ export GRT_ADJUST_METAL2 = 0.5
 export GRT_ADJUST_METAL3 = 0.4
 export GRT_ADJUST_UPPER = 0.1
 export GRT_CONGESTION_ITERATIONS = 100
-# Repair on the global routes. Run18's worst path after the tree had two sg13g2_buf_1 fan-out buffers of eight loads
-# each (0.49 and 0.53 ns), so the smallest buffer is kept out of the repairs.
+# Repair on the global routes
 export GRT_REPAIR_ITERATIONS = 1000
-export GRT_REPAIR_DONT_USE = sg13g2_buf_1
 
 # Detailed route
 # Detailed routing starts only from a global route without overflow and with setup at least this close to met. The
