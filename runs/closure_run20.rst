@@ -89,6 +89,12 @@ met, but the placement came out 0.84 ns worse than run18's, and on the global
 routes run20 stood where run18 did. The new stage on the global routes took
 it to -1.557 ns, and its one legalization cost 0.47 ns of that.
 
+The layout after the antenna stage is in ``closure_run20_layout.png`` and
+the global router's congestion map in ``closure_run20_congestion.png``
+(written by the global route stage, scaled to 800 pixels). The congestion
+still centres on ``u_core_b``'s fence, which the buses between the memories
+and all three cores cross, and on the strips in front of the inner banks.
+
 Clock
 =====
 
