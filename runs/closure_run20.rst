@@ -31,8 +31,11 @@ What changed since run18
 
 - RTL: the fetch buffer's fill count as a thermometer code, kept copies of
   high fan-out registers, the stream engines' grant paths registered a cycle
-  ahead, one-hot bank selects (runs/rtl_fanout.rst). 66,572 cells, buffers
-  and ties aside (67,082 in run18), 8,156 flops.
+  ahead, one-hot bank selects (runs/rtl_fanout.rst). With the DMEM bank
+  arbiters and the host's register block kept as modules for the respin,
+  ``make cells`` counts 66,355 cells, buffers and ties aside (67,082 in
+  run18), and 8,156 flops; CI's synthesis of commit 44ab2ef gave the same
+  netlist.
 - The outline is fixed at 2,322.24 x 1,451.52 um. The starting utilization
   of this netlist is 51.90%.
 - Every used SRAM output drives one buffer in front of its pin
@@ -159,10 +162,47 @@ raised the fences' target density from 0.65 to 0.76 and 0.77::
 Run21b holds these blockages by reserve cells during global placement
 instead, which count against no region (fences at 65.7 to 66.2%, target
 density 0.66 and 0.67), keeps ``sg13g2_buf_1`` out of every repair, and uses
-the final tree script. Its placer first stopped on divergence in the nearly
-empty memory channel regions (GPL-0307, also with
+the final tree script (commit 8ae4c5c of its branch, merged as 44ab2ef). It
+started from run20's synthesis, with 4 threads. Its placer first stopped on
+divergence in the nearly empty memory channel regions (GPL-0307, also with
 ``-disable_revert_if_diverge``), and placed with a step bound
 (``-max_phi_coef``) of 1.0.
+
+.. list-table:: Run21b against run20 (slow corner, ns)
+   :header-rows: 1
+
+   * - Stage
+     - Run20
+     - Run21b
+   * - repair stage, before legalization
+     - -0.817 (TNS -827)
+     - -0.228 (TNS -178)
+   * - detailed placement, first legalization
+     - -2.618
+     - -0.613
+   * - detailed placement, end
+     - -1.039 (TNS -822)
+     - -0.227 (TNS -13.5)
+   * - after the tree
+     - -1.345
+     - -1.066
+   * - end of the tree stage
+     - -1.388 (TNS -1,734)
+     - -0.454 (TNS -289), hold met
+   * - global routes
+     - -2.567 (TNS -2,685)
+     - -1.456 (TNS -861), hold -0.013
+   * - register skew, end of the tree stage and global routes
+     - 0.617, 0.714
+     - 0.409, 0.371
+   * - register insertion, mean on global routes
+     - 2.138
+     - 2.018
+
+The first legalization of the detail stage now costs 0.39 ns instead of
+1.80 ns, and the stage ends 0.81 ns better than run20. The repair stage still
+pushed 1,858 new cells out of the fences. The gap between the end of the tree
+stage and the global routes is still 1.0 ns.
 
 An entry buffer in each fence for the nets that enter two or more core
 fences (444 nets, 1,022 buffers) was tried on run20's ``3_3_stitch.odb`` ahead
