@@ -21,93 +21,79 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Run18 rebuilt every stage from the
-sources of commit b63acac (RTL b5f5401, synthesis of commit 2350c60), and
-run18q took its antenna-stage database through a detailed route cut after
-two passes (40,867 violations left), filler cells and a GDS
-(runs/route_run18.rst). One full sign-off run with `--record` on run18q's
-layout (runs/route_run18r.rst) gave SIGNOFF FAIL: 22 checks pass, `record`
-failed only on a stale pending row (now removed; `runs/signoff.csv` holds
-its figures), and routing, antenna, drc, lvs, slack, clocks and electrical
-are open. On its extracted wires setup misses by 3.99 ns and hold by 0.72
-ns (slow) and 0.26 ns (fast). Run18's own detailed route, run again from
-the same database, ended its main passes with 3 violations after 3.4 h, and
-was then lost when its first antenna round stopped with DRT-0206; the route
-stage now saves the main passes first and no longer legalizes in its
-antenna rounds (runs/route_run18r.rst). The table gives each target
-against the latest measurement.
+The design is **not signed off**. The latest full sign-off run is still the
+one on run18q's layout, whose detailed route was cut after two passes
+(runs/route_run18.rst, runs/route_run18r.rst): SIGNOFF FAIL, with routing,
+antenna, drc, lvs, slack, clocks and electrical open, setup -3.99 ns and hold
+-0.72 ns on its extracted wires.
+
+Closure has started at the causes. Run20 rebuilt every stage with RTL
+changes for the high fan-out registers, the outline fixed at 2,322.24 x
+1,451.52 um, buffers in front of the SRAM outputs, the clock trees built from
+the floorplan by `flow/clock_tree.tcl` (one root at the pin, a trunk, equal
+stage counts, about 2.1 ns of insertion against 3.6 to 4.3 ns), and a repair
+stage on the global routes. Run21b placed the same netlist again with the
+floorplan's soft and partial blockages held by reserve cells, since the global
+placer counted them against every core fence and packed the fences at 0.76
+instead of 0.65. It ends the tree stage at -0.454 ns with hold met (run18
+-1.834, run20 -1.388) and reads -1.456 ns on its global routes (run18 -2.543,
+run20 -2.567), with 0.371 ns of register skew there (runs/closure_run20.rst).
+Run20's detailed route started from -1.557 ns after the repair on its global
+routes; its first pass took 52 minutes at 10 threads and left 86,119
+violations, and it had not ended when these figures were written. The table
+gives each target against the latest measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run18q, extracted (sign-off `slack`): setup -3.989 ns in `func` and `capture` at the slow corner (4,287 of 16,685 endpoints, TNS -5,214 ns), worst from `u_resync/u_run/copy_b_q` to IMEM bank 0's `A_REN`; hold -0.719 ns slow, -0.428 ns typical, -0.262 ns fast in all three modes (188, 181 and 233 endpoints, worst into `u_imem/g_capture[1].word_q[4]`'s scan input); the finish stage's own report read -3.292 ns (TNS -3,646). Run18: -1.834 ns after the tree stage, -2.543 ns on its global routes | runs/route_run18.rst, run18 (commit b63acac) and run18q; the full sign-off run in runs/route_run18r.rst |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run21b: -0.227 ns at detailed placement, -0.454 ns (TNS -289) at the end of the tree stage with hold met, -1.456 ns (TNS -861) on its global routes. Run20: -1.039, -1.388 and -2.567 ns, and -1.557 ns after the repair on its global routes. Latest extracted figures, run18q (sign-off `slack`): setup -3.989 ns in `func` and `capture` (4,287 of 16,685 endpoints, TNS -5,214 ns); hold -0.719 ns slow, -0.428 ns typical, -0.262 ns fast | runs/closure_run20.rst (run20, commits 22d3879 to 84be722; run21b, 44ab2ef); runs/route_run18.rst and runs/route_run18r.rst (run18q, b63acac) |
 | Fabric clock | 20 ns | run18q extracted: +7.121 ns setup slow, hold +0.263 ns slow and +0.090 ns fast (finish stage's report); the sign-off's `slack` fails on `clk` paths alone | runs/route_run18.rst, run18q |
-| Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 67,082 with `MAC_LANES = 1`, buffers and ties aside, pass | `make cells` on run18's netlist (commit b63acac), and in CI |
+| Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 66,355 with `MAC_LANES = 1`, buffers and ties aside, 8,156 flops, pass | `make cells` on run20's netlist and in CI at commit 44ab2ef (the same netlist) |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
-| Outline | 1.6:1, long side east-west, 52% start utilization; die area at most 3,371,000 um2, fixed at 2,322.24 x 1,451.52 um | die 2,322.24 x 1,451.52 um (1.600:1, 3.371 mm2), 51.99% of cells and macros at the floorplan, 60.53% at the end (filler cells aside) | `make check` on run18q's `final.odb` (runs/route_run18.rst) |
+| Outline | 1.6:1, long side east-west, 52% start utilization; die area at most 3,371,000 um2 | die fixed at 2,322.24 x 1,451.52 um (1.600:1, 3,370,778 um2); 51.90% of cells and macros at the floorplan of run20's netlist | `make check` in CI at commit 44ab2ef |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.09% of the other cells (28,203 um2), a gate within 58.4 um of every register, 20 spare flops on both clocks, all in the chains and all on tree leaves | `make check` on run18q's `final.odb` |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.75% of the other cells (28,954 um2), 24 spare flops; on run18q's `final.odb` a gate within 58.4 um of every register and all spare flops in the chains and on tree leaves | `make check` in CI at commit 44ab2ef; run18q's `final.odb` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run18q's final netlist, pass; placed design 75 of 75 on run18q's `final.odb`; clock report **fail** (1.185 ns register skew slow and 0.503 ns fast on run18q's extracted wires, 0.664 ns after run18's tree stage, against 0.30 ns); views of run18q written, VIEWS CHECK PASS | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check`, `make clock-report` and `make views` on run18q (runs/route_run18.rst) |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run18q's final netlist, pass; placed design 75 of 75 on run18q's `final.odb`; clock report **fail** (1.185 ns register skew slow and 0.503 ns fast on run18q's extracted wires, against 0.30 ns; the stage logs' clock arrivals give 0.409 ns at the end of run21b's tree stage and 0.371 ns on its global routes); review probe DR-19 to DR-21 and INJECT-IDLE pass, DR-18 a listed miss (runs/review_cases.rst); views of run18q written, VIEWS CHECK PASS | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check`, `make clock-report` and `make views` on run18q (runs/route_run18.rst) |
 | Global route | no overflow, then detailed routing | no overflow after the clock tree in runs 14, 15, 17 and 18; run18's antenna stage left its global routes without overflow | runs/route_run14.rst, runs/route_run18.rst |
 | Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification | run18q: detailed route cut after two passes with 40,867 violations, GDS streamed; one full sign-off run on it (`--record`): placement, grid, macros, parasitics, corners, power (51.76 mW), ir (static drop 1.66 mV on VDD and 1.62 mV on VSS, 0.14%), sdc, constrained, exceptions and the logic, function and coverage checks pass; **open** routing (13,311 shorts), lvs (3,591 shorts), drc (8 of 11 items: Metal2 space 8,221, Metal4 space 277, Metal3 space 212 and others; density not checked), antenna (73 nets), electrical, slack, clocks. Run18's second full detailed route: 3 violations after its main passes, then lost in its first antenna round (DRT-0206) | runs/route_run18.rst, runs/route_run18r.rst |
 
 ## RTL freeze
 
-The RTL is frozen at commit b5f5401, the sources of run7d and run9. From
+The RTL was frozen at commit b5f5401, the sources of run7d and run9. From
 there on CI also runs the sign-off command's coverage, and an RTL change must
-name the report line, review finding or failing test that asks for it.
+name the report line, review finding or failing test that asks for it. The
+changes merged in commit d8a9820 each name the timing report of run18 that
+asked for them (runs/rtl_fanout.rst), and change no cycle that the interface
+specification fixes.
 
 ## What is open
 
-- Detailed routing. Run18q's route was cut after two passes and keeps
-  40,867 violations; its GDS carries them. Run18's second full route from
-  the same database came down to 3 violations after 31 passes (203.7 min
-  at 14 threads); the last hundred sat at the inner ends of the DMEM and
-  IMEM banks' pin rows beside the gap between the bank columns. Its first
-  antenna round legalized routed cells off their wires and stopped with
-  DRT-0206, and the stage wrote nothing; the stage is mended (commit
-  152d4be), and on run18q's cut route the mended round passed the check
-  where run18r's stopped and took the antenna nets from 73 to 22; it has
-  not run on a clean route (runs/route_run18r.rst).
-- Setup: -3.99 ns on run18q's extracted wires (4,287 endpoints), -1.83 ns
-  after the tree stage and -2.54 ns on the global routes, over many path
-  classes: the resync controller's copy state and the host port into IMEM's
-  enables, the DMEM read-modify-write into the SRAM inputs, the cores' fetch
-  counters into the EX operands, the multiplier's partial products, and the
-  resync copies into the register files. The route stage starts from -3.0
-  ns for this first routed pass; closure raises that bound to 0. The tree
-  stage's first setup repair reaches -0.672 ns on estimated wires and loses
-  it in legalization (-1.260 ns after it; run18's worst path has 6.88 ns of
-  data after the tree and 8.39 ns after the stage), runs/route_run18r.rst.
-- Hold: -0.72 ns slow, -0.43 ns typical and -0.26 ns fast on run18q's
-  extracted wires, in all three modes. `make eco` (hold repair on the
-  routed database, routed again incrementally) took hold from -0.630 to
-  -0.005 ns in a trial on run18q's routes that stopped before its detailed
-  route; it has not run to its end (runs/route_run18r.rst).
-- Slew and capacitance (sign-off `electrical`): 2,890 pins over their slew
-  limit at the slow corner on run18q, and SRAM outputs driving up to 135 fF
-  against 64 fF.
-- Clock: register skew 1.185 ns on run18q's extracted wires against the
-  clock report's 0.30 ns; six `fab_clk` register pins at 233 ps of slew
-  against 150 ps at the typical corner (sign-off `clocks`).
-- Antennas on the detailed routes: 73 nets over the ratio (sign-off
-  `antenna`); run18q's route had no antenna rounds.
-- Routing, LVS and DRC on run18q's cut route: 13,311 shorts (sign-off
-  `routing`, 4 of 16 items), 3,591 shorts in LVS (VDD with VSS among them),
-  and the kit's decks failing 8 of 11 items (Metal2 space 8,221, Metal4
-  space 277, Metal3 space 212 and others); the density rules were not
-  checked.
-- The clock tree: the register tree and the tree of the clock gates and
-  SRAMs part at the `clk` port, so none of the 4 ns of insertion is common
-  to launch and capture (read on one path of run18's tree stage), and on 3,479 of the 3,632 failing paths on the
-  global routes the capture clock comes before the launch clock, by 0.36 ns
-  on average (`make skew-paths`, runs/route_run18r.rst).
+- Setup: run21b reads -0.454 ns at the end of the tree stage and -1.456 ns on
+  its global routes; the repair stage on the global routes has not run on it.
+  Each legalization after a repair still gives back part of the repair's
+  gain. The repairs put repeaters on long wires where the wires cross another
+  core's fence, and the fences may not hold them, so they are pushed to the
+  fence edges (1,858 cells in run21b's repair stage) and moved far in
+  legalization (runs/closure_run20.rst).
+- Clock: register skew 0.371 ns on run21b's global routes against 0.30 ns;
+  27% of the insertion is common to all registers; clock gates are clocked
+  about 0.5 ns before their registers. The fabric reset synchronizer moves
+  into the host region in the next run (commit f211dff).
+- Detailed routing: no route has ended clean. Run20's first pass took 52
+  minutes at 10 threads and left 86,119 violations, against the target of a
+  clean route within about 90 minutes; the mouths of the bank gaps, held at
+  60% during global placement, are still judged only on the congestion map.
+- Hold on a routed database, the ECO stage, antennas, DRC, LVS and the
+  electrical limits follow from a clean route and have not been measured
+  since run18q (runs/route_run18.rst).
+- The respin's ECO scripts, its sign-off configuration's frozen table and
+  its views wait for a routed base (runs/respin_patches.rst).
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
 
