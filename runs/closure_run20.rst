@@ -221,6 +221,11 @@ a repeater belongs where its wire crosses the fence, and the triple
 redundancy forbids it there, so the repairs need room for repeaters along the
 channels and strips, or buffering that keeps out of foreign fences.
 
+``make check`` on run21b's ``4_1_cts.odb`` passed 76 of 76 checks, among
+them the fence members, the cores' separation (28.3 um), the spares' area
+(2.15% of the other cells after the repairs), reach (58.3 um at most) and
+all 24 spare flops in the chains and on tree leaves.
+
 Not checked
 ===========
 
