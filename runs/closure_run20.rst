@@ -192,6 +192,12 @@ divergence in the nearly empty memory channel regions (GPL-0307, also with
    * - global routes
      - -2.567 (TNS -2,685)
      - -1.456 (TNS -861), hold -0.013
+   * - repair on the global routes, before its legalization
+     - -1.089
+     - -0.421 (TNS -346)
+   * - repair on the global routes, end
+     - -1.557 (TNS -1,967), hold -0.103
+     - -0.715 (TNS -773), hold +0.039, 8 slew violations (165 before)
    * - register skew, end of the tree stage and global routes
      - 0.617, 0.714
      - 0.409, 0.371
@@ -202,7 +208,19 @@ divergence in the nearly empty memory channel regions (GPL-0307, also with
 The first legalization of the detail stage now costs 0.39 ns instead of
 1.80 ns, and the stage ends 0.81 ns better than run20. The repair stage still
 pushed 1,858 new cells out of the fences. The gap between the end of the tree
-stage and the global routes is still 1.0 ns.
+stage and the global routes is still 1.0 ns. The repair on the global routes
+reached -0.421 ns, and its one legalization (236 new cells moved 8.0 um on
+average, 1,096 old cells 4.0 um) took it to -0.715 ns.
+
+Run20's detailed route
+======================
+
+Run20's detailed route started at 02:24 from its antenna-stage database with
+10 threads. Pin access took about 10 minutes, the first pass 52 minutes
+(86,119 violations) and the second about 30 minutes (51,013 violations); run18r
+left 72,547 and 40,867 after the same passes. The route was stopped with the
+session, before its later passes, so it gives no figure for the end of the
+route, the antenna rounds or the sign-off checks.
 
 An entry buffer in each fence for the nets that enter two or more core
 fences (444 nets, 1,022 buffers) was tried on run20's ``3_3_stitch.odb`` ahead

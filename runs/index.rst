@@ -446,25 +446,26 @@ kit's decks.
        from the floorplan, repair on the global routes
      - 22d3879 to the detail stage, 1a46ddb for the tree, 84be722 for the
        repair on the global routes
-     - antenna repair; detailed route started
+     - detailed route, stopped after its second pass
      - -1.388 after the tree stage, -2.567 on the global routes, -1.557
        after their repair
      - -1,734; -2,685; -1,967
      - 0.048 after the tree stage; -0.103 after the repair on the global
        routes
      - none
-     - 86,119 after the first pass
+     - 86,119 after the first pass, 51,013 after the second
      - 66,355 cells; start 51.90%; spares 2.76%
      - closure_run20.rst, closure_run20_layout.png,
        closure_run20_congestion.png
    * - run21b, blockages held by reserve cells, no ``sg13g2_buf_1`` in the
        repairs
      - 44ab2ef (branch commit 8ae4c5c), from run20's synthesis
-     - global route; repair on the global routes started
+     - repair on the global routes
      - -0.227 at detailed placement, -0.454 after the tree stage, -1.456 on
-       the global routes
-     - -13.5; -289; -861
-     - 0.036 after the tree stage; -0.013 on the global routes
+       the global routes, -0.715 after their repair
+     - -13.5; -289; -861; -773
+     - 0.036 after the tree stage; -0.013 on the global routes, 0.039
+       after their repair
      - none
      -
      - fences at 0.66 and 0.67 target density (0.76 and 0.77 in run20)

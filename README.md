@@ -36,16 +36,17 @@ stage on the global routes. Run21b placed the same netlist again with the
 floorplan's soft and partial blockages held by reserve cells, since the global
 placer counted them against every core fence and packed the fences at 0.76
 instead of 0.65. It ends the tree stage at -0.454 ns with hold met (run18
--1.834, run20 -1.388) and reads -1.456 ns on its global routes (run18 -2.543,
-run20 -2.567), with 0.371 ns of register skew there (runs/closure_run20.rst).
-Run20's detailed route started from -1.557 ns after the repair on its global
-routes; its first pass took 52 minutes at 10 threads and left 86,119
-violations, and it had not ended when these figures were written. The table
+-1.834, run20 -1.388), reads -1.456 ns on its global routes (run18 -2.543,
+run20 -2.567) with 0.371 ns of register skew there, and -0.715 ns with hold
+met after the repair on its global routes (runs/closure_run20.rst). Run20's
+detailed route started from -1.557 ns after that repair; it left 86,119
+violations after its first pass (52 minutes at 10 threads) and 51,013 after
+its second, and was stopped before its end. The table
 gives each target against the latest measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run21b: -0.227 ns at detailed placement, -0.454 ns (TNS -289) at the end of the tree stage with hold met, -1.456 ns (TNS -861) on its global routes. Run20: -1.039, -1.388 and -2.567 ns, and -1.557 ns after the repair on its global routes. Latest extracted figures, run18q (sign-off `slack`): setup -3.989 ns in `func` and `capture` (4,287 of 16,685 endpoints, TNS -5,214 ns); hold -0.719 ns slow, -0.428 ns typical, -0.262 ns fast | runs/closure_run20.rst (run20, commits 22d3879 to 84be722; run21b, 44ab2ef); runs/route_run18.rst and runs/route_run18r.rst (run18q, b63acac) |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run21b: -0.227 ns at detailed placement, -0.454 ns (TNS -289) at the end of the tree stage with hold met, -1.456 ns (TNS -861) on its global routes, -0.715 ns (TNS -773) with hold met after their repair. Run20: -1.039, -1.388 and -2.567 ns, and -1.557 ns after the repair on its global routes. Latest extracted figures, run18q (sign-off `slack`): setup -3.989 ns in `func` and `capture` (4,287 of 16,685 endpoints, TNS -5,214 ns); hold -0.719 ns slow, -0.428 ns typical, -0.262 ns fast | runs/closure_run20.rst (run20, commits 22d3879 to 84be722; run21b, 44ab2ef); runs/route_run18.rst and runs/route_run18r.rst (run18q, b63acac) |
 | Fabric clock | 20 ns | run18q extracted: +7.121 ns setup slow, hold +0.263 ns slow and +0.090 ns fast (finish stage's report); the sign-off's `slack` fails on `clk` paths alone | runs/route_run18.rst, run18q |
 | Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 66,355 with `MAC_LANES = 1`, buffers and ties aside, 8,156 flops, pass | `make cells` on run20's netlist and in CI at commit 44ab2ef (the same netlist) |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
@@ -74,8 +75,8 @@ specification fixes.
 
 ## What is open
 
-- Setup: run21b reads -0.454 ns at the end of the tree stage and -1.456 ns on
-  its global routes; the repair stage on the global routes has not run on it.
+- Setup: run21b reads -0.454 ns at the end of the tree stage, -1.456 ns on
+  its global routes and -0.715 ns after their repair, with hold met.
   Each legalization after a repair still gives back part of the repair's
   gain. The repairs put repeaters on long wires where the wires cross another
   core's fence, and the fences may not hold them, so they are pushed to the
@@ -86,7 +87,7 @@ specification fixes.
   about 0.5 ns before their registers. The fabric reset synchronizer moves
   into the host region in the next run (commit f211dff).
 - Detailed routing: no route has ended clean. Run20's first pass took 52
-  minutes at 10 threads and left 86,119 violations, against the target of a
+  minutes at 10 threads and left 86,119 violations (51,013 after the second), against the target of a
   clean route within about 90 minutes; the mouths of the bank gaps, held at
   60% during global placement, are still judged only on the congestion map.
 - Hold on a routed database, the ECO stage, antennas, DRC, LVS and the
