@@ -210,7 +210,10 @@ The first legalization of the detail stage now costs 0.39 ns instead of
 pushed 1,858 new cells out of the fences. The gap between the end of the tree
 stage and the global routes is still 1.0 ns. The repair on the global routes
 reached -0.421 ns, and its one legalization (236 new cells moved 8.0 um on
-average, 1,096 old cells 4.0 um) took it to -0.715 ns.
+average, 1,096 old cells 4.0 um) took it to -0.715 ns. Its worst path then
+runs from ``u_core_c/load_word_q[25]`` to ``u_core_a``'s register file row 3,
+the vote of the loaded word between the two outer cores, whose fences are
+798.7 um apart (9.473 ns of arrival).
 
 Run20's detailed route
 ======================
