@@ -213,7 +213,10 @@ reached -0.421 ns, and its one legalization (236 new cells moved 8.0 um on
 average, 1,096 old cells 4.0 um) took it to -0.715 ns. Its worst path then
 runs from ``u_core_c/load_word_q[25]`` to ``u_core_a``'s register file row 3,
 the vote of the loaded word between the two outer cores, whose fences are
-798.7 um apart (9.473 ns of arrival).
+798.7 um apart (9.473 ns of arrival). Run21b's antenna stage then put 529
+diodes in five rounds on its global routes (200 violations in the first
+round, 26 after the fifth), and wrote ``5_1_antennas.odb``; its detailed
+route has not run.
 
 Run20's detailed route
 ======================
