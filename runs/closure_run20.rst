@@ -218,6 +218,24 @@ diodes in five rounds on its global routes (200 violations in the first
 round, 26 after the fifth), and wrote ``5_1_antennas.odb``; its detailed
 route has not run.
 
+``make skew-paths`` on run21b's repaired global routes groups the failing
+paths by their registers::
+
+  worst_ns  paths launch_ns capture_ns  skew_ns  group
+    -0.715    480     2.079      2.024   -0.055  u_core_c/load_word_q[*] -> u_core_a/u_regfile.g_row[*].value_q[*]
+    -0.702      1     2.201      1.472   -0.729  u_core_c/ex_select_b_q[*] -> u_core_c/u_csr.u_mepc_gate.u_cell/GATE
+    -0.657     19     2.201      2.052   -0.148  u_core_c/ex_select_b_q[*] -> u_core_c/u_lane0.product_sum_q[*]
+    -0.640     15     2.079      1.449   -0.630  u_core_c/load_word_q[*] -> u_core_a/u_regfile.g_row[*].u_gate.u_cell/GATE
+    -0.599    480     2.079      2.057   -0.022  u_core_c/load_word_q[*] -> u_core_b/u_regfile.g_row[*].value_q[*]
+    -0.553    480     2.038      2.087   +0.049  u_core_a/load_word_q[*] -> u_core_c/u_regfile.g_row[*].value_q[*]
+
+The clock no longer decides these paths: launch and capture arrive within
+0.06 ns of each other, except at clock gates, which are clocked 0.55 to 0.75
+ns before their registers. The largest class is the vote of the loaded word
+from the other two cores into each core's register file, which crosses up to
+800 um between the outer cores in one cycle; the next is the EX operand
+select into the MAC lane, the CSR gates and the branch target inside a core.
+
 Run20's detailed route
 ======================
 
