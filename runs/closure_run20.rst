@@ -241,10 +241,12 @@ Run20's detailed route
 
 Run20's detailed route started at 02:24 from its antenna-stage database with
 10 threads. Pin access took about 10 minutes, the first pass 52 minutes
-(86,119 violations) and the second about 30 minutes (51,013 violations); run18r
-left 72,547 and 40,867 after the same passes. The route was stopped with the
-session, before its later passes, so it gives no figure for the end of the
-route, the antenna rounds or the sign-off checks.
+(86,119 violations), the second and third about 30 minutes each (51,013 and
+47,000 violations); run18r left 72,547, 40,867 and 37,874 after the same
+passes at 14 threads. The mouths of the bank gaps held at 60% therefore did
+not make the route shorter or cleaner in its first passes. The route was
+stopped with the session, before its later passes, so it gives no figure for
+the end of the route, the antenna rounds or the sign-off checks.
 
 An entry buffer in each fence for the nets that enter two or more core
 fences (444 nets, 1,022 buffers) was tried on run20's ``3_3_stitch.odb`` ahead

@@ -446,14 +446,14 @@ kit's decks.
        from the floorplan, repair on the global routes
      - 22d3879 to the detail stage, 1a46ddb for the tree, 84be722 for the
        repair on the global routes
-     - detailed route, stopped after its second pass
+     - detailed route, stopped after its third pass
      - -1.388 after the tree stage, -2.567 on the global routes, -1.557
        after their repair
      - -1,734; -2,685; -1,967
      - 0.048 after the tree stage; -0.103 after the repair on the global
        routes
      - none
-     - 86,119 after the first pass, 51,013 after the second
+     - 86,119 after the first pass, 47,000 after the third
      - 66,355 cells; start 51.90%; spares 2.76%
      - closure_run20.rst, closure_run20_layout.png,
        closure_run20_congestion.png

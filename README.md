@@ -40,8 +40,8 @@ instead of 0.65. It ends the tree stage at -0.454 ns with hold met (run18
 run20 -2.567) with 0.371 ns of register skew there, and -0.715 ns with hold
 met after the repair on its global routes (runs/closure_run20.rst). Run20's
 detailed route started from -1.557 ns after that repair; it left 86,119
-violations after its first pass (52 minutes at 10 threads) and 51,013 after
-its second, and was stopped before its end. The table
+violations after its first pass (52 minutes at 10 threads), 51,013 after
+its second and 47,000 after its third, and was stopped before its end. The table
 gives each target against the latest measurement.
 
 | Target | Specification | Measured | Source |
@@ -87,7 +87,7 @@ specification fixes.
   about 0.5 ns before their registers. The fabric reset synchronizer moves
   into the host region in the next run (commit f211dff).
 - Detailed routing: no route has ended clean. Run20's first pass took 52
-  minutes at 10 threads and left 86,119 violations (51,013 after the second), against the target of a
+  minutes at 10 threads and left 86,119 violations (47,000 after the third), against the target of a
   clean route within about 90 minutes; the mouths of the bank gaps, held at
   60% during global placement, are still judged only on the congestion map.
 - Hold on a routed database, the ECO stage, antennas, DRC, LVS and the
