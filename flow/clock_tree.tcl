@@ -56,7 +56,7 @@ proc join_channels {clock} {
 }
 
 # A node of the planned tree is a list {x y kind reference children}: kind pin has an input ITerm as its reference,
-# kinds gate and fixed_gate a clock gate instance with its one child, kind buffer a buffer still to be made.
+# kind gate a clock gate instance and the number of its copy, kind buffer a buffer still to be made.
 proc pin_node {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -124,37 +124,100 @@ proc leaf_level {pins} {
   return $leaves
 }
 
-# Plan the subtree of a clock gate: leaf buffers over its registers, full clusters up to one buffer, which the gate
-# drives alone. Returns the gate node and its level.
-proc gate_node {gate} {
-  set pins {}
+# Estimated load in pF of the pins of a node's children and of its wire, a Steiner length of the larger of the
+# bounding box and two thirds of the star from the node
+proc node_load {x y inputs children} {
+  set load 0.0
+  foreach input $inputs {
+    set load [expr {$load + [pin_capacitance $input]}]
+  }
+  set star 0
+  set xs [list $x]
+  set ys [list $y]
+  foreach child $children {
+    lassign $child child_x child_y
+    lappend xs $child_x
+    lappend ys $child_y
+    set star [expr {$star + abs($child_x - $x) + abs($child_y - $y)}]
+  }
+  set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+    [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$load + [microns [expr {max($box, 2 * $star / 3)}]] * $::env(CLOCK_WIRE_CAPACITANCE)}]
+}
+
+# Split a cluster of register pins in two until one clock gate carries each part
+proc gate_clusters {nodes} {
+  lassign [buffer_node $nodes] x y
+  set load [node_load $x $y [lmap node $nodes {lindex $node 3}] $nodes]
+  if {[llength $nodes] == 1 || $load <= $::env(CLOCK_GATE_LOAD)} {
+    return [list $nodes]
+  }
+  return [concat {*}[lmap part [split_nodes $nodes 2] {gate_clusters $part}]]
+}
+
+# Plan the leaves of a clock gate: its registers in clusters of the leaf size, each driven by a copy of the gate that
+# the tree feeds at the leaf level like a leaf buffer. The gate's clock then arrives one cell delay before its
+# registers, where a gate over its own subtree was clocked two or three stages early (0.55 to 0.75 ns on run21b's
+# global routes) and its enable had to arrive that much sooner. The gate itself takes the nearest cluster of its own
+# fence, so that it stays a member.
+proc gate_leaves {gate} {
+  set by_owner [dict create]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend pins $iterm
+      dict lappend by_owner [owner [$iterm getInst]] [pin_node $iterm]
     }
   }
-  set nodes [leaf_level $pins]
-  set level 1
-  while {[llength $nodes] > 1} {
-    set nodes [cluster_level $nodes $::env(CLOCK_FANOUT)]
-    incr level
+  set box [$gate getBBox]
+  set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set own [owner $gate]
+  set leaves {}
+  set nearest ""
+  dict for {fence nodes} $by_owner {
+    foreach cluster [cluster_level $nodes $::env(CLOCK_FANOUT)] {
+      foreach part [gate_clusters [lindex $cluster 4]] {
+        lassign [buffer_node $part] x y
+        set distance [expr {($fence eq $own ? 0 : 1e12) + abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set leaves [linsert $leaves 0 [list $x $y $part]]
+        } else {
+          lappend leaves [list $x $y $part]
+        }
+      }
+    }
   }
-  set top [lindex $nodes 0]
+  set index 0
+  return [lmap leaf $leaves {
+    lassign $leaf x y part
+    set node [list $x $y gate [list $gate $index] $part]
+    incr index
+    set node
+  }]
+}
 
-  # Keep a gate that cannot follow its registers into a core fence where it is, with its buffer beside it
-  set owners [lsort -unique [lmap iterm $pins {owner [$iterm getInst]}]]
-  if {$owners ne [list [owner $gate]] && !([llength $owners] == 1 && [string match *_channel $owners])} {
-    set box [$gate getBBox]
-    lset top 0 [expr {[$box xMax] + [dbu 3]}]
-    lset top 1 [expr {([$box yMin] + [$box yMax]) / 2}]
-    return [list [list [lindex $top 0] [lindex $top 1] fixed_gate $gate [list $top]] [expr {$level + 1}]]
+# Copy of a clock gate with the same enable and test enable, driving a net of its own; copy 0 is the gate itself
+proc gate_copy {gate index} {
+  if {$index == 0} {
+    return $gate
   }
-  return [list [list [lindex $top 0] [lindex $top 1] gate $gate [list $top]] [expr {$level + 1}]]
+  set block [ord::get_db_block]
+  set master [$gate getMaster]
+  set copy [odb::dbInst_create $block $master [$gate getName]_leaf$index]
+  foreach iterm [$gate getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $name eq "CLK" || [$iterm getNet] eq "NULL"} continue
+    [$copy findITerm $name] connect [$iterm getNet]
+  }
+  set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_leaf$index]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  return $copy
 }
 
 # Plan a region up to exactly depth levels, or return {} if it needs more. Nodes of one level are clustered into
-# buffers of the next, and each gate joins the level that its own subtree gives it, so every register sees the same
-# number of stages. Upper clusters are made just large enough to end at the depth.
+# buffers of the next, and the gate copies join the leaf buffers, so every register sees the same number of stages.
+# Upper clusters are made just large enough to end at the depth.
 proc plan_region {pins gates depth} {
   set nodes [leaf_level $pins]
   for {set level 1} {$level < $depth} {incr level} {
@@ -203,42 +266,25 @@ proc build_node {node level name} {
     return $reference
   }
   set block [ord::get_db_block]
-  if {$kind in {gate fixed_gate}} {
-
-    # Move the gate beside the buffer that it drives
-    if {$kind eq "gate"} {
-      set box [$reference getBBox]
-      $reference setLocation [expr {$x - [$box getDX]}] [expr {$y - [$box getDY] / 2}]
+  if {$kind eq "gate"} {
+    set inst [gate_copy {*}$reference]
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set net [[$inst findITerm GCLK] getNet]
+    foreach child $children {
+      set input [lindex $child 3]
+      if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+      }
     }
-    set net [[$reference findITerm GCLK] getNet]
-    set input [build_node [lindex $children 0] [expr {$level - 1}] $name]
-    $input connect $net
-    return [$reference findITerm CLK]
+    return [$inst findITerm CLK]
   }
 
-  # Estimate the load from the children's pins and a Steiner length of the larger of the bounding box and two
-  # thirds of the star from the centroid
-  set inputs {}
-  set load 0.0
-  set star 0
-  set xs {}
-  set ys {}
-  foreach child $children {
-    set input [build_node $child [expr {$level - 1}] $name]
-    lappend inputs $input
-    set load [expr {$load + [pin_capacitance $input]}]
-    lassign $child child_x child_y
-    lappend xs $child_x
-    lappend ys $child_y
-    set star [expr {$star + abs($child_x - $x) + abs($child_y - $y)}]
-  }
-  lappend xs $x
-  lappend ys $y
-  set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
-    [tcl::mathfunc::min {*}$ys]}]
-  set wire [microns [expr {max($box, 2 * $star / 3)}]]
-  set load [expr {$load + $wire * $::env(CLOCK_WIRE_CAPACITANCE)}]
-
+  # Size the buffer for the children's pins and the wire to them
+  set inputs [lmap child $children {build_node $child [expr {$level - 1}] $name}]
+  set load [node_load $x $y $inputs $children]
   set master [buffer_for_load $load]
   set id [incr tree_count]
   set inst [odb::dbInst_create $block $master clock_tree_${name}_${level}_$id]
@@ -269,30 +315,35 @@ proc build_clock_tree {clock branches} {
 
   # Sort the sinks into regions
   set pins [dict create]
-  set gates [dict create]
+  set leaves [dict create]
   set gate_count 0
+  set copy_count 0
   foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
-      lassign [gate_node $inst] node level
-      set loads [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-      set region [clock_region [lindex $loads 0] $clock]
-      dict set gates $region $level [concat [expr {[dict exists $gates $region $level] ? [dict get $gates $region $level] : {}}] [list $node]]
+      foreach node [gate_leaves $inst] {
+        dict lappend leaves [clock_region [lindex $node 4 0 3] $clock] $node
+      }
       incr gate_count
     } else {
       dict lappend pins [clock_region $iterm $clock] $iterm
     }
   }
-  set regions [lsort -unique [concat [dict keys $pins] [dict keys $gates]]]
+  set regions [lsort -unique [concat [dict keys $pins] [dict keys $leaves]]]
+  set gates [dict create]
   foreach region $regions {
-    foreach table {pins gates} {
-      if {![dict exists [set $table] $region]} {
-        dict set $table $region {}
-      }
+    if {![dict exists $pins $region]} {
+      dict set pins $region {}
     }
-    puts [format "  region %-7s %5d pins, gates by level: %s" $region [llength [dict get $pins $region]] \
-      [join [lmap {level nodes} [dict get $gates $region] {format "%d:%d" $level [llength $nodes]}] " "]]
+    set count 0
+    dict set gates $region {}
+    if {[dict exists $leaves $region]} {
+      set count [llength [dict get $leaves $region]]
+      dict set gates $region [dict create 1 [dict get $leaves $region]]
+    }
+    incr copy_count $count
+    puts [format "  region %-7s %5d pins, %4d gate leaves" $region [llength [dict get $pins $region]] $count]
   }
 
   # Find the least depth that every region reaches
@@ -308,7 +359,7 @@ proc build_clock_tree {clock branches} {
   if {[dict size $roots] != [llength $regions]} {
     error "the regions of $clock need more than $depth levels"
   }
-  puts "  $clock: [llength $regions] regions at depth $depth, $gate_count clock gates"
+  puts "  $clock: [llength $regions] regions at depth $depth, $gate_count clock gates on $copy_count leaves"
 
   # Plan the trunk
   set taps {}
