@@ -436,15 +436,25 @@ set core_instances [regexp -all -line {^\s+\\?dsp_core\$\S+\s+u_core_[abc]\s+\(}
 result registers/netlist [expr {$core_modules == 3 && $core_instances == 3}] \
   "$core_modules dsp_core modules and $core_instances core instances in the synthesized netlist"
 
-# Clock gates that the RTL instantiates, kept although the platform bars the cell from mapping
+# Clock gates that the RTL instantiates, kept although the platform bars the cell from mapping, and the tree's copies
+# of them, each named after its gate
 set gates 0
+set copies 0
+set orphans {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[regexp {^(.*)_leaf\d+$} [$inst getName] -> original]} {
+    incr copies
+    if {[$block findInst $original] eq "NULL"} {
+      lappend orphans [$inst getName]
+    }
+  } else {
     incr gates
   }
 }
 set netlist_gates [regexp -all -line {^\s+sg13g2_slgcp_1\s} $text]
-result clock_gates [expr {$gates > 0 && $gates == $netlist_gates}] "$gates sg13g2_slgcp_1 placed, $netlist_gates in the synthesized netlist"
+result clock_gates [expr {$gates > 0 && $gates == $netlist_gates && ![llength $orphans]}] \
+  [expr {[llength $orphans] ? "[llength $orphans] copies of no gate: [join [lrange $orphans 0 5] {; }]" : "$gates sg13g2_slgcp_1 placed and $copies copies, $netlist_gates in the synthesized netlist"}]
 
 # Scan flops and chains
 set scan 0
