@@ -145,19 +145,9 @@ proc node_load {x y inputs children} {
   return [expr {$load + [microns [expr {max($box, 2 * $star / 3)}]] * $::env(CLOCK_WIRE_CAPACITANCE)}]
 }
 
-# Split a cluster of register pins in two until one clock gate carries each part
-proc gate_clusters {nodes} {
-  lassign [buffer_node $nodes] x y
-  set load [node_load $x $y [lmap node $nodes {lindex $node 3}] $nodes]
-  if {[llength $nodes] == 1 || $load <= $::env(CLOCK_GATE_LOAD)} {
-    return [list $nodes]
-  }
-  return [concat {*}[lmap part [split_nodes $nodes 2] {gate_clusters $part}]]
-}
-
-# Plan the leaves of a clock gate: its registers in clusters of the leaf size, each driven by a copy of the gate that
-# the tree feeds at the leaf level like a leaf buffer. The gate's clock then arrives one cell delay before its
-# registers, where a gate over its own subtree was clocked two or three stages early (0.55 to 0.75 ns on run21b's
+# Plan the copies of a clock gate: its registers in leaf clusters, each leaf buffer driven by a copy of the gate that
+# stands at the level above the leaves, beside the leaf buffer. The gate's clock then arrives two cells before its
+# registers, where a gate over its own subtree was clocked three or four cells early (0.55 to 0.75 ns on run21b's
 # global routes) and its enable had to arrive that much sooner. The gate itself takes the nearest cluster of its own
 # fence, so that it stays a member.
 proc gate_leaves {gate} {
@@ -174,23 +164,21 @@ proc gate_leaves {gate} {
   set leaves {}
   set nearest ""
   dict for {fence nodes} $by_owner {
-    foreach cluster [cluster_level $nodes $::env(CLOCK_FANOUT)] {
-      foreach part [gate_clusters [lindex $cluster 4]] {
-        lassign [buffer_node $part] x y
-        set distance [expr {($fence eq $own ? 0 : 1e12) + abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-          set leaves [linsert $leaves 0 [list $x $y $part]]
-        } else {
-          lappend leaves [list $x $y $part]
-        }
+    foreach leaf [cluster_level $nodes $::env(CLOCK_FANOUT)] {
+      lassign $leaf x y
+      set distance [expr {($fence eq $own ? 0 : 1e12) + abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set leaves [linsert $leaves 0 $leaf]
+      } else {
+        lappend leaves $leaf
       }
     }
   }
   set index 0
   return [lmap leaf $leaves {
-    lassign $leaf x y part
-    set node [list $x $y gate [list $gate $index] $part]
+    lassign $leaf x y
+    set node [list $x $y gate [list $gate $index] [list $leaf]]
     incr index
     set node
   }]
@@ -216,7 +204,8 @@ proc gate_copy {gate index} {
 }
 
 # Plan a region up to exactly depth levels, or return {} if it needs more. Nodes of one level are clustered into
-# buffers of the next, and the gate copies join the leaf buffers, so every register sees the same number of stages.
+# buffers of the next, and the gate copies join the level above the leaves, so every register sees the same number
+# of stages.
 # Upper clusters are made just large enough to end at the depth.
 proc plan_region {pins gates depth} {
   set nodes [leaf_level $pins]
@@ -269,16 +258,10 @@ proc build_node {node level name} {
   if {$kind eq "gate"} {
     set inst [gate_copy {*}$reference]
     set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    set net [[$inst findITerm GCLK] getNet]
-    foreach child $children {
-      set input [lindex $child 3]
-      if {[$input getNet] ne $net} {
-        $input disconnect
-        $input connect $net
-      }
-    }
+    set input [build_node [lindex $children 0] [expr {$level - 1}] $name]
+    $input connect [[$inst findITerm GCLK] getNet]
     return [$inst findITerm CLK]
   }
 
@@ -323,7 +306,7 @@ proc build_clock_tree {clock branches} {
     set inst [$iterm getInst]
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
       foreach node [gate_leaves $inst] {
-        dict lappend leaves [clock_region [lindex $node 4 0 3] $clock] $node
+        dict lappend leaves [clock_region [lindex $node 4 0 4 0 3] $clock] $node
       }
       incr gate_count
     } else {
@@ -340,10 +323,10 @@ proc build_clock_tree {clock branches} {
     dict set gates $region {}
     if {[dict exists $leaves $region]} {
       set count [llength [dict get $leaves $region]]
-      dict set gates $region [dict create 1 [dict get $leaves $region]]
+      dict set gates $region [dict create 2 [dict get $leaves $region]]
     }
     incr copy_count $count
-    puts [format "  region %-7s %5d pins, %4d gate leaves" $region [llength [dict get $pins $region]] $count]
+    puts [format "  region %-7s %5d pins, %4d gate copies" $region [llength [dict get $pins $region]] $count]
   }
 
   # Find the least depth that every region reaches
@@ -359,7 +342,7 @@ proc build_clock_tree {clock branches} {
   if {[dict size $roots] != [llength $regions]} {
     error "the regions of $clock need more than $depth levels"
   }
-  puts "  $clock: [llength $regions] regions at depth $depth, $gate_count clock gates on $copy_count leaves"
+  puts "  $clock: [llength $regions] regions at depth $depth, $gate_count clock gates in $copy_count copies"
 
   # Plan the trunk
   set taps {}

@@ -120,9 +120,6 @@ export CLOCK_FANOUT = 8
 export CLOCK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_STAGE_LOAD = 0.012
 export CLOCK_WIRE_CAPACITANCE = 1.44812e-4
-# Largest load in pF of a clock gate copy at the leaves: sg13g2_slgcp_1 has one drive strength, and at 30 fF its
-# clock output rises in about 130 ps at the typical corner, under the clock pins' 150 ps.
-export CLOCK_GATE_LOAD = 0.030
 # Subtrees whose mean register arrival is within this many ns of the mean of their level keep their buffer
 export CLOCK_BALANCE_TOLERANCE = 0.025
 export CLOCK_BALANCE_LAYER = Metal4
