@@ -124,33 +124,12 @@ proc leaf_level {pins} {
   return $leaves
 }
 
-# Estimated load in pF of the pins of a node's children and of its wire, a Steiner length of the larger of the
-# bounding box and two thirds of the star from the node
-proc node_load {x y inputs children} {
-  set load 0.0
-  foreach input $inputs {
-    set load [expr {$load + [pin_capacitance $input]}]
-  }
-  set star 0
-  set xs [list $x]
-  set ys [list $y]
-  foreach child $children {
-    lassign $child child_x child_y
-    lappend xs $child_x
-    lappend ys $child_y
-    set star [expr {$star + abs($child_x - $x) + abs($child_y - $y)}]
-  }
-  set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
-    [tcl::mathfunc::min {*}$ys]}]
-  return [expr {$load + [microns [expr {max($box, 2 * $star / 3)}]] * $::env(CLOCK_WIRE_CAPACITANCE)}]
-}
-
 # Plan the copies of a clock gate: its registers in leaf clusters, each leaf buffer driven by a copy of the gate that
 # stands at the level above the leaves, beside the leaf buffer. The gate's clock then arrives two cells before its
 # registers, where a gate over its own subtree was clocked three or four cells early (0.55 to 0.75 ns on run21b's
 # global routes) and its enable had to arrive that much sooner. The gate itself takes the nearest cluster of its own
 # fence, so that it stays a member.
-proc gate_leaves {gate} {
+proc plan_gate_copies {gate} {
   set by_owner [dict create]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -205,8 +184,7 @@ proc gate_copy {gate index} {
 
 # Plan a region up to exactly depth levels, or return {} if it needs more. Nodes of one level are clustered into
 # buffers of the next, and the gate copies join the level above the leaves, so every register sees the same number
-# of stages.
-# Upper clusters are made just large enough to end at the depth.
+# of stages. Upper clusters are made just large enough to end at the depth.
 proc plan_region {pins gates depth} {
   set nodes [leaf_level $pins]
   for {set level 1} {$level < $depth} {incr level} {
@@ -265,9 +243,29 @@ proc build_node {node level name} {
     return [$inst findITerm CLK]
   }
 
-  # Size the buffer for the children's pins and the wire to them
-  set inputs [lmap child $children {build_node $child [expr {$level - 1}] $name}]
-  set load [node_load $x $y $inputs $children]
+  # Estimate the load from the children's pins and a Steiner length of the larger of the bounding box and two
+  # thirds of the star from the centroid
+  set inputs {}
+  set load 0.0
+  set star 0
+  set xs {}
+  set ys {}
+  foreach child $children {
+    set input [build_node $child [expr {$level - 1}] $name]
+    lappend inputs $input
+    set load [expr {$load + [pin_capacitance $input]}]
+    lassign $child child_x child_y
+    lappend xs $child_x
+    lappend ys $child_y
+    set star [expr {$star + abs($child_x - $x) + abs($child_y - $y)}]
+  }
+  lappend xs $x
+  lappend ys $y
+  set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+    [tcl::mathfunc::min {*}$ys]}]
+  set wire [microns [expr {max($box, 2 * $star / 3)}]]
+  set load [expr {$load + $wire * $::env(CLOCK_WIRE_CAPACITANCE)}]
+
   set master [buffer_for_load $load]
   set id [incr tree_count]
   set inst [odb::dbInst_create $block $master clock_tree_${name}_${level}_$id]
@@ -298,22 +296,22 @@ proc build_clock_tree {clock branches} {
 
   # Sort the sinks into regions
   set pins [dict create]
-  set leaves [dict create]
+  set copies [dict create]
   set gate_count 0
   set copy_count 0
   foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
-      foreach node [gate_leaves $inst] {
-        dict lappend leaves [clock_region [lindex $node 4 0 4 0 3] $clock] $node
+      foreach node [plan_gate_copies $inst] {
+        dict lappend copies [clock_region [lindex $node 4 0 4 0 3] $clock] $node
       }
       incr gate_count
     } else {
       dict lappend pins [clock_region $iterm $clock] $iterm
     }
   }
-  set regions [lsort -unique [concat [dict keys $pins] [dict keys $leaves]]]
+  set regions [lsort -unique [concat [dict keys $pins] [dict keys $copies]]]
   set gates [dict create]
   foreach region $regions {
     if {![dict exists $pins $region]} {
@@ -321,9 +319,9 @@ proc build_clock_tree {clock branches} {
     }
     set count 0
     dict set gates $region {}
-    if {[dict exists $leaves $region]} {
-      set count [llength [dict get $leaves $region]]
-      dict set gates $region [dict create 2 [dict get $leaves $region]]
+    if {[dict exists $copies $region]} {
+      set count [llength [dict get $copies $region]]
+      dict set gates $region [dict create 2 [dict get $copies $region]]
     }
     incr copy_count $count
     puts [format "  region %-7s %5d pins, %4d gate copies" $region [llength [dict get $pins $region]] $count]
