@@ -470,3 +470,29 @@ kit's decks.
      -
      - fences at 0.66 and 0.67 target density (0.76 and 0.77 in run20)
      - closure_run20.rst
+   * - run21b-g1, from run21b's placement: a copy of each clock gate for
+       every leaf cluster, driving its registers
+     - 7e07906
+     - repair on the global routes
+     - -0.486 after the tree stage, -2.414 on the global routes, -0.618
+       after their repair
+     - -439; -1,646; -697
+     - 0.034 after the tree stage; -0.191 on the global routes, -0.101
+       after their repair
+     - none
+     -
+     - 1,853 clock gates and copies; fences 0.700 to 0.708
+     - clock_gate_leaves.rst
+   * - run21b-g2, from run21b's placement: a copy of each clock gate for
+       every leaf cluster, driving its leaf buffer
+     - 6a8ef8c
+     - repair on the global routes
+     - -0.303 after the tree stage, -2.704 on the global routes, -0.658
+       after their repair
+     - -232; -784; -677
+     - 0.041 after the tree stage; -0.182 on the global routes, -0.138
+       after their repair
+     - none
+     -
+     - 781 clock gates and copies; fences 0.686 to 0.697
+     - clock_gate_leaves.rst
