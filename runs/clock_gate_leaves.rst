@@ -152,10 +152,12 @@ its legalization::
   fast -0.138 u_dmem/u_rmw.wb_word[15]$_DFFE_PP_/Q -> u_dmem/u_bank1/u_sram/A_DIN[15]
   fast -0.083 u_dmem/u_request.held_word[32]$_DFFE_PN_/Q -> u_dmem/u_bank0/u_sram/A_DIN[32]
 
-The DMEM write registers are the earliest of all registers
-(``u_dmem/u_rmw.merge_wdata_q[21]`` at 1.784 ns) and bank 0 the latest SRAM
-pin (2.151 ns), 0.37 ns apart, where run21b had DMEM's banks within 0.134 ns
-of the register mean.
+At the fast corner DMEM's write registers (``u_rmw.wb_word``,
+``u_rmw.merge_wdata_q`` and ``u_request.held_word``) are clocked at 0.880 to
+1.044 ns in run21b-g2, against 0.999 to 1.128 ns in run21b, while banks 0 and
+1 stay at 1.103 and 1.086 ns (1.099 and 1.082 ns in run21b). The shallower
+tree balanced the branch over these registers, which lie outside every
+region's fence south of the cores, about 0.15 ns earlier.
 
 Clock report
 ============
@@ -214,6 +216,24 @@ they do not see the copies' test enables. The same equiv and rtl run passed
 on run21b-g1's ``4_0_tree.odb`` (1,853 gates and copies) and on run21b's
 ``5_1_grt_repair.odb``.
 
+``signoff run ... --only gatesim -j 2`` on the same database failed 5 of 24
+items, every one on the final netlist from random start 3, with a spurious
+east word at the start of the stream::
+
+  FAIL  gatesim      19 of 24 items passed, 528 s
+        fail final/test=load_faults: fails from seed3: BENCH FAIL, after: FAIL: east stream: 3 words seen, model sent 2
+
+The same run on run21b's ``5_1_grt_repair.odb`` passed 24 of 24. The failure
+is older than the copies. Run with the benches that these runs compiled
+(``gatesim/*/obj/bench +test=load_faults +verilator+rand+reset+2
++verilator+seed+N``), seeds 1 to 40 fail on the synthesized netlist for 9
+seeds (11, 12, 18, 24, 25, 26, 27, 31, 38), on run21b's netlist for 8 (12, 18,
+21, 25, 28, 32, 37, 40) and on run21b-g2's for 11 (3, 4, 7, 11, 14, 22, 31,
+36, 37, 38, 40), each time with garbage east words ahead of the model's
+first. Some power-up states make the east engine send before the program has
+started it. With the copies' latches the netlist draws its random start
+differently, and sign-off's seed 3 now lands on such a state.
+
 ``make check`` (``CHECK_DB`` on make's command line) passed 77 of 77 on
 run21b-g2's ``4_1_cts.odb``, among them::
 
@@ -246,5 +266,9 @@ What failed or was not checked
   enables in the shift mode was read, and the clock slew at the typical
   corner was not measured, since the flow loads the slow and fast corners
   only.
-- The gate-level simulation (``gatesim``) of run21b-g2's netlist was not
-  part of these checks.
+- Sign-off's ``gatesim`` fails on run21b-g2's netlist from its random start
+  3, on a spurious east word that about a quarter of random power-up states
+  give on every netlist, the synthesized one included. Its cause in the east
+  engine or the bench was not traced.
+- The equivalence proofs and the gate-level simulation of run21b-g1's final
+  database were not run (equiv and rtl passed on its ``4_0_tree.odb``).
