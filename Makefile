@@ -354,7 +354,7 @@ power-sources: $(POWER_DB)
 
 # Own checks on bad inputs
 # Each target feeds one check a bad input and passes only when that check reports the fault it was given.
-.PHONY: check-cores-bad check-spares-bad check-copies-bad check-start-bad latency-bad
+.PHONY: check-cores-bad check-spares-bad check-start-bad latency-bad
 
 # Puts one cell of u_core_a 10 um west of the fence of u_core_b.
 check-cores-bad: $(CHECK_DB)
@@ -368,12 +368,6 @@ check-spares-bad: $(LEAF_DB)
 	mkdir -p $(FLOW)/logs
 	! CHECK_DB=$(LEAF_DB) CHECK_SPARE_ON_ROOT=1 $(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(FLOW)/logs/check_spares_bad.log
 	grep -qE '^FAIL spares/leaves: .* on (fab_)?clk(;|$$)' $(FLOW)/logs/check_spares_bad.log
-
-# Disconnects the test enable of one clock gate copy in a database with clock trees.
-check-copies-bad: $(LEAF_DB)
-	mkdir -p $(FLOW)/logs
-	! CHECK_DB=$(LEAF_DB) CHECK_COPY_TEST_ENABLE=1 $(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(FLOW)/logs/check_copies_bad.log
-	grep -q "^FAIL clock_gates/copies: pins off their gate's drivers: 1," $(FLOW)/logs/check_copies_bad.log
 
 # Reads the placed database as the floorplan, whose cells fill more than 52% of the core.
 check-start-bad: $(CHECK_DB)

@@ -1341,16 +1341,12 @@ branch feeds one root for each region beside it: the three core fences, the
 west and east stream corners, the host corner, the two memory channels, and the
 logic north and south of the cores. Below the region roots, registers and SRAM
 clock pins are grouped into leaf clusters of at most 8, because of the
-library's fanout limit, and a cluster never holds cells of two fences. A
-clock gate is copied once for every leaf cluster of its registers, and each
-copy drives its cluster's leaf buffer from the level above the leaves, among
-the buffers over ungated leaves. A gate is therefore clocked two cells before
-its registers, and its enable need not arrive earlier than that. The copies
-share the gate's enable and test enable, whose nets the tree stage buffers
-before timing repair. Every region is planned to the same depth, so that every
-register of ``clk`` sees the same number of stages (eight). Buffers are sized
-to their load, and each level is then balanced by resizing on wire values of
-Metal4. There are no delay-buffer chains.
+library's fanout limit, and a cluster never holds cells of two fences. Every
+region is planned to the same depth, and a clock gate stands at the level that
+its own subtree gives it, so that every register of ``clk`` sees the same
+number of stages (nine). Buffers are sized to their load, and each level is
+then balanced by resizing on wire values of Metal4. There are no delay-buffer
+chains.
 
 The SRAM clock pins are balanced with the registers. An early SRAM clock would
 help only the read path, which has slack, and would cost the request and

@@ -56,7 +56,7 @@ proc join_channels {clock} {
 }
 
 # A node of the planned tree is a list {x y kind reference children}: kind pin has an input ITerm as its reference,
-# kind gate a clock gate instance and the number of its copy, kind buffer a buffer still to be made.
+# kinds gate and fixed_gate a clock gate instance with its one child, kind buffer a buffer still to be made.
 proc pin_node {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -124,67 +124,37 @@ proc leaf_level {pins} {
   return $leaves
 }
 
-# Plan the copies of a clock gate: its registers in leaf clusters, each leaf buffer driven by a copy of the gate that
-# stands at the level above the leaves, beside the leaf buffer. The gate's clock then arrives two cells before its
-# registers, where a gate over its own subtree was clocked three or four cells early (0.55 to 0.75 ns on run21b's
-# global routes) and its enable had to arrive that much sooner. The gate itself takes the nearest cluster of its own
-# fence, so that it stays a member.
-proc plan_gate_copies {gate} {
-  set by_owner [dict create]
+# Plan the subtree of a clock gate: leaf buffers over its registers, full clusters up to one buffer, which the gate
+# drives alone. Returns the gate node and its level.
+proc gate_node {gate} {
+  set pins {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      dict lappend by_owner [owner [$iterm getInst]] [pin_node $iterm]
+      lappend pins $iterm
     }
   }
-  set box [$gate getBBox]
-  set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set own [owner $gate]
-  set leaves {}
-  set nearest ""
-  dict for {fence nodes} $by_owner {
-    foreach leaf [cluster_level $nodes $::env(CLOCK_FANOUT)] {
-      lassign $leaf x y
-      set distance [expr {($fence eq $own ? 0 : 1e12) + abs($x - $gate_x) + abs($y - $gate_y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set leaves [linsert $leaves 0 $leaf]
-      } else {
-        lappend leaves $leaf
-      }
-    }
+  set nodes [leaf_level $pins]
+  set level 1
+  while {[llength $nodes] > 1} {
+    set nodes [cluster_level $nodes $::env(CLOCK_FANOUT)]
+    incr level
   }
-  set index 0
-  return [lmap leaf $leaves {
-    lassign $leaf x y
-    set node [list $x $y gate [list $gate $index] [list $leaf]]
-    incr index
-    set node
-  }]
-}
+  set top [lindex $nodes 0]
 
-# Copy of a clock gate with the same enable and test enable, driving a net of its own; copy 0 is the gate itself
-proc gate_copy {gate index} {
-  if {$index == 0} {
-    return $gate
+  # Keep a gate that cannot follow its registers into a core fence where it is, with its buffer beside it
+  set owners [lsort -unique [lmap iterm $pins {owner [$iterm getInst]}]]
+  if {$owners ne [list [owner $gate]] && !([llength $owners] == 1 && [string match *_channel $owners])} {
+    set box [$gate getBBox]
+    lset top 0 [expr {[$box xMax] + [dbu 3]}]
+    lset top 1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [list [list [lindex $top 0] [lindex $top 1] fixed_gate $gate [list $top]] [expr {$level + 1}]]
   }
-  set block [ord::get_db_block]
-  set master [$gate getMaster]
-  set copy [odb::dbInst_create $block $master [$gate getName]_leaf$index]
-  foreach iterm [$gate getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || $name eq "CLK" || [$iterm getNet] eq "NULL"} continue
-    [$copy findITerm $name] connect [$iterm getNet]
-  }
-  set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_leaf$index]
-  $net setSigType CLOCK
-  [$copy findITerm GCLK] connect $net
-  return $copy
+  return [list [list [lindex $top 0] [lindex $top 1] gate $gate [list $top]] [expr {$level + 1}]]
 }
 
 # Plan a region up to exactly depth levels, or return {} if it needs more. Nodes of one level are clustered into
-# buffers of the next, and the gate copies join the level above the leaves, so every register sees the same number
-# of stages. Upper clusters are made just large enough to end at the depth.
+# buffers of the next, and each gate joins the level that its own subtree gives it, so every register sees the same
+# number of stages. Upper clusters are made just large enough to end at the depth.
 proc plan_region {pins gates depth} {
   set nodes [leaf_level $pins]
   for {set level 1} {$level < $depth} {incr level} {
@@ -233,14 +203,17 @@ proc build_node {node level name} {
     return $reference
   }
   set block [ord::get_db_block]
-  if {$kind eq "gate"} {
-    set inst [gate_copy {*}$reference]
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
+  if {$kind in {gate fixed_gate}} {
+
+    # Move the gate beside the buffer that it drives
+    if {$kind eq "gate"} {
+      set box [$reference getBBox]
+      $reference setLocation [expr {$x - [$box getDX]}] [expr {$y - [$box getDY] / 2}]
+    }
+    set net [[$reference findITerm GCLK] getNet]
     set input [build_node [lindex $children 0] [expr {$level - 1}] $name]
-    $input connect [[$inst findITerm GCLK] getNet]
-    return [$inst findITerm CLK]
+    $input connect $net
+    return [$reference findITerm CLK]
   }
 
   # Estimate the load from the children's pins and a Steiner length of the larger of the bounding box and two
@@ -296,35 +269,30 @@ proc build_clock_tree {clock branches} {
 
   # Sort the sinks into regions
   set pins [dict create]
-  set copies [dict create]
+  set gates [dict create]
   set gate_count 0
-  set copy_count 0
   foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
-      foreach node [plan_gate_copies $inst] {
-        dict lappend copies [clock_region [lindex $node 4 0 4 0 3] $clock] $node
-      }
+      lassign [gate_node $inst] node level
+      set loads [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      set region [clock_region [lindex $loads 0] $clock]
+      dict set gates $region $level [concat [expr {[dict exists $gates $region $level] ? [dict get $gates $region $level] : {}}] [list $node]]
       incr gate_count
     } else {
       dict lappend pins [clock_region $iterm $clock] $iterm
     }
   }
-  set regions [lsort -unique [concat [dict keys $pins] [dict keys $copies]]]
-  set gates [dict create]
+  set regions [lsort -unique [concat [dict keys $pins] [dict keys $gates]]]
   foreach region $regions {
-    if {![dict exists $pins $region]} {
-      dict set pins $region {}
+    foreach table {pins gates} {
+      if {![dict exists [set $table] $region]} {
+        dict set $table $region {}
+      }
     }
-    set count 0
-    dict set gates $region {}
-    if {[dict exists $copies $region]} {
-      set count [llength [dict get $copies $region]]
-      dict set gates $region [dict create 2 [dict get $copies $region]]
-    }
-    incr copy_count $count
-    puts [format "  region %-7s %5d pins, %4d gate copies" $region [llength [dict get $pins $region]] $count]
+    puts [format "  region %-7s %5d pins, gates by level: %s" $region [llength [dict get $pins $region]] \
+      [join [lmap {level nodes} [dict get $gates $region] {format "%d:%d" $level [llength $nodes]}] " "]]
   }
 
   # Find the least depth that every region reaches
@@ -340,7 +308,7 @@ proc build_clock_tree {clock branches} {
   if {[dict size $roots] != [llength $regions]} {
     error "the regions of $clock need more than $depth levels"
   }
-  puts "  $clock: [llength $regions] regions at depth $depth, $gate_count clock gates in $copy_count copies"
+  puts "  $clock: [llength $regions] regions at depth $depth, $gate_count clock gates"
 
   # Plan the trunk
   set taps {}

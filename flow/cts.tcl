@@ -38,11 +38,6 @@ save_stage 4_0_tree
 set_dont_use $::env(REPAIR_DONT_USE)
 set before [cell_names]
 
-# Buffer the enables of the clock gate copies
-# Every copy of a gate shares its enable and test enable, so these nets now have up to 48 loads, and timing repair
-# on them unbuffered would start from slews far over the limit.
-repair_design -max_utilization 70
-
 # Repair setup
 # Without buffer removal, since in run9 this step removed and inserted the same buffers on one endpoint for over 3,000
 # iterations without a gain.

@@ -74,7 +74,7 @@ before, with the miss moved into their buffered nets::
   -0.954    178     2.112      1.640   -0.472  u_core_b/load_word_q[*] -> u_core_c/u_regfile.g_row[*].u_gate.u_cell/GATE
   -0.820     18     1.974      1.643   -0.331  u_core_c/u_fetch.head_select_low_q -> u_core_c/u_ex_operand_gate.u_cell/GATE
 
-Run21b-g2 is the form that the flow now builds. Its 771 ``clk`` copies each
+Run21b-g2 is the better of the two forms. Its 771 ``clk`` copies each
 drive one buffer input, so every copy has nearly the same small load, and the
 leaf buffers below them are sized to their clusters as before. With the
 copies in the level above the leaves, every region reaches depth 5, and
@@ -272,3 +272,16 @@ What failed or was not checked
   engine or the bench was not traced.
 - The equivalence proofs and the gate-level simulation of run21b-g1's final
   database were not run (equiv and rtl passed on its ``4_0_tree.odb``).
+
+Outcome
+=======
+
+Neither form is kept in the flow. Run21b-g2 gains 0.057 ns on the repaired
+global routes and moves the enable paths from -0.702 to -0.404 ns, but it
+loses hold at DMEM's bank inputs, where run21b met it, and its register skew
+is worse at every stage. The flow and its checks stay as at 44ab2ef (the
+subtree gates of run21b), and the trial's commits (7e07906 to 8db046e, with
+the copy check of 68520e3 and ``make check-copies-bad``) remain in the
+history for the next attempt, which must first balance DMEM's write
+registers against its banks.
+

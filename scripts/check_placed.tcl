@@ -436,79 +436,15 @@ set core_instances [regexp -all -line {^\s+\\?dsp_core\$\S+\s+u_core_[abc]\s+\(}
 result registers/netlist [expr {$core_modules == 3 && $core_instances == 3}] \
   "$core_modules dsp_core modules and $core_instances core instances in the synthesized netlist"
 
-# Clock gates that the RTL instantiates, kept although the platform bars the cell from mapping, and the tree's copies
-# of them, each named after its gate
+# Clock gates that the RTL instantiates, kept although the platform bars the cell from mapping
 set gates 0
-set copies 0
-set orphans {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  if {[regexp {^(.*)_leaf\d+$} [$inst getName] -> original]} {
-    incr copies
-    if {[$block findInst $original] eq "NULL"} {
-      lappend orphans [$inst getName]
-    }
-  } else {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     incr gates
   }
 }
 set netlist_gates [regexp -all -line {^\s+sg13g2_slgcp_1\s} $text]
-
-# Optionally cut the test enable of one gate copy, to see the copy check fail
-if {[info exists ::env(CHECK_COPY_TEST_ENABLE)]} {
-  foreach inst [$block getInsts] {
-    if {[string match *_leaf* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} break
-  }
-  [$inst findITerm SCE] disconnect
-  puts "Disconnected the test enable of [$inst getName]"
-}
-
-# Driver of a pin's signal behind any buffers and inverters, with the number of inversions
-proc logic_source {iterm} {
-  set net [$iterm getNet]
-  set inversions 0
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return "[[lindex [$net getBTerms] 0] getName] $inversions"
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
-    if {$driver eq ""} {
-      return "undriven"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-      return "[$inst getName]/[[$driver getMTerm] getName] $inversions"
-    }
-    incr inversions [string match sg13g2_inv_* $master]
-    set net [[$inst findITerm A] getNet]
-  }
-  return "unconnected"
-}
-
-# Each copy must take its enable and test enable from its gate's drivers, since the equivalence proof holds scan_en
-# low and so leaves the test enable unproved
-set strays {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![regexp {^(.*)_leaf\d+$} [$inst getName] -> original]} continue
-  set gate [$block findInst $original]
-  if {$gate eq "NULL"} continue
-  foreach pin {GATE SCE} {
-    if {[logic_source [$inst findITerm $pin]] ne [logic_source [$gate findITerm $pin]]} {
-      lappend strays "[$inst getName]/$pin"
-    }
-  }
-}
-result clock_gates/copies [expr {![llength $strays]}] \
-  [expr {[llength $strays] ? "pins off their gate's drivers: [llength $strays], [join [lrange $strays 0 5] {; }]" : "$copies copies on their gates' enable and test enable drivers"}]
-
-result clock_gates [expr {$gates > 0 && $gates == $netlist_gates && ![llength $orphans]}] \
-  [expr {[llength $orphans] ? "[llength $orphans] copies of no gate: [join [lrange $orphans 0 5] {; }]" : "$gates sg13g2_slgcp_1 placed and $copies copies, $netlist_gates in the synthesized netlist"}]
+result clock_gates [expr {$gates > 0 && $gates == $netlist_gates}] "$gates sg13g2_slgcp_1 placed, $netlist_gates in the synthesized netlist"
 
 # Scan flops and chains
 set scan 0

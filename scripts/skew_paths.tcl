@@ -19,11 +19,9 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# A register's name with its bits and the tree's copy numbers aside; the core letters stay, since the cores are
-# placed apart
+# A register's name with its bits aside; the core letters stay, since the cores are placed apart
 proc structure {name} {
   regsub -all {\\?\[[0-9]+\\?\]} $name {[*]} name
-  regsub {_leaf[0-9]+(/[A-Z_]+)?$} $name {\1} name
   regsub {\$_[A-Z0-9_]+_(/[A-Z_]+)?$} $name {} name
   return $name
 }
