@@ -443,6 +443,41 @@ respin-synth: respin-sources
 respin-cells: respin-synth
 	$(MAKE) --no-print-directory cells FLOW_VARIANT=respin RTL_FILES="$(RESPIN_RTL_FILES)"
 
+# Respin database, GDS and views
+# Each change is a script on the base's finished database that reconnects placed spare cells and routes their nets
+# again. The respin's stages, GDS and views lie in $(RESPIN)/flow, apart from the base's.
+.PHONY: respin-route respin-gds respin-views respin-views-check
+
+RESPIN_FLOW = $(RESPIN)/flow
+RESPIN_START ?= $(FLOW)/final.odb
+RESPIN_NETLIST = $(FLOW)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/respin/1_2_yosys.v
+RESPIN_DEPS = flow/respin_common.tcl scripts/respin_patch.py $(ROUTE_DEPS)
+export RESPIN_START RESPIN_NETLIST
+respin_stage = mkdir -p $(RESPIN_FLOW)/logs && FLOW_BUILD=$(RESPIN_FLOW) $(OPENROAD) flow/$(1).tcl 2>&1 \
+  | tee $(RESPIN_FLOW)/logs/$(1).log
+
+$(RESPIN_FLOW)/6_1_east.odb: $(RESPIN_START) $(RESPIN_NETLIST) flow/respin_east.tcl $(RESPIN_DEPS)
+	$(call respin_stage,respin_east)
+
+$(RESPIN_FLOW)/6_2_flag.odb: $(RESPIN_FLOW)/6_1_east.odb flow/respin_flag.tcl $(RESPIN_DEPS)
+	$(call respin_stage,respin_flag)
+
+$(RESPIN_FLOW)/final.odb: $(RESPIN_FLOW)/6_2_flag.odb flow/respin_finish.tcl $(RESPIN_DEPS)
+	$(call respin_stage,respin_finish)
+
+respin-route: $(RESPIN_FLOW)/final.odb
+
+# The base's GDS rule streams the respin's final DEF with FLOW pointed at the respin's folder
+respin-gds: $(RESPIN_FLOW)/final.odb
+	$(MAKE) --no-print-directory -o $(RESPIN_FLOW)/final.odb $(RESPIN_FLOW)/final.gds FLOW=$(RESPIN_FLOW)
+
+respin-views: respin-gds
+	$(MAKE) --no-print-directory -o $(RESPIN_FLOW)/final.odb -o $(RESPIN_FLOW)/final.gds views \
+	  VIEWS_DB=$(RESPIN_FLOW)/final.odb VIEWS=$(RESPIN_FLOW)/views
+
+respin-views-check:
+	$(MAKE) --no-print-directory views-check VIEWS=$(RESPIN_FLOW)/views
+
 # Layer comparison of the base and respin GDS below Metal1
 .PHONY: respin-layers respin-layers-bad
 

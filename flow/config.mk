@@ -158,3 +158,7 @@ export DRT_ANTENNA_ROUNDS = 2
 # Finish
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Respin
+# A patch gate may take a spare up to twice the spares' reach from where its connections would put it
+export RESPIN_SPARE_REACH = 150

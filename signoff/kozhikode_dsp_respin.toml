@@ -1,11 +1,42 @@
 include = ["signoff/kozhikode_dsp.limits.toml", "signoff/kozhikode_dsp.power.toml"]
 
+# About 96,000 instances with fill, so each tool gets four times its usual time
 patience = 4
 design = "$build/respin/src/design.json"
 
 # The build folder, as make's BUILD
 [vars]
 build = "build"
+
+# The patched RTL's netlist, for the proof, and the layout of the two ECO scripts
+[files]
+synth = "$build/flow/results/ihp-sg13g2/kozhikode_dsp/respin/1_2_yosys.v"
+odb = "$build/respin/flow/final.odb"
+gds = "$build/respin/flow/final.gds"
+
+# Metal-only: every cell of the base's finished layout, fill and spares included, keeps its master and place, so
+# the layers below Metal1 are the base's. Wiring on Metal1 and above may change.
+[frozen]
+start = "$build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "the respin is a metal-only change of the base's finished layout; its logic uses spare cells already placed"
+
+# No cell is added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Both test pins low
 [[mode]]
@@ -33,3 +64,47 @@ reason = "scan flops replace the plain ones after synthesis, and the chains are 
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "a transfer is any NONSEQ or SEQ, which HTRANS[1] alone marks; IDLE and BUSY are ignored"
+
+# Crossings of the host port (specification, section Host port): a four-phase handshake on levels
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_pin_sync.stage1_q"]
+modes = ["func"]
+reason = "core reset pin, asserted at once and released through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.stage1_q", "u_fab_reset.stage2_q"]
+modes = ["func"]
+reason = "fabric reset pin, asserted at once and released through a two-flop synchronizer on fab_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_ahb.cross_req", "u_fab_reset.stage2_q"]
+to = ["u_host.u_regs.u_request_sync.stage1_q"]
+reason = "the request level and the fabric domain's synchronized reset, each through two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.reset_n_q", "u_host.u_regs.core_ready", "u_host.u_regs.cross_ack"]
+to = ["u_host.u_ahb.u_handshake_sync.stage1_q"]
+reason = "the core domain's synchronized reset, its ready level and the acknowledge level, each through two flops on fab_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_regs.irq_err_level", "u_host.u_regs.irq_evt_level"]
+to = ["u_host.u_ahb.u_irq_sync.stage1_q"]
+reason = "interrupt levels, each through two flops on fab_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_ahb.cross_addr", "u_host.u_ahb.cross_write", "u_host.u_ahb.cross_wdata"]
+reason = "held from before the request level rises until the acknowledge returns; the core side copies them once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_regs.cross_rdata"]
+to = ["u_host.u_ahb.ahb_hrdata"]
+reason = "held from before the acknowledge level rises until the request falls; the AHB side takes it on the synchronized acknowledge"

@@ -1,0 +1,20 @@
+# Respin final database and extraction
+
+source flow/route_common.tcl
+load_design $build/6_2_flag.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Write the database and the DEF that the GDS is streamed from. No filler is placed, since the base's fill stays.
+check_placement
+write_db $build/final.odb
+write_def $build/final.def
+puts "Wrote $build/final.odb"
+
+# Time the extracted layout at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+propagate_clocks
+report_clock_arrivals {clk fab_clk}
+report_clock_slack "Respin final, extracted"
