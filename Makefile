@@ -342,9 +342,11 @@ signoff:
 	$(call signoff_step,clock-report,$(FINAL_DB) $(FINAL_DB:.odb=.spef),$(MAKE) --no-print-directory -o $(FINAL_DB) \
 	  clock-report CLOCK_DB=$(FINAL_DB))
 	$(call signoff_step,views-check,,$(MAKE) --no-print-directory views-check)
+	$(MAKE) --no-print-directory signoff-respin
 	@echo "Sign-off summary"
 	@cat $(SIGNOFF_SUMMARY)
 	@grep -h '^SIGNOFF ' $(BUILD)/signoff_run.log || echo "signoff run gave no verdict"
+	@grep -h '^SIGNOFF ' $(RESPIN_SIGNOFF_LOG) || echo "the respin's signoff run gave no verdict"
 	! grep -qv ': pass$$' $(SIGNOFF_SUMMARY)
 
 # Supply feed points for the sign-off's drop analysis, from the power grid
@@ -471,12 +473,30 @@ respin-route: $(RESPIN_FLOW)/final.odb
 respin-gds: $(RESPIN_FLOW)/final.odb
 	$(MAKE) --no-print-directory -o $(RESPIN_FLOW)/final.odb $(RESPIN_FLOW)/final.gds FLOW=$(RESPIN_FLOW)
 
-respin-views: respin-gds
+respin-views: $(RESPIN_FLOW)/final.odb
 	$(MAKE) --no-print-directory -o $(RESPIN_FLOW)/final.odb -o $(RESPIN_FLOW)/final.gds views \
 	  VIEWS_DB=$(RESPIN_FLOW)/final.odb VIEWS=$(RESPIN_FLOW)/views
 
 respin-views-check:
 	$(MAKE) --no-print-directory views-check VIEWS=$(RESPIN_FLOW)/views
+
+# Respin sign-off from the base's finished layout: patched sources and their synthesis, the two ECO scripts, GDS,
+# views, the sign-off run and the layer comparison, each noted in the summary of make signoff
+.PHONY: signoff-respin
+
+RESPIN_SIGNOFF_LOG = $(BUILD)/signoff_respin_run.log
+
+signoff-respin:
+	rm -rf $(RESPIN) $(RESPIN_NETLIST:/1_2_yosys.v=) $(RESPIN_SIGNOFF_LOG)
+	$(call signoff_step,respin synthesis,,$(MAKE) --no-print-directory respin-synth)
+	$(call signoff_step,respin layout,$(RESPIN_START) $(RESPIN_NETLIST),$(MAKE) --no-print-directory \
+	  -o $(RESPIN_START) -o $(RESPIN_NETLIST) respin-gds)
+	$(call signoff_step,respin views,$(RESPIN_FLOW)/final.odb $(RESPIN_FLOW)/final.gds,$(MAKE) --no-print-directory \
+	  -o $(RESPIN_FLOW)/final.odb -o $(RESPIN_FLOW)/final.gds respin-views)
+	$(call signoff_step,respin signoff run,,signoff run signoff/kozhikode_dsp_respin.toml -D build=$(BUILD) \
+	  -j $(THREADS) 2>&1 | tee $(RESPIN_SIGNOFF_LOG))
+	$(call signoff_step,respin views-check,,$(MAKE) --no-print-directory respin-views-check)
+	$(call signoff_step,layer comparison,$(BASE_GDS) $(RESPIN_GDS),$(MAKE) --no-print-directory respin-layers)
 
 # Layer comparison of the base and respin GDS below Metal1
 .PHONY: respin-layers respin-layers-bad

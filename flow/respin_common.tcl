@@ -169,6 +169,8 @@ proc respin_change {change scope last} {
   if {$overflow} {
     error "the incremental global route of $change overflows"
   }
+  puts "Global route of the [llength $touched] touched nets, routed again:"
+  report_wire_length -net [lmap net $touched {$net getName}] -global_route -summary
 
   # Route the touched nets in detail, where the database has detailed routes
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -181,6 +183,7 @@ proc respin_change {change scope last} {
     set violations [regexp -all {violation type} [read $file]]
     close $file
     puts "$change detailed route violations: $violations"
+    report_wire_length -net [lmap net $touched {$net getName}] -detailed_route -summary
     check_antennas -report_file $build/reports/${change}_antennas.rpt
   } else {
     puts "NOTE: the start database has global routes only, so the detailed route and the antenna check are skipped"

@@ -1128,59 +1128,88 @@ class Patch:
             if left in position and right not in position:
                 position[right] = position[left]
 
-        # Place each gate at the mean of what it connects to
-        for _ in range(30):
-            for cell in self.cells:
-                points = []
-                for net in cell["pins"].values():
-                    if net in position:
-                        points.append(position[net])
-                    for other in self.cells:
-                        if other is not cell and net in other["pins"].values() and "at" in other:
-                            points.append(other["at"])
-                if points:
-                    cell["at"] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-
-        # Hand out the spares by shortest distance first. A spare of the same function and another drive serves
-        # too, and a NAND or NOR with both inputs joined serves as an inverter when the inverters run short.
         def function_key(kind):
             library = self.liberty[kind]
             return tuple(sorted((pin, function) for pin, (_, _, function) in library["compiled"].items())), \
                 tuple(sorted(pin for pin, direction in library["pins"].items() if direction == "input"))
 
-        pairs = []
-        spares = [spare for cells in free.values() for spare in cells]
-        for index, gate in enumerate(self.cells):
-            key = function_key(gate["type"])
-            for number, spare in enumerate(spares):
-                if self.liberty[spare["type"]]["state"]:
-                    continue
-                distance = math.hypot(spare["x"] - gate["at"][0], spare["y"] - gate["at"][1])
-                if distance > self.arguments.reach:
-                    continue
-                if function_key(spare["type"]) == key:
-                    pairs.append((distance, index, number, {pin: pin for pin in gate["pins"]}))
-                elif gate["type"].startswith("sg13g2_inv_") and re.match(r"sg13g2_n(and|or)2_\d+$", spare["type"]):
-                    pairs.append((distance + 2 * self.arguments.reach / 3, index, number,
-                                  {"A": "A", "B": "A", "Y": "Y"}))
-        pairs.sort(key=lambda pair: pair[:3])
+        def outputs_of(gate):
+            nets = {net for pin, net in gate["pins"].items() if self.liberty[gate["type"]]["pins"].get(pin) == "output"}
+            return nets | {left for left, right in self.aliases.items() if right in nets}
+
+        # Number the gates by their distance in gates from the targets
+        level = {}
+        for gate in self.cells:
+            if any(net in position for net in outputs_of(gate)):
+                level[id(gate)] = 0
+        for _ in range(len(self.cells)):
+            for gate in self.cells:
+                for other in self.cells:
+                    if id(other) in level and outputs_of(gate) & set(other["pins"].values()):
+                        level[id(gate)] = min(level.get(id(gate), 99), level[id(other)] + 1)
+        spares = [spare for cells in free.values() for spare in cells if not self.liberty[spare["type"]]["state"]]
         taken = set()
-        for distance, index, number, pins in pairs:
-            gate = self.cells[index]
-            if "spare" in gate or number in taken:
-                continue
-            gate["spare"] = spares[number]
-            gate["pin_map"] = pins
-            gate["distance"] = math.hypot(spares[number]["x"] - gate["at"][0], spares[number]["y"] - gate["at"][1])
-            taken.add(number)
-        short = [gate for gate in self.cells if "spare" not in gate]
-        if short:
-            gate = short[0]
-            say(f"  {len(short)} of {len(self.cells)} gates find no free spare within {self.arguments.reach} um, "
-                f"first a {gate['type']} at ({gate['at'][0]:.1f}, {gate['at'][1]:.1f})")
-            for cell in self.cells:
-                cell.pop("spare", None)
-            return gate["type"]
+
+        # The gate that drives a target net takes that net's old driver first, which sits among the net's loads
+        # and may be stronger than a spare
+        old_driver = {}
+        for index, target in enumerate(self.output_targets):
+            if target["kind"] == "net" and "terms" not in target:
+                old_driver[f"o{index}"] = self.layout_driver[target["layout"]][0]["name"]
+
+        # Work back from the targets, one level at a time. Each gate is put at the mean of what it connects to,
+        # with the gates already on spares at their spares, and takes the nearest free spare. A spare of the
+        # same function and another drive serves too, and a NAND or NOR with both inputs joined serves as an
+        # inverter when the inverters run short.
+        for wave in sorted(set(level.values()) | ({99} if len(level) < len(self.cells) else set())):
+            members = [gate for gate in self.cells if level.get(id(gate), 99) == wave]
+            for _ in range(30):
+                for gate in members:
+                    points = []
+                    for net in gate["pins"].values():
+                        if net in position:
+                            points.append(position[net])
+                        for other in self.cells:
+                            if other is not gate and net in other["pins"].values():
+                                if "spare" in other:
+                                    points.append((other["spare"]["x"], other["spare"]["y"]))
+                                elif "at" in other:
+                                    points.append(other["at"])
+                    if points:
+                        gate["at"] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            pairs = []
+            for gate in members:
+                key = function_key(gate["type"])
+                drives = {old_driver[net] for net in outputs_of(gate) if net in old_driver}
+                for number, spare in enumerate(spares):
+                    if number in taken:
+                        continue
+                    distance = math.hypot(spare["x"] - gate["at"][0], spare["y"] - gate["at"][1])
+                    if spare["name"] in drives and function_key(spare["type"]) == key:
+                        distance = -1.0
+                    if distance > self.arguments.reach:
+                        continue
+                    if function_key(spare["type"]) == key:
+                        pairs.append((distance, id(gate), number, gate, {pin: pin for pin in gate["pins"]}))
+                    elif gate["type"].startswith("sg13g2_inv_") and re.match(r"sg13g2_n(and|or)2_\d+$", spare["type"]):
+                        pairs.append((distance + 2 * self.arguments.reach / 3, id(gate), number, gate,
+                                      {"A": "A", "B": "A", "Y": "Y"}))
+            pairs.sort(key=lambda pair: pair[:3])
+            for distance, _, number, gate, pins in pairs:
+                if "spare" in gate or number in taken:
+                    continue
+                gate["spare"] = spares[number]
+                gate["pin_map"] = pins
+                gate["distance"] = math.hypot(spares[number]["x"] - gate["at"][0], spares[number]["y"] - gate["at"][1])
+                taken.add(number)
+            short = [gate for gate in members if "spare" not in gate]
+            if short:
+                gate = short[0]
+                say(f"  {len(short)} of {len(self.cells)} gates find no free spare within {self.arguments.reach} um, "
+                    f"first a {gate['type']} at ({gate['at'][0]:.1f}, {gate['at'][1]:.1f})")
+                for cell in self.cells:
+                    cell.pop("spare", None)
+                return gate["type"]
         return None
 
     def layout_clock(self, net):
