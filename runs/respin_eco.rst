@@ -1,0 +1,199 @@
+==================================================
+Respin ECO: the two changes on run21b's layout
+==================================================
+
+The respin is made by two scripts on the base's finished database,
+``flow/respin_east.tcl`` and then ``flow/respin_flag.tcl``
+(``make respin-route``), which write ``6_1_east.odb``, ``6_2_flag.odb``
+and ``final.odb`` in ``$(BUILD)/respin/flow``. Each script asks
+``scripts/respin_patch.py`` for its patch, reconnects spare cells that are
+already placed, takes the wires off every net whose pins changed, routes
+those nets again inside an incremental global route, and then in detail
+with an antenna check. It stops with an error if a cell was added, moved,
+resized or removed, fill included.
+
+This record covers the dry run on run21b's global routes (build folder
+``/var/cache/kdsp-respin2``, scripts at commit 948d289). Run21b is the
+base of commit 44ab2ef (branch commit 8ae4c5c), whose spares stage already
+held the four clusters beside the DMEM banks and four ``clk`` spare flops
+among ``u_host/u_regs``.
+
+How the patch is found
+======================
+
+``make respin-synth`` synthesizes the patched RTL beside the base. The
+script then reads that netlist and the database's own connections (cells,
+places and pins, written by the ECO script) and works in four steps:
+
+1. Registers, ports and SRAM outputs get shared random values in both
+   designs, so that every register input and SRAM input can be compared.
+   Register names match between the two; gate and net names do not.
+2. Within each kept module (a DMEM bank arbiter, the host's register
+   block), each module output and register input is compared as a
+   function of that module's own inputs. Random values on the whole design
+   met the east-against-core-load condition in none of 16,384 patterns for
+   bank 0, since a core load, an east request to the same bank and an open
+   bank rarely meet; inside the arbiter they meet often. A net or register
+   input whose own logic differs is a target.
+3. A target whose new value is its old one with terms ORed in or ANDed
+   out keeps its old driver on a new net and gets only the terms. Any
+   other target is rebuilt from the respin netlist's cone, cut wherever
+   the layout already carries the value or its inverse. ABC maps the
+   result onto the spare kinds that the database holds.
+4. Gates are put on free spares level by level back from the targets, the
+   nearest first. A target's old driver takes the gate that drives it, a
+   NAND or NOR with joined inputs stands in for a missing inverter, and
+   new registers take spare flops on their own clock, with the nearest
+   copy of their reset. A gate more than ``RESPIN_SPARE_REACH`` (150 um)
+   from where its connections put it stops the script, and a spare kind
+   that runs short is dropped from the mapping and the cone mapped again.
+
+The script then checks the whole design once more, with the targets
+carrying their new values. After the east change, the 11 register inputs
+that still differ all follow from the register block; after the flag
+change, none differs, or the script stops.
+
+The dry run on the global routes
+================================
+
+The start was a copy of run21b's ``5_1_antennas.odb`` (global routes,
+antennas repaired, no fill), and the scripts skipped the detailed route and
+the antenna check, as they do on a database without detailed wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - East priority
+     - Scrubber flag
+   * - Targets
+     - ``core_grant``, ``held_sel`` and ``east_sel`` of each bank (12 nets)
+     - ``reg_rdata[8]``, ``[9]`` and ``[11]``, the input of
+       ``irq_err_level``
+   * - Kept old value plus terms
+     - none
+     - all four
+   * - New registers
+     - none
+     - ``status_flags_q[11]``, ``irq_enable_q[11]``
+   * - Respin gates in the cones
+     - 24, on 18 layout nets and 4 inverted ones
+     - 5, on 11 layout nets
+   * - Spare gates used
+     - 45 (12 ``a21oi``, 17 ``inv``, 8 ``nand2``, 8 ``nor2``), 11 of them
+       old drivers
+     - 18 (4 ``a21oi``, 6 ``inv``, 3 ``nand2``, 5 ``nor2``) and 2
+       ``sdfrbp_1``
+   * - Distance from where its connections put it, median and largest
+     - 40.0 um, 122.1 um (36 of 45 within 75 um)
+     - 35.3 um, 128.7 um (a flop; the largest gate distance 79.2 um)
+   * - Nets routed again
+     - 97, 10,793 um on the global routes
+     - 49, 4,248 um
+   * - Global route overflow
+     - none
+     - none
+
+Both mappings first used ``o21ai``: three of the east change's four and
+three of the flag's four found no ``o21ai`` within reach, since the
+general clusters hold none, so both changes were mapped again without it.
+The incremental routes used Metal2 and Metal3 for all but 216 um, which lay
+on Metal4. The scripts print every connection, and the patch with its list
+of spares is kept as ``reports/<change>_patch.tcl`` beside the stages.
+
+The sign-off command proved the dry run's result equal to the respin
+netlist and held it to its start (``signoff run
+signoff/kozhikode_dsp_respin.toml --only equiv,frozen,structure``, build
+folder ``/var/cache/kdsp-respin2/dry``)::
+
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  frozen       7 of 7 items passed, 64 s
+    PASS  equiv        6 of 6 items passed, 67 s
+    8158 of 8158 registers' next states proved equal to the synthesised netlist
+    1744 of 1744 macro inputs proved equal to the synthesised netlist
+
+The same scripts ran from a database that the base's finish stage had
+filled (212,394 instances) without moving a cell, and the GDS of both
+(``make respin-gds``, ``make respin-layers``) compared equal on all ten
+layers below Metal1. Global routes leave no wires in a GDS, so that
+comparison tested the targets and not the change.
+
+Timing on the global routes
+===========================
+
+Slack at the slow corner on global-route parasitics, hold at the fast
+corner, before and after both changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - run21b
+     - Respin dry run
+   * - ``clk`` setup, worst and total
+     - -0.742 ns, -715 ns
+     - -3.087 ns, -1,116 ns
+   * - ``clk`` hold
+     - -0.087 ns
+     - -0.087 ns
+   * - Through ``u_dmem/core_grant[0]`` to ``dmem_wait_b``
+     - 0.117 ns (to ``A_ADDR[4]``)
+     - -1.814 ns
+   * - Through ``u_dmem/core_grant[3]``
+     - -0.060 ns
+     - -2.711 ns
+   * - Through ``u_dmem/east_sel[0]``
+     - -0.239 ns
+     - -2.435 ns
+   * - Through ``reg_rdata[8]``
+     - 1.239 ns
+     - 0.995 ns
+
+The flag costs no setup. The east change puts the east stream's bank hit
+into each core grant, and on run21b that hit reaches the arbiters 6.30 ns
+after the clock edge, through seven ``buf_8`` wire buffers from
+``u_east``. The worst path then runs::
+
+    6.304 v u_dmem/wire10162/X (sg13g2_buf_8)
+    7.052 ^ u_dmem/_10178_/Y (sg13g2_nor3_1)         east_hit[0], now 5 loads
+    7.517 v u_dmem/g_arbiter[0].u_arbiter/_71_/Y (sg13g2_nor2_2)
+    8.244 ^ spare_879_sg13g2_a21oi_1/Y (sg13g2_a21oi_1)
+    8.579 v u_dmem/g_arbiter[0].u_arbiter/_69_/Y (sg13g2_nor2_2)
+    10.546 ^ u_dmem/u_request.dmem_wait_b$_DFF_PN0_/D  (required 8.732)
+
+Two causes add up. The new logic is one ``a21oi`` deep between the hit and
+the grant, which with gates beside the arbiter would still miss by about
+0.3 ns, since the grant needs 1.97 ns to reach ``dmem_wait_b``. And the
+spares that it uses lie up to 140 um away: the four arbiters sit together
+in the memory strip at about (850 to 950, 365 to 390) um, while the
+clusters that the spares stage put beside each bank's ``A_MEN`` driver lie
+at x = 871, 1,111, 1,182 and 1,544 um. Within 150 um of bank 0's arbiter
+the base holds only 43 free gates of the five general kinds and one
+``o21ai``, against the 40 to 45 that the change needs.
+
+What the base must add
+======================
+
+``flow/spares.tcl`` on this branch puts each bank's cluster at the mean
+place of that arbiter's cells and gives it eleven gates: three ``nor2``,
+two ``nand2``, three ``inv``, two ``a21oi`` and one ``o21ai``, 44 in all,
+about what the east change used. It was run on run21b's placement (build
+folder ``/var/cache/kdsp-respin2/sparetest``): the clusters land at (888,
+384), (947, 385), (854, 394) and (916, 384) um, and the spares come to
+2.71% of the cell area. The flag found its gates within 80 um and its two
+flops on ``clk`` at 54 and 129 um, so the host's spares need no change.
+The east stream's late bank hit is a matter of the base's timing: the
+respin can meet the grant path only if the hit reaches the arbiters about
+0.3 ns sooner than on run21b.
+
+Not run
+=======
+
+- No detailed route, antenna check, extraction or sign-off timing of the
+  respin has run, and no respin views exist: run21b's detailed route had
+  not ended.
+- The full sign-off run of the respin, its DRC and LVS, and the layer
+  comparison on routed GDS have not run.
+- The changed ``flow/spares.tcl`` has run only on run21b's placement, not
+  through a base flow.
