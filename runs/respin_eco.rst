@@ -137,16 +137,16 @@ corner, before and after both changes:
    * - ``clk`` hold
      - -0.087 ns
      - -0.087 ns
-   * - Through ``u_dmem/core_grant[0]`` to ``dmem_wait_b``
-     - 0.117 ns (to ``A_ADDR[4]``)
+   * - Worst path through ``u_dmem/core_grant[0]``
+     - 0.117 ns
      - -1.814 ns
-   * - Through ``u_dmem/core_grant[3]``
+   * - Worst path through ``u_dmem/core_grant[3]``
      - -0.060 ns
      - -2.711 ns
-   * - Through ``u_dmem/east_sel[0]``
+   * - Worst path through ``u_dmem/east_sel[0]``
      - -0.239 ns
      - -2.435 ns
-   * - Through ``reg_rdata[8]``
+   * - Worst path through ``reg_rdata[8]``
      - 1.239 ns
      - 0.995 ns
 
@@ -162,15 +162,16 @@ after the clock edge, through seven ``buf_8`` wire buffers from
     8.579 v u_dmem/g_arbiter[0].u_arbiter/_69_/Y (sg13g2_nor2_2)
     10.546 ^ u_dmem/u_request.dmem_wait_b$_DFF_PN0_/D  (required 8.732)
 
-Two causes add up. The new logic is one ``a21oi`` deep between the hit and
-the grant, which with gates beside the arbiter would still miss by about
-0.3 ns, since the grant needs 1.97 ns to reach ``dmem_wait_b``. And the
+Two causes add up. The new logic puts an inverter and an ``a21oi`` between
+the hit and the grant's old driver. With those gates beside the arbiter and
+unloaded, the path would still miss by an estimated 0.3 ns, since the
+grant needs 1.97 ns to reach ``dmem_wait_b``. And the
 spares that it uses lie up to 140 um away: the four arbiters sit together
 in the memory strip at about (850 to 950, 365 to 390) um, while the
 clusters that the spares stage put beside each bank's ``A_MEN`` driver lie
 at x = 871, 1,111, 1,182 and 1,544 um. Within 150 um of bank 0's arbiter
-the base holds only 43 free gates of the five general kinds and one
-``o21ai``, against the 40 to 45 that the change needs.
+the base holds 43 free spare gates, one of them an ``o21ai`` and seven
+``xor2``, against the 40 to 45 that the change needs.
 
 What the base must add
 ======================
@@ -179,8 +180,8 @@ What the base must add
 place of that arbiter's cells and gives it eleven gates: three ``nor2``,
 two ``nand2``, three ``inv``, two ``a21oi`` and one ``o21ai``, 44 in all,
 about what the east change used. It was run on run21b's placement (build
-folder ``/var/cache/kdsp-respin2/sparetest``): the clusters land at (888,
-384), (947, 385), (854, 394) and (916, 384) um, and the spares come to
+folder ``/var/cache/kdsp-respin2/sparetest``): the clusters are placed at
+(888, 384), (947, 385), (854, 394) and (916, 384) um, and the spares come to
 2.71% of the cell area. The flag found its gates within 80 um and its two
 flops on ``clk`` at 54 and 129 um, so the host's spares need no change.
 The east stream's late bank hit is a matter of the base's timing: the
