@@ -1166,17 +1166,22 @@ class Patch:
             for _ in range(30):
                 for gate in members:
                     points = []
-                    for net in gate["pins"].values():
+                    outputs = outputs_of(gate)
+                    for net in set(gate["pins"].values()) | outputs:
+                        # What a gate drives counts three times, so that a chain stays beside its target
+                        weight = 3 if net in outputs else 1
                         if net in position:
-                            points.append(position[net])
+                            points.append((position[net], weight))
                         for other in self.cells:
                             if other is not gate and net in other["pins"].values():
                                 if "spare" in other:
-                                    points.append((other["spare"]["x"], other["spare"]["y"]))
+                                    points.append(((other["spare"]["x"], other["spare"]["y"]), weight))
                                 elif "at" in other:
-                                    points.append(other["at"])
+                                    points.append((other["at"], weight))
                     if points:
-                        gate["at"] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                        total = sum(weight for point, weight in points)
+                        gate["at"] = (sum(point[0] * weight for point, weight in points) / total,
+                                      sum(point[1] * weight for point, weight in points) / total)
             pairs = []
             for gate in members:
                 key = function_key(gate["type"])
