@@ -13,7 +13,7 @@ with an antenna check. It stops with an error if a cell was added, moved,
 resized or removed, fill included.
 
 This record covers the dry run on run21b's global routes (build folder
-``/var/cache/kdsp-respin2``, scripts at commit 948d289). Run21b is the
+``/var/cache/kdsp-respin2``, scripts at commit 7469439). Run21b is the
 base of commit 44ab2ef (branch commit 8ae4c5c), whose spares stage already
 held the four clusters beside the DMEM banks and four ``clk`` spare flops
 among ``u_host/u_regs``.
@@ -81,16 +81,16 @@ the antenna check, as they do on a database without detailed wires.
      - 24, on 18 layout nets and 4 inverted ones
      - 5, on 11 layout nets
    * - Spare gates used
-     - 45 (12 ``a21oi``, 17 ``inv``, 8 ``nand2``, 8 ``nor2``), 11 of them
+     - 45 (12 ``a21oi``, 17 ``inv``, 8 ``nand2``, 8 ``nor2``), 10 of them
        old drivers
      - 18 (4 ``a21oi``, 6 ``inv``, 3 ``nand2``, 5 ``nor2``) and 2
        ``sdfrbp_1``
    * - Distance from where its connections put it, median and largest
-     - 40.0 um, 122.1 um (36 of 45 within 75 um)
-     - 35.3 um, 128.7 um (a flop; the largest gate distance 79.2 um)
+     - 32.7 um, 130.8 um (35 of 45 within 75 um)
+     - 33.0 um, 128.7 um (a flop; the largest gate distance 84.0 um)
    * - Nets routed again
-     - 97, 10,793 um on the global routes
-     - 49, 4,248 um
+     - 91, 8,863 um on the global routes
+     - 48, 4,291 um
    * - Global route overflow
      - none
      - none
@@ -98,8 +98,7 @@ the antenna check, as they do on a database without detailed wires.
 Both mappings first used ``o21ai``: three of the east change's four and
 three of the flag's four found no ``o21ai`` within reach, since the
 general clusters hold none, so both changes were mapped again without it.
-The incremental routes used Metal2 and Metal3 for all but 216 um, which lay
-on Metal4. The scripts print every connection, and the patch with its list
+The incremental routes used Metal2 and Metal3 alone. The scripts print every connection, and the patch with its list
 of spares is kept as ``reports/<change>_patch.tcl`` beside the stages.
 
 The sign-off command proved the dry run's result equal to the respin
@@ -133,34 +132,34 @@ corner, before and after both changes:
      - Respin dry run
    * - ``clk`` setup, worst and total
      - -0.742 ns, -715 ns
-     - -3.087 ns, -1,116 ns
+     - -2.372 ns, -1,009 ns
    * - ``clk`` hold
      - -0.087 ns
      - -0.087 ns
    * - Worst path through ``u_dmem/core_grant[0]``
      - 0.117 ns
-     - -1.814 ns
+     - -1.625 ns
    * - Worst path through ``u_dmem/core_grant[3]``
      - -0.060 ns
-     - -2.711 ns
+     - -2.095 ns
    * - Worst path through ``u_dmem/east_sel[0]``
      - -0.239 ns
-     - -2.435 ns
+     - -1.981 ns
    * - Worst path through ``reg_rdata[8]``
      - 1.239 ns
-     - 0.995 ns
+     - 0.969 ns
 
 The flag costs no setup. The east change puts the east stream's bank hit
 into each core grant, and on run21b that hit reaches the arbiters 6.30 ns
 after the clock edge, through seven ``buf_8`` wire buffers from
-``u_east``. The worst path then runs::
+``u_east``. The worst path through bank 0's grant runs::
 
-    6.304 v u_dmem/wire10162/X (sg13g2_buf_8)
-    7.052 ^ u_dmem/_10178_/Y (sg13g2_nor3_1)         east_hit[0], now 5 loads
-    7.517 v u_dmem/g_arbiter[0].u_arbiter/_71_/Y (sg13g2_nor2_2)
-    8.244 ^ spare_879_sg13g2_a21oi_1/Y (sg13g2_a21oi_1)
-    8.579 v u_dmem/g_arbiter[0].u_arbiter/_69_/Y (sg13g2_nor2_2)
-    10.546 ^ u_dmem/u_request.dmem_wait_b$_DFF_PN0_/D  (required 8.732)
+     6.304 v u_dmem/wire10162/X (sg13g2_buf_8)
+     7.311 ^ u_dmem/_10178_/Y (sg13g2_nor3_1)          east_hit[0], 61 fF
+     7.527 v spare_899_sg13g2_inv_1/Y (sg13g2_inv_1)
+     8.077 ^ spare_900_sg13g2_a21oi_1/Y (sg13g2_a21oi_1)  43 fF
+     8.393 v u_dmem/g_arbiter[0].u_arbiter/_69_/Y (sg13g2_nor2_2)
+    10.357 ^ u_dmem/u_request.dmem_wait_b$_DFF_PN0_/D    (required 8.732)
 
 Two causes add up. The new logic puts an inverter and an ``a21oi`` between
 the hit and the grant's old driver. With those gates beside the arbiter and
