@@ -470,3 +470,15 @@ kit's decks.
      -
      - fences at 0.66 and 0.67 target density (0.76 and 0.77 in run20)
      - closure_run20.rst
+   * - respin dry run: both ECO scripts on run21b's antenna stage
+     - 7469439 on run21b (44ab2ef)
+     - respin database on global routes; equivalence, frozen and bench
+       passed
+     - -2.372 on the global routes (-0.742 for run21b's database)
+     - -1,009 (-715)
+     - -0.087
+     - none
+     -
+     - no cell added or moved; 63 spare gates (10 of them old drivers) and
+       2 spare flops reconnected
+     - respin_eco.rst
