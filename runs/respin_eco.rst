@@ -102,15 +102,23 @@ The incremental routes used Metal2 and Metal3 alone. The scripts print every con
 of spares is kept as ``reports/<change>_patch.tcl`` beside the stages.
 
 The sign-off command proved the dry run's result equal to the respin
-netlist and held it to its start (``signoff run
-signoff/kozhikode_dsp_respin.toml --only equiv,frozen,structure``, build
-folder ``/var/cache/kdsp-respin2/dry``)::
+netlist and to the patched RTL, held it to its start, and ran the respin's
+testbench (``signoff run signoff/kozhikode_dsp_respin.toml --only
+lock,design,bench,logic``, build folder ``/var/cache/kdsp-respin2/dry``,
+out folder ``so_dry_logic3``)::
 
-    PASS  structure    7 of 7 items passed, 39 s
-    PASS  frozen       7 of 7 items passed, 64 s
-    PASS  equiv        6 of 6 items passed, 67 s
-    8158 of 8158 registers' next states proved equal to the synthesised netlist
-    1744 of 1744 macro inputs proved equal to the synthesised netlist
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  frozen       7 of 7 items passed, 65 s
+    PASS  bench        16 of 16 items passed, 162 s
+    PASS  equiv        6 of 6 items passed, 179 s
+    PASS  crossings    11 of 11 items passed, 201 s
+    PASS  rtl          6 of 6 items passed, 231 s
+
+Equivalence covered 8,158 registers (the base's 8,156 and the two new
+ones) and 1,744 SRAM inputs. The lock check had no lock folder to compare
+with in the worktree (N/A).
 
 The same scripts ran from a database that the base's finish stage had
 filled (212,394 instances) without moving a cell, and the GDS of both
