@@ -448,7 +448,7 @@ respin-cells: respin-synth
 # Respin database, GDS and views
 # Each change is a script on the base's finished database that reconnects placed spare cells and routes their nets
 # again. The respin's stages, GDS and views lie in $(RESPIN)/flow, apart from the base's.
-.PHONY: respin-route respin-gds respin-views respin-views-check
+.PHONY: respin-route respin-gds respin-views respin-views-check respin-spares-bad
 
 RESPIN_FLOW = $(RESPIN)/flow
 RESPIN_START ?= $(FLOW)/final.odb
@@ -479,6 +479,14 @@ respin-views: $(RESPIN_FLOW)/final.odb
 
 respin-views-check:
 	$(MAKE) --no-print-directory views-check VIEWS=$(RESPIN_FLOW)/views
+
+# Allows the east change's gates only 10 um from where their connections put them, so the script must stop.
+respin-spares-bad: $(RESPIN_START)
+	mkdir -p $(RESPIN)/bad/flow/logs
+	! FLOW_BUILD=$(RESPIN)/bad/flow RESPIN_SPARE_REACH=10 $(OPENROAD) flow/respin_east.tcl 2>&1 \
+	  | tee $(RESPIN)/bad/flow/logs/respin_east.log
+	grep -q '^PATCH FAIL: the spares near the patch are too few' $(RESPIN)/bad/flow/logs/respin_east.log
+	! test -e $(RESPIN)/bad/flow/6_1_east.odb
 
 # Respin sign-off from the base's finished layout: patched sources and their synthesis, the two ECO scripts, GDS,
 # views, the sign-off run and the layer comparison, each noted in the summary of make signoff
