@@ -278,6 +278,8 @@ and fails on any difference.
      - As above
      - The same
 
-The respin's layout and views have not been built yet. Use the base's
-Liberty views for the respin's port timing until they are, and expect small
-changes on the paths that the respin rewires.
+``make respin-views`` builds the respin's database, GDS and views in
+``build/respin/flow``, from the base's finished layout. They have not been
+built from a routed base yet. Use the base's Liberty views for the respin's
+port timing until they are, and expect small changes on the paths that the
+respin rewires.

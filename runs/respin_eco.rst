@@ -48,6 +48,11 @@ places and pins, written by the ECO script) and works in four steps:
    from where its connections put it stops the script, and a spare kind
    that runs short is dropped from the mapping and the cone mapped again.
 
+``make respin-spares-bad`` runs the east change with a reach of 10 um, and
+the script must stop: on run21b it dropped ``a21oi``, ``o21ai`` and
+``nor2`` in turn and ended with ``PATCH FAIL: the spares near the patch are
+too few: sg13g2_nand2_1 ran short``.
+
 The script then checks the whole design once more, with the targets
 carrying their new values. After the east change, the 11 register inputs
 that still differ all follow from the register block; after the flag

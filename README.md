@@ -93,8 +93,10 @@ specification fixes.
 - Hold on a routed database, the ECO stage, antennas, DRC, LVS and the
   electrical limits follow from a clean route and have not been measured
   since run18q (runs/route_run18.rst).
-- The respin's ECO scripts, its sign-off configuration's frozen table and
-  its views wait for a routed base (runs/respin_patches.rst).
+- The respin's ECO scripts have run on run21b's global routes, where its
+  equivalence, frozen and bench checks passed and setup read -2.372 ns
+  against the base's -0.742 ns; its detailed route, views and full sign-off
+  wait for a routed base (runs/respin_eco.rst).
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
 
@@ -220,8 +222,14 @@ runs the sign-off bench and mutants of `signoff/kozhikode_dsp_respin.toml` on
 the patched RTL, `make respin-bench-bad` runs the respin bench on the base RTL,
 where it must fail, and `make respin-layers` compares the layers below Metal1
 of the base and respin GDS (`make respin-layers-bad` on a copy with one cell
-moved, where it must fail). The respin's layout has not been built
-(runs/respin_patches.rst).
+moved, where it must fail). `make respin-route` runs the two ECO scripts,
+`flow/respin_east.tcl` and `flow/respin_flag.tcl`, on the base's
+`final.odb`; each derives its patch from the patched RTL's netlist (`make
+respin-synth`) with `scripts/respin_patch.py` and reconnects placed spares.
+`make respin-gds` and `make respin-views` write the respin's GDS and views to
+`$(BUILD)/respin/flow`, `make respin-spares-bad` must fail for want of spares,
+and `make signoff` signs off both revisions. The scripts have run on run21b's
+global routes only (runs/respin_eco.rst).
 
 Test programs are assembled from `tests/cases/*.S` by `make -C tests/cases`;
 their images are committed beside them.
