@@ -44,19 +44,20 @@ places and pins, written by the ECO script) and works in four steps:
    nearest first. A target's old driver takes the gate that drives it, a
    NAND or NOR with joined inputs stands in for a missing inverter, and
    new registers take spare flops on their own clock, with the nearest
-   copy of their reset. A gate more than ``RESPIN_SPARE_REACH`` (150 um)
-   from where its connections put it stops the script, and a spare kind
-   that runs short is dropped from the mapping and the cone mapped again.
-
-``make respin-spares-bad`` runs the east change with a reach of 10 um, and
-the script must stop: on run21b it dropped ``a21oi``, ``o21ai`` and
-``nor2`` in turn and ended with ``PATCH FAIL: the spares near the patch are
-too few: sg13g2_nand2_1 ran short``.
+   copy of their reset. When a gate finds no free spare of its kind
+   within ``RESPIN_SPARE_REACH`` (150 um) of where its connections put it,
+   that kind is dropped and the cone mapped again; with three kinds left
+   the script stops, and so it does when a spare flop is out of reach.
 
 The script then checks the whole design once more, with the targets
 carrying their new values. After the east change, the 11 register inputs
 that still differ all follow from the register block; after the flag
 change, none differs, or the script stops.
+
+``make respin-spares-bad`` runs the east change with a reach of 10 um, and
+the script must stop: on run21b it dropped ``a21oi``, ``o21ai`` and
+``nor2`` in turn and ended with ``PATCH FAIL: the spares near the patch are
+too few: sg13g2_nand2_1 ran short``.
 
 The dry run on the global routes
 ================================
