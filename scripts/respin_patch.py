@@ -119,8 +119,7 @@ def read_liberty(path):
 # Netlists as leaf cells on numbered nets, with names and places
 
 class Netlist:
-    def __init__(self, role):
-        self.role = role
+    def __init__(self):
         self.parent = []
         self.names = []
         self.cells = []
@@ -138,14 +137,6 @@ class Netlist:
             net = self.parent[net]
         return net
 
-    def union(self, keep, other):
-        keep = self.find(keep)
-        other = self.find(other)
-        if keep != other:
-            self.parent[other] = keep
-            self.names[keep].extend(self.names[other])
-            self.names[other] = []
-
     def settle(self):
         for cell in self.cells:
             cell["pins"] = {pin: (self.find(net), direction) for pin, (net, direction) in cell["pins"].items()}
@@ -160,8 +151,8 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_layout(path, liberty):
-    netlist = Netlist("layout")
+def read_layout(path):
+    netlist = Netlist()
     by_name = {}
 
     def net(name):
@@ -258,7 +249,7 @@ def expression_bits(module, expression):
 
 def read_synthesis(path, top, liberty):
     modules = parse_verilog(path)
-    netlist = Netlist("respin")
+    netlist = Netlist()
 
     def expand(module_name, prefix, bindings):
         module = modules[module_name]
@@ -366,7 +357,6 @@ def simulate(netlist, liberty, variables, values, overrides=None):
         value = values[(kind, key)]
         signature[net] = (value ^ MASK) if inverted else value
     gates = []
-    waiting = {}
     for cell in netlist.cells:
         library = liberty.get(cell["type"])
         if not library or library["state"]:
@@ -395,8 +385,8 @@ def simulate(netlist, liberty, variables, values, overrides=None):
         output, function, inputs, nets = gates[index]
         if output in signature:
             continue
-        p = {name: (signature[net] if net is not None else 0) for name, net in zip(inputs, nets)}
-        signature[output] = function(p, MASK) & MASK
+        pins = {name: (signature[net] if net is not None else 0) for name, net in zip(inputs, nets)}
+        signature[output] = function(pins, MASK) & MASK
         for follower in fanout.get(output, []):
             pending[follower] -= 1
             if pending[follower] == 0:
@@ -450,7 +440,7 @@ def main():
     say(f"Reading {arguments.liberty}")
     liberty = read_liberty(arguments.liberty)
     say(f"Reading {arguments.layout}")
-    layout = read_layout(arguments.layout, liberty)
+    layout = read_layout(arguments.layout)
     say(f"Reading {arguments.synthesis}")
     respin = read_synthesis(arguments.synthesis, arguments.top, liberty)
     say(f"Layout: {len(layout.cells)} cells, respin netlist: {len(respin.cells)} cells")
@@ -538,40 +528,6 @@ class Patch:
             for name in layout.names[root]:
                 self.layout_net_by_name[unescape(name)] = root
 
-    # Respin nets whose cone back to the free variables holds no other listed net
-    def respin_cone(self, net, stop):
-        seen = set()
-        stack = [net]
-        found = set()
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            if current != net and current in stop:
-                found.add(current)
-                continue
-            if current in self.respin_variables or current not in self.respin_driver:
-                continue
-            cell, _ = self.respin_driver[current]
-            for pin, (input_net, direction) in cell["pins"].items():
-                if direction != "O":
-                    stack.append(input_net)
-        return found
-
-    # Value of a net computed from its driver's inputs, ignoring any value forced on the net itself
-    def local_value(self, netlist, drivers, signature, net):
-        driver = drivers.get(net)
-        if not driver:
-            return signature.get(net)
-        cell, pin = driver
-        library = self.liberty.get(cell["type"])
-        if not library or library["state"] or pin not in library["compiled"]:
-            return signature.get(net)
-        function, inputs, _ = library["compiled"][pin]
-        values = {name: signature.get(cell["pins"][name][0], 0) if name in cell["pins"] else 0 for name in inputs}
-        return function(values, MASK) & MASK
-
     # Value of a net from a module's inputs, which carry the values given in cut, and the shared free variables
     def cone_value(self, netlist, drivers, variables, signature, cut, net, memo):
         stack = [net]
@@ -600,26 +556,6 @@ class Patch:
                     memo[current] = function(values, MASK) & MASK
             stack.pop()
         return memo[net]
-
-    def debug_cone(self, root, layout_net, cut, layout_cut, respin_memo, layout_memo):
-        for label, netlist, drivers, variables, forced, memo, start in (
-                ("respin", self.respin, self.respin_driver, self.respin_variables, cut, respin_memo, root),
-                ("layout", self.layout, self.layout_driver, self.layout_variables, layout_cut, layout_memo, layout_net)):
-            stack = [start]
-            seen = set()
-            while stack:
-                net = stack.pop()
-                if net in seen:
-                    continue
-                seen.add(net)
-                value = memo.get(net)
-                tag = "cut" if net in forced else "var" if net in variables else ""
-                if tag or net not in drivers:
-                    say(f"  {label} leaf {tag or 'undriven'} {netlist.names[net][0]} {hash(value) % 100000}")
-                    continue
-                cell, pin = drivers[net]
-                say(f"  {label} {cell['name']} {cell['type']} -> {netlist.names[net][0]} {hash(value) % 100000}")
-                stack.extend(n for p, (n, d) in cell["pins"].items() if d != "O")
 
     # Cut values of a module: its inputs and the outputs of the modules inside it. A net that the layout lacks by
     # name is not cut, so that both designs compute it from what drives it.
@@ -708,8 +644,6 @@ class Patch:
                                                self.respin_signature, cut, root, respin_memo)
                 layout_value = self.cone_value(self.layout, self.layout_driver, self.layout_variables,
                                                self.layout_signature, layout_cut, layout_net, layout_memo)
-                if os.environ.get("RESPIN_PATCH_DEBUG") == str(name):
-                    self.debug_cone(root, layout_net, cut, layout_cut, respin_memo, layout_memo)
                 if respin_value == layout_value or (root, layout_net) in seen:
                     continue
                 seen.add((root, layout_net))
@@ -920,12 +854,6 @@ class Patch:
                         term = first[2] | second[2]
                         if missing & ~term & MASK and not new & ~term:
                             pairs.append((first[0] + second[0], first[1] + second[1], term))
-            if os.environ.get("RESPIN_PATCH_DEBUG") == target["name"]:
-                say(f"  {kind}: missing {bin(missing).count('1')}, new {bin(new).count('1')}, old {bin(old).count('1')}, "
-                    f"pool {len(pool)}, useful {len(useful)}, pairs {len(pairs)}")
-                for net, value in pool:
-                    say(f"    {self.respin.names[net][0]} ones {bin(value).count('1')} hits {bin(value & missing).count('1')}"
-                        f" outside {bin(value & ~new & MASK).count('1')} cost {cost(net)}")
             while missing:
                 best = None
                 for nets, inversions, term in useful + pairs:
