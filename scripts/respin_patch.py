@@ -473,8 +473,7 @@ def main():
     say(f"New registers in {arguments.scope}: {' '.join(register_key(c['name']) for c in new_registers) or 'none'}")
 
     patch = Patch(arguments, liberty, layout, respin, layout_signature, respin_signature, layout_variables,
-                  respin_variables, values, new_registers)
-    patch.all_new_keys = all_new_keys
+                  respin_variables, values, new_registers, all_new_keys)
     patch.rectify(layout_points, respin_points, shared)
     patch.extract()
 
@@ -498,8 +497,9 @@ def main():
 
 class Patch:
     def __init__(self, arguments, liberty, layout, respin, layout_signature, respin_signature, layout_variables,
-                 respin_variables, values, new_registers):
+                 respin_variables, values, new_registers, all_new_keys):
         self.arguments = arguments
+        self.all_new_keys = all_new_keys
         self.liberty = liberty
         self.layout = layout
         self.respin = respin
@@ -562,7 +562,7 @@ class Patch:
     def frame(self, path, layout_name, cut_values):
         nets = set(self.respin.modules.get(path, {}).get("input", ()))
         for inner, module in self.respin.modules.items():
-            if inner.startswith(path + "/") if path else inner:
+            if not path or inner.startswith(path + "/"):
                 nets |= module["output"]
         cut = {}
         layout_cut = {}
