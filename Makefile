@@ -480,6 +480,21 @@ respin-views: $(RESPIN_FLOW)/final.odb
 respin-views-check:
 	$(MAKE) --no-print-directory views-check VIEWS=$(RESPIN_FLOW)/views
 
+# The project's own checks on the respin: the four-state reset check on the patched RTL, the scan shift through
+# the base's chains, which the respin keeps, and the clock report of its extracted layout
+.PHONY: respin-xcheck respin-scan-sim respin-clock-report
+
+respin-xcheck:
+	$(MAKE) --no-print-directory xcheck XCHECK=$(RESPIN)/xcheck XCHECK_RTL="$(RESPIN_RTL_FILES)"
+
+respin-scan-sim:
+	$(MAKE) --no-print-directory -o $(RESPIN_FLOW)/final.odb scan-sim SCAN_DB=$(RESPIN_FLOW)/final.odb \
+	  SCAN_SIM=$(RESPIN)/scan_sim SCAN_REPORT=$(SCAN_REPORT)
+
+respin-clock-report:
+	$(MAKE) --no-print-directory -o $(RESPIN_FLOW)/final.odb clock-report CLOCK_DB=$(RESPIN_FLOW)/final.odb \
+	  FLOW=$(RESPIN_FLOW)
+
 # Allows the east change's gates only 10 um from where their connections put them, so the script must stop.
 respin-spares-bad: $(RESPIN_START)
 	mkdir -p $(RESPIN)/bad/flow/logs
@@ -504,6 +519,11 @@ signoff-respin:
 	$(call signoff_step,respin signoff run,,signoff run signoff/kozhikode_dsp_respin.toml -D build=$(BUILD) \
 	  -j $(THREADS) 2>&1 | tee $(RESPIN_SIGNOFF_LOG))
 	$(call signoff_step,respin views-check,,$(MAKE) --no-print-directory respin-views-check)
+	$(call signoff_step,respin xcheck,,$(MAKE) --no-print-directory respin-xcheck)
+	$(call signoff_step,respin scan-sim,$(RESPIN_FLOW)/final.odb $(SCAN_REPORT),$(MAKE) --no-print-directory \
+	  respin-scan-sim)
+	$(call signoff_step,respin clock-report,$(RESPIN_FLOW)/final.odb $(RESPIN_FLOW)/final.spef,$(MAKE) \
+	  --no-print-directory respin-clock-report)
 	$(call signoff_step,layer comparison,$(BASE_GDS) $(RESPIN_GDS),$(MAKE) --no-print-directory respin-layers)
 
 # Layer comparison of the base and respin GDS below Metal1
