@@ -126,6 +126,12 @@ Equivalence covered 8,158 registers (the base's 8,156 and the two new
 ones) and 1,744 SRAM inputs. The lock check had no lock folder to compare
 with in the worktree (N/A).
 
+The project's own checks also passed on the dry run: ``make
+respin-xcheck`` (the four-state reset check on the patched RTL) and ``make
+respin-scan-sim`` (the scan shift through run21b's eight chains, 8,180
+flops, on the respin's netlist, in which two spare flops now hold the new
+registers and still sit in their chains).
+
 The same scripts ran from a database that the base's finish stage had
 filled (212,394 instances) without moving a cell, and the GDS of both
 (``make respin-gds``, ``make respin-layers``) compared equal on all ten
