@@ -342,7 +342,7 @@ signoff:
 	$(call signoff_step,clock-report,$(FINAL_DB) $(FINAL_DB:.odb=.spef),$(MAKE) --no-print-directory -o $(FINAL_DB) \
 	  clock-report CLOCK_DB=$(FINAL_DB))
 	$(call signoff_step,views-check,,$(MAKE) --no-print-directory views-check)
-	$(MAKE) --no-print-directory signoff-respin
+	$(call signoff_step,respin,,$(MAKE) --no-print-directory signoff-respin)
 	@echo "Sign-off summary"
 	@cat $(SIGNOFF_SUMMARY)
 	@grep -h '^SIGNOFF ' $(BUILD)/signoff_run.log || echo "signoff run gave no verdict"
