@@ -201,7 +201,10 @@ two ``nand2``, three ``inv``, two ``a21oi`` and one ``o21ai``, 44 in all,
 about what the east change used. It was run on run21b's placement (build
 folder ``/var/cache/kdsp-respin2/sparetest``): the clusters are placed at
 (888, 384), (947, 385), (854, 394) and (916, 384) um, and the spares come to
-2.71% of the cell area. The flag found its gates within 80 um and its two
+2.71% of the cell area. On that placement (before legalization and the
+repairs) the east change's patch needed 40 gates, ``o21ai`` included, at a
+median of 11.9 um and at most 72.5 um from their places, against 45 gates
+at 32.7 and 130.8 um on run21b. The flag found its gates within 80 um and its two
 flops on ``clk`` at 54 and 129 um, so the host's spares need no change.
 The east stream's late bank hit is a matter of the base's timing: the
 respin can meet the grant path only if the hit reaches the arbiters about
