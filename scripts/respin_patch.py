@@ -1175,7 +1175,10 @@ class Patch:
                         return ("old", layout_name(target["layout"]))
                     return ("new", f"{prefix}_old{source}")
                 if kind == "register":
-                    return ("old", layout_name(self.register_spares[source]["pins"]["Q"][0]))
+                    spare = self.register_spares[source]
+                    if "Q" in spare["pins"]:
+                        return ("old", layout_name(spare["pins"]["Q"][0]))
+                    return ("new", f"{prefix}_{register_key(self.registers[source]['cell']['name']).split('/')[-1]}")
                 return ("old", layout_name(source))
             for index, target in enumerate(self.output_targets):
                 if name == f"o{index}" and target["kind"] == "net":
@@ -1211,6 +1214,14 @@ class Patch:
                 kind, name = patch_net(output)
                 edits.append(("disconnect", spare["name"], "D", ""))
                 edits.append(("connect", spare["name"], "D", f"{kind}:{name}"))
+
+                # A spare flop outside the scan chains has no net on Q yet
+                if "Q" not in spare["pins"]:
+                    source = [port for port, value in self.port_source.items()
+                              if value == ("register", target["register"])]
+                    if source:
+                        q_kind, q_name = patch_net(source[0])
+                        edits.append(("connect", spare["name"], "Q", f"{q_kind}:{q_name}"))
                 reset = "none"
                 if register["reset"] is not None:
                     reset = layout_name(self.nearest(register["reset"], (spare["x"], spare["y"])))
