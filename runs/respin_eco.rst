@@ -104,8 +104,9 @@ the antenna check, as they do on a database without detailed wires.
 Both mappings first used ``o21ai``: three of the east change's four and
 three of the flag's four found no ``o21ai`` within reach, since the
 general clusters hold none, so both changes were mapped again without it.
-The incremental routes used Metal2 and Metal3 alone. The scripts print every connection, and the patch with its list
-of spares is kept as ``reports/<change>_patch.tcl`` beside the stages.
+The incremental routes used Metal2 and Metal3 alone. The scripts print
+every connection, and the patch with its list of spares is kept as
+``reports/<change>_patch.tcl`` beside the stages.
 
 The sign-off command proved the dry run's result equal to the respin
 netlist and to the patched RTL, held it to its start, and ran the respin's
@@ -170,9 +171,9 @@ corner, before and after both changes:
      - 0.969 ns
 
 The flag costs no setup. The east change puts the east stream's bank hit
-into each core grant, and on run21b that hit reaches the arbiters 6.30 ns
-after the clock edge, through seven ``buf_8`` wire buffers from
-``u_east``. The worst path through bank 0's grant runs::
+into each core grant, and on run21b that hit arrives at the arbiters at
+6.30 ns (the launch clock's 2.17 ns included), through seven ``buf_8`` wire
+buffers from ``u_east``. The worst path through bank 0's grant runs::
 
      6.304 v u_dmem/wire10162/X (sg13g2_buf_8)
      7.311 ^ u_dmem/_10178_/Y (sg13g2_nor3_1)          east_hit[0], 61 fF
@@ -184,8 +185,8 @@ after the clock edge, through seven ``buf_8`` wire buffers from
 Two causes add up. The new logic puts an inverter and an ``a21oi`` between
 the hit and the grant's old driver. With those gates beside the arbiter and
 unloaded, the path would still miss by an estimated 0.3 ns, since the
-grant needs 1.97 ns to reach ``dmem_wait_b``. And the
-spares that it uses lie up to 140 um away: the four arbiters sit together
+grant needs 1.97 ns to reach ``dmem_wait_b``. And the spares that it uses
+lie up to 131 um away: the four arbiters sit together
 in the memory strip at about (850 to 950, 365 to 390) um, while the
 clusters that the spares stage put beside each bank's ``A_MEN`` driver lie
 at x = 871, 1,111, 1,182 and 1,544 um. Within 150 um of bank 0's arbiter
@@ -204,8 +205,9 @@ folder ``/var/cache/kdsp-respin2/sparetest``): the clusters are placed at
 2.71% of the cell area. On that placement (before legalization and the
 repairs) the east change's patch needed 40 gates, ``o21ai`` included, at a
 median of 11.9 um and at most 72.5 um from their places, against 45 gates
-at 32.7 and 130.8 um on run21b. The flag found its gates within 80 um and its two
-flops on ``clk`` at 54 and 129 um, so the host's spares need no change.
+at 32.7 and 130.8 um on run21b. The flag found its gates within 85 um and
+its two flops on ``clk`` at 54 and 129 um, so the host's spares need no
+change.
 The east stream's late bank hit is a matter of the base's timing: the
 respin can meet the grant path only if the hit reaches the arbiters about
 0.3 ns sooner than on run21b.
