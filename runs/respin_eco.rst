@@ -212,12 +212,48 @@ The east stream's late bank hit is a matter of the base's timing: the
 respin can meet the grant path only if the hit reaches the arbiters about
 0.3 ns sooner than on run21b.
 
+On run21b's routed database
+===========================
+
+Run21b's route ended with 0 router violations after 152.9 min of main
+passes and two antenna rounds, with 25 nets over the antenna ratio, and
+wrote ``5_2_route.odb``. A copy of it was finished in the build folder
+``/var/cache/kdsp-respin2`` by the base's finish stage up to its
+extraction (123,940 fillers), and the respin started from that
+``final.odb`` at commit 7469439 of the scripts, at 2 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - East priority
+     - Scrubber flag
+   * - Patch
+     - 45 gates, the same spares as in the dry run, farthest 130.8 um
+     - 18 gates and 2 flops, farthest 128.7 um
+   * - Nets whose wires were taken off and routed again
+     - 91, global route 9,403 um (7,135 of it on Metal4 and Metal5)
+     - 48, global route 4,370 um
+   * - Detailed route
+     - 55.5 min, 0 violations
+     - running at 09:35 UTC
+   * - Nets over the antenna ratio
+     - 25, as many as the base's route left
+     -
+   * - Cells
+     - 212,570, every one with its master and place unchanged
+     -
+
+On the detailed routes the incremental global route put most of the new
+wiring on Metal4 and Metal5, where the dry run had used Metal2 and Metal3.
+
 Not run
 =======
 
-- No detailed route, antenna check, extraction or sign-off timing of the
-  respin has run, and no respin views exist: run21b's detailed route had
-  not ended.
+- The flag change's detailed route, the respin's extraction, timing, GDS,
+  views and layer comparison on the routed database had not finished when
+  this record was written.
 - The full sign-off run of the respin, its DRC and LVS, and the layer
   comparison on routed GDS have not run.
 - The changed ``flow/spares.tcl`` has run only on run21b's placement, not

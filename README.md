@@ -95,8 +95,9 @@ specification fixes.
   since run18q (runs/route_run18.rst).
 - The respin's ECO scripts have run on run21b's global routes, where its
   equivalence, frozen and bench checks passed and setup read -2.372 ns
-  against the base's -0.742 ns; its detailed route, views and full sign-off
-  wait for a routed base (runs/respin_eco.rst).
+  against the base's -0.742 ns, and the east change has routed on run21b's
+  detailed routes with 0 violations; the respin's timing, views and full
+  sign-off on a routed base are still open (runs/respin_eco.rst).
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
 
@@ -229,7 +230,8 @@ respin-synth`) with `scripts/respin_patch.py` and reconnects placed spares.
 `make respin-gds` and `make respin-views` write the respin's GDS and views to
 `$(BUILD)/respin/flow`, `make respin-spares-bad` must fail for want of spares,
 and `make signoff` signs off both revisions. The scripts have run on run21b's
-global routes only (runs/respin_eco.rst).
+global routes, and the east change on its detailed routes
+(runs/respin_eco.rst).
 
 Test programs are assembled from `tests/cases/*.S` by `make -C tests/cases`;
 their images are committed beside them.
