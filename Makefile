@@ -342,9 +342,11 @@ signoff:
 	$(call signoff_step,clock-report,$(FINAL_DB) $(FINAL_DB:.odb=.spef),$(MAKE) --no-print-directory -o $(FINAL_DB) \
 	  clock-report CLOCK_DB=$(FINAL_DB))
 	$(call signoff_step,views-check,,$(MAKE) --no-print-directory views-check)
+	$(call signoff_step,respin,,$(MAKE) --no-print-directory signoff-respin)
 	@echo "Sign-off summary"
 	@cat $(SIGNOFF_SUMMARY)
 	@grep -h '^SIGNOFF ' $(BUILD)/signoff_run.log || echo "signoff run gave no verdict"
+	@grep -h '^SIGNOFF ' $(RESPIN_SIGNOFF_LOG) || echo "the respin's signoff run gave no verdict"
 	! grep -qv ': pass$$' $(SIGNOFF_SUMMARY)
 
 # Supply feed points for the sign-off's drop analysis, from the power grid
@@ -442,6 +444,87 @@ respin-synth: respin-sources
 
 respin-cells: respin-synth
 	$(MAKE) --no-print-directory cells FLOW_VARIANT=respin RTL_FILES="$(RESPIN_RTL_FILES)"
+
+# Respin database, GDS and views
+# Each change is a script on the base's finished database that reconnects placed spare cells and routes their nets
+# again. The respin's stages, GDS and views lie in $(RESPIN)/flow, apart from the base's.
+.PHONY: respin-route respin-gds respin-views respin-views-check respin-spares-bad
+
+RESPIN_FLOW = $(RESPIN)/flow
+RESPIN_START ?= $(FLOW)/final.odb
+RESPIN_NETLIST = $(FLOW)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/respin/1_2_yosys.v
+RESPIN_DEPS = flow/respin_common.tcl scripts/respin_patch.py $(ROUTE_DEPS)
+export RESPIN_START RESPIN_NETLIST
+respin_stage = mkdir -p $(RESPIN_FLOW)/logs && FLOW_BUILD=$(RESPIN_FLOW) $(OPENROAD) flow/$(1).tcl 2>&1 \
+  | tee $(RESPIN_FLOW)/logs/$(1).log
+
+$(RESPIN_FLOW)/6_1_east.odb: $(RESPIN_START) $(RESPIN_NETLIST) flow/respin_east.tcl $(RESPIN_DEPS)
+	$(call respin_stage,respin_east)
+
+$(RESPIN_FLOW)/6_2_flag.odb: $(RESPIN_FLOW)/6_1_east.odb flow/respin_flag.tcl $(RESPIN_DEPS)
+	$(call respin_stage,respin_flag)
+
+$(RESPIN_FLOW)/final.odb: $(RESPIN_FLOW)/6_2_flag.odb flow/respin_finish.tcl $(RESPIN_DEPS)
+	$(call respin_stage,respin_finish)
+
+respin-route: $(RESPIN_FLOW)/final.odb
+
+# The base's GDS rule streams the respin's final DEF with FLOW pointed at the respin's folder
+respin-gds: $(RESPIN_FLOW)/final.odb
+	$(MAKE) --no-print-directory -o $(RESPIN_FLOW)/final.odb $(RESPIN_FLOW)/final.gds FLOW=$(RESPIN_FLOW)
+
+respin-views: $(RESPIN_FLOW)/final.odb
+	$(MAKE) --no-print-directory -o $(RESPIN_FLOW)/final.odb -o $(RESPIN_FLOW)/final.gds views \
+	  VIEWS_DB=$(RESPIN_FLOW)/final.odb VIEWS=$(RESPIN_FLOW)/views
+
+respin-views-check:
+	$(MAKE) --no-print-directory views-check VIEWS=$(RESPIN_FLOW)/views
+
+# The project's own checks on the respin: the four-state reset check on the patched RTL, the scan shift through
+# the base's chains, which the respin keeps, and the clock report of its extracted layout
+.PHONY: respin-xcheck respin-scan-sim respin-clock-report
+
+respin-xcheck:
+	$(MAKE) --no-print-directory xcheck XCHECK=$(RESPIN)/xcheck XCHECK_RTL="$(RESPIN_RTL_FILES)"
+
+respin-scan-sim:
+	$(MAKE) --no-print-directory -o $(RESPIN_FLOW)/final.odb scan-sim SCAN_DB=$(RESPIN_FLOW)/final.odb \
+	  SCAN_SIM=$(RESPIN)/scan_sim SCAN_REPORT=$(SCAN_REPORT)
+
+respin-clock-report:
+	$(MAKE) --no-print-directory -o $(RESPIN_FLOW)/final.odb clock-report CLOCK_DB=$(RESPIN_FLOW)/final.odb \
+	  FLOW=$(RESPIN_FLOW)
+
+# Allows the east change's gates only 10 um from where their connections put them, so the script must stop.
+respin-spares-bad: $(RESPIN_START)
+	mkdir -p $(RESPIN)/bad/flow/logs
+	! FLOW_BUILD=$(RESPIN)/bad/flow RESPIN_SPARE_REACH=10 $(OPENROAD) flow/respin_east.tcl 2>&1 \
+	  | tee $(RESPIN)/bad/flow/logs/respin_east.log
+	grep -q '^PATCH FAIL: the spares near the patch are too few' $(RESPIN)/bad/flow/logs/respin_east.log
+	! test -e $(RESPIN)/bad/flow/6_1_east.odb
+
+# Respin sign-off from the base's finished layout: patched sources and their synthesis, the two ECO scripts, GDS,
+# views, the sign-off run and the layer comparison, each noted in the summary of make signoff
+.PHONY: signoff-respin
+
+RESPIN_SIGNOFF_LOG = $(BUILD)/signoff_respin_run.log
+
+signoff-respin:
+	rm -rf $(RESPIN) $(RESPIN_NETLIST:/1_2_yosys.v=) $(RESPIN_SIGNOFF_LOG)
+	$(call signoff_step,respin synthesis,,$(MAKE) --no-print-directory respin-synth)
+	$(call signoff_step,respin layout,$(RESPIN_START) $(RESPIN_NETLIST),$(MAKE) --no-print-directory \
+	  -o $(RESPIN_START) -o $(RESPIN_NETLIST) respin-gds)
+	$(call signoff_step,respin views,$(RESPIN_FLOW)/final.odb $(RESPIN_FLOW)/final.gds,$(MAKE) --no-print-directory \
+	  -o $(RESPIN_FLOW)/final.odb -o $(RESPIN_FLOW)/final.gds respin-views)
+	$(call signoff_step,respin signoff run,,signoff run signoff/kozhikode_dsp_respin.toml -D build=$(BUILD) \
+	  -j $(THREADS) 2>&1 | tee $(RESPIN_SIGNOFF_LOG))
+	$(call signoff_step,respin views-check,,$(MAKE) --no-print-directory respin-views-check)
+	$(call signoff_step,respin xcheck,,$(MAKE) --no-print-directory respin-xcheck)
+	$(call signoff_step,respin scan-sim,$(RESPIN_FLOW)/final.odb $(SCAN_REPORT),$(MAKE) --no-print-directory \
+	  respin-scan-sim)
+	$(call signoff_step,respin clock-report,$(RESPIN_FLOW)/final.odb $(RESPIN_FLOW)/final.spef,$(MAKE) \
+	  --no-print-directory respin-clock-report)
+	$(call signoff_step,layer comparison,$(BASE_GDS) $(RESPIN_GDS),$(MAKE) --no-print-directory respin-layers)
 
 # Layer comparison of the base and respin GDS below Metal1
 .PHONY: respin-layers respin-layers-bad
