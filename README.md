@@ -21,11 +21,12 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The latest full sign-off run is still the
-one on run18q's layout, whose detailed route was cut after two passes
-(runs/route_run18.rst, runs/route_run18r.rst): SIGNOFF FAIL, with routing,
-antenna, drc, lvs, slack, clocks and electrical open, setup -3.99 ns and hold
--0.72 ns on its extracted wires.
+The design is **not signed off**. The latest full sign-off run is on
+run21b's layout (runs/route_run21b.rst, commit 7355fa8): its detailed route
+ended with 0 violations after 210 minutes at 10 threads, and the kit's DRC
+decks, LVS, the router's checks and the clock checks pass. Setup (-1.646 ns
+at the slow corner), hold (-0.082 ns slow, -0.058 ns fast), slew (2,433 pins
+at the slow corner) and 25 antenna nets stay open, in `signoff/pending`.
 
 Closure has started at the causes. Run20 rebuilt every stage with RTL
 changes for the high fan-out registers, the outline fixed at 2,322.24 x
