@@ -177,26 +177,34 @@ add_flops $shared_flops clk {u_[di]mem/*}
 add_flops $fabric_flops fab_clk u_host/u_ahb.*
 add_flops $register_flops clk u_host/u_regs*
 
-# Add a cluster beside the cell that drives each DMEM bank's enable
-# The respin's east priority changes each bank arbiter's decision, which needs more NOR gates there than one
-# cluster holds.
-set arbiter_cells {sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nand2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1}
-foreach bank [$block getInsts] {
-  if {![[$bank getMaster] isBlock] || ![string match u_dmem/* [$bank getName]]} continue
-  set enable [[$bank findITerm A_MEN] getNet]
-  set driver NULL
-  foreach iterm [$enable getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+# Add a cluster beside each DMEM bank arbiter
+# The respin's east priority rebuilds each arbiter's core, held and east grants, about ten gates a bank when the
+# three old drivers are reused, as the respin's dry run on run21b found. The arbiters lie together in the memory
+# strip, away from the banks, and the general clusters there hold too few gates for all four.
+set arbiter_cells {sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_inv_1 sg13g2_inv_1
+  sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_a21oi_1 sg13g2_o21ai_1}
+set arbiters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_dmem/g_arbiter\\\[(\d+)\\\]\.u_arbiter/} [$inst getName] -> bank]} {
+    dict lappend arbiters $bank $inst
   }
-  if {$driver eq "NULL"} {
-    error "no driver of [$bank getName]/A_MEN"
+}
+if {[dict size $arbiters] != 4} {
+  error "found [dict size $arbiters] DMEM bank arbiters, not 4"
+}
+dict for {bank members} $arbiters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
   }
-  lassign [$driver getLocation] x y
-  set x [microns $x]
-  set y [microns $y]
-  set group [$driver getGroup]
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set group [[lindex $members 0] getGroup]
+  puts [format "Spare cluster of %d gates beside the arbiter of DMEM bank %d at (%.1f, %.1f)" \
+    [llength $arbiter_cells] $bank $x $y]
   set tie_net NULL
   foreach master $arbiter_cells {
     set inst [make_spare $master $x $y $group]
@@ -204,7 +212,6 @@ foreach bank [$block getInsts] {
     lappend untouchable $inst
     set x [expr {$x + [microns [[$inst getMaster] getWidth]]}]
   }
-  puts "Spare cluster beside [$driver getName], the driver of [$bank getName]/A_MEN"
 }
 
 global_connect
