@@ -143,6 +143,8 @@ export GRT_ADJUST_UPPER = 0.1
 export GRT_CONGESTION_ITERATIONS = 100
 # Repair on the global routes
 export GRT_REPAIR_ITERATIONS = 1000
+# Margin of the drive repairs on the global routes below the slew and capacitance limits (percent)
+export GRT_SLEW_MARGIN = 10
 
 # Detailed route
 # Detailed routing starts only from a global route without overflow and with setup at least this close to met. The
@@ -154,6 +156,14 @@ export ROUTE_START_SLACK = -3.0
 export ANTENNA_RATIO_MARGIN = 30
 export DRT_END_ITERATION = 30
 export DRT_ANTENNA_ROUNDS = 2
+
+# ECO on the routed database
+# Run21b's sign-off read 2,433 pins over their slew limit at the slow corner, where the repair on its global routes
+# had left 8, so the drive repair on the extracted routes keeps this margin (percent).
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_ITERATIONS = 300
+# Run21b's two antenna rounds in the route stage left 25 nets of 114.
+export ECO_ANTENNA_ROUNDS = 3
 
 # Finish
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

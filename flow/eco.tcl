@@ -1,12 +1,15 @@
-# Hold repair on the routed database
+# Timing, drive and antenna ECO on the routed database
 #
-# Hold is repaired on the extracted routes at both corners. The new buffers and the cells that legalization moves are
-# routed again incrementally, and every other wire stays as the detailed route left it.
+# The extracted routes are timed, and the drive limits, setup (by sizing and pin swaps alone) and hold at both
+# corners are repaired on them. The new and resized cells and the cells that legalization moves are routed again
+# incrementally, every other wire stays as the detailed route left it, and the antenna violations left after that are
+# repaired in further rounds.
 
 source flow/route_common.tcl
 load_design $build/5_2_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(REPAIR_DONT_USE)
 
 # Time the extracted routes
 define_process_corner -ext_model_index 0 X
@@ -14,7 +17,26 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/reports/5_3_eco_before.spef
 read_spef $build/reports/5_3_eco_before.spef
 propagate_clocks
-report_clock_slack "Routed, extracted, before the ECO"
+
+proc report_eco {title} {
+  puts "\n$title"
+  puts "Slew violations: [sta::max_slew_violation_count]"
+  puts "Capacitance violations: [sta::max_capacitance_violation_count]"
+  report_clock_slack $title
+}
+report_eco "Routed, extracted, before the ECO"
+
+# Run one repair command; a repair that stops keeps what it changed, and the stop is printed and counted
+set ::eco_stops 0
+proc eco_repair {name args} {
+  set start [clock seconds]
+  if {[catch {{*}$args} message]} {
+    incr ::eco_stops
+    puts "ECO: $name stopped: $message"
+  }
+  puts [format "ECO: %s took %.1f min" $name [expr {([clock seconds] - $start) / 60.0}]]
+  report_eco "After $name"
+}
 
 # Record each cell's master and position
 set placed [dict create]
@@ -23,9 +45,15 @@ foreach inst [$block getInsts] {
 }
 set before [cell_names]
 
-# Repair hold at both corners; setup is left as it is
+# The drive limits keep a margin, since run21b's sign-off read 2,433 pins over their slew limit at the slow corner
+# where the repair on its global routes had left 8. Setup is repaired by sizing and pin swaps alone: a setup repair
+# with buffering on run21b's routed database stopped on RSZ-0074 (a net's global route reached 1 of its 5 pins).
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 75 -verbose
+eco_repair "drive repair" repair_design -max_utilization 75 -slew_margin $::env(ECO_SLEW_MARGIN) \
+  -cap_margin $::env(ECO_SLEW_MARGIN)
+eco_repair "setup repair" repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_buffer_removal \
+  -max_iterations $::env(ECO_SETUP_ITERATIONS) -max_utilization 75 -verbose
+eco_repair "hold repair" repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 75 -verbose
 fence_new_cells $before
 clear_fences
 global_connect
@@ -69,14 +97,15 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, $changed cells new, resized or moved,\
-  [dict size $touched] nets to route again"
+  [dict size $touched] nets to route again, $::eco_stops repair commands stopped"
 global_route -end_incremental -allow_congestion
 
-# Route the touched nets in detail
+# Route the touched nets in detail, then repair the antenna violations left
 set drc_report $build/reports/5_3_eco_drc.rpt
 set start [clock seconds]
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 puts [format "ECO detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+antenna_rounds $::env(ECO_ANTENNA_ROUNDS) $drc_report
 check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
 set file [open $drc_report]
 set violations [regexp -all {violation type} [read $file]]
@@ -87,6 +116,6 @@ puts "ECO detailed route violations: $violations"
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/reports/5_3_eco_after.spef
 read_spef $build/reports/5_3_eco_after.spef
-report_clock_slack "Routed, extracted, after the ECO"
+report_eco "Routed, extracted, after the ECO"
 
 save_stage 5_3_eco

@@ -87,12 +87,14 @@ report_repair "Before repair on the global routes"
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
 
 # Repair slew, capacitance and fanout
+# The drive limits keep a margin here, since run21b's sign-off read 2,433 pins over their slew limit at the slow
+# corner on the extracted routes where this stage had left 8.
 # The drive, setup and hold repairs share one legalization, since every legalization of run18's fences cost 0.2 to
 # 0.8 ns of setup, whether it placed 358 new cells or only made room for 74 resized ones. The incremental global
 # route is opened ahead of the repairs, so that the resizer routes every net it changes before it times it again.
 global_route -start_incremental
 set before [cell_names]
-repair_design -max_utilization 70
+repair_design -max_utilization 70 -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 report_repair "After the drive repair"
 
 # Repair setup, leaving the chains of rebuffer cells in place
@@ -100,7 +102,7 @@ report_repair "After the drive repair"
 # on RSZ-0074 (a route to 1 of 5 pins).
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} -skip_buffer_removal \
   -max_iterations $::env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
-repair_design -max_utilization 70
+repair_design -max_utilization 70 -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 report_repair "After the setup repair"
 
 # Repair hold at both corners
@@ -112,7 +114,7 @@ report_repair "After legalization"
 # Repair the drive on the legal positions
 global_route -start_incremental
 set before [cell_names]
-repair_design -max_utilization 70
+repair_design -max_utilization 70 -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 legalize_and_route $before $build/reports/congestion_5_1_grt_repair.rpt
 
 report_repair "After repair on the global routes"

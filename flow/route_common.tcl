@@ -275,3 +275,45 @@ proc propagate_clocks {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 }
+
+# Drop each cell made since the names in old were taken that overlaps a core's fence without belonging to its group
+# (fence_new_cells joins only cells that carry that core's signals alone, and the placed-design check allows only a
+# fence's own group in it). Moving such a cell would need legalization, which moves routed neighbours off their
+# wires. The nets of dropped diodes keep their antenna violations.
+proc drop_stray_cells {old} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      lappend fences [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]
+    }
+  }
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $old [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach {fence group} $fences {
+      if {[$box xMin] < [$fence xMax] && [$fence xMin] < [$box xMax] && [$box yMin] < [$fence yMax] &&
+          [$fence yMin] < [$box yMax] && [$inst getGroup] ne $group} {
+        odb::dbInst_destroy $inst
+        incr dropped
+        break
+      }
+    }
+  }
+  puts "New cells dropped from fences that they may not sit in: $dropped"
+}
+
+# Repair the antenna violations that check_antennas finds, then route again, for up to the given number of rounds
+proc antenna_rounds {rounds drc_report} {
+  for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
+    set before [cell_names]
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    fence_new_cells $before
+    drop_stray_cells $before
+    check_placement
+    set start [clock seconds]
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+    puts [format "Antenna round %d, detailed route took %.1f min" $round [expr {([clock seconds] - $start) / 60.0}]]
+  }
+}

@@ -47,8 +47,8 @@ gives each target against the latest measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run21b: -0.227 ns at detailed placement, -0.454 ns (TNS -289) at the end of the tree stage with hold met, -1.456 ns (TNS -861) on its global routes, -0.715 ns (TNS -773) with hold met after their repair. Run20: -1.039, -1.388 and -2.567 ns, and -1.557 ns after the repair on its global routes. Latest extracted figures, run18q (sign-off `slack`): setup -3.989 ns in `func` and `capture` (4,287 of 16,685 endpoints, TNS -5,214 ns); hold -0.719 ns slow, -0.428 ns typical, -0.262 ns fast | runs/closure_run20.rst (run20, commits 22d3879 to 84be722; run21b, 44ab2ef); runs/route_run18.rst and runs/route_run18r.rst (run18q, b63acac) |
-| Fabric clock | 20 ns | run18q extracted: +7.121 ns setup slow, hold +0.263 ns slow and +0.090 ns fast (finish stage's report); the sign-off's `slack` fails on `clk` paths alone | runs/route_run18.rst, run18q |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run21b extracted (sign-off `slack`): setup -1.646 ns in `func` and `capture` (2,639 of 16,877 endpoints, TNS -1,550 ns); hold -0.082 ns slow, -0.074 ns typical, -0.058 ns fast, and -0.013 ns fast in `shift`. On the way: -0.227 ns at detailed placement, -0.454 ns (TNS -289) at the end of the tree stage with hold met, -1.456 ns on the global routes, -0.715 ns (TNS -773) with hold met after their repair, -1.132 ns (TNS -687) in the finish stage's own extracted report | runs/route_run21b.rst (run21b, flow of 44ab2ef, sign-off at 7355fa8); runs/closure_run20.rst |
+| Fabric clock | 20 ns | run21b extracted: +7.77 ns setup slow, hold +0.105 ns fast; the sign-off's `slack` fails on `clk` paths alone | runs/route_run21b.rst, sign-off at 7355fa8 |
 | Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 66,355 with `MAC_LANES = 1`, buffers and ties aside, 8,156 flops, pass | `make cells` on run20's netlist and in CI at commit 44ab2ef (the same netlist) |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
@@ -62,8 +62,8 @@ gives each target against the latest measurement.
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
 | Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run18q's final netlist, pass; placed design 75 of 75 on run18q's `final.odb`; clock report **fail** (1.185 ns register skew slow and 0.503 ns fast on run18q's extracted wires, against 0.30 ns; the stage logs' clock arrivals give 0.409 ns at the end of run21b's tree stage and 0.371 ns on its global routes); review probe DR-19 to DR-21 and INJECT-IDLE pass, DR-18 a listed miss (runs/review_cases.rst); views of run18q written, VIEWS CHECK PASS | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check`, `make clock-report` and `make views` on run18q (runs/route_run18.rst) |
-| Global route | no overflow, then detailed routing | no overflow after the clock tree in runs 14, 15, 17 and 18; run18's antenna stage left its global routes without overflow | runs/route_run14.rst, runs/route_run18.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification | run18q: detailed route cut after two passes with 40,867 violations, GDS streamed; one full sign-off run on it (`--record`): placement, grid, macros, parasitics, corners, power (51.76 mW), ir (static drop 1.66 mV on VDD and 1.62 mV on VSS, 0.14%), sdc, constrained, exceptions and the logic, function and coverage checks pass; **open** routing (13,311 shorts), lvs (3,591 shorts), drc (8 of 11 items: Metal2 space 8,221, Metal4 space 277, Metal3 space 212 and others; density not checked), antenna (73 nets), electrical, slack, clocks. Run18's second full detailed route: 3 violations after its main passes, then lost in its first antenna round (DRT-0206) | runs/route_run18.rst, runs/route_run18r.rst |
+| Global route | no overflow, then detailed routing | no overflow on run21b's repaired global routes and after its antenna stage; a trial with the Metal2 adjustment at 0.65 also ended without overflow | runs/closure_run20.rst, runs/route_run21b.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run21b: 0 router violations after 210 min at 10 threads (main passes 152.9 min, two antenna rounds); one full sign-off run (`--record`): the kit's DRC decks found no marker (density not checked), LVS matched with the SRAMs as black boxes, routing, clocks, ir, power (38.22 mW), gatesim 24 of 24, equiv and the logic, function and coverage checks pass; **open** antenna (25 nets, worst ratio 263.6), electrical (slew 2,433 pins slow, 22 typical, 12 fast), slack (above); route time 210 min against about 90 | runs/route_run21b.rst, sign-off at 7355fa8 |
 
 ## RTL freeze
 
