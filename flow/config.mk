@@ -136,8 +136,10 @@ export ANTENNA_CELL = sg13g2_antennanp
 # run13's tree database, 12 extra iterations left 888 overflows with these, 221 with 0.5, 0.3 and 0.05, and 23 with
 # 0.4, 0.25 and 0.0. Run14 routed globally without overflow with 0.4, 0.25 and 0.0, but the first pass of its detailed
 # route took 84 min at 8 threads and ended with 142,573 violations. With the strips reserved during placement, a trial
-# on run17's tree database ended without overflow after 16 extra iterations with these.
-export GRT_ADJUST_METAL2 = 0.5
+# on run17's tree database ended without overflow after 16 extra iterations with these. Metal2 at 0.65 took run22's
+# Metal2 demand from 186,913 to 142,282 with no overflow and 1% more wire, and setup on the global routes from -1.556
+# to -1.441 ns; 0.65, 0.5 and 0.15 read -2.718 ns with 5% more wire.
+export GRT_ADJUST_METAL2 = 0.65
 export GRT_ADJUST_METAL3 = 0.4
 export GRT_ADJUST_UPPER = 0.1
 export GRT_CONGESTION_ITERATIONS = 100
