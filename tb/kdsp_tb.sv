@@ -193,9 +193,14 @@ module kdsp_tb;
   logic        east_valid_q = 1'b0;
   logic [31:0] east_data_q = 32'd0;
   logic        east_taken_q = 1'b0;
+  int          first_reset_edges = 0;
 
   always @(posedge clk) begin
-    if (east_valid && east_ready) begin
+    // Ignore east words, taken or withdrawn, until rst_n has been low at four clk edges from time zero, because a
+    // netlist can offer words from its power-up state until the core domain's first reset takes effect. Words offered
+    // early in a later reset still count.
+    if (first_reset_edges < 4) first_reset_edges <= rst_n ? 0 : first_reset_edges + 1;
+    if (east_valid && east_ready && first_reset_edges == 4) begin
       east_words.push_back(east_data);
       east_cycles.push_back(clk_cycles);
     end
@@ -204,7 +209,7 @@ module kdsp_tb;
     if (rst_n && east_valid_q && !east_taken_q && (!east_valid || east_data != east_data_q)) begin
       fail($sformatf("east word %08h withdrawn before it was taken (cycle %0d)", east_data_q, clk_cycles));
     end
-    east_valid_q <= east_valid;
+    east_valid_q <= east_valid && first_reset_edges == 4;
     east_data_q <= east_data;
     east_taken_q <= east_valid && east_ready;
 
