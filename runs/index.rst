@@ -508,3 +508,14 @@ kit's decks.
      - no cell added or moved; 63 spare gates (10 of them old drivers) and
        2 spare flops reconnected
      - respin_eco.rst
+   * - bench power-up, east sink on the synthesized netlist
+     - 6bd9b1e, netlist of df76f60
+     - synthesis; gate-level bench from random starts 1 to 40, RTL bench and
+       mutants
+     -
+     -
+     -
+     -
+     -
+     - 9 failing starts in each of five tests before, none after
+     - bench_power_up.rst
