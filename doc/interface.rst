@@ -1169,6 +1169,11 @@ after ``rst_n`` falls and leaves it at the third rising edge after ``rst_n``
 rises. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for
 at least two ``clk`` cycles.
 
+After power-up the outputs are undefined until the core domain's first reset
+has taken effect, so you must ignore ``east_valid``, ``west_ready`` and the
+interrupts up to and including the fourth rising ``clk`` edge with ``rst_n``
+low.
+
 A core-domain reset returns all registers to their reset values and keeps every
 word of IMEM and DMEM. The banks complete each access that they sample up to
 the third ``clk`` edge after ``rst_n`` falls, and they sample none from the
