@@ -248,6 +248,46 @@ extraction (123,940 fillers), and the respin started from that
 On the detailed routes the incremental global route put most of the new
 wiring on Metal4 and Metal5, where the dry run had used Metal2 and Metal3.
 
+On run22's global routes
+========================
+
+Run22's base flow placed the moved arbiter clusters (commit 8a3655b), at
+(887, 385), (944, 384), (853, 395) and (912, 378) um. Both scripts ran on a
+copy of its ``5_1_antennas.odb`` at 1 thread (build folder
+``/var/cache/kdsp-respin22``, scripts as in main at commit 5b339c6), and
+``runs/trial_respin_timing.tcl`` timed the base and the respin on their
+global routes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run21b (dry run above)
+     - Run22
+   * - East change's patch
+     - 45 gates, 10 of them old drivers, farthest 130.8 um
+     - 40 gates, 8 of them old drivers, farthest 74.4 um
+   * - Flag change's patch
+     - 18 gates and 2 flops
+     - 18 gates and 2 flops, farthest 106.7 um
+   * - ``clk`` setup, base and respin
+     - -0.742 and -2.372 ns
+     - -0.894 and -1.780 ns
+   * - Worst path through a bank's ``core_grant``, base and respin
+     - -0.060 and -2.095 ns (bank 3)
+     - -0.523 and -1.764 ns (bank 1)
+
+The east change now costs 0.89 ns on the global routes, against 1.63 ns on
+run21b. The respin's worst path runs from the host's ``access_wdata_q``
+through ``u_east``'s bank hit and seven wire buffers to bank 2's arbiter
+(6.59 ns), through two spare gates (``inv_1`` and ``o21ai_1``, 0.50 ns) to
+the grant, and across the die to ``u_dmem/u_request.dmem_wait_a`` (10.70 ns
+against a required 8.92 ns). The spares now sit beside the arbiter; what
+remains is the late bank hit from ``u_east`` and the grant's long way to
+the cores, both in the base. Respin finish stopped, as it needs the
+extraction of a detailed route (``final.spef``).
+
 Not run
 =======
 
@@ -256,5 +296,5 @@ Not run
   this record was written.
 - The full sign-off run of the respin, its DRC and LVS, and the layer
   comparison on routed GDS have not run.
-- The changed ``flow/spares.tcl`` has run only on run21b's placement, not
-  through a base flow.
+- On run22 the scripts ran on the global routes only. The detailed route,
+  extraction and sign-off of the respin on run22 have not run.
