@@ -111,7 +111,8 @@ $(FLOW)/5_2_route.odb: $(FLOW)/5_1_antennas.odb flow/route.tcl $(ROUTE_DEPS)
 	$(call run_stage,route)
 
 # Hold repair on the extracted routes, routed again incrementally
-$(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route.odb flow/eco.tcl $(ROUTE_DEPS)
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl $(ROUTE_DEPS)
+	$(call run_stage,eco_extract)
 	$(call run_stage,eco)
 
 # The finish stage starts from the detailed route, or from the ECO stage with FINISH_FROM=5_3_eco

@@ -146,7 +146,7 @@ export GRT_CONGESTION_ITERATIONS = 100
 # Repair on the global routes
 export GRT_REPAIR_ITERATIONS = 1000
 # Margin of the drive repairs on the global routes below the slew and capacitance limits (percent)
-export GRT_SLEW_MARGIN = 10
+export GRT_SLEW_MARGIN = 20
 
 # Detailed route
 # Detailed routing starts only from a global route without overflow and with setup at least this close to met. The
@@ -161,11 +161,14 @@ export DRT_ANTENNA_ROUNDS = 2
 
 # ECO on the routed database
 # Run21b's sign-off read 2,433 pins over their slew limit at the slow corner, where the repair on its global routes
-# had left 8, so the drive repair on the extracted routes keeps this margin (percent).
-export ECO_SLEW_MARGIN = 10
+# had left 8, so the drive repair on the extracted routes keeps this margin (percent). Sign-off's slow corner
+# takes the extraction's capacitance times 1.12, and run22's sign-off read 1,630 pins over where the flow's extraction
+# gave 792.
+export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_ITERATIONS = 300
-# Run21b's two antenna rounds in the route stage left 25 nets of 114.
-export ECO_ANTENNA_ROUNDS = 3
+# Run21b's two antenna rounds in the route stage left 25 nets of 114. In run22's ECO, repair_antennas stopped with a
+# segmentation fault in its first round (in dbInst::getBBox, placing a diode), so the ECO runs none.
+export ECO_ANTENNA_ROUNDS = 0
 
 # Finish
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -11,10 +11,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(REPAIR_DONT_USE)
 
-# Time the extracted routes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/reports/5_3_eco_before.spef
+# Time the routes extracted by eco_extract.tcl
+# The extraction reorders the wires, and the detailed router then reads the wires that start on a bank's pin or a
+# port off the track grid as non-orthogonal (DRT-1010), so it runs in a session of its own.
 read_spef $build/reports/5_3_eco_before.spef
 propagate_clocks
 
@@ -38,17 +37,31 @@ proc eco_repair {name args} {
   report_eco "After $name"
 }
 
-# Record each cell's master and position
+# Record each cell's master and position, and each net's pins
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  return [lsort $pins]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connected [$net getName] [net_pins $net]
+  }
+}
 set before [cell_names]
 
 # The drive limits keep a margin, since run21b's sign-off read 2,433 pins over their slew limit at the slow corner
-# where the repair on its global routes had left 8. Setup is repaired by sizing and pin swaps alone: a setup repair
+# where the repair on its global routes had left 8. Sign-off's slow corner takes the extraction's capacitance times
+# 1.12. The ports get the buffers that sign-off wants between each port and its logic. Setup is repaired by sizing and pin swaps alone: a setup repair
 # with buffering on run21b's routed database stopped on RSZ-0074 (a net's global route reached 1 of its 5 pins).
 global_route -start_incremental
+eco_repair "port buffers" buffer_ports -inputs -outputs -max_utilization 75
 eco_repair "drive repair" repair_design -max_utilization 75 -slew_margin $::env(ECO_SLEW_MARGIN) \
   -cap_margin $::env(ECO_SLEW_MARGIN)
 eco_repair "setup repair" repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_buffer_removal \
@@ -75,7 +88,9 @@ foreach inst $locked {
 }
 check_placement
 
-# Take the wires off each net whose pins were added, resized or moved, so that the router lays them again
+# Take the wires off each net whose pins were added, resized, moved or swapped, and off each new net, so that the
+# router lays them again. The pin swaps of the setup repair leave cells in place, and a first run that took the wires
+# off the nets of changed cells alone missed 455 such nets.
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -90,6 +105,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set rewired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} continue
+  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr rewired
+  }
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -97,7 +122,8 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, $changed cells new, resized or moved,\
-  [dict size $touched] nets to route again, $::eco_stops repair commands stopped"
+  $rewired more nets with new pins or new, [dict size $touched] nets to route again, $::eco_stops repair commands\
+  stopped"
 global_route -end_incremental -allow_congestion
 
 # Route the touched nets in detail, then repair the antenna violations left
@@ -105,6 +131,7 @@ set drc_report $build/reports/5_3_eco_drc.rpt
 set start [clock seconds]
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 puts [format "ECO detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+save_stage 5_3_eco_routed
 antenna_rounds $::env(ECO_ANTENNA_ROUNDS) $drc_report
 check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
 set file [open $drc_report]
@@ -112,10 +139,11 @@ set violations [regexp -all {violation type} [read $file]]
 close $file
 puts "ECO detailed route violations: $violations"
 
+save_stage 5_3_eco
+
 # Time the result, extracted again
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/reports/5_3_eco_after.spef
 read_spef $build/reports/5_3_eco_after.spef
 report_eco "Routed, extracted, after the ECO"
-
-save_stage 5_3_eco

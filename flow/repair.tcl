@@ -16,6 +16,10 @@ report_tns -digits 3
 
 set before [cell_names]
 
+# Ports
+# Sign-off wants a buffer between every digital port and its logic, and run22's layout had 102 ports without one.
+buffer_ports -inputs -outputs -max_utilization 70
+
 # Slew, capacitance and fanout
 repair_design -max_utilization 70
 

@@ -519,3 +519,39 @@ kit's decks.
      -
      - 9 failing starts in each of five tests before, none after
      - bench_power_up.rst
+   * - run22: full rebuild, Metal2 at 0.65 at global route
+     - 92aa828 (spares 8a3655b)
+     - detailed route, finish, full sign-off (SIGNOFF OPEN: antenna, slack,
+       electrical)
+     - -1.441 on the global routes, -0.588 after their repair, -1.172 on
+       the flow's extraction, -1.621 at sign-off
+     - -1,591; -631; -801; -1,540
+     - +0.003 at sign-off, every mode and corner
+     - none
+     - 0 router violations, main passes 55.4 min, route stage 86 min at 14
+       threads; the kit's decks clean
+     - 73,373 cells synthesized; cell area 1,366,390 um2; 14 antenna nets
+     - route_run22.rst
+   * - run22 ECO: port buffers, drive, setup by sizing, hold, on the
+       routed database
+     - working tree after 5b339c6
+     - ECO routed again (9.9 min, 0 violations), finish, sign-off without
+       drc, bench, mutants and coverage
+     - -0.588 estimated, -1.511 on the flow's extraction, -2.117 at
+       sign-off
+     - -249; -491; -1,074
+     - +0.030 at sign-off
+     - none
+     - 0 router violations; 68 antenna nets
+     - 603 new cells
+     - route_run22.rst
+   * - respin dry run on run22's antenna stage
+     - 5b339c6 on run22
+     - respin database on global routes
+     - -1.780 on the global routes (-0.894 for run22's database)
+     - -993 (-905)
+     - -0.021
+     - none
+     -
+     - 40 and 18 spare gates and 2 spare flops, farthest 74.4 and 106.7 um
+     - respin_eco.rst

@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Layout of run18q after the detailed route and the filler cells](runs/route_run18q_final_small.png)
+![Layout of run22 after the detailed route: core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom](runs/route_run22_final.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,34 +21,33 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The latest full sign-off run is on
-run21b's layout (runs/route_run21b.rst, commit 7355fa8): its detailed route
-ended with 0 violations after 210 minutes at 10 threads, and the kit's DRC
-decks, LVS, the router's checks and the clock checks pass. Setup (-1.646 ns
-at the slow corner), hold (-0.082 ns slow, -0.058 ns fast), slew (2,433 pins
-at the slow corner) and 25 antenna nets stay open, in `signoff/pending`.
+The design is **not signed off**. Run22 (runs/route_run22.rst) rebuilt
+every stage from the RTL with Metal2 held back for pin access at global
+route. Its detailed route ended with 0 violations after 55 minutes of main
+passes at 14 threads, and the route stage, two antenna rounds included, took
+86 minutes (run21b: 210). A full sign-off run on that route, before any ECO,
+passed 26 checks, DRC (the kit's decks), LVS and hold in every mode and
+corner among them, and left setup (-1.621 ns at the slow corner), slew (1,630
+pins at the slow corner), 102 ports without a buffer and 14 antenna nets
+open. The ECO stage on that route (port buffers, drive, setup by sizing,
+hold) fixed the port buffers and most slew misses but lost 0.5 ns of setup
+and added 54 antenna nets, so the finish stage still starts from the
+detailed route.
 
-Closure has started at the causes. Run20 rebuilt every stage with RTL
-changes for the high fan-out registers, the outline fixed at 2,322.24 x
-1,451.52 um, buffers in front of the SRAM outputs, the clock trees built from
-the floorplan by `flow/clock_tree.tcl` (one root at the pin, a trunk, equal
-stage counts, about 2.1 ns of insertion against 3.6 to 4.3 ns), and a repair
-stage on the global routes. Run21b placed the same netlist again with the
-floorplan's soft and partial blockages held by reserve cells, since the global
-placer counted them against every core fence and packed the fences at 0.76
-instead of 0.65. It ends the tree stage at -0.454 ns with hold met (run18
--1.834, run20 -1.388), reads -1.456 ns on its global routes (run18 -2.543,
-run20 -2.567) with 0.371 ns of register skew there, and -0.715 ns with hold
-met after the repair on its global routes (runs/closure_run20.rst). Run20's
-detailed route started from -1.557 ns after that repair; it left 86,119
-violations after its first pass (52 minutes at 10 threads), 51,013 after
-its second and 47,000 after its third, and was stopped before its end. The table
-gives each target against the latest measurement.
+Closure started at the causes. Run20 rebuilt every stage with RTL changes
+for the high fan-out registers, the outline fixed at 2,322.24 x 1,451.52 um,
+buffers in front of the SRAM outputs, clock trees built from the floorplan
+by `flow/clock_tree.tcl` (one root at the pin, a trunk, equal stage counts,
+about 2.2 ns of insertion against 3.6 to 4.3 ns) and a repair stage on the
+global routes (runs/closure_run20.rst). Run21b held the floorplan's soft and
+partial blockages by reserve cells during global placement and was the
+first to route clean (runs/route_run21b.rst). The table gives each target
+against the latest measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run21b extracted (sign-off `slack`): setup -1.646 ns in `func` and `capture` (2,639 of 16,877 endpoints, TNS -1,550 ns); hold -0.082 ns slow, -0.074 ns typical, -0.058 ns fast, and -0.013 ns fast in `shift`. On the way: -0.227 ns at detailed placement, -0.454 ns (TNS -289) at the end of the tree stage with hold met, -1.456 ns on the global routes, -0.715 ns (TNS -773) with hold met after their repair, -1.132 ns (TNS -687) in the finish stage's own extracted report | runs/route_run21b.rst (run21b, flow of 44ab2ef, sign-off at 7355fa8); runs/closure_run20.rst |
-| Fabric clock | 20 ns | run21b extracted: +7.77 ns setup slow, hold +0.105 ns fast; the sign-off's `slack` fails on `clk` paths alone | runs/route_run21b.rst, sign-off at 7355fa8 |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run22 before the ECO, extracted (sign-off `slack`): setup -1.621 ns in `func` and `capture` (2,589 of 16,877 endpoints, TNS -1,540 ns), hold met in every mode and corner (worst +0.003 ns fast). After the ECO: -2.117 ns (TNS -1,074 ns), hold +0.030 ns. On the way: -0.880 ns at detailed placement, -1.069 ns at the end of the tree stage with hold met, -1.441 ns on the global routes, -0.588 ns (TNS -631) with hold met after their repair, -1.172 ns (TNS -801) on the flow's own extraction of the detailed route | runs/route_run22.rst (run22, flow of 92aa828; sign-off at 295986a) |
+| Fabric clock | 20 ns | run22 extracted: +7.79 ns setup slow, hold +0.124 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/route_run22.rst |
 | Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 66,355 with `MAC_LANES = 1`, buffers and ties aside, 8,156 flops, pass | `make cells` on run20's netlist and in CI at commit 44ab2ef (the same netlist) |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
@@ -62,8 +61,8 @@ gives each target against the latest measurement.
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
 | Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run18q's final netlist, pass; placed design 75 of 75 on run18q's `final.odb`; clock report **fail** (1.185 ns register skew slow and 0.503 ns fast on run18q's extracted wires, against 0.30 ns; the stage logs' clock arrivals give 0.409 ns at the end of run21b's tree stage and 0.371 ns on its global routes); review probe DR-19 to DR-21 and INJECT-IDLE pass, DR-18 a listed miss (runs/review_cases.rst); views of run18q written, VIEWS CHECK PASS | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check`, `make clock-report` and `make views` on run18q (runs/route_run18.rst) |
-| Global route | no overflow, then detailed routing | no overflow on run21b's repaired global routes and after its antenna stage; a trial with the Metal2 adjustment at 0.65 also ended without overflow | runs/closure_run20.rst, runs/route_run21b.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run21b: 0 router violations after 210 min at 10 threads (main passes 152.9 min, two antenna rounds); one full sign-off run (`--record`): the kit's DRC decks found no marker (density not checked), LVS matched with the SRAMs as black boxes, routing, clocks, ir, power (38.22 mW), gatesim 24 of 24, equiv and the logic, function and coverage checks pass; **open** antenna (25 nets, worst ratio 263.6), electrical (slew 2,433 pins slow, 22 typical, 12 fast), slack (above); route time 210 min against about 90 | runs/route_run21b.rst, sign-off at 7355fa8 |
+| Global route | no overflow, then detailed routing | run22: no overflow with Metal2 at 0.65 (Metal2 demand 142,282 against 186,913 at 0.5), nor after the repair on the global routes and the antenna stage | runs/route_run22.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run22: 0 router violations, main passes 55.4 min and route stage 86 min at 14 threads; full sign-off before the ECO (`--record`, SIGNOFF OPEN): the kit's DRC decks found no marker (density not checked), LVS matched with the SRAMs as black boxes, routing, clocks, ir, power (37.80 mW), gatesim 24 of 24, equiv, bench, mutants and coverage pass; **open** antenna (14 nets, worst ratio 552.6 at IMEM bank 1's A_REN), electrical (slew 1,630 pins slow, 27 typical, 24 fast; 102 ports without a buffer), slack (above). After the ECO: 321 slew misses at slow, port buffers pass, 68 antenna nets. | runs/route_run22.rst, sign-off at 295986a |
 
 ## RTL freeze
 
@@ -76,29 +75,28 @@ specification fixes.
 
 ## What is open
 
-- Setup: run21b reads -0.454 ns at the end of the tree stage, -1.456 ns on
-  its global routes and -0.715 ns after their repair, with hold met.
-  Each legalization after a repair still gives back part of the repair's
-  gain. The repairs put repeaters on long wires where the wires cross another
-  core's fence, and the fences may not hold them, so they are pushed to the
-  fence edges (1,858 cells in run21b's repair stage) and moved far in
-  legalization (runs/closure_run20.rst).
-- Clock: register skew 0.371 ns on run21b's global routes against 0.30 ns;
-  27% of the insertion is common to all registers; clock gates are clocked
-  about 0.5 ns before their registers. The fabric reset synchronizer moves
-  into the host region in the next run (commit f211dff).
-- Detailed routing: no route has ended clean. Run20's first pass took 52
-  minutes at 10 threads and left 86,119 violations (47,000 after the third), against the target of a
-  clean route within about 90 minutes; the mouths of the bank gaps, held at
-  60% during global placement, are still judged only on the congestion map.
-- Hold on a routed database, the ECO stage, antennas, DRC, LVS and the
-  electrical limits follow from a clean route and have not been measured
-  since run18q (runs/route_run18.rst).
-- The respin's ECO scripts have run on run21b's global routes, where its
-  equivalence, frozen and bench checks passed and setup read -2.372 ns
-  against the base's -0.742 ns, and the east change has routed on run21b's
-  detailed routes with 0 violations; the respin's timing, views and full
-  sign-off on a routed base are still open (runs/respin_eco.rst).
+- Setup: -1.621 ns on run22's detailed route at sign-off, and -2.117 ns after the ECO. The
+  largest classes cross the die in one cycle: the host's request registers
+  into the DMEM banks' address and data pins, the loaded word of one core
+  into the other cores' register files (up to 800 um between the outer
+  cores), and the EX operand select into the MAC lane and the CSR gates
+  (runs/route_run22.rst, runs/closure_run20.rst).
+- Slew: sign-off's slow corner takes the extraction's capacitance times
+  1.12, so the flow's repairs keep a 20% margin from run22's ECO on.
+- Ports: run22 was the first run checked for port buffers (102 ports
+  without one). The ECO stage and, from the next run, the repair stage insert
+  them.
+- Antennas: 14 nets after run22's route, most of them on the banks' inputs
+  in the pin rows, where the diodes find no room. The ECO stage's own
+  antenna rounds stopped with a segmentation fault in `repair_antennas`, so
+  it runs none.
+- Clock: register skew 0.396 ns on run22's repaired global routes against
+  0.30 ns; `make clock-report` has not run on an extracted layout since
+  run18q.
+- Respin: the ECO scripts ran on run22's global routes, where the east
+  change costs 0.89 ns of setup (1.63 ns on run21b); its routed run,
+  extraction, views and sign-off on a routed base are open
+  (runs/respin_eco.rst).
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
 
@@ -116,9 +114,10 @@ clock trees, the global route, its antenna repair, the detailed route,
 `final.odb` and `final.gds` (run18q's route was cut after two passes,
 runs/route_run18.rst; the route stage also writes `5_2_route_passes.odb`
 before its antenna rounds, and `make finish FINISH_FROM=5_2_route_passes`
-finishes from it); `make eco` repairs hold on the routed database (tried
-up to its detailed route only), and `make finish FINISH_FROM=5_3_eco`
-finishes from it; `make skew-paths` lists the clock arrivals at both ends of
+finishes from it); `make eco` extracts the routed database in a session
+of its own, then adds port buffers and repairs the drive limits, setup (by
+sizing and pin swaps) and hold on the extracted routes, and routes the
+changed nets again, and `make finish FINISH_FROM=5_3_eco` finishes from it; `make skew-paths` lists the clock arrivals at both ends of
 the failing setup paths; `make clock-report` gives skew and insertion delay of each clock,
 from the extraction beside `final.odb` when given that database; `make check` holds
 the placed design to the floorplan and scan targets and `make check-bad` shows
