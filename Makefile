@@ -22,7 +22,7 @@ export THREADS MAC_LANES
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) MAC_LANES=$(MAC_LANES)
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
-STAGE_DEPS = flow/config.mk flow/common.tcl $(SDC_FILE)
+STAGE_DEPS = flow/config.mk flow/common.tcl flow/corner_rc.tcl $(SDC_FILE)
 run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
 .PHONY: all synth cells cells-bad reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt grt-repair \
@@ -285,7 +285,7 @@ $(VIEW_SESSION_FILES) &: $(VIEWS_DB) scripts/write_views.tcl $(SDC_FILE)
 	mkdir -p $(VIEWS)/logs
 	$(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/logs/views.log
 
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).spef scripts/write_timing_view.tcl $(SDC_FILE)
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).spef scripts/write_timing_view.tcl flow/corner_rc.tcl $(SDC_FILE)
 	VIEWS_CORNER=$* VIEWS_LIBS="$(VIEW_LIBS_$*)" $(OPENROAD) scripts/write_timing_view.tcl 2>&1 \
 	  | tee $(VIEWS)/logs/timing_$*.log
 
@@ -320,6 +320,8 @@ views-bad:
 .PHONY: signoff
 
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+# Checks that the sign-off runs side by side; each timing session holds the whole layout in memory
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
 # The own checks of the placed design and the clock report judge the finished layout
 FINAL_DB = $(FLOW)/final.odb
@@ -334,7 +336,7 @@ signoff:
 	mkdir -p $(BUILD)
 	$(call signoff_step,flow,,$(MAKE) --no-print-directory finish)
 	$(call signoff_step,views,$(VIEWS_DB) $(VIEWS_GDS),$(MAKE) --no-print-directory -o $(VIEWS_DB) -o $(VIEWS_GDS) views)
-	$(call signoff_step,signoff run,,signoff run signoff/kozhikode_dsp.toml -D build=$(BUILD) -j $(THREADS) 2>&1 \
+	$(call signoff_step,signoff run,,signoff run signoff/kozhikode_dsp.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record 2>&1 \
 	  | tee $(BUILD)/signoff_run.log)
 	$(call signoff_step,xcheck,,$(MAKE) --no-print-directory xcheck)
 	$(call signoff_step,reset-paths,$(SYNTH_ODB),$(MAKE) --no-print-directory -o $(SYNTH_ODB) reset-paths)
@@ -518,7 +520,7 @@ signoff-respin:
 	$(call signoff_step,respin views,$(RESPIN_FLOW)/final.odb $(RESPIN_FLOW)/final.gds,$(MAKE) --no-print-directory \
 	  -o $(RESPIN_FLOW)/final.odb -o $(RESPIN_FLOW)/final.gds respin-views)
 	$(call signoff_step,respin signoff run,,signoff run signoff/kozhikode_dsp_respin.toml -D build=$(BUILD) \
-	  -j $(THREADS) 2>&1 | tee $(RESPIN_SIGNOFF_LOG))
+	  -j $(SIGNOFF_JOBS) 2>&1 | tee $(RESPIN_SIGNOFF_LOG))
 	$(call signoff_step,respin views-check,,$(MAKE) --no-print-directory respin-views-check)
 	$(call signoff_step,respin xcheck,,$(MAKE) --no-print-directory respin-xcheck)
 	$(call signoff_step,respin scan-sim,$(RESPIN_FLOW)/final.odb $(SCAN_REPORT),$(MAKE) --no-print-directory \

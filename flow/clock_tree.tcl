@@ -415,7 +415,7 @@ proc balance_level {clock level rounds} {
       [dict size $means] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $resized]
     if {!$resized} break
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc
 }
 
 proc tcl::mathfunc::sum {args} {

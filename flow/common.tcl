@@ -16,9 +16,11 @@ proc load_design {db} {
   puts "Reading $db"
   read_db $db
   read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+source flow/corner_rc.tcl
 
 # Write the stage's database
 proc save_stage {name} {

@@ -14,7 +14,7 @@ set_dont_use $::env(REPAIR_DONT_USE)
 # Time the routes extracted by eco_extract.tcl
 # The extraction reorders the wires, and the detailed router then reads the wires that start on a bank's pin or a
 # port off the track grid as non-orthogonal (DRT-1010), so it runs in a session of its own.
-read_spef $build/reports/5_3_eco_before.spef
+read_corner_spef $build/reports/5_3_eco_before.spef
 propagate_clocks
 
 proc report_eco {title} {
@@ -145,5 +145,5 @@ save_stage 5_3_eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/reports/5_3_eco_after.spef
-read_spef $build/reports/5_3_eco_after.spef
+read_corner_spef $build/reports/5_3_eco_after.spef
 report_eco "Routed, extracted, after the ECO"

@@ -19,7 +19,7 @@ puts "Wrote $build/final.odb"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_corner_spef $build/final.spef
 propagate_clocks
 report_clock_arrivals {clk fab_clk}
 report_clock_slack "Final, extracted"

@@ -24,7 +24,7 @@ if {$spef ne ""} {
     exit 1
   }
   puts "Parasitics from the extraction $spef"
-  read_spef $spef
+  read_corner_spef $spef
 } elseif {[grt::have_routes]} {
   puts "Parasitics from the global routes"
   estimate_parasitics -global_routing

@@ -12,7 +12,7 @@ load_design $::env(SKEW_DB)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 propagate_clocks
 if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
-  read_spef $::env(SKEW_SPEF)
+  read_corner_spef $::env(SKEW_SPEF)
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

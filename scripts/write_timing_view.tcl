@@ -11,7 +11,15 @@ foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEWS_DB)
-read_spef $views/$design.spef
+
+# The extraction with this corner's capacitance factor, as sign-off times it: 1.12 at the slow corner, 0.88 at the
+# fast one and 1 at typical (flow/corner_rc.tcl)
+source flow/corner_rc.tcl
+set factor [switch -glob $corner {slow_* {expr 1.12} fast_* {expr 0.88} typ_* {expr 1} default {error "no capacitance factor for $corner"}}]
+set scaled [file join $views logs $design.$corner.spef]
+scaled_spef $views/$design.spef $factor $scaled
+read_spef $scaled
+file delete $scaled
 
 # Drop the driving cells from a copy of the constraints
 # write_timing_model counts the clock port's driving cell into every arc, and the top adds its own driver again.
