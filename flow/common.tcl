@@ -40,7 +40,8 @@ proc dbu {value} {
 # Move each cell into its own region and out of every exclusive fence that it does not belong to. The global placer
 # and the resizer leave some cells on the wrong side of a fence edge, and the legalizer searches only nearby sites.
 # The legalizer also keeps other cells out of an inclusive region, so a loose cell found in one joins its group.
-proc clear_fences {} {
+# With a dict of names in only, the other cells stay where they are.
+proc clear_fences {{only {}}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set fences {}
@@ -65,6 +66,7 @@ proc clear_fences {} {
   set adopted 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict size $only] && ![dict exists $only [$inst getName]]} continue
     set box [$inst getBBox]
     set width [$box getDX]
     set height [$box getDY]

@@ -68,11 +68,28 @@ eco_repair "setup repair" repair_timing -setup -setup_margin 0 -sequence "sizeup
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -max_utilization 75 -verbose
 eco_repair "hold repair" repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 75 -verbose
 fence_new_cells $before
-clear_fences
+# Only the new cells are moved out of fences that they do not belong to. Run22's ECO attempts moved every cell so,
+# and 35 antenna diodes that sat in fences went up to 234 um from their nets.
+set new_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set new_cells [$inst getName] 1
+  }
+}
+if {[dict size $new_cells]} {
+  clear_fences $new_cells
+}
 global_connect
 
 # Only the new and the resized cells may move: every other cell is locked while they are legalized, so that its
 # wires stay as they are (in the dry run on run18q's routes, 383 new buffers moved 2,123 cells and 4,057 nets)
+# Against the attempt that left every cell free (run22, ECO attempt 3 in runs/closure_run23.rst), this keeps the
+# moves to the changed cells: there, 3,559 unchanged cells moved and nets of 0.2 to 0.3 pF opened in the resync
+# window, and setup fell to -9.280 ns.
+set proposed [dict create]
+foreach inst [$block getInsts] {
+  dict set proposed [$inst getName] [$inst getLocation]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -87,6 +104,73 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# Report how far legalization took the new and resized cells from where the repair put them
+set moves {}
+set far 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $proposed $name]} continue
+  lassign [dict get $proposed $name] x y
+  lassign [$inst getLocation] legal_x legal_y
+  set distance [microns [expr {abs($legal_x - $x) + abs($legal_y - $y)}]]
+  if {$distance == 0} continue
+  incr far [expr {$distance > 20}]
+  lappend moves [list $distance $name [[$inst getMaster] getName]]
+}
+puts "ECO: [llength $moves] cells moved in legalization, $far of them over 20 um"
+foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 9] {
+  puts [format "  %.1f um: %s (%s)" {*}$move]
+}
+
+# A resized cell that found room only far from where the repair put it goes back to its old size and place, and the
+# cells that moved are legalized again with the rest locked. In run22's ECO attempt 2, registers sized up went up to
+# 205 um from their loads and clock leaves.
+# A new buffer that went so far is taken out again: in attempt 4 of that record, a drive buffer that the
+# legalization took far drove 404 fF on the worst path.
+set reverted {}
+set dropped {}
+foreach move $moves {
+  lassign $move distance name master_now
+  if {$distance <= $::env(ECO_REVERT_DISTANCE)} continue
+  if {![dict exists $placed $name]} {
+    if {[string match sg13g2_buf_* $master_now]} {
+      lappend dropped $name
+    }
+    continue
+  }
+  lassign [dict get $placed $name] master x y orient
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] eq $master} continue
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  lappend reverted $inst
+}
+# remove_buffers with no name strips every buffer, the clock tree's too, so it runs only with names
+if {[llength $dropped]} {
+  remove_buffers {*}$dropped
+}
+puts "ECO: [llength $dropped] new buffers over $::env(ECO_REVERT_DISTANCE) um from their place taken out"
+if {[llength $reverted]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $reverted && [dict exists $placed [$inst getName]]} {
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {[dict get $placed [$inst getName]] eq $now} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+puts "ECO: [llength $reverted] resized cells over $::env(ECO_REVERT_DISTANCE) um from their place went back to\
+  their old size"
 
 # Take the wires off each net whose pins were added, resized, moved or swapped, and off each new net, so that the
 # router lays them again. The pin swaps of the setup repair leave cells in place, and a first run that took the wires

@@ -20,6 +20,19 @@ set before [cell_names]
 # Sign-off wants a buffer between every digital port and its logic, and run22's layout had 102 ports without one.
 buffer_ports -inputs -outputs -max_utilization 70
 
+# buffer_ports leaves out inputs under case analysis, and the flow's constraints hold the two reset pins so; run23's
+# sign-off found them the only ports without a buffer. Each gets one beside its pin.
+foreach port {rst_n fab_rst_n} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { [$iterm getInst] getName }]
+  set box [$bterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location [list $x $y] -buffer_name input_$port
+  puts "Port $port: a buffer ahead of [llength $loads] loads"
+}
+
 # Slew, capacitance and fanout
 repair_design -max_utilization 70
 

@@ -555,3 +555,36 @@ kit's decks.
      -
      - 40 and 18 spare gates and 2 spare flops, farthest 74.4 and 106.7 um
      - respin_eco.rst
+   * - run23: make signoff, corner capacitances in the flow
+     - a018d9e
+     - every stage, views, full sign-off (--record), own checks
+     - -1.506 repair; -0.835 detail; -1.033 tree; -3.056 global routes;
+       -1.092 their repair; -1.269 extracted and at sign-off
+     - -2,246; -564; -1,179; -1,825; -1,334; -1,474
+     - +0.014 at sign-off, every mode and corner
+     - none
+     - 0 router violations, main passes 45.8 min, route stage 83 min at 14
+       threads; the kit's decks clean
+     - cell area 1,395,257 um2; 14 antenna nets; slew 552 slow
+     - closure_run23.rst
+   * - ECO attempts 2 to 4 on run22's route, attempt 5 on run23's
+     - working tree after a018d9e
+     - ECO routed again (25.5, 45.5, 34.4 and 28.1 min, 0 violations)
+     - -2.312, -9.280, -1.646 on run22 (-1.621 before); -1.297 on run23
+       (-1.269 before), extracted with the corner factors
+     - -1,059, -1,816, -895; -1,380
+     - +0.005 to +0.050
+     - none
+     - 0 router violations; attempt 5: 25 antenna nets
+     - 875 new cells on run22; 252 on run23
+     - closure_run23.rst
+   * - respin on run22's finished layout
+     - working tree after a018d9e
+     - respin database routed, extracted
+     - -2.331 (-1.621 for the base)
+     - -1,645
+     - -0.003 in the flow's two-corner session
+     - none
+     - 0 router violations for both changes (18.9 and 14.9 min)
+     - every cell unchanged
+     - closure_run23.rst

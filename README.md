@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Layout of run22 after the detailed route: core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom](runs/route_run22_final.png)
+![Layout of run23 after the detailed route: core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom](runs/route_run23_final.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,18 +21,26 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Run22 (runs/route_run22.rst) rebuilt
-every stage from the RTL with Metal2 held back for pin access at global
-route. Its detailed route ended with 0 violations after 55 minutes of main
-passes at 14 threads, and the route stage, two antenna rounds included, took
-86 minutes (run21b: 210). A full sign-off run on that route, before any ECO,
-passed 26 checks, DRC (the kit's decks), LVS and hold in every mode and
-corner among them, and left setup (-1.621 ns at the slow corner), slew (1,630
-pins at the slow corner), 102 ports without a buffer and 14 antenna nets
-open. The ECO stage on that route (port buffers, drive, setup by sizing,
-hold) fixed the port buffers and most slew misses but lost 0.5 ns of setup
-and added 54 antenna nets, so the finish stage still starts from the
-detailed route.
+The design is **not signed off**. Run23 (runs/closure_run23.rst) is
+`make signoff THREADS=14 SIGNOFF_JOBS=10` from a new build folder at commit
+a018d9e: every stage from the RTL, the views, a full sign-off run
+(`--record`) and the project's checks. Its sign-off verdict is SIGNOFF OPEN:
+26 checks pass, DRC (the kit's decks, 0 markers), LVS and hold in every mode
+and corner among them, and setup (-1.269 ns at the slow corner), slew (552
+pins at the slow corner), two reset ports without a buffer and 14 antenna
+nets stay open. The project's clock report fails on register skew (0.707 ns
+against 0.30 ns); its other checks pass.
+
+Run23 is the first run whose estimates match sign-off. Sign-off times its
+slow corner with 1.12 times the extracted capacitance and its fast corner
+with 0.88 times, and the flow had used the nominal values everywhere, so that
+run22's flow read -1.172 ns where sign-off read -1.621 ns. The flow now
+scales its wire capacitance per corner in every estimate and in reading its
+own extraction (`flow/corner_rc.tcl`), and its extraction of run23 reads
+sign-off's slack to the picosecond. Run23's setup is 0.35 ns better than
+run22's, and its slew misses fell from 1,630 to 552. Five ECO attempts on
+the routed databases gained TNS at best, never worst slack, so the finish
+stage starts from the detailed route.
 
 Closure started at the causes. Run20 rebuilt every stage with RTL changes
 for the high fan-out registers, the outline fixed at 2,322.24 x 1,451.52 um,
@@ -46,23 +54,23 @@ against the latest measurement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run22 before the ECO, extracted (sign-off `slack`): setup -1.621 ns in `func` and `capture` (2,589 of 16,877 endpoints, TNS -1,540 ns), hold met in every mode and corner (worst +0.003 ns fast). After the ECO: -2.117 ns (TNS -1,074 ns), hold +0.030 ns. On the way: -0.880 ns at detailed placement, -1.069 ns at the end of the tree stage with hold met, -1.441 ns on the global routes, -0.588 ns (TNS -631) with hold met after their repair, -1.172 ns (TNS -801) on the flow's own extraction of the detailed route | runs/route_run22.rst (run22, flow of 92aa828; sign-off at 295986a) |
-| Fabric clock | 20 ns | run22 extracted: +7.79 ns setup slow, hold +0.124 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/route_run22.rst |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run23, extracted (sign-off `slack`): setup -1.269 ns in `func` and `capture` at the slow corner (2,276 of 16,877 endpoints, TNS -1,474 ns), +1.302 ns typical, +2.209 ns fast; `shift` +4.108 / +5.431 / +6.178 ns; hold met in every mode and corner (`func` and `capture` +0.058 / +0.035 / +0.014 ns at slow / typical / fast, `shift` +0.168 / +0.092 / +0.014 ns). On the way, with sign-off's corner capacitances: -0.835 ns at detailed placement, -1.033 ns at the end of the tree stage with hold met, -3.056 ns on the global routes, -1.092 ns (TNS -1,334) with hold met after their repair, -1.269 ns on the flow's own extraction | runs/closure_run23.rst (make signoff at a018d9e) |
+| Fabric clock | 20 ns | run23 extracted: +7.233 ns setup slow, hold +0.125 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/closure_run23.rst |
 | Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 66,355 with `MAC_LANES = 1`, buffers and ties aside, 8,156 flops, pass | `make cells` on run20's netlist and in CI at commit 44ab2ef (the same netlist) |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | Outline | 1.6:1, long side east-west, 52% start utilization; die area at most 3,371,000 um2 | die fixed at 2,322.24 x 1,451.52 um (1.600:1, 3,370,778 um2); 51.90% of cells and macros at the floorplan of run20's netlist | `make check` in CI at commit 44ab2ef |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | 2.75% of the other cells (28,954 um2), 24 spare flops; on run18q's `final.odb` a gate within 58.4 um of every register and all spare flops in the chains and on tree leaves | `make check` in CI at commit 44ab2ef; run18q's `final.odb` |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | on run23's `final.odb`: 29,121 um2, 2.13% of the other cells; a gate within 57.9 um of every register; 24 spare flops (20 on `clk`, 4 on `fab_clk`), all in the chains and on tree leaves | placed-design check in run23's `make signoff` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
 | Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | pass, pass, pass on run18q's final netlist, pass; placed design 75 of 75 on run18q's `final.odb`; clock report **fail** (1.185 ns register skew slow and 0.503 ns fast on run18q's extracted wires, against 0.30 ns; the stage logs' clock arrivals give 0.409 ns at the end of run21b's tree stage and 0.371 ns on its global routes); review probe DR-19 to DR-21 and INJECT-IDLE pass, DR-18 a listed miss (runs/review_cases.rst); views of run18q written, VIEWS CHECK PASS | `make xcheck`, `make test` and `make reset-paths` in CI; `make scan-sim`, `make check`, `make clock-report` and `make views` on run18q (runs/route_run18.rst) |
-| Global route | no overflow, then detailed routing | run22: no overflow with Metal2 at 0.65 (Metal2 demand 142,282 against 186,913 at 0.5), nor after the repair on the global routes and the antenna stage | runs/route_run22.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run22: 0 router violations, main passes 55.4 min and route stage 86 min at 14 threads; full sign-off before the ECO (`--record`, SIGNOFF OPEN): the kit's DRC decks found no marker (density not checked), LVS matched with the SRAMs as black boxes, routing, clocks, ir, power (37.80 mW), gatesim 24 of 24, equiv, bench, mutants and coverage pass; **open** antenna (14 nets, worst ratio 552.6 at IMEM bank 1's A_REN), electrical (slew 1,630 pins slow, 27 typical, 24 fast; 102 ports without a buffer), slack (above). After the ECO: 321 slew misses at slow, port buffers pass, 68 antenna nets. | runs/route_run22.rst, sign-off at 295986a |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | in run23's `make signoff`: reset four-state simulation pass, SRAM reset paths pass, scan shift pass (8 chains, 1,154 to 1,155 flops on `clk` and 100 on `fab_clk`), placed design 76 of 76 on `final.odb`, views written and VIEWS CHECK PASS, clock report **fail** (register skew 0.707 ns slow and 0.423 ns fast on the extracted layout, against 0.30 ns; mean insertion 2.286 ns slow); latency pass in `make test`; review probe DR-19 to DR-21 and INJECT-IDLE pass, DR-18 a listed miss (runs/review_cases.rst) | runs/closure_run23.rst; `make test` in CI |
+| Global route | no overflow, then detailed routing | run23: no overflow with Metal2 at 0.65 (Metal2 demand 143,846), nor after the repair on the global routes and the antenna stage | runs/closure_run23.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run23: 0 router violations; main passes 45.8 min and route stage 83 min at 14 threads, with two antenna rounds (17.7 and 17.2 min); full sign-off (`--record`, SIGNOFF OPEN, 26 checks passed): the kit's DRC decks found no marker (2,595 s; density not checked), LVS matched with the SRAMs as black boxes, routing, clocks, ir (1.38 mV, 0.11%), power (38.02 mW), gatesim 24 of 24, equiv, bench, mutants and coverage pass; **open** antenna (14 nets, worst ratio 411.5 at IMEM bank 1's A_DIN[16]), electrical (slew 552 pins slow, 19 typical, 32 fast; `rst_n` and `fab_rst_n` without a buffer), slack (above) | runs/closure_run23.rst, runs/signoff.csv |
 
 ## RTL freeze
 
@@ -75,28 +83,36 @@ specification fixes.
 
 ## What is open
 
-- Setup: -1.621 ns on run22's detailed route at sign-off, and -2.117 ns after the ECO. The
-  largest classes cross the die in one cycle: the host's request registers
-  into the DMEM banks' address and data pins, the loaded word of one core
-  into the other cores' register files (up to 800 um between the outer
-  cores), and the EX operand select into the MAC lane and the CSR gates
-  (runs/route_run22.rst, runs/closure_run20.rst).
-- Slew: sign-off's slow corner takes the extraction's capacitance times
-  1.12, so the flow's repairs keep a 20% margin from run22's ECO on.
-- Ports: run22 was the first run checked for port buffers (102 ports
-  without one). The ECO stage and, from the next run, the repair stage insert
-  them.
-- Antennas: 14 nets after run22's route, most of them on the banks' inputs
-  in the pin rows, where the diodes find no room. The ECO stage's own
-  antenna rounds stopped with a segmentation fault in `repair_antennas`, so
-  it runs none.
-- Clock: register skew 0.396 ns on run22's repaired global routes against
-  0.30 ns; `make clock-report` has not run on an extracted layout since
-  run18q.
-- Respin: the ECO scripts ran on run22's global routes, where the east
-  change costs 0.89 ns of setup (1.63 ns on run21b); its routed run,
-  extraction, views and sign-off on a routed base are open
-  (runs/respin_eco.rst).
+- Setup: -1.269 ns on run23's detailed route at sign-off (TNS -1,474 ns).
+  76% of the TNS is one class: `u_core_b/fault_q` into the register files of
+  all three cores (1,314 endpoints, -1,120 ns), through core b's write
+  enable, the voters of the other cores and each row's write select. On the
+  worst path, four fan-out buffers take 1.0 ns, a `sg13g2_nor2_1` drives
+  85 fF in 0.92 ns, and the row's gated clock arrives 0.44 ns before the
+  launching register's. The other classes cross the die in one cycle as
+  before: the resync copies and loaded words into the register files, the
+  scrubber's and the host's requests into the DMEM banks, the EX operand
+  and forwarding select (runs/closure_run23.rst). Five ECO attempts on the
+  routed databases gained TNS at best (-1,380 ns) but no worst slack.
+- Slew: 552 pins at the slow corner, 19 at typical and 32 at fast, where
+  IMEM bank 3's tied `A_BIST_ADDR` pins see 0.68 ns against the macro's
+  0.476 ns.
+- Ports: `rst_n` and `fab_rst_n` have no buffer, since `buffer_ports` leaves
+  out inputs under case analysis; the repair stage inserts these two from
+  the next run (tried on run23's stitched database, not yet in a full run).
+- Antennas: 14 nets after run23's route, most of them on the banks' inputs
+  in the pin rows, where the diodes find no room. The ECO stage runs no
+  antenna round, since `repair_antennas` stopped there with a segmentation
+  fault on run22.
+- Clock: register skew 0.707 ns slow on run23's extracted layout against
+  0.30 ns (the clock report fails), 0.433 ns on its repaired global routes.
+- Global-route estimate: on run22's routed database the estimate and the
+  extraction agree on average over the failing endpoints (the extraction
+  0.023 ns worse, 80% within -0.28 to +0.24 ns), but the DMEM banks'
+  `A_ADDR` and `A_DIN` pins read up to 1.0 ns worse extracted.
+- Respin: the routed respin on run22's finished layout costs 0.71 ns of
+  setup (-2.331 ns against -1.621 ns); run23's `make signoff` builds and
+  signs off the respin on run23's layout after the base.
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
 
@@ -116,8 +132,11 @@ runs/route_run18.rst; the route stage also writes `5_2_route_passes.odb`
 before its antenna rounds, and `make finish FINISH_FROM=5_2_route_passes`
 finishes from it); `make eco` extracts the routed database in a session
 of its own, then adds port buffers and repairs the drive limits, setup (by
-sizing and pin swaps) and hold on the extracted routes, and routes the
-changed nets again, and `make finish FINISH_FROM=5_3_eco` finishes from it; `make skew-paths` lists the clock arrivals at both ends of
+sizing and pin swaps) and hold on the extracted routes, puts back a resized
+cell and takes out a new buffer that legalization moved more than 10 um, and
+routes the changed nets again, and `make finish FINISH_FROM=5_3_eco` finishes
+from it (the default finish starts from the route, since no ECO attempt has
+yet gained worst slack, runs/closure_run23.rst); `make skew-paths` lists the clock arrivals at both ends of
 the failing setup paths; `make clock-report` gives skew and insertion delay of each clock,
 from the extraction beside `final.odb` when given that database; `make check` holds
 the placed design to the floorplan and scan targets and `make check-bad` shows
@@ -168,7 +187,11 @@ because `write_timing_model` counts the clock port's driver into every arc. On
 run8's database the driver added 0.14 ns to each clock-to-output arc of `clk`
 and 0.06 ns to those of `fab_clk` at the slow corner. The views keep the 5%
 derate, so a top that derates cell delays must exempt this cell. The kit's
-extraction rules have a single RC model, so every corner reads the same SPEF.
+extraction rules have a single, nominal RC model. The SPEF view is that
+extraction; each Liberty view is timed, as sign-off times its corners, with
+the capacitance times 1.12 at the slow corner, 0.88 at the fast one and 1 at
+typical (`flow/corner_rc.tcl`), so a top that reads the SPEF should scale it
+alike.
 
 `make views-check` fails unless every view exists, is not empty and names
 `kozhikode_dsp` as its top cell, and unless the three Liberty views differ in
@@ -191,9 +214,12 @@ views-check`. A failed step does not
 stop the ones after it, and a check whose database is missing counts as failed.
 Each step's result is written to `build/signoff_summary.txt` and printed at the
 end with the sign-off verdict. The target fails unless every step passed, and
-`SIGNOFF OPEN` counts as a pass, since the command exits 0 then. The run takes
-hours and has not been run in full. `make -n signoff` prints its commands in
-order. The own checks after the build took 4.4 minutes on run8's databases.
+`SIGNOFF OPEN` counts as a pass, since the command exits 0 then. Run23 ran it
+with `THREADS=14 SIGNOFF_JOBS=10` (`SIGNOFF_JOBS`, the sign-off's parallel
+checks, defaults to `THREADS`): the flow to `final.gds` took 2 h 36 min, the
+views 3 min, the sign-off run 43 min (DRC 2,595 s) and the own checks 6 min,
+before the respin's part began (runs/closure_run23.rst). `make -n signoff`
+prints its commands in order.
 
 The bench measures the three latency bounds on their own and prints a
 `LATENCY PASS` or `LATENCY FAIL` line for each. `make latency-bad` builds it on
@@ -229,9 +255,9 @@ moved, where it must fail). `make respin-route` runs the two ECO scripts,
 respin-synth`) with `scripts/respin_patch.py` and reconnects placed spares.
 `make respin-gds` and `make respin-views` write the respin's GDS and views to
 `$(BUILD)/respin/flow`, `make respin-spares-bad` must fail for want of spares,
-and `make signoff` signs off both revisions. The scripts have run on run21b's
-global routes, and the east change on its detailed routes
-(runs/respin_eco.rst).
+and `make signoff` signs off both revisions. Both scripts have run on run22's
+finished layout, each routing its nets with 0 violations and every cell's
+master and place unchanged (runs/closure_run23.rst, runs/respin_eco.rst).
 
 Test programs are assembled from `tests/cases/*.S` by `make -C tests/cases`;
 their images are committed beside them.
