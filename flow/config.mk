@@ -100,6 +100,8 @@ export PLACE_MAX_PHI_COEF = 1.0
 export STRIP_RESERVE = 0.4
 # Side of the square whose tied pins share a tie cell
 export TIE_SHARE_GRID = 40
+# SRAM pins that one tie cell may share (flow/place.tcl)
+export TIE_MACRO_FANOUT = 4
 export SPARE_AREA_PCT = 2.5
 export SPARE_REACH = 75
 

@@ -154,8 +154,10 @@ report_tns -digits 3
 # Synthesis leaves a tie cell on every tied pin: 7,105 sg13g2_tiehi, most of them on the reset pins of flops that have
 # no reset, and 1,041 sg13g2_tielo, many on the banks' test and mask pins. In run9 the last legalization pushed the
 # ones in the banks' pin rows up to 324 um. The loads of one group within a square of the grid share one tie cell
-# at their centre, up to the fanout limit.
-proc share_tie_cells {master_name grid limit} {
+# at their centre, up to the fanout limit, and up to macro_limit where the loads are SRAM pins: in run23 one sg13g2_tielo
+# on eight of IMEM bank 3's A_BIST_ADDR pins (about 6 fF each) gave them 0.68 ns of slew at the typical corner against
+# the macro's 0.476 ns.
+proc share_tie_cells {master_name grid limit macro_limit} {
   set block [ord::get_db_block]
   set buckets [dict create]
   set before 0
@@ -172,14 +174,16 @@ proc share_tie_cells {master_name grid limit} {
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] eq $inst} continue
       lassign [[$iterm getInst] getLocation] x y
-      set key [list $group [expr {int([microns $x] / $grid)}] [expr {int([microns $y] / $grid)}]]
+      set on_macro [[[$iterm getInst] getMaster] isBlock]
+      set key [list $group $on_macro [expr {int([microns $x] / $grid)}] [expr {int([microns $y] / $grid)}]]
       dict lappend buckets $key [list $inst $net $iterm $x $y]
     }
   }
   set removed {}
   dict for {key loads} $buckets {
-    for {set first 0} {$first < [llength $loads]} {incr first $limit} {
-      set chunk [lrange $loads $first [expr {$first + $limit - 1}]]
+    set most [expr {[lindex $key 1] ? $macro_limit : $limit}]
+    for {set first 0} {$first < [llength $loads]} {incr first $most} {
+      set chunk [lrange $loads $first [expr {$first + $most - 1}]]
       lassign [lindex $chunk 0] keep net
       set sum_x 0
       set sum_y 0
@@ -207,8 +211,8 @@ proc share_tie_cells {master_name grid limit} {
   }
   puts [format "%s: %d tie cells, %d after sharing" $master_name $before [expr {$before - [dict size $removed]}]]
 }
-share_tie_cells sg13g2_tiehi $::env(TIE_SHARE_GRID) $::env(MAX_FANOUT)
-share_tie_cells sg13g2_tielo $::env(TIE_SHARE_GRID) $::env(MAX_FANOUT)
+share_tie_cells sg13g2_tiehi $::env(TIE_SHARE_GRID) $::env(MAX_FANOUT) $::env(TIE_MACRO_FANOUT)
+share_tie_cells sg13g2_tielo $::env(TIE_SHARE_GRID) $::env(MAX_FANOUT) $::env(TIE_MACRO_FANOUT)
 
 # Legalize, after taking the placer's strays out of the core fences
 clear_fences

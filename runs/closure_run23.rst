@@ -222,6 +222,12 @@ passed, open antenna, slack and electrical.
   constraints put on the two reset pins; the repair stage now puts a buffer
   beside each with ``insert_buffer`` (tried on run23's stitched database,
   where each pin's two loads moved behind the buffer; not yet in a full run).
+- The tied ``A_BIST_ADDR`` pins: one ``sg13g2_tielo`` drove all eight of IMEM
+  bank 3's (about 6 fF each), since the placement stage shares a tie cell
+  among up to eight loads within a 40 um square. From the next run it shares
+  one among four SRAM pins at most (``TIE_MACRO_FANOUT``); the placement stage
+  with that change, run on run23's grid database, left 281 ``sg13g2_tielo``
+  and 1,486 ``sg13g2_tiehi`` (153 and 1,446 in run23) and legalized.
 - Antenna: 14 nets, worst ratio 411.5 at IMEM bank 1's ``A_DIN[16]`` on
   Metal4.
 - Passing: DRC (0 markers, density not checked), LVS (SRAMs as black boxes),
