@@ -190,7 +190,10 @@ load word gives a precise load access fault, with ``mepc`` at the load. The
 syndrome arrives too late in WB to steer anything in that cycle, so it is
 registered, and the fault is taken in the cycle after WB. Whatever the fault
 cancels or holds is driven from that register (``fault_q``), never from the
-syndrome itself. The rules in `Precise load faults`_ make sure that no younger
+syndrome itself. The register-file write enable and the corrected-load divert
+take a copy of it (``fault_write_q``), a second flop with the same next state,
+so that the write enable does not wait on the buffer tree of ``fault_q``'s
+other loads. The rules in `Precise load faults`_ make sure that no younger
 instruction has taken effect outside the register file by then.
 
 Hazards and forwarding

@@ -73,6 +73,11 @@ module dsp_core #(
   logic [31:0] fix_data_q;
   logic        fix_clk;
   logic        fault_q;
+  // A copy of fault_q for the register write and the corrected-load divert
+  // alone. Run23's sign-off found its worst setup paths from fault_q, through
+  // the buffer tree of its other loads (1.0 ns), into the three cores'
+  // register files. Both flops take the same value in every cycle.
+  (* keep *) logic fault_write_q;
   logic        fault_take;
   logic [31:0] fault_address_q;
   logic [31:2] fault_pc_q;
@@ -1083,18 +1088,20 @@ module dsp_core #(
   // its register drops it. A second diverted load sends the older value out
   // on the side port in its own WB cycle. The instruction in WB while a load
   // fault is pending is younger than the load and writes nothing.
-  assign load_divert = wb_valid_q & wb_load_q & wb_rd_write_q & load_error & ~fault_q;
+  assign load_divert = wb_valid_q & wb_load_q & wb_rd_write_q & load_error & ~fault_write_q;
 
   assign fix_write = fix_valid_q & ~voted_write[36];
   assign fix_clear = voted_write[36] & (voted_write[35:32] == fix_index_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fix_valid_q <= 1'b0;
-      fault_q     <= 1'b0;
+      fix_valid_q   <= 1'b0;
+      fault_q       <= 1'b0;
+      fault_write_q <= 1'b0;
     end else begin
-      fix_valid_q <= (load_divert & ~load_uncorrectable) | (fix_valid_q & ~fix_write & ~fix_clear);
-      fault_q     <= run & ((wb_valid_q & wb_load_q & load_uncorrectable) | fault_q) & ~fault_take;
+      fix_valid_q   <= (load_divert & ~load_uncorrectable) | (fix_valid_q & ~fix_write & ~fix_clear);
+      fault_q       <= run & ((wb_valid_q & wb_load_q & load_uncorrectable) | fault_q) & ~fault_take;
+      fault_write_q <= run & ((wb_valid_q & wb_load_q & load_uncorrectable) | fault_q) & ~fault_take;
     end
   end
 
@@ -1128,7 +1135,7 @@ module dsp_core #(
   assign side_index = state_write_q ? state_write_index_q[3:0] : fix_index_q;
   assign side_data  = state_write_q ? state_wdata[31:0] : fix_data_q;
 
-  assign wb_write_enable = wb_valid_q & wb_rd_write_q & ~fault_q & ~load_divert;
+  assign wb_write_enable = wb_valid_q & wb_rd_write_q & ~fault_write_q & ~load_divert;
   assign wb_data         = wb_load_q ? load_raw : wb_result_q;
 
   // An uncorrectable load does not retire. The count follows one cycle
