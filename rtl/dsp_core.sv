@@ -315,6 +315,8 @@ module dsp_core #(
   // WB stage
   logic        receive_clk;
   logic [38:0] load_word_q;
+  logic [6:0]  load_syndrome;
+  logic [6:0]  load_syndrome_q;
   logic [31:0] load_raw;
   logic [31:0] load_corrected;
   logic        load_error;
@@ -1057,7 +1059,20 @@ module dsp_core #(
   end
 
   // Register the load word in W1 with no logic ahead of it, because the
-  // word has just crossed from the bank to this core.
+  // word has just crossed from the bank to this core. Its syndrome is
+  // computed beside that register and registered with the word, so that in
+  // WB the check takes no XOR tree ahead of the register-file write enable.
+  // On run24's database after the repair on its global routes, paths from
+  // load_word_q through the syndrome into the register files failed at 960
+  // endpoints (worst -1.516 ns), while the word's own crossing into
+  // load_word_q kept 2.1 ns of slack. Both registers load in
+  // the same cycles, so load_syndrome_q always holds the syndrome of
+  // load_word_q.
+  kdsp_secded_syndrome u_receive_check (
+    .word    (load_word),
+    .syndrome(load_syndrome)
+  );
+
   kdsp_clock_gate u_receive_gate (
     .clk        (clk),
     .enable     (mem_receive_q),
@@ -1066,13 +1081,15 @@ module dsp_core #(
   );
 
   always_ff @(posedge receive_clk) begin
-    load_word_q <= load_word;
+    load_word_q     <= load_word;
+    load_syndrome_q <= load_syndrome;
   end
 
   // write-back
 
   dsp_core_load_align u_load_align (
     .load_word      (load_word_q),
+    .syndrome       (load_syndrome_q),
     .offset         (wb_result_q[1:0]),
     .funct3         (wb_funct3_q),
     .raw_value      (load_raw),

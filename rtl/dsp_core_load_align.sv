@@ -2,6 +2,7 @@
 
 module dsp_core_load_align (
   input  logic [38:0] load_word,
+  input  logic [6:0]  syndrome,
   input  logic [1:0]  offset,
   input  logic [2:0]  funct3,
   output logic [31:0] raw_value,
@@ -13,9 +14,11 @@ module dsp_core_load_align (
   logic [31:0] corrected_word;
   logic        corrected;
 
-  // check the word beside the raw path
-  kdsp_secded_dec u_check (
-    .word         (load_word),
+  // correct the word beside the raw path, from the syndrome that the core
+  // registered with the word
+  kdsp_secded_fix u_check (
+    .raw          (load_word[31:0]),
+    .syndrome     (syndrome),
     .data         (corrected_word),
     .error        (error),
     .corrected    (corrected),
