@@ -303,3 +303,22 @@ proc rebuffer_driver {inst} {
   }
   return ""
 }
+
+# Remove chains of four or more single-load rebuffer cells, which legalization would spread into long wires
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set chain [list $inst]
+    while {[set next [rebuffer_load [lindex $chain end]]] ne ""} {
+      lappend chain $next
+    }
+    if {[llength $chain] >= 4 && [rebuffer_driver $inst] eq ""} {
+      lappend chained {*}[lmap cell $chain {$cell getName}]
+    }
+  }
+  puts "Rebuffer cells in chains: [llength $chained]"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+}

@@ -25,21 +25,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -p
 # Remove the chains of four or more single-load rebuffer cells that the stuck endpoints leave. They stand on one spot,
 # and legalization spreads them into a string of long wires (an endpoint of the DMEM request voter went from -4.4 to
 # -13.7 ns that way). Then repair the slew that the removal leaves.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match *rebuffer* [$inst getName]]} continue
-  set chain [list $inst]
-  while {[set next [rebuffer_load [lindex $chain end]]] ne ""} {
-    lappend chain $next
-  }
-  if {[llength $chain] >= 4 && [rebuffer_driver $inst] eq ""} {
-    lappend chained {*}[lmap cell $chain {$cell getName}]
-  }
-}
-puts "Rebuffer cells in chains: [llength $chained]"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
+remove_rebuffer_chains
 repair_design -max_utilization 70
 
 fence_new_cells $before
@@ -59,6 +45,11 @@ report_tns -digits 3
 set before [cell_names]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -phases {WNS} \
   -max_iterations $::env(LEGAL_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+
+# Remove this round's chains too. Run24's second round reached -0.720 ns, and the legalization of its chains took
+# the stage to -2.136 ns, its worst path running through 45 rebuffer cells into u_core_a/fix_data_q[2].
+remove_rebuffer_chains
+repair_design -max_utilization 70
 fence_new_cells $before
 clear_fences
 global_connect

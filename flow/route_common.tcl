@@ -249,25 +249,6 @@ proc report_clock_arrivals {clocks} {
   return $worst
 }
 
-# Remove chains of four or more single-load rebuffer cells, which legalization would spread into long wires
-proc remove_rebuffer_chains {} {
-  set chained {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match *rebuffer* [$inst getName]]} continue
-    set chain [list $inst]
-    while {[set next [rebuffer_load [lindex $chain end]]] ne ""} {
-      lappend chain $next
-    }
-    if {[llength $chain] >= 4 && [rebuffer_driver $inst] eq ""} {
-      lappend chained {*}[lmap cell $chain {$cell getName}]
-    }
-  }
-  puts "Rebuffer cells in chains: [llength $chained]"
-  if {[llength $chained]} {
-    remove_buffers {*}$chained
-  }
-}
-
 # Propagate the clocks and read the constraints again, so that the port budgets count from the tree
 # Call it ahead of estimate_parasitics, which gives the nets of an ideal clock no wires: a clock report that estimated
 # first read run9's register arrivals 1.25 ns early and its skew as 0.653 ns for 0.959.
