@@ -87,12 +87,13 @@ the sign-off's power settings, which ``make power-sources`` writes from the
 grid.
 
 The specification's limit is a static drop of 3% per rail. The block and the
-top share it, because their drops add. The block uses 1.66 mV on ``VDD`` and
-1.62 mV on ``VSS`` at the typical corner with 51.76 mW, which is 0.14% of the
-supply and less than 5% of the limit (the full sign-off run on run18q). The top must therefore keep its own static drop to every feed point
-within 2.86% of the supply. The block's figure is an estimate while the route
-has shorts, and the power comes from a simulation without cell delays, so
-glitch power is left out.
+top share it, because their drops add. The block uses 1.04 mV on ``VDD`` and
+1.38 mV on ``VSS`` at the typical corner with 37.94 mW, which is 0.12% of the
+supply and less than 4% of the limit (the full sign-off run of run24). The top
+must therefore keep its own static drop to every feed point within 2.88% of
+the supply. Run24's route still has one shorted net, so the figure is an
+estimate until a clean route, and the power comes from a simulation without
+cell delays, so glitch power is left out.
 
 Clocks
 ======
@@ -106,7 +107,7 @@ Balance the top's clock tree against the block's insertion delay, from the
 block's clock pin to its registers. The SRAM clock pins are balanced with the
 registers inside the block.
 
-.. list-table:: Insertion delay, run18q extracted (``make clock-report``)
+.. list-table:: Insertion delay, run24 extracted (``make clock-report``)
    :header-rows: 1
    :widths: 30 14 18 18 20
 
@@ -117,31 +118,31 @@ registers inside the block.
      - Maximum (ns)
    * - ``clk`` registers
      - slow
-     - 3.317
-     - 3.609
-     - 4.502
+     - 1.910
+     - 2.266
+     - 2.562
    * - ``clk`` registers
      - fast
-     - 1.487
-     - 1.622
-     - 1.990
+     - 0.796
+     - 0.981
+     - 1.195
    * - ``clk`` SRAMs
      - slow
-     - 3.439
-     - 3.523
-     - 3.639
+     - 2.050
+     - 2.318
+     - 2.460
    * - ``fab_clk`` registers
      - slow
-     - 1.012
-     - 1.091
-     - 1.223
+     - 1.230
+     - 1.295
+     - 1.360
    * - ``fab_clk`` registers
      - fast
-     - 0.480
-     - 0.516
-     - 0.597
+     - 0.539
+     - 0.566
+     - 0.591
 
-The ``clk`` register skew of 1.185 ns at the slow corner is over the project's
+The ``clk`` register skew of 0.652 ns at the slow corner is over the project's
 0.30 ns and is still open, so expect the insertion delay to change before the
 release.
 

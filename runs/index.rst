@@ -588,3 +588,38 @@ kit's decks.
      - 0 router violations for both changes (18.9 and 14.9 min)
      - every cell unchanged
      - closure_run23.rst
+   * - run24: make signoff with the copy of the fault register
+     - 64d0e0a
+     - every stage, views, full sign-off (--record), own checks, respin
+     - -1.265 repair; -2.136 detail; -1.394 tree; -2.288 global routes;
+       -1.516 their repair; -1.690 extracted and at sign-off
+     - -2,147; -1,146; -1,658; -2,465; -2,193; -2,195
+     - -0.038 slow, -0.0003 fast at sign-off (one endpoint each)
+     - none
+     - 4 router violations (one net shorted to VSS), main passes 78.9 min,
+       antenna rounds 43.9 and 18.2 min at 14 threads; the kit's decks clean
+     - cell area 1,395,147 um2; 22 antenna nets; slew 564 slow
+     - closure_run24.rst
+   * - run25p: trial of the registered syndrome and the detail stage's chain
+       removal
+     - 1fe2b1f with 6a9dd97's stage change
+     - repair on the global routes (2 threads)
+     - -0.934 repair; -0.441 detail; -0.729 tree; -1.799 global routes;
+       -1.051 their repair
+     - -1,359; -273; -395; -1,117; -1,073
+     - +0.022 fast in the flow
+     - none
+     - not routed
+     - 65,953 synthesized logic cells
+     - closure_run24.rst
+   * - route trials on run24's route
+     - working tree after 6a9dd97
+     - detailed route again; the shorted net routed again
+     - not timed
+     -
+     -
+     - none
+     - 2 violations left after 18.0 min; 0 after 15.1 min with TopMetal1
+       used, 3 after 20.9 min on Metal2 to Metal5
+     - 22 antenna nets
+     - closure_run24.rst

@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Layout of run23 after the detailed route: core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom](runs/route_run23_final.png)
+![Layout of run24 after the detailed route: core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom](runs/route_run24_final.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,26 +21,28 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Run23 (runs/closure_run23.rst) is
-`make signoff THREADS=14 SIGNOFF_JOBS=10` from a new build folder at commit
-a018d9e: every stage from the RTL, the views, a full sign-off run
-(`--record`) and the project's checks. Its sign-off verdict is SIGNOFF OPEN:
-26 checks pass, DRC (the kit's decks, 0 markers), LVS and hold in every mode
-and corner among them, and setup (-1.269 ns at the slow corner), slew (552
-pins at the slow corner), two reset ports without a buffer and 14 antenna
-nets stay open. The project's clock report fails on register skew (0.707 ns
+The design is **not signed off**. Run24 (runs/closure_run24.rst) is
+`make signoff THREADS=14 SIGNOFF_JOBS=10` from a clone of commit 64d0e0a in
+a new build folder: every stage from the RTL, the views, a full sign-off run
+(`--record`), the project's checks and the respin's part. Its base sign-off
+verdict is SIGNOFF FAIL: 23 checks pass, DRC (the kit's decks, 0 markers)
+among them, while routing and LVS fail on one shorted net that the route's
+antenna rounds left (`u_imem/net12818` against VSS on Metal4 at IMEM bank
+3's edge), and setup (-1.690 ns at the slow corner), hold (one endpoint,
+-0.038 ns), slew (564 pins) and 22 antenna nets stay open. Every port now
+has its buffer. The project's clock report fails on register skew (0.652 ns
 against 0.30 ns); its other checks pass.
 
-Run23 is the first run whose estimates match sign-off. Sign-off times its
-slow corner with 1.12 times the extracted capacitance and its fast corner
-with 0.88 times, and the flow had used the nominal values everywhere, so that
-run22's flow read -1.172 ns where sign-off read -1.621 ns. The flow now
-scales its wire capacitance per corner in every estimate and in reading its
-own extraction (`flow/corner_rc.tcl`), and its extraction of run23 reads
-sign-off's slack to the picosecond. Run23's setup is 0.35 ns better than
-run22's, and its slew misses fell from 1,630 to 552. Five ECO attempts on
-the routed databases gained TNS at best, never worst slack, so the finish
-stage starts from the detailed route.
+Run24 is worse than run23 (commit a018d9e: setup -1.269 ns, hold met,
+routed clean, SIGNOFF OPEN). The copy of the fault register that run24
+brought removed run23's largest class, and the next class, the load word's
+SEC-DED syndrome ahead of every register file's write, took its place
+(960 endpoints on the repaired global routes). Commits after 64d0e0a, not
+yet in a full run, answer two of run24's findings: the syndrome is
+registered beside the load word (1fe2b1f), and the detailed-placement stage
+removes the rebuffer chains of its second round (6a9dd97). A trial
+of both to the repair on the global routes (run25p) read -1.051 ns
+(TNS -1,073 ns) there, against run24's -1.516 ns (-2,193 ns).
 
 Closure started at the causes. Run20 rebuilt every stage with RTL changes
 for the high fan-out registers, the outline fixed at 2,322.24 x 1,451.52 um,
@@ -49,28 +51,30 @@ by `flow/clock_tree.tcl` (one root at the pin, a trunk, equal stage counts,
 about 2.2 ns of insertion against 3.6 to 4.3 ns) and a repair stage on the
 global routes (runs/closure_run20.rst). Run21b held the floorplan's soft and
 partial blockages by reserve cells during global placement and was the
-first to route clean (runs/route_run21b.rst). The table gives each target
-against the latest measurement.
+first to route clean (runs/route_run21b.rst). Run23 made the flow time its
+corners with sign-off's capacitance factors, so that the flow's extraction
+reads sign-off's slack exactly (runs/closure_run23.rst). The table gives
+each target against the latest full run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run23, extracted (sign-off `slack`): setup -1.269 ns in `func` and `capture` at the slow corner (2,276 of 16,877 endpoints, TNS -1,474 ns), +1.302 ns typical, +2.209 ns fast; `shift` +4.108 / +5.431 / +6.178 ns; hold met in every mode and corner (`func` and `capture` +0.058 / +0.035 / +0.014 ns at slow / typical / fast, `shift` +0.168 / +0.092 / +0.014 ns). On the way, with sign-off's corner capacitances: -0.835 ns at detailed placement, -1.033 ns at the end of the tree stage with hold met, -3.056 ns on the global routes, -1.092 ns (TNS -1,334) with hold met after their repair, -1.269 ns on the flow's own extraction | runs/closure_run23.rst (make signoff at a018d9e) |
-| Fabric clock | 20 ns | run23 extracted: +7.233 ns setup slow, hold +0.125 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/closure_run23.rst |
-| Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 66,355 with `MAC_LANES = 1`, buffers and ties aside, 8,156 flops, pass | `make cells` on run20's netlist and in CI at commit 44ab2ef (the same netlist) |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run24, extracted (sign-off `slack`): setup -1.690 ns in `func` and `capture` at the slow corner (2,838 of 16,877 endpoints, TNS -2,195 ns), +1.322 ns typical, +2.226 ns fast; `shift` +4.092 / +5.421 / +6.174 ns; hold **-0.038 / -0.015 / -0.0003 ns** at slow / typical / fast in `func` and `capture` (one endpoint each), `shift` +0.183 / +0.072 / -0.0003 ns. On the way, with sign-off's corner capacitances: -2.136 ns at detailed placement, -1.394 ns at the end of the tree stage with hold met, -2.288 ns on the global routes, -1.516 ns (TNS -2,193) with hold met after their repair, -1.690 ns on the flow's own extraction. Run23 (a018d9e): -1.269 ns, hold met | runs/closure_run24.rst (make signoff at 64d0e0a) |
+| Fabric clock | 20 ns | run24 extracted: +7.177 ns setup slow, hold +0.121 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/closure_run24.rst |
+| Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 66,279 with `MAC_LANES = 1`, buffers and ties aside, 8,156 flops, pass (65,953 at commit 1fe2b1f) | `make cells` in CI at commit 64d0e0a, run24's sign-off `size` |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | Outline | 1.6:1, long side east-west, 52% start utilization; die area at most 3,371,000 um2 | die fixed at 2,322.24 x 1,451.52 um (1.600:1, 3,370,778 um2); 51.90% of cells and macros at the floorplan of run20's netlist | `make check` in CI at commit 44ab2ef |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | on run23's `final.odb`: 29,121 um2, 2.13% of the other cells; a gate within 57.9 um of every register; 24 spare flops (20 on `clk`, 4 on `fab_clk`), all in the chains and on tree leaves | placed-design check in run23's `make signoff` |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | on run24's `final.odb`: 29,491 um2, 2.16% of the other cells; a gate within 59.8 um of every register; 24 spare flops (20 on `clk`, 4 on `fab_clk`), all in the chains and on tree leaves | placed-design check in run24's `make signoff` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
-| Bench | every run passes | 16 of 16 items | `make test` in CI at commit 47b3b24 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.76% lines, 99.29% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | signoff `--only coverage` and `make test` in CI at commit 47b3b24 |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | in run23's `make signoff`: reset four-state simulation pass, SRAM reset paths pass, scan shift pass (8 chains, 1,154 to 1,155 flops on `clk` and 100 on `fab_clk`), placed design 76 of 76 on `final.odb`, views written and VIEWS CHECK PASS, clock report **fail** (register skew 0.707 ns slow and 0.423 ns fast on the extracted layout, against 0.30 ns; mean insertion 2.286 ns slow); latency pass in `make test`; review probe DR-19 to DR-21 and INJECT-IDLE pass, DR-18 a listed miss (runs/review_cases.rst) | runs/closure_run23.rst; `make test` in CI |
-| Global route | no overflow, then detailed routing | run23: no overflow with Metal2 at 0.65 (Metal2 demand 143,846), nor after the repair on the global routes and the antenna stage | runs/closure_run23.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run23: 0 router violations; main passes 45.8 min and route stage 83 min at 14 threads, with two antenna rounds (17.7 and 17.2 min); full sign-off (`--record`, SIGNOFF OPEN, 26 checks passed): the kit's DRC decks found no marker (2,595 s; density not checked), LVS matched with the SRAMs as black boxes, routing, clocks, ir (1.38 mV, 0.11%), power (38.02 mW), gatesim 24 of 24, equiv, bench, mutants and coverage pass; **open** antenna (14 nets, worst ratio 411.5 at IMEM bank 1's A_DIN[16]), electrical (slew 552 pins slow, 19 typical, 32 fast; `rst_n` and `fab_rst_n` without a buffer), slack (above) | runs/closure_run23.rst, runs/signoff.csv |
+| Bench | every run passes | 16 of 16 items | run24's sign-off at commit 64d0e0a; `make test` at commit 1fe2b1f |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.77% lines, 99.31% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | run24's sign-off at commit 64d0e0a; the same at commit 1fe2b1f (`make test`, `--only coverage`) |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | in run24's `make signoff`: reset four-state simulation pass, SRAM reset paths pass, scan shift pass (8 chains), placed design 76 of 76 on `final.odb`, views written and VIEWS CHECK PASS, clock report **fail** (register skew 0.652 ns slow and 0.399 ns fast on the extracted layout, against 0.30 ns; mean insertion 2.266 ns slow); latency pass in `make test`; review probe DR-18 to DR-21 and INJECT-IDLE pass, and each fails on its undone copy, at commit 1fe2b1f (runs/review_cases.rst) | runs/closure_run24.rst; `make test` in CI |
+| Global route | no overflow, then detailed routing | run24: no overflow with Metal2 at 0.65 (Metal2 demand 144,932), nor after the repair on the global routes and the antenna stage | runs/closure_run24.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run24: main passes 78.9 min at 14 threads with other work beside them (run23: 45.8 min alone) and 0 violations; the two antenna rounds stopped at their 30 iterations (43.9 and 18.2 min) and left **4 router violations**, shorts of one net against VSS; full sign-off (`--record`, SIGNOFF FAIL, 23 checks passed): the kit's DRC decks found no marker (2,735 s; density not checked), ir (1.383 mV, 0.115%), power (37.94 mW), clocks, gatesim 24 of 24, equiv, rtl, bench, mutants and coverage pass; **fail** routing and LVS (the short); **open** antenna (22 nets, worst ratio 350.7), electrical (slew 564 pins slow, 50 typical, 62 fast; one fan-out of 9), slack (above) | runs/closure_run24.rst, runs/signoff.csv |
 
 ## RTL freeze
 
@@ -83,36 +87,49 @@ specification fixes.
 
 ## What is open
 
-- Setup: -1.269 ns on run23's detailed route at sign-off (TNS -1,474 ns).
-  76% of the TNS is one class: `u_core_b/fault_q` into the register files of
-  all three cores (1,314 endpoints, -1,120 ns), through core b's write
-  enable, the voters of the other cores and each row's write select. On the
-  worst path, four fan-out buffers take 1.0 ns, a `sg13g2_nor2_1` drives
-  85 fF in 0.92 ns, and the row's gated clock arrives 0.44 ns before the
-  launching register's. The other classes cross the die in one cycle as
-  before: the resync copies and loaded words into the register files, the
-  scrubber's and the host's requests into the DMEM banks, the EX operand
-  and forwarding select (runs/closure_run23.rst). Five ECO attempts on the
-  routed databases gained TNS at best (-1,380 ns) but no worst slack.
-- Slew: 552 pins at the slow corner, 19 at typical and 32 at fast, where
-  IMEM bank 3's tied `A_BIST_ADDR` pins see 0.68 ns against the macro's
-  0.476 ns.
-- Ports: `rst_n` and `fab_rst_n` have no buffer, since `buffer_ports` leaves
-  out inputs under case analysis; the repair stage inserts these two from
-  the next run (tried on run23's stitched database, not yet in a full run).
-- Antennas: 14 nets after run23's route, most of them on the banks' inputs
-  in the pin rows, where the diodes find no room. The ECO stage runs no
-  antenna round, since `repair_antennas` stopped there with a segmentation
-  fault on run22.
-- Clock: register skew 0.707 ns slow on run23's extracted layout against
-  0.30 ns (the clock report fails), 0.433 ns on its repaired global routes.
+- Setup: -1.690 ns on run24's detailed route at sign-off (TNS -2,195 ns).
+  On its repaired global routes the largest classes were the load word's
+  SEC-DED syndrome into the register files of all three cores (960
+  endpoints, -1.516 ns: `load_word_q` through the syndrome's XOR tree to
+  the write enable), the resync state copies into the register files
+  (launched 0.37 ns late) and the voted forwards into the MAC lanes (a
+  forward register driving 169 fF across the die). Commit 1fe2b1f
+  registers the syndrome beside the load word; its trial (run25p, not
+  routed) read -1.051 ns on the repaired global routes. No full run of it
+  yet (runs/closure_run24.rst).
+- Hold: one endpoint at -0.038 ns slow (`u_imem/clear_index_q[7]` into IMEM
+  bank 0's `A_ADDR[7]`) and one at -0.0003 ns fast (a resync copy into a
+  scan input) on run24's route; the repair on the global routes had met
+  hold with +0.011 ns at the slow corner.
+- Routing and LVS: run24's antenna rounds stopped at their 30 iterations
+  with four shorts of `u_imem/net12818` against IMEM bank 3's Metal4
+  supply pin at the bank's lower edge, where the net's route from below the
+  bank to the channel west of it goes up on Metal4 into the bank.
+  Neither the router run again on the database (2 left) nor the net routed
+  again alone with a new global route on Metal2 to Metal5 (3 left) cleared
+  them (runs/closure_run24.rst); no fix is in the flow yet.
+- Slew: 564 pins at the slow corner, 50 at typical and 62 at fast, worst
+  DMEM bank 3's tied `A_BIST_DIN` and `A_BIST_MEN` pins (1.096 ns at the
+  slow corner against 0.595 ns), although no tie cell drives more than four
+  SRAM pins; one fan-out of 9 against 8.
+- Antennas: 22 nets after run24's route (run23: 14), most of them on the
+  banks' inputs in the pin rows, where the diodes find no room. The ECO
+  stage runs no antenna round, since `repair_antennas` stopped there with a
+  segmentation fault on run22.
+- Clock: register skew 0.652 ns slow on run24's extracted layout against
+  0.30 ns (the clock report fails), 0.543 ns on its repaired global routes;
+  run25p's tree read 0.373 ns there.
 - Global-route estimate: on run22's routed database the estimate and the
   extraction agree on average over the failing endpoints (the extraction
   0.023 ns worse, 80% within -0.28 to +0.24 ns), but the DMEM banks'
   `A_ADDR` and `A_DIN` pins read up to 1.0 ns worse extracted.
-- Respin: the routed respin on run22's finished layout costs 0.71 ns of
-  setup (-2.331 ns against -1.621 ns); run23's `make signoff` builds and
-  signs off the respin on run23's layout after the base.
+- Respin: run24's `make signoff` built the respin on its layout. Both ECO
+  routes left 5 violations, the base's short and 3 shorts of the patched net
+  `u_dmem/held_write`, and the respin read -3.641 ns of setup on its
+  extraction against the base's -1.690 ns (run22's layout: 0.71 ns apart);
+  the respin scripts run no repair of route violations.
+- Release 1.0 is not tagged: no `make signoff` has yet signed off either
+  revision.
 - Mutants 19 and 23 cannot change anything at the ports, as
   runs/mutants.rst explains.
 
@@ -214,11 +231,12 @@ views-check`. A failed step does not
 stop the ones after it, and a check whose database is missing counts as failed.
 Each step's result is written to `build/signoff_summary.txt` and printed at the
 end with the sign-off verdict. The target fails unless every step passed, and
-`SIGNOFF OPEN` counts as a pass, since the command exits 0 then. Run23 ran it
+`SIGNOFF OPEN` counts as a pass, since the command exits 0 then. Run24 ran it
 with `THREADS=14 SIGNOFF_JOBS=10` (`SIGNOFF_JOBS`, the sign-off's parallel
-checks, defaults to `THREADS`): the flow to `final.gds` took 2 h 36 min, the
-views 3 min, the sign-off run 43 min (DRC 2,595 s) and the own checks 6 min,
-before the respin's part began (runs/closure_run23.rst). `make -n signoff`
+checks, defaults to `THREADS`) with other work beside it: the flow to
+`final.gds` took 3 h 38 min (run23, alone: 2 h 36 min), the views 3 min, the
+sign-off run 46 min (DRC 2,735 s) and the own checks 6 min, before the
+respin's part began (runs/closure_run24.rst). `make -n signoff`
 prints its commands in order.
 
 The bench measures the three latency bounds on their own and prints a
@@ -255,9 +273,12 @@ moved, where it must fail). `make respin-route` runs the two ECO scripts,
 respin-synth`) with `scripts/respin_patch.py` and reconnects placed spares.
 `make respin-gds` and `make respin-views` write the respin's GDS and views to
 `$(BUILD)/respin/flow`, `make respin-spares-bad` must fail for want of spares,
-and `make signoff` signs off both revisions. Both scripts have run on run22's
+and `make signoff` signs off both revisions. Both scripts ran on run22's
 finished layout, each routing its nets with 0 violations and every cell's
-master and place unchanged (runs/closure_run23.rst, runs/respin_eco.rst).
+master and place unchanged (runs/closure_run23.rst, runs/respin_eco.rst), and
+in run24's `make signoff` on its layout, where each kept every cell and left
+5 violations, among them 3 shorts of the patched net `u_dmem/held_write`
+(runs/closure_run24.rst).
 
 Test programs are assembled from `tests/cases/*.S` by `make -C tests/cases`;
 their images are committed beside them.
