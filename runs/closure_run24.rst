@@ -249,10 +249,17 @@ do not route the nets of violations again. The respin's finish stage read
 -3.641 ns of setup at the slow corner (TNS -2,461 ns, 2,873 endpoints) on
 its extraction, against the base's -1.690 ns, and the base's hold misses
 (-0.038 ns slow, -0.0003 ns fast). The change costs 1.95 ns here (0.71 ns
-on run22's layout); the worst respin path was not read in this session.
-The respin's sign-off run was still running when this record was written;
-its verdict is in ``/var/cache/kdsp-run24/signoff_summary.txt`` of that
-build folder and is not part of this record.
+on run22's layout). The respin's sign-off run gives the same -3.641 ns
+(2,873 of 16,879 endpoints), worst from ``u_core_a/dreq_valid`` to
+``u_east/granted_q``: the east stream's grant now waits on the cores' bank
+requests, which cross the die; the base's worst path ends at the same
+register, from the scrubber's request index. The respin's sign-off verdict is
+SIGNOFF FAIL, 24 checks passed (DRC among them, 0 markers, 2,594 s):
+routing and LVS fail on the shorts, antenna, slack and electrical are
+open, and ``record`` errors because ``make signoff`` runs the respin's
+sign-off without ``--record`` and runs/signoff.csv has no respin row. The
+respin's own checks after its sign-off (layer comparison among them) had
+not finished when this record was written.
 
 Trial of the registered syndrome (run25p)
 ==========================================

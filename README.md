@@ -127,7 +127,10 @@ specification fixes.
   routes left 5 violations, the base's short and 3 shorts of the patched net
   `u_dmem/held_write`, and the respin read -3.641 ns of setup on its
   extraction against the base's -1.690 ns (run22's layout: 0.71 ns apart);
-  the respin scripts run no repair of route violations.
+  the respin scripts run no repair of route violations. The respin's
+  sign-off verdict is SIGNOFF FAIL (24 passed; routing, LVS and `record`
+  fail, since `make signoff` runs it without `--record` and
+  runs/signoff.csv has no respin row).
 - Release 1.0 is not tagged: no `make signoff` has yet signed off either
   revision.
 - Mutants 19 and 23 cannot change anything at the ports, as
