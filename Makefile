@@ -520,7 +520,7 @@ signoff-respin:
 	$(call signoff_step,respin views,$(RESPIN_FLOW)/final.odb $(RESPIN_FLOW)/final.gds,$(MAKE) --no-print-directory \
 	  -o $(RESPIN_FLOW)/final.odb -o $(RESPIN_FLOW)/final.gds respin-views)
 	$(call signoff_step,respin signoff run,,signoff run signoff/kozhikode_dsp_respin.toml -D build=$(BUILD) \
-	  -j $(SIGNOFF_JOBS) 2>&1 | tee $(RESPIN_SIGNOFF_LOG))
+	  -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(RESPIN_SIGNOFF_LOG))
 	$(call signoff_step,respin views-check,,$(MAKE) --no-print-directory respin-views-check)
 	$(call signoff_step,respin xcheck,,$(MAKE) --no-print-directory respin-xcheck)
 	$(call signoff_step,respin scan-sim,$(RESPIN_FLOW)/final.odb $(SCAN_REPORT),$(MAKE) --no-print-directory \
