@@ -331,8 +331,11 @@ signoff_step = $(if $(DRY_RUN),$(3),@echo "== $(1)"; missing="$$(for file in $(2
   if [ -n "$$missing" ]; then result="not run, missing$$missing"; elif $(3); then result=pass; else result=FAIL; fi; \
   echo "$(1): $$result" | tee -a $(SIGNOFF_SUMMARY))
 
+# With SIGNOFF_KEEP_FLOW=1 the flow's stage databases stay, and the flow step remakes only the stages whose inputs are
+# newer than them, so that a run restarts from the stage that changed.
+SIGNOFF_KEEP_FLOW ?= 0
 signoff:
-	rm -rf $(FLOW) $(XCHECK) $(SCAN_SIM) $(SIGNOFF_SUMMARY)
+	rm -rf $(if $(filter 1,$(SIGNOFF_KEEP_FLOW)),,$(FLOW)) $(XCHECK) $(SCAN_SIM) $(SIGNOFF_SUMMARY)
 	mkdir -p $(BUILD)
 	$(call signoff_step,flow,,$(MAKE) --no-print-directory finish)
 	$(call signoff_step,views,$(VIEWS_DB) $(VIEWS_GDS),$(MAKE) --no-print-directory -o $(VIEWS_DB) -o $(VIEWS_GDS) views)

@@ -116,6 +116,21 @@ global_route -start_incremental
 set before [cell_names]
 repair_design -max_utilization 70 -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 legalize_and_route $before $build/reports/congestion_5_1_grt_repair.rpt
+report_repair "After the drive repair on the legal positions"
+
+# Repair setup on the legal positions by sizing and pin swaps alone, then hold
+# The buffered setup repair above reached -0.681 ns in run25p, and its legalization took 0.37 ns of it (-1.051 ns):
+# 412 new cells moved 15.0 um on average, some wire buffers up to 355 um off a bank. Sizing and swaps add no cell, so
+# only the resized cells and the hold repair's few new ones need room. On run25p's repaired global routes this round
+# took -1.051 ns to -0.762 ns after its legalization (TNS -1,072 to -741 ns), with hold met at both corners and 8 new
+# cells (runs/trial_grt_sizing.tcl).
+global_route -start_incremental
+set before [cell_names]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" -skip_buffer_removal \
+  -max_iterations $::env(GRT_REPAIR_ITERATIONS) -max_utilization 70 -verbose
+report_repair "After sizing and swaps on the legal positions"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 70 -verbose
+legalize_and_route $before $build/reports/congestion_5_1_grt_sizing.rpt
 
 report_repair "After repair on the global routes"
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
