@@ -239,8 +239,11 @@ with `THREADS=14 SIGNOFF_JOBS=10` (`SIGNOFF_JOBS`, the sign-off's parallel
 checks, defaults to `THREADS`) with other work beside it: the flow to
 `final.gds` took 3 h 38 min (run23, alone: 2 h 36 min), the views 3 min, the
 sign-off run 46 min (DRC 2,735 s) and the own checks 6 min, before the
-respin's part began (runs/closure_run24.rst). `make -n signoff`
-prints its commands in order.
+respin's part began (runs/closure_run24.rst). `make signoff
+SIGNOFF_KEEP_FLOW=1` keeps the stage databases in `build/flow` and remakes
+only the stages whose inputs are newer than their databases, so that a run
+restarts from the stage that changed; everything after the flow runs as
+before. `make -n signoff` prints its commands in order.
 
 The bench measures the three latency bounds on their own and prints a
 `LATENCY PASS` or `LATENCY FAIL` line for each. `make latency-bad` builds it on
