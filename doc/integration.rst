@@ -87,13 +87,12 @@ the sign-off's power settings, which ``make power-sources`` writes from the
 grid.
 
 The specification's limit is a static drop of 3% per rail. The block and the
-top share it, because their drops add. The block uses 1.04 mV on ``VDD`` and
-1.38 mV on ``VSS`` at the typical corner with 37.94 mW, which is 0.12% of the
-supply and less than 4% of the limit (the full sign-off run of run24). The top
-must therefore keep its own static drop to every feed point within 2.88% of
-the supply. Run24's route still has one shorted net, so the figure is an
-estimate until a clean route, and the power comes from a simulation without
-cell delays, so glitch power is left out.
+top share it, because their drops add. The block uses 1.17 mV on ``VDD`` and
+1.23 mV on ``VSS`` at the typical corner with 38.63 mW, which is 0.10% of the
+supply and less than 4% of the limit (the full sign-off run of run25). The top
+must therefore keep its own static drop to every feed point within 2.89% of
+the supply. The power comes from a simulation without cell delays, so glitch
+power is left out.
 
 Clocks
 ======
@@ -107,7 +106,7 @@ Balance the top's clock tree against the block's insertion delay, from the
 block's clock pin to its registers. The SRAM clock pins are balanced with the
 registers inside the block.
 
-.. list-table:: Insertion delay, run24 extracted (``make clock-report``)
+.. list-table:: Insertion delay, run25 extracted (``make clock-report``)
    :header-rows: 1
    :widths: 30 14 18 18 20
 
@@ -118,31 +117,31 @@ registers inside the block.
      - Maximum (ns)
    * - ``clk`` registers
      - slow
-     - 1.910
-     - 2.266
-     - 2.562
+     - 1.796
+     - 2.113
+     - 2.715
    * - ``clk`` registers
      - fast
-     - 0.796
-     - 0.981
-     - 1.195
+     - 0.742
+     - 0.908
+     - 1.221
    * - ``clk`` SRAMs
      - slow
-     - 2.050
-     - 2.318
-     - 2.460
+     - 1.995
+     - 2.128
+     - 2.343
    * - ``fab_clk`` registers
      - slow
-     - 1.230
-     - 1.295
-     - 1.360
+     - 1.270
+     - 1.306
+     - 1.358
    * - ``fab_clk`` registers
      - fast
-     - 0.539
-     - 0.566
-     - 0.591
+     - 0.552
+     - 0.570
+     - 0.587
 
-The ``clk`` register skew of 0.652 ns at the slow corner is over the project's
+The ``clk`` register skew of 0.919 ns at the slow corner is over the project's
 0.30 ns and is still open, so expect the insertion delay to change before the
 release.
 

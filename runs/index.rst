@@ -623,3 +623,36 @@ kit's decks.
        used, 3 after 20.9 min on Metal2 to Metal5
      - 22 antenna nets
      - closure_run24.rst
+   * - route trial on run24's route, Metal4 blocked over the banks
+     - working tree after e019fe9 (runs/trial_reroute_blocked.tcl)
+     - the shorted net routed again with Metal4 blocked over all banks
+     - not timed
+     -
+     -
+     - none
+     - 24 violations after pass 0, 18 from then on (worse than the 4 before)
+     - not taken into the flow
+     - closure_run25.rst
+   * - sizing trial on run25p's repaired global routes
+     - working tree after e019fe9 (runs/trial_grt_sizing.tcl)
+     - sizing and pin swaps, hold, legalization (1 thread, 3.4 min)
+     - -0.762 (-1.051 before)
+     - -741 (-1,072 before)
+     - +0.031 fast in the flow
+     - none
+     - not routed
+     - into the flow at 8c43452
+     - closure_run25.rst
+   * - run25: make signoff with the registered syndrome and the sizing round
+     - e019fe9 to the global route, 8c43452 from its repair on
+     - every stage, views, full sign-off (--record), own checks, respin
+     - -0.934 repair; -0.441 detail; -0.729 tree; -1.799 global routes;
+       -0.779 their repair; -1.271 extracted and at sign-off
+     - -1,359; -273; -395; -1,111; -725; -745
+     - -0.078 slow (5), -0.098 fast (16) at sign-off
+     - none
+     - 5 router violations after the main passes (71.1 min), 6 after the
+       antenna rounds (24.6 and 16.3 min), one net at IMEM bank 3's pin
+       edge; sign-off's routing, DRC and LVS items all pass
+     - cell area 1,401,443 um2; 22 antenna nets; slew 530 slow; skew 0.919
+     - closure_run25.rst

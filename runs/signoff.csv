@@ -8,17 +8,17 @@ kozhikode_dsp,bench_mac_per_cycle,0.9961
 kozhikode_dsp,bench_resync_cycles,33
 kozhikode_dsp,bench_west_readable_cycles,3
 kozhikode_dsp,bench_west_words_per_cycle,1
-kozhikode_dsp,cell_area_um2,1.39515e+06
+kozhikode_dsp,cell_area_um2,1.40144e+06
 kozhikode_dsp,core_area_um2,3.20874e+06
 kozhikode_dsp,die_area_um2,3.37078e+06
 kozhikode_dsp,excepted_endpoints,824
 kozhikode_dsp,exceptions,13
-kozhikode_dsp,hold_slack_ns,-0.038014
+kozhikode_dsp,hold_slack_ns,-0.098337
 kozhikode_dsp,mac_per_lane_cycle,0.9961
 kozhikode_dsp,max_delays_ns,7.407
 kozhikode_dsp,period_ns,7.407
-kozhikode_dsp,power_mw,37.9421
-kozhikode_dsp,setup_slack_ns,-1.6896
-kozhikode_dsp,synth_cells,73286
+kozhikode_dsp,power_mw,38.6326
+kozhikode_dsp,setup_slack_ns,-1.27075
+kozhikode_dsp,synth_cells,72920
 kozhikode_dsp,timed_endpoints,51819
-kozhikode_dsp,wire_length_um,7.02354e+06
+kozhikode_dsp,wire_length_um,7.01634e+06

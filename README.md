@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Layout of run24 after the detailed route: core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom](runs/route_run24_final.png)
+![Layout of run25 after the detailed route: core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom](runs/route_run25_final.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,28 +21,31 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Run24 (runs/closure_run24.rst) is
-`make signoff THREADS=14 SIGNOFF_JOBS=10` from a clone of commit 64d0e0a in
-a new build folder: every stage from the RTL, the views, a full sign-off run
-(`--record`), the project's checks and the respin's part. Its base sign-off
-verdict is SIGNOFF FAIL: 23 checks pass, DRC (the kit's decks, 0 markers)
-among them, while routing and LVS fail on one shorted net that the route's
-antenna rounds left (`u_imem/net12818` against VSS on Metal4 at IMEM bank
-3's edge), and setup (-1.690 ns at the slow corner), hold (one endpoint,
--0.038 ns), slew (564 pins) and 22 antenna nets stay open. Every port now
-has its buffer. The project's clock report fails on register skew (0.652 ns
-against 0.30 ns); its other checks pass.
+The design is **not signed off**. Run25 (runs/closure_run25.rst) is
+`make signoff THREADS=14 SIGNOFF_JOBS=10` from a clone in a new build
+folder: synthesis to the global route from commit e019fe9, then, after the
+run was stopped in its repair on the global routes for one flow change,
+`make signoff SIGNOFF_KEEP_FLOW=1` at commit 8c43452 from that stage on
+(the earlier stages' scripts are the same at both commits). Its base
+sign-off verdict is SIGNOFF FAIL: 23 checks pass, DRC (the kit's decks, 0
+markers) among them, and every item of routing and LVS passes; those two
+checks fail only because their pending rows from run24 had nothing left
+under them, and the rows are removed. Setup (-1.271 ns at the slow corner,
+2,088 endpoints), hold (-0.098 ns at the fast corner, 16 endpoints), slew
+(530 pins at the slow corner) and 22 antenna nets stay open. Fan-out is
+within its limit and every port has its buffer. The project's clock report
+fails on register skew (0.919 ns against 0.30 ns); its other checks pass.
 
-Run24 is worse than run23 (commit a018d9e: setup -1.269 ns, hold met,
-routed clean, SIGNOFF OPEN). The copy of the fault register that run24
-brought removed run23's largest class, and the next class, the load word's
-SEC-DED syndrome ahead of every register file's write, took its place
-(960 endpoints on the repaired global routes). Commits after 64d0e0a, not
-yet in a full run, answer two of run24's findings: the syndrome is
-registered beside the load word (1fe2b1f), and the detailed-placement stage
-removes the rebuffer chains of its second round (6a9dd97). A trial
-of both to the repair on the global routes (run25p) read -1.051 ns
-(TNS -1,073 ns) there, against run24's -1.516 ns (-2,193 ns).
+Against run24 (commit 64d0e0a, -1.690 ns, one shorted net), run25 carries
+the registered load-word syndrome (1fe2b1f), the removal of the
+detailed-placement stage's second rebuffer chains (6a9dd97) and a setup
+round by sizing and pin swaps after the repair on the global routes
+(8c43452), which took that stage from -1.081 to -0.779 ns with hold met.
+The detailed route's clock wiring then widened the register skew from
+0.384 to 0.919 ns, and hold, met on the repaired global routes, misses at
+16 endpoints on the extraction. The router's own report ends with 6
+violations of one net at IMEM bank 3's pin edge (as run24's short), which
+sign-off's routing, DRC and LVS checks do not find.
 
 Closure started at the causes. Run20 rebuilt every stage with RTL changes
 for the high fan-out registers, the outline fixed at 2,322.24 x 1,451.52 um,
@@ -58,23 +61,23 @@ each target against the latest full run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run24, extracted (sign-off `slack`): setup -1.690 ns in `func` and `capture` at the slow corner (2,838 of 16,877 endpoints, TNS -2,195 ns), +1.322 ns typical, +2.226 ns fast; `shift` +4.092 / +5.421 / +6.174 ns; hold **-0.038 / -0.015 / -0.0003 ns** at slow / typical / fast in `func` and `capture` (one endpoint each), `shift` +0.183 / +0.072 / -0.0003 ns. On the way, with sign-off's corner capacitances: -2.136 ns at detailed placement, -1.394 ns at the end of the tree stage with hold met, -2.288 ns on the global routes, -1.516 ns (TNS -2,193) with hold met after their repair, -1.690 ns on the flow's own extraction. Run23 (a018d9e): -1.269 ns, hold met | runs/closure_run24.rst (make signoff at 64d0e0a) |
-| Fabric clock | 20 ns | run24 extracted: +7.177 ns setup slow, hold +0.121 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/closure_run24.rst |
-| Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 66,279 with `MAC_LANES = 1`, buffers and ties aside, 8,156 flops, pass (65,953 at commit 1fe2b1f) | `make cells` in CI at commit 64d0e0a, run24's sign-off `size` |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run25, extracted (sign-off `slack`): setup -1.271 ns in `func` and `capture` at the slow corner (2,088 of 16,877 endpoints, TNS -744.9 ns), +1.622 ns typical, +2.424 ns fast; `shift` +4.270 / +5.518 / +6.233 ns; hold **-0.078 / -0.089 / -0.098 ns** at slow / typical / fast in `func` and `capture` (5, 10 and 16 endpoints), `shift` -0.061 / -0.089 / -0.098 ns. On the way, with sign-off's corner capacitances: -0.441 ns at detailed placement, -0.729 ns at the end of the tree stage with hold met, -1.799 ns on the global routes, -0.779 ns (TNS -725) with hold met after their repair, -1.271 ns on the flow's own extraction. Run24 (64d0e0a): -1.690 ns, hold -0.038 ns | runs/closure_run25.rst (make signoff, e019fe9 and 8c43452) |
+| Fabric clock | 20 ns | run25 extracted: +7.222 ns setup slow, hold +0.111 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/closure_run25.rst |
+| Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 65,953 with `MAC_LANES = 1`, buffers and ties aside, 8,156 flops, pass | run25's sign-off `size`; `make cells` in CI |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | Outline | 1.6:1, long side east-west, 52% start utilization; die area at most 3,371,000 um2 | die fixed at 2,322.24 x 1,451.52 um (1.600:1, 3,370,778 um2); 51.90% of cells and macros at the floorplan of run20's netlist | `make check` in CI at commit 44ab2ef |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | on run24's `final.odb`: 29,491 um2, 2.16% of the other cells; a gate within 59.8 um of every register; 24 spare flops (20 on `clk`, 4 on `fab_clk`), all in the chains and on tree leaves | placed-design check in run24's `make signoff` |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | on run25's `final.odb`: 28,366 um2, 2.07% of the other cells; a gate within 57.8 um of every register; 24 spare flops (20 on `clk`, 4 on `fab_clk`), all in the chains and on tree leaves | placed-design check (76 of 76) in run25's `make signoff` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
-| Bench | every run passes | 16 of 16 items | run24's sign-off at commit 64d0e0a; `make test` at commit 1fe2b1f |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.77% lines, 99.31% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | run24's sign-off at commit 64d0e0a; the same at commit 1fe2b1f (`make test`, `--only coverage`) |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | in run24's `make signoff`: reset four-state simulation pass, SRAM reset paths pass, scan shift pass (8 chains), placed design 76 of 76 on `final.odb`, views written and VIEWS CHECK PASS, clock report **fail** (register skew 0.652 ns slow and 0.399 ns fast on the extracted layout, against 0.30 ns; mean insertion 2.266 ns slow); latency pass in `make test`; review probe DR-18 to DR-21 and INJECT-IDLE pass, and each fails on its undone copy, at commit 1fe2b1f (runs/review_cases.rst) | runs/closure_run24.rst; `make test` in CI |
-| Global route | no overflow, then detailed routing | run24: no overflow with Metal2 at 0.65 (Metal2 demand 144,932), nor after the repair on the global routes and the antenna stage | runs/closure_run24.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run24: main passes 78.9 min at 14 threads with other work beside them (run23: 45.8 min alone) and 0 violations; the two antenna rounds stopped at their 30 iterations (43.9 and 18.2 min) and left **4 router violations**, shorts of one net against VSS; full sign-off (`--record`, SIGNOFF FAIL, 23 checks passed): the kit's DRC decks found no marker (2,735 s; density not checked), ir (1.383 mV, 0.115%), power (37.94 mW), clocks, gatesim 24 of 24, equiv, rtl, bench, mutants and coverage pass; **fail** routing and LVS (the short); **open** antenna (22 nets, worst ratio 350.7), electrical (slew 564 pins slow, 50 typical, 62 fast; one fan-out of 9), slack (above) | runs/closure_run24.rst, runs/signoff.csv |
+| Bench | every run passes | 16 of 16 items | run25's sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.77% lines, 99.31% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | run25's sign-off |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | in run25's `make signoff`: reset four-state simulation pass, SRAM reset paths pass, scan shift pass (8 chains), placed design 76 of 76 on `final.odb`, views written and VIEWS CHECK PASS, clock report **fail** (register skew 0.919 ns slow and 0.479 ns fast on the extracted layout, against 0.30 ns; mean insertion 2.113 ns slow); latency pass in `make test`; review probe DR-18 to DR-21 and INJECT-IDLE pass, and each fails on its undone copy, at commit 1fe2b1f (runs/review_cases.rst) | runs/closure_run25.rst; `make test` in CI |
+| Global route | no overflow, then detailed routing | run25: no overflow, nor after the repair on the global routes (three legalizations, each routed again incrementally) and the antenna stage | runs/closure_run25.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run25: main passes 71.1 min at 14 threads alone on the machine, stopped at their 30 iterations with **5 violations in the router's report** (one net at IMEM bank 3's pin edge); two antenna rounds 24.6 and 16.3 min, 6 in the router's report at the end; full sign-off (`--record`, SIGNOFF FAIL, 23 checks passed): routing's items (0 violations, 0 shorts, 0 opens) and LVS's items (210,208 instances, 0 shorts, 0 opens) pass, and the two checks fail only on their stale pending rows; the kit's DRC decks found no marker (density not checked), ir (1.227 mV, 0.102%), power (38.63 mW), clocks, gatesim 24 of 24, equiv, rtl, bench, mutants and coverage pass; **open** antenna (22 nets, worst ratio 316.9), electrical (slew 530 pins slow, 44 typical, 50 fast), slack (above) | runs/closure_run25.rst, runs/signoff.csv |
 
 ## RTL freeze
 
@@ -87,50 +90,41 @@ specification fixes.
 
 ## What is open
 
-- Setup: -1.690 ns on run24's detailed route at sign-off (TNS -2,195 ns).
-  On its repaired global routes the largest classes were the load word's
-  SEC-DED syndrome into the register files of all three cores (960
-  endpoints, -1.516 ns: `load_word_q` through the syndrome's XOR tree to
-  the write enable), the resync state copies into the register files
-  (launched 0.37 ns late) and the voted forwards into the MAC lanes (a
-  forward register driving 169 fF across the die). Commit 1fe2b1f
-  registers the syndrome beside the load word; its trial (run25p, not
-  routed) read -1.051 ns on the repaired global routes. No full run of it
-  yet (runs/closure_run24.rst).
-- Hold: one endpoint at -0.038 ns slow (`u_imem/clear_index_q[7]` into IMEM
-  bank 0's `A_ADDR[7]`) and one at -0.0003 ns fast (a resync copy into a
-  scan input) on run24's route; the repair on the global routes had met
-  hold with +0.011 ns at the slow corner.
-- Routing and LVS: run24's antenna rounds stopped at their 30 iterations
-  with four shorts of `u_imem/net12818` against IMEM bank 3's Metal4
-  supply pin at the bank's lower edge, where the net's route from below the
-  bank to the channel west of it goes up on Metal4 into the bank.
-  Neither the router run again on the database (2 left) nor the net routed
-  again alone with a new global route on Metal2 to Metal5 (3 left) cleared
-  them (runs/closure_run24.rst); no fix is in the flow yet.
-- Slew: 564 pins at the slow corner, 50 at typical and 62 at fast, worst
-  DMEM bank 3's tied `A_BIST_DIN` and `A_BIST_MEN` pins (1.096 ns at the
-  slow corner against 0.595 ns), although no tie cell drives more than four
-  SRAM pins; one fan-out of 9 against 8.
-- Antennas: 22 nets after run24's route (run23: 14), most of them on the
-  banks' inputs in the pin rows, where the diodes find no room. The ECO
-  stage runs no antenna round, since `repair_antennas` stopped there with a
-  segmentation fault on run22.
-- Clock: register skew 0.652 ns slow on run24's extracted layout against
-  0.30 ns (the clock report fails), 0.543 ns on its repaired global routes;
-  run25p's tree read 0.373 ns there.
+- Setup: -1.271 ns on run25's detailed route at sign-off (TNS -744.9 ns),
+  worst from the DMEM scrubber's request index through bank 1's arbiter
+  into the bank's address. On its repaired global routes (-0.779 ns) the
+  largest classes were the resync state copies into the register files of
+  cores b and c (480 and 465 endpoints, -0.78 ns, logic), core b's
+  `wb_load_q` into core a's register file (300 endpoints, -0.65 ns) and the
+  clock-gate enables, which a gate captures 0.54 to 0.76 ns before the
+  registers launch (runs/closure_run25.rst).
+- Hold: -0.078 ns slow (5 endpoints, the host's write data into IMEM bank
+  3's `A_DIN`), -0.089 ns typical (10) and -0.098 ns fast (16, the host's
+  crossing data into resync scan inputs) on run25's route; the repair on
+  the global routes had met hold with +0.167 / +0.026 ns.
+- Clock: register skew 0.919 ns slow on run25's extracted layout against
+  0.30 ns (the clock report fails; latest `u_imem/u_scrub.state_q[0]` at
+  2.715 ns), 0.384 ns on its repaired global routes.
+- Route: the router's report ends with violations of one net at IMEM bank
+  3's pin edge in run24 (a short that sign-off found) and run25 (6, which
+  sign-off's routing, DRC and LVS checks do not find), both over a VSS! pin
+  of the bank under its lowest Metal5 strap; the main passes stopped at
+  their 30 iterations with 5. A reroute with Metal4 blocked over the banks
+  made it worse (18). Keeping signal guides off the band between a bank's
+  pin edge and its lowest strap has not been tried (runs/closure_run25.rst).
+- Slew: 530 pins at the slow corner, 44 at typical and 50 at fast, worst
+  `u_resync/_0550_/B` (1.218 ns against 0.8 ns) and IMEM bank 3's tied
+  `A_BIST_ADDR` pins.
+- Antennas: 22 nets after run25's route (run24: 22, run23: 14), most of
+  them on the banks' inputs in the pin rows, where the diodes find no room.
+  The ECO stage runs no antenna round, since `repair_antennas` stopped there
+  with a segmentation fault on run22.
 - Global-route estimate: on run22's routed database the estimate and the
   extraction agree on average over the failing endpoints (the extraction
   0.023 ns worse, 80% within -0.28 to +0.24 ns), but the DMEM banks'
-  `A_ADDR` and `A_DIN` pins read up to 1.0 ns worse extracted.
-- Respin: run24's `make signoff` built the respin on its layout. Both ECO
-  routes left 5 violations, the base's short and 3 shorts of the patched net
-  `u_dmem/held_write`, and the respin read -3.641 ns of setup on its
-  extraction against the base's -1.690 ns (run22's layout: 0.71 ns apart);
-  the respin scripts run no repair of route violations. The respin's
-  sign-off verdict is SIGNOFF FAIL (24 passed; routing, LVS and `record`
-  fail, since `make signoff` runs it without `--record` and
-  runs/signoff.csv has no respin row).
+  `A_ADDR` and `A_DIN` pins read up to 1.0 ns worse extracted. Run25 read
+  -0.779 ns on its repaired global routes and -1.271 ns extracted.
+RESPIN_OPEN
 - Release 1.0 is not tagged: no `make signoff` has yet signed off either
   revision.
 - Mutants 19 and 23 cannot change anything at the ports, as
@@ -234,12 +228,12 @@ views-check`. A failed step does not
 stop the ones after it, and a check whose database is missing counts as failed.
 Each step's result is written to `build/signoff_summary.txt` and printed at the
 end with the sign-off verdict. The target fails unless every step passed, and
-`SIGNOFF OPEN` counts as a pass, since the command exits 0 then. Run24 ran it
+`SIGNOFF OPEN` counts as a pass, since the command exits 0 then. Run25 ran it
 with `THREADS=14 SIGNOFF_JOBS=10` (`SIGNOFF_JOBS`, the sign-off's parallel
-checks, defaults to `THREADS`) with other work beside it: the flow to
-`final.gds` took 3 h 38 min (run23, alone: 2 h 36 min), the views 3 min, the
-sign-off run 46 min (DRC 2,735 s) and the own checks 6 min, before the
-respin's part began (runs/closure_run24.rst). `make signoff
+checks, defaults to `THREADS`): the flow to `final.gds` took 3 h 35 min with
+the route alone on the machine (113.5 min of it the detailed route), the
+views 3 min, the sign-off run 35 min and the own checks 3.5 min, before the
+respin's part began (runs/closure_run25.rst). `make signoff
 SIGNOFF_KEEP_FLOW=1` keeps the stage databases in `build/flow` and remakes
 only the stages whose inputs are newer than their databases, so that a run
 restarts from the stage that changed; everything after the flow runs as
