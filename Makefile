@@ -240,12 +240,12 @@ $(SCAN_SIM)/netlist.v: $(SCAN_DB) scripts/write_netlist.tcl
 # on the order of delta cycles.
 scan-sim: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_SIM)
-	sed -E 's/^( *)(sg13g2_sdfrbpq_[12]|sg13g2_sdfrbp_1) /\1\2_delayed /' $(SCAN_NETLIST) >$(SCAN_SIM)/netlist_sim.v
+	sed -E 's/^( *)(sg13g2_sdfrbpq_[12]|sg13g2_sdfrbp_[12]) /\1\2_delayed /' $(SCAN_NETLIST) >$(SCAN_SIM)/netlist_sim.v
 	test $$(grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST)) -eq $$(grep -cE '^ *sg13g2_sdf\w+_delayed ' $(SCAN_SIM)/netlist_sim.v) \
 	  || { echo "scan flops of a type without a delayed model in tb/cells"; exit 1; }
 	iverilog -g2012 -DFUNCTIONAL -s scan_shift -o $(SCAN_SIM)/scan_shift.vvp $(SIM_CELLS) $(SIM_SRAM) \
 	  tb/cells/sg13g2_sdfrbpq_1_delayed.sv tb/cells/sg13g2_sdfrbpq_2_delayed.sv tb/cells/sg13g2_sdfrbp_1_delayed.sv \
-	  $(SCAN_SIM)/netlist_sim.v \
+	  tb/cells/sg13g2_sdfrbp_2_delayed.sv $(SCAN_SIM)/netlist_sim.v \
 	  tb/scan_shift.sv 2>$(SCAN_SIM)/compile.log || { cat $(SCAN_SIM)/compile.log; exit 1; }
 	timeout 1200 vvp -n $(SCAN_SIM)/scan_shift.vvp +chains=$(SCAN_REPORT) 2>&1 | tee $(SCAN_SIM)/scan_shift.log
 	! grep -q ERROR $(SCAN_SIM)/scan_shift.log

@@ -200,7 +200,7 @@ failing under them; open antenna, slack and electrical.
   ``A_DOUT`` pin); every port buffered.
 - Antenna: 22 nets, worst ratio 316.9 at ``u_imem/u_bank0/net9741``
   (Metal3, IMEM bank 0's ``A_WEN``).
-- Passing: DRC (0 markers), routing's and LVS's items, placement, macros,
+- Passing: DRC (0 markers, 2,054 s), routing's and LVS's items, placement, macros,
   grid, clocks (port skew 0.257 ns, clock slew 77 ps), ir (1.227 mV,
   0.102% on VSS; 1.17 mV on VDD), power (38.63 mW), gatesim 24 of 24,
   equiv, rtl, bench 16 of 16, mutants, coverage (99.77% lines, 99.31%
@@ -224,6 +224,37 @@ ns) and 1,450 ns of TNS, passes every routing and LVS item, and brings
 fan-out within its limit; hold is worse (-0.098 ns at 16 endpoints against
 -0.038 ns at one), and so is the register skew of the extraction (0.919
 against 0.652 ns).
+
+The respin in run25's make signoff
+==================================
+
+``make signoff`` went on to the respin on run25's finished layout (build
+``/var/cache/kdsp-run25/respin``, 11:54 to 12:46): respin synthesis pass; the
+east change's script patched 12 targets in ``u_dmem/`` (120 pins connected,
+87 nets touched, 11 observation points left to the flag change, as designed),
+the flag's 4 targets (68 pins, 55 nets, 0 points left); each found all
+210,208 cells with their masters and places unchanged, and each route took
+4.5 min at 14 threads and ended with 0 violations. The respin's finish stage
+read -2.251 ns of setup at the slow corner (TNS -852.6 ns, 2,164 endpoints)
+and the base's hold misses. The change costs 0.98 ns here (1.95 ns on
+run24's layout, 0.71 ns on run22's).
+
+Respin sign-off (``--record``, commit e019fe9's Makefile change):
+**SIGNOFF FAIL**, 24 checks passed, DRC among them (0 markers, 2,109 s);
+routing and lvs fail only on their pending rows from run24, with every item
+under them passing, and the rows are removed; antenna (22 nets), slack and
+electrical (slew 535 / 44 / 50 pins) are open. Setup -2.251 ns, worst from
+``u_host/u_regs/access_addr_q[5]`` into DMEM bank 1's ``A_ADDR[4]``; hold
+-0.078 ns slow, -0.089 ns typical, -0.098 ns fast, as the base. The record
+item wrote the respin's 23 figures to runs/signoff.csv.
+
+The respin's own checks: views check, reset simulation and layer comparison
+(10 layers below Metal1, LAYER COMPARE PASS) pass; the clock report fails
+as the base's (0.919 ns); the scan shift simulation failed before it ran,
+since ``final.odb`` holds one ``sg13g2_sdfrbp_2`` (a spare flop sized up by
+the repair) and ``tb/cells`` had no delayed model for that type. With the
+model added (``tb/cells/sg13g2_sdfrbp_2_delayed.sv``), ``make scan-sim`` on
+the respin's ``final.odb`` passes, eight chains back in order (1.3 min).
 
 The route's last violations
 ===========================

@@ -22,3 +22,26 @@ kozhikode_dsp,setup_slack_ns,-1.27075
 kozhikode_dsp,synth_cells,72920
 kozhikode_dsp,timed_endpoints,51819
 kozhikode_dsp,wire_length_um,7.01634e+06
+kozhikode_dsp_respin,bench_cycles,9122
+kozhikode_dsp_respin,bench_east_first_word_cycles,5
+kozhikode_dsp_respin,bench_east_words_per_cycle,1
+kozhikode_dsp_respin,bench_issue_per_cycle,1
+kozhikode_dsp_respin,bench_mac_lanes,1
+kozhikode_dsp_respin,bench_mac_per_cycle,0.9961
+kozhikode_dsp_respin,bench_resync_cycles,33
+kozhikode_dsp_respin,bench_west_readable_cycles,3
+kozhikode_dsp_respin,bench_west_words_per_cycle,1
+kozhikode_dsp_respin,cell_area_um2,1.40144e+06
+kozhikode_dsp_respin,core_area_um2,3.20874e+06
+kozhikode_dsp_respin,die_area_um2,3.37078e+06
+kozhikode_dsp_respin,excepted_endpoints,824
+kozhikode_dsp_respin,exceptions,13
+kozhikode_dsp_respin,hold_slack_ns,-0.098137
+kozhikode_dsp_respin,mac_per_lane_cycle,0.9961
+kozhikode_dsp_respin,max_delays_ns,7.407
+kozhikode_dsp_respin,period_ns,7.407
+kozhikode_dsp_respin,power_mw,38.6339
+kozhikode_dsp_respin,setup_slack_ns,-2.25134
+kozhikode_dsp_respin,synth_cells,72915
+kozhikode_dsp_respin,timed_endpoints,51827
+kozhikode_dsp_respin,wire_length_um,7.02279e+06

@@ -124,7 +124,15 @@ specification fixes.
   0.023 ns worse, 80% within -0.28 to +0.24 ns), but the DMEM banks'
   `A_ADDR` and `A_DIN` pins read up to 1.0 ns worse extracted. Run25 read
   -0.779 ns on its repaired global routes and -1.271 ns extracted.
-RESPIN_OPEN
+- Respin: run25's `make signoff` built the respin on its layout. Both ECO
+  routes ended with 0 violations and every cell unchanged; the respin read
+  -2.251 ns of setup against the base's -1.271 ns (run24's layout: 1.95 ns
+  apart, run22's: 0.71 ns), worst from the host's access address into DMEM
+  bank 1's address. Its sign-off verdict is SIGNOFF FAIL with 24 checks
+  passed, DRC clean, routing's and LVS's items all passing and only their
+  stale pending rows failing; antenna, slack and electrical stay open as in
+  the base. Its scan shift simulation failed for want of a delayed model of
+  `sg13g2_sdfrbp_2` and passes with it (runs/closure_run25.rst).
 - Release 1.0 is not tagged: no `make signoff` has yet signed off either
   revision.
 - Mutants 19 and 23 cannot change anything at the ports, as
@@ -278,7 +286,8 @@ finished layout, each routing its nets with 0 violations and every cell's
 master and place unchanged (runs/closure_run23.rst, runs/respin_eco.rst), and
 in run24's `make signoff` on its layout, where each kept every cell and left
 5 violations, among them 3 shorts of the patched net `u_dmem/held_write`
-(runs/closure_run24.rst).
+(runs/closure_run24.rst), and in run25's on its layout, where each kept
+every cell and routed with 0 violations in 4.5 min (runs/closure_run25.rst).
 
 Test programs are assembled from `tests/cases/*.S` by `make -C tests/cases`;
 their images are committed beside them.
