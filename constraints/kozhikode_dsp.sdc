@@ -1,6 +1,7 @@
 # Kozhikode-DSP constraints
 
-# Sign-off names the mode. The flow leaves it unset, so both test pins stay free and shift paths get hold repair.
+# Sign-off names the mode. The flow leaves it unset, so both test pins stay free, shift paths get hold repair and
+# scan_en's paths are timed at the functional periods.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -50,9 +51,11 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # Shift holds both test pins high: the chains shift, every clock gate is open and every SRAM enable is held low.
+    # Shift holds scan_mode high and leaves scan_en free, since scan_en changes inside every pattern, between the
+    # shift and the capture. Its paths into the scan flops' enables, the clock gates' test enables and the SRAM
+    # enables are timed against its 3.7 ns budget at the 40 ns shift period on both clocks, and the shift paths and
+    # the functional paths are timed at that period beside them.
     set_case_analysis 1 [get_ports scan_mode]
-    set_case_analysis 1 [get_ports scan_en]
   }
 }
 
@@ -168,10 +171,10 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
 
 # Test pins in the flow
 if {$mode eq "flow"} {
-  # The flow leaves scan_mode and scan_en free, so that shift paths are timed and get hold repair. The pins
-  # themselves change only between patterns and sign-off holds them by case analysis, so no path from them is
-  # timed here.
-  set_false_path -from $test_inputs
+  # The flow leaves scan_mode and scan_en free, so that shift paths are timed and get hold repair. scan_mode stays
+  # high through a whole test and every signed-off mode holds it by case analysis, so no path from it is timed here.
+  # scan_en is timed against its budget at the functional periods, which bounds it more tightly than shift mode.
+  set_false_path -from [get_ports scan_mode]
 }
 
 # Asynchronous resets

@@ -59,6 +59,10 @@ module dsp_core #(
   localparam logic [2:0] PHASE_FINAL = 3'd4;
   localparam logic [1:0] LAST_STEP   = (MAC_LANES == 2) ? 2'd1 : 2'd3;
 
+  // dsp_core_csr's compressed indices of minstret and minstreth
+  localparam logic [3:0] CSR_INDEX_MINSTRET  = 4'd10;
+  localparam logic [3:0] CSR_INDEX_MINSTRETH = 4'd12;
+
   // redirect state
   (* keep *) logic redirect_q;
   (* keep *) logic redirect_request_q;
@@ -275,6 +279,7 @@ module dsp_core #(
   (* keep *) logic mem_accumulate_high_q;
   logic        mem_mac_write_q;
   logic        mem_mac_clear_q;
+  logic        mem_sets_instret_q;
   logic        mem_lane_q;
   logic        mem_high_q;
   logic        mem_request_q;
@@ -311,6 +316,7 @@ module dsp_core #(
   logic [31:0] wb_result_q;
   logic        wb_load_q;
   logic [2:0]  wb_funct3_q;
+  logic        wb_sets_instret_q;
 
   // WB stage
   logic        receive_clk;
@@ -330,6 +336,8 @@ module dsp_core #(
   logic        wb_write_enable;
   logic [31:0] wb_data;
   logic        retire_now;
+  logic        count_now;
+  logic        count_q;
   logic [36:0] voted_write;
   logic        mismatch_write;
   logic [2:0]  minority_write;
@@ -819,7 +827,7 @@ module dsp_core #(
     .return_select    (ex_fire & ex_mret_q),
     .trap_return      (ex_fire & ex_mret_q),
     .count_cycle      (run & ~halt_q),
-    .count_instruction(retire),
+    .count_instruction(count_q),
     .irq_external     (irq_external),
     .irq_pending      (irq_pending),
     .trap_vector      (trap_vector),
@@ -946,6 +954,7 @@ module dsp_core #(
     mem_mac_q       <= ex_mac_q;
     mem_mac_write_q <= ex_mac_write_q;
     mem_mac_clear_q <= ex_mac_clear_q;
+    mem_sets_instret_q <= ex_csr_q & ex_csr_write_q & ((ex_csr_index_q == CSR_INDEX_MINSTRET) | (ex_csr_index_q == CSR_INDEX_MINSTRETH));
     mem_lane_q      <= ex_lane_q;
     mem_high_q      <= ex_funct3_q[1:0] != 2'b00;
     mem_write_q     <= request_write;
@@ -1056,6 +1065,7 @@ module dsp_core #(
     wb_result_q   <= mem_value;
     wb_load_q     <= mem_load_q;
     wb_funct3_q   <= mem_funct3_q;
+    wb_sets_instret_q <= mem_sets_instret_q;
   end
 
   // Register the load word in W1 with no logic ahead of it, because the
@@ -1158,6 +1168,12 @@ module dsp_core #(
   // An uncorrectable load does not retire. The count follows one cycle
   // later, so the syndrome only reaches a flop.
   assign retire_now = wb_valid_q & ~fault_q & ~(wb_load_q & load_uncorrectable);
+
+  // An instruction that writes minstret or minstreth is not counted on top
+  // of its own write: the value written is the value that the next
+  // instruction reads (RISC-V unprivileged ISA, Zicsr, CSR Instructions).
+  // Its retire pulse still goes to the resync controller.
+  assign count_now = retire_now & ~wb_sets_instret_q;
 
   assign rf_write = {wb_write_enable, wb_rd_q, wb_data};
 
@@ -1339,6 +1355,7 @@ module dsp_core #(
       vote_mismatch  <= 1'b0;
       vote_minority  <= 3'b000;
       retire         <= 1'b0;
+      count_q        <= 1'b0;
       fetch_ce       <= 1'b0;
       fetch_ue       <= 1'b0;
       load_ce        <= 1'b0;
@@ -1348,6 +1365,7 @@ module dsp_core #(
       vote_mismatch  <= flag_exmem_q | flag_memwb_q | flag_write_q;
       vote_minority  <= minority_exmem_q | minority_memwb_q | minority_write_q;
       retire         <= retire_now;
+      count_q        <= count_now;
       fetch_ce       <= head_correct;
       fetch_ue       <= id_advance & head_uncorrectable;
       load_ce        <= wb_valid_q & wb_load_q & load_error & ~load_uncorrectable & ~fault_q;

@@ -48,7 +48,7 @@ sdc = ["constraints/kozhikode_dsp.sdc"]
 name = "capture"
 sdc = ["constraints/kozhikode_dsp.sdc"]
 
-# Both test pins high, 40 ns on both clock pins
+# scan_mode high, scan_en free and timed against its budget, 40 ns on both clock pins
 [[mode]]
 name = "shift"
 sdc = ["constraints/kozhikode_dsp.sdc"]
