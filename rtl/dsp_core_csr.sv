@@ -308,6 +308,7 @@ module dsp_core_csr (
   assign minstret_count  = minstret_q + 64'd1;
   assign minstret_enable = ~run | count_instruction | write_minstret_low | write_minstret_high | state_instret;
 
+  // A write of one half keeps the other half as it is, since the writing instruction is not counted.
   always_comb begin
     minstret_next = minstret_count;
     if (!run) begin
@@ -315,9 +316,9 @@ module dsp_core_csr (
     end else if (state_instret) begin
       minstret_next = state_wdata;
     end else if (write_minstret_low) begin
-      minstret_next[31:0] = write_data;
+      minstret_next = {minstret_q[63:32], write_data};
     end else if (write_minstret_high) begin
-      minstret_next[63:32] = write_data;
+      minstret_next = {write_data, minstret_q[31:0]};
     end
   end
 
