@@ -695,6 +695,7 @@ package kdsp_model_pkg;
       bit uses_rs1;
       bit uses_rs2;
       bit trapped;
+      bit sets_instret;
 
       if (halted) return;
       steps++;
@@ -745,6 +746,7 @@ package kdsp_model_pkg;
       b = x[rs2[3:0]];
       next_pc = pc + 4;
       trapped = 0;
+      sets_instret = 0;
 
       case (opcode)
         7'b0110111: write_rd(rd, imm_u);
@@ -845,6 +847,7 @@ package kdsp_model_pkg;
                 default: result = csr_value & ~operand;
               endcase
               if (writes) void'(csr_write(number, result));
+              sets_instret = writes && (number == 12'hB02 || number == 12'hB82);
               write_rd(rd, csr_value);
             end
           end
@@ -879,7 +882,11 @@ package kdsp_model_pkg;
         // a jump to itself can only be left by an interrupt
         if (next_pc == pc && opcode != 7'b1100011) waiting = 1;
         pc = next_pc;
-        minstret++;
+
+        // An instruction that writes minstret or minstreth is not counted,
+        // because the next instruction must read the value written (RISC-V
+        // unprivileged ISA, Zicsr chapter, section CSR Instructions).
+        if (!sets_instret) minstret++;
       end
     endfunction
 

@@ -635,7 +635,32 @@ module kdsp_tb;
     if (status !== model.status) fail($sformatf("STATUS %08h, model %08h", status, model.status));
     check_no_resync();
     check_dmem(0, 1023, 0);
+    check_instret_writes();
     test_fetch_interrupts();
+  endtask
+
+  // Check the minstret reads that isa stores at 0x1100 against fixed
+  // values, since the model could carry the same miscount as the RTL.
+  task automatic check_instret_writes();
+    logic [31:0] reads [8];
+    logic [31:0] expected [8];
+    string what [8];
+
+    expected = '{32'd1000, 32'd1012, 32'd1015, 32'd2001, 32'd7, 32'd0, 32'd8, 32'd0};
+    what = '{"minstret read after csrw minstret", "minstret read twelve instructions later",
+             "old value returned by csrrw minstret", "minstret read one instruction after csrrw",
+             "minstreth read after csrw of both halves", "minstret read after the carry",
+             "minstreth read after the carry", "minstreth read after minstret went from all ones to zero"};
+    for (int index = 0; index < 8; index++) bus_read(14'h1100 + 14'(index * 4), reads[index]);
+    $display("[%0d] minstret writes read back %0d, %0d, %0d, %0d, then %0d, %0d, %0d, %0d", clk_cycles,
+             reads[0], reads[1], reads[2], reads[3], reads[4], reads[5], reads[6], reads[7]);
+
+    if (reads[1] - reads[0] != 32'd12) fail($sformatf("minstret counted %0d between two reads, expected 12",
+                                                         reads[1] - reads[0]));
+    for (int index = 0; index < 8; index++) begin
+      if (reads[index] !== expected[index]) fail($sformatf("%s: %0d, expected %0d", what[index], reads[index],
+                                                           expected[index]));
+    end
   endtask
 
   // Straight-line issue rate, and interrupts taken while IF and the receive

@@ -322,6 +322,47 @@ _start:
   addi t1, t1, -1000
   sltiu t1, t1, 4
   put t1
+
+  # Write minstret and read it back at 0x1100. The value written must be
+  # the value that the next instruction reads, so the writing instruction
+  # is not counted on top of its write.
+  li s1, 0x1100
+  li t0, 1000
+  csrw minstret, t0
+  csrr t1, minstret
+  sw t1, 0(s1)
+  .rept 10
+  nop
+  .endr
+  csrr t1, minstret
+  sw t1, 4(s1)
+  li t0, 2000
+  csrrw t1, minstret, t0
+  sw t1, 8(s1)
+  csrr t1, minstret
+  sw t1, 12(s1)
+
+  # Write the high half with the low half at all ones. An increment on top of
+  # either write carries into the high half or moves the low half.
+  li t0, -1
+  li t2, 7
+  csrw minstret, t0
+  csrw minstreth, t2
+  csrr t1, minstreth
+  csrr t0, minstret
+  csrr t2, minstreth
+  sw t1, 16(s1)
+  sw t0, 20(s1)
+  sw t2, 24(s1)
+
+  # write all ones, then zero, to the low half
+  li t0, -1
+  csrw minstreth, zero
+  csrw minstret, t0
+  csrw minstret, zero
+  csrr t1, minstreth
+  sw t1, 28(s1)
+  li s1, 0
   fence
   .word 0x0000100F
   wfi
