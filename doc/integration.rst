@@ -148,11 +148,11 @@ release.
 Port budgets
 ============
 
-Each budget is an external delay against the named clock's edge at the block's
-own clock pin, with a minimum of 0 ns. The block meets its internal share with
-its own clock insertion included, so the top must meet the external delay from
-the same edge at the block's pin. The Liberty views of the release carry these
-arcs for each corner.
+Each budget is an external delay against the named clock's mean arrival at the
+block's registers, with a minimum of 0 ns, so balance the top's tree to the
+block's insertion delay as given under `Clocks`_. The budgets of ``rst_n`` and
+``fab_rst_n`` are the exception. They count from the clock's edge at the block's
+clock pin. The Liberty views of the release carry these arcs for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +174,12 @@ arcs for each corner.
      - ``fab_clk``
      - 10 ns in and out
      - ``sg13g2_buf_4``, 20 fF
-   * - ``rst_n``, ``scan_mode``, ``scan_en``
+   * - ``rst_n``
      - ``clk``
+     - 3.7 ns
+     - ``sg13g2_buf_4``, 15 fF
+   * - ``scan_mode``, ``scan_en``
+     - ``clk`` and ``fab_clk``
      - 3.7 ns
      - ``sg13g2_buf_4``, 15 fF
    * - ``scan_in``, ``scan_out``
@@ -200,10 +204,11 @@ Resets and scan
 ===============
 
 Both resets are active low and may be asserted alone. ``rst_n`` is sampled on
-``clk`` through a two-flop synchronizer, so it must stay low for at least two
-``clk`` cycles with ``clk`` running. ``fab_rst_n`` is asserted asynchronously and released
-through a two-flop synchronizer on ``fab_clk``. What each reset does at the
-ports is given in the interface specification, section Resets.
+``clk`` through a two-flop synchronizer. It must stay low for at least four
+``clk`` cycles with ``clk`` running, so that the fabric side sees the reset.
+``fab_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer on ``fab_clk``. What each reset does at the ports is given in the
+interface specification, section Resets.
 
 The block has full scan with eight chains.
 
@@ -222,10 +227,12 @@ The block has full scan with eight chains.
      - 100
 
 ``scan_mode`` high bypasses the reset synchronizers and ``scan_en`` high shifts
-the chains, opens every clock gate and holds all SRAMs disabled. In the
-``capture`` and ``shift`` modes hold ``rst_n`` and ``fab_rst_n`` high and
-change them only between patterns, because no path from them is timed in those
-modes. In functional use tie ``scan_mode`` and ``scan_en`` low. ``scan_out``
+the chains, opens every clock gate and holds all SRAMs disabled. ``scan_en``
+changes between the shift and the capture of each pattern, and its budget is
+timed at the 40 ns shift period on both clocks, so allow a cycle of that length
+after each change. In the ``capture`` and ``shift`` modes hold ``rst_n`` and
+``fab_rst_n`` high and change them only between patterns, because no path from
+them is timed in those modes. In functional use tie ``scan_mode`` and ``scan_en`` low. ``scan_out``
 has no function then. The SRAMs are not in the chains, and their built-in
 self-test inputs are tied off inside the block.
 

@@ -196,6 +196,7 @@ Both streams are valid/ready ports on ``clk``. A word moves at an edge where
 valid and ready are both high. ``west_ready``, ``east_valid`` and ``east_data``
 come straight from flops. Once ``east_valid`` is high it stays high with the
 same ``east_data`` until the word is taken, unless the core domain is reset.
+The west source may withdraw a word before it is taken.
 
 ``west_ready`` is low while the core domain is in reset, while CTRL.WEST_EN is
 low, while WEST_LENGTH is outside 2 to 1,024, and while the west FIFO or the
@@ -638,11 +639,12 @@ FAULT_CORE (0x20)
      - 0
      - Write 1 to flip the bit once. Reads 0.
 
-A one-time flip rewrites the register with the bit inverted in the first cycle
-in which the core writes no other register, or flips the bit of a write to that
-register in the same cycle. The fields, HOLD and ONCE take effect only
-while no resync runs. A write during a resync is held and applied when fetch
-restarts.
+A one-time flip reaches the core at the fourth ``clk`` edge after FAULT_CORE is
+written, while no resync runs. It then rewrites the register with the bit
+inverted in the first cycle in which the core writes no other register, or
+flips the bit of a write to that register in the same cycle. The fields, HOLD
+and ONCE take effect only while no resync runs. A write during a resync is held
+and applied when fetch restarts.
 
 Memory injection (0x24 to 0x30)
 -------------------------------
@@ -756,8 +758,8 @@ East stream registers (0x50, 0x54)
 A write to EAST_START with a nonzero count starts a burst, or queues it while
 one runs. A write while a burst runs and one is queued is dropped and sets
 STATUS.EAST_OVERRUN. A count of 0 is ignored. Reading EAST_START gives the last
-value written. Words wrap within DMEM (word index mod 1024). An uncorrectable
-word is sent as read and counted.
+value written, also one that was ignored or dropped. Words wrap within DMEM
+(word index mod 1024). An uncorrectable word is sent as read and counted.
 
 While EAST_EN is low, a burst reads ahead until its five places are full, and
 no new word is offered. A word that was offered when EAST_EN was cleared stays
@@ -835,18 +837,20 @@ CSRs
    * - ``mie``
      - MEIE (bit 11) only
    * - ``mip``
-     - Read-only, MEIP (bit 11)
+     - MEIP (bit 11)
    * - ``mtvec``, ``mscratch``, ``mepc``, ``mcause``, ``mtval``
      - Read and write
    * - ``mcycle``, ``mcycleh``
      - Cycles with CTRL.RUN high and no resync halting the cores
    * - ``minstret``, ``minstreth``
-     - Retired instructions
+     - Retired instructions, where a write gives the value that the next
+       instruction reads
    * - ``mvendorid``, ``marchid``, ``mimpid``, ``mhartid``
      - Read-only 0
 
 Any other CSR number, or a write to a read-only CSR number, is an illegal
-instruction.
+instruction. A write to ``misa`` or ``mip`` is ignored. The read-only numbers
+are those of ``mvendorid``, ``marchid``, ``mimpid`` and ``mhartid``.
 
 MAC instructions
 ----------------
@@ -1088,7 +1092,7 @@ The acknowledge is registered 6.7 ns before the ``fab_clk`` edge at 140 ns, and
 the bound counts the extra synchronizer edge, so the third cycle of the
 sub-word store leaves the wait states unchanged. IMEM has no sub-word
 write-back, and its grant comes three cycles earlier. Without a bank conflict a
-memory read takes 5 or 6 wait states. Three cases add to the bound:
+memory read takes 4 to 6 wait states. Three cases add to the bound:
 
 * The handshake returns to idle before the next request can be raised. A
   transfer whose address phase comes less than four ``fab_clk`` cycles after
@@ -1167,7 +1171,7 @@ Each domain's reset can be asserted alone. The fabric domain enters reset when
 the pin rises. The core domain enters reset at the fourth rising ``clk`` edge
 after ``rst_n`` falls and leaves it at the third rising edge after ``rst_n``
 rises. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for
-at least two ``clk`` cycles.
+at least four ``clk`` cycles.
 
 After power-up the outputs are undefined until the core domain's first reset
 has taken effect, so you must ignore ``east_valid``, ``west_ready`` and the

@@ -231,7 +231,8 @@ load value described above.
    * - ``mac`` back to back
      - none (one MAC a lane a cycle)
    * - Taken branch or jump
-     - 4 cycles (predicted not taken, resolved in EX)
+     - 4 cycles more than an ALU instruction, 5 in all (predicted not taken,
+       resolved in EX)
    * - Access to ``minstret`` or ``minstreth``
      - waits in ID until EX, MEM and WB are empty
    * - Store, CSR write or MRET directly behind a load, or with one
@@ -241,7 +242,7 @@ load value described above.
      - 1 cycle
    * - Trap found in EX directly behind a load, or with one instruction
        between
-     - 4 cycles (fetched again)
+     - 5 cycles on top of the load's own (fetched again)
    * - Fetched word with a correctable error
      - 1 cycle
    * - Load word with a correctable error
@@ -251,8 +252,8 @@ load value described above.
    * - Core store that loses its bank
      - none, but the next data-memory access waits until the store is
        granted
-   * - Core request to the bank of a byte or halfword store directly ahead
-       of it
+   * - Core load to the bank of a byte or halfword store directly ahead of
+       it
      - 3 stall cycles
 
 The multiplier arrays of the MAC lanes are 17 x 17 signed, so that they also
@@ -313,10 +314,10 @@ registered fault cancels it before its request is registered. A ``mac`` leaves
 EX at the earliest in the load's WB cycle, so it is in MEM together with the
 registered fault, which cancels its accumulate. A trap found in EX behind a load
 in MEM or WB is not entered. The instruction is sent back to fetch like a taken
-branch, and it returns to EX four cycles later, when the older load has either
-retired or taken its fault. Holding it in EX would make the hold depend on the
-address adder, which already drives the data-memory request. A load of a control
-register has no side effect, so it does not wait.
+branch, and it returns to EX five cycles after it left, when the older load has
+either retired or taken its fault. Holding it in EX would make the hold depend
+on the address adder, which already drives the data-memory request. A load of a
+control register has no side effect, so it does not wait.
 
 When the fault is taken, the instruction in WB writes no register and does not
 retire, and the instructions in MEM and EX are cancelled. A younger load in MEM
@@ -513,14 +514,15 @@ Fault injection
 The host can flip a chosen bit of a chosen register (x1 to x15) in one core,
 either once or on every write of that register, which models a stuck bit. A held
 flip also applies to the voted writes of a resync, and the faulty copy is wrong
-again after each resync. Where the restart instruction itself uses the register,
-the core is marked on the second resync. Where the program retires instructions
-between two uses, each use starts a resync that completes, and the core is
-marked on the fourth resync within the window. The host can also write a memory
-word with chosen data and check bits inverted. These commands exist so that
-voting, resync, failed-core marking, scrubbing and error counting can be tested
-at the block's ports. Their register fields are given in the Kozhikode-DSP
-interface specification.
+again after each resync. Where the restart instruction uses the register as a
+load address, the core is marked on the second resync. Where the instruction
+that uses it retires first, as an ALU instruction does, the core is marked on
+the fourth resync within the window. The same holds where the program retires
+instructions between two uses, because each use then starts a resync that
+completes. The host can also write a memory word with chosen data and check bits
+inverted. These commands exist so that voting, resync, failed-core marking,
+scrubbing and error counting can be tested at the block's ports. Their register
+fields are given in the Kozhikode-DSP interface specification.
 
 The resync controller drives the injection command (ONCE, HOLD, register index
 and bit) across the block to all three cores. Each core registers the command
@@ -703,20 +705,20 @@ Sub-word stores
 
 A store of a byte or halfword is a read-modify-write. The bank reads the word at
 the edge that ends the store's MEM cycle (edge E). DMEM captures it at E+1,
-merges the new bytes into the raw word and registers the merged word at E+2.
-The merge is encoded while a separate decoder finds the old word's syndrome.
-Because the code is linear, a corrected bit in a kept byte is then inverted in
-the data, and the syndrome is added to the check bits. The result equals the
-encoded merge of the corrected word. The word is written back from that
-register at edge E+3, so the bank's data-in and write enable come from flops
-through the bank's input multiplexer alone. No other requester is granted that
-bank at E+1, E+2 or E+3. A core request to that bank right behind the store
-therefore stalls the cores for three cycles, and a store to another bank goes
-ahead without a stall. Two sub-word stores to different banks can overlap, one
-stage apart. A correction of the old word is counted. If the old word is
-uncorrectable, the merged word is written with check bits 0 and 1 inverted. That
-pattern has even weight and keeps the word uncorrectable, and the error is
-counted.
+merges the new bytes into the raw word and registers the merged word at E+2. The
+merge is encoded while a separate decoder finds the old word's syndrome. Because
+the code is linear, a corrected bit in a kept byte is then inverted in the data,
+and the syndrome is added to the check bits. The result equals the encoded merge
+of the corrected word. The word is written back from that register at edge E+3,
+so the bank's data-in and write enable come from flops through the bank's input
+multiplexer alone. No other requester is granted that bank at E+1, E+2 or E+3. A
+core load to that bank right behind the store therefore stalls the cores for
+three cycles. A store to that bank is held, as a store that loses its bank, and
+a store to another bank goes ahead without a stall. Two sub-word stores to
+different banks can overlap, one stage apart. A correction of the old word is
+counted. If the old word is uncorrectable, the merged word is written with check
+bits 0 and 1 inverted. That pattern has even weight and keeps the word
+uncorrectable, and the error is counted.
 
 The read stage takes the store from the request voter's hold registers, which
 hold the request that the banks sampled at the last edge, and from a registered
@@ -752,11 +754,12 @@ correctable error is written back corrected, unless another write to that word
 was seen between the read and the write-back. A scrubber counts a corrected word
 once and an uncorrectable word again on each pass.
 
-The scrubber registers its grant and acts on it one edge later. Its request
-drops in the cycle after a grant, so a word that is written back takes one
-cycle more than before the next read is requested. Its wait count also runs one
-edge behind, and the aged flag is masked in the cycle after a grant, so the
-request still ages after exactly 1,024 lost cycles.
+The scrubber registers its grant and acts on it one edge later, and its request
+drops in the cycle after a grant. On an idle memory a scrubber reads one word
+every four ``clk`` cycles, so a pass takes 4,096 cycles, and each write-back
+adds two. Its wait count also runs one edge behind, and the aged flag is masked
+in the cycle after a grant, so the request still ages after exactly 1,024 lost
+cycles.
 
 The memory tells the scrubber, one edge after each write, whether its word was
 written. It builds this from registered copies of the writers (the sampled core
@@ -974,10 +977,10 @@ even if ``rst_n`` has risen again.
 A core-domain reset therefore keeps every word of IMEM and DMEM. An access that
 a bank samples up to the third edge completes, and a store, stream word or host
 write that has not reached its bank by then is not done. ``clk`` must run while
-``rst_n`` is low, and ``rst_n`` must stay low for at least two ``clk`` cycles to
-be sampled for certain. At power-up the core domain is in an unknown state
-until the fourth ``clk`` edge, so the memory contents are undefined until they
-are cleared or loaded.
+``rst_n`` is low, and ``rst_n`` must stay low for at least four ``clk`` cycles,
+so that the fabric side sees the reset. At power-up the core domain is in an
+unknown state until the fourth ``clk`` edge, so the memory contents are
+undefined until they are cleared or loaded.
 
 With ``scan_mode`` high both synchronizers are bypassed and each reset comes
 straight from its pin. What each reset alone does at the ports is given in the

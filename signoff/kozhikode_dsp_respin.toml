@@ -71,7 +71,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.u_pin_sync.stage1_q"]
 modes = ["func"]
-reason = "core reset pin, asserted at once and released through a two-flop synchronizer on clk"
+reason = "core reset pin, sampled on clk by a two-flop synchronizer in both directions"
 
 [[crossing]]
 scheme = "reset"
