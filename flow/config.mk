@@ -168,6 +168,8 @@ export DRT_ANTENNA_ROUNDS = 2
 # gave 792.
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_ITERATIONS = 300
+# Repairs that the ECO runs, in this order: ports, drive, setup, hold
+export ECO_REPAIRS ?= ports drive setup hold
 # A resized cell that legalization takes further than this (um) goes back to its old size (flow/eco.tcl)
 export ECO_REVERT_DISTANCE = 10
 # Run21b's two antenna rounds in the route stage left 25 nets of 114. In run22's ECO, repair_antennas stopped with a

@@ -60,13 +60,23 @@ set before [cell_names]
 # where the repair on its global routes had left 8. Sign-off's slow corner takes the extraction's capacitance times
 # 1.12. The ports get the buffers that sign-off wants between each port and its logic. Setup is repaired by sizing and pin swaps alone: a setup repair
 # with buffering on run21b's routed database stopped on RSZ-0074 (a net's global route reached 1 of its 5 pins).
+# ECO_REPAIRS names the repairs that run, in this order
 global_route -start_incremental
-eco_repair "port buffers" buffer_ports -inputs -outputs -max_utilization 75
-eco_repair "drive repair" repair_design -max_utilization 75 -slew_margin $::env(ECO_SLEW_MARGIN) \
-  -cap_margin $::env(ECO_SLEW_MARGIN)
-eco_repair "setup repair" repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_buffer_removal \
-  -max_iterations $::env(ECO_SETUP_ITERATIONS) -max_utilization 75 -verbose
-eco_repair "hold repair" repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 75 -verbose
+set repairs $::env(ECO_REPAIRS)
+if {"ports" in $repairs} {
+  eco_repair "port buffers" buffer_ports -inputs -outputs -max_utilization 75
+}
+if {"drive" in $repairs} {
+  eco_repair "drive repair" repair_design -max_utilization 75 -slew_margin $::env(ECO_SLEW_MARGIN) \
+    -cap_margin $::env(ECO_SLEW_MARGIN)
+}
+if {"setup" in $repairs} {
+  eco_repair "setup repair" repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_buffer_removal \
+    -max_iterations $::env(ECO_SETUP_ITERATIONS) -max_utilization 75 -verbose
+}
+if {"hold" in $repairs} {
+  eco_repair "hold repair" repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 75 -verbose
+}
 fence_new_cells $before
 # Only the new cells are moved out of fences that they do not belong to. Run22's ECO attempts moved every cell so,
 # and 35 antenna diodes that sat in fences went up to 234 um from their nets.

@@ -154,7 +154,8 @@ runs/route_run18.rst; the route stage also writes `5_2_route_passes.odb`
 before its antenna rounds, and `make finish FINISH_FROM=5_2_route_passes`
 finishes from it); `make eco` extracts the routed database in a session
 of its own, then adds port buffers and repairs the drive limits, setup (by
-sizing and pin swaps) and hold on the extracted routes, puts back a resized
+sizing and pin swaps) and hold on the extracted routes (`ECO_REPAIRS`, by
+default `ports drive setup hold`, names the repairs that run), puts back a resized
 cell and takes out a new buffer that legalization moved more than 10 um, and
 routes the changed nets again, and `make finish FINISH_FROM=5_3_eco` finishes
 from it (the default finish starts from the route, since no ECO attempt has
