@@ -1,7 +1,6 @@
 # Kozhikode-DSP constraints
 
-# Sign-off names the mode. The flow leaves it unset, so both test pins stay free, shift paths get hold repair and
-# scan_en's paths are timed at the functional periods.
+# Sign-off names the mode. The flow leaves it unset, so both test pins stay free and shift paths get hold repair.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -156,10 +155,12 @@ set_input_delay -clock fab_clk -max 3.7 [get_ports fab_rst_n]
 set_input_delay -clock fab_clk -min 0.0 [get_ports fab_rst_n]
 
 # Test pin budget
+# scan_en counts from clk alone. Against fab_clk as well, the crossing bound below would hold its whole tree, out to
+# every core flop, to 3.7 ns in shift mode, where its budget is timed at the 40 ns shift period.
 set_input_delay {*}$core_edge -max 3.7 $test_inputs
 set_input_delay {*}$core_edge -min 0.0 $test_inputs
-set_input_delay {*}$fabric_edge -max 3.7 -add_delay $test_inputs
-set_input_delay {*}$fabric_edge -min 0.0 -add_delay $test_inputs
+set_input_delay {*}$fabric_edge -max 3.7 -add_delay [get_ports scan_mode]
+set_input_delay {*}$fabric_edge -min 0.0 -add_delay [get_ports scan_mode]
 
 # Clock crossing
 # The host port crosses by a four-phase handshake on levels through two-flop synchronizers, and the held address and
@@ -173,7 +174,6 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
 if {$mode eq "flow"} {
   # The flow leaves scan_mode and scan_en free, so that shift paths are timed and get hold repair. scan_mode stays
   # high through a whole test and every signed-off mode holds it by case analysis, so no path from it is timed here.
-  # scan_en is timed against its budget at the functional periods, which bounds it more tightly than shift mode.
   set_false_path -from [get_ports scan_mode]
 }
 
