@@ -305,8 +305,20 @@ proc rebuffer_driver {inst} {
 }
 
 # Remove chains of four or more single-load rebuffer cells, which legalization would spread into long wires
+# The chains are taken out in the database: remove_buffers matches its arguments as patterns, so names with escaped
+# brackets match nothing, and with nothing matched it removes every buffer, the clock tree's too (run26's tree stage).
+proc signal_net {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {($output && [$iterm isOutputSignal]) || (!$output && [$iterm isInputSignal])} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 proc remove_rebuffer_chains {} {
-  set chained {}
+  set chains {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match *rebuffer* [$inst getName]]} continue
     set chain [list $inst]
@@ -314,11 +326,33 @@ proc remove_rebuffer_chains {} {
       lappend chain $next
     }
     if {[llength $chain] >= 4 && [rebuffer_driver $inst] eq ""} {
-      lappend chained {*}[lmap cell $chain {$cell getName}]
+      lappend chains $chain
     }
   }
-  puts "Rebuffer cells in chains: [llength $chained]"
-  if {[llength $chained]} {
-    remove_buffers {*}$chained
+  set removed 0
+  foreach chain $chains {
+    set source [signal_net [lindex $chain 0] 0]
+    set sink [signal_net [lindex $chain end] 1]
+    if {$source eq "NULL" || $sink eq "NULL" || [llength [$sink getBTerms]]} continue
+
+    # Move the chain's loads to its source net, then delete the cells and their nets
+    foreach iterm [$sink getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    set nets [lmap inst $chain {signal_net $inst 1}]
+    foreach inst $chain {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    incr removed [llength $chain]
+  }
+  puts "Rebuffer cells in chains: $removed removed from [llength $chains] chains"
+  if {$removed} {
+    estimate_parasitics -placement
   }
 }
