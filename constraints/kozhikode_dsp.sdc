@@ -155,18 +155,20 @@ set_input_delay -clock fab_clk -max 3.7 [get_ports fab_rst_n]
 set_input_delay -clock fab_clk -min 0.0 [get_ports fab_rst_n]
 
 # Test pin budget
-# scan_en counts from clk alone. Against fab_clk as well, the crossing bound below would hold its whole tree, out to
-# every core flop, to 3.7 ns in shift mode, where its budget is timed at the 40 ns shift period.
+# The flow counts scan_en from clk alone, since at the functional periods the two clocks keep no phase.
 set_input_delay {*}$core_edge -max 3.7 $test_inputs
 set_input_delay {*}$core_edge -min 0.0 $test_inputs
-set_input_delay {*}$fabric_edge -max 3.7 -add_delay [get_ports scan_mode]
-set_input_delay {*}$fabric_edge -min 0.0 -add_delay [get_ports scan_mode]
+set fabric_test_inputs [expr {$mode eq "flow" ? [get_ports scan_mode] : $test_inputs}]
+set_input_delay {*}$fabric_edge -max 3.7 -add_delay $fabric_test_inputs
+set_input_delay {*}$fabric_edge -min 0.0 -add_delay $fabric_test_inputs
 
 # Clock crossing
 # The host port crosses by a four-phase handshake on levels through two-flop synchronizers, and the held address and
-# data stay still until acknowledged. Bound every path between the clocks to one core period, with no hold check.
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
+# data stay still until acknowledged. Bound every path from a register of one clock to the other clock to one core
+# period, with no hold check. The bound starts at registers, so that scan_en's paths into the other clock's registers
+# in shift mode are timed at the 40 ns period of both clocks, which the tester pulses in phase.
+set_max_delay 7.407 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks fab_clk]
+set_max_delay 7.407 -ignore_clock_latency -from [all_registers -clock fab_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
 
@@ -175,6 +177,9 @@ if {$mode eq "flow"} {
   # The flow leaves scan_mode and scan_en free, so that shift paths are timed and get hold repair. scan_mode stays
   # high through a whole test and every signed-off mode holds it by case analysis, so no path from it is timed here.
   set_false_path -from [get_ports scan_mode]
+
+  # scan_en's paths into the fab_clk registers are timed in shift mode alone, where both clocks run in phase.
+  set_false_path -from [get_ports scan_en] -to [get_clocks fab_clk]
 }
 
 # Asynchronous resets

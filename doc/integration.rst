@@ -174,11 +174,11 @@ clock pin. The Liberty views of the release carry these arcs for each corner.
      - ``fab_clk``
      - 10 ns in and out
      - ``sg13g2_buf_4``, 20 fF
-   * - ``rst_n``, ``scan_en``
+   * - ``rst_n``
      - ``clk``
      - 3.7 ns
      - ``sg13g2_buf_4``, 15 fF
-   * - ``scan_mode``
+   * - ``scan_mode``, ``scan_en``
      - ``clk`` and ``fab_clk``
      - 3.7 ns
      - ``sg13g2_buf_4``, 15 fF
@@ -229,8 +229,8 @@ The block has full scan with eight chains.
 ``scan_mode`` high bypasses the reset synchronizers and ``scan_en`` high shifts
 the chains, opens every clock gate and holds all SRAMs disabled. ``scan_en``
 changes between the shift and the capture of each pattern, and its budget is
-timed at the 40 ns shift period, so allow a cycle of that length after each
-change. In the ``capture`` and ``shift`` modes hold ``rst_n`` and
+timed at the 40 ns shift period with both clock pins pulsed in phase, so drive
+them so and allow a cycle of that length after each change. In the ``capture`` and ``shift`` modes hold ``rst_n`` and
 ``fab_rst_n`` high and change them only between patterns, because no path from
 them is timed in those modes. In functional use tie ``scan_mode`` and ``scan_en`` low. ``scan_out``
 has no function then. The SRAMs are not in the chains, and their built-in
