@@ -25,7 +25,7 @@ set arrivals {}
 foreach pin [lindex [clock_sinks clk] 0] {
   set corners [pin_arrivals $pin clk]
   if {[dict exists $corners slow]} {
-    lappend arrivals [list [dict get $corners slow] [get_full_name $pin]]
+    lappend arrivals [list [dict get $corners slow] [get_full_name $pin] $pin]
   }
 }
 set arrivals [lsort -real -index 0 $arrivals]
@@ -34,8 +34,7 @@ puts [format "Registers: %d, earliest %.3f ns, latest %.3f ns" [llength $arrival
   [lindex $arrivals 0 0] [lindex $arrivals end 0]]
 
 # Length of a net's routed wire by layer
-proc wire_layers {net_name} {
-  set net [[ord::get_db_block] findNet $net_name]
+proc wire_layers {net} {
   if {$net eq "NULL"} {
     return "no net"
   }
@@ -70,45 +69,33 @@ proc wire_layers {net_name} {
 }
 
 # Print the clock path of each register, walked upstream from its clock pin to the port
-proc print_clock_path {arrival pin_name} {
+proc print_clock_path {arrival pin_name pin} {
   puts [format "\n%.3f ns at %s" $arrival $pin_name]
-  set block [ord::get_db_block]
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set iterm [[$block findInst $inst_name] findITerm [file tail $pin_name]]
   while {1} {
-    set net [$iterm getNet]
-    set arrivals [pin_arrivals [get_pins [$iterm getName /]] clk]
+    set arrivals [pin_arrivals $pin clk]
     set here [expr {[dict exists $arrivals slow] ? [dict get $arrivals slow] : -1}]
-    puts [format "  %7.3f  %-60s %-18s fanout %3d  %s" $here [$iterm getName /] \
-      [[[$iterm getInst] getMaster] getName] [llength [$net getITerms]] [wire_layers [$net getName]]]
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      puts "  from port [[lindex [$net getBTerms] 0] getName]"
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    set cell [get_cells -of_objects $pin]
+    puts [format "  %7.3f  %-70s %-18s fanout %3d  %s" $here [get_full_name $pin] [get_property $cell ref_name] \
+      [llength [$db_net getITerms]] [wire_layers $db_net]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} {
+      puts "  from port [get_full_name [get_ports -of_objects $net]]"
       break
     }
-    set input ""
-    foreach candidate [[$driver getInst] getITerms] {
-      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK"} {
-        set input $candidate
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    set next ""
+    foreach input $inputs {
+      if {[lindex [split [get_full_name $input] /] end] in {A CLK}} {
+        set next $input
       }
     }
-    if {$input eq ""} {
-      foreach candidate [[$driver getInst] getITerms] {
-        if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK GATE}} {
-          set input $candidate
-        }
-      }
-    }
-    if {$input eq ""} {
-      puts "  stops at [$driver getName /]"
+    if {$next eq ""} {
+      puts "  stops at [get_full_name $driver]"
       break
     }
-    set iterm $input
+    set pin $next
   }
 }
 puts "\nLatest registers"

@@ -21,7 +21,23 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Run25 (runs/closure_run25.rst) is
+The design is **not signed off**, and no sign-off has run on the sources at
+the head of the tree. Since run25 they carry the `minstret` mend (commits
+01cee1d and 4724efe, with the bench's case in 1aa100e), scan_en timed in
+shift mode against its budget with the crossing bounds starting at
+registers (615a311, 8c0afae; the early sign-off of sdc, constrained and
+exceptions passes on run26's stitched database), and the removal of
+rebuffer chains in the database (c225a70). Run26 (runs/closure_run26.rst)
+built them with `make signoff THREADS=12 SIGNOFF_JOBS=10` on a new machine
+and read -1.092 ns of setup with hold met after the repair on its global
+routes (run25: -0.779 ns). Its detailed route had not ended when the
+session closed: after 107 minutes the main passes stood at their 12th of
+30 iterations with 112 violations, nearly all in the band between IMEM
+banks' pin edges and their lowest Metal5 strap, where the router worked
+on one thread. The figures below and in the table are run25's, on the RTL
+before the `minstret` mend and the constraints before scan_en was timed.
+
+Run25 (runs/closure_run25.rst) is
 `make signoff THREADS=14 SIGNOFF_JOBS=10` from a clone in a new build
 folder: synthesis to the global route from commit e019fe9, then, after the
 run was stopped in its repair on the global routes for one flow change,
@@ -86,7 +102,9 @@ there on CI also runs the sign-off command's coverage, and an RTL change must
 name the report line, review finding or failing test that asks for it. The
 changes merged in commit d8a9820 each name the timing report of run18 that
 asked for them (runs/rtl_fanout.rst), and change no cycle that the interface
-specification fixes.
+specification fixes. The `minstret` changes of commits 01cee1d and 4724efe
+name the bench's `isa` run, whose counter checks fail on the RTL before
+them (14 failures at 98de978, 3 at 01cee1d).
 
 ## What is open
 
