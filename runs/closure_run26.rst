@@ -190,3 +190,53 @@ THREADS=14`` in the same build, from 02:27) gives a layout for the timing
 and electrical checks of sign-off alone. It is no candidate for a hand-off:
 its route keeps the violations of its last iteration and has no antenna
 round.
+
+The short route's main passes took 49.8 minutes at 14 threads and ended
+with 635 violations. The finish stage read -1.392 ns of setup at the slow
+corner on its extraction (TNS -1,449 ns with the flow's scan_en paths),
+hold +0.161 ns slow and +0.027 ns fast, and a register skew of 0.530 ns
+slow and 0.231 ns fast (mean insertion 2.168 ns).
+
+Sign-off's timing and electrical checks
+=======================================
+
+``signoff run signoff/kozhikode_dsp.toml -D build=/var/cache/kdsp-run26
+--only slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics,crossings``
+on the short route's ``final.odb`` (commit 85d32ba's sign-off files):
+
+.. list-table:: Run26's short route at sign-off, ns
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow, typical, fast
+     - Hold slow, typical, fast
+   * - func, capture
+     - -1.392, +1.614, +2.403
+     - +0.161, +0.091, +0.027
+   * - shift
+     - +4.353, +5.553, +6.241
+     - +0.161, +0.091, +0.027
+
+- Setup misses at 2,307 of 16,895 endpoints (1,410 ns in all), worst from
+  ``u_dmem/u_scrub.req_index[9]`` to ``u_east/granted_q``.
+- Shift mode, with scan_en free, passes: scan_en's paths into the scan
+  enables, clock gates and SRAM enables meet its 3.7 ns budget at the 40 ns
+  period, and the worst shift path is a host crossing register.
+- Electrical: slew 536 pins at the slow corner, 54 at typical and 58 at
+  fast in each mode (worst ``ANTENNA_309/A``, 1.32 ns against 0.8 ns, and
+  IMEM bank 3's tied ``A_BM[7]``); capacitance and fan-out pass.
+- Passing: crossings, parasitics, corners, constrained, exceptions, clocks
+  (port skew 0.335 ns, clock slew 91 ps), sdc.
+
+With these results the pending rows were narrowed to their items (names
+such as ``setup/func/slow_1p08V_125C``): the setup items at the slow corner
+in func and capture and the slew items. The hold rows are removed, since
+nothing fails under them on this layout. The slack and electrical checks
+were run once more with the narrowed rows (below). Routing, DRC, LVS,
+antenna, IR, power and the function checks were not run on this layout, and
+the respin was not built on it.
+
+With the narrowed rows, ``--only slack,electrical`` on the same layout reads
+SIGNOFF PARTIAL with both checks open: slack 49 of 51 items pass, the two
+setup items stand under their rows, and every slew item stands under the
+electrical row; no row is left with nothing under it.

@@ -656,3 +656,18 @@ kit's decks.
        edge; sign-off's routing, DRC and LVS items all pass
      - cell area 1,401,443 um2; 22 antenna nets; slew 530 slow; skew 0.919
      - closure_run25.rst
+   * - run26: make signoff with the minstret mend and scan_en timed in shift mode
+     - 4724efe to the detailed placement, c225a70 tree and global route,
+       8c0afae from their repair on
+     - repair on the global routes; detailed route stopped at iteration 12
+       (108 min); short route of 5 iterations, finish, sign-off's timing
+       and electrical checks
+     - -1.705 repair; -0.895 detail; -1.258 tree; -3.114 global routes;
+       -1.092 their repair; -1.392 short route extracted and at sign-off
+     - -2,339; -1,347; -2,600; -3,304; -1,194; -1,449
+     - met at sign-off (+0.027 fast)
+     - none
+     - 112 router violations at iteration 12 of the full route, at the banks'
+       pin edges; 635 after the short route
+     - slew 536 slow; skew 0.530; antenna, DRC, LVS not run
+     - closure_run26.rst

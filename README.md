@@ -21,21 +21,26 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**, and no sign-off has run on the sources at
-the head of the tree. Since run25 they carry the `minstret` mend (commits
-01cee1d and 4724efe, with the bench's case in 1aa100e), scan_en timed in
-shift mode against its budget with the crossing bounds starting at
-registers (615a311, 8c0afae; the early sign-off of sdc, constrained and
-exceptions passes on run26's stitched database), and the removal of
-rebuffer chains in the database (c225a70). Run26 (runs/closure_run26.rst)
-built them with `make signoff THREADS=12 SIGNOFF_JOBS=10` on a new machine
-and read -1.092 ns of setup with hold met after the repair on its global
-routes (run25: -0.779 ns). Its detailed route had not ended when the
-session closed: after 107 minutes the main passes stood at their 12th of
-30 iterations with 112 violations, nearly all in the band between IMEM
-banks' pin edges and their lowest Metal5 strap, where the router worked
-on one thread. The figures below and in the table are run25's, on the RTL
-before the `minstret` mend and the constraints before scan_en was timed.
+The design is **not signed off**, and no full sign-off has run on the
+sources at the head of the tree. Since run25 they carry the `minstret` mend
+(commits 01cee1d and 4724efe, with the bench's case in 1aa100e), scan_en
+timed in shift mode against its budget with the crossing bounds starting at
+registers (615a311, 8c0afae), and the removal of rebuffer chains in the
+database (c225a70). Run26 (runs/closure_run26.rst) built them with `make
+signoff THREADS=12 SIGNOFF_JOBS=10` on a new machine and read -1.092 ns of
+setup with hold met after the repair on its global routes (run25: -0.779
+ns). Its detailed route was stopped after 108 minutes at the 12th of 30
+iterations (112 violations, nearly all in the band between IMEM bank 3's
+pin edge and its lowest Metal5 strap, where the router ran on one thread).
+A short route of 5 iterations (635 violations, no antenna round) then gave
+a layout for sign-off's timing and electrical checks alone: setup -1.392 ns
+at the slow corner in func and capture, +1.614 ns typical, +2.403 ns fast;
+shift +4.353 ns, so scan_en meets its budget at the shift period; hold met
+in every mode and corner (+0.027 ns fast); register skew 0.530 ns; slew
+536 pins at the slow corner; sdc, constrained, exceptions, crossings,
+clocks, corners and parasitics pass. The table gives run25's full sign-off,
+on the RTL before the `minstret` mend and the constraints before scan_en
+was timed.
 
 Run25 (runs/closure_run25.rst) is
 `make signoff THREADS=14 SIGNOFF_JOBS=10` from a clone in a new build
@@ -108,7 +113,16 @@ them (14 failures at 98de978, 3 at 01cee1d).
 
 ## What is open
 
-- Setup: -1.271 ns on run25's detailed route at sign-off (TNS -744.9 ns),
+- A full run and sign-off of both revisions on the sources at the head:
+  the `minstret` mend, scan_en's timing in shift mode and the narrowed
+  pending rows have not been through `make signoff` (run26's detailed route
+  was stopped, runs/closure_run26.rst).
+- Route time: run26's main passes spent from their 9th iteration on one
+  thread at IMEM bank 3's and a DMEM bank's pin edges, 108 minutes for 12
+  iterations against run25's 71 for 30.
+- Setup: -1.392 ns on run26's short route (sign-off's slack check, 2,307
+  endpoints), worst from the DMEM scrubber's request index into the east
+  stream's grant. -1.271 ns on run25's detailed route at sign-off (TNS -744.9 ns),
   worst from the DMEM scrubber's request index through bank 1's arbiter
   into the bank's address. On its repaired global routes (-0.779 ns) the
   largest classes were the resync state copies into the register files of
@@ -116,7 +130,8 @@ them (14 failures at 98de978, 3 at 01cee1d).
   `wb_load_q` into core a's register file (300 endpoints, -0.65 ns) and the
   clock-gate enables, which a gate captures 0.54 to 0.76 ns before the
   registers launch (runs/closure_run25.rst).
-- Hold: -0.078 ns slow (5 endpoints, the host's write data into IMEM bank
+- Hold: met at every corner on run26's short route (+0.027 ns fast), with
+  the clock wires of a 5-iteration route; -0.078 ns slow (5 endpoints, the host's write data into IMEM bank
   3's `A_DIN`), -0.089 ns typical (10) and -0.098 ns fast (16, the host's
   crossing data into resync scan inputs) on run25's route; the repair on
   the global routes had met hold with +0.167 / +0.026 ns.
