@@ -304,9 +304,7 @@ proc rebuffer_driver {inst} {
   return ""
 }
 
-# Remove chains of four or more single-load rebuffer cells, which legalization would spread into long wires
-# The chains are taken out in the database: remove_buffers matches its arguments as patterns, so names with escaped
-# brackets match nothing, and with nothing matched it removes every buffer, the clock tree's too (run26's tree stage).
+# Signal net on a cell's output (output 1) or input (output 0)
 proc signal_net {inst output} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -317,6 +315,7 @@ proc signal_net {inst output} {
   return NULL
 }
 
+# Remove chains of four or more single-load rebuffer cells, which legalization would spread into long wires
 proc remove_rebuffer_chains {} {
   set chains {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -329,27 +328,35 @@ proc remove_rebuffer_chains {} {
       lappend chains $chain
     }
   }
+
+  # The resizer removes the cells, so that its own record of the buffers that it inserted stays true: in run27's
+  # detailed-placement stage, cells taken out of the database behind it (113 of 7 chains, made by the repair in the
+  # same session) left repair_design a pin that no longer existed (ORD-2018). remove_buffers takes its arguments
+  # through get_cells, and with an empty list, or names that match nothing, it removes every buffer, the clock tree's
+  # too, so it gets the timer's own instance objects, each found by its exact name, and only a whole chain.
   set removed 0
+  set count [llength [[ord::get_db_block] getInsts]]
   foreach chain $chains {
     set source [signal_net [lindex $chain 0] 0]
     set sink [signal_net [lindex $chain end] 1]
     if {$source eq "NULL" || $sink eq "NULL" || [llength [$sink getBTerms]]} continue
-
-    # Move the chain's loads to its source net, then delete the cells and their nets
-    foreach iterm [$sink getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $source
+    set cells {}
+    foreach inst $chain {
+      set cell [sta::find_instance [$inst getName]]
+      if {$cell ne "NULL" && $cell ne ""} {
+        lappend cells $cell
       }
     }
-    set nets [lmap inst $chain {signal_net $inst 1}]
-    foreach inst $chain {
-      odb::dbInst_destroy $inst
+    if {[llength $cells] != [llength $chain]} {
+      puts "Rebuffer chain from [[lindex $chain 0] getName] kept: [llength $cells] of [llength $chain] cells found"
+      continue
     }
-    foreach net $nets {
-      odb::dbNet_destroy $net
-    }
+    remove_buffers {*}$cells
     incr removed [llength $chain]
+  }
+  set left [llength [[ord::get_db_block] getInsts]]
+  if {$count - $left != $removed} {
+    error "removing $removed rebuffer cells took [expr {$count - $left}] cells out of the design"
   }
   puts "Rebuffer cells in chains: $removed removed from [llength $chains] chains"
   if {$removed} {
