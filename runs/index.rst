@@ -671,3 +671,17 @@ kit's decks.
        pin edges; 635 after the short route
      - slew 536 slow; skew 0.530; antenna, DRC, LVS not run
      - closure_run26.rst
+   * - run27: make signoff of both revisions at the head, route bounded to
+       8 iterations
+     - a22ed78 to the repair stage, 193b780 detailed placement and tree,
+       0f3e15f from the global route on
+     - every stage, views, full sign-off (--record), own checks, respin
+     - -1.705 repair; -0.895 detail; -0.817 tree; -3.211 global routes;
+       -1.144 their repair; -1.593 extracted and at sign-off
+     - -2,339; -1,347; -1,100; -1,614; -1,038; -1,344
+     - -0.009 fast at sign-off (3 endpoints)
+     - none
+     - 1,365 router violations after 8 iterations (96.9 min at 12
+       threads), no antenna round; 571 shorts, 66 in LVS, 189 DRC markers
+     - slew 504 slow; skew 0.712; 108 antenna nets
+     - closure_run27.rst

@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Layout of run25 after the detailed route: core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom](runs/route_run25_final.png)
+![Layout of run27 after its detailed route (bounded to 8 iterations): core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom, the host port top right, the west and east streams bottom left and right; picture by make image](runs/route_run27_final.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,52 +21,39 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**, and no full sign-off has run on the
-sources at the head of the tree. Since run25 they carry the `minstret` mend
-(commits 01cee1d and 4724efe, with the bench's case in 1aa100e), scan_en
-timed in shift mode against its budget with the crossing bounds starting at
-registers (615a311, 8c0afae), and the removal of rebuffer chains in the
-database (c225a70). Run26 (runs/closure_run26.rst) built them with `make
-signoff THREADS=12 SIGNOFF_JOBS=10` on a new machine and read -1.092 ns of
-setup with hold met after the repair on its global routes (run25: -0.779
-ns). Its detailed route was stopped after 108 minutes at the 12th of 30
-iterations (112 violations, nearly all in the band between IMEM bank 3's
-pin edge and its lowest Metal5 strap, where the router ran on one thread).
-A short route of 5 iterations (635 violations, no antenna round) then gave
-a layout for sign-off's timing and electrical checks alone: setup -1.392 ns
-at the slow corner in func and capture, +1.614 ns typical, +2.403 ns fast;
-shift +4.353 ns, so scan_en meets its budget at the shift period; hold met
-in every mode and corner (+0.027 ns fast); register skew 0.530 ns; slew
-536 pins at the slow corner; sdc, constrained, exceptions, crossings,
-clocks, corners and parasitics pass. The table gives run25's full sign-off,
-on the RTL before the `minstret` mend and the constraints before scan_en
-was timed.
+The design is **not signed off**. Run27 (runs/closure_run27.rst) is a full
+`make signoff` of both revisions on the sources at commit 0f3e15f, built
+with `THREADS=12 SIGNOFF_JOBS=10` and, to end within the session, with
+`DRT_END_ITERATION=8 DRT_ANTENNA_ROUNDS=0` on make's command line: the
+detailed route stopped after its 8th iteration with 1,365 violations and
+ran no antenna round, so run27 is no candidate for a hand-off. The flow's
+own settings stay at 30 iterations and two antenna rounds. The sources
+carry the `minstret` mend (01cee1d, 4724efe, with the bench's case in
+1aa100e), scan_en timed in shift mode with the crossing bounds starting at
+registers (615a311, 8c0afae), rebuffer chains removed by the resizer with
+exact instance objects (193b780; the removal in the database of c225a70
+crashed the detailed-placement stage) and Metal5 obstructions over each
+bank's pin band (0f3e15f).
 
-Run25 (runs/closure_run25.rst) is
-`make signoff THREADS=14 SIGNOFF_JOBS=10` from a clone in a new build
-folder: synthesis to the global route from commit e019fe9, then, after the
-run was stopped in its repair on the global routes for one flow change,
-`make signoff SIGNOFF_KEEP_FLOW=1` at commit 8c43452 from that stage on
-(the earlier stages' scripts are the same at both commits). Its base
-sign-off verdict is SIGNOFF FAIL: 23 checks pass, DRC (the kit's decks, 0
-markers) among them, and every item of routing and LVS passes; those two
-checks fail only because their pending rows from run24 had nothing left
-under them, and the rows are removed. Setup (-1.271 ns at the slow corner,
-2,088 endpoints), hold (-0.098 ns at the fast corner, 16 endpoints), slew
-(530 pins at the slow corner) and 22 antenna nets stay open. Fan-out is
-within its limit and every port has its buffer. The project's clock report
-fails on register skew (0.919 ns against 0.30 ns); its other checks pass.
+The base's sign-off verdict is SIGNOFF FAIL: 21 checks pass, antenna and
+electrical are open on their pending rows, and slack, routing, drc, lvs
+and parasitics fail. Setup is -1.593 ns at the slow corner in func and
+capture (2,083 endpoints), +1.548 ns typical, +2.369 ns fast, shift +4.351
+ns; hold misses by 0.009 ns at the fast corner (3 endpoints) and is met at
+the others. The route's 571 shorts (66 in LVS), 189 DRC markers and one
+partly routed tie net stand at four corners where the banks' read data
+meets its capture registers, which sit up to 1.1 mm from their banks.
+Register skew is 0.712 ns (the clock report fails against 0.30 ns); slew
+misses at 504 pins at the slow corner; 108 antenna nets. The own checks
+pass otherwise: reset simulation, reset paths, scan shift, the placed-design
+check and the views check.
+The respin of run27 was still being built when this was written; run25
+built the last respin (below).
 
-Against run24 (commit 64d0e0a, -1.690 ns, one shorted net), run25 carries
-the registered load-word syndrome (1fe2b1f), the removal of the
-detailed-placement stage's second rebuffer chains (6a9dd97) and a setup
-round by sizing and pin swaps after the repair on the global routes
-(8c43452), which took that stage from -1.081 to -0.779 ns with hold met.
-The detailed route's clock wiring then widened the register skew from
-0.384 to 0.919 ns, and hold, met on the repaired global routes, misses at
-16 endpoints on the extraction. The router's own report ends with 6
-violations of one net at IMEM bank 3's pin edge (as run24's short), which
-sign-off's routing, DRC and LVS checks do not find.
+Run25 (runs/closure_run25.rst, commits e019fe9 and 8c43452) remains the
+last run whose route went its full 30 iterations: 5 violations in the
+router's report, every routing and LVS item and the DRC decks passing,
+setup -1.271 ns and hold -0.098 ns fast.
 
 Closure started at the causes. Run20 rebuilt every stage with RTL changes
 for the high fan-out registers, the outline fixed at 2,322.24 x 1,451.52 um,
@@ -82,23 +69,23 @@ each target against the latest full run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run25, extracted (sign-off `slack`): setup -1.271 ns in `func` and `capture` at the slow corner (2,088 of 16,877 endpoints, TNS -744.9 ns), +1.622 ns typical, +2.424 ns fast; `shift` +4.270 / +5.518 / +6.233 ns; hold **-0.078 / -0.089 / -0.098 ns** at slow / typical / fast in `func` and `capture` (5, 10 and 16 endpoints), `shift` -0.061 / -0.089 / -0.098 ns. On the way, with sign-off's corner capacitances: -0.441 ns at detailed placement, -0.729 ns at the end of the tree stage with hold met, -1.799 ns on the global routes, -0.779 ns (TNS -725) with hold met after their repair, -1.271 ns on the flow's own extraction. Run24 (64d0e0a): -1.690 ns, hold -0.038 ns | runs/closure_run25.rst (make signoff, e019fe9 and 8c43452) |
-| Fabric clock | 20 ns | run25 extracted: +7.222 ns setup slow, hold +0.111 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/closure_run25.rst |
-| Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 65,953 with `MAC_LANES = 1`, buffers and ties aside, 8,156 flops, pass | run25's sign-off `size`; `make cells` in CI |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run27, extracted, route bounded to 8 iterations (sign-off `slack`): setup -1.593 ns in `func` and `capture` at the slow corner (2,083 of 16,895 endpoints, 1,344 ns in all), +1.548 ns typical, +2.369 ns fast; `shift` +4.351 / +5.551 / +6.239 ns; hold +0.069 / +0.027 / **-0.009 ns** at slow / typical / fast in every mode (3 endpoints at fast). On the way, with sign-off's corner capacitances: -0.895 ns at detailed placement, -0.817 ns at the end of the tree stage with hold met, -3.211 ns on the global routes, -1.144 ns (TNS -1,038) with hold met after their repair, -1.593 ns on the flow's own extraction. Run25 (fully routed, e019fe9 and 8c43452): -1.271 ns, hold -0.098 ns | runs/closure_run27.rst (make signoff, 0f3e15f) |
+| Fabric clock | 20 ns | run27 extracted: +7.083 ns setup slow, hold +0.124 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/closure_run27.rst |
+| Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 66,275 with `MAC_LANES = 1`, buffers and ties aside, 8,165 flops, pass | run27's sign-off `size`; `make cells` in CI |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | Outline | 1.6:1, long side east-west, 52% start utilization; die area at most 3,371,000 um2 | die fixed at 2,322.24 x 1,451.52 um (1.600:1, 3,370,778 um2); 51.90% of cells and macros at the floorplan of run20's netlist | `make check` in CI at commit 44ab2ef |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | on run25's `final.odb`: 28,366 um2, 2.07% of the other cells; a gate within 57.8 um of every register; 24 spare flops (20 on `clk`, 4 on `fab_clk`), all in the chains and on tree leaves | placed-design check (76 of 76) in run25's `make signoff` |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | on run27's `final.odb`: 29,800 um2, 2.17% of the other cells; a gate within 57.8 um of every register; 24 spare flops (20 on `clk`, 4 on `fab_clk`), all in the chains and on tree leaves | placed-design check (76 of 76) in run27's `make signoff` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
-| Bench | every run passes | 16 of 16 items | run25's sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.77% lines, 99.31% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | run25's sign-off |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | in run25's `make signoff`: reset four-state simulation pass, SRAM reset paths pass, scan shift pass (8 chains), placed design 76 of 76 on `final.odb`, views written and VIEWS CHECK PASS, clock report **fail** (register skew 0.919 ns slow and 0.479 ns fast on the extracted layout, against 0.30 ns; mean insertion 2.113 ns slow); latency pass in `make test`; review probe DR-18 to DR-21 and INJECT-IDLE pass, and each fails on its undone copy, at commit 1fe2b1f (runs/review_cases.rst) | runs/closure_run25.rst; `make test` in CI |
-| Global route | no overflow, then detailed routing | run25: no overflow, nor after the repair on the global routes (three legalizations, each routed again incrementally) and the antenna stage | runs/closure_run25.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run25: main passes 71.1 min at 14 threads alone on the machine, stopped at their 30 iterations with **5 violations in the router's report** (one net at IMEM bank 3's pin edge); two antenna rounds 24.6 and 16.3 min, 6 in the router's report at the end; full sign-off (`--record`, SIGNOFF FAIL, 23 checks passed): routing's items (0 violations, 0 shorts, 0 opens) and LVS's items (210,208 instances, 0 shorts, 0 opens) pass, and the two checks fail only on their stale pending rows; the kit's DRC decks found no marker (density not checked), ir (1.227 mV, 0.102%), power (38.63 mW), clocks, gatesim 24 of 24, equiv, rtl, bench, mutants and coverage pass; **open** antenna (22 nets, worst ratio 316.9), electrical (slew 530 pins slow, 44 typical, 50 fast), slack (above) | runs/closure_run25.rst, runs/signoff.csv |
+| Bench | every run passes | 16 of 16 items | run27's sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.77% lines, 99.31% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | run27's sign-off |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | in run27's `make signoff`: reset four-state simulation pass, SRAM reset paths pass, scan shift pass (8 chains), placed design 76 of 76 on `final.odb`, views written and the views check pass, clock report **fail** (register skew 0.712 ns slow and 0.414 ns fast on the extracted layout, against 0.30 ns; mean insertion 2.168 ns slow); latency pass in `make test`; review probe DR-18 to DR-21 and INJECT-IDLE pass, and each fails on its undone copy, at commit 1fe2b1f (runs/review_cases.rst) | runs/closure_run27.rst; `make test` in CI |
+| Global route | no overflow, then detailed routing | run27: no overflow, nor after the repair on the global routes and the antenna stage; Metal5 blocked over each bank's pin band | runs/closure_run27.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run27: main passes bounded to 8 iterations on the command line, 96.9 min at 12 threads, **1,365 violations**, no antenna round; full sign-off (`--record`, SIGNOFF FAIL, 21 checks passed): **routing** (571 shorts), **lvs** (66 shorts; every other item passes), **drc** (189 markers on Metal2 to Metal5) and **parasitics** (one tie net partly routed) fail at the route's four crowded corners; ir (0.965 mV, 0.080%), power (38.27 mW), clocks, gatesim 24 of 24, equiv, rtl, bench, mutants and coverage pass; **open** antenna (108 nets, no antenna round), electrical (slew 504 pins slow, 73 typical, 80 fast), slack (above). Run25's 30 iterations ended with 5 router violations and passed routing, LVS and DRC | runs/closure_run27.rst, runs/closure_run25.rst, runs/signoff.csv |
 
 ## RTL freeze
 
@@ -113,59 +100,46 @@ them (14 failures at 98de978, 3 at 01cee1d).
 
 ## What is open
 
-- A full run and sign-off of both revisions on the sources at the head:
-  the `minstret` mend, scan_en's timing in shift mode and the narrowed
-  pending rows have not been through `make signoff` (run26's detailed route
-  was stopped, runs/closure_run26.rst).
-- Route time: run26's main passes spent from their 9th iteration on one
-  thread at IMEM bank 3's and a DMEM bank's pin edges, 108 minutes for 12
-  iterations against run25's 71 for 30.
-- Setup: -1.392 ns on run26's short route (sign-off's slack check, 2,307
-  endpoints), worst from the DMEM scrubber's request index into the east
-  stream's grant. -1.271 ns on run25's detailed route at sign-off (TNS -744.9 ns),
-  worst from the DMEM scrubber's request index through bank 1's arbiter
-  into the bank's address. On its repaired global routes (-0.779 ns) the
-  largest classes were the resync state copies into the register files of
-  cores b and c (480 and 465 endpoints, -0.78 ns, logic), core b's
-  `wb_load_q` into core a's register file (300 endpoints, -0.65 ns) and the
-  clock-gate enables, which a gate captures 0.54 to 0.76 ns before the
-  registers launch (runs/closure_run25.rst).
-- Hold: met at every corner on run26's short route (+0.027 ns fast), with
-  the clock wires of a 5-iteration route; -0.078 ns slow (5 endpoints, the host's write data into IMEM bank
-  3's `A_DIN`), -0.089 ns typical (10) and -0.098 ns fast (16, the host's
-  crossing data into resync scan inputs) on run25's route; the repair on
-  the global routes had met hold with +0.167 / +0.026 ns.
-- Clock: register skew 0.919 ns slow on run25's extracted layout against
-  0.30 ns (the clock report fails; latest `u_imem/u_scrub.state_q[0]` at
-  2.715 ns), 0.384 ns on its repaired global routes.
-- Route: the router's report ends with violations of one net at IMEM bank
-  3's pin edge in run24 (a short that sign-off found) and run25 (6, which
-  sign-off's routing, DRC and LVS checks do not find), both over a VSS! pin
-  of the bank under its lowest Metal5 strap; the main passes stopped at
-  their 30 iterations with 5. A reroute with Metal4 blocked over the banks
-  made it worse (18). Keeping signal guides off the band between a bank's
-  pin edge and its lowest strap has not been tried (runs/closure_run25.rst).
-- Slew: 530 pins at the slow corner, 44 at typical and 50 at fast, worst
-  `u_resync/_0550_/B` (1.218 ns against 0.8 ns) and IMEM bank 3's tied
-  `A_BIST_ADDR` pins.
-- Antennas: 22 nets after run25's route (run24: 22, run23: 14), most of
-  them on the banks' inputs in the pin rows, where the diodes find no room.
-  The ECO stage runs no antenna round, since `repair_antennas` stopped there
-  with a segmentation fault on run22.
+- Route: run27's route, bounded to 8 iterations, ended with 1,365
+  violations at four corners where the banks' read data meets its capture
+  registers (above DMEM bank 3's upper-right end, east of IMEM bank 3's
+  lower-right end, below IMEM bank 3's lower-left corner, the DMEM gap). The
+  capture registers of DMEM banks 0 and 2 sit 0.8 and 1.1 mm east of their
+  banks, and IMEM bank 0's 0.49 mm. From the 9th iteration on, the router
+  works on those corners mostly with one thread, 8 to 22 minutes an
+  iteration (run26, run27 and run27's trial), so a route of 30 iterations no longer ends
+  within a session. Keeping each bank's capture registers at its pins has
+  not been tried. Metal5 over the banks' pin bands is now blocked, which
+  took run26's last violations out of the bands; a 30% capacity cut around
+  the corners overflowed the global route (runs/closure_run27.rst).
+- Setup: -1.593 ns on run27's bounded route (2,083 endpoints), worst
+  inside the IMEM scrubber's write data (`req_wdata[17]` to
+  `req_wdata[33]`); -1.144 ns after the repair on its global routes. On
+  run26's repaired global routes the largest classes were core a's load
+  check and `fault_write_q` into core c's register file (480 endpoints,
+  -1.09 ns) and the resync state copies into the register files of cores a
+  and b (480 and 465, -0.95 ns) (runs/closure_run26.rst).
+- Hold: -0.009 ns at the fast corner on run27's route (3 endpoints, core
+  b's `minstret` into a resync scan input); met after the repair on the
+  global routes. No ECO ran on run27's layout.
+- Clock: register skew 0.712 ns slow on run27's extraction against 0.30
+  ns (the clock report fails), 0.399 ns after the repair on its global
+  routes and 0.840 ns on the global routes before it.
+- Slew: 504 pins at the slow corner, 73 at typical and 80 at fast, worst
+  the banks' tied BIST inputs (DMEM bank 3's `A_BIST_DIN[4]`, 1.488 ns).
+- Antennas: 108 nets on run27, which ran no antenna round (run25: 22 after
+  two rounds, most on the banks' inputs in the pin rows). The ECO stage
+  runs no antenna round, since `repair_antennas` stopped there with a
+  segmentation fault on run22.
 - Global-route estimate: on run22's routed database the estimate and the
   extraction agree on average over the failing endpoints (the extraction
   0.023 ns worse, 80% within -0.28 to +0.24 ns), but the DMEM banks'
-  `A_ADDR` and `A_DIN` pins read up to 1.0 ns worse extracted. Run25 read
-  -0.779 ns on its repaired global routes and -1.271 ns extracted.
-- Respin: run25's `make signoff` built the respin on its layout. Both ECO
-  routes ended with 0 violations and every cell unchanged; the respin read
-  -2.251 ns of setup against the base's -1.271 ns (run24's layout: 1.95 ns
-  apart, run22's: 0.71 ns), worst from the host's access address into DMEM
-  bank 1's address. Its sign-off verdict is SIGNOFF FAIL with 24 checks
-  passed, DRC clean, routing's and LVS's items all passing and only their
-  stale pending rows failing; antenna, slack and electrical stay open as in
-  the base. Its scan shift simulation failed for want of a delayed model of
-  `sg13g2_sdfrbp_2` and passes with it (runs/closure_run25.rst).
+  `A_ADDR` and `A_DIN` pins read up to 1.0 ns worse extracted.
+- Respin: run27's respin was still being built when this was written (its
+  ECO routes take the base's 1,365 violations with them). Run25's respin
+  read -2.251 ns of setup against that base's -1.271 ns, worst from the
+  host's access address into DMEM bank 1's address, with both ECO routes
+  clean and every cell unchanged (runs/closure_run25.rst).
 - Release 1.0 is not tagged: no `make signoff` has yet signed off either
   revision.
 - Mutants 19 and 23 cannot change anything at the ports, as
