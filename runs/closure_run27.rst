@@ -277,3 +277,33 @@ ns slow. The record item wrote 23 figures to runs/signoff.csv.
    * - own checks (reset simulation, reset paths, scan shift, placed
        design, clock report, views check)
      - 4
+
+The respin in run27's make signoff
+==================================
+
+``make signoff`` went on to the respin on run27's finished layout (build
+``/var/cache/kdsp-run27/respin``, 08:31 to 10:33 for synthesis and layout):
+respin synthesis pass; the east change's script patched 12 targets in
+``u_dmem/`` (128 pins connected, 88 nets touched, 11 observation points left
+to the flag change, as designed), the flag's 4 targets (68 pins, 54 nets,
+0 points left); each found all 210,354 cells with their masters and places
+unchanged. The ECO routes take the same 8-iteration bound and, working on
+the base's violations as well, took 60.3 and 57.8 minutes at 12 threads
+and ended with 1,223 and 1,118 violations. The respin's finish stage read
+-1.976 ns of setup at the slow corner (TNS -1,475 ns, 2,413 endpoints),
+hold +0.072 ns slow and -0.009 ns fast (2 endpoints), register skew 0.713
+ns. The change costs 0.38 ns here (0.98 ns on run25's layout).
+
+Respin sign-off (``--record``, 10:38 to 11:16): **SIGNOFF FAIL**, 22 checks
+passed (frozen among them: every cell of the base kept); antenna is open
+(110 nets); slack, routing (460 shorts), lvs (50 shorts), drc (141
+markers), parasitics (the base's tie net) and electrical fail. Setup
+-1.976 ns at the slow corner in func and capture (2,212 endpoints), worst
+from ``u_host/u_regs/access_addr_q[7]`` to ``u_east/granted_q``; hold
+-0.009 ns fast (2 endpoints), as the base. Electrical: slew 514 / 73 / 80
+pins, and two pins over the fan-out limit (10 loads against 8,
+``u_dmem/u_request.held_write`` and ``u_host/u_regs/fanout13161``), which
+the base does not have; which patch gave them their loads has not been
+traced. The respin's own checks: views check, reset simulation, scan shift
+and the layer comparison pass; the clock report fails as the base's (0.713
+ns). The record item wrote both revisions' figures to runs/signoff.csv.

@@ -47,8 +47,11 @@ Register skew is 0.712 ns (the clock report fails against 0.30 ns); slew
 misses at 504 pins at the slow corner; 108 antenna nets. The own checks
 pass otherwise: reset simulation, reset paths, scan shift, the placed-design
 check and the views check.
-The respin of run27 was still being built when this was written; run25
-built the last respin (below).
+The respin of run27 (both ECO scripts, every cell of the base kept, ECO
+routes bounded alike) signs off as SIGNOFF FAIL with 22 checks passed:
+setup -1.976 ns, hold -0.009 ns fast, the base's route violations (460
+shorts), and two pins over the fan-out limit that the base does not have;
+its layer comparison passes.
 
 Run25 (runs/closure_run25.rst, commits e019fe9 and 8c43452) remains the
 last run whose route went its full 30 iterations: 5 violations in the
@@ -135,11 +138,12 @@ them (14 failures at 98de978, 3 at 01cee1d).
   extraction agree on average over the failing endpoints (the extraction
   0.023 ns worse, 80% within -0.28 to +0.24 ns), but the DMEM banks'
   `A_ADDR` and `A_DIN` pins read up to 1.0 ns worse extracted.
-- Respin: run27's respin was still being built when this was written (its
-  ECO routes take the base's 1,365 violations with them). Run25's respin
-  read -2.251 ns of setup against that base's -1.271 ns, worst from the
-  host's access address into DMEM bank 1's address, with both ECO routes
-  clean and every cell unchanged (runs/closure_run25.rst).
+- Respin: run27's respin read -1.976 ns of setup against its base's
+  -1.593 ns (run25: -2.251 against -1.271 ns), worst from the host's access
+  address into the east stream's grant; its ECO routes kept the base's
+  violations (1,118 at the end), and two pins drive 10 loads against 8
+  (`u_dmem/u_request.held_write`, `u_host/u_regs/fanout13161`), not yet
+  traced to their patch (runs/closure_run27.rst).
 - Release 1.0 is not tagged: no `make signoff` has yet signed off either
   revision.
 - Mutants 19 and 23 cannot change anything at the ports, as
