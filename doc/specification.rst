@@ -1187,7 +1187,15 @@ of one outer bank alone. Without it the channel also held host-port, DMEM and
 other IMEM logic, and the global route after the clock tree took nets across
 the banks. With the gates in front of the banks' inputs in the region as
 well, the logic ahead of them was strung along the channel's mouths. DMEM is the same
-block mirrored on the south edge. A trial global route with an 80 um gap took
+block mirrored on the south edge.
+
+Each bank's 39 capture flops, their clock gate and their tie cells are held in
+an exclusive band in front of the bank's own pins. A band is as wide as its
+bank and reaches across the 10 um halo and four rows (25.3 to 28.2 um from the
+pin edge). The outer banks' bands lie at the channel's pin edge, and the
+channel region starts behind them. Without the bands, the capture flops
+gathered at their loads, up to 1.1 mm from their bank, and the detailed route's
+last violations lay where the banks' read data met them. A trial global route with an 80 um gap took
 about 30 nets a column straight across the inner banks, where no layer is free
 north-south, and left 2,223 overflows. The gap holds logic at 30% density at
 most, so that routes keep their way through.

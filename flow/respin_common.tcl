@@ -43,7 +43,7 @@ proc derive_patch {change scope last} {
   write_connections $connections
   set command [list python3 scripts/respin_patch.py --layout $connections --synthesis $::env(RESPIN_NETLIST) \
     --liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --top $::env(DESIGN_NAME) \
-    --scope $scope --prefix $change --reach $::env(RESPIN_SPARE_REACH) --out $patch]
+    --scope $scope --prefix $change --reach $::env(RESPIN_SPARE_REACH) --max-fanout $::env(MAX_FANOUT) --out $patch]
   if {$last} {
     lappend command --last
   }

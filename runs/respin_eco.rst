@@ -54,6 +54,31 @@ carrying their new values. After the east change, the 11 register inputs
 that still differ all follow from the register block; after the flag
 change, none differs, or the script stops.
 
+Where step 3 cuts a cone at a net that the layout already carries, the new
+gates become loads of that net. Before the patch is written, the script
+counts the loads of every net that it connects (input pins and output
+ports, as sign-off counts them) against ``MAX_FANOUT`` (8). The excess
+loads of a net over the limit move to another layout net of the same value
+with room and a driver within reach, or else behind a free spare buffer or
+a pair of free spare inverters near them, and the script stops with
+``PATCH FAIL`` if a net is still over the limit.
+
+On run27's respin (without this step), ``u_dmem/u_request.held_write``
+took five new loads from the east change (an inverter and four ``a21oi``
+gates of the bank arbiters' ``held_sel`` and ``east_sel`` cones) and
+``u_host/u_regs/fanout13161/X`` two from the flag change (the
+``irq_enable_q[11]`` cone), and each drove 10 loads at sign-off. Derived
+again from run27's connection dumps and respin netlist with the step, two
+of the ``held_write`` loads move behind the patch's own inverter and a
+spare ``nor2`` with joined inputs, and the two flag loads move to
+``u_host/u_regs/net13154``, which carries the same value (6 to 8 loads).
+Every net that the patches load then has 8 loads or fewer, and a
+simulation of both patched layouts with random values agreed at all 26,653
+observation points. A copy of the script without the moves stopped on
+each change with ``PATCH FAIL: 1 of the patch's nets would have more than
+8 loads`` (``held_write`` with 10 and ``net13152`` with 10). No route or
+timing of these patches has run on run27's layout.
+
 ``make respin-spares-bad`` runs the east change with a reach of 10 um, and
 the script must stop: on run21b it dropped ``a21oi``, ``o21ai`` and
 ``nor2`` in turn and ended with ``PATCH FAIL: the spares near the patch are

@@ -429,6 +429,7 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--spares", default="")
     parser.add_argument("--reach", type=float, required=True)
+    parser.add_argument("--max-fanout", type=int, required=True)
     parser.add_argument("--macro-outputs", default="A_DOUT")
     parser.add_argument("--hold-low", default="scan_en")
     parser.add_argument("--ignore-ports", default="scan_out*")
@@ -527,6 +528,12 @@ class Patch:
         for root in layout.roots:
             for name in layout.names[root]:
                 self.layout_net_by_name[unescape(name)] = root
+        self.layout_cells = {cell["name"]: cell for cell in layout.cells}
+        self.layout_net_named = {layout.names[root][0]: root for root in layout.roots}
+        self.output_ports = {}
+        for name, (net, direction) in layout.ports.items():
+            if direction == "OUTPUT":
+                self.output_ports.setdefault(net, []).append(name)
 
     # Value of a net from a module's inputs, which carry the values given in cut, and the shared free variables
     def cone_value(self, netlist, drivers, variables, signature, cut, net, memo):
@@ -1159,6 +1166,216 @@ class Patch:
             net = inputs[0]
         return None
 
+    # Each edited pin's net as the edits leave it, None where it is left open
+    def placed(self, edits):
+        return {(instance, pin): reference or None for action, instance, pin, reference in edits}
+
+    def direction(self, key):
+        cell = self.layout_cells[key[0]]
+        library = self.liberty.get(cell["type"])
+        if library:
+            return library["pins"].get(key[1])
+        return {"I": "input", "O": "output"}.get(cell["pins"].get(key[1], (None, None))[1])
+
+    # Loads are counted as sign-off counts them, input pins and output ports. An antenna diode has no output and is
+    # no load.
+    def is_load(self, key):
+        if key[0] is None:
+            return True
+        library = self.liberty.get(self.layout_cells[key[0]]["type"])
+        return self.direction(key) == "input" and (not library or "output" in library["pins"].values())
+
+    # Loads of a net, named "old:NAME" or "new:NAME", with the edited pins as in placed
+    def loads_of(self, reference, placed):
+        loads = [key for key, value in placed.items() if value == reference and self.is_load(key)]
+        kind, name = reference.split(":", 1)
+        if kind == "old":
+            net = self.layout_net_named[name]
+            loads += [(cell["name"], pin) for cell, pin in self.layout_loads.get(net, [])
+                      if (cell["name"], pin) not in placed and self.is_load((cell["name"], pin))]
+            loads += [(None, port) for port in self.output_ports.get(net, [])]
+        return loads
+
+    def driver_of(self, reference, placed):
+        for key, value in placed.items():
+            if value == reference and self.direction(key) == "output":
+                return self.layout_cells[key[0]], key[1]
+        kind, name = reference.split(":", 1)
+        driver = self.layout_driver.get(self.layout_net_named[name]) if kind == "old" else None
+        if driver and (driver[0]["name"], driver[1]) not in placed:
+            return driver
+        return None
+
+    def driver_name(self, reference, placed):
+        driver = self.driver_of(reference, placed)
+        return f"{unescape(driver[0]['name'])}/{driver[1]}" if driver else "a port"
+
+    def mean_place(self, keys):
+        cells = [self.layout_cells[instance] for instance, pin in keys]
+        return (sum(cell["x"] for cell in cells) / len(cells), sum(cell["y"] for cell in cells) / len(cells))
+
+    # Loads that may move, the patch's own first, and within each group the farthest from the driver first
+    def movable(self, reference, loads, placed):
+        driver = self.driver_of(reference, placed)
+
+        def distance(key):
+            if not driver:
+                return 0.0
+            cell = self.layout_cells[key[0]]
+            return -math.hypot(cell["x"] - driver[0]["x"], cell["y"] - driver[0]["y"])
+        return sorted((key for key in loads if key[0] is not None), key=lambda key: (key not in placed, distance(key)))
+
+    # Put a load pin on another net, through the patch's own edit of that pin where it has one
+    def move_load(self, edits, key, reference):
+        for index in range(len(edits) - 1, -1, -1):
+            action, instance, pin, _ = edits[index]
+            if (instance, pin) == key:
+                if action == "connect":
+                    edits[index] = ("connect", instance, pin, reference)
+                    return
+                break
+        edits.append(("disconnect", key[0], key[1], ""))
+        edits.append(("connect", key[0], key[1], reference))
+
+    # What a cell does with all its inputs joined, "buffer" or "inverter", with those inputs and its output
+    def repeats(self, kind):
+        library = self.liberty.get(kind)
+        if not library or library["state"] or len(library["compiled"]) != 1:
+            return None
+        output, (function, inputs, _) = next(iter(library["compiled"].items()))
+        if not inputs:
+            return None
+        values = (function({name: 0 for name in inputs}, 1) & 1, function({name: 1 for name in inputs}, 1) & 1)
+        use = {(0, 1): "buffer", (1, 0): "inverter"}.get(values)
+        return (use, inputs, output) if use else None
+
+    # Keep every net that the patch loads within the fanout limit. The excess loads move to a layout net of the same
+    # value that has room, or else behind a free spare buffer or a pair of free spare inverters near them.
+    def limit_fanout(self, edits):
+        taken = {id(cell["spare"]) for cell in self.cells} | {id(spare) for spare in self.register_spares.values()}
+        pool = [cell for cells in self.free_spares().values() for cell in cells
+                if id(cell) not in taken and not cell.get("reused") and self.repeats(cell["type"])]
+        self.fanout_nets = 0
+        report = []
+        for _ in range(len(edits)):
+            placed = self.placed(edits)
+            over = []
+            for reference in sorted(set(placed.values()) - {None}):
+                loads = self.loads_of(reference, placed)
+                if len(loads) > self.arguments.max_fanout:
+                    over.append((reference, loads))
+            if not over:
+                break
+            reference, loads = over[0]
+            line = self.share_equivalent(edits, reference, loads, placed) or \
+                self.insert_repeater(edits, reference, loads, placed, pool)
+            if not line:
+                break
+            report.append(line)
+        return report
+
+    # Move the excess loads to another layout net of the same value that has room for them
+    def share_equivalent(self, edits, reference, loads, placed):
+        kind, name = reference.split(":", 1)
+        if kind != "old":
+            return None
+
+        # A net that a target changes has its old value in the layout's simulation, so it has no equivalent
+        net = self.layout_net_named[name]
+        equivalent = self.by_signature.get(self.layout_signature.get(net), [])
+        if net not in equivalent:
+            return None
+        need = len(loads) - self.arguments.max_fanout
+        moving = self.movable(reference, loads, placed)[:need]
+        if len(moving) < need:
+            return None
+        centre = self.mean_place(moving)
+        choices = []
+        for other in equivalent:
+            other_reference = f"old:{self.layout.names[other][0]}"
+            driver = self.driver_of(other_reference, placed)
+            if other == net or not driver:
+                continue
+            count = len(self.loads_of(other_reference, placed))
+            distance = math.hypot(driver[0]["x"] - centre[0], driver[0]["y"] - centre[1])
+            if count + need <= self.arguments.max_fanout and distance <= self.arguments.reach:
+                choices.append((distance, other_reference, count))
+        if not choices:
+            return None
+        distance, other_reference, count = min(choices)
+        for key in moving:
+            self.move_load(edits, key, other_reference)
+        return (f"fanout of {name}: {len(loads)} loads, {need} moved to {other_reference.split(':', 1)[1]}, "
+                f"which carries the same value, had {count} loads and is driven {distance:.1f} um from them")
+
+    # Drive the excess loads through a free spare buffer, or through two inverters, near them
+    def insert_repeater(self, edits, reference, loads, placed, pool):
+        limit = self.arguments.max_fanout
+        movable = self.movable(reference, loads, placed)
+        if len(movable) < len(loads) - limit + 1:
+            return None
+        centre = self.mean_place(movable[:len(loads) - limit + 1])
+        nearby = {"buffer": [], "inverter": []}
+        for spare in pool:
+            use, inputs, output = self.repeats(spare["type"])
+            distance = math.hypot(spare["x"] - centre[0], spare["y"] - centre[1])
+            if distance <= self.arguments.reach:
+                nearby[use].append({"spare": spare, "joined": len(inputs), "distance": distance})
+        for stages in nearby.values():
+            stages.sort(key=lambda stage: (stage["joined"], stage["distance"], stage["spare"]["name"]))
+        firsts = nearby["inverter"][:1]
+
+        # An inverter that the patch already hangs on the net can be the first of the pair, and adds no load
+        for key in movable:
+            cell = self.layout_cells[key[0]]
+            use, inputs, output = self.repeats(cell["type"]) or (None, (), None)
+            if key in placed and use == "inverter" and all(placed.get((key[0], pin)) == reference for pin in inputs):
+                inverted = placed.get((key[0], output))
+                if inverted:
+                    distance = math.hypot(cell["x"] - centre[0], cell["y"] - centre[1])
+                    firsts.insert(0, {"spare": cell, "joined": 0, "distance": distance, "output": inverted})
+                    break
+
+        # Fewest inputs joined on the loaded net first, then one stage before two, then the nearest
+        options = [(stage["joined"], 1, stage["distance"], [stage]) for stage in nearby["buffer"][:1]]
+        for first in firsts:
+            room = limit - len(self.loads_of(first["output"], placed)) if "output" in first else limit
+            seconds = [stage for stage in nearby["inverter"] if stage["spare"] is not first["spare"]
+                       and stage["joined"] <= room]
+            if seconds:
+                second = min(seconds, key=lambda stage: (stage["distance"], stage["joined"], stage["spare"]["name"]))
+                options.append((first["joined"], 2, max(first["distance"], second["distance"]), [first, second]))
+        if not options:
+            say(f"  no free spare buffer or inverter pair lies within {self.arguments.reach} um of "
+                f"({centre[0]:.1f}, {centre[1]:.1f})")
+            return None
+        joined, count, distance, stages = min(options, key=lambda option: option[:3])
+        need = len(loads) - limit + joined
+        moving = [key for key in movable if key[0] != stages[0]["spare"]["name"]][:need]
+        if len(moving) < need:
+            return None
+        source = reference
+        for stage in stages:
+            if "output" in stage:
+                source = stage["output"]
+                continue
+            use, inputs, output = self.repeats(stage["spare"]["type"])
+            target = f"new:{self.arguments.prefix}_fanout{self.fanout_nets}"
+            self.fanout_nets += 1
+            for pin in inputs:
+                edits.append(("disconnect", stage["spare"]["name"], pin, ""))
+                edits.append(("connect", stage["spare"]["name"], pin, source))
+            edits.append(("connect", stage["spare"]["name"], output, target))
+            pool.remove(stage["spare"])
+            source = target
+        for key in moving:
+            self.move_load(edits, key, source)
+        return (f"fanout of {reference.split(':', 1)[1]}: {len(loads)} loads, {need} moved behind " +
+                " and ".join(f"{unescape(stage['spare']['name'])} ({stage['spare']['type']}"
+                             f"{', already in the patch' if 'output' in stage else ''}) at "
+                             f"({stage['spare']['x']:.1f}, {stage['spare']['y']:.1f})" for stage in stages) +
+                f", within {distance:.1f} um of ({centre[0]:.1f}, {centre[1]:.1f}), onto {source.split(':', 1)[1]}")
+
     # Write the edits as Tcl lists for the ECO script
     def write(self):
         prefix = self.arguments.prefix
@@ -1188,7 +1405,6 @@ class Patch:
             return ("new", nets[name])
 
         edits = []
-        report = []
         for index, target in enumerate(self.output_targets):
             output = f"o{index}"
             if target["kind"] == "net":
@@ -1196,18 +1412,12 @@ class Patch:
                 edits.append(("disconnect", driver["name"], pin, ""))
                 if "terms" in target:
                     edits.append(("connect", driver["name"], pin, f"new:{prefix}_old{index}"))
-                    report.append(f"target {target['name']}: old driver {unescape(driver['name'])} ({driver['type']}) "
-                                  f"moved to {prefix}_old{index}")
-                else:
-                    report.append(f"target {target['name']}: old driver {unescape(driver['name'])} "
-                                  f"({driver['type']}) disconnected")
                 if self.aliases.get(output, output) != output:
                     fail(f"target {target['name']} would be a wire from another net")
             elif target["kind"] == "pin":
                 kind, name = patch_net(output)
                 edits.append(("disconnect", target["cell"]["name"], target["pin"], ""))
                 edits.append(("connect", target["cell"]["name"], target["pin"], f"{kind}:{name}"))
-                report.append(f"target {target['name']}: now on {name}")
             else:
                 spare = self.register_spares[target["register"]]
                 register = self.registers[target["register"]]
@@ -1222,15 +1432,10 @@ class Patch:
                     if source:
                         q_kind, q_name = patch_net(source[0])
                         edits.append(("connect", spare["name"], "Q", f"{q_kind}:{q_name}"))
-                reset = "none"
                 if register["reset"] is not None:
                     reset = layout_name(self.nearest(register["reset"], (spare["x"], spare["y"])))
                     edits.append(("disconnect", spare["name"], "RESET_B", ""))
                     edits.append(("connect", spare["name"], "RESET_B", f"old:{reset}"))
-                report.append(f"register {register_key(register['cell']['name'])} on {unescape(spare['name'])} "
-                              f"at ({spare['x']:.1f}, {spare['y']:.1f}), {spare['distance']:.1f} um from "
-                              f"({spare['anchor'][0]:.1f}, {spare['anchor'][1]:.1f}), clock {register['clock']}, "
-                              f"reset {reset}, D={name}")
         for cell in self.cells:
             spare = cell["spare"]
             library = self.liberty[spare["type"]]
@@ -1239,12 +1444,55 @@ class Patch:
                 if library["pins"].get(spare_pin) != "output":
                     edits.append(("disconnect", spare["name"], spare_pin, ""))
                 edits.append(("connect", spare["name"], spare_pin, f"{kind}:{name}"))
+
+        # Hold every net that the patch loads to the fanout limit
+        fanout_report = self.limit_fanout(edits)
+        placed = self.placed(edits)
+        loads = {reference: self.loads_of(reference, placed) for reference in sorted(set(placed.values()) - {None})}
+        for reference, pins in loads.items():
+            kind, name = reference.split(":", 1)
+            was = f"{len(self.loads_of(reference, {}))} before, " if kind == "old" else ""
+            say(f"  loads on {name}: {was}{len(pins)} after")
+        limit = self.arguments.max_fanout
+        over = [(reference, pins) for reference, pins in loads.items() if len(pins) > limit]
+        if over:
+            fail(f"{len(over)} of the patch's nets would have more than {limit} loads: " + ", ".join(
+                f"{reference.split(':', 1)[1]} from {self.driver_name(reference, placed)} with {len(pins)}"
+                for reference, pins in over))
+        say(f"Fanout: {len(loads)} nets loaded by the patch, at most {max(map(len, loads.values()), default=0)} "
+            f"loads each, limit {limit}")
+
+        # Describe the edits with the nets that each pin ends on
+        final = {key: reference.split(":", 1)[1] for key, reference in placed.items() if reference}
+        report = []
+        for index, target in enumerate(self.output_targets):
+            if target["kind"] == "net":
+                driver, pin = self.layout_driver[target["layout"]]
+                if "terms" in target:
+                    report.append(f"target {target['name']}: old driver {unescape(driver['name'])} ({driver['type']}) "
+                                  f"moved to {prefix}_old{index}")
+                else:
+                    report.append(f"target {target['name']}: old driver {unescape(driver['name'])} "
+                                  f"({driver['type']}) disconnected")
+            elif target["kind"] == "pin":
+                report.append(f"target {target['name']}: now on {final[(target['cell']['name'], target['pin'])]}")
+            else:
+                spare = self.register_spares[target["register"]]
+                register = self.registers[target["register"]]
+                reset = final[(spare["name"], "RESET_B")] if register["reset"] is not None else "none"
+                report.append(f"register {register_key(register['cell']['name'])} on {unescape(spare['name'])} "
+                              f"at ({spare['x']:.1f}, {spare['y']:.1f}), {spare['distance']:.1f} um from "
+                              f"({spare['anchor'][0]:.1f}, {spare['anchor'][1]:.1f}), clock {register['clock']}, "
+                              f"reset {reset}, D={final[(spare['name'], 'D')]}")
+        for cell in self.cells:
+            spare = cell["spare"]
             use = f"{cell['type']} on {spare['type']}" if spare["type"] != cell["type"] else cell["type"]
             origin = ", the old driver of a target" if spare.get("reused") else ""
             report.append(f"gate {unescape(spare['name'])} ({use}{origin}) at ({spare['x']:.1f}, {spare['y']:.1f}), "
                           f"{cell['distance']:.1f} um from ({cell['at'][0]:.1f}, {cell['at'][1]:.1f}): " +
-                          " ".join(f"{spare_pin}={patch_net(cell['pins'][pin])[1]}"
-                                   for spare_pin, pin in sorted(cell["pin_map"].items())))
+                          " ".join(f"{spare_pin}={final[(spare['name'], spare_pin)]}"
+                                   for spare_pin in sorted(cell["pin_map"])))
+        report.extend(fanout_report)
         with open(self.arguments.out, "w") as file:
             file.write("# Generated by scripts/respin_patch.py\n")
             file.write("set patch_edits {\n")
