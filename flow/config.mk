@@ -58,7 +58,7 @@ export SRAM_CHANNEL = 60
 export SRAM_GAP = 160
 export SRAM_HALO = 10
 # Rows beyond the halo of the band in front of each bank that holds the bank's 39 capture registers (flow/floorplan.tcl)
-export CAPTURE_BAND_ROWS = 4
+export CAPTURE_BAND_ROWS = 2
 # Cells are thinned out over this width on each side of the gap, and this depth in front of the inner banks' pins
 export SRAM_MOUTH_WIDTH = 120
 export SRAM_MOUTH_DEPTH = 36
