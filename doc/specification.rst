@@ -1189,13 +1189,15 @@ the banks. With the gates in front of the banks' inputs in the region as
 well, the logic ahead of them was strung along the channel's mouths. DMEM is the same
 block mirrored on the south edge.
 
-Each bank's 39 capture flops, their clock gate and their tie cells are held in
-an exclusive band in front of the bank's own pins. A band is as wide as its
-bank and reaches across the 10 um halo and four rows (25.3 to 28.2 um from the
-pin edge). The outer banks' bands lie at the channel's pin edge, and the
-channel region starts behind them. Without the bands, the capture flops
-gathered at their loads, up to 1.1 mm from their bank, and the detailed route's
-last violations lay where the banks' read data met them. A trial global route with an 80 um gap took
+Each DMEM bank's 39 capture flops, their clock gate and their tie cells are
+held in an exclusive band in front of the bank's own pins. A band is as wide
+as its bank and reaches across the 10 um halo and two rows (17.7 and 19.2 um
+from the pin edge). The outer banks' bands lie at the channel's pin edge, and
+the channel region starts behind them. The strips' reserve cells leave the
+bands free. Without the bands, the capture flops of DMEM banks 0 and 2
+gathered at their loads, 0.8 and 1.1 mm east of their pins, where the
+detailed route's last violations lay. IMEM has no bands, since with them the
+cores' fetch logic packed the tops of the core regions beyond their area. A trial global route with an 80 um gap took
 about 30 nets a column straight across the inner banks, where no layer is free
 north-south, and left 2,223 overflows. The gap holds logic at 30% density at
 most, so that routes keep their way through.

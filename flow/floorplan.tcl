@@ -184,7 +184,8 @@ fence core_c EXCLUSIVE [list $core_c_llx $band_lly $core_urx $band_ury] u_core_c
 # sat 0.8 mm and bank 2's 1.1 mm east of their banks' pins, IMEM bank 0's 0.49 mm, and the detailed route's last
 # violations lay at the corners where the banks' read data met them. A band is an exclusive region as wide as its bank,
 # from the pin edge across the halo and CAPTURE_BAND_ROWS rows, for the bank's 39 capture registers, their clock gate
-# and their tie cells.
+# and their tie cells. IMEM has no bands: with them, the cores' fetch logic packed the tops of the core fences to over
+# 100% at global placement, and legalization moved 363 cells of core b by up to 335 um.
 proc row_up {y} {
   global core_lly row_height
   return [expr {$core_lly + ceil(($y - $core_lly) / $row_height - 1e-6) * $row_height}]
@@ -194,10 +195,11 @@ proc row_down {y} {
   return [expr {$core_lly + floor(($y - $core_lly) / $row_height + 1e-6) * $row_height}]
 }
 set capture_rows $::env(CAPTURE_BAND_ROWS)
-set capture_edge [dict create]
+set capture_edge [dict create imem $imem_outer dmem [expr {$dmem_outer + $sram_height}]]
 foreach bank_inst [$block getInsts] {
   if {[[$bank_inst getMaster] getName] ne $sram_name} continue
   regexp {^u_(imem|dmem)/u_bank([0-3])/} [$bank_inst getName] -> memory bank
+  if {$memory ni $::env(CAPTURE_BAND_MEMORIES)} continue
   set box [$bank_inst getBBox]
   set llx [microns [$box xMin]]
   set urx [microns [$box xMax]]
