@@ -1187,7 +1187,10 @@ of one outer bank alone. Without it the channel also held host-port, DMEM and
 other IMEM logic, and the global route after the clock tree took nets across
 the banks. With the gates in front of the banks' inputs in the region as
 well, the logic ahead of them was strung along the channel's mouths. DMEM is the same
-block mirrored on the south edge.
+block mirrored on the south edge. A trial global route with an 80 um gap took
+about 30 nets a column straight across the inner banks, where no layer is free
+north-south, and left 2,223 overflows. The gap holds logic at 30% density at
+most, so that routes keep their way through.
 
 Each DMEM bank's 39 capture flops, their clock gate and their tie cells are
 held in an exclusive band in front of the bank's own pins. A band is as wide
@@ -1197,10 +1200,7 @@ the channel region starts behind them. The strips' reserve cells leave the
 bands free. Without the bands, the capture flops of DMEM banks 0 and 2
 gathered at their loads, 0.8 and 1.1 mm east of their pins, where the
 detailed route's last violations lay. IMEM has no bands, since with them the
-cores' fetch logic packed the tops of the core regions beyond their area. A trial global route with an 80 um gap took
-about 30 nets a column straight across the inner banks, where no layer is free
-north-south, and left 2,223 overflows. The gap holds logic at 30% density at
-most, so that routes keep their way through.
+cores' fetch logic packed the tops of the core regions beyond their area.
 
 The global router divides the die into cells of 7.2 um (15 Metal2 pitches)
 from its origin, and it takes a grid cell that a bank covers in part as
