@@ -1192,16 +1192,6 @@ about 30 nets a column straight across the inner banks, where no layer is free
 north-south, and left 2,223 overflows. The gap holds logic at 30% density at
 most, so that routes keep their way through.
 
-Each DMEM bank's 39 capture flops, their clock gate and their tie cells are
-held in an exclusive band in front of the bank's own pins. A band is as wide
-as its bank and reaches across the 10 um halo and two rows (17.7 and 19.2 um
-from the pin edge). The outer banks' bands lie at the channel's pin edge, and
-the channel region starts behind them. The strips' reserve cells leave the
-bands free. Without the bands, the capture flops of DMEM banks 0 and 2
-gathered at their loads, 0.8 and 1.1 mm east of their pins, where the
-detailed route's last violations lay. IMEM has no bands, since with them the
-cores' fetch logic packed the tops of the core regions beyond their area.
-
 The global router divides the die into cells of 7.2 um (15 Metal2 pitches)
 from its origin, and it takes a grid cell that a bank covers in part as
 blocked. Each bank's pin edge therefore lies 0.8 um inside a grid cell, so that

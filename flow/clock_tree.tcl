@@ -3,8 +3,7 @@
 # Region of a clock sink
 # The cores, the stream engines, the host port and the memory channels between the bank rows keep their own regions.
 # An SRAM whose clock pin faces a channel joins the channel, and any other sink outside every region goes north or
-# south of the cores' band. The banks' capture bands count as no region, so that their gates join the channel or the
-# side of the band where they stand.
+# south of the cores' band.
 proc clock_region {iterm clock} {
   set inst [$iterm getInst]
   set group [$inst getGroup]
@@ -12,7 +11,7 @@ proc clock_region {iterm clock} {
   if {$clock eq "fab_clk"} {
     return [expr {$name eq "host" ? "host" : "south"}]
   }
-  if {$name ne "" && ![string match *_capture? $name]} {
+  if {$name ne ""} {
     return $name
   }
   lassign [$iterm getAvgXY] - x y

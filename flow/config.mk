@@ -57,10 +57,6 @@ export SRAM_CHANNEL = 60
 # north-south. At 80 um, run7d's trial global route took about 30 nets a column straight across the inner banks.
 export SRAM_GAP = 160
 export SRAM_HALO = 10
-# Memories whose banks keep their 39 capture registers in a band in front of the pins, and the band's rows beyond the
-# halo (flow/floorplan.tcl)
-export CAPTURE_BAND_MEMORIES = dmem
-export CAPTURE_BAND_ROWS = 2
 # Cells are thinned out over this width on each side of the gap, and this depth in front of the inner banks' pins
 export SRAM_MOUTH_WIDTH = 120
 export SRAM_MOUTH_DEPTH = 36

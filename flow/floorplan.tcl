@@ -179,64 +179,6 @@ fence core_a EXCLUSIVE [list $core_llx $band_lly $core_a_urx $band_ury] u_core_a
 fence core_b EXCLUSIVE [list $core_b_llx $band_lly [expr {$core_b_llx + $region_width}] $band_ury] u_core_b
 fence core_c EXCLUSIVE [list $core_c_llx $band_lly $core_urx $band_ury] u_core_c
 
-# Keep each bank's capture registers in a band in front of its own pins
-# Left free, the registers that capture a bank's read word gathered where their loads are: in run27 DMEM bank 0's
-# sat 0.8 mm and bank 2's 1.1 mm east of their banks' pins, IMEM bank 0's 0.49 mm, and the detailed route's last
-# violations lay at the corners where the banks' read data met them. A band is an exclusive region as wide as its bank,
-# from the pin edge across the halo and CAPTURE_BAND_ROWS rows, for the bank's 39 capture registers, their clock gate
-# and their tie cells. IMEM has no bands: with them, the cores' fetch logic packed the tops of the core fences to over
-# 100% at global placement, and legalization moved 363 cells of core b by up to 335 um.
-proc row_up {y} {
-  global core_lly row_height
-  return [expr {$core_lly + ceil(($y - $core_lly) / $row_height - 1e-6) * $row_height}]
-}
-proc row_down {y} {
-  global core_lly row_height
-  return [expr {$core_lly + floor(($y - $core_lly) / $row_height + 1e-6) * $row_height}]
-}
-set capture_rows $::env(CAPTURE_BAND_ROWS)
-set capture_edge [dict create imem $imem_outer dmem [expr {$dmem_outer + $sram_height}]]
-foreach bank_inst [$block getInsts] {
-  if {[[$bank_inst getMaster] getName] ne $sram_name} continue
-  regexp {^u_(imem|dmem)/u_bank([0-3])/} [$bank_inst getName] -> memory bank
-  if {$memory ni $::env(CAPTURE_BAND_MEMORIES)} continue
-  set box [$bank_inst getBBox]
-  set llx [microns [$box xMin]]
-  set urx [microns [$box xMax]]
-  if {$memory eq "imem"} {
-    set ury [microns [$box yMin]]
-    set lly [expr {[row_down [expr {$ury - $halo}]] - $capture_rows * $row_height}]
-    set inner_edge $lly
-  } else {
-    set lly [microns [$box yMax]]
-    set ury [expr {[row_up [expr {$lly + $halo}]] + $capture_rows * $row_height}]
-    set inner_edge $ury
-  }
-  if {$bank < 2} {
-    dict set capture_edge $memory $inner_edge
-  }
-  set name ${memory}_capture$bank
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
-  set group [odb::dbGroup_create $region $name]
-  set prefix "u_$memory/g_capture\\\[$bank\\\]."
-  set count 0
-  set flops 0
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] != 0} continue
-    $group addInst $inst
-    incr count
-    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
-      incr flops
-    }
-  }
-  puts [format "Region %-13s EXCLUSIVE %8.2f %8.2f %8.2f %8.2f  %d cells, %d flops" $name $llx $lly $urx $ury $count $flops]
-  if {$flops != 39} {
-    error "region $name holds $flops capture registers, expected 39"
-  }
-}
-
 # Keep the channel between each memory's rows for the outer banks' own cells
 # No signal crosses a bank north-south, so every other net in this channel must leave by its ends or the gap. In
 # run11 the channel between the IMEM rows held 953 cells of the host port, 719 of DMEM and 1,034 of IMEM, 38% of its
@@ -244,11 +186,8 @@ foreach bank_inst [$block getInsts] {
 # region takes the flops and tie cells on the signal nets of one outer bank alone, leaving out the clock. With the
 # gates in front of the banks' inputs in the region too, run13's IMEM scrubber strung its check-bit logic along the
 # channel's mouths and missed setup by 2.6 ns.
-#
-# The capture registers of the outer banks have bands of their own at the channel's pin edge (below), so the channel
-# starts behind those bands.
-foreach {memory lower upper} [list imem [expr {$imem_inner + $sram_height}] [dict get $capture_edge imem] \
-  dmem [dict get $capture_edge dmem] $dmem_inner] {
+foreach {memory lower upper} [list imem [expr {$imem_inner + $sram_height}] $imem_outer \
+  dmem [expr {$dmem_outer + $sram_height}] $dmem_inner] {
   set region [odb::dbRegion_create $block ${memory}_channel]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [dbu $block_llx] [dbu $lower] [dbu $block_urx] [dbu $upper]

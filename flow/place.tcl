@@ -60,15 +60,6 @@ proc reserve_strips {share mouth_share} {
   }
   set band [lindex [[$block findRegion core_a] getBoundaries] 0]
   set strips [list [list [$band yMax] $north_top] [list $south_bottom [$band yMin]]]
-
-  # Leave the banks' capture bands free, since no repair buffer may join them
-  set captures {}
-  foreach region [$block getRegions] {
-    if {[string match *_capture? [$region getName]]} {
-      set box [lindex [$region getBoundaries] 0]
-      lappend captures [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
   set count 0
   set rows 0
   set cells {}
@@ -86,17 +77,6 @@ proc reserve_strips {share mouth_share} {
       incr start [expr {($pitch / 2 / $site_width) * $site_width}]
     }
     for {set x $start} {$x + $width <= min([$box xMax], $urx)} {} {
-      set free 0
-      foreach capture $captures {
-        lassign $capture cllx clly curx cury
-        if {$x + $width > $cllx && $x < $curx && [$box yMin] < $cury && [$box yMax] > $clly} {
-          set free 1
-        }
-      }
-      if {$free} {
-        incr x $pitch
-        continue
-      }
       set inst [odb::dbInst_create $block $master reserve_[incr count]]
       $inst setOrient [$row getOrient]
       $inst setLocation $x [$box yMin]
