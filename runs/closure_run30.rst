@@ -18,8 +18,9 @@ cells in an exclusive band in front of the bank's own pins, as wide as the
 bank and two rows deep beyond the halo (``flow/floorplan.tcl``,
 ``CAPTURE_BAND_MEMORIES`` and ``CAPTURE_BAND_ROWS`` in ``flow/config.mk``).
 The clock tree counts a band as no region, and the strips' reserve cells
-leave the bands free. Three starts were made from run27's synthesis netlist,
-each a ``make signoff THREADS=12 SIGNOFF_JOBS=10`` in a clean build folder
+leave the bands free. The bands are not in the flow (see Spare cells in the bands
+below). Three starts were made from run27's synthesis netlist,
+each a ``make signoff THREADS=12 SIGNOFF_JOBS=10`` in a new build folder
 with the flow's own settings (30 iterations, two antenna rounds).
 
 .. list-table:: Starts with capture bands, setup at the slow corner in ns (TNS)
@@ -85,20 +86,71 @@ repair on the global routes (run27 0.393 and 0.399). The antenna stage found
 Detailed route
 ==============
 
-The route was running when this record was written.
+Run30's route (12 threads) started at 18:21 and was stopped at 20:11, after
+iteration 7, to record the session's work. Its first three
+iterations took 14 to 16 minutes each and the next five 11 to 12 (run27:
+13, then 7 to 9).
+
+.. list-table:: Violations after each iteration of the detailed route
+   :header-rows: 1
+
+   * - Iteration
+     - Run27 (no bands)
+     - Run30 (DMEM bands)
+   * - 0
+     - 57,857
+     - 71,581
+   * - 1
+     - 30,615
+     - 39,517
+   * - 2
+     - 27,332
+     - 35,904
+   * - 3
+     - 3,799
+     - 6,602
+   * - 4
+     - 2,292
+     - 4,362
+   * - 5
+     - 2,015
+     - 3,741
+   * - 6
+     - 1,715
+     - 3,427
+   * - 7
+     - 1,617
+     - 3,164
+
+From its first iteration on, run30's route read more violations than
+run27's, so the DMEM bands did not clear the route's crowded corners. Where
+run30's violations lie was not read, since the router writes its report
+only at the end.
+
+Spare cells in the bands
+========================
+
+CI's placement of ddf4ba0's flow (three threads) failed the placed-design
+check on spare-cell reach: 36 capture flops of DMEM banks 0, 1 and 3 lay
+beyond 75 um of a spare gate, 101.8 um at most, where the band's two rows
+left the spare clusters no room beside the flops. Covering each band with
+clusters of its own band left 17 beyond (94.3 um), and so did clusters at
+half the radius. Run30's own make signoff would meet the same check after
+its route. The bands were therefore withdrawn from the flow (213a7cb), and
+the floorplan, clock tree, placement and settings are those of 7dc06e0
+again; ddf4ba0 rebuilds run30.
 
 Respin
 ======
 
 The respin's patch derivation now holds every net that a patch loads to the
-fan-out limit (7c9199c, runs/respin_eco.rst). The respin has not been
-built on run30's layout.
+fan-out limit (7c9199c, runs/respin_eco.rst). No respin has been built
+with it.
 
 Not run
 =======
 
-- Run30's detailed route had not ended, and no sign-off of run30 has run.
-- The respin on run30's layout, its sign-off and the layer comparison have
-  not run.
-- Runs 28 and 29 were stopped before the global route ended; their
-  databases were not routed.
+- Run30's detailed route was stopped after iteration 7, and no sign-off
+  of run30 has run.
+- No respin was built on any of runs 28 to 30.
+- Runs 28 and 29 were stopped before the global route ended.

@@ -685,3 +685,34 @@ kit's decks.
        threads), no antenna round; 571 shorts, 66 in LVS, 189 DRC markers
      - slew 504 slow; skew 0.712; 108 antenna nets
      - closure_run27.rst
+   * - run28: capture bands of four rows at every bank
+     - 781c30d
+     - tree stage; global route stopped in its extra iterations
+     - -1.515 repair; -1.700 detail; -2.516 tree
+     - -1,779; -2,006; -3,451
+     - met after the tree stage
+     - stopped after over 28 extra iterations
+     -
+     -
+     - closure_run30.rst
+   * - run29: capture bands of two rows at every bank
+     - ef778a9
+     - detailed placement, stopped
+     - -2.205 repair; -1.730 detail
+     - -4,095; -3,742
+     -
+     -
+     -
+     -
+     - closure_run30.rst
+   * - run30: capture bands of two rows at the DMEM banks
+     - ddf4ba0
+     - detailed route, stopped after iteration 7
+     - -1.037 repair; -0.696 detail; -0.864 tree; -1.736 global routes;
+       -1.209 their repair
+     - -2,585; -593; -874; -1,490; -928
+     - met after the repair on the global routes (+0.050 fast)
+     - none
+     - 3,164 router violations after iteration 7 (run27 1,617)
+     - skew 0.911 after the repair on the global routes
+     - closure_run30.rst

@@ -53,6 +53,15 @@ setup -1.976 ns, hold -0.009 ns fast, the base's route violations (460
 shorts), and two pins over the fan-out limit that the base does not have;
 its layer comparison passes.
 
+Since run27, the respin's patch derivation holds every net that a patch
+loads to the fan-out limit (7c9199c), and the pending rows name the failing
+items of routing and DRC one by one. Runs 28 to 30 (runs/closure_run30.rst)
+tried bands that keep the banks' capture flops in front of their pins. None
+was signed off, and the bands are not in the flow: with DMEM's bands alone
+(run30, ddf4ba0) the placed-design check fails on spare-cell reach, and
+run30's detailed route read 3,164 violations after iteration 7 (run27
+1,617) when it was stopped.
+
 Run25 (runs/closure_run25.rst, commits e019fe9 and 8c43452) remains the
 last run whose route went its full 30 iterations: 5 violations in the
 router's report, every routing and LVS item and the DRC decks passing,
@@ -106,15 +115,15 @@ them (14 failures at 98de978, 3 at 01cee1d).
 - Route: run27's route, bounded to 8 iterations, ended with 1,365
   violations at four corners where the banks' read data meets its capture
   registers (above DMEM bank 3's upper-right end, east of IMEM bank 3's
-  lower-right end, below IMEM bank 3's lower-left corner, the DMEM gap). The
-  capture registers of DMEM banks 0 and 2 sit 0.8 and 1.1 mm east of their
-  banks, and IMEM bank 0's 0.49 mm. From the 9th iteration on, the router
-  works on those corners mostly with one thread, 8 to 22 minutes an
-  iteration (run26, run27 and run27's trial), so a route of 30 iterations no longer ends
-  within a session. Keeping each bank's capture registers at its pins has
-  not been tried. Metal5 over the banks' pin bands is now blocked, which
-  took run26's last violations out of the bands; a 30% capacity cut around
-  the corners overflowed the global route (runs/closure_run27.rst).
+  lower-right end, below IMEM bank 3's lower-left corner, the DMEM gap),
+  which sat up to 1.1 mm from their banks. From the 9th iteration on, the
+  router worked on those corners mostly with one thread, 8 to 22 minutes an
+  iteration. Keeping the capture flops in bands at their pins did not help:
+  at every bank the bands packed the strips and the tops of the core
+  regions (runs 28 and 29), and at the DMEM banks alone (run30) the route
+  read more violations than run27's at each iteration (3,164 against 1,617
+  after iteration 7), and the spare cells missed their reach in the bands
+  (runs/closure_run30.rst).
 - Setup: -1.593 ns on run27's bounded route (2,083 endpoints), worst
   inside the IMEM scrubber's write data (`req_wdata[17]` to
   `req_wdata[33]`); -1.144 ns after the repair on its global routes. On
@@ -142,8 +151,12 @@ them (14 failures at 98de978, 3 at 01cee1d).
   -1.593 ns (run25: -2.251 against -1.271 ns), worst from the host's access
   address into the east stream's grant; its ECO routes kept the base's
   violations (1,118 at the end), and two pins drive 10 loads against 8
-  (`u_dmem/u_request.held_write`, `u_host/u_regs/fanout13161`), not yet
-  traced to their patch (runs/closure_run27.rst).
+  (`u_dmem/u_request.held_write`, five loads from the east change's
+  arbiter gates, and `u_host/u_regs/fanout13161`, two from the flag
+  change). Since 7c9199c the patch derivation moves excess loads to an
+  equal net or behind spares and stops if a net stays over 8 loads; derived
+  again from run27's dumps, both nets stay at 8 (runs/respin_eco.rst). No
+  respin has been built with it.
 - Release 1.0 is not tagged: no `make signoff` has yet signed off either
   revision.
 - Mutants 19 and 23 cannot change anything at the ports, as
