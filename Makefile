@@ -25,6 +25,7 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 STAGE_DEPS = flow/config.mk flow/common.tcl flow/corner_rc.tcl $(SDC_FILE)
 run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 
+.PHONY: bench-lanes bench-lanes-bad
 .PHONY: all synth cells cells-bad reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt grt-repair \
   antennas route eco finish \
   check check-bad early timing skew-paths congestion image clock-report clock-report-bad test ci clean-flow run-script \
@@ -413,6 +414,50 @@ latency-bad:
 	$(call late_bench,west,kdsp_west.sv,streams,LATENCY FAIL west word readable)
 	$(call late_bench,east,kdsp_east.sv,streams,LATENCY FAIL first east word)
 	$(call late_bench,resync,kdsp_resync.sv,resync,LATENCY FAIL resync)
+
+# The sign-off bench elaborates the top at its default, MAC_LANES = 1, which switches the second MAC lane's logic
+# off (dsp_core_product's g_two_lanes and g_partial_two, dsp_core's g_lane1 and the two-lane selects). bench-lanes
+# builds the same bench on a copy of tb/kdsp_tb.sv whose dut is set to MAC_LANES = 2 and runs each run of
+# design.json's bench. A run passes when its last line (Verilator's own '- ' lines aside) is BENCH PASS, with no FAIL
+# line or Verilator error, and the ID register read two lanes. The bench takes the lane count from the ID register,
+# and its model follows it.
+LANES ?= $(BUILD)/bench_lanes
+LANES_RTL ?= $(RTL_FILES)
+LANES_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+LANES_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+bench-lanes:
+	rm -rf $(LANES)/obj $(LANES)/runs
+	mkdir -p $(LANES)/runs
+	sed -E 's/^( *)kozhikode_dsp dut \(/\1kozhikode_dsp #(.MAC_LANES(2)) dut (/' tb/kdsp_tb.sv >$(LANES)/kdsp_tb.sv
+	test $$(grep -c '^ *kozhikode_dsp #(.MAC_LANES(2)) dut ($$' $(LANES)/kdsp_tb.sv) -eq 1 \
+	  || { echo "bench-lanes: the dut instance of tb/kdsp_tb.sv was not found"; exit 1; }
+	test -n "$(LANES_RUNS)" || { echo "bench-lanes: no bench runs in design.json"; exit 1; }
+	verilator $(BENCH_FLAGS) --Mdir $(LANES)/obj $(SIM_SRAM) tb/cells/sg13g2_slgcp_1.sv $(LANES_RTL) \
+	  model/kdsp_model.sv $(LANES)/kdsp_tb.sv >$(LANES)/build.log 2>&1 || { tail -20 $(LANES)/build.log; exit 1; }
+	$(MAKE) --no-print-directory -s -C $(LANES)/obj -f Vkdsp_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 \
+	  >>$(LANES)/build.log 2>&1 || { tail -20 $(LANES)/build.log; exit 1; }
+	@status=0; \
+	for run in $(LANES_RUNS); do \
+	  log=$(LANES)/runs/$$(echo $$run | tr -d '+').log; \
+	  timeout 300 $(LANES)/obj/bench $${run//,/ } +period_ns=$(LANES_PERIOD) +verilator+quiet >$$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE '^(FAIL|BENCH FAIL)|%Error' $$log \
+	    && grep -q 'ID reports 2 MAC lanes' $$log; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL (exit $$code)"; grep -E 'FAIL|%Error|ID reports' $$log | head -5; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "BENCH LANES PASS"; else echo "BENCH LANES FAIL"; fi; \
+	exit $$status
+
+# Removes the second lane's carry vector (second_carry of g_two_lanes) from a copy of dsp_core_product.sv, so the
+# check must fail in a bench run.
+bench-lanes-bad:
+	mkdir -p $(LANES)/bad
+	sed '/assign second_carry *=/d' rtl/dsp_core_product.sv >$(LANES)/bad/dsp_core_product.sv
+	test $$(( $$(wc -l <rtl/dsp_core_product.sv) - $$(wc -l <$(LANES)/bad/dsp_core_product.sv) )) -eq 1
+	! $(MAKE) --no-print-directory bench-lanes LANES=$(LANES)/bad \
+	  LANES_RTL="$(patsubst rtl/dsp_core_product.sv,$(LANES)/bad/dsp_core_product.sv,$(RTL_FILES))"
+	grep -lE '^(FAIL|BENCH FAIL)' $(LANES)/bad/runs/*.log
+	echo "bench-lanes failed on the copy without second_carry, as intended"
 
 # Runs a script of your own in the flow's environment, for example make run-script SCRIPT=debug.tcl
 run-script:
