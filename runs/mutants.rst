@@ -241,6 +241,46 @@ Mutants that survive
   ``vote_mismatch`` high. A copy with the mutant's minority bits rotated fails
   the same proof.
 
+Faults in the two-lane logic
+============================
+
+The sign-off bench and the mutants check elaborate ``kozhikode_dsp`` at its
+default, ``MAC_LANES = 1``. There the generate blocks of the second lane
+(``g_two_lanes`` and ``g_partial_two`` of ``dsp_core_product``, ``g_lane1`` of
+``dsp_core`` and the two-lane selects) are switched off, so no fault in them
+can change a port, and the mutants check does not draw from them. One such
+fault, the assignment of ``second_carry`` removed from ``g_two_lanes`` (the
+second lane's carry vector, line 45 of ``dsp_core_product.sv``), passed every
+test in CI, although at ``MAC_LANES = 2`` it changes the products at the
+ports.
+
+``make bench-lanes`` builds the same bench, unchanged but for the ``dut``
+instance of a copy of ``tb/kdsp_tb.sv`` set to ``MAC_LANES = 2``, and runs its
+twelve runs. The bench reads the lane count from the ID register and its model
+follows it. ``make bench-lanes-bad`` runs it on a copy of
+``dsp_core_product.sv`` without that assignment. Both run in CI. At commit
+88a2136 (8 threads, about a minute each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make bench-lanes``
+     - 12 of 12 runs pass, ID reads two lanes; ``test=workload`` prints
+       ``FIGURE mac_per_cycle 1.9922`` and ``FIGURE cycles 9122``
+   * - ``make bench-lanes-bad``
+     - ``test=isa`` fails with 20 ``FAIL`` lines, the first
+       ``FAIL: DMEM 18f0 = 222d2080, model 242d2080``, and ``test=hazards``
+       with 9; the other ten runs pass. Of the other programs only
+       ``ecc.S`` multiplies, once, and overwrites the product unread
+
+The two-lane build has had no mutants draw, no coverage and no simulation of a
+synthesized netlist: the sign-off command elaborates the top at its default,
+and the bench may not set a parameter of the ``dut``. Of the faults in the
+two-lane logic, only the one above was run. The flow builds and signs off the
+one-lane design alone.
+
 Not checked
 ===========
 

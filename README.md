@@ -189,7 +189,8 @@ from the extraction beside `final.odb` when given that database; `make check` ho
 the placed design to the floorplan and scan targets and `make check-bad` shows
 the check failing on a moved SRAM; `make early` runs the early sign-off on the
 placed database; `make timing` and `make image` write the timing report and
-the layout picture. `.ci/run` runs the test command, the four-state reset
+the layout picture. `.ci/run` runs the test command, the bench at two MAC
+lanes (`make bench-lanes` and `make bench-lanes-bad`), the four-state reset
 simulation, the flow through scan stitching, the placed-design check and the
 early sign-off.
 
@@ -200,6 +201,21 @@ and both run in Icarus Verilog with the kit's SRAM model read from `$PDK_ROOT`.
 |---|---|---|
 | `make xcheck` | Four-state simulation of the RTL. Both resets are held low for 8 `clk` cycles with every other input defined, then released. It fails if `west_ready`, `east_valid`, `ahb_hreadyout`, `ahb_hresp`, `irq_err`, `irq_evt`, any `scan_out` bit, or `A_MEN`, `A_WEN` or `A_REN` of any of the eight SRAM banks is X or Z in the 64 cycles that follow. | 2 s |
 | `make scan-sim` | Shift simulation of the netlist after chain stitching (`build/flow/3_3_stitch.odb` from `make stitch`, or `SCAN_DB=...`) with the kit's cell models. In shift mode at 40 ns on both clocks it sends a pseudo-random sequence into all eight `scan_in` pins and fails unless each `scan_out` returns it exactly its chain's length later, as `reports/scan_chains.rpt` gives it. | 40 to 90 s |
+
+The sign-off bench elaborates `kozhikode_dsp` at its default, `MAC_LANES =
+1`, which switches the second lane's logic off: `g_two_lanes` and
+`g_partial_two` of `dsp_core_product`, `g_lane1` of `dsp_core` and the two-lane
+selects. No fault there can change a port at one lane, so neither the bench nor
+the sign-off mutants can see it. `make bench-lanes` builds the same bench in
+Verilator on a copy of `tb/kdsp_tb.sv` whose `dut` is set to `MAC_LANES = 2`
+(the bench reads the lane count from the ID register and its model follows it),
+runs each of the twelve runs of `design.json`, and fails unless each ends in
+`BENCH PASS` with no `FAIL` line and the ID register reads two lanes (about a
+minute at 8 threads). `make bench-lanes-bad` removes the assignment of
+`second_carry`, the second lane's carry vector, from a copy of
+`dsp_core_product.sv`, and must see the check fail in a run (runs/mutants.rst,
+section Faults in the two-lane logic). The two-lane build has no mutants
+draw, coverage or netlist simulation.
 
 `make xcheck-bad` removes the reset of the host port's response state in a copy
 of its RTL, and `make scan-sim-bad` adds one flop to chain 0 in a copy of the
@@ -322,6 +338,6 @@ their images are committed beside them.
 - `signoff` 1.6 (the project's sign-off; `signoff help`)
 - OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), in
   `$FLOW_HOME`, and the IHP SG13G2 kit in `$PDK_ROOT`
-- Verilator 5 (the bench, through `signoff`)
+- Verilator 5 (the bench, through `signoff` and in `make bench-lanes`)
 - KLayout (layout pictures)
 - Debian's `binutils-riscv64-unknown-elf` (test programs) and GNU make
