@@ -94,6 +94,7 @@ each target against the latest full run.
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
 | Bench | every run passes | 16 of 16 items | run27's sign-off |
+| Bench at two MAC lanes | every run passes at `MAC_LANES = 2` | 12 of 12 runs pass (`FIGURE mac_per_cycle 1.9922`); `make bench-lanes-bad` fails in `test=isa` and `test=hazards` | `make bench-lanes` in CI, commit 88a2136 (runs/mutants.rst) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.77% lines, 99.31% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | run27's sign-off |
 | Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | in run27's `make signoff`: reset four-state simulation pass, SRAM reset paths pass, scan shift pass (8 chains), placed design 76 of 76 on `final.odb`, views written and the views check pass, clock report **fail** (register skew 0.712 ns slow and 0.414 ns fast on the extracted layout, against 0.30 ns; mean insertion 2.168 ns slow); latency pass in `make test`; review probe DR-18 to DR-21 and INJECT-IDLE pass, and each fails on its undone copy, at commit 1fe2b1f (runs/review_cases.rst) | runs/closure_run27.rst; `make test` in CI |
 | Global route | no overflow, then detailed routing | run27: no overflow, nor after the repair on the global routes and the antenna stage; Metal5 blocked over each bank's pin band | runs/closure_run27.rst |
