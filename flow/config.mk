@@ -57,7 +57,8 @@ export SRAM_CHANNEL = 60
 # north-south. At 80 um, run7d's trial global route took about 30 nets a column straight across the inner banks.
 export SRAM_GAP = 160
 export SRAM_HALO = 10
-# Cells are thinned out over this width on each side of the gap, and this depth in front of the inner banks' pins
+# Cells are thinned out in front of the inner banks' pins, this deep, along both banks and the gap and this far beyond
+# their outer ends (flow/place.tcl)
 export SRAM_MOUTH_WIDTH = 120
 export SRAM_MOUTH_DEPTH = 36
 export SRAM_MOUTH_DENSITY = 40

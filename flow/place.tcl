@@ -11,10 +11,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # fixed cells hold the share during global placement, and go before anything else is placed. A placement blockage
 # cannot do this, since the global placer takes the blocked area of every blockage off each fence's area too.
 #
-# In front of the inner banks' pins beside the gap between them, a larger share is held. Run18r's detailed route spent
-# its last two hours on a few hundred violations within 100 um of the gap on those pin edges, where the outer banks'
-# nets leave the gap along the same strip that the inner banks' pins reach into. A partial placement blockage cannot
-# hold it, since the placer counts its blocked area against the channel regions too (GPL-0301).
+# In front of the inner banks' pins, along their whole pin edges and the gap between them and beyond their outer ends,
+# a larger share is held. Run18r's detailed route spent its last two hours on a few hundred violations within 100 um
+# of the gap on those pin edges, where the outer banks' nets leave the gap along the same strip that the inner banks'
+# pins reach into, and a share held there beside the gap took them away. Run27's route stopped with most of its
+# violations at the outer ends of the inner east banks' pin edges (above DMEM bank 3's and east of IMEM bank 3's),
+# where the banks' read data turn along the strip towards their capture registers, and runs 28 to 30, which put those
+# registers in rows in front of the pins, routed worse at the same places. A partial placement blockage cannot hold
+# the share, since the placer counts its blocked area against the channel regions too (GPL-0301).
 proc reserve_strips {share mouth_share} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_inv_16]
@@ -41,15 +45,16 @@ proc reserve_strips {share mouth_share} {
     }
   }
 
-  # Mouth boxes: across the gap and this far along each inner bank, this deep in front of the pins
+  # Mouth boxes: along both inner banks and the gap, and this far beyond their outer ends, this deep in front of the
+  # pins
   set halo [dbu $::env(SRAM_HALO)]
   set reach [dbu $::env(SRAM_MOUTH_WIDTH)]
   set depth [dbu $::env(SRAM_MOUTH_DEPTH)]
   set mouths {}
   dict for {memory boxes} $inner {
     lassign [lsort -integer -index 0 [lmap box $boxes {list [$box xMin] [$box xMax] [$box yMin] [$box yMax]}]] west east
-    set mouth_llx [expr {[lindex $west 1] - $reach}]
-    set mouth_urx [expr {[lindex $east 0] + $reach}]
+    set mouth_llx [expr {[lindex $west 0] - $reach}]
+    set mouth_urx [expr {[lindex $east 1] + $reach}]
     if {$memory eq "imem"} {
       set mouth_ury [expr {[lindex $west 2] - $halo}]
       lappend mouths [list $mouth_llx [expr {$mouth_ury - $depth}] $mouth_urx $mouth_ury]
@@ -70,13 +75,23 @@ proc reserve_strips {share mouth_share} {
       if {[$box yMin] >= [lindex $strip 0] && [$box yMax] <= [lindex $strip 1]} { set inside 1 }
     }
     if {!$inside} continue
+    # A row in a mouth box is held out to the box's ends, beyond the banks
+    set row_llx $llx
+    set row_urx $urx
+    foreach mouth $mouths {
+      lassign $mouth mllx mlly murx mury
+      if {[$box yMin] >= $mlly && [$box yMax] <= $mury} {
+        set row_llx [expr {min($row_llx, $mllx)}]
+        set row_urx [expr {max($row_urx, $murx)}]
+      }
+    }
     set x0 [$box xMin]
-    set start [expr {max($x0, $llx)}]
+    set start [expr {max($x0, $row_llx)}]
     set start [expr {$x0 + int(ceil(double($start - $x0) / $site_width)) * $site_width}]
     if {[incr rows] % 2} {
       incr start [expr {($pitch / 2 / $site_width) * $site_width}]
     }
-    for {set x $start} {$x + $width <= min([$box xMax], $urx)} {} {
+    for {set x $start} {$x + $width <= min([$box xMax], $row_urx)} {} {
       set inst [odb::dbInst_create $block $master reserve_[incr count]]
       $inst setOrient [$row getOrient]
       $inst setLocation $x [$box yMin]
