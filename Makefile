@@ -27,7 +27,7 @@ run_stage = mkdir -p $(FLOW)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW
 
 .PHONY: bench-lanes bench-lanes-bad
 .PHONY: all synth cells cells-bad reset-paths floorplan scan pdn place spares stitch repair detail placed cts grt grt-repair \
-  antennas route eco finish \
+  antennas route reroute eco finish \
   check check-bad early timing skew-paths congestion image clock-report clock-report-bad test ci clean-flow run-script \
   power-sources
 
@@ -116,8 +116,12 @@ $(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl $(R
 	$(call run_stage,eco_extract)
 	$(call run_stage,eco)
 
-# The finish stage starts from the detailed route, or from the ECO stage with FINISH_FROM=5_3_eco
-export FINISH_FROM ?= 5_2_route
+# The nets that the detailed route left in violation, routed again with every other wire kept
+$(FLOW)/5_2_reroute.odb: $(FLOW)/5_2_route.odb flow/reroute.tcl $(ROUTE_DEPS)
+	$(call run_stage,reroute)
+
+# The finish stage starts from the reroute, or from the ECO stage with FINISH_FROM=5_3_eco
+export FINISH_FROM ?= 5_2_reroute
 $(FLOW)/final.odb: $(FLOW)/$(FINISH_FROM).odb flow/finish.tcl $(ROUTE_DEPS)
 	$(call run_stage,finish)
 
@@ -138,6 +142,7 @@ grt: $(FLOW)/5_1_grt.odb
 grt-repair: $(FLOW)/5_1_grt_repair.odb
 antennas: $(FLOW)/5_1_antennas.odb
 route: $(FLOW)/5_2_route.odb
+reroute: $(FLOW)/5_2_reroute.odb
 eco: $(FLOW)/5_3_eco.odb
 finish: $(FLOW)/final.gds
 
