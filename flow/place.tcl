@@ -11,14 +11,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # fixed cells hold the share during global placement, and go before anything else is placed. A placement blockage
 # cannot do this, since the global placer takes the blocked area of every blockage off each fence's area too.
 #
-# In front of the inner banks' pins, along their whole pin edges and the gap between them and beyond their outer ends,
-# a larger share is held. Run18r's detailed route spent its last two hours on a few hundred violations within 100 um
-# of the gap on those pin edges, where the outer banks' nets leave the gap along the same strip that the inner banks'
-# pins reach into, and a share held there beside the gap took them away. Run27's route stopped with most of its
-# violations at the outer ends of the inner east banks' pin edges (above DMEM bank 3's and east of IMEM bank 3's),
-# where the banks' read data turn along the strip towards their capture registers, and runs 28 to 30, which put those
-# registers in rows in front of the pins, routed worse at the same places. A partial placement blockage cannot hold
-# the share, since the placer counts its blocked area against the channel regions too (GPL-0301).
+# In front of the inner banks' pins, along their whole pin edges, the gap between them and beyond their outer ends, a
+# larger share is held. There the outer banks' nets leave the gap and the inner banks' read data turn along the strips,
+# and the detailed route's last violations gathered where cells crowded the pins (runs/closure_run31.rst). A partial
+# placement blockage cannot hold the share, since the placer counts its blocked area against the channel regions too
+# (GPL-0301).
 proc reserve_strips {share mouth_share} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_inv_16]

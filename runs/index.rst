@@ -716,3 +716,19 @@ kit's decks.
      - 3,164 router violations after iteration 7 (run27 1,617)
      - skew 0.911 after the repair on the global routes
      - closure_run30.rst
+   * - run31: make signoff of both revisions, reserve share along the
+       inner banks' whole pin edges, main passes of 30 iterations, reroute,
+       no antenna round
+     - 5d8548c to the detailed route, ed143af reroute, finish, sign-off and
+       respin (pending rows of 39b9a84)
+     - every stage, views, full sign-off (--record), own checks, respin;
+       the route's first antenna round stopped unfinished
+     - -2.052 repair; -1.118 detail; -1.256 tree; -3.451 global routes;
+       -1.514 their repair; -1.657 extracted and at sign-off
+     - -3,901; -1,901; -3,026; -3,191; -1,667; -1,605
+     - -0.088 fast (7 endpoints), -0.039 typical (2) at sign-off
+     - none
+     - main passes 2 violations after 30 iterations (73.5 min at 14
+       threads), 0 after the reroute; routing, LVS and DRC pass
+     - slew 570 slow; skew 0.771; 98 antenna nets
+     - closure_run31.rst

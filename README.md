@@ -11,7 +11,7 @@ and data memory are four 256 x 48 SRAM banks each, with SEC-DED and a
 scrubber. Samples arrive on the west stream, leave on the east stream, and a
 host loads code and reads status over AHB-Lite on its own clock.
 
-![Layout of run27 after its detailed route (bounded to 8 iterations): core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom, the host port top right, the west and east streams bottom left and right; picture by make image](runs/route_run27_final.png)
+![Layout of run31 after its reroute and finish: core fences across the middle band, IMEM banks at the top, DMEM banks at the bottom, the host port top right, the west and east streams bottom left and right; picture by make image](runs/route_run31_final.png)
 
 The user documents are `doc/specification.rst` (function, pipeline, voting,
 memories, floorplan and clocking, with the sizes derived),
@@ -21,51 +21,48 @@ covers them). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Run27 (runs/closure_run27.rst) is a full
-`make signoff` of both revisions on the sources at commit 0f3e15f, built
-with `THREADS=12 SIGNOFF_JOBS=10` and, to end within the session, with
-`DRT_END_ITERATION=8 DRT_ANTENNA_ROUNDS=0` on make's command line: the
-detailed route stopped after its 8th iteration with 1,365 violations and
-ran no antenna round, so run27 is no candidate for a hand-off. The flow's
-own settings stay at 30 iterations and two antenna rounds. The sources
-carry the `minstret` mend (01cee1d, 4724efe, with the bench's case in
-1aa100e), scan_en timed in shift mode with the crossing bounds starting at
-registers (615a311, 8c0afae), rebuffer chains removed by the resizer with
-exact instance objects (193b780; the removal in the database of c225a70
-crashed the detailed-placement stage) and Metal5 obstructions over each
-bank's pin band (0f3e15f).
+The design is **not signed off**. Run31 (runs/closure_run31.rst) is the
+latest `make signoff` of both revisions: its stages up to the detailed route
+ran at commit 5d8548c with `THREADS=14`, and the reroute, the finish, the
+views, sign-off (`signoff run -j 6 --record`), the own checks and the
+respin ran at ed143af, with the pending rows of 39b9a84. Its detailed
+route's main passes ran the flow's 30 iterations in 73.5 minutes and ended
+with 2 violations, one net shorted to a bank's Metal4 supply pin, which the
+reroute stage (ed143af) cleared. The route's first antenna round did not
+converge (77 violations after its 12th iteration, 14 to 16 minutes an
+iteration) and was stopped, and the layout was finished from the route's
+main passes: it has had **no antenna round**, as with
+`DRT_ANTENNA_ROUNDS=0`, so run31 is no candidate for a hand-off either.
+Against run27, placement holds a larger reserve share in front of the
+inner banks' whole pin edges (5d8548c).
 
-The base's sign-off verdict is SIGNOFF FAIL: 21 checks pass, antenna and
-electrical are open on their pending rows, and slack, routing, drc, lvs
-and parasitics fail. Setup is -1.593 ns at the slow corner in func and
-capture (2,083 endpoints), +1.548 ns typical, +2.369 ns fast, shift +4.351
-ns; hold misses by 0.009 ns at the fast corner (3 endpoints) and is met at
-the others. The route's 571 shorts (66 in LVS), 189 DRC markers and one
-partly routed tie net stand at four corners where the banks' read data
-meets its capture registers, which sit up to 1.1 mm from their banks.
-Register skew is 0.712 ns (the clock report fails against 0.30 ns); slew
-misses at 504 pins at the slow corner; 108 antenna nets. The own checks
-pass otherwise: reset simulation, reset paths, scan shift, the placed-design
-check and the views check.
-The respin of run27 (both ECO scripts, every cell of the base kept, ECO
-routes bounded alike) signs off as SIGNOFF FAIL with 22 checks passed:
-setup -1.976 ns, hold -0.009 ns fast, the base's route violations (460
-shorts), and two pins over the fan-out limit that the base does not have;
-its layer comparison passes.
-
-Since run27, the respin's patch derivation holds every net that a patch
-loads to the fan-out limit (7c9199c), and the pending rows name the failing
-items of routing and DRC one by one. Runs 28 to 30 (runs/closure_run30.rst)
-tried bands that keep the banks' capture flops in front of their pins. None
-was signed off, and the bands are not in the flow: with DMEM's bands alone
-(run30, ddf4ba0) the placed-design check fails on spare-cell reach, and
-run30's detailed route read 3,164 violations after iteration 7 (run27
-1,617) when it was stopped.
+The base's sign-off verdict is SIGNOFF OPEN (not signed off): 24 checks
+pass, and antenna, parasitics, slack and electrical are open on their
+pending rows. Routing, LVS and DRC pass on run31's layout, where run27's
+bounded route failed them. Setup is -1.657 ns at the slow corner in func and capture (2,332 of
+16,895 endpoints, 1,605 ns in all; run25 -1.271 ns, run27 -1.593 ns),
++1.446 ns typical, +2.304 ns fast, shift +4.235 ns; hold misses by 0.088 ns
+at the fast corner (7 endpoints) and by 0.039 ns at the typical corner (2),
+on the west stream's words into DMEM bank 2's data inputs. One tie net of a
+spare cluster has partial parasitics; slew misses at 570 / 38 / 41 pins
+(slow / typical / fast); 98 antenna nets; register skew 0.771 ns.
+The respin of run31 (both ECO scripts with the fan-out step of 7c9199c,
+every cell of the base kept, ECO routes ending with 0 violations) signs off
+as SIGNOFF OPEN (not signed off), 25 checks passed (frozen among them:
+every cell of the base kept), antenna, parasitics, slack and electrical
+open on their pending rows: setup -3.216 ns at the slow corner, against its base's
+-1.657 ns and run25's respin at -2.251 ns, on the east change's path from
+bank 1's arbiter through three spare gates of the smallest size into the
+fan-out tree of bank 1's write select; hold -0.087 ns fast and -0.037 ns
+typical on the base's paths; slew over at 596 / 44 / 41 pins; no pin over
+the fan-out limit.
+Its own checks pass (views check, reset simulation, scan shift) except the
+clock report (0.771 ns), and the layer comparison passes: below Metal1 the
+respin is identical to the base.
 
 Run25 (runs/closure_run25.rst, commits e019fe9 and 8c43452) remains the
-last run whose route went its full 30 iterations: 5 violations in the
-router's report, every routing and LVS item and the DRC decks passing,
-setup -1.271 ns and hold -0.098 ns fast.
+last run with both antenna rounds: 22 antenna nets, setup -1.271 ns and
+hold -0.098 ns fast, and a respin at -2.251 ns.
 
 Closure started at the causes. Run20 rebuilt every stage with RTL changes
 for the high fan-out registers, the outline fixed at 2,322.24 x 1,451.52 um,
@@ -81,24 +78,24 @@ each target against the latest full run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run27, extracted, route bounded to 8 iterations (sign-off `slack`): setup -1.593 ns in `func` and `capture` at the slow corner (2,083 of 16,895 endpoints, 1,344 ns in all), +1.548 ns typical, +2.369 ns fast; `shift` +4.351 / +5.551 / +6.239 ns; hold +0.069 / +0.027 / **-0.009 ns** at slow / typical / fast in every mode (3 endpoints at fast). On the way, with sign-off's corner capacitances: -0.895 ns at detailed placement, -0.817 ns at the end of the tree stage with hold met, -3.211 ns on the global routes, -1.144 ns (TNS -1,038) with hold met after their repair, -1.593 ns on the flow's own extraction. Run25 (fully routed, e019fe9 and 8c43452): -1.271 ns, hold -0.098 ns | runs/closure_run27.rst (make signoff, 0f3e15f) |
-| Fabric clock | 20 ns | run27 extracted: +7.083 ns setup slow, hold +0.124 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/closure_run27.rst |
-| Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 66,275 with `MAC_LANES = 1`, buffers and ties aside, 8,165 flops, pass | run27's sign-off `size`; `make cells` in CI |
+| Core clock, slow corner with OCV | 7.407 ns, slack >= 0 | run31, extracted (sign-off `slack`): setup -1.657 ns in `func` and `capture` at the slow corner (2,332 of 16,895 endpoints, 1,605 ns in all), +1.446 ns typical, +2.304 ns fast; `shift` +4.235 / +5.504 / +6.221 ns; hold +0.039 / **-0.039** / **-0.088 ns** at slow / typical / fast in every mode (2 and 7 endpoints). On the way, with sign-off's corner capacitances: -1.118 ns at detailed placement, -1.256 ns at the end of the tree stage with hold met, -3.451 ns on the global routes, -1.514 ns (TNS -1,667) with hold met after their repair, -1.657 ns on the flow's own extraction. Run25: -1.271 ns, hold -0.098 ns; run27 (bounded route): -1.593 ns | runs/closure_run31.rst (stages at 5d8548c, reroute and sign-off at ed143af) |
+| Fabric clock | 20 ns | run31 extracted: +7.333 ns setup slow, hold +0.110 ns fast (finish stage's report); sign-off's `slack` fails on `clk` paths alone | runs/closure_run31.rst |
+| Cell count | about 34,000 in the requirements; planned 67,000 at one MAC lane (specification, Planned size), held to 67,000 within 10% | 73,392 synthesized cells with `MAC_LANES = 1`, 66,275 logic cells with buffers and ties aside, 8,165 flops, pass | run31's sign-off `size` (run27's count of logic cells; the same netlist); `make cells` in CI |
 | MACs per lane per cycle | >= 0.95 | 0.996 (`FIGURE mac_per_cycle 0.9961`, one lane) | `make test`, commit b088800 |
 | West words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | East words per cycle | >= 0.99 | 1.000 | `make test`, commit b088800 |
 | Outline | 1.6:1, long side east-west, 52% start utilization; die area at most 3,371,000 um2 | die fixed at 2,322.24 x 1,451.52 um (1.600:1, 3,370,778 um2); 51.90% of cells and macros at the floorplan of run20's netlist | `make check` in CI at commit 44ab2ef |
 | Core regions apart | >= 20 um | 28.32 um | placed-design check, run9 |
-| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | on run27's `final.odb`: 29,800 um2, 2.17% of the other cells; a gate within 57.8 um of every register; 24 spare flops (20 on `clk`, 4 on `fab_clk`), all in the chains and on tree leaves | placed-design check (76 of 76) in run27's `make signoff` |
+| Spare cells | 2 to 3% of cell area, a gate within 75 um of every register, flops on both clocks on clock-tree leaves and in the chains | on run31's `final.odb`: 28,421 um2, 2.08% of the other cells; a gate within 58.7 um of every register; 24 spare flops (20 on `clk`, 4 on `fab_clk`), all in the chains and on tree leaves | placed-design check (76 of 76) in run31's own checks |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | placed-design check |
 | Resync | within 40 cycles of the last mismatch | 33 cycles measured for a mismatch at a store (`FIGURE resync_cycles 33`), 31 to 37 counted in the RTL | `make test`, commit a7d3705 |
 | West latency, east first word | 3 and 5 cycles | 3 and 5 cycles, each measured on its own (`FIGURE west_readable_cycles 3`, `FIGURE east_first_word_cycles 5`) | `make test`, commit a7d3705 |
-| Bench | every run passes | 16 of 16 items | run27's sign-off |
+| Bench | every run passes | 16 of 16 items | run31's sign-off |
 | Bench at two MAC lanes | every run passes at `MAC_LANES = 2` | 12 of 12 runs pass (`FIGURE mac_per_cycle 1.9922`); `make bench-lanes-bad` fails in `test=isa` and `test=hazards` | `make bench-lanes` in CI, commit 88a2136 (runs/mutants.rst) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.77% lines, 99.31% branches; mutants 28 of 30 (93.3%) and 20 of 20 (100%), survivors 19 and 23 (runs/mutants.rst) | run27's sign-off |
-| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | in run27's `make signoff`: reset four-state simulation pass, SRAM reset paths pass, scan shift pass (8 chains), placed design 76 of 76 on `final.odb`, views written and the views check pass, clock report **fail** (register skew 0.712 ns slow and 0.414 ns fast on the extracted layout, against 0.30 ns; mean insertion 2.168 ns slow); latency pass in `make test`; review probe DR-18 to DR-21 and INJECT-IDLE pass, and each fails on its undone copy, at commit 1fe2b1f (runs/review_cases.rst) | runs/closure_run27.rst; `make test` in CI |
-| Global route | no overflow, then detailed routing | run27: no overflow, nor after the repair on the global routes and the antenna stage; Metal5 blocked over each bank's pin band | runs/closure_run27.rst |
-| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run27: main passes bounded to 8 iterations on the command line, 96.9 min at 12 threads, **1,365 violations**, no antenna round; full sign-off (`--record`, SIGNOFF FAIL, 21 checks passed): **routing** (571 shorts), **lvs** (66 shorts; every other item passes), **drc** (189 markers on Metal2 to Metal5) and **parasitics** (one tie net partly routed) fail at the route's four crowded corners; ir (0.965 mV, 0.080%), power (38.27 mW), clocks, gatesim 24 of 24, equiv, rtl, bench, mutants and coverage pass; **open** antenna (108 nets, no antenna round), electrical (slew 504 pins slow, 73 typical, 80 fast), slack (above). Run25's 30 iterations ended with 5 router violations and passed routing, LVS and DRC | runs/closure_run27.rst, runs/closure_run25.rst, runs/signoff.csv |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass (survivors 19 and 23, runs/mutants.rst); run27's figures 99.77% lines, 99.31% branches, 28 of 30 (93.3%) and 20 of 20 | run31's sign-off |
+| Own checks | reset four-state simulation, latency, scan shift, SRAM reset paths, placed design, clock report, views | on run31: reset four-state simulation pass, SRAM reset paths pass, scan shift pass (8 chains), placed design 76 of 76 on `final.odb`, views written and the views check pass, clock report **fail** (register skew 0.771 ns slow and 0.460 ns fast on the extracted layout, against 0.30 ns; mean insertion 2.137 ns slow); latency pass in `make test`; review probe DR-18 to DR-21 and INJECT-IDLE pass, and each fails on its undone copy, at commit 1fe2b1f (runs/review_cases.rst) | runs/closure_run31.rst; `make test` in CI |
+| Global route | no overflow, then detailed routing | run31: no overflow, nor after the repair on the global routes and the antenna stage; Metal5 blocked over each bank's pin band | runs/closure_run31.rst |
+| Detailed routing, GDS, DRC, LVS, IR drop, antennas, full sign-off | as the specification; 0 router violations within about 90 minutes | run31: main passes of 30 iterations in 73.5 min at 14 threads, 2 violations (one net on a bank's Metal4 supply pin), 0 after the reroute stage (8.6 min at 8 threads); first antenna round stopped unconverged, **no antenna round** in the layout; full sign-off (`--record`, SIGNOFF OPEN, 24 checks passed): routing (6 of 6), lvs (10 of 10) and drc (3 of 3) pass, ir (0.943 mV, 0.08%), power (38.32 mW), clocks, gatesim 24 of 24, equiv, rtl, bench, mutants and coverage pass; **open** antenna (98 nets), parasitics (one spare tie net), electrical (slew 570 pins slow, 38 typical, 41 fast), slack (above) | runs/closure_run31.rst, runs/signoff.csv |
 
 ## RTL freeze
 
@@ -113,51 +110,51 @@ them (14 failures at 98de978, 3 at 01cee1d).
 
 ## What is open
 
-- Route: run27's route, bounded to 8 iterations, ended with 1,365
-  violations at four corners where the banks' read data meets its capture
-  registers (above DMEM bank 3's upper-right end, east of IMEM bank 3's
-  lower-right end, below IMEM bank 3's lower-left corner, the DMEM gap),
-  which sat up to 1.1 mm from their banks. From the 9th iteration on, the
-  router worked on those corners mostly with one thread, 8 to 22 minutes an
-  iteration. Keeping the capture flops in bands at their pins did not help:
-  at every bank the bands packed the strips and the tops of the core
-  regions (runs 28 and 29), and at the DMEM banks alone (run30) the route
-  read more violations than run27's at each iteration (3,164 against 1,617
-  after iteration 7), and the spare cells missed their reach in the bands
-  (runs/closure_run30.rst).
-- Setup: -1.593 ns on run27's bounded route (2,083 endpoints), worst
-  inside the IMEM scrubber's write data (`req_wdata[17]` to
-  `req_wdata[33]`); -1.144 ns after the repair on its global routes. On
-  run26's repaired global routes the largest classes were core a's load
-  check and `fault_write_q` into core c's register file (480 endpoints,
-  -1.09 ns) and the resync state copies into the register files of cores a
-  and b (480 and 465, -0.95 ns) (runs/closure_run26.rst).
-- Hold: -0.009 ns at the fast corner on run27's route (3 endpoints, core
-  b's `minstret` into a resync scan input); met after the repair on the
-  global routes. No ECO ran on run27's layout.
-- Clock: register skew 0.712 ns slow on run27's extraction against 0.30
-  ns (the clock report fails), 0.399 ns after the repair on its global
-  routes and 0.840 ns on the global routes before it.
-- Slew: 504 pins at the slow corner, 73 at typical and 80 at fast, worst
-  the banks' tied BIST inputs (DMEM bank 3's `A_BIST_DIN[4]`, 1.488 ns).
-- Antennas: 108 nets on run27, which ran no antenna round (run25: 22 after
-  two rounds, most on the banks' inputs in the pin rows). The ECO stage
-  runs no antenna round, since `repair_antennas` stopped there with a
-  segmentation fault on run22.
+- Antenna rounds: run31's first antenna round after the detailed route (98
+  nets, 211 diodes, 64 placed cells moved) did not converge: 87, 87, 77 and
+  77 violations after its 9th to 12th iterations, 14 to 16 minutes each,
+  one thread busy. It was stopped, and the layout was finished from the
+  route's main passes, so it has 98 antenna nets (run25: 22 after two
+  rounds). Where the round's violations lay is not known, since the router
+  writes the round's report only at its end; the antenna nets' gates are
+  spread over the fences and strips. The ECO stage runs no antenna round,
+  since `repair_antennas` stopped there with a segmentation fault on run22.
+- Setup: -1.657 ns on run31 (2,332 endpoints), worst from core a's
+  `fault_write_q` into core c's register file; -1.514 ns after the repair on
+  its global routes. The larger reserve share in front of the banks' pins
+  (5d8548c) came with a worse start (-1.118 ns at detailed placement against
+  run27's -0.895 ns), and which paths it lengthened has not been measured.
+  On run26's repaired global routes the largest classes were core a's load
+  check and `fault_write_q` into core c's register file and the resync
+  state copies into the register files of cores a and b
+  (runs/closure_run26.rst).
+- Hold: -0.088 ns at the fast corner (7 endpoints) and -0.039 ns at the
+  typical corner (2), the west stream's `entry_word` into DMEM bank 2's
+  `A_DIN`; met after the repair on the global routes. The flow repairs hold
+  at the slow and fast corners only, and no ECO ran on run31's layout.
+- Parasitics: one tie net of a spare cluster
+  (`spare_1947_sg13g2_tielo_L_LO`) has partial parasitics: in the
+  extraction the wire piece on one of its pins joins none of its other
+  pieces, while LVS finds no open. Run27 had the same kind on another spare
+  tie net. The router's connection of that pin has not been read out.
+- Clock: register skew 0.771 ns slow on run31's extraction against 0.30
+  ns (the clock report fails), 0.523 ns after the repair on its global
+  routes.
+- Slew: 570 pins at the slow corner, 38 at typical and 41 at fast, worst
+  the antenna diodes' pins on long nets (slow) and IMEM bank 3's tied
+  `A_BIST_ADDR` inputs (typical and fast).
+- Respin: run31's respin reads -3.216 ns of setup (run25's -2.251 ns,
+  run27's -1.976 ns), worst from `u_dmem/u_request.held_addr_q[10]` through
+  bank 1's arbiter (its `_41_`, an sg13g2_nand3_1, now drives 5 loads,
+  0.886 ns) into the east change's spare gates `spare_3259` (inv_1, 0.696
+  ns), `spare_3226` (nand2_1) and `spare_3261` (a21oi_1, 0.724 ns), whose
+  output drives bank 1's write-select fan-out tree (first stage 0.821 ns).
+  A metal-only change cannot size the spares; no other choice of spare
+  gates for this path has been tried.
 - Global-route estimate: on run22's routed database the estimate and the
   extraction agree on average over the failing endpoints (the extraction
   0.023 ns worse, 80% within -0.28 to +0.24 ns), but the DMEM banks'
   `A_ADDR` and `A_DIN` pins read up to 1.0 ns worse extracted.
-- Respin: run27's respin read -1.976 ns of setup against its base's
-  -1.593 ns (run25: -2.251 against -1.271 ns), worst from the host's access
-  address into the east stream's grant; its ECO routes kept the base's
-  violations (1,118 at the end), and two pins drive 10 loads against 8
-  (`u_dmem/u_request.held_write`, five loads from the east change's
-  arbiter gates, and `u_host/u_regs/fanout13161`, two from the flag
-  change). Since 7c9199c the patch derivation moves excess loads to an
-  equal net or behind spares and stops if a net stays over 8 loads; derived
-  again from run27's dumps, both nets stay at 8 (runs/respin_eco.rst). No
-  respin has been built with it.
 - Release 1.0 is not tagged: no `make signoff` has yet signed off either
   revision.
 - Mutants 19 and 23 cannot change anything at the ports, as
@@ -176,14 +173,18 @@ build the stages into `build/flow`, each saving a database, and `make cts`,
 clock trees, the global route, its antenna repair, the detailed route,
 `final.odb` and `final.gds` (run18q's route was cut after two passes,
 runs/route_run18.rst; the route stage also writes `5_2_route_passes.odb`
-before its antenna rounds, and `make finish FINISH_FROM=5_2_route_passes`
-finishes from it); `make eco` extracts the routed database in a session
+before its antenna rounds, and run31 finished from a copy of it put in place
+of `5_2_route.odb`); `make reroute`, which `make finish` runs first, takes
+the wires off the signal nets that the route's last report names and routes
+them again, globally and in detail, with the Metal5 over the banks' pin
+bands given back and every other wire kept, and passes a clean route
+through unchanged; `make eco` extracts the routed database in a session
 of its own, then adds port buffers and repairs the drive limits, setup (by
 sizing and pin swaps) and hold on the extracted routes (`ECO_REPAIRS`, by
 default `ports drive setup hold`, names the repairs that run), puts back a resized
 cell and takes out a new buffer that legalization moved more than 10 um, and
 routes the changed nets again, and `make finish FINISH_FROM=5_3_eco` finishes
-from it (the default finish starts from the route, since no ECO attempt has
+from it (the default finish starts from the reroute, since no ECO attempt has
 yet gained worst slack, runs/closure_run23.rst); `make skew-paths` lists the clock arrivals at both ends of
 the failing setup paths; `make clock-report` gives skew and insertion delay of each clock,
 from the extraction beside `final.odb` when given that database; `make check` holds
